@@ -1,0 +1,107 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and again later by reading the plan alone. Each entry below was shown with a
+concrete failing case. The fix is in the plan or the interface specification,
+and the last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Squares of 12-bit lag magnitudes need 30-bit window sums. A main lag of 4,000 with 24 sidelobes of 180 wraps a 24-bit sum and the search picks a window without the main lag.
+     - high
+     - Square the 9 leading magnitude bits after a configured shift. A sum of 40 squares stays within 24 bits.
+     - lane bench, run ``test=search``: full-scale main lag, and every lag at full scale, against the model
+   * - DR-2
+     - A correlator behind a FIFO that stalls for each window burst gets a 124-sample backlog per sync symbol, and the start arrives after the next window.
+     - medium
+     - Pop the FIFO at the sample rate and put a 40-word write buffer in front of the delay line SRAM.
+     - lane bench, run ``test=latewindow``: sync symbol right after a window that waited 384 cycles
+   * - DR-3
+     - A tap write computed for the old start lands after the rotation, or one for the new start is rotated twice.
+     - medium
+     - Every tap write carries the start epoch; a stale one is rejected.
+     - lane bench, run ``test=epoch``: a tap write in every cycle from the search to the end of the rotation
+   * - DR-4
+     - Two complex 16-bit tones fill a 64-bit beat and leave no room for the lane and tone tag.
+     - high
+     - Equalized tones are complex 13-bit; each beat holds two tones of one lane and a 12-bit tag.
+     - top bench, run ``test=workload``: every demapper beat decoded against the model; occupancy printed
+   * - DR-5
+     - A 32-word buffer overflows on a short FFT stall mid-window and the sample count slips silently.
+     - high
+     - A stalled cycle goes to a write; a 40-word buffer; an overwritten beat marks the window overrun; a full buffer is loss of timing.
+     - lane bench, run ``test=stalls``: ``win_ready`` low for 3 to 2,000 cycles at beats 0, 64 and 127
+   * - DR-6
+     - Disabling a lane or resetting mid-burst leaves the FFT a partial window, and every later window straddles two.
+     - high
+     - A disable takes effect at a window boundary; the FFT shares rst_core_n and frames by count.
+     - top bench, run ``test=disable``
+   * - DR-7
+     - A reset of one domain alone leaves the FIFO's other side with a stale pointer, and stale samples go out as valid.
+     - medium
+     - Either reset empties both FIFO sides; the framer reports loss of timing.
+     - lane bench, run ``test=resets``
+   * - DR-8
+     - An access to a disabled lane is accepted and lost, or never answered.
+     - medium
+     - The top answers an access to a lane in reset with error 0x04.
+     - top bench, run ``test=disable``
+   * - DR-9
+     - Enable registers clocked ahead of their gates break the 0.6 ns skew over all registers.
+     - high
+     - Enables are launched at the leaf latency and timed against the gates' propagated clocks.
+     - flat clock report after the tree, both modes; gating checks at sign-off
+   * - DR-10
+     - A registered ``fft_smp_ready`` loads the next beat on the edge at which the FFT refused one, and a beat is lost.
+     - medium
+     - ``fft_smp_ready`` drives only the load enables of the output and skid registers.
+     - top bench, run ``test=smpstall``; timing from that port
+   * - DR-11
+     - The tap store placed R90 has its pins facing the lane boundary, and its outputs exceed their load limit.
+     - medium
+     - Place it R270 (DEF orientation E), pins toward the equalizer.
+     - floorplan check in CI; lane capacitance report
+   * - DR-12
+     - On a 3,200 x 2,000 um die the top region is smaller than its logic needs at 52%.
+     - medium
+     - Size the die from the first synthesis.
+     - floorplan check of the top region's area and utilization
+   * - SR-1
+     - Picking the largest window energy always returns P = LAGS and s = 0, because a longer window never has less energy.
+     - high
+     - The smallest P whose best window holds a configured fraction of the total energy, ties to the lowest start.
+     - lane bench, run ``test=search``
+   * - SR-2
+     - A lane that starts at an unknown phase correlates only noise and streams misaligned windows forever.
+     - high
+     - An acquisition state correlates every symbol, moves the boundary by ``LAGS`` after each superframe without a peak above the lock threshold, and streams only after lock.
+     - lane bench, run ``test=acquire``
+   * - SR-3
+     - A tap write that arrives while the rotation runs is rotated twice, left unrotated, or lost between the read and write-back of its word.
+     - high
+     - The epoch increments at the rotation's first access, every tap write is rejected until its last, and the new epoch is reported only then.
+     - lane bench, run ``test=epoch``
+   * - SR-4
+     - A reset of one domain clears FIFO registers that feed running logic in the other domain asynchronously.
+     - medium
+     - The other domain sees a reset only as a synchronized level, used as a synchronous clear.
+     - lane bench, run ``test=resets``; crossing check at sign-off
+   * - SR-5
+     - Rotating taps in place can saturate them, and rounding errors add up with every change of start.
+     - medium
+     - Host taps are limited to a complex magnitude of 32,767, and all taps are rewritten after at most 16 rotations.
+     - lane bench, run ``test=epoch`` with full-magnitude taps
+   * - SR-6
+     - Disabling a lane can stop it while a symbol is half equalized, and an unpaired tone in the merge shifts later pairs.
+     - medium
+     - A lane stops only after every symbol whose tones have started to return has left through the demapper port.
+     - top bench, run ``test=disable``

@@ -1,0 +1,304 @@
+Kampot-STR implementation plan
+==============================
+
+Kampot-STR finds the symbol timing and cyclic-prefix length of each of four
+DMT lanes, streams aligned 512-sample windows to a shared FFT outside the
+block, and equalizes the returning tones per lane before they leave for the
+demapper. It is built in IHP SG13G2 at 133.3 MHz as one lane partition
+(``str_lane``), hardened once and placed four times, and a top level
+(``str_top``). The ports, registers and arithmetic are in the interface
+specification (``doc/interface.rst``). This plan gives the structure, the rates
+and budgets that size it, the clocks, the floorplan and the power grid.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - clock
+     - function
+   * - lane
+     - ``afe_capture``
+     - clk_smp
+     - registers the AFE sample and packs four samples into a 48-bit word
+   * - lane
+     - ``cdc_fifo``
+     - both
+     - eight-word asynchronous FIFO with Gray pointers
+   * - lane
+     - ``lane_framer``
+     - clk_core
+     - sample and symbol counts, acquisition, window positions, loss of timing
+   * - lane
+     - ``delay_line``
+     - clk_core
+     - 40-word write buffer, 256x48 SRAM ring of 1,024 samples, window read and alignment
+   * - lane
+     - ``lag_correlator``
+     - gated clk_core
+     - ``LAGS`` correlators against the training signs
+   * - lane
+     - ``window_search``
+     - gated clk_core
+     - energies, window sums for every prefix, running maxima, selection
+   * - lane
+     - ``lane_regs``
+     - clk_core
+     - lane registers, status word, start epoch checks
+   * - lane
+     - ``tap_store``
+     - clk_core
+     - 256x64 SRAM of taps and its arbiter
+   * - lane
+     - ``realign``
+     - clk_core
+     - tap rotation on a change of window start
+   * - lane
+     - ``tone_equalizer``
+     - clk_core
+     - two-tap complex equalizer, one tone a cycle
+   * - top
+     - ``pkt_decoder``
+     - clk_core
+     - configuration packets, top registers, lane enables
+   * - top
+     - ``fft_arbiter``
+     - clk_core
+     - FFT grants and the lane-order queue
+   * - top
+     - ``tone_reorder`` (four)
+     - gated clk_core
+     - bit-reversed tones into natural order, two 256x32 banks per lane
+   * - top
+     - ``tone_merge``
+     - clk_core
+     - two tones and a tag per demapper beat
+
+SRAMs, clock gates, reset synchronizers and bit synchronizers are used only
+through the wrappers ``sram_1p_256x48``, ``sram_1p_256x64``, ``sram_2p_256x32``,
+``clock_gate``, ``reset_sync`` and ``sync_bits``.
+
+Rates
+-----
+
+A symbol is 544 samples, 4,352 ns at 125 MS/s, or 580.3 clk_core cycles. Each
+lane therefore needs, per 580.3 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - per lane
+     - four lanes
+   * - FFT sample bus
+     - 128 beats
+     - 512 beats, 88.2%
+   * - FFT tone bus
+     - 128 beats
+     - 512 beats, 88.2%
+   * - reorder to lane
+     - 256 tones, 44.1% of the lane's port
+     -
+   * - demapper
+     - 128 beats
+     - 512 beats, 88.2%
+   * - delay line SRAM port
+     - 136 writes and 129 reads, 45.7%
+     -
+
+Sync symbols are not sent to the FFT, so these figures are upper bounds.
+
+Delay line and write buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window that starts at a sample offset that is not a multiple of four spans
+129 SRAM words. While the 129 reads run, ``129 x 125 / 133.3 / 4 = 30.2`` words
+arrive. A 40-word write buffer holds them and leaves about 9 words (36 samples,
+about 38 cycles) for ``win_ready`` stalls inside a burst. The ring of 1,024
+samples keeps a window's samples for 512 samples (546 cycles) after its last
+sample. With the FFT ready, the fourth lane in a round waits at most 3 x 128 =
+384 cycles, so 162 cycles of FFT stall are absorbed before a window overruns.
+
+Search timing
+~~~~~~~~~~~~~
+
+The correlation of a symbol that starts at ``m0`` ends with sample
+``m0 + 510 + LAGS``. The search finishes within 300 cycles after it, that is
+by about sample ``m0 + 870`` at LAGS = 32. The first data window after the sync
+symbol ends with sample ``m0 + 544 + w + 511`` (at least ``m0 + 1,062``), so its
+start is known before it is complete.
+
+Size
+----
+
+The lane's size follows ``LAGS``: the correlator has one accumulator per lag
+and the search one window-sum, running-maximum and start register per prefix.
+The first synthesis sets ``LAGS`` within 24 to 40 so that a lane comes nearest
+18,000 cells. The figures of that synthesis are in the README, with the run
+that produced them.
+
+Clocks
+------
+
+clk_core enters at the middle of the west edge. A planned trunk climbs the west
+channel to the channel between the lanes and the top region, runs east to the
+middle of the die and branches as an H to the four lane columns. Each leaf
+feeds a lane's clk_core pin and the lane's reorder gate. The top's own logic
+hangs on a separate branch, balanced to the same leaf latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - level
+     - site
+     - enable
+   * - lane entry (``u_laneN/u_entry_gate``)
+     - lane
+     - within 30 um of the lane's clk_core pin
+     - ``cfg_lane_en`` from ``pkt_decoder``
+   * - correlator and search (``u_laneN/u_corr_gate``)
+     - lane
+     - beside the entry gate, fed from the same pin
+     - correlator clock enable of ``lane_framer`` and ``cfg_lane_en``
+   * - reorder banks (``u_reorderN/u_gate``)
+     - top
+     - beside the lane's bank pair
+     - the reorder's own bank-activity register
+
+Each gate is an ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable. The plan
+for the trunk (its route, buffer and gate sites and the planned arrival at each
+gate, about 2.5 ns with a spread of at most 0.25 ns) is written by the top's
+floorplan script, and the clock report lists the built arrival beside it.
+
+Enable budget
+~~~~~~~~~~~~~
+
+Every enable is launched by a register at the leaf latency (at most 5.1 ns)
+and captured by a gate clocked at about 2.5 ns, one period later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - capture edge at the gate, ``7.5 + 2.5``
+     - 10.0
+   * - launch at the leaf
+     - -5.1
+   * - clock-to-output
+     - -0.4
+   * - setup uncertainty
+     - -0.225
+   * - gate setup
+     - -0.25
+   * - 5% OCV on both clock paths, about
+     - -0.2
+   * - left for the enable's logic and wire
+     - 3.8
+
+No register is clocked ahead of a gate, since its latency of about 2.5 ns
+would break the skew target of 0.6 ns over all registers.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion
+     - skew
+     - other
+   * - clk_core
+     - at most 5.1 ns, both modes
+     - at most 0.6 ns, both modes
+     - trunk arrival spread at the gates at most 0.25 ns; built arrival within 10% of plan at every gate
+   * - clk_smp
+     - at most 4.6 ns
+     - at most 0.5 ns
+     -
+
+clk_smp enters at the middle of the south edge and is balanced as an H along
+the south channel to the four lanes' clk_smp pins. Only capture and the FIFO
+write side use it.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers. The FFT sits
+beyond the transmitter, so its ports keep only ``7.5 - 4.9 = 2.6`` ns inside
+the block, which is why every FFT port has a register at its pin with no logic
+between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - clock
+     - delay
+     - left inside
+   * - AFE (per lane)
+     - south
+     - clk_smp
+     - 3.6 ns, min 0.3 ns
+     - 4.4 ns
+   * - FFT samples and tones
+     - north
+     - clk_core
+     - 4.9 ns
+     - 2.6 ns
+   * - demapper
+     - east
+     - clk_core
+     - 3.0 ns
+     - 4.5 ns
+   * - packets
+     - east
+     - clk_core
+     - 3.4 ns
+     - 4.1 ns
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle. The four lanes sit in a row along the south
+edge, west to east in lane order, each above its own AFE pins. The top region
+lies under the north edge, with the eight banks in two rows of four, each
+lane's pair in its own column. The upper row is placed R0 and the lower row MX,
+so that both rows' pins face a shared logic channel. The FFT ports cross the
+upper row on Metal5 to their registers in that channel, and ``pkt_decoder`` and
+``tone_merge`` sit at its east end near the east ports.
+
+Inside a lane, the AFE pins, capture, FIFO and delay line are at the south,
+the correlator and search in the middle, and the equalizer, realignment and tap
+store in the north half under the lane's interface pins. The tap store is as
+wide as the lane, so it stands R270 (DEF orientation E) along the lane's east
+edge with its pins on its west face, toward the equalizer.
+
+The first estimate of 22 um2 a cell gives a lane of 18,000 cells and two SRAMs
+about 1.08 mm2 at 52% utilization, and a top region about 1.95 mm2. The
+outline is recomputed from the first synthesis by the floorplan scripts, which
+print the derivation.
+
+Power
+-----
+
+Partitions carry their grid on Metal1 rails, Metal5 straps over the SRAMs and
+TopMetal1 stripes, with supply pins on TopMetal1. The top routes signals up to
+TopMetal1 and carries power on TopMetal2 stripes that join the lanes'
+TopMetal1 pins. The static drop limit of 3% per rail is split as 1.5% in the
+lane and 1.5% at the top, because the drops of the two levels add.
+
+Test
+----
+
+Every register is a scan flop. A chain holds registers of one clock only, at
+most about 1,000 flops, and never ends on a synchronizer's first stage. A lane
+has eight chains (chain 0 on clk_smp, chains 1 to 7 on clk_core), and the top
+logic four. In shift mode ``scan_en`` and ``test_mode`` are 1, the gates pass
+the clock, the reset synchronizers are bypassed and the SRAMs are held idle.
