@@ -1,0 +1,166 @@
+// Demapper beat merge
+
+module tone_merge (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [3:0][25:0] eq_data,
+  input  logic [3:0][7:0]  eq_index,
+  input  logic [3:0][1:0]  eq_flags,
+  input  logic [3:0]       eq_valid,
+  output logic [3:0]       eq_ready,
+
+  input  logic [3:0]       tone_sent,
+  output logic [3:0]       lane_idle,
+
+  output logic [63:0]      dmp_data,
+  output logic             dmp_valid,
+  input  logic             dmp_ready
+);
+
+  logic awake;
+
+  // per-lane pairing
+  logic [3:0]       eq_take;
+  logic [3:0]       held;
+  logic [3:0][25:0] held_data;
+  logic [3:0]       held_epoch;
+  logic [3:0]       held_saturated;
+  logic [3:0]       pair_valid;
+  logic [3:0][63:0] pair_beat;
+  logic [3:0][5:0]  in_lane;
+
+  // beat selection
+  logic [1:0]  last_lane;
+  logic [3:0]  pick;
+  logic [63:0] picked_beat;
+  logic        picked_valid;
+
+  // output stage
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic        output_advance;
+
+  // hold every ready low until the first cycle out of reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awake <= 1'b0;
+    end else begin
+      awake <= 1'b1;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+
+    // An even tone waits for its odd partner, and an odd tone needs the pair
+    // register, so a lane stalls only when both are full.
+    assign eq_ready[lane] = awake & ~(held[lane] & pair_valid[lane]);
+    assign eq_take[lane] = eq_valid[lane] & eq_ready[lane];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held[lane] <= 1'b0;
+        pair_valid[lane] <= 1'b0;
+      end else begin
+        if (eq_take[lane] && !eq_index[lane][0]) begin
+          held[lane] <= 1'b1;
+        end else if (eq_take[lane]) begin
+          held[lane] <= 1'b0;
+        end
+        if (eq_take[lane] && eq_index[lane][0]) begin
+          pair_valid[lane] <= 1'b1;
+        end else if (pick[lane]) begin
+          pair_valid[lane] <= 1'b0;
+        end
+      end
+    end
+
+    // pack tone 2p, tone 2p+1 and the tag
+    always_ff @(posedge clk) begin
+      if (eq_take[lane] && !eq_index[lane][0]) begin
+        held_data[lane] <= eq_data[lane];
+        held_epoch[lane] <= eq_flags[lane][0];
+        held_saturated[lane] <= eq_flags[lane][1];
+      end
+      if (eq_take[lane] && eq_index[lane][0]) begin
+        pair_beat[lane][25:0] <= held_data[lane];
+        pair_beat[lane][51:26] <= eq_data[lane];
+        pair_beat[lane][52] <= held_epoch[lane];
+        pair_beat[lane][53] <= held_saturated[lane] | eq_flags[lane][1];
+        pair_beat[lane][54] <= eq_index[lane][7:1] == 7'd0;
+        pair_beat[lane][61:55] <= eq_index[lane][7:1];
+        pair_beat[lane][63:62] <= 2'(lane);
+      end
+    end
+
+    // count tones inside the lane's equalizer
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_lane[lane] <= '0;
+      end else begin
+        in_lane[lane] <= in_lane[lane] + {5'd0, tone_sent[lane]} - {5'd0, eq_take[lane]};
+      end
+    end
+
+    assign lane_idle[lane] = (in_lane[lane] == 6'd0) & ~held[lane] & ~pair_valid[lane];
+
+  end
+
+  // take pairs round robin, starting after the last lane served
+  always_comb begin
+    logic [1:0] lane;
+    pick = '0;
+    for (int step = 1; step <= 4; step++) begin
+      lane = last_lane + 2'(step);
+      if (pick == '0 && pair_valid[lane] && !skid_valid) begin
+        pick[lane] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    picked_beat = '0;
+    for (int i = 0; i < 4; i++) begin
+      picked_beat = picked_beat | (pair_beat[i] & {64{pick[i]}});
+    end
+  end
+
+  assign picked_valid = pick != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_lane <= 2'd3;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (pick[i]) begin
+          last_lane <= 2'(i);
+        end
+      end
+    end
+  end
+
+  // drive the demapper port through an output and a skid register
+  assign output_advance = dmp_ready | ~dmp_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dmp_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (output_advance) begin
+        dmp_valid <= skid_valid | picked_valid;
+      end
+      skid_valid <= ~output_advance & (skid_valid | picked_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_advance) begin
+      dmp_data <= skid_valid ? skid_data : picked_beat;
+    end
+    if (!output_advance && picked_valid) begin
+      skid_data <= picked_beat;
+    end
+  end
+
+endmodule
