@@ -347,14 +347,20 @@ module pkt_decoder (
 
   // serve waiting lanes round robin
   always_comb begin
-    logic [1:0] lane;
-    status_pick = '0;
+    logic [3:0][1:0] distance;
+    for (int i = 0; i < 4; i++) begin
+      distance[i] = 2'(i) - status_last - 2'd1;
+    end
     status_pick_lane = '0;
-    for (int step = 1; step <= 4; step++) begin
-      lane = status_last + 2'(step);
-      if (status_pick == '0 && status_pending[lane]) begin
-        status_pick[lane] = 1'b1;
-        status_pick_lane = lane;
+    for (int i = 0; i < 4; i++) begin
+      status_pick[i] = status_pending[i];
+      for (int j = 0; j < 4; j++) begin
+        if (status_pending[j] && distance[j] < distance[i]) begin
+          status_pick[i] = 1'b0;
+        end
+      end
+      if (status_pick[i]) begin
+        status_pick_lane = 2'(i);
       end
     end
   end

@@ -108,12 +108,16 @@ module tone_merge (
 
   // take pairs round robin, starting after the last lane served
   always_comb begin
-    logic [1:0] lane;
-    pick = '0;
-    for (int step = 1; step <= 4; step++) begin
-      lane = last_lane + 2'(step);
-      if (pick == '0 && pair_valid[lane] && !skid_valid) begin
-        pick[lane] = 1'b1;
+    logic [3:0][1:0] distance;
+    for (int i = 0; i < 4; i++) begin
+      distance[i] = 2'(i) - last_lane - 2'd1;
+    end
+    for (int i = 0; i < 4; i++) begin
+      pick[i] = pair_valid[i] & ~skid_valid;
+      for (int j = 0; j < 4; j++) begin
+        if (pair_valid[j] && distance[j] < distance[i]) begin
+          pick[i] = 1'b0;
+        end
       end
     end
   end
