@@ -499,8 +499,11 @@ FFT arbitration
 The arbiter grants the FFT to one lane for a whole 128-beat window, oldest
 request first; requests that rise in the same cycle are served in lane order.
 A new grant follows the last beat of the window before. The arbiter records the
-lane and the overrun flag of every window in a queue, in send order. The FFT
-returns one 128-beat tone window for each sample window, in the same order.
+lane and the overrun flag of every window in a queue, in send order, at the
+window's last beat. The FFT returns one 128-beat tone window for each sample
+window, in the same order, and never returns a window's first tone before it
+has taken that window's last sample. A lane's second waiting window counts as
+a new request from the cycle after its granted window ends.
 
 Reorder
 ^^^^^^^
@@ -596,6 +599,11 @@ rotation; 0x04 lane disabled or in reset. An access to a lane whose
 ``LANE_EN`` bit is low, whose disable is in progress, or whose ``cfg_alive`` is
 low is answered by the top with error 0x04.
 
+The block takes the next request only after the last word of the response
+has left ``pkt_out``. A status packet has the header
+``{0xC, lane, 0, 9'b0, 8'h00, epoch}``, and a response's bits 7:0 are 0
+unless it is an error.
+
 A status packet is sent whenever a lane raises ``cfg_event``. If a lane's
 status packet is still waiting when it raises another event, the waiting one is
 replaced with the new status word. Status packets go out between packets only,
@@ -638,7 +646,8 @@ grant to the lane after its current window; tones of the lane's windows that
 have not started to return from the FFT are dropped; a symbol whose tones have
 started to return is delivered whole through the equalizer and ``dmp_``. Only
 then is the lane's clock stopped and its reset asserted, and ``LANE_STATE``
-bit L falls. Setting the bit again restarts the lane from reset.
+bit L falls. Setting the bit again restarts the lane from reset, once a stop in
+progress has finished and ``cfg_alive`` has been seen low.
 
 Lane registers
 ^^^^^^^^^^^^^^
