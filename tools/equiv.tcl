@@ -1,0 +1,84 @@
+# Equivalence of a netlist with the RTL
+
+# Take level, netlist, synthesis stages, work folder, threads and sources
+lassign $argv level netlist stages work threads
+set netlist [file normalize $netlist]
+set stages [file normalize $stages]
+set rtl_files [lmap file [lrange $argv 5 end] {file normalize $file}]
+
+set kit [file join $env(PDK_ROOT) ihp-sg13g2 libs.ref]
+set libraries [list [file join $kit sg13g2_stdcell lib sg13g2_stdcell_slow_1p08V_125C.lib]]
+foreach sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+  lappend libraries [file join $kit sg13g2_sram lib ${sram}_slow_1p08V_125C.lib]
+}
+
+# Work in the real folder with the inputs one level below, as eqcheck wants
+file mkdir $work
+set work [exec realpath $work]
+file delete -force [file join $work in] [file join $work report.json]
+file mkdir [file join $work in]
+puts "equiv: $level, $netlist against the RTL in $work"
+
+# Write the reference without the scan outputs, which the RTL ties low
+set ref_args [list --top $level --remove-port scan_out --findings in/findings.txt -o in/ref.v]
+foreach library $libraries {
+  lappend ref_args --lib $library
+}
+if {$level eq "str_top"} {
+  lappend ref_args --blackbox str_lane
+}
+cd $work
+exec gatesyn ref {*}$ref_args {*}$rtl_files 2>@ stderr
+
+# Copy the netlist with its scan outputs turned into inner wires
+set channel [open $netlist]
+set text [read $channel]
+close $channel
+set head_end [string first ";" $text [string first "module $level" $text]]
+set head [string range $text 0 $head_end]
+regsub -all {,\s*scan_out\M} $head {} head
+regsub -all {\mscan_out\s*,\s*} $head {} head
+set text $head[string range $text [expr {$head_end + 1}] end]
+if {![regsub {\moutput\s+(\[[0-9]+:[0-9]+\]\s+)?scan_out\s*;} $text {wire \1scan_out;} text]} {
+  error "equiv: no scan_out port in $netlist"
+}
+set channel [open in/net.v w]
+puts -nonewline $channel $text
+close $channel
+
+# Copy the stages of synthesis as hints
+if {[file isdirectory $stages]} {
+  file copy -force $stages in/stages
+}
+
+# Write the job
+set job [open job.yaml w]
+puts $job "input_paths:"
+puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
+puts $job "verilog_design1_top: '$level'"
+puts $job "verilog_design2_top: '$level'"
+puts $job "liberty_files: \[[join [lmap library $libraries {string cat ' $library '}] {, }]\]"
+puts $job "mode: replace"
+puts $job "golden_x: free"
+puts $job "coarse_cells: true"
+puts $job "clock: \['clk_core', 'clk_smp'\]"
+puts $job "control_rule: off"
+puts $job "constants: {scan_en: 0}"
+if {[file isdirectory in/stages]} {
+  puts $job "hints: \['in/stages'\]"
+}
+puts $job "threads: $threads"
+puts $job "budget_wall_s: 1800"
+puts $job "report_json: 'report.json'"
+puts $job "log_file: 'eqcheck.log'"
+close $job
+
+# Run the check, which passes only on exit 0
+set status [catch {exec eqcheck --config job.yaml >@ stdout 2>@ stderr} message options]
+if {$status} {
+  set code [lindex [dict get $options -errorcode] end]
+  puts "equiv: FAIL, $level not proved equal (exit $code)"
+  exit 1
+}
+puts "equiv: PASS, $level netlist equals the RTL"

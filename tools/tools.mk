@@ -1,0 +1,15 @@
+# Tool commands
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+# Versions, which every content stamp of a stage takes in
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(PNR_TOOL) --version 2>&1 | head -1; $(EQUIV_TOOL) --version 2>&1 | head -1)
+
+# Synthesize one level: $(call synthesize,LEVEL,OUT_DIR,SDC,RTL_FILES)
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(4) 2>&1 | tee $(2)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# Prove a netlist equal to the RTL: $(call prove_equal,LEVEL,NETLIST,STAGES,WORK_DIR,RTL_FILES)
+prove_equal = tclsh tools/equiv.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5) 2>&1 | tee $(4).log; test $${PIPESTATUS[0]} -eq 0
