@@ -1,0 +1,148 @@
+# Kampot-STR build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+THREADS ?= 4
+
+include tools/tools.mk
+
+# Sources of each level, as its design description lists them
+LANE_DESIGN := designs/str_lane.json
+TOP_DESIGN := designs/str_top.json
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LANE_RTL = $(call design_files,$(LANE_DESIGN))
+TOP_RTL = $(call design_files,$(TOP_DESIGN))
+
+LANE_SDC := constraints/str_lane.func.sdc constraints/str_lane.shift.sdc constraints/str_lane.sdc
+TOP_SDC := constraints/str_top.func.sdc constraints/str_top.shift.sdc constraints/str_top.sdc
+
+# Hand-off files between synthesis, the layout flow and sign-off
+LANE_NETLIST := build/synth/str_lane/str_lane.v
+LANE_STAGES := build/synth/str_lane/stages
+TOP_NETLIST := build/synth/str_top/str_top.v
+TOP_STAGES := build/synth/str_top/stages
+LANE_PLACED_DEF := build/pnr/str_lane/placed.def
+LANE_PLACED_NETLIST := build/pnr/str_lane/placed.v
+LANE_FINAL_DEF := build/pnr/str_lane/final.def
+LANE_GDS := build/pnr/str_lane/final.gds
+LANE_LEF := build/pnr/str_lane/str_lane.lef
+LANE_LIBS := build/pnr/str_lane/str_lane_slow.lib build/pnr/str_lane/str_lane_typ.lib build/pnr/str_lane/str_lane_fast.lib
+TOP_FINAL_DEF := build/pnr/str_top/final.def
+TOP_GDS := build/pnr/str_top/final.gds
+
+# Write a stamp that changes only when the content of its inputs changes, so
+# that a stage is rebuilt for new content and never for a new date
+# $(call content_stamp,FILES,WORDS)
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; echo '$(TOOL_VERSIONS)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Layout flow: placement, clock tree, routing and views of each level
+-include flow/flow.mk
+
+# Synthesis
+.PHONY: synth synth-lane synth-top
+synth: synth-lane synth-top
+synth-lane: $(LANE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+build/synth/str_lane/inputs.sha256: FORCE
+	$(call content_stamp,$(LANE_DESIGN) $(LANE_RTL) $(LANE_SDC) tools/synth.tcl,str_lane $(THREADS))
+
+$(LANE_NETLIST): build/synth/str_lane/inputs.sha256
+	@echo "synth: str_lane"
+	$(call synthesize,str_lane,$(@D),constraints/str_lane.func.sdc,$(LANE_RTL))
+
+build/synth/str_top/inputs.sha256: FORCE
+	$(call content_stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) tools/synth.tcl,str_top $(THREADS))
+
+$(TOP_NETLIST): build/synth/str_top/inputs.sha256
+	@echo "synth: str_top"
+	$(call synthesize,str_top,$(@D),constraints/str_top.func.sdc,$(TOP_RTL))
+
+# Equivalence with the RTL
+.PHONY: equiv-lane equiv-lane-synth equiv-top
+equiv-lane: build/equiv/str_lane.pass
+equiv-lane-synth: build/equiv/str_lane_synth.pass
+equiv-top: build/equiv/str_top.pass
+
+build/equiv/str_lane.sha256: FORCE
+	$(call content_stamp,$(LANE_PLACED_NETLIST) $(LANE_NETLIST) $(LANE_RTL) tools/equiv.tcl,str_lane placed)
+
+build/equiv/str_lane.pass: build/equiv/str_lane.sha256
+	$(call prove_equal,str_lane,$(LANE_PLACED_NETLIST),$(LANE_STAGES),build/equiv/str_lane,$(LANE_RTL))
+	touch $@
+
+build/equiv/str_lane_synth.sha256: FORCE
+	$(call content_stamp,$(LANE_NETLIST) $(LANE_RTL) tools/equiv.tcl,str_lane synth)
+
+build/equiv/str_lane_synth.pass: build/equiv/str_lane_synth.sha256
+	$(call prove_equal,str_lane,$(LANE_NETLIST),$(LANE_STAGES),build/equiv/str_lane_synth,$(LANE_RTL))
+	touch $@
+
+build/equiv/str_top.sha256: FORCE
+	$(call content_stamp,$(TOP_NETLIST) $(TOP_RTL) tools/equiv.tcl,str_top synth)
+
+build/equiv/str_top.pass: build/equiv/str_top.sha256
+	$(call prove_equal,str_top,$(TOP_NETLIST),$(TOP_STAGES),build/equiv/str_top,$(TOP_RTL))
+	touch $@
+
+# Sign-off checks that CI runs at every landing
+.PHONY: check-lane check-top early-lane early-top
+check-lane:
+	signoff run signoff/str_lane.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-str_lane
+
+check-top:
+	signoff run signoff/str_top.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-str_top
+
+early-lane: $(LANE_PLACED_DEF)
+	signoff run signoff/str_lane.toml --early $(LANE_PLACED_DEF) -j $(THREADS) --out build/signoff/early-str_lane
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/str_top.toml --early $(TOP_NETLIST) -j $(THREADS) --out build/signoff/early-str_top
+
+# Every CI step runs, and the run fails if any step failed
+CI_STEPS := check-lane check-top synth-top $(LANE_PLACED_DEF) equiv-lane early-lane early-top check-floorplan
+
+.PHONY: ci
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if ! $(MAKE) --no-print-directory $$step; then failed="$$failed $$step"; echo "ci: $$step FAILED"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	echo "CI PASS: sign-off checks, lane placement, equivalence and early constraints of both levels"
+
+# Full sign-off of both levels from a clean build
+.PHONY: signoff signoff-lane signoff-top signoff-scripts
+signoff:
+	@failed=""; \
+	for step in signoff-lane signoff-top signoff-scripts; do \
+	  echo "signoff: $$step"; \
+	  if ! $(MAKE) --no-print-directory $$step; then failed="$$failed $$step"; echo "signoff: $$step FAILED"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF RUN FAIL:$$failed"; exit 1; fi; \
+	echo "SIGNOFF RUN PASS: both levels and the project's own checks"
+
+signoff-lane: $(LANE_NETLIST) $(LANE_FINAL_DEF) $(LANE_GDS)
+	signoff run signoff/str_lane.toml -j $(THREADS)
+
+signoff-top: $(TOP_NETLIST) $(TOP_FINAL_DEF) $(TOP_GDS) $(LANE_LEF) $(LANE_LIBS)
+	signoff run signoff/str_top.toml -j $(THREADS)
+
+# The project's own sign-off scripts, which other makefiles add to SIGNOFF_SCRIPTS
+signoff-scripts: $(SIGNOFF_SCRIPTS)
+	@test -n "$(SIGNOFF_SCRIPTS)" || { echo "signoff: no own sign-off script is listed in SIGNOFF_SCRIPTS"; exit 1; }
+
+.PHONY: clean
+clean:
+	rm -rf build/synth build/equiv build/signoff

@@ -1,0 +1,90 @@
+# Lane partition: implementation settings
+
+include = "signoff/str_lane.limits.toml"
+design = "designs/str_lane.json"
+
+[files]
+synth = "build/synth/str_lane/str_lane.v"
+def = "build/pnr/str_lane/final.def"
+gds = "build/pnr/str_lane/final.gds"
+
+# modes, the first is the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/str_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/str_lane.shift.sdc"]
+
+# kit SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# port budgets, derived in the plan's section on port budgets
+[[timing.port]]
+name = ["afe_data", "afe_valid"]
+input_ns = [0.3, 3.8]
+
+[[timing.port]]
+name = ["win_request", "win_data", "win_valid", "win_last", "win_overrun"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["win_grant", "win_ready"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["tone_data", "tone_index", "tone_valid"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["tone_ready"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["eq_data", "eq_index", "eq_flags", "eq_valid"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["eq_ready"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["cfg_lane_index", "cfg_lane_en", "cfg_req", "cfg_write", "cfg_tap", "cfg_addr", "cfg_epoch", "cfg_wdata"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["cfg_alive", "cfg_ack", "cfg_error", "cfg_rdata", "cfg_event", "cfg_status"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["scan_in"]
+input_ns = [0.5, 4.0]
+
+[[timing.port]]
+name = ["scan_out"]
+output_ns = [0.0, 4.0]
+
+# drivers and loads: the top's repeaters on both sides of every pin
+[[timing.port]]
+name = ["clk_core", "clk_smp"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[timing]
+max_delay_ns = 7.5
+
+# scan is stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after the first global placement, so the RTL ties scan_out low"
