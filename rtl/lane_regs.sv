@@ -1,0 +1,289 @@
+// Lane registers
+
+module lane_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        cfg_req,
+  input  logic        cfg_write,
+  input  logic        cfg_tap,
+  input  logic [7:0]  cfg_addr,
+  input  logic [7:0]  cfg_epoch,
+  input  logic [63:0] cfg_wdata,
+  output logic        cfg_ack,
+  output logic [7:0]  cfg_error,
+  output logic [63:0] cfg_rdata,
+  output logic        cfg_event,
+  output logic [31:0] cfg_status,
+
+  output logic        ctrl_run,
+  output logic        run_start,
+  output logic [14:0] seed,
+  output logic [3:0]  search_shift,
+  output logic [7:0]  search_threshold,
+  output logic [17:0] lock_threshold,
+  output logic [7:0]  sync_period,
+
+  input  logic [1:0]  timing_state,
+  input  logic [5:0]  timing_p,
+  input  logic [5:0]  timing_s,
+  input  logic [7:0]  timing_w,
+  input  logic        loss_event,
+  input  logic        overrun_event,
+  input  logic        weak_event,
+
+  input  logic        rotate_running,
+  input  logic        status_hold,
+  input  logic        epoch_step,
+  output logic [7:0]  epoch,
+  output logic        host_busy,
+
+  output logic        tap_access,
+  output logic        tap_write,
+  output logic [7:0]  tap_index,
+  output logic [63:0] tap_wdata,
+  input  logic        tap_grant,
+  input  logic        tap_read_valid,
+  input  logic [63:0] tap_read_data
+);
+
+  // register addresses
+  localparam logic [7:0] ADDR_CTRL = 8'h00;
+  localparam logic [7:0] ADDR_SEED = 8'h01;
+  localparam logic [7:0] ADDR_SEARCH = 8'h02;
+  localparam logic [7:0] ADDR_LOCK = 8'h03;
+  localparam logic [7:0] ADDR_SYNC = 8'h04;
+  localparam logic [7:0] ADDR_STATUS = 8'h05;
+  localparam logic [7:0] ADDR_EVENTS = 8'h06;
+  localparam logic [7:0] ADDR_EPOCH = 8'h07;
+
+  // response codes
+  localparam logic [7:0] ERROR_NONE = 8'h00;
+  localparam logic [7:0] ERROR_ADDRESS = 8'h01;
+  localparam logic [7:0] ERROR_STALE = 8'h02;
+  localparam logic [7:0] ERROR_ROTATING = 8'h03;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    DECIDE,
+    TAP_ACCESS,
+    TAP_READ
+  } access_state_t;
+
+  access_state_t state;
+
+  // hold the access until it is answered
+  logic        request_write;
+  logic        request_tap;
+  logic [7:0]  request_addr;
+  logic [7:0]  request_epoch;
+  logic [63:0] request_data;
+
+  always_ff @(posedge clk) begin
+    if (cfg_req && state == IDLE) begin
+      request_write <= cfg_write;
+      request_tap <= cfg_tap;
+      request_addr <= cfg_addr;
+      request_epoch <= cfg_epoch;
+      request_data <= cfg_wdata;
+    end
+  end
+
+  assign tap_access = state == TAP_ACCESS;
+  assign tap_write = request_write;
+  assign tap_index = request_addr;
+  assign tap_wdata = request_data;
+  assign host_busy = (state != IDLE) & request_tap;
+
+  // decode register accesses
+  logic        register_access;
+  logic        register_known;
+  logic        register_writable;
+  logic        register_write;
+  logic [31:0] register_value;
+
+  assign register_access = (state == DECIDE) & ~request_tap;
+  assign register_known = request_addr <= ADDR_EPOCH;
+  assign register_writable = register_known & (request_addr != ADDR_STATUS) & (request_addr != ADDR_EPOCH);
+  assign register_write = register_access & request_write & register_writable;
+
+  logic [2:0]  events;
+
+  always_comb begin
+    case (request_addr)
+      ADDR_CTRL: register_value = {31'd0, ctrl_run};
+      ADDR_SEED: register_value = {17'd0, seed};
+      ADDR_SEARCH: register_value = {16'd0, search_threshold, 4'd0, search_shift};
+      ADDR_LOCK: register_value = {14'd0, lock_threshold};
+      ADDR_SYNC: register_value = {24'd0, sync_period};
+      ADDR_STATUS: register_value = cfg_status;
+      ADDR_EVENTS: register_value = {29'd0, events};
+      ADDR_EPOCH: register_value = {24'd0, epoch};
+      default: register_value = 32'd0;
+    endcase
+  end
+
+  // tap writes are checked against the rotation and the epoch
+  logic tap_write_check;
+  logic tap_rejected;
+  logic [7:0] tap_error;
+
+  assign tap_write_check = (state == DECIDE) & request_tap & request_write;
+  assign tap_rejected = tap_write_check & (rotate_running | (request_epoch != epoch));
+  assign tap_error = rotate_running ? ERROR_ROTATING : ERROR_STALE;
+
+  // access sequence and response
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      cfg_ack <= 1'b0;
+      cfg_error <= ERROR_NONE;
+      cfg_rdata <= 64'd0;
+    end else begin
+      cfg_ack <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (cfg_req) begin
+            state <= DECIDE;
+          end
+        end
+        DECIDE: begin
+          if (!request_tap) begin
+            state <= IDLE;
+            cfg_ack <= 1'b1;
+            cfg_error <= (register_known && (!request_write || register_writable)) ? ERROR_NONE : ERROR_ADDRESS;
+            cfg_rdata <= (register_known && !request_write) ? {32'd0, register_value} : 64'd0;
+          end else if (tap_rejected) begin
+            state <= IDLE;
+            cfg_ack <= 1'b1;
+            cfg_error <= tap_error;
+            cfg_rdata <= 64'd0;
+          end else begin
+            state <= TAP_ACCESS;
+          end
+        end
+        TAP_ACCESS: begin
+          if (tap_grant && request_write) begin
+            state <= IDLE;
+            cfg_ack <= 1'b1;
+            cfg_error <= ERROR_NONE;
+            cfg_rdata <= 64'd0;
+          end else if (tap_grant) begin
+            state <= TAP_READ;
+          end
+        end
+        TAP_READ: begin
+          if (tap_read_valid) begin
+            state <= IDLE;
+            cfg_ack <= 1'b1;
+            cfg_error <= ERROR_NONE;
+            cfg_rdata <= tap_read_data;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // configuration registers
+  logic write_ctrl;
+  logic write_events;
+
+  assign write_ctrl = register_write & (request_addr == ADDR_CTRL);
+  assign write_events = register_write & (request_addr == ADDR_EVENTS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_run <= 1'b0;
+      run_start <= 1'b0;
+      seed <= 15'h0001;
+      search_shift <= 4'h0;
+      search_threshold <= 8'hc0;
+      lock_threshold <= 18'h01000;
+      sync_period <= 8'h10;
+    end else begin
+      run_start <= write_ctrl & request_data[0];
+
+      // A write of 1 in the cycle of a loss of timing restarts timing,
+      // because the host asked for it after the loss.
+      if (write_ctrl) begin
+        ctrl_run <= request_data[0];
+      end else if (loss_event) begin
+        ctrl_run <= 1'b0;
+      end
+
+      if (register_write && request_addr == ADDR_SEED) begin
+        seed <= request_data[14:0];
+      end
+      if (register_write && request_addr == ADDR_SEARCH) begin
+        search_shift <= request_data[3:0];
+        search_threshold <= request_data[15:8];
+      end
+      if (register_write && request_addr == ADDR_LOCK) begin
+        lock_threshold <= request_data[17:0];
+      end
+
+      // Raise a period below 2 to 2, the shortest superframe the framer runs.
+      if (register_write && request_addr == ADDR_SYNC) begin
+        sync_period <= (request_data[7:1] == 7'd0) ? 8'd2 : request_data[7:0];
+      end
+    end
+  end
+
+  // sticky events, a new event wins over a clear in the same cycle
+  logic [2:0] event_set;
+  logic [2:0] event_clear;
+
+  assign event_set = {weak_event, overrun_event, loss_event};
+  assign event_clear = write_events ? request_data[2:0] : 3'b000;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      events <= 3'b000;
+    end else begin
+      events <= (events & ~event_clear) | event_set;
+    end
+  end
+
+  // start epoch, stepped at the first access of each rotation
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch <= 8'd0;
+    end else if (epoch_step) begin
+      epoch <= epoch + 8'd1;
+    end
+  end
+
+  // Status word. P, s and w follow the framer only while locked, and with
+  // the epoch they keep their values while a rotation is pending or running.
+  logic        status_follow;
+  logic [31:0] status_next;
+
+  assign status_follow = ~status_hold & (timing_state == 2'd2);
+
+  always_comb begin
+    status_next = cfg_status;
+    status_next[23:22] = timing_state;
+    if (!status_hold) begin
+      status_next[31:24] = epoch;
+    end
+    if (status_follow) begin
+      status_next[21:16] = timing_p;
+      status_next[15:8] = timing_w;
+      status_next[5:0] = timing_s;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_status <= 32'd0;
+      cfg_event <= 1'b0;
+    end else begin
+      cfg_status <= status_next;
+      cfg_event <= status_next != cfg_status;
+    end
+  end
+
+endmodule
