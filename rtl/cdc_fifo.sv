@@ -119,12 +119,10 @@ module cdc_fifo (
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        storage[i] <= '0;
-      end
-    end else if (wr_accept) begin
+  // Keep the words out of the write reset, because the read side may still
+  // take a valid word in the cycles before it sees that reset.
+  always_ff @(posedge wr_clk) begin
+    if (wr_accept) begin
       storage[wr_binary[2:0]] <= wr_data;
     end
   end
