@@ -1,0 +1,394 @@
+// Delay line and window streamer
+
+module delay_line (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        clear,
+
+  input  logic        word_valid,
+  input  logic [47:0] word_data,
+  input  logic        window_valid,
+  input  logic [9:0]  window_start,
+
+  output logic        win_request,
+  input  logic        win_grant,
+  output logic [47:0] win_data,
+  output logic        win_valid,
+  input  logic        win_ready,
+  output logic        win_last,
+  output logic        win_overrun,
+
+  output logic        buffer_full,
+  output logic        overrun_event,
+  output logic        window_sent
+);
+
+  localparam int BUFFER_DEPTH = 40;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int OUTPUT_DEPTH = 4;
+
+  // Word numbers below are absolute and count modulo 1024, four times the
+  // ring, so that a word in the ring, one overwritten and one still in the
+  // write buffer can be told apart.
+
+  logic [47:0] buffer_word [BUFFER_DEPTH];
+  logic [5:0]  buffer_head;
+  logic [5:0]  buffer_tail;
+  logic [5:0]  buffer_count;
+  logic [5:0]  buffer_count_next;
+  logic        buffer_empty;
+  logic        buffer_at_limit;
+  logic [47:0] buffer_head_word;
+  logic        accept;
+  logic        drop;
+
+  logic [9:0]  write_count;
+  logic [9:0]  sram_count;
+  logic [7:0]  word_base;
+  logic [9:0]  destroyed_word;
+
+  logic        sram_read;
+  logic        sram_write;
+  logic [7:0]  sram_address;
+  logic [47:0] sram_read_data;
+
+  logic        enqueue_a_valid;
+  logic [7:0]  enqueue_a_residue;
+  logic [1:0]  enqueue_a_offset;
+  logic [9:0]  enqueue_a_newest;
+  logic        enqueue_b_valid;
+  logic [9:0]  enqueue_b_first;
+  logic [1:0]  enqueue_b_offset;
+  logic [9:0]  enqueue_b_last;
+
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [9:0]  queue_first [QUEUE_DEPTH];
+  logic [9:0]  queue_last [QUEUE_DEPTH];
+  logic [1:0]  queue_offset [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_overrun;
+  logic [3:0]  queue_count;
+  logic [3:0]  queue_write_index;
+  logic        queue_push;
+  logic        queue_lost;
+  logic        queue_pop;
+  logic [9:0]  head_distance;
+  logic        head_ready;
+
+  logic        grant_taken;
+  logic        active;
+  logic [9:0]  read_word;
+  logic [7:0]  reads_left;
+  logic [1:0]  read_offset;
+  logic        read_primer;
+  logic        active_overrun;
+  logic        credit;
+
+  logic        stage1_valid;
+  logic        stage1_beat;
+  logic        stage1_last;
+  logic        stage1_overrun;
+  logic [1:0]  stage1_offset;
+  logic        stage2_valid;
+  logic        stage2_beat;
+  logic        stage2_last;
+  logic        stage2_overrun;
+  logic [1:0]  stage2_offset;
+  logic [47:0] read_data;
+  logic [35:0] previous_word;
+  logic [47:0] beat_data;
+
+  logic [47:0] output_data [OUTPUT_DEPTH];
+  logic [OUTPUT_DEPTH-1:0] output_last;
+  logic [OUTPUT_DEPTH-1:0] output_overrun;
+  logic [2:0]  output_count;
+  logic [2:0]  output_write_index;
+  logic        output_pop;
+  logic        output_push;
+
+  // write buffer
+  assign accept = word_valid & ~clear & ~buffer_at_limit;
+  assign drop = word_valid & ~clear & buffer_at_limit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < BUFFER_DEPTH; i++) begin
+        buffer_word[i] <= '0;
+      end
+    end else if (accept) begin
+      buffer_word[buffer_tail] <= word_data;
+    end
+  end
+
+  always_comb begin
+    buffer_head_word = '0;
+    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+      if (buffer_head == 6'(i)) begin
+        buffer_head_word = buffer_word[i];
+      end
+    end
+  end
+
+  assign buffer_count_next = buffer_count + {5'd0, accept} - {5'd0, sram_write};
+
+  // keep the empty and full flags in registers, off the path to the SRAM
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_head <= '0;
+      buffer_tail <= '0;
+      buffer_count <= '0;
+      buffer_empty <= 1'b1;
+      buffer_at_limit <= 1'b0;
+      write_count <= '0;
+      sram_count <= '0;
+      word_base <= '0;
+    end else if (clear) begin
+      buffer_head <= '0;
+      buffer_tail <= '0;
+      buffer_count <= '0;
+      buffer_empty <= 1'b1;
+      buffer_at_limit <= 1'b0;
+      write_count <= sram_count;
+      word_base <= sram_count[7:0];
+    end else begin
+      buffer_count <= buffer_count_next;
+      buffer_empty <= (buffer_count_next == 6'd0);
+      buffer_at_limit <= (buffer_count_next == 6'(BUFFER_DEPTH));
+      if (accept) begin
+        write_count <= write_count + 10'd1;
+        buffer_tail <= (buffer_tail == 6'(BUFFER_DEPTH - 1)) ? 6'd0 : buffer_tail + 6'd1;
+      end
+      if (sram_write) begin
+        sram_count <= sram_count + 10'd1;
+        buffer_head <= (buffer_head == 6'(BUFFER_DEPTH - 1)) ? 6'd0 : buffer_head + 6'd1;
+      end
+    end
+  end
+
+  // SRAM port, a cycle without a read goes to a write
+  assign sram_read = active & credit;
+  assign sram_write = ~sram_read & ~buffer_empty & ~clear;
+  assign sram_address = sram_read ? read_word[7:0] : sram_count[7:0];
+  assign destroyed_word = {sram_count[9:8] - 2'd1, sram_count[7:0]};
+
+  sram_1p_256x48 u_sram (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (sram_read | sram_write),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (buffer_head_word),
+    .read_data  (sram_read_data)
+  );
+
+  // Locate a window in absolute words. Its first word is the latest one
+  // accepted with the matching ring address, because the window is announced
+  // within a few words of its last sample.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enqueue_a_valid <= 1'b0;
+      enqueue_a_residue <= '0;
+      enqueue_a_offset <= '0;
+      enqueue_a_newest <= '0;
+      enqueue_b_valid <= 1'b0;
+      enqueue_b_first <= '0;
+      enqueue_b_offset <= '0;
+    end else begin
+      enqueue_a_valid <= window_valid & ~clear;
+      enqueue_a_residue <= word_base + window_start[9:2];
+      enqueue_a_offset <= window_start[1:0];
+      enqueue_a_newest <= write_count - 10'd1;
+      enqueue_b_valid <= enqueue_a_valid & ~clear;
+      enqueue_b_offset <= enqueue_a_offset;
+      enqueue_b_first[7:0] <= enqueue_a_residue;
+      if (enqueue_a_residue > enqueue_a_newest[7:0]) begin
+        enqueue_b_first[9:8] <= enqueue_a_newest[9:8] - 2'd1;
+      end else begin
+        enqueue_b_first[9:8] <= enqueue_a_newest[9:8];
+      end
+    end
+  end
+
+  assign enqueue_b_last = enqueue_b_first + 10'd127 + {9'd0, enqueue_b_offset != 2'd0};
+
+  // window queue, head in entry 0
+  assign grant_taken = win_grant & ~active;
+  assign queue_pop = grant_taken & queue_valid[0];
+  assign queue_push = enqueue_b_valid & ~clear & ((queue_count != 4'(QUEUE_DEPTH)) | queue_pop);
+  assign queue_lost = enqueue_b_valid & ~clear & ~queue_push;
+  assign queue_write_index = queue_count - {3'd0, queue_pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      queue_overrun <= '0;
+      queue_count <= '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue_first[i] <= '0;
+        queue_last[i] <= '0;
+        queue_offset[i] <= '0;
+      end
+    end else if (clear) begin
+      queue_valid <= '0;
+      queue_overrun <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_push & (queue_write_index == 4'(i))) begin
+          queue_valid[i] <= 1'b1;
+          queue_first[i] <= enqueue_b_first;
+          queue_last[i] <= enqueue_b_last;
+          queue_offset[i] <= enqueue_b_offset;
+          queue_overrun[i] <= 1'b0;
+        end else if (queue_pop & (i < QUEUE_DEPTH - 1)) begin
+          queue_valid[i] <= queue_valid[i+1];
+          queue_first[i] <= queue_first[i+1];
+          queue_last[i] <= queue_last[i+1];
+          queue_offset[i] <= queue_offset[i+1];
+          queue_overrun[i] <= queue_overrun[i+1] | (sram_write & (queue_first[i+1] == destroyed_word));
+        end else if (queue_pop) begin
+          queue_valid[i] <= 1'b0;
+          queue_overrun[i] <= 1'b0;
+        end else begin
+          queue_overrun[i] <= queue_overrun[i] | (sram_write & (queue_first[i] == destroyed_word));
+        end
+      end
+    end
+  end
+
+  // request once the head window is wholly in the SRAM
+  assign head_distance = sram_count - 10'd1 - queue_last[0];
+  assign head_ready = queue_valid[0] & ((head_distance < 10'd512) | queue_overrun[0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_request <= 1'b0;
+    end else begin
+      win_request <= head_ready & ~active & ~grant_taken & ~clear;
+    end
+  end
+
+  // Read the granted window, one read more than beats when unaligned. A grant
+  // that finds no window still gets 128 beats, marked as overrun, so that the
+  // FFT never waits.
+  assign credit = ({1'b0, output_count} + {3'd0, stage1_beat} + {3'd0, stage2_beat}) < 4'(OUTPUT_DEPTH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      read_word <= '0;
+      reads_left <= '0;
+      read_offset <= '0;
+      read_primer <= 1'b0;
+      active_overrun <= 1'b0;
+    end else if (grant_taken) begin
+      active <= 1'b1;
+      read_word <= queue_first[0];
+      read_offset <= queue_offset[0];
+      read_primer <= (queue_offset[0] != 2'd0);
+      reads_left <= (queue_offset[0] != 2'd0) ? 8'd128 : 8'd127;
+      active_overrun <= ~queue_valid[0] | queue_overrun[0] | (sram_write & (queue_first[0] == destroyed_word));
+    end else if (sram_read) begin
+      read_word <= read_word + 10'd1;
+      reads_left <= reads_left - 8'd1;
+      read_primer <= 1'b0;
+      if (reads_left == 8'd0) begin
+        active <= 1'b0;
+      end
+    end else if (sram_write & (read_word == destroyed_word)) begin
+      active_overrun <= 1'b1;
+    end
+  end
+
+  // read pipeline, SRAM data registered straight from the macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage1_beat <= 1'b0;
+      stage1_last <= 1'b0;
+      stage1_overrun <= 1'b0;
+      stage1_offset <= '0;
+      stage2_valid <= 1'b0;
+      stage2_beat <= 1'b0;
+      stage2_last <= 1'b0;
+      stage2_overrun <= 1'b0;
+      stage2_offset <= '0;
+      read_data <= '0;
+      previous_word <= '0;
+    end else begin
+      stage1_valid <= sram_read;
+      stage1_beat <= sram_read & ~read_primer;
+      stage1_last <= sram_read & (reads_left == 8'd0);
+      stage1_overrun <= active_overrun;
+      stage1_offset <= read_offset;
+      stage2_valid <= stage1_valid;
+      stage2_beat <= stage1_beat;
+      stage2_last <= stage1_last;
+      stage2_overrun <= stage1_overrun;
+      stage2_offset <= stage1_offset;
+      read_data <= sram_read_data;
+      if (stage2_valid) begin
+        previous_word <= read_data[47:12];
+      end
+    end
+  end
+
+  // realign four samples from two words
+  always_comb begin
+    case (stage2_offset)
+      2'd1: beat_data = {read_data[11:0], previous_word[35:0]};
+      2'd2: beat_data = {read_data[23:0], previous_word[35:12]};
+      2'd3: beat_data = {read_data[35:0], previous_word[35:24]};
+      default: beat_data = read_data;
+    endcase
+  end
+
+  // output buffer, head in entry 0
+  assign output_push = stage2_beat;
+  assign output_pop = win_valid & win_ready;
+  assign output_write_index = output_count - {2'd0, output_pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_count <= '0;
+      output_last <= '0;
+      output_overrun <= '0;
+      for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+        output_data[i] <= '0;
+      end
+    end else begin
+      output_count <= output_count + {2'd0, output_push} - {2'd0, output_pop};
+      for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+        if (output_push & (output_write_index == 3'(i))) begin
+          output_data[i] <= beat_data;
+          output_last[i] <= stage2_last;
+          output_overrun[i] <= stage2_last & stage2_overrun;
+        end else if (output_pop & (i < OUTPUT_DEPTH - 1)) begin
+          output_data[i] <= output_data[i+1];
+          output_last[i] <= output_last[i+1];
+          output_overrun[i] <= output_overrun[i+1];
+        end
+      end
+    end
+  end
+
+  assign win_valid = (output_count != 3'd0);
+  assign win_data = output_data[0];
+  assign win_last = output_last[0];
+  assign win_overrun = output_overrun[0];
+
+  // events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_full <= 1'b0;
+      overrun_event <= 1'b0;
+      window_sent <= 1'b0;
+    end else begin
+      buffer_full <= drop;
+      overrun_event <= (output_pop & output_last[0] & output_overrun[0]) | queue_lost;
+      window_sent <= output_pop & output_last[0] & ~output_overrun[0];
+    end
+  end
+
+endmodule
