@@ -303,6 +303,7 @@ module timing_units_tb;
 
   // sample stream checks
   bit stream_first = 1'b1;
+  bit stream_check = 1'b1;
   int unsigned stream_origin = 0;
   int unsigned first_value = 0;
   logic [1:0] enable_history = '0;
@@ -317,6 +318,7 @@ module timing_units_tb;
     end
     if (run_start) begin
       stream_first = 1'b1;
+      stream_check = 1'b1;
       sample_number = 0;
       words_passed = 0;
       corr_number = 0;
@@ -330,7 +332,7 @@ module timing_units_tb;
           if (afe_index - stream_origin > 64) begin
             fail($sformatf("first sample after start is %0d samples old", afe_index - stream_origin));
           end
-        end else if (sample_data != 12'((first_value + sample_number) % 4096)) begin
+        end else if (stream_check & (sample_data != 12'((first_value + sample_number) % 4096))) begin
           if (stream_errors < 5) begin
             fail($sformatf("sample %0d is %0d, expected %0d", sample_number, sample_data, (first_value + sample_number) % 4096));
           end
@@ -354,7 +356,7 @@ module timing_units_tb;
           end
         end
         for (int i = 0; i < 4; i++) begin
-          if (dl_word_data[12*i +: 12] != 12'((first_value + 4 * words_passed + i) % 4096)) begin
+          if (stream_check & (dl_word_data[12*i +: 12] != 12'((first_value + 4 * words_passed + i) % 4096))) begin
             fail($sformatf("word %0d sample %0d is wrong", words_passed, i));
           end
         end
@@ -807,6 +809,23 @@ module timing_units_tb;
     run_start = 1'b0;
     wait_samples(1200);
     check_positions("start after both resets", 3);
+
+    // FIFO overflow while running
+    $display("timing units: FIFO overflow while running");
+    // The framer may pass a word or two after the gap before the overflow
+    // crosses to it, so the stream is not checked until the next start.
+    loss_before = loss_events;
+    stream_check = 1'b0;
+    force fifo_pop = 1'b0;
+    repeat (100) @(negedge clk_core);
+    release fifo_pop;
+    repeat (20) @(negedge clk_core);
+    if ((loss_events != loss_before + 1) | (timing_state != 2'd0)) begin
+      fail("no loss of timing after a FIFO overflow");
+    end
+    start_run();
+    wait_samples(1200);
+    check_positions("start after the overflow", 3);
 
     // stop by a write of 0, then a clk_smp reset while idle
     $display("timing units: stop, then clk_smp reset while idle");
