@@ -109,79 +109,69 @@ module tone_equalizer (
   assign operand0 = rotate_valid ? rotate_twiddle0 : s2_tone;
   assign operand1 = rotate_valid ? rotate_twiddle1 : s2_previous;
 
-  // product terms: W0r*Yr, W0i*Yi, W0r*Yi, W0i*Yr, then the same for W1 and Yp
-  logic signed [15:0] multiplicand [8];
-  logic signed [15:0] multiplier [8];
+  // parts of the taps and of both operands
+  logic signed [15:0] tap_real [2];
+  logic signed [15:0] tap_imag [2];
+  logic [15:0]        operand_real [2];
+  logic [15:0]        operand_imag [2];
 
-  assign multiplicand[0] = tap_word[15:0];
-  assign multiplicand[1] = tap_word[31:16];
-  assign multiplicand[2] = tap_word[15:0];
-  assign multiplicand[3] = tap_word[31:16];
-  assign multiplicand[4] = tap_word[47:32];
-  assign multiplicand[5] = tap_word[63:48];
-  assign multiplicand[6] = tap_word[47:32];
-  assign multiplicand[7] = tap_word[63:48];
+  assign tap_real[0] = tap_word[15:0];
+  assign tap_imag[0] = tap_word[31:16];
+  assign tap_real[1] = tap_word[47:32];
+  assign tap_imag[1] = tap_word[63:48];
+  assign operand_real[0] = operand0[15:0];
+  assign operand_imag[0] = operand0[31:16];
+  assign operand_real[1] = operand1[15:0];
+  assign operand_imag[1] = operand1[31:16];
 
-  assign multiplier[0] = operand0[15:0];
-  assign multiplier[1] = operand0[31:16];
-  assign multiplier[2] = operand0[31:16];
-  assign multiplier[3] = operand0[15:0];
-  assign multiplier[4] = operand1[15:0];
-  assign multiplier[5] = operand1[31:16];
-  assign multiplier[6] = operand1[31:16];
-  assign multiplier[7] = operand1[15:0];
+  // Split each complex product on the operand's bytes, because a whole
+  // 16x16 product does not fit one period at the slow corner. Each byte's
+  // two products are summed at once, so one carry chain serves both.
+  logic signed [24:0] real_high [2];
+  logic signed [24:0] real_low [2];
+  logic signed [24:0] imag_high [2];
+  logic signed [24:0] imag_low [2];
 
-  // Split each 16x16 product on the multiplier's bytes, because a whole
-  // product does not fit one period at the slow corner.
-  logic signed [23:0] partial_high [8];
-  logic signed [23:0] partial_low [8];
-  logic signed [31:0] high_shifted [8];
-  logic signed [31:0] low_extended [8];
-  logic signed [31:0] product [8];
+  for (genvar term = 0; term < 2; term++) begin : g_term
+    logic signed [7:0] real_upper;
+    logic signed [7:0] imag_upper;
+    logic signed [8:0] real_lower;
+    logic signed [8:0] imag_lower;
 
-  for (genvar term = 0; term < 8; term++) begin : g_term
-    always_ff @(posedge clk) begin
-      partial_high[term] <= multiplicand[term] * $signed(multiplier[term][15:8]);
-      partial_low[term] <= multiplicand[term] * $signed({1'b0, multiplier[term][7:0]});
-    end
-
-    assign high_shifted[term] = {partial_high[term], 8'd0};
-    assign low_extended[term] = 32'(partial_low[term]);
+    assign real_upper = operand_real[term][15:8];
+    assign imag_upper = operand_imag[term][15:8];
+    assign real_lower = {1'b0, operand_real[term][7:0]};
+    assign imag_lower = {1'b0, operand_imag[term][7:0]};
 
     always_ff @(posedge clk) begin
-      product[term] <= high_shifted[term] + low_extended[term];
+      real_high[term] <= tap_real[term] * real_upper - tap_imag[term] * imag_upper;
+      real_low[term] <= tap_real[term] * real_lower - tap_imag[term] * imag_lower;
+      imag_high[term] <= tap_real[term] * imag_upper + tap_imag[term] * real_upper;
+      imag_low[term] <= tap_real[term] * imag_lower + tap_imag[term] * real_lower;
     end
   end
 
   // carry the item kind and tags along the arithmetic
   logic       s3_tone;
   logic       s4_tone;
-  logic       s5_tone;
   logic       s3_rotate;
   logic       s4_rotate;
-  logic       s5_rotate;
   logic [7:0] s3_index;
   logic [7:0] s4_index;
-  logic [7:0] s5_index;
   logic       s3_epoch;
   logic       s4_epoch;
-  logic       s5_epoch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_tone <= 1'b0;
       s4_tone <= 1'b0;
-      s5_tone <= 1'b0;
       s3_rotate <= 1'b0;
       s4_rotate <= 1'b0;
-      s5_rotate <= 1'b0;
     end else begin
       s3_tone <= s2_valid;
       s4_tone <= s3_tone;
-      s5_tone <= s4_tone;
       s3_rotate <= rotate_valid;
       s4_rotate <= s3_rotate;
-      s5_rotate <= s4_rotate;
     end
   end
 
@@ -190,24 +180,34 @@ module tone_equalizer (
     s3_epoch <= s2_epoch;
     s4_index <= s3_index;
     s4_epoch <= s3_epoch;
-    s5_index <= s4_index;
-    s5_epoch <= s4_epoch;
   end
 
-  // Add the pairs of each complex product. The rounding constant goes in
+  // Join the bytes of each complex product. The rounding constant goes in
   // here: 2^17 once for a tone, 2^14 into each part of a rotated tap.
   logic signed [32:0] round_first;
   logic signed [32:0] round_second;
   logic signed [32:0] pair_sum [4];
 
-  assign round_first = s4_rotate ? 33'sd16384 : 33'sd131072;
-  assign round_second = s4_rotate ? 33'sd16384 : 33'sd0;
+  assign round_first = s3_rotate ? 33'sd16384 : 33'sd131072;
+  assign round_second = s3_rotate ? 33'sd16384 : 33'sd0;
+
+  logic signed [32:0] byte_high [4];
+  logic signed [32:0] byte_low [4];
+
+  assign byte_high[0] = 33'(real_high[0]) <<< 8;
+  assign byte_high[1] = 33'(imag_high[0]) <<< 8;
+  assign byte_high[2] = 33'(real_high[1]) <<< 8;
+  assign byte_high[3] = 33'(imag_high[1]) <<< 8;
+  assign byte_low[0] = 33'(real_low[0]);
+  assign byte_low[1] = 33'(imag_low[0]);
+  assign byte_low[2] = 33'(real_low[1]);
+  assign byte_low[3] = 33'(imag_low[1]);
 
   always_ff @(posedge clk) begin
-    pair_sum[0] <= product[0] - product[1] + round_first;
-    pair_sum[1] <= product[2] + product[3] + round_first;
-    pair_sum[2] <= product[4] - product[5] + round_second;
-    pair_sum[3] <= product[6] + product[7] + round_second;
+    pair_sum[0] <= byte_high[0] + byte_low[0] + round_first;
+    pair_sum[1] <= byte_high[1] + byte_low[1] + round_first;
+    pair_sum[2] <= byte_high[2] + byte_low[2] + round_second;
+    pair_sum[3] <= byte_high[3] + byte_low[3] + round_second;
   end
 
   // equalized tone: add both products, shift by 18 and saturate to 13 bits
@@ -247,12 +247,12 @@ module tone_equalizer (
     if (!rst_n) begin
       rotated_valid <= 1'b0;
     end else begin
-      rotated_valid <= s5_rotate;
+      rotated_valid <= s4_rotate;
     end
   end
 
   always_ff @(posedge clk) begin
-    rotated_index <= s5_index;
+    rotated_index <= s4_index;
     rotated_word <= {rotated_part[3], rotated_part[2], rotated_part[1], rotated_part[0]};
   end
 
@@ -264,8 +264,8 @@ module tone_equalizer (
   logic [3:0]  outstanding_next;
 
   always_ff @(posedge clk) begin
-    if (s5_tone) begin
-      queue[write_pointer[2:0]] <= {over_real | over_imag, s5_epoch, s5_index, result_imag, result_real};
+    if (s4_tone) begin
+      queue[write_pointer[2:0]] <= {over_real | over_imag, s4_epoch, s4_index, result_imag, result_real};
     end
   end
 
@@ -274,7 +274,7 @@ module tone_equalizer (
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
     end else begin
-      if (s5_tone) begin
+      if (s4_tone) begin
         write_pointer <= write_pointer + 4'd1;
       end
       if (leave) begin
