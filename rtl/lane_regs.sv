@@ -35,7 +35,7 @@ module lane_regs (
   input  logic        rotate_running,
   input  logic        status_hold,
   input  logic        epoch_step,
-  output logic [7:0]  epoch,
+  output logic        epoch_bit,
   output logic        host_busy,
 
   output logic        tap_access,
@@ -108,6 +108,7 @@ module lane_regs (
   assign register_write = register_access & request_write & register_writable;
 
   logic [2:0]  events;
+  logic [7:0]  epoch;
 
   always_comb begin
     case (request_addr)
@@ -248,6 +249,8 @@ module lane_regs (
   end
 
   // start epoch, stepped at the first access of each rotation
+  assign epoch_bit = epoch[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch <= 8'd0;

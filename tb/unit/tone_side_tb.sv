@@ -56,7 +56,7 @@ module tone_side_tb;
   logic        rotate_running;
   logic        status_hold;
   logic        epoch_step;
-  logic [7:0]  epoch;
+  logic        epoch_bit;
   logic        host_busy;
   logic        host_access;
   logic        host_write;
@@ -112,7 +112,7 @@ module tone_side_tb;
     .rotate_running   (rotate_running),
     .status_hold      (status_hold),
     .epoch_step       (epoch_step),
-    .epoch            (epoch),
+    .epoch_bit        (epoch_bit),
     .host_busy        (host_busy),
     .tap_access       (host_access),
     .tap_write        (host_write),
@@ -181,7 +181,7 @@ module tone_side_tb;
     .eq_flags        (eq_flags),
     .eq_valid        (eq_valid),
     .eq_ready        (eq_ready),
-    .epoch_bit       (epoch[0]),
+    .epoch_bit       (epoch_bit),
     .hold_next       (hold_next),
     .tone_last       (tone_last),
     .tap_read        (tap_read),
