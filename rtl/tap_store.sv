@@ -47,7 +47,7 @@ module tap_store (
       sram_address = rotate_index;
     end else begin
       sram_enable = host_access;
-      sram_write = host_write;
+      sram_write = host_access & host_write;
       sram_address = host_index;
     end
   end
