@@ -451,8 +451,12 @@ still sends all 128 beats, raises ``win_overrun`` with the last beat, and sets
 Realignment and the start epoch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When the window start changes from ``w_old`` to ``w_new`` (``D = w_new - w_old``),
-the lane rotates every tap after the last tone of the last window sent with
+A lock sets the window start without a rotation and without a change of
+epoch, at the first lock and at every lock after a loss of timing. Taps keep
+their values through a loss of timing, so taps that the host writes before it
+sets ``CTRL.run`` apply unchanged at lock, and the host rewrites them for the
+reported ``w`` if needed. While locked, when the window start changes from
+``w_old`` to ``w_new`` (``D = w_new - w_old``), the lane rotates every tap after the last tone of the last window sent with
 ``w_old`` has been equalized and before the first tone of a window sent with
 ``w_new`` is equalized (``tone_ready`` is held low meanwhile). The first access
 of the rotation increments ``EPOCH``. While the rotation runs, every tap write is
@@ -723,7 +727,8 @@ Status word
      - start ``s``
 
 While a rotation is pending or running, the status word keeps its previous
-``P``, ``s``, ``w`` and epoch. ``P``, ``s`` and ``w`` read 0 until the first lock.
+``P``, ``s``, ``w`` and epoch. ``P``, ``s`` and ``w`` read 0 until the first lock, and keep their last values
+after a loss of timing until the next lock.
 
 Requests that meet
 ------------------
