@@ -62,6 +62,14 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Keep the SRAM wrappers as written, so that the macro pins carry the RTL's
+# values also while a macro is idle
+set wrappers [get_cells -quiet -hierarchical {*.u_sram *.u_bank0 *.u_bank1}]
+puts "synth: [llength $wrappers] SRAM wrappers and macros kept"
+if {[llength $wrappers]} {
+  set_dont_touch $wrappers
+}
+
 synthesize -stages [file join $out_dir stages]
 
 # Write the netlist and reports
