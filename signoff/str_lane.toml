@@ -88,3 +88,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement, so the RTL ties scan_out low"
+
+# crossings between clk_smp and clk_core, all inside the sample FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, three stages on the reading side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_alive", "u_fifo.rd_alive", "u_fifo.overflow_toggle"]
+reason = "level flags that carry a reset of one side and an overflow toggle into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage"]
+reason = "FIFO words, read only after the write pointer that covers them has crossed"
+
+# resets: synchronized in functional mode, driven by the tester in shift
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n"]
+modes = ["func"]
+reason = "asserted at once and released through the lane's two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_smp_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the clears and holds them inactive while shifting"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_lane_index"]
+reason = "the lane's number is a constant that the top ties, and no lane unit needs it yet; the port keeps the four placements on one interface"
