@@ -1,0 +1,186 @@
+# Shared flow procedures
+
+source [file join [file dirname [info script]] platform.tcl]
+
+proc flow_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "flow: environment variable $name is not set"
+  }
+  return $::env($name)
+}
+
+# Read technology, cells and macros of one corner
+proc read_libraries {corner} {
+  global platform design
+  read_lef $platform(tech_lef)
+  read_lef $platform(cell_lef)
+  lassign $platform(corner,$corner) cell_lib sram_suffix
+  read_liberty [file join $platform(kit) sg13g2_stdcell lib $cell_lib]
+  foreach macro $design(srams) {
+    read_lef [file join $platform(sram_lef) $macro.lef]
+    read_liberty [file join $platform(sram_lib) ${macro}_$sram_suffix.lib]
+  }
+  foreach {lef lib} $design(blocks) {
+    read_lef $lef
+    read_liberty $lib
+  }
+}
+
+# Load the database of an earlier stage with its constraints
+proc load_stage {name} {
+  global platform
+  read_libraries slow
+  read_db [file join [flow_env FLOW_RESULTS] $name.odb]
+  read_sdc [flow_env FLOW_SDC]
+  source $platform(rc_file)
+}
+
+proc save_stage {name} {
+  set results [flow_env FLOW_RESULTS]
+  write_db [file join $results $name.odb]
+  write_def [file join $results $name.def]
+  puts "flow: saved $name"
+}
+
+proc report_file {name} {
+  set folder [file join [flow_env FLOW_RESULTS] reports]
+  file mkdir $folder
+  return [file join $folder $name]
+}
+
+# Routing tracks on the cells' grid
+proc make_platform_tracks {} {
+  global platform
+  foreach line [split [string trim $platform(tracks)] \n] {
+    lassign $line layer x_pitch y_pitch offset
+    if {$offset eq ""} {
+      set offset 0
+    }
+    make_tracks $layer -x_pitch $x_pitch -y_pitch $y_pitch -x_offset $offset -y_offset $offset
+  }
+}
+
+# Instances whose master matches a pattern
+proc insts_of_master {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Instance names without the escapes of a flattened netlist
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step} {
+  return [expr {round(ceil($value / $step - 1e-9) * $step * 1000) / 1000.0}]
+}
+
+# Area of placeable cells, and of macros and blocks
+proc cell_areas {} {
+  set cells 0.0
+  set macros 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {![$master isFiller]} {
+      set cells [expr {$cells + $area}]
+      incr count
+    }
+  }
+  return [list $cells $macros $count]
+}
+
+# Timing at the slow corner with OCV
+proc report_timing_summary {tag} {
+  global timing
+  set_timing_derate -early [lindex $timing(derate) 0]
+  set_timing_derate -late [lindex $timing(derate) 1]
+  set wns [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  set hold [sta::worst_slack -min]
+  set file [report_file $tag.timing.rpt]
+  set channel [open $file w]
+  puts $channel "setup WNS [format %.3f $wns] ns"
+  puts $channel "setup TNS [format %.3f $tns] ns"
+  puts $channel "hold WNS [format %.3f $hold] ns"
+  close $channel
+  report_checks -path_delay max -group_path_count 20 -format end >> $file
+  report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $file
+  report_checks -path_delay min -digits 3 >> $file
+  puts "flow: $tag setup WNS [format %.3f $wns] TNS [format %.3f $tns] hold WNS [format %.3f $hold] ns"
+  return [list $wns $tns $hold]
+}
+
+# Place a cell on the row and site nearest a point, and fix it there
+proc place_on_row {inst x y {status FIRM}} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > [dbu $x] || [$box xMax] < [dbu $x]} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] - [dbu $y])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "flow: no row near $x $y for [$inst getName]"
+  }
+  set site [$best getSpacing]
+  lassign [$best getOrigin] row_x row_y
+  set column [expr {round(([dbu $x] - $row_x) / double($site))}]
+  $inst setPlacementStatus PLACED
+  $inst setOrient [$best getOrient]
+  $inst setLocation [expr {$row_x + $column * $site}] $row_y
+  $inst setPlacementStatus $status
+}
+
+# Instance of a master pattern whose name fits a pattern
+proc find_inst {master_pattern name_pattern} {
+  set found {}
+  foreach inst [insts_of_master $master_pattern] {
+    if {[string match $name_pattern [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "flow: [llength $found] instances of $master_pattern named $name_pattern, expected one"
+  }
+  return [lindex $found 0]
+}
+
+# Signal ports that match any of the patterns, less those listed
+proc port_names {patterns skip} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[lsearch -exact $skip $name] >= 0 || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}

@@ -1,0 +1,58 @@
+# Lane partition settings
+
+set design(name)   str_lane
+set design(srams)  {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set design(blocks) {}
+set design(threads) 8
+
+# floorplan
+set floorplan(utilization) 0.52
+set floorplan(aspect)      1.6
+set floorplan(channel)     20.0
+set floorplan(core_margin) {3.78 3.78 2.88 2.88}
+set floorplan(halo)        12.0
+set floorplan(top_cells)   9327
+set floorplan(top_srams)   {RM_IHPSG13_2P_256x32_c2_bm_bist 8}
+set floorplan(delay_line)  {RM_IHPSG13_1P_256x48_* MX south-west}
+set floorplan(tap_store)   {RM_IHPSG13_1P_256x64_* R270 north-east}
+
+# pins
+set pins(layer)        Metal4
+set pins(north)        {win_* tone_* eq_* cfg_* scan_in* scan_out* scan_en test_mode rst_core_n}
+set pins(south)        {afe_* rst_smp_n}
+set pins(clock_north)  clk_core
+set pins(clock_south)  clk_smp
+set pins(beside_clock) {cfg_lane_en rst_core_n}
+set pins(edge_keepout) 20.0
+
+# clock entry
+set clocks(entry_gate)   *u_entry_gate*
+set clocks(corr_gate)    *u_corr_gate*
+set clocks(gate_reach)   30.0
+
+# power grid
+set grid(rail_width)     0.44
+set grid(stripe_layer)   TopMetal1
+set grid(stripe_width)   2.2
+set grid(stripe_pitch)   36.0
+set grid(strap_width)    2.0
+set grid(strap_pitch)    15.0
+
+# placement
+set place(density)   0.60
+set place(max_displacement) 100
+
+# scan
+set scan(chains)      {clk_smp 1 clk_core 7}
+set scan(max_length)  1000
+set scan(first_stage) {*.stage\[0\]*}
+set scan(band)        30.0
+set scan(enable_fanout) 8
+
+# routing
+set route(layers) Metal2-Metal5
+set route(top_signal_layer) Metal5
+set route(supply_layer) TopMetal1
+
+# timing
+set timing(derate) {0.95 1.05}

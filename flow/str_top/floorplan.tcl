@@ -1,0 +1,186 @@
+# Top floorplan
+
+source [file join $::env(FLOW_ROOT) lib common.tcl]
+source [file join $::env(FLOW_ROOT) lib outline.tcl]
+source [file join $::env(FLOW_ROOT) lib scan.tcl]
+source [file join $::env(FLOW_ROOT) str_top setup.tcl]
+source [file join $::env(FLOW_ROOT) str_top trunk.tcl]
+set_thread_count $design(threads)
+
+# read the synthesized netlist on the lane's abstract
+read_libraries slow
+read_verilog [flow_env FLOW_NETLIST]
+link_design $design(name)
+read_sdc [flow_env FLOW_SDC]
+source $platform(rc_file)
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# order the lanes and their banks by lane number
+lassign $floorplan(lanes) lane_master lane_pattern
+set lanes {}
+foreach name [lsort -dictionary [lmap inst [insts_of_master $lane_master] {$inst getName}]] {
+  lappend lanes [$block findInst $name]
+}
+set lane_width [microns [[[lindex $lanes 0] getMaster] getWidth]]
+set lane_height [microns [[[lindex $lanes 0] getMaster] getHeight]]
+lassign $floorplan(banks) bank_master bank_pattern
+set banks [insts_of_master $bank_master]
+set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
+
+# size the top region from the top's own cells with their scan growth
+lassign [cell_areas] cell_area block_area cell_count
+set bank_area [expr {[llength $banks] * $bank_width * $bank_height}]
+set scan_growth 0.0
+set register_count 0
+foreach {plain twin} $platform(scan_twin) {
+  set growth [expr {[microns [[$db findMaster $twin] getWidth]] - [microns [[$db findMaster $plain] getWidth]]}]
+  set count [llength [insts_of_master $plain]]
+  set scan_growth [expr {$scan_growth + $count * $growth * $platform(row_height)}]
+  incr register_count $count
+}
+set top_cells [expr {$cell_area + $scan_growth}]
+set top_area [expr {($top_cells + $bank_area) / $floorplan(utilization)}]
+
+# lanes in a row along the south with a channel each side; the die keeps its
+# aspect, and the top region takes the height that is left
+set channel $floorplan(channel)
+set die_width [snap [expr {4 * $lane_width + 5 * $channel}] $platform(site_width)]
+set needed_height [expr {$lane_height + 3 * $channel + $top_area / ($die_width - 2 * $channel)}]
+set die_height [snap [expr {max($die_width / $floorplan(aspect), $needed_height)}] $platform(row_height)]
+set lane_y [snap $channel $platform(row_height)]
+set region_bottom [expr {$lane_y + $lane_height + $channel}]
+set region_top [expr {$die_height - $channel}]
+set region_area [expr {($die_width - 2 * $channel) * ($region_top - $region_bottom)}]
+set region_utilization [expr {($top_cells + $bank_area) / $region_area}]
+
+set derivation [list \
+  "lane abstract             [format %.2f $lane_width] x [format %.2f $lane_height] um" \
+  "top cells                 [format %8d $cell_count] cells  [format %10.0f $cell_area] um2" \
+  "scan growth               [format %8d $register_count] flops  [format %10.0f $scan_growth] um2" \
+  "reorder banks             [format %8d [llength $banks]] banks  [format %10.0f $bank_area] um2" \
+  "top region at [format %.0f%% [expr {100 * $floorplan(utilization)}]]                   [format %10.0f $top_area] um2" \
+  "die width                 4 lanes and 5 channels of $channel um, [format %.2f $die_width] um" \
+  "die height                [format %.2f $die_height] um ([format %.2f $needed_height] um needed), aspect [format %.3f [expr {$die_width / $die_height}]]" \
+  "top region                [format %.2f [expr {$die_width - 2 * $channel}]] x [format %.2f [expr {$region_top - $region_bottom}]] um, [format %.0f $region_area] um2, [format %.1f%% [expr {100 * $region_utilization}]] utilized" \
+]
+set channel_file [open [report_file outline.rpt] w]
+foreach line $derivation {
+  puts "outline: $line"
+  puts $channel_file $line
+}
+close $channel_file
+
+# make the outline and rows
+lassign $floorplan(core_margin) margin_bottom margin_top margin_left margin_right
+initialize_floorplan -site $platform(site) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_left $margin_bottom [expr {$die_width - $margin_right}] [expr {$die_height - $margin_top}]]
+make_platform_tracks
+
+# place the lanes west to east, each above its own AFE pins
+set lane_x {}
+foreach lane $lanes {
+  set x [snap [expr {$channel + [llength $lane_x] * ($lane_width + $channel)}] $platform(site_width)]
+  $lane setOrient R0
+  $lane setLocation [dbu $x] [dbu $lane_y]
+  $lane setPlacementStatus FIRM
+  lappend lane_x $x
+  puts [format "floorplan: %-10s at %.2f %.2f" [plain_name $lane] $x $lane_y]
+}
+
+# put each lane's two banks in its column, facing the logic channel between the rows
+foreach bank $banks {
+  if {![regexp {reorder(\d+)} [plain_name $bank] match index]} {
+    error "floorplan: [plain_name $bank] belongs to no lane"
+  }
+  set centre [expr {[lindex $lane_x $index] + $lane_width / 2}]
+  set x [expr {floor(($centre - $bank_width / 2) / $platform(site_width)) * $platform(site_width)}]
+  if {[string match $floorplan(upper_bank) [plain_name $bank]]} {
+    set y [expr {floor(($region_top - $bank_height) / 0.42) * 0.42}]
+    set orient R0
+  } else {
+    set y [expr {ceil($region_bottom / 0.42) * 0.42}]
+    set orient MX
+  }
+  place_macro -macro_name [$bank getName] -orientation $orient -location [list $x $y]
+  $bank setPlacementStatus FIRM
+  puts [format "floorplan: %-28s %s at %.2f %.2f" [plain_name $bank] $orient $x $y]
+}
+
+# keep rows a little off the lanes, and the banks' halos clear
+cut_rows -halo_width_x $floorplan(block_halo) -halo_width_y $floorplan(block_halo)
+set halo $floorplan(halo)
+foreach bank $banks {
+  set box [$bank getBBox]
+  create_blockage -region [list [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box yMin]] - $halo}] \
+    [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]]
+}
+
+# leave the channels around the lanes to buffers: soft blockages keep the
+# logic out but let the trunk, the trees and repairs in
+set lane_top [expr {$lane_y + $lane_height}]
+create_blockage -soft -region [list 0 0 $die_width $lane_y]
+create_blockage -soft -region [list 0 $lane_top $die_width $region_bottom]
+foreach x [concat 0 [lmap x $lane_x {expr {$x + $lane_width}}]] {
+  set right [expr {min($x + $channel, $die_width)}]
+  if {$right - $x > 1.0} {
+    create_blockage -soft -region [list $x $lane_y $right $lane_top]
+  }
+}
+
+# put the AFE pins under the lanes' own AFE pins
+set vertical $pins(layer_vertical)
+set horizontal $pins(layer_horizontal)
+foreach lane $lanes x $lane_x {
+  regexp {(\d+)$} [plain_name $lane] match index
+  foreach iterm [$lane getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match afe_* $pin]} {
+      continue
+    }
+    set port [string map [list afe_ afe${index}_] $pin]
+    set box [$iterm getBBox]
+    place_pin -pin_name $port -layer $vertical -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] 0] \
+      -force_to_die_boundary
+  }
+}
+
+# fix the clock pins: clk_core mid west, clk_smp mid south
+set clock_y [snap [expr {$die_height / 2}] 0.42]
+set sample_x [snap [expr {$die_width / 2}] $platform(site_width)]
+place_pin -pin_name $pins(clock_west) -layer $horizontal -location [list 0 $clock_y] -force_to_die_boundary
+place_pin -pin_name $pins(clock_south) -layer $vertical -location [list $sample_x 0] -force_to_die_boundary
+foreach name $pins(beside_clock_west) offset {4.2} {
+  place_pin -pin_name $name -layer $horizontal -location [list 0 [expr {$clock_y + $offset}]] -force_to_die_boundary
+}
+foreach name $pins(beside_clock_south) offset {4.8} {
+  place_pin -pin_name $name -layer $vertical -location [list [expr {$sample_x + $offset}] 0] -force_to_die_boundary
+}
+
+# put the remaining pins by side
+set fixed [concat $pins(clock_west) $pins(clock_south) $pins(beside_clock_west) $pins(beside_clock_south)]
+foreach bterm [$block getBTerms] {
+  if {[string match afe* [$bterm getName]]} {
+    lappend fixed [$bterm getName]
+  }
+}
+set keepout $pins(edge_keepout)
+set_io_pin_constraint -pin_names [port_names $pins(north) $fixed] -region top:$keepout-[expr {$die_width - $keepout}]
+set_io_pin_constraint -pin_names [port_names $pins(east) $fixed] -region right:$region_bottom-[expr {$die_height - $keepout}]
+set_io_pin_constraint -pin_names [port_names $pins(west) $fixed] -region left:$keepout-[expr {$die_height - $keepout}]
+place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 2 -min_distance_in_tracks
+
+# plan the clk_core trunk and write its table
+set lower_bank_top [expr {$region_bottom + $bank_height}]
+set channel_row [expr {$lane_top + $floorplan(block_halo) + $platform(row_height) / 2}]
+set plan [build_trunk $lanes $lane_x $channel_row \
+  [expr {$lower_bank_top + $halo + $platform(row_height)}] \
+  [expr {($lower_bank_top + $region_top - $bank_height) / 2}]]
+write_trunk_plan $plan [report_file clock_plan.rst]
+
+# make every register of the top a scan flop before the grid is built
+scan_replace scan_en
+
+save_stage 1_floorplan

@@ -1,0 +1,66 @@
+# Top level settings
+
+set design(name)    str_top
+set design(srams)   {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set design(blocks)  {}
+set design(threads) 8
+if {[info exists ::env(FLOW_LANE)]} {
+  set design(blocks) [list [file join $::env(FLOW_LANE) str_lane.lef] [file join $::env(FLOW_LANE) str_lane_slow.lib]]
+}
+
+# floorplan
+set floorplan(utilization)  0.52
+set floorplan(aspect)       1.6
+set floorplan(channel)      20.0
+set floorplan(core_margin)  {3.78 3.78 2.88 2.88}
+set floorplan(halo)         12.0
+set floorplan(block_halo)   2.0
+set floorplan(lanes)        {str_lane *u_lane*}
+set floorplan(banks)        {RM_IHPSG13_2P_256x32_* *u_reorder*}
+set floorplan(upper_bank)   *u_bank1*
+
+# pins
+set pins(layer_vertical)   Metal4
+set pins(layer_horizontal) Metal3
+set pins(north)            {fft_*}
+set pins(east)             {dmp_* pkt_*}
+set pins(west)             {scan_* test_mode}
+set pins(clock_west)       clk_core
+set pins(clock_south)      clk_smp
+set pins(beside_clock_west)  {rst_core_n}
+set pins(beside_clock_south) {rst_smp_n}
+set pins(edge_keepout)     20.0
+
+# clock trunk
+set trunk(buffer)        sg13g2_buf_4
+set trunk(spacing)       400.0
+set trunk(gate)          *u_reorder*.u_gate*
+set trunk(lane_pin)      clk_core
+
+# power grid
+set grid(rail_width)     0.44
+set grid(stripe_width)   2.2
+set grid(stripe_pitch)   75.6
+set grid(top_width)      5.0
+set grid(top_pitch)      40.0
+set grid(strap_width)    2.0
+set grid(strap_pitch)    15.0
+
+# placement
+set place(density)          0.60
+set place(max_displacement) 100
+
+# scan
+set scan(chains)        {clk_core 4}
+set scan(first_chain)   32
+set scan(max_length)    1000
+set scan(first_stage)   {*.stage\[0\]*}
+set scan(band)          30.0
+set scan(enable_fanout) 8
+
+# routing
+set route(layers)       Metal2-TopMetal1
+set route(supply_layer) TopMetal2
+
+# timing
+set timing(derate) {0.95 1.05}
