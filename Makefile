@@ -48,6 +48,10 @@ FORCE:
 # Layout flow: placement, clock tree, routing and views of each level
 -include flow/flow.mk
 
+# The layout of each level starts from its synthesized netlist
+build/pnr/str_lane/floorplan.key: $(LANE_NETLIST)
+build/pnr/str_top/floorplan.key: $(TOP_NETLIST)
+
 # Synthesis
 .PHONY: synth synth-lane synth-top
 synth: synth-lane synth-top
@@ -55,14 +59,14 @@ synth-lane: $(LANE_NETLIST)
 synth-top: $(TOP_NETLIST)
 
 build/synth/str_lane/inputs.sha256: FORCE
-	$(call content_stamp,$(LANE_DESIGN) $(LANE_RTL) $(LANE_SDC) tools/synth.tcl,str_lane $(THREADS))
+	$(call content_stamp,$(LANE_DESIGN) $(LANE_RTL) $(LANE_SDC) tools/synth.tcl,str_lane)
 
 $(LANE_NETLIST): build/synth/str_lane/inputs.sha256
 	@echo "synth: str_lane"
 	$(call synthesize,str_lane,$(@D),constraints/str_lane.func.sdc,$(LANE_RTL))
 
 build/synth/str_top/inputs.sha256: FORCE
-	$(call content_stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) tools/synth.tcl,str_top $(THREADS))
+	$(call content_stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) tools/synth.tcl,str_top)
 
 $(TOP_NETLIST): build/synth/str_top/inputs.sha256
 	@echo "synth: str_top"
@@ -110,7 +114,7 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/str_top.toml --early $(TOP_NETLIST) -j $(THREADS) --out build/signoff/early-str_top
 
 # Every CI step runs, and the run fails if any step failed
-CI_STEPS := check-lane check-top synth-top $(LANE_PLACED_DEF) equiv-lane early-lane early-top check-floorplan
+CI_STEPS := check-lane check-top synth-lane synth-top $(LANE_PLACED_DEF) equiv-lane early-lane early-top check-floorplan
 
 .PHONY: ci
 ci:
