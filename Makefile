@@ -7,12 +7,16 @@ SHELL := /bin/bash
 
 THREADS ?= 4
 
+# Installed kit and flow platforms
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 
 # Sources of each level, as its design description lists them
 LANE_DESIGN := designs/str_lane.json
 TOP_DESIGN := designs/str_top.json
-design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+design_files = $(shell test -f $(1) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 LANE_RTL = $(call design_files,$(LANE_DESIGN))
 TOP_RTL = $(call design_files,$(TOP_DESIGN))
 
