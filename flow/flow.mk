@@ -46,7 +46,7 @@ endef
 
 # run one stage script: $(call run_stage,BLOCK,STAGE,NETLIST,SDC)
 run_command = FLOW_ROOT=$(FLOW_ROOT) FLOW_RESULTS=$(abspath $(@D)) FLOW_NETLIST=$(abspath $(3)) \
-	FLOW_SDC=$(abspath $(4)) FLOW_LANE=$(abspath $(LANE_OUT)) \
+	FLOW_SDC=$(abspath $(4)) FLOW_LANE=$(abspath $(LANE_OUT)) FLOW_TOP_NETLIST=$(abspath $(STR_TOP_NETLIST)) \
 	$(PNR_RUN) -exit $(FLOW_ROOT)/$(1)/$(2).tcl 2>&1 | tee -a $(@D)/logs/$(2).log
 
 define run_stage
@@ -57,7 +57,7 @@ endef
 
 # lane partition
 $(LANE_OUT)/floorplan.key: FORCE
-	$(call stage_key,str_lane,floorplan,$(STR_LANE_NETLIST) $(STR_LANE_SDC) $(wildcard constraints/str_lane*.sdc))
+	$(call stage_key,str_lane,floorplan,$(STR_LANE_NETLIST) $(STR_LANE_SDC) $(wildcard constraints/str_lane*.sdc) $(wildcard $(STR_TOP_NETLIST)))
 $(LANE_OUT)/pdn.key: $(LANE_OUT)/floorplan.key FORCE
 	$(call stage_key,str_lane,pdn,,$<)
 $(LANE_OUT)/place.key: $(LANE_OUT)/pdn.key FORCE
@@ -80,7 +80,7 @@ $(LANE_OUT)/str_lane.lef: $(LANE_OUT)/abstract.key $(LANE_OUT)/3_place.odb
 
 # top level, on the lane's abstract
 $(TOP_OUT)/floorplan.key: $(LANE_OUT)/str_lane.lef FORCE
-	$(call stage_key,str_top,floorplan,$(STR_TOP_NETLIST) $(STR_TOP_SDC) $(wildcard constraints/str_top*.sdc) $(LANE_OUT)/str_lane.lef $(LANE_OUT)/str_lane_slow.lib $(LANE_OUT)/reports/clock_sites.rpt)
+	$(call stage_key,str_top,floorplan,$(FLOW_ROOT)/str_top/trunk.tcl $(STR_TOP_NETLIST) $(STR_TOP_SDC) $(wildcard constraints/str_top*.sdc) $(LANE_OUT)/str_lane.lef $(LANE_OUT)/str_lane_slow.lib $(LANE_OUT)/reports/clock_sites.rpt)
 $(TOP_OUT)/pdn.key: $(TOP_OUT)/floorplan.key FORCE
 	$(call stage_key,str_top,pdn,,$<)
 $(TOP_OUT)/place.key: $(TOP_OUT)/pdn.key FORCE
@@ -102,14 +102,15 @@ top-floorplan: $(TOP_OUT)/1_floorplan.odb
 top-pdn: $(TOP_OUT)/2_pdn.odb
 top-place: $(TOP_OUT)/3_place.odb
 
-# floorplan and scan targets of the placed levels
+# floorplan and scan targets of the placed levels; both levels are checked
+# before the result is given
 .PHONY: check-floorplan
-check-floorplan: $(LANE_OUT)/3_place.odb
-	FLOW_ROOT=$(FLOW_ROOT) FLOW_RESULTS=$(abspath $(LANE_OUT)) FLOW_BLOCK=str_lane \
-	  $(PNR_RUN) -exit scripts/check_floorplan.tcl 2>&1 | tee $(LANE_OUT)/logs/check_floorplan.log
-	@if [ -f $(TOP_OUT)/3_place.odb ]; then \
-	  FLOW_ROOT=$(FLOW_ROOT) FLOW_RESULTS=$(abspath $(TOP_OUT)) FLOW_BLOCK=str_top FLOW_LANE=$(abspath $(LANE_OUT)) \
-	  $(PNR_RUN) -exit scripts/check_floorplan.tcl 2>&1 | tee $(TOP_OUT)/logs/check_floorplan.log; fi
+check-floorplan: $(LANE_OUT)/3_place.odb $(TOP_OUT)/3_place.odb
+	@status=0; for block in str_lane str_top; do \
+	  FLOW_ROOT=$(FLOW_ROOT) FLOW_RESULTS=$(abspath $(FLOW_BUILD))/$$block FLOW_BLOCK=$$block \
+	  FLOW_LANE=$(abspath $(LANE_OUT)) $(PNR_RUN) -exit scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(FLOW_BUILD)/$$block/logs/check_floorplan.log | grep "^check" || status=1; \
+	done; exit $$status
 
 # pictures of each level's saved stages, and the trunk plan into the documents
 .PHONY: pictures clock-plan

@@ -23,7 +23,7 @@ set target(lane) {
   supply_layer TopMetal1
 }
 set target(top) {
-  north {fft_*}
+  north {fft_* scan_in* scan_out*}
   east {dmp_* pkt_*}
   south {afe* clk_smp rst_smp_n}
   west {clk_core rst_core_n scan_* test_mode}
@@ -201,14 +201,14 @@ foreach bterm [$block getBTerms] {
       "$name on [lsort -unique $layers]"
     continue
   }
-  set wanted ""
+  set wanted {}
   foreach side {north south east west} {
     if {![dict exists $goals $side]} {
       continue
     }
     foreach pattern [dict get $goals $side] {
-      if {$wanted eq "" && [string match $pattern $name]} {
-        set wanted $side
+      if {[string match $pattern $name]} {
+        lappend wanted $side
       }
     }
   }
@@ -223,10 +223,10 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set side [port_side $bterm]
-  if {$side ne $wanted} {
+  if {$side ni $wanted} {
     incr misplaced
     if {$misplaced <= 10} {
-      puts "check: port $name is on the $side edge, planned $wanted"
+      puts "check: port $name is on the $side edge, planned [join $wanted { or }]"
     }
   }
   foreach pin [$bterm getBPins] {
@@ -320,16 +320,17 @@ foreach {plain twin} $platform(scan_twin) {
 }
 result [expr {$plain_registers == 0}] "scan flops" "$plain_registers registers without scan"
 
-# scan pins and ports reached from a net through buffers
+# scan pins and ports reached from a net through buffers and inverters, with
+# the number of inversions on the way
 proc scan_loads {net} {
   set loads {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
+  set pending [list [list $net 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net parity
+    set pending [lrange $pending 1 end]
     foreach bterm [$net getBTerms] {
       if {[string match scan_out* [$bterm getName]]} {
-        lappend loads [list port $bterm]
+        lappend loads [list port $bterm $parity]
       }
     }
     foreach iterm [$net getITerms] {
@@ -337,12 +338,16 @@ proc scan_loads {net} {
         continue
       }
       set inst [$iterm getInst]
+      set master [$inst getMaster]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
-        lappend loads [list pin $iterm]
-      } elseif {[is_buffer $inst]} {
+        lappend loads [list pin $iterm $parity]
+        continue
+      }
+      set inverter [expr {[string match *inv* [$master getName]] && [llength [input_pins $inst]] == 1}]
+      if {[is_buffer $inst] || $inverter} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
+            lappend pending [list [$output getNet] [expr {$parity ^ $inverter}]]
           }
         }
       }
@@ -373,7 +378,11 @@ foreach {clock count} [dict get $goals chains] {
         set end "a fork or an open end after [llength $loads] loads"
         break
       }
-      lassign [lindex $loads 0] kind load
+      lassign [lindex $loads 0] kind load parity
+      if {$parity} {
+        set end "an inverted link"
+        break
+      }
       if {$kind eq "port"} {
         set end [$load getName]
         break

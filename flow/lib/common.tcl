@@ -184,3 +184,34 @@ proc port_names {patterns skip} {
   }
   return $names
 }
+
+# Cells with the logic cones that feed them, back to registers, macros and ports
+proc add_input_cones {insts} {
+  set found [dict create]
+  foreach inst $insts {
+    dict set found [$inst getName] $inst
+  }
+  set pending $insts
+  while {[llength $pending] > 0} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[dict exists $found [$source getName]] || [$master isBlock] || [$master isSequential]} {
+          continue
+        }
+        dict set found [$source getName] $source
+        lappend pending $source
+      }
+    }
+  }
+  return [dict values $found]
+}

@@ -1,13 +1,16 @@
 # Die and partition outline
 
 # Lane width that makes the die the given aspect, with lanes in a row along
-# the south and the top region under the north edge
-proc solve_lane_width {lane_area top_area channel aspect} {
-  set low [expr {sqrt($lane_area) / 4}]
-  set high [expr {sqrt($lane_area) * 4}]
+# the south and the top region under the north edge; the lane's core keeps
+# its area and the margins come on top
+proc solve_lane_width {core_area top_area channel aspect margins} {
+  lassign $margins bottom top left right
+  set low [expr {sqrt($core_area) / 4}]
+  set high [expr {sqrt($core_area) * 4}]
   for {set step 0} {$step < 100} {incr step} {
     set width [expr {($low + $high) / 2}]
-    set die [die_from_lane $width [expr {$lane_area / $width}] $top_area $channel]
+    set height [expr {$core_area / ($width - $left - $right) + $bottom + $top}]
+    set die [die_from_lane $width $height $top_area $channel]
     lassign $die die_width die_height
     if {$die_width > $aspect * $die_height} {
       set high $width

@@ -1,10 +1,13 @@
 # IHP SG13G2 platform
 
 set platform(kit)     [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
-set platform(rc_file) [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
+set platform(folder)  [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+set platform(rc_file) [file join $platform(folder) setRC.tcl]
 
-set platform(tech_lef) [file join $platform(kit) sg13g2_stdcell lef sg13g2_tech.lef]
-set platform(cell_lef) [file join $platform(kit) sg13g2_stdcell lef sg13g2_stdcell.lef]
+# technology and cells as sign-off reads them; its technology LEF names the
+# via rules differently from the kit's
+set platform(tech_lef) [file join $platform(folder) lef sg13g2_tech.lef]
+set platform(cell_lef) [file join $platform(folder) lef sg13g2_stdcell.lef]
 set platform(sram_lef) [file join $platform(kit) sg13g2_sram lef]
 set platform(sram_lib) [file join $platform(kit) sg13g2_sram lib]
 

@@ -382,10 +382,12 @@ proc buffer_scan_enable {port fanout band} {
   puts "scan: $port drives [llength $sinks] loads, under $count buffers in $level levels"
 }
 
+# Buffers, and the delay cells of hold repair
 proc is_buffer {inst} {
   set master [$inst getMaster]
+  set name [$master getName]
   return [expr {[$master isCoreAutoPlaceable] && [llength [input_pins $inst]] == 1
-    && [string match *buf* [$master getName]]}]
+    && ([string match *buf* $name] || [string match *dlygate* $name])}]
 }
 
 proc serpentine_pins {iterms band} {

@@ -29,18 +29,40 @@ foreach {plain twin} $platform(scan_twin) {
 }
 set core_area [expr {($cell_area + $scan_growth + $sram_area) / $floorplan(utilization)}]
 
-# estimate the top region from the top's cell count at the lane's mean cell
-# size and scan growth
+# size the top region from the top's synthesized cells, read from its netlist
+# by master, or from the top's planned cell count at the lane's mean cell size
 lassign $floorplan(top_srams) bank_master bank_count
 read_lef [file join $platform(sram_lef) $bank_master.lef]
 set bank [$db findMaster $bank_master]
 set bank_area [expr {[microns [$bank getWidth]] * [microns [$bank getHeight]]}]
-set mean_cell [expr {($cell_area + $scan_growth) / $cell_count}]
-set top_area [expr {($floorplan(top_cells) * $mean_cell + $bank_count * $bank_area) / $floorplan(utilization)}]
+set top_netlist [expr {[info exists ::env(FLOW_TOP_NETLIST)] ? $::env(FLOW_TOP_NETLIST) : ""}]
+if {[file exists $top_netlist]} {
+  set top_cells 0
+  set top_cell_area 0.0
+  set twins [dict create {*}$platform(scan_twin)]
+  set channel [open $top_netlist]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*(sg13g2_\w+)\s} $line match name] || [set master [$db findMaster $name]] eq "NULL"} {
+      continue
+    }
+    if {[dict exists $twins $name]} {
+      set master [$db findMaster [dict get $twins $name]]
+    }
+    set top_cell_area [expr {$top_cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr top_cells
+  }
+  close $channel
+  set top_source "$top_cells cells of the top's netlist with scan"
+} else {
+  set top_cells $floorplan(top_cells)
+  set top_cell_area [expr {$top_cells * ($cell_area + $scan_growth) / $cell_count}]
+  set top_source "$top_cells planned cells at the lane's mean size"
+}
+set top_area [expr {($top_cell_area + $bank_count * $bank_area) / $floorplan(utilization)}]
 
 # solve the lane width for the die's aspect
 set channel $floorplan(channel)
-set width [solve_lane_width $core_area $top_area $channel $floorplan(aspect)]
+set width [solve_lane_width $core_area $top_area $channel $floorplan(aspect) $floorplan(core_margin)]
 lassign $floorplan(core_margin) margin_bottom margin_top margin_left margin_right
 set core_width [snap [expr {$width - $margin_left - $margin_right}] $platform(site_width)]
 set core_height [snap [expr {$core_area / $core_width}] $platform(row_height)]
@@ -53,7 +75,7 @@ set derivation [list \
   "scan growth               [format %8d $register_count] flops  [format %10.0f $scan_growth] um2" \
   "SRAMs                                    [format %10.0f $sram_area] um2" \
   "core at [format %.0f%% [expr {100 * $floorplan(utilization)}]] utilization               [format %10.0f $core_area] um2" \
-  "top region estimate  $floorplan(top_cells) cells x [format %.1f $mean_cell] um2 + $bank_count banks, at [format %.0f%% [expr {100 * $floorplan(utilization)}]]  [format %.0f $top_area] um2" \
+  "top region           $top_source, [format %.0f $top_cell_area] um2, and $bank_count banks at [format %.0f%% [expr {100 * $floorplan(utilization)}]]: [format %.0f $top_area] um2" \
   "die [format %.2f $floorplan(aspect)]:1 with $channel um channels gives a lane width of [format %.1f $width] um" \
   "lane outline              [format %.2f $die_width] x [format %.2f $die_height] um  ([format %.0f [expr {$die_width * $die_height}]] um2)" \
   "core                      [format %.2f $core_width] x [format %.2f $core_height] um, [format %.1f%% [expr {100 * ($cell_area + $scan_growth + $sram_area) / ($core_width * $core_height)}]] utilized after scan" \

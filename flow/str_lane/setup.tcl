@@ -11,7 +11,7 @@ set floorplan(aspect)      1.6
 set floorplan(channel)     20.0
 set floorplan(core_margin) {3.78 3.78 2.88 2.88}
 set floorplan(halo)        12.0
-set floorplan(top_cells)   9327
+set floorplan(top_cells)   11000
 set floorplan(top_srams)   {RM_IHPSG13_2P_256x32_c2_bm_bist 8}
 set floorplan(delay_line)  {RM_IHPSG13_1P_256x48_* MX south-west}
 set floorplan(tap_store)   {RM_IHPSG13_1P_256x64_* R270 north-east}
@@ -41,6 +41,7 @@ set grid(strap_pitch)    15.0
 # placement
 set place(density)   0.60
 set place(max_displacement) 100
+set place(repair_setup)     1
 
 # scan
 set scan(chains)      {clk_smp 1 clk_core 7}

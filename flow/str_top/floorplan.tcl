@@ -130,6 +130,84 @@ foreach x [concat 0 [lmap x $lane_x {expr {$x + $lane_width}}]] {
   }
 }
 
+# hold the packet decoder and tone merge at the east end of the logic
+# channel, near their ports, and each reorder in its own lane's column.
+# Synthesis keeps only register names, so the logic that feeds a unit's
+# registers joins them by connectivity; logic that feeds two units stays free,
+# or one unit would pull the other's paths across the die.
+set channel_bottom [expr {$region_bottom + $bank_height + $halo}]
+set channel_top [expr {$region_top - $bank_height - $halo}]
+set units [list east_units $floorplan(east_units)]
+foreach lane $lanes {
+  regexp {(\d+)$} [plain_name $lane] match index
+  foreach unit $floorplan(column_units) {
+    lappend units $unit$index [list "$unit$index.*"]
+  }
+}
+set cones [dict create]
+set owners [dict create]
+foreach {name patterns} $units {
+  set registers {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [plain_name $inst]]} {
+        lappend registers $inst
+        break
+      }
+    }
+  }
+  dict set cones $name [add_input_cones $registers]
+  foreach inst [dict get $cones $name] {
+    dict lappend owners [$inst getName] $name
+  }
+}
+
+proc group_area {name} {
+  global cones owners platform
+  set cells {}
+  set area 0.0
+  foreach inst [dict get $cones $name] {
+    set master [$inst getMaster]
+    # the clock gates keep the sites that the trunk plan gives them
+    if {[llength [lsort -unique [dict get $owners [$inst getName]]]] > 1 || [$master isBlock]
+      || [$master getName] eq $platform(clock_gate)} {
+      continue
+    }
+    lappend cells $inst
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return [list $cells $area]
+}
+
+proc make_group {name box} {
+  lassign [group_area $name] cells area
+  lassign $box x0 y0 x1 y1
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %d cells of %s in %.0f to %.0f um, %.0f%% full" [llength $cells] $name $x0 $x1 \
+    [expr {100 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+}
+
+set east_width [expr {[lindex [group_area east_units] 1] / $floorplan(east_density) / ($channel_top - $channel_bottom)}]
+set east_right [expr {$die_width - $channel}]
+set east_left [expr {$east_right - $east_width}]
+make_group east_units [list $east_left $channel_bottom $east_right $channel_top]
+foreach lane $lanes x $lane_x {
+  regexp {(\d+)$} [plain_name $lane] match index
+  set right [expr {min($x + $lane_width, $east_left - $platform(site_width))}]
+  foreach unit $floorplan(column_units) {
+    if {$floorplan(column_regions)} {
+      make_group $unit$index [list $x $channel_bottom $right $channel_top]
+    }
+  }
+}
+
 # put the AFE pins under the lanes' own AFE pins
 set vertical $pins(layer_vertical)
 set horizontal $pins(layer_horizontal)
@@ -166,7 +244,17 @@ foreach bterm [$block getBTerms] {
     lappend fixed [$bterm getName]
   }
 }
+# each lane's scan ports go above its column, next to the lane's own scan pins
 set keepout $pins(edge_keepout)
+foreach lane $lanes x $lane_x {
+  regexp {(\d+)$} [plain_name $lane] match index
+  set names {}
+  for {set chain [expr {8 * $index}]} {$chain < 8 * $index + 8} {incr chain} {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set_io_pin_constraint -pin_names $names -region top:$x-[expr {$x + $lane_width}]
+  lappend fixed {*}$names
+}
 set_io_pin_constraint -pin_names [port_names $pins(north) $fixed] -region top:$keepout-[expr {$die_width - $keepout}]
 set_io_pin_constraint -pin_names [port_names $pins(east) $fixed] -region right:$region_bottom-[expr {$die_height - $keepout}]
 set_io_pin_constraint -pin_names [port_names $pins(west) $fixed] -region left:$keepout-[expr {$die_height - $keepout}]

@@ -23,6 +23,13 @@ buffer_scan_enable scan_en $scan(enable_fanout) $scan(band)
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $place(max_displacement)
+
+# size and buffer the long wires across the die that the repair left weak
+if {$place(repair_setup)} {
+  estimate_parasitics -placement
+  repair_timing -setup
+  detailed_placement -max_displacement $place(max_displacement)
+}
 check_placement -verbose
 report_scan_enable scan_en
 report_design_area

@@ -18,6 +18,10 @@ set floorplan(block_halo)   2.0
 set floorplan(lanes)        {str_lane *u_lane*}
 set floorplan(banks)        {RM_IHPSG13_2P_256x32_* *u_reorder*}
 set floorplan(upper_bank)   *u_bank1*
+set floorplan(east_units)   {u_pkt_decoder.* u_tone_merge.*}
+set floorplan(east_density) 0.70
+set floorplan(column_units) {u_reorder}
+set floorplan(column_regions) 0
 
 # pins
 set pins(layer_vertical)   Metal4
@@ -32,7 +36,7 @@ set pins(beside_clock_south) {rst_smp_n}
 set pins(edge_keepout)     20.0
 
 # clock trunk
-set trunk(buffer)        sg13g2_buf_4
+set trunk(buffer)        sg13g2_buf_8
 set trunk(spacing)       400.0
 set trunk(gate)          *u_reorder*.u_gate*
 set trunk(lane_pin)      clk_core
@@ -49,6 +53,7 @@ set grid(strap_pitch)    15.0
 # placement
 set place(density)          0.60
 set place(max_displacement) 100
+set place(repair_setup)     1
 
 # scan
 set scan(chains)        {clk_core 4}

@@ -1,0 +1,7 @@
+run,level,netlist,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,DRC count,die (um),area,record
+place-1,str_lane,flow stand-in (21296 cells),power grid failed,,,,not routed,not routed,768.00 x 1364.58,51.9% at floorplan,place-1-standing-sram-grid.rst
+place-1,str_lane,flow stand-in (21296 cells),placement,0.430,0.000,-0.660,not routed,not routed,768.00 x 1364.58,552657 um2 (53.6%),place-1-standing-sram-grid.rst
+place-2,str_lane,first synthesis (54090 cells),placement,0.549,0.000,-0.460,not routed,not routed,1024.80 x 2150.82,1173113 um2 (53.8%),place-2-first-synthesis.rst
+place-2,str_top,first synthesis (9352 cells),placement,-0.887,-48.104,-0.457,not routed,not routed,4199.52 x 2668.68,top region 55.3%,place-2-first-synthesis.rst
+place-3,str_lane,first synthesis (54090 cells),placement,0.926,0.000,-0.545,not routed,not routed,1033.44 x 2135.70,1172316 um2 (53.6%),place-3-top-timing.rst
+place-3,str_top,first synthesis (9352 cells),placement,0.466,0.000,-0.501,not routed,not routed,4234.08 x 2649.78,top region 55.0%,place-3-top-timing.rst
