@@ -28,7 +28,6 @@ set pins(edge_keepout) 20.0
 # clock entry
 set clocks(entry_gate)   *u_entry_gate*
 set clocks(corr_gate)    *u_corr_gate*
-set clocks(gate_reach)   30.0
 
 # power grid
 set grid(rail_width)     0.44
@@ -52,7 +51,6 @@ set scan(enable_fanout) 8
 
 # routing
 set route(layers) Metal2-Metal5
-set route(top_signal_layer) Metal5
 set route(supply_layer) TopMetal1
 
 # timing
