@@ -153,20 +153,20 @@ Top-level ports
      - bypasses the reset synchronizers; 0 in functional mode
    * - ``scan_in``
      - in
-     - 36
+     - 44
      -
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 36
+     - 44
      -
      - scan chain outputs
 
 ``bitrev(m)`` reverses the eight bits of ``m``. Beat ``j`` (0 to 127) of a tone
 window therefore holds one tone below 128 and one at or above 128.
 
-Scan chains ``8L`` to ``8L+7`` belong to lane ``L``: chain ``8L`` is clocked by
-clk_smp and the others by clk_core. Chains 32 to 35 belong to the top logic and
+Scan chains ``10L`` to ``10L+9`` belong to lane ``L``: chain ``10L`` is clocked by
+clk_smp and the others by clk_core. Chains 40 to 43 belong to the top logic and
 are clocked by clk_core. The chains are stitched after placement, so until then
 each ``scan_out`` bit is driven low.
 
@@ -197,8 +197,8 @@ The top connects ``cfg_lane_index`` of each instance to a constant.
      - as at the top
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8
-     - chain 0 on clk_smp, chains 1 to 7 on clk_core
+     - 10
+     - chain 0 on clk_smp, chains 1 to 9 on clk_core
    * - ``afe_data``, ``afe_valid``
      - in
      - 12, 1

@@ -299,6 +299,6 @@ Test
 
 Every register is a scan flop. A chain holds registers of one clock only, at
 most about 1,000 flops, and never ends on a synchronizer's first stage. A lane
-has eight chains (chain 0 on clk_smp, chains 1 to 7 on clk_core), and the top
+has ten chains (chain 0 on clk_smp, chains 1 to 9 on clk_core), and the top
 logic four. In shift mode ``scan_en`` and ``test_mode`` are 1, the gates pass
 the clock, the reset synchronizers are bypassed and the SRAMs are held idle.

@@ -1,7 +1,7 @@
 // Receive timing lane
 
 module str_lane #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic        clk_core,
   input  logic        clk_smp,
@@ -10,8 +10,8 @@ module str_lane #(
 
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [7:0]  scan_in,
-  output logic [7:0]  scan_out,
+  input  logic [9:0]  scan_in,
+  output logic [9:0]  scan_out,
 
   input  logic [11:0] afe_data,
   input  logic        afe_valid,
@@ -97,10 +97,10 @@ module str_lane #(
 
   // Chains are stitched after placement, so scan_in drives nothing until
   // then. The lane's number is fixed by the top and no unit uses it.
-  assign scan_out = 8'd0;
+  assign scan_out = 10'd0;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [7:0] scan_unused;
+  logic [9:0] scan_unused;
   logic [1:0] lane_index;
   assign scan_unused = scan_in;
   assign lane_index = cfg_lane_index;

@@ -8,8 +8,8 @@ module str_top (
 
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [35:0] scan_in,
-  output logic [35:0] scan_out,
+  input  logic [43:0] scan_in,
+  output logic [43:0] scan_out,
 
   input  logic [11:0] afe0_data,
   input  logic        afe0_valid,
@@ -46,7 +46,7 @@ module str_top (
   // lane buses
   logic [3:0][11:0] afe_data;
   logic [3:0]       afe_valid;
-  logic [3:0][7:0]  lane_scan_out;
+  logic [3:0][9:0]  lane_scan_out;
 
   logic [3:0]       win_request;
   logic [3:0]       win_grant;
@@ -104,13 +104,13 @@ module str_top (
   assign afe_data = {afe3_data, afe2_data, afe1_data, afe0_data};
   assign afe_valid = {afe3_valid, afe2_valid, afe1_valid, afe0_valid};
 
-  // Chains 32 to 35 are stitched after placement, so until then their inputs
+  // Chains 40 to 43 are stitched after placement, so until then their inputs
   // are left open and their outputs read low.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] top_scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign top_scan_in = scan_in[35:32];
+  assign top_scan_in = scan_in[43:40];
   assign scan_out = {4'd0, lane_scan_out};
 
   // lanes
@@ -121,7 +121,7 @@ module str_top (
     .rst_smp_n      (rst_smp_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[7:0]),
+    .scan_in        (scan_in[9:0]),
     .scan_out       (lane_scan_out[0]),
     .afe_data       (afe_data[0]),
     .afe_valid      (afe_valid[0]),
@@ -164,7 +164,7 @@ module str_top (
     .rst_smp_n      (rst_smp_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[15:8]),
+    .scan_in        (scan_in[19:10]),
     .scan_out       (lane_scan_out[1]),
     .afe_data       (afe_data[1]),
     .afe_valid      (afe_valid[1]),
@@ -207,7 +207,7 @@ module str_top (
     .rst_smp_n      (rst_smp_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[23:16]),
+    .scan_in        (scan_in[29:20]),
     .scan_out       (lane_scan_out[2]),
     .afe_data       (afe_data[2]),
     .afe_valid      (afe_valid[2]),
@@ -250,7 +250,7 @@ module str_top (
     .rst_smp_n      (rst_smp_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[31:24]),
+    .scan_in        (scan_in[39:30]),
     .scan_out       (lane_scan_out[3]),
     .afe_data       (afe_data[3]),
     .afe_valid      (afe_valid[3]),
