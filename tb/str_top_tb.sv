@@ -1,0 +1,1915 @@
+// Top-level testbench
+
+module str_top_tb;
+  import str_model_pkg::*;
+
+  localparam int LANES = 4;
+  localparam int LAGS = 32;
+  localparam real SMP_PERIOD_NS = 8.0;
+  localparam real DRIVE_NS = 1.0;
+  localparam int TONE_SCALE = 16;
+  localparam int FFT_LATENCY = 40;
+  localparam int AMPLITUDE = 700;
+  localparam int DATA_RANGE = 700;
+  localparam int SEARCH_WORD = 32'h0000_C00A;
+  localparam int LOCK_WORD = 20000;
+  localparam int RESPONSE_TIMEOUT = 4000;
+
+  // Run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real core_period_ns = 7.5;
+  real smp_phase_ns = 0.0;
+  real reset_min_ns = 128.0;
+  int period = 8;
+  longint watchdog_cycles = 200000;
+  str_random rng;
+
+  // Clocks, resets and ports
+  logic clk_core = 1'b0;
+  logic clk_smp = 1'b0;
+  logic rst_core_n;
+  logic rst_smp_n;
+  bit clocks_on = 1'b0;
+  bit judging = 1'b0;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  logic [11:0] afe_data[LANES];
+  logic afe_valid[LANES];
+
+  logic [47:0] fft_smp_data;
+  logic fft_smp_valid;
+  logic fft_smp_ready = 1'b0;
+  logic [63:0] fft_tone_data = '0;
+  logic fft_tone_valid = 1'b0;
+  logic fft_tone_ready;
+  logic [63:0] dmp_data;
+  logic dmp_valid;
+  logic dmp_ready = 1'b0;
+  logic [31:0] pkt_in_data = '0;
+  logic pkt_in_valid = 1'b0;
+  logic pkt_in_ready;
+  logic [31:0] pkt_out_data;
+  logic pkt_out_valid;
+  logic pkt_out_ready = 1'b0;
+
+  str_top dut (
+    .clk_core      (clk_core),
+    .clk_smp       (clk_smp),
+    .rst_core_n    (rst_core_n),
+    .rst_smp_n     (rst_smp_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .afe0_data     (afe_data[0]),
+    .afe0_valid    (afe_valid[0]),
+    .afe1_data     (afe_data[1]),
+    .afe1_valid    (afe_valid[1]),
+    .afe2_data     (afe_data[2]),
+    .afe2_valid    (afe_valid[2]),
+    .afe3_data     (afe_data[3]),
+    .afe3_valid    (afe_valid[3]),
+    .fft_smp_data  (fft_smp_data),
+    .fft_smp_valid (fft_smp_valid),
+    .fft_smp_ready (fft_smp_ready),
+    .fft_tone_data (fft_tone_data),
+    .fft_tone_valid(fft_tone_valid),
+    .fft_tone_ready(fft_tone_ready),
+    .dmp_data      (dmp_data),
+    .dmp_valid     (dmp_valid),
+    .dmp_ready     (dmp_ready),
+    .pkt_in_data   (pkt_in_data),
+    .pkt_in_valid  (pkt_in_valid),
+    .pkt_in_ready  (pkt_in_ready),
+    .pkt_out_data  (pkt_out_data),
+    .pkt_out_valid (pkt_out_valid),
+    .pkt_out_ready (pkt_out_ready)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bench records
+
+  class host_request;
+    int id;
+    logic [3:0] op;
+    int lane;
+    bit top;
+    int addr;
+    int epoch;
+    bit done;
+    bit lost;
+    logic [31:0] header;
+    logic [31:0] data[$];
+  endclass
+
+  class expected_window;
+    int lane;
+    int key;
+    longint first;
+    int epoch;
+    logic [63:0] beats[WINDOW_BEATS];
+    int next_pair;
+    bit bad;
+    longint sent_cycle;
+  endclass
+
+  class tone_window;
+    int lane;
+    logic [63:0] beats[WINDOW_BEATS];
+    longint ready_cycle;
+    int next_beat;
+    bit started;
+    expected_window expect_out;
+  endclass
+
+  // ---------------------------------------------------------------------------
+  // Progress and errors
+
+  int errors = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0.1f ns: %s", $realtime, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0.1f ns] %s", $realtime, text);
+  endfunction
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // Outputs are judged once a core reset has met a clock edge
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      judging <= 1'b1;
+
+  // ---------------------------------------------------------------------------
+  // Per-lane state
+
+  str_stream stream[LANES];
+  str_stream ahead[LANES];
+  int ahead_used[LANES];
+  str_signal signal[LANES];
+  str_framer framer[LANES];
+  longint emitted[LANES];
+  longint signal_start[LANES];
+  bit afe_on[LANES];
+  int session[LANES];
+
+  int channel_taps[LANES][$];
+  int channel_delay[LANES];
+  int change_symbol[LANES];
+  int change_delay[LANES];
+
+  int seed_of[LANES];
+  bit lane_open[LANES];
+  bit lane_live[LANES];
+  bit model_frozen[LANES];
+  bit drop_incoming[LANES];
+  realtime close_time[LANES];
+  int next_window[LANES];
+  int syncs_seen[LANES];
+  int windows_taken[LANES];
+  int dropped_expected[LANES];
+
+  str_tap_store tap_versions[LANES][$];
+  int epoch_now[LANES];
+  longint sync_starts[LANES][$];
+  int sync_epochs[LANES][$];
+  logic [31:0] status_log[LANES][$];
+
+  // what a session began with, so that a lane found off the model can be followed from its real lock
+  int start_versions[LANES];
+  int start_expected[LANES];
+  int model_expected[LANES];
+  int start_logged[LANES];
+  int start_epoch[LANES];
+  status_t start_status[LANES];
+
+  logic [31:0] status_expect[LANES][$];
+  logic [31:0] status_mask[LANES][$];
+  longint status_due[LANES][$];
+  int status_next[LANES];
+  logic [31:0] status_unchecked[LANES][$];
+  status_t status_now[LANES];
+  int locked_seen[LANES];
+  int statuses_seen[LANES];
+
+  expected_window dmp_expect[LANES][$];
+  int windows_sent[LANES];
+  int windows_ok[LANES];
+  bit window_ok_by_key[LANES][int];
+  int beats_seen[LANES];
+
+  function automatic void lane_clear(int lane);
+    framer[lane] = null;
+    lane_open[lane] = 0;
+    lane_live[lane] = 0;
+    model_frozen[lane] = 0;
+    drop_incoming[lane] = 0;
+    next_window[lane] = 0;
+    syncs_seen[lane] = 0;
+    windows_taken[lane] = 0;
+    status_now[lane] = '{default: 0};
+    epoch_now[lane] = 0;
+    sync_starts[lane].delete();
+    sync_epochs[lane].delete();
+    tap_versions[lane].delete();
+    status_expect[lane].delete();
+    status_mask[lane].delete();
+    status_due[lane].delete();
+    status_unchecked[lane].delete();
+    status_next[lane] = 0;
+    locked_seen[lane] = 0;
+    dmp_expect[lane].delete();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sample streams
+
+  // Generate one symbol of the lane's signal ahead of the AFE
+  function automatic void generate_symbol(int lane);
+    if (signal[lane].symbols == change_symbol[lane]) begin
+      signal[lane].set_channel(channel_taps[lane], change_delay[lane]);
+      note($sformatf("lane %0d: channel delay %0d -> %0d from symbol %0d", lane,
+                     channel_delay[lane], change_delay[lane], change_symbol[lane]));
+    end
+    signal[lane].next_symbol(ahead[lane]);
+  endfunction
+
+  function automatic void new_signal(int lane);
+    ahead[lane] = new();
+    ahead_used[lane] = 0;
+    signal_start[lane] = emitted[lane];
+    signal[lane] = new(seed_of[lane], period, AMPLITUDE, DATA_RANGE, seed * 977 + lane * 131 + emitted[lane]);
+    signal[lane].set_channel(channel_taps[lane], channel_delay[lane]);
+  endfunction
+
+  initial begin : afe_driver
+    for (int lane = 0; lane < LANES; lane++) begin
+      afe_data[lane] = '0;
+      afe_valid[lane] = 1'b0;
+    end
+    wait (clocks_on);
+    forever begin
+      @(posedge clk_smp);
+      #(DRIVE_NS);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!afe_on[lane]) begin
+          afe_valid[lane] = 1'b0;
+          afe_data[lane] = 12'(rng.next());
+        end else begin
+          // the model sees a sample once it is driven, as the lane does
+          if (ahead_used[lane] >= ahead[lane].size())
+            generate_symbol(lane);
+          afe_data[lane] = 12'(ahead[lane].at(ahead_used[lane]));
+          afe_valid[lane] = 1'b1;
+          ahead_used[lane]++;
+          stream[lane].push(int'($signed(afe_data[lane])));
+          emitted[lane]++;
+          absorb(lane);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Expected statuses, windows and taps from the model
+
+  function automatic void expect_status(int lane, logic [31:0] word, logic [31:0] mask, longint due);
+    status_expect[lane].push_back(word);
+    status_mask[lane].push_back(mask);
+    status_due[lane].push_back(due);
+    recheck_statuses(lane);
+  endfunction
+
+  function automatic bit match_status(int lane, logic [31:0] word);
+    for (int i = status_next[lane]; i < status_expect[lane].size(); i++)
+      if (((word ^ status_expect[lane][i]) & status_mask[lane][i]) == 0) begin
+        status_next[lane] = i + 1;
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  // Statuses of a lane whose timing is not known yet wait here
+  bit status_replay = 0;
+
+  function automatic void recheck_statuses(int lane);
+    logic [31:0] waiting[$];
+    waiting = status_unchecked[lane];
+    status_unchecked[lane].delete();
+    status_replay = 1;
+    foreach (waiting[i])
+      status_arrived(lane, waiting[i]);
+    status_replay = 0;
+  endfunction
+
+  function automatic void status_arrived(int lane, logic [31:0] word);
+    status_t value;
+    value = unpack_status(word);
+    if (!status_replay) begin
+      status_log[lane].push_back(word);
+      note($sformatf("lane %0d: status packet, state %0d P %0d s %0d w %0d epoch %0d (sample %0d)", lane,
+                     value.state, value.prefix, value.start, value.window, value.epoch, emitted[lane]));
+    end
+    if (match_status(lane, word)) begin
+      if (value.state == STATE_LOCKED)
+        locked_seen[lane]++;
+      return;
+    end
+    // judged at the end, because the model may still learn where the lane locked
+    status_unchecked[lane].push_back(word);
+  endfunction
+
+  function automatic str_tap_store taps_for(int lane, int epoch);
+    for (int i = tap_versions[lane].size() - 1; i >= 0; i--)
+      if (tap_versions[lane][i].epoch == epoch)
+        return tap_versions[lane][i];
+    return null;
+  endfunction
+
+  // A lock sets P, s and w as they are, a later change of w rotates the taps
+  function automatic void handle_sync(int lane, sync_t record);
+    status_t value;
+    logic [31:0] word;
+    longint due;
+    int delta;
+    bit lock;
+    if (!record.locked)
+      return;
+    lock = record.state_before == STATE_ACQUIRING;
+    delta = lock ? 0 : record.window - status_now[lane].window;
+    due = record.symbol_start + CORE_SAMPLES + LAGS;
+    if (delta != 0) begin
+      str_tap_store rotated;
+      rotated = new();
+      if (tap_versions[lane].size() > 0)
+        rotated.copy_from(tap_versions[lane][$]);
+      else
+        fail($sformatf("lane %0d: a rotation with no taps written", lane));
+      rotated.realign(delta);
+      epoch_now[lane] = (epoch_now[lane] + 1) % 256;
+      if (rotated.epoch != epoch_now[lane])
+        fail($sformatf("lane %0d: tap epoch %0d against start epoch %0d", lane, rotated.epoch, epoch_now[lane]));
+      tap_versions[lane].push_back(rotated);
+    end
+    sync_starts[lane].push_back(record.symbol_start);
+    sync_epochs[lane].push_back(epoch_now[lane]);
+    value.epoch = epoch_now[lane];
+    value.state = STATE_LOCKED;
+    value.prefix = record.prefix;
+    value.window = record.window;
+    value.start = record.start;
+    word = pack_status(value);
+    if (lock) begin
+      expect_status(lane, word, '1, due);
+      note($sformatf("lane %0d: model locks at sample %0d, P %0d s %0d w %0d epoch %0d peak %0d",
+                     lane, record.symbol_start, record.prefix, record.start, record.window,
+                     epoch_now[lane], record.peak));
+    end else if (word != pack_status(status_now[lane])) begin
+      expect_status(lane, word, '1, due);
+      note($sformatf("lane %0d: model sync at sample %0d gives P %0d s %0d w %0d epoch %0d (delta %0d)",
+                     lane, record.symbol_start, record.prefix, record.start, record.window,
+                     epoch_now[lane], delta));
+    end
+    if (record.peak < LOCK_WORD)
+      fail($sformatf("lane %0d: the test signal gave a weak sync at %0d", lane, record.symbol_start));
+    status_now[lane] = value;
+  endfunction
+
+  // Start epoch of the taps for a data symbol: that of the sync before it
+  function automatic int epoch_of(int lane, longint symbol_start);
+    for (int i = sync_starts[lane].size() - 1; i >= 0; i--)
+      if (sync_starts[lane][i] < symbol_start)
+        return sync_epochs[lane][i];
+    fail($sformatf("lane %0d: no sync before the symbol at sample %0d", lane, symbol_start));
+    return epoch_now[lane];
+  endfunction
+
+  function automatic void absorb(int lane);
+    if (framer[lane] == null || model_frozen[lane])
+      return;
+    while (framer[lane].step(stream[lane]))
+      ;
+    while (syncs_seen[lane] < framer[lane].syncs.size()) begin
+      handle_sync(lane, framer[lane].syncs[syncs_seen[lane]]);
+      syncs_seen[lane]++;
+    end
+  endfunction
+
+  function automatic str_framer new_framer(int lane, longint origin);
+    str_framer model;
+    model = new(LAGS);
+    model.configure(seed_of[lane], SEARCH_WORD & 15, (SEARCH_WORD >> 8) & 255, LOCK_WORD, period);
+    model.epoch = epoch_now[lane];
+    model.window = status_now[lane].window;
+    model.prefix = status_now[lane].prefix;
+    model.start = status_now[lane].start;
+    model.run(origin);
+    return model;
+  endfunction
+
+  // CTRL.run acknowledged with the AFE quiet: sample 0 is the next one driven
+  function automatic void begin_session(int lane);
+    session[lane]++;
+    start_versions[lane] = tap_versions[lane].size();
+    start_expected[lane] = status_expect[lane].size();
+    start_logged[lane] = status_log[lane].size();
+    start_epoch[lane] = epoch_now[lane];
+    start_status[lane] = status_now[lane];
+    locked_seen[lane] = 0;
+    sync_starts[lane].delete();
+    sync_epochs[lane].delete();
+  endfunction
+
+  // Forget what the model said of this session, and follow the lane from the lock that fits first
+  function automatic void restart_model(int lane, longint first);
+    logic [31:0] received[$];
+    while (tap_versions[lane].size() > start_versions[lane])
+      void'(tap_versions[lane].pop_back());
+    while (status_expect[lane].size() > model_expected[lane]) begin
+      void'(status_expect[lane].pop_back());
+      void'(status_mask[lane].pop_back());
+      void'(status_due[lane].pop_back());
+    end
+    if (status_next[lane] > start_expected[lane])
+      status_next[lane] = start_expected[lane];
+    for (int i = start_logged[lane]; i < status_log[lane].size(); i++)
+      received.push_back(status_log[lane][i]);
+    status_unchecked[lane] = received;
+    epoch_now[lane] = start_epoch[lane];
+    status_now[lane] = start_status[lane];
+    sync_starts[lane].delete();
+    sync_epochs[lane].delete();
+    syncs_seen[lane] = 0;
+    next_window[lane] = 0;
+    framer[lane] = null;
+    lane_live[lane] = 1;
+    model_frozen[lane] = 0;
+  endfunction
+
+  function automatic void start_clean(int lane);
+    new_signal(lane);
+    model_expected[lane] = status_expect[lane].size();
+    framer[lane] = new_framer(lane, emitted[lane]);
+    syncs_seen[lane] = 0;
+    next_window[lane] = 0;
+    lane_open[lane] = 1;
+    lane_live[lane] = 0;
+    model_frozen[lane] = 0;
+    drop_incoming[lane] = 0;
+    afe_on[lane] = 1;
+    note($sformatf("lane %0d: timing starts at sample %0d", lane, emitted[lane]));
+  endfunction
+
+  // CTRL.run acknowledged with the AFE running: sample 0 is found from the first window
+  function automatic void start_live(int lane, longint low, longint high);
+    model_expected[lane] = status_expect[lane].size();
+    framer[lane] = null;
+    syncs_seen[lane] = 0;
+    next_window[lane] = 0;
+    lane_open[lane] = 1;
+    lane_live[lane] = 1;
+    model_frozen[lane] = 0;
+    drop_incoming[lane] = 0;
+    note($sformatf("lane %0d: timing restarts near sample %0d to %0d", lane, low, high));
+  endfunction
+
+  // First window of a restarted lane: the lock that puts it at first with the reported w
+  function automatic bit infer_live(int lane, longint first);
+    str_framer found;
+    int count;
+    int reported;
+    reported = -1;
+    for (int i = start_logged[lane]; i < status_log[lane].size() && reported < 0; i++)
+      if (unpack_status(status_log[lane][i]).state == STATE_LOCKED)
+        reported = unpack_status(status_log[lane][i]).window;
+    if (reported < 0) begin
+      fail($sformatf("lane %0d: first window at sample %0d came before any locked status", lane, first));
+      return 0;
+    end
+    count = 0;
+    begin
+      str_framer trial;
+      longint anchor;
+      anchor = first - SYMBOL_SAMPLES - reported;
+      trial = new_framer(lane, anchor);
+      void'(trial.step(stream[lane]));
+      if (trial.state == STATE_LOCKED)
+        void'(trial.step(stream[lane]));
+      if (trial.windows.size() > 0 && trial.windows[0].first == first) begin
+        found = trial;
+        count++;
+      end
+    end
+    if (count != 1) begin
+      fail($sformatf("lane %0d: no lock with the reported w %0d puts the first window at sample %0d", lane,
+                     reported, first));
+      return 0;
+    end
+    framer[lane] = found;
+    note($sformatf("lane %0d: restarted timing locked at sample %0d", lane, found.syncs[0].symbol_start));
+    absorb(lane);
+    recheck_statuses(lane);
+    return 1;
+  endfunction
+
+  // Demapper beats of one window, from its samples and the taps of its epoch
+  function automatic expected_window expect_window(int lane, int index, longint first, int epoch,
+                                                   output cplx_t tones[TONES]);
+    expected_window item;
+    str_tap_store taps;
+    item = new();
+    item.lane = lane;
+    item.key = session[lane] * 65536 + index;
+    item.first = first;
+    item.epoch = epoch;
+    item.next_pair = 0;
+    item.bad = 0;
+    for (int k = 0; k < TONES; k++) begin
+      tones[k].re = stream[lane].at(first + 2 * k) * TONE_SCALE;
+      tones[k].im = stream[lane].at(first + 2 * k + 1) * TONE_SCALE;
+    end
+    taps = taps_for(lane, epoch);
+    if (taps == null) begin
+      fail($sformatf("lane %0d: no taps known for epoch %0d", lane, epoch));
+      taps = new();
+    end
+    for (int p = 0; p < WINDOW_BEATS; p++) begin
+      dmp_beat_t beat;
+      cplx_t zero;
+      cplx_t even;
+      cplx_t odd;
+      bit clip_even;
+      bit clip_odd;
+      zero = '{0, 0};
+      even = taps.tone(2 * p, tones[2 * p], p == 0 ? zero : tones[2 * p - 1], clip_even);
+      odd = taps.tone(2 * p + 1, tones[2 * p + 1], tones[2 * p], clip_odd);
+      beat.tone_even = pack_cplx13(even);
+      beat.tone_odd = pack_cplx13(odd);
+      beat.epoch_bit = epoch[0];
+      beat.saturated = clip_even | clip_odd;
+      beat.first_pair = p == 0;
+      beat.pair = p;
+      beat.lane = lane;
+      item.beats[p] = pack_dmp_beat(beat);
+    end
+    return item;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // FFT stand-in: sample windows in, tone windows out
+
+  int fft_drop_per_mille = 0;
+  int tone_gap_per_mille = 0;
+  int smp_beat = 0;
+  int burst_lane = -1;
+  longint burst_first = 0;
+  realtime burst_seen = 0;
+  bit burst_checked = 0;
+  bit last_dropped = 0;
+  int hold_lane = -1;
+  int hold_beat = -1;
+  bit hold_active = 0;
+  bit hold_release = 0;
+  int windows_total = 0;
+  int smp_beats_total = 0;
+
+  tone_window tone_queue[$];
+  bit tone_pause = 0;
+  int tone_pause_lane = -1;
+  int tone_pause_beat = -1;
+  bit tone_paused = 0;
+  bit tone_presenting = 0;
+
+  // Lane and stream index of a window from its first beat
+  function automatic void identify(logic [47:0] beat);
+    int count;
+    count = 0;
+    burst_lane = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint guess;
+      if (framer[lane] != null && next_window[lane] < framer[lane].windows.size()) begin
+        guess = framer[lane].windows[next_window[lane]].first;
+        if (stream[lane].beat(guess) == beat) begin
+          burst_lane = lane;
+          burst_first = guess;
+          return;
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint low;
+      low = emitted[lane] - 2200;
+      for (longint first = emitted[lane] - 4; first >= low && first >= 0; first--)
+        if (stream[lane].beat(first) == beat) begin
+          count++;
+          burst_lane = lane;
+          burst_first = first;
+          break;
+        end
+    end
+    if (count != 1) begin
+      fail($sformatf("window with first beat %012h matches %0d lanes' recent samples", beat, count));
+      burst_lane = -1;
+    end
+  endfunction
+
+  // A whole window has reached the FFT
+  function automatic void window_done();
+    int lane;
+    int index;
+    int epoch;
+    cplx_t tones[TONES];
+    tone_window item;
+    expected_window outcome;
+    lane = burst_lane;
+    windows_total++;
+    if (lane < 0)
+      return;
+    if (!lane_open[lane] && burst_seen > close_time[lane]) begin
+      fail($sformatf("lane %0d: window at sample %0d sent after its lane stopped", lane, burst_first));
+    end
+    index = -1;
+    epoch = 0;
+    if (framer[lane] == null && lane_live[lane]) begin
+      if (!infer_live(lane, burst_first))
+        return;
+    end
+    if (framer[lane] == null) begin
+      fail($sformatf("lane %0d: window at sample %0d with no timing", lane, burst_first));
+      return;
+    end
+    absorb(lane);
+    if (next_window[lane] >= framer[lane].windows.size()) begin
+      fail($sformatf("lane %0d: window at sample %0d ahead of the model", lane, burst_first));
+      return;
+    end
+    if (next_window[lane] == 0 && framer[lane].windows[0].first != burst_first) begin
+      fail($sformatf("lane %0d: first window after lock at sample %0d, the model locks at %0d and sends it at %0d",
+                     lane, burst_first, framer[lane].windows[0].symbol_start - SYMBOL_SAMPLES, framer[lane].windows[0].first));
+      restart_model(lane, burst_first);
+      if (!infer_live(lane, burst_first))
+        return;
+    end
+    if (framer[lane].windows[next_window[lane]].first != burst_first) begin
+      int skipped;
+      skipped = -1;
+      for (int i = next_window[lane]; i < framer[lane].windows.size(); i++)
+        if (framer[lane].windows[i].first == burst_first)
+          skipped = i;
+      fail($sformatf("lane %0d: window at sample %0d, expected window %0d at %0d", lane, burst_first,
+                     next_window[lane], framer[lane].windows[next_window[lane]].first));
+      if (skipped < 0)
+        return;
+      next_window[lane] = skipped;
+    end
+    index = framer[lane].windows[next_window[lane]].index;
+    epoch = epoch_of(lane, framer[lane].windows[next_window[lane]].symbol_start);
+    next_window[lane]++;
+    windows_sent[lane]++;
+    outcome = expect_window(lane, index, burst_first, epoch, tones);
+    outcome.sent_cycle = cycle;
+    item = new();
+    item.lane = lane;
+    item.ready_cycle = cycle + FFT_LATENCY;
+    item.next_beat = 0;
+    item.started = 0;
+    for (int j = 0; j < WINDOW_BEATS; j++)
+      item.beats[j] = fft_tone_beat(tones, j);
+    if (drop_incoming[lane]) begin
+      item.expect_out = null;
+      dropped_expected[lane]++;
+      note($sformatf("lane %0d: window at sample %0d completes after the disable, its tones are dropped",
+                     lane, burst_first));
+    end else begin
+      item.expect_out = outcome;
+      dmp_expect[lane].push_back(outcome);
+    end
+    tone_queue.push_back(item);
+  endfunction
+
+  // Tones of the lane that have not started back are to be dropped from now on
+  function automatic void drop_unstarted(int lane);
+    foreach (tone_queue[i])
+      if (tone_queue[i].lane == lane && !tone_queue[i].started && tone_queue[i].expect_out != null) begin
+        expected_window gone;
+        gone = tone_queue[i].expect_out;
+        tone_queue[i].expect_out = null;
+        dropped_expected[lane]++;
+        for (int k = 0; k < dmp_expect[lane].size(); k++)
+          if (dmp_expect[lane][k] == gone) begin
+            dmp_expect[lane].delete(k);
+            break;
+          end
+      end
+    drop_incoming[lane] = 1;
+  endfunction
+
+  function automatic void fft_reset();
+    smp_beat = 0;
+    burst_lane = -1;
+    burst_checked = 0;
+    tone_queue.delete();
+    tone_presenting = 0;
+    hold_active = 0;
+  endfunction
+
+  // sample side
+  initial begin : fft_samples
+    wait (clocks_on);
+    forever begin
+      @(posedge clk_core);
+      #(DRIVE_NS);
+      if (!rst_core_n) begin
+        fft_smp_ready = 1'b0;
+      end else begin
+        bit drop;
+        if (judging && fft_smp_valid === 1'b1 && smp_beat == 0 && !burst_checked) begin
+          identify(fft_smp_data);
+          burst_seen = $realtime;
+          burst_checked = 1;
+        end
+        if (hold_release) begin
+          hold_active = 0;
+          hold_release = 0;
+          hold_lane = -1;
+        end
+        if (hold_lane >= 0 && fft_smp_valid === 1'b1 && burst_checked && burst_lane == hold_lane
+            && smp_beat == hold_beat)
+          hold_active = 1;
+        drop = 0;
+        if (!last_dropped && fft_drop_per_mille > 0)
+          drop = (rng.next() % 1000) < fft_drop_per_mille;
+        last_dropped = drop;
+        fft_smp_ready = !(drop || hold_active);
+      end
+    end
+  end
+
+  initial begin : fft_sample_monitor
+    wait (clocks_on);
+    forever begin
+      @(negedge clk_core);
+      if (judging && rst_core_n && fft_smp_valid === 1'b1 && fft_smp_ready === 1'b1) begin
+        smp_beats_total++;
+        if (!burst_checked) begin
+          identify(fft_smp_data);
+          burst_seen = $realtime;
+          burst_checked = 1;
+        end
+        if (burst_lane >= 0) begin
+          logic [47:0] wanted;
+          wanted = stream[burst_lane].beat(burst_first + 4 * smp_beat);
+          if (fft_smp_data !== wanted)
+            fail($sformatf("lane %0d: window at sample %0d beat %0d is %012h, expected %012h",
+                           burst_lane, burst_first, smp_beat, fft_smp_data, wanted));
+        end
+        smp_beat++;
+        if (smp_beat == WINDOW_BEATS) begin
+          window_done();
+          smp_beat = 0;
+          burst_checked = 0;
+          burst_lane = -1;
+        end
+      end
+    end
+  end
+
+  // tone side
+  initial begin : fft_tones
+    wait (clocks_on);
+    forever begin
+      @(posedge clk_core);
+      #(DRIVE_NS);
+      if (!rst_core_n) begin
+        fft_tone_valid = 1'b0;
+        tone_presenting = 0;
+      end else if (!tone_presenting) begin
+        fft_tone_valid = 1'b0;
+        tone_paused = tone_pause;
+        if (tone_queue.size() > 0 && tone_queue[0].ready_cycle <= cycle && !tone_pause) begin
+          tone_window head;
+          head = tone_queue[0];
+          if (tone_pause_lane == head.lane && head.next_beat == tone_pause_beat) begin
+            tone_pause = 1;
+            tone_paused = 1;
+            tone_pause_lane = -1;
+          end else if (tone_gap_per_mille == 0 || (rng.next() % 1000) >= tone_gap_per_mille) begin
+            fft_tone_data = head.beats[head.next_beat];
+            fft_tone_valid = 1'b1;
+            tone_presenting = 1;
+          end
+        end
+      end
+    end
+  end
+
+  initial begin : fft_tone_monitor
+    wait (clocks_on);
+    forever begin
+      @(negedge clk_core);
+      if (rst_core_n && fft_tone_valid === 1'b1 && fft_tone_ready === 1'b1 && tone_presenting) begin
+        tone_window head;
+        head = tone_queue[0];
+        head.started = 1;
+        head.next_beat++;
+        tone_presenting = 0;
+        if (head.next_beat == WINDOW_BEATS)
+          void'(tone_queue.pop_front());
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Demapper sink
+
+  int dmp_drop_per_mille = 0;
+  longint dmp_beats_total = 0;
+
+  initial begin : dmp_driver
+    wait (clocks_on);
+    forever begin
+      @(posedge clk_core);
+      #(DRIVE_NS);
+      if (!rst_core_n)
+        dmp_ready = 1'b0;
+      else if (dmp_drop_per_mille > 0)
+        dmp_ready = (rng.next() % 1000) >= dmp_drop_per_mille;
+      else
+        dmp_ready = 1'b1;
+    end
+  end
+
+  function automatic void dmp_beat(logic [63:0] word);
+    dmp_beat_t beat;
+    expected_window head;
+    int lane;
+    beat = unpack_dmp_beat(word);
+    lane = beat.lane;
+    beats_seen[lane]++;
+    if (dmp_expect[lane].size() == 0) begin
+      fail($sformatf("lane %0d: demapper beat %016h with no window expected", lane, word));
+      return;
+    end
+    head = dmp_expect[lane][0];
+    if (word !== head.beats[head.next_pair]) begin
+      dmp_beat_t wanted;
+      wanted = unpack_dmp_beat(head.beats[head.next_pair]);
+      if (!head.bad) begin
+        fail($sformatf("lane %0d: window at sample %0d, pair %0d: beat %016h, expected %016h", lane,
+                       head.first, head.next_pair, word, head.beats[head.next_pair]));
+        $display("  got pair %0d first %0d saturated %0d epoch bit %0d, expected pair %0d saturated %0d epoch bit %0d",
+                 beat.pair, beat.first_pair, beat.saturated, beat.epoch_bit, wanted.pair, wanted.saturated,
+                 wanted.epoch_bit);
+      end
+      head.bad = 1;
+    end
+    head.next_pair++;
+    if (head.next_pair == WINDOW_BEATS) begin
+      if (!head.bad) begin
+        windows_ok[lane]++;
+        window_ok_by_key[lane][head.key] = 1;
+      end
+      void'(dmp_expect[lane].pop_front());
+    end
+  endfunction
+
+  initial begin : dmp_monitor
+    wait (clocks_on);
+    forever begin
+      @(negedge clk_core);
+      if (judging && rst_core_n && dmp_valid === 1'b1 && dmp_ready === 1'b1) begin
+        dmp_beats_total++;
+        dmp_beat(dmp_data);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Host on the packet ports
+
+  int pkt_out_drop_per_mille = 0;
+  int next_request_id = 0;
+  logic [31:0] pkt_words[$];
+  host_request requests[$];
+  host_request current_response;
+  int response_words_left = 0;
+  bit status_pending = 0;
+  logic [31:0] status_header;
+  bit pkt_presenting = 0;
+
+  initial begin : pkt_driver
+    wait (clocks_on);
+    forever begin
+      @(posedge clk_core);
+      #(DRIVE_NS);
+      if (!rst_core_n) begin
+        pkt_in_valid = 1'b0;
+        pkt_presenting = 0;
+      end else if (!pkt_presenting) begin
+        if (pkt_words.size() > 0) begin
+          pkt_in_data = pkt_words[0];
+          pkt_in_valid = 1'b1;
+          pkt_presenting = 1;
+        end else begin
+          pkt_in_valid = 1'b0;
+        end
+      end
+      if (!rst_core_n)
+        pkt_out_ready = 1'b0;
+      else if (pkt_out_drop_per_mille > 0)
+        pkt_out_ready = (rng.next() % 1000) >= pkt_out_drop_per_mille;
+      else
+        pkt_out_ready = 1'b1;
+    end
+  end
+
+  initial begin : pkt_in_monitor
+    wait (clocks_on);
+    forever begin
+      @(negedge clk_core);
+      if (rst_core_n && pkt_presenting && pkt_in_ready === 1'b1) begin
+        void'(pkt_words.pop_front());
+        pkt_presenting = 0;
+      end
+    end
+  end
+
+  function automatic int payload_of(host_request request, logic [3:0] code);
+    if (code != RSP_READ_DATA)
+      return 0;
+    return request.op == OP_READ_TAP ? 2 : 1;
+  endfunction
+
+  function automatic void response_header(logic [31:0] word);
+    header_t header;
+    header = unpack_header(word);
+    if (header.code == RSP_STATUS) begin
+      status_pending = 1;
+      status_header = word;
+      return;
+    end
+    if (requests.size() == 0) begin
+      fail($sformatf("response %08h with no request outstanding", word));
+      return;
+    end
+    current_response = requests[0];
+    if (int'(header.lane) != current_response.lane || header.top != current_response.top
+        || int'(header.addr) != current_response.addr || word[24:16] != 0)
+      fail($sformatf("response %08h does not carry the lane, top bit and address of request %0d",
+                     word, current_response.id));
+    if (!(header.code inside {RSP_WRITE_ACK, RSP_READ_DATA, RSP_ERROR}))
+      fail($sformatf("response %08h has an unknown code", word));
+    if (header.code != RSP_ERROR && header.low != 0)
+      fail($sformatf("response %08h has nonzero bits 7:0", word));
+    current_response.header = word;
+    response_words_left = payload_of(current_response, header.code);
+    if (response_words_left == 0) begin
+      current_response.done = 1;
+      void'(requests.pop_front());
+      current_response = null;
+    end
+  endfunction
+
+  initial begin : pkt_out_monitor
+    wait (clocks_on);
+    forever begin
+      @(negedge clk_core);
+      if (judging && rst_core_n && pkt_out_valid === 1'b1 && pkt_out_ready === 1'b1) begin
+        logic [31:0] word;
+        word = pkt_out_data;
+        if (status_pending) begin
+          int lane;
+          lane = int'(status_header[27:26]);
+          status_pending = 0;
+          statuses_seen[lane]++;
+          if (status_header != {RSP_STATUS, 2'(lane), 1'b0, 9'b0, 8'h00, word[31:24]})
+            fail($sformatf("lane %0d: status header %08h does not fit its word %08h", lane,
+                           status_header, word));
+          status_arrived(lane, word);
+        end else if (response_words_left > 0 && current_response != null) begin
+          current_response.data.push_back(word);
+          response_words_left--;
+          if (response_words_left == 0) begin
+            current_response.done = 1;
+            void'(requests.pop_front());
+            current_response = null;
+          end
+        end else begin
+          response_header(word);
+        end
+      end
+    end
+  end
+
+  function automatic void host_reset();
+    foreach (requests[i])
+      requests[i].lost = 1;
+    requests.delete();
+    pkt_words.delete();
+    pkt_presenting = 0;
+    current_response = null;
+    response_words_left = 0;
+    status_pending = 0;
+  endfunction
+
+  function automatic host_request send(logic [3:0] op, int lane, bit top, int addr, int epoch = 0,
+                                       logic [31:0] first = 0, logic [31:0] second = 0);
+    host_request request;
+    request = new();
+    request.id = next_request_id++;
+    request.op = op;
+    request.lane = lane;
+    request.top = top;
+    request.addr = addr;
+    request.epoch = epoch;
+    request.done = 0;
+    request.lost = 0;
+    pkt_words.push_back(request_header(op, lane, top, addr, epoch));
+    if (request_payload(op) >= 1)
+      pkt_words.push_back(first);
+    if (request_payload(op) == 2)
+      pkt_words.push_back(second);
+    requests.push_back(request);
+    return request;
+  endfunction
+
+  task automatic finish_request(host_request request);
+    longint limit;
+    limit = cycle + RESPONSE_TIMEOUT;
+    while (!request.done && !request.lost && cycle < limit)
+      @(negedge clk_core);
+    if (!request.done && !request.lost)
+      fail($sformatf("request %0d (op %0h lane %0d top %0d addr %02h) got no response in %0d cycles",
+                     request.id, request.op, request.lane, request.top, request.addr, RESPONSE_TIMEOUT));
+  endtask
+
+  task automatic access(logic [3:0] op, int lane, bit top, int addr, int epoch, logic [31:0] first,
+                        logic [31:0] second, output host_request request);
+    request = send(op, lane, top, addr, epoch, first, second);
+    finish_request(request);
+  endtask
+
+  function automatic logic [3:0] code_of(host_request request);
+    return request.header[31:28];
+  endfunction
+
+  function automatic void expect_code(host_request request, logic [3:0] code, logic [7:0] error, string what);
+    if (!request.done)
+      return;
+    if (code_of(request) != code || (code == RSP_ERROR && request.header[7:0] != error))
+      fail($sformatf("%s: response %08h, expected code %0h error %02h", what, request.header, code, error));
+  endfunction
+
+  task automatic write_reg(int lane, bit top, int addr, logic [31:0] value);
+    host_request request;
+    access(OP_WRITE_REG, lane, top, addr, 0, value, 0, request);
+    expect_code(request, RSP_WRITE_ACK, 0, $sformatf("write lane %0d top %0d register %02h", lane, top, addr));
+  endtask
+
+  task automatic read_reg(int lane, bit top, int addr, output logic [31:0] value);
+    host_request request;
+    access(OP_READ_REG, lane, top, addr, 0, 0, 0, request);
+    expect_code(request, RSP_READ_DATA, 0, $sformatf("read lane %0d top %0d register %02h", lane, top, addr));
+    value = request.data.size() > 0 ? request.data[0] : 'x;
+  endtask
+
+  task automatic check_reg(int lane, bit top, int addr, logic [31:0] wanted, logic [31:0] mask = '1);
+    logic [31:0] value;
+    read_reg(lane, top, addr, value);
+    if (((value ^ wanted) & mask) != 0)
+      fail($sformatf("lane %0d top %0d register %02h reads %08h, expected %08h (mask %08h)", lane, top,
+                     addr, value, wanted, mask));
+  endtask
+
+  task automatic expect_error(logic [3:0] op, int lane, bit top, int addr, int epoch, logic [7:0] error,
+                              string what);
+    host_request request;
+    access(op, lane, top, addr, epoch, 32'h1234_5678, 32'h0bad_cafe, request);
+    expect_code(request, RSP_ERROR, error, what);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset checks: nothing is accepted or offered while the logic behind a port is in reset
+
+  int core_release_edges = 99;
+
+  always @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n)
+      core_release_edges <= 0;
+    else if (core_release_edges < 99)
+      core_release_edges <= core_release_edges + 1;
+
+  initial begin : reset_monitor
+    wait (clocks_on);
+    forever begin
+      @(negedge clk_core);
+      if (!judging)
+        continue;
+      if (!rst_core_n || core_release_edges < 2) begin
+        if (pkt_in_ready !== 1'b0)
+          fail($sformatf("pkt_in_ready is %b in reset or its first two cycles after", pkt_in_ready));
+        if (fft_tone_ready !== 1'b0)
+          fail($sformatf("fft_tone_ready is %b in reset or its first two cycles after", fft_tone_ready));
+        if (fft_smp_valid !== 1'b0)
+          fail($sformatf("fft_smp_valid is %b in reset or its first two cycles after", fft_smp_valid));
+      end
+      if (!rst_core_n) begin
+        if (dmp_valid !== 1'b0)
+          fail($sformatf("dmp_valid is %b in reset", dmp_valid));
+        if (pkt_out_valid !== 1'b0)
+          fail($sformatf("pkt_out_valid is %b in reset", pkt_out_valid));
+      end
+    end
+  end
+
+  // Bench state follows the core reset at once, as the FFT beyond the block does
+  always @(negedge rst_core_n) begin
+    if (clocks_on) begin
+      fft_reset();
+      host_reset();
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_clear(lane);
+        close_time[lane] = $realtime;
+      end
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // Reset pulse of the minimum length, from a random point in the cycle
+  task automatic pulse_reset(bit core, bit smp);
+    #(real'(rng.next() % 1000) / 1000.0 * core_period_ns);
+    if (core)
+      rst_core_n = 1'b0;
+    if (smp)
+      rst_smp_n = 1'b0;
+    note($sformatf("%s%s asserted for %0.1f ns", core ? "rst_core_n " : "", smp ? "rst_smp_n " : "",
+                   reset_min_ns));
+    #(reset_min_ns);
+    if (core)
+      rst_core_n = 1'b1;
+    if (smp)
+      rst_smp_n = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Lane bring-up
+
+  str_tap_store host_taps[LANES];
+
+  function automatic void choose_taps(int lane);
+    host_taps[lane] = new();
+    for (int k = 0; k < TONES; k++) begin
+      host_taps[lane].w0[k] = '{rng.range(-23000, 23000), rng.range(-23000, 23000)};
+      host_taps[lane].w1[k] = '{rng.range(-6000, 6000), rng.range(-6000, 6000)};
+    end
+  endfunction
+
+  task automatic configure_lane(int lane);
+    logic [31:0] epoch_word;
+    str_tap_store version;
+    host_request batch[$];
+    write_reg(lane, 0, REG_SEED, seed_of[lane]);
+    write_reg(lane, 0, REG_SEARCH, SEARCH_WORD);
+    write_reg(lane, 0, REG_LOCK, LOCK_WORD);
+    write_reg(lane, 0, REG_SYNC, period);
+    read_reg(lane, 0, REG_EPOCH, epoch_word);
+    choose_taps(lane);
+
+    // queue every tap write at once; the block takes each after the response before it
+    for (int k = 0; k < TONES; k++)
+      batch.push_back(send(OP_WRITE_TAP, lane, 0, k, int'(epoch_word[7:0]), pack_cplx16(host_taps[lane].w0[k]),
+                           pack_cplx16(host_taps[lane].w1[k])));
+    foreach (batch[k]) begin
+      finish_request(batch[k]);
+      expect_code(batch[k], RSP_WRITE_ACK, 0, $sformatf("tap write lane %0d tone %0d", lane, k));
+    end
+    version = new();
+    version.copy_from(host_taps[lane]);
+    version.epoch = int'(epoch_word[7:0]);
+    tap_versions[lane].push_back(version);
+    epoch_now[lane] = int'(epoch_word[7:0]);
+    note($sformatf("lane %0d: registers and 256 taps written at epoch %0d", lane, epoch_word[7:0]));
+  endtask
+
+  // Set CTRL.run with the AFE quiet, then start its samples
+  task automatic run_lane_clean(int lane);
+    host_request request;
+    status_t acquiring;
+    afe_on[lane] = 0;
+    begin_session(lane);
+    acquiring = status_now[lane];
+    acquiring.state = STATE_ACQUIRING;
+    expect_status(lane, pack_status(acquiring), 32'h00C0_0000, -1);
+    access(OP_WRITE_REG, lane, 0, REG_CTRL, 0, 1, 0, request);
+    expect_code(request, RSP_WRITE_ACK, 0, $sformatf("run lane %0d", lane));
+    start_clean(lane);
+  endtask
+
+  task automatic enable_lanes(logic [3:0] mask);
+    logic [31:0] state;
+    longint limit;
+    write_reg(0, 1, 8'h01, {28'b0, mask});
+    limit = cycle + 200;
+    do begin
+      read_reg(0, 1, 8'h02, state);
+    end while (state[7:4] != mask && cycle < limit);
+    if (state[7:4] != mask || state[3:0] != mask)
+      fail($sformatf("LANE_STATE %08h after enabling %b", state, mask));
+  endtask
+
+  task automatic bring_up(logic [3:0] mask);
+    logic [31:0] value;
+    check_reg(0, 1, 8'h00, TOP_ID_VALUE);
+    enable_lanes(mask);
+    for (int lane = 0; lane < LANES; lane++)
+      if (mask[lane])
+        configure_lane(lane);
+    for (int lane = 0; lane < LANES; lane++)
+      if (mask[lane])
+        run_lane_clean(lane);
+    note($sformatf("lanes %b running", mask));
+  endtask
+
+  task automatic wait_locked(logic [3:0] mask, int symbols);
+    longint limit;
+    bit all;
+    limit = cycle + longint'(symbols) * 600;
+    do begin
+      @(negedge clk_core);
+      all = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (mask[lane] && locked_seen[lane] == 0)
+          all = 0;
+    end while (!all && cycle < limit);
+    if (!all)
+      fail($sformatf("lanes %b not all locked within %0d symbols", mask, symbols));
+  endtask
+
+  task automatic wait_delivered(int lane, int count, int symbols);
+    longint limit;
+    int target;
+    target = windows_ok[lane] + count;
+    limit = cycle + longint'(symbols) * 600;
+    while (windows_ok[lane] < target && cycle < limit)
+      @(negedge clk_core);
+    if (windows_ok[lane] < target)
+      fail($sformatf("lane %0d: %0d windows delivered whole, expected %0d within %0d symbols", lane,
+                     windows_ok[lane], target, symbols));
+  endtask
+
+  task automatic wait_symbols(int count);
+    wait_cycles(int'(real'(count) * SYMBOL_SAMPLES * SMP_PERIOD_NS / core_period_ns) + 1);
+  endtask
+
+  // Windows whose samples arrived before the cut, and how many came out whole and right
+  function automatic void tally(int lane, longint cut, output int expected, output int good);
+    expected = 0;
+    good = 0;
+    if (framer[lane] == null)
+      return;
+    for (int i = 0; i < framer[lane].windows.size(); i++) begin
+      if (framer[lane].windows[i].first + CORE_SAMPLES <= cut) begin
+        expected++;
+        if (window_ok_by_key[lane].exists(session[lane] * 65536 + framer[lane].windows[i].index))
+          good++;
+      end
+    end
+  endfunction
+
+  // Every status due before the cut has arrived
+  function automatic void check_statuses_due(int lane, longint cut);
+    for (int i = status_next[lane]; i < status_expect[lane].size(); i++)
+      if (status_due[lane][i] >= 0 && status_due[lane][i] < cut)
+        fail($sformatf("lane %0d: status %08h (due at sample %0d) never arrived", lane,
+                       status_expect[lane][i], status_due[lane][i]));
+    foreach (status_unchecked[lane][i]) begin
+      status_t value;
+      value = unpack_status(status_unchecked[lane][i]);
+      fail($sformatf("lane %0d: status %08h (epoch %0d state %0d P %0d w %0d s %0d) fits no expected one", lane,
+                     status_unchecked[lane][i], value.epoch, value.state, value.prefix, value.window, value.start));
+    end
+  endfunction
+
+  // Sustained rate of the lanes in mask over every window due before the cut
+  function automatic real sustained_rate(logic [3:0] mask, longint cut[LANES]);
+    real rate;
+    rate = 125.0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (mask[lane]) begin
+        int expected;
+        int good;
+        real lane_rate;
+        tally(lane, cut[lane], expected, good);
+        lane_rate = expected > 0 ? 125.0 * real'(good) / real'(expected) : 0.0;
+        note($sformatf("lane %0d: %0d of %0d windows delivered whole and right, %0.2f MS/s", lane, good,
+                       expected, lane_rate));
+        if (lane_rate < rate)
+          rate = lane_rate;
+      end
+    return rate;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  task automatic power_up(logic [3:0] mask);
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    wait_cycles(4);
+    pulse_reset(1, 1);
+    wait_cycles(4);
+    bring_up(mask);
+  endtask
+
+  // Four lanes at the sample rate, two realignments, occupancy of the demapper port
+  task automatic run_workload();
+    longint cut[LANES];
+    longint start;
+    longint span;
+    longint beats_before;
+    real occupancy;
+    real expected_occupancy;
+    real rate;
+    change_symbol[1] = 3 * period;
+    change_delay[1] = channel_delay[1] + 3;
+    change_symbol[3] = 4 * period;
+    change_delay[3] = channel_delay[3] - 2;
+    fft_drop_per_mille = 20;
+    power_up(4'hf);
+    wait_locked(4'hf, 3 * period);
+    for (int lane = 0; lane < LANES; lane++)
+      wait_delivered(lane, 2, 3 * period);
+    note("measuring the demapper port over two superframes");
+    span = longint'(2.0 * period * SYMBOL_SAMPLES * SMP_PERIOD_NS / core_period_ns);
+    beats_before = dmp_beats_total;
+    start = cycle;
+    wait_cycles(int'(span));
+    occupancy = 100.0 * real'(dmp_beats_total - beats_before) / real'(cycle - start);
+    expected_occupancy = 100.0 * LANES * WINDOW_BEATS * core_period_ns / (SYMBOL_SAMPLES * SMP_PERIOD_NS)
+                       * real'(period - 1) / real'(period);
+    $display("FIGURE dmp_occupancy_pct %0.2f", occupancy);
+    $display("FIGURE dmp_occupancy_data_pct %0.2f", occupancy * real'(period) / real'(period - 1));
+    note($sformatf("demapper occupancy %0.2f%%, %0.2f%% expected from the sample rate with one sync in %0d",
+                   occupancy, expected_occupancy, period));
+    if (occupancy < expected_occupancy - 3.0 || occupancy > expected_occupancy + 3.0)
+      fail($sformatf("demapper occupancy %0.2f%% is not the sample rate's %0.2f%%", occupancy,
+                     expected_occupancy));
+    wait_symbols(period);
+    for (int lane = 0; lane < LANES; lane++)
+      cut[lane] = emitted[lane];
+    note("cut: every window before this point must come out");
+    wait_symbols(3);
+    rate = sustained_rate(4'hf, cut);
+    $display("FIGURE sustained_msps %0.2f", rate);
+    for (int lane = 0; lane < LANES; lane++)
+      check_statuses_due(lane, cut[lane]);
+    if (tap_versions[1].size() < 2 || tap_versions[3].size() < 2)
+      fail("the window start of lane 1 or lane 3 never moved while locked");
+    if (rate < 125.0)
+      fail($sformatf("sustained rate %0.2f MS/s is below 125", rate));
+  endtask
+
+  // One-cycle drops of fft_smp_ready, demapper and packet back-pressure
+  task automatic run_fft_drops();
+    longint cut[LANES];
+    real rate;
+    change_symbol[3] = 3 * period;
+    change_delay[3] = channel_delay[3] + 2;
+    fft_drop_per_mille = 250;
+    dmp_drop_per_mille = 100;
+    pkt_out_drop_per_mille = 300;
+    tone_gap_per_mille = 50;
+    power_up(4'b1001);
+    wait_locked(4'b1001, 3 * period);
+    wait_symbols(3 * period);
+    for (int lane = 0; lane < LANES; lane++)
+      cut[lane] = emitted[lane];
+    wait_symbols(4);
+    rate = sustained_rate(4'b1001, cut);
+    note($sformatf("%0d windows of 128 beats, %0d beats in all", windows_total, smp_beats_total));
+    if (smp_beats_total - smp_beat != windows_total * WINDOW_BEATS)
+      fail("the FFT saw a partial window");
+    for (int lane = 0; lane < LANES; lane++)
+      check_statuses_due(lane, cut[lane]);
+    if (tap_versions[3].size() < 2)
+      fail("the window start of lane 3 never moved while locked");
+    if (rate < 125.0)
+      fail($sformatf("rate %0.2f MS/s with one-cycle drops of fft_smp_ready", rate));
+  endtask
+
+  // Clear LANE_EN[2] with the FFT held at one beat of its window, or with its tones half back
+  task automatic disable_lane2(int beat, int tone_beat);
+    host_request request;
+    host_request during;
+    logic [31:0] state;
+    longint limit;
+    int dropped_before;
+    dropped_before = dropped_expected[2];
+    if (beat >= 0) begin
+      hold_beat = beat;
+      hold_lane = 2;
+      limit = cycle + 4 * SYMBOL_SAMPLES;
+      while (!hold_active && cycle < limit)
+        @(negedge clk_core);
+      if (!hold_active) begin
+        fail($sformatf("lane 2 sent no window to hold at beat %0d", beat));
+        hold_lane = -1;
+        return;
+      end
+      tone_pause = 1;
+    end else begin
+      tone_pause_beat = tone_beat;
+      tone_pause_lane = 2;
+      limit = cycle + 4 * SYMBOL_SAMPLES;
+      while (!tone_paused && cycle < limit)
+        @(negedge clk_core);
+      if (!tone_paused) begin
+        fail($sformatf("no tones of lane 2 came back to pause at beat %0d", tone_beat));
+        tone_pause_lane = -1;
+        return;
+      end
+    end
+    limit = cycle + 2000;
+    while (tone_presenting && cycle < limit)
+      @(negedge clk_core);
+    if (tone_presenting)
+      fail("a tone beat was never taken");
+    note($sformatf("lane 2: clearing LANE_EN[2] with %s %0d held", beat >= 0 ? "window beat" : "tone beat",
+                   beat >= 0 ? beat : tone_beat));
+    request = send(OP_WRITE_REG, 0, 1, 8'h01, 0, 32'h0000_000b);
+    during = send(OP_READ_REG, 2, 0, REG_SEED);
+    finish_request(request);
+    expect_code(request, RSP_WRITE_ACK, 0, "clear LANE_EN[2]");
+    drop_unstarted(2);
+    lane_open[2] = 0;
+    model_frozen[2] = 1;
+    close_time[2] = $realtime;
+    afe_on[2] = 0;
+    finish_request(during);
+    expect_code(during, RSP_ERROR, ERR_LANE_OFF, "lane 2 access while its disable is in progress");
+    hold_release = 1;
+    tone_pause = 0;
+    limit = cycle + 8 * SYMBOL_SAMPLES;
+    do begin
+      read_reg(0, 1, 8'h02, state);
+    end while (state[2] != 0 && cycle < limit);
+    if (state[2] != 0 || state[6] != 0)
+      fail($sformatf("LANE_STATE %08h long after clearing LANE_EN[2]", state));
+    if (dmp_expect[2].size() != 0)
+      fail($sformatf("lane 2 stopped with %0d started symbols not delivered whole", dmp_expect[2].size()));
+    note($sformatf("lane 2 stopped, %0d windows of it to be dropped", dropped_expected[2] - dropped_before));
+  endtask
+
+  // Set LANE_EN[2] again with a lane 2 access right behind it
+  task automatic enable_lane2();
+    host_request request;
+    host_request behind;
+    logic [31:0] value;
+    request = send(OP_WRITE_REG, 0, 1, 8'h01, 0, 32'h0000_000f);
+    behind = send(OP_WRITE_REG, 2, 0, REG_SEED, 0, 32'h0000_2bad);
+    finish_request(request);
+    expect_code(request, RSP_WRITE_ACK, 0, "set LANE_EN[2]");
+    finish_request(behind);
+    if (behind.done && code_of(behind) == RSP_ERROR) begin
+      expect_code(behind, RSP_ERROR, ERR_LANE_OFF, "lane 2 write right after LANE_EN rises");
+      check_reg(2, 0, REG_SEED, 32'h0000_0001);
+      note("lane 2 write right after LANE_EN rose: error 0x04, lane not yet alive");
+    end else begin
+      expect_code(behind, RSP_WRITE_ACK, 0, "lane 2 write right after LANE_EN rises");
+      check_reg(2, 0, REG_SEED, 32'h0000_2bad);
+      note("lane 2 write right after LANE_EN rose: acknowledged, lane already alive");
+    end
+    lane_clear(2);
+    configure_lane(2);
+    run_lane_clean(2);
+    wait_locked(4'b0100, 3 * period);
+    wait_delivered(2, 1, 4 * period);
+  endtask
+
+  task automatic run_lane_disable();
+    longint cut[LANES];
+    real rate;
+    logic [31:0] dropped;
+    fft_drop_per_mille = 10;
+    power_up(4'hf);
+    wait_locked(4'hf, 3 * period);
+    for (int lane = 0; lane < LANES; lane++)
+      wait_delivered(lane, 1, 2 * period);
+    disable_lane2(0, -1);
+    enable_lane2();
+    disable_lane2(40, -1);
+    enable_lane2();
+    disable_lane2(127, -1);
+    enable_lane2();
+    disable_lane2(-1, 64);
+    wait_symbols(2);
+    for (int lane = 0; lane < LANES; lane++)
+      cut[lane] = emitted[lane];
+    wait_symbols(3);
+    read_reg(0, 1, 8'h03, dropped);
+    note($sformatf("DROPPED reads %08h, lane 2 expects %0d", dropped, dropped_expected[2]));
+    if (dropped[23:16] != 8'(dropped_expected[2]) || dropped[31:24] != 0 || dropped[15:0] != 0)
+      fail($sformatf("DROPPED %08h, expected %0d windows of lane 2", dropped, dropped_expected[2]));
+    if (dmp_expect[2].size() != 0)
+      fail($sformatf("lane 2: %0d windows owed to the demapper after its disable", dmp_expect[2].size()));
+    note($sformatf("%0d windows of 128 beats, %0d beats in all", windows_total, smp_beats_total));
+    if (smp_beats_total - smp_beat != windows_total * WINDOW_BEATS)
+      fail("the FFT saw a partial window");
+    rate = sustained_rate(4'b1011, cut);
+    $display("FIGURE disable_other_lanes_msps %0.2f", rate);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != 2)
+        check_statuses_due(lane, cut[lane]);
+    if (rate < 125.0)
+      fail($sformatf("lanes 0, 1 and 3 fell to %0.2f MS/s while lane 2 was disabled", rate));
+  endtask
+
+  // rst_core_n alone at its minimum length in a burst of lane 2
+  task automatic run_core_reset();
+    host_request first;
+    longint limit;
+    power_up(4'hf);
+    wait_locked(4'hf, 3 * period);
+    for (int lane = 0; lane < LANES; lane++)
+      wait_delivered(lane, 1, 2 * period);
+    limit = cycle + 4 * SYMBOL_SAMPLES;
+    while (!(burst_checked && burst_lane == 2 && smp_beat >= 60) && cycle < limit)
+      @(negedge clk_core);
+    if (cycle >= limit)
+      fail("lane 2 sent no window");
+    note("lane 2 is in mid-burst");
+    pulse_reset(1, 0);
+    first = send(OP_READ_REG, 2, 0, REG_SEED);
+    for (int lane = 0; lane < LANES; lane++)
+      afe_on[lane] = 0;
+    finish_request(first);
+    expect_code(first, RSP_ERROR, ERR_LANE_OFF, "lane 2 access in the first cycle after rst_core_n");
+    check_reg(0, 1, 8'h00, TOP_ID_VALUE);
+    check_reg(0, 1, 8'h01, 0);
+    check_reg(0, 1, 8'h02, 0);
+    check_reg(0, 1, 8'h03, 0);
+    if (smp_beat != 0)
+      fail("the FFT framing was not reset");
+    windows_total = 0;
+    smp_beats_total = 0;
+    bring_up(4'b0101);
+    wait_locked(4'b0101, 3 * period);
+    wait_delivered(0, 3, 3 * period);
+    wait_delivered(2, 3, 3 * period);
+    if (smp_beats_total - smp_beat != windows_total * WINDOW_BEATS)
+      fail("the FFT saw a partial window after the reset");
+    note($sformatf("%0d whole windows after the reset", windows_total));
+  endtask
+
+  // rst_smp_n alone at its minimum length: every running lane loses timing and starts again
+  task automatic run_smp_reset();
+    host_request first;
+    logic [31:0] value;
+    longint cut[LANES];
+    longint latency;
+    power_up(4'hf);
+    wait_locked(4'hf, 3 * period);
+    for (int lane = 0; lane < LANES; lane++)
+      wait_delivered(lane, 1, 2 * period);
+    for (int lane = 0; lane < LANES; lane++) begin
+      status_t idle;
+      idle = status_now[lane];
+      idle.state = STATE_IDLE;
+      expect_status(lane, pack_status(idle), 32'h00C0_0000, emitted[lane]);
+    end
+    fork
+      pulse_reset(0, 1);
+      begin
+        // the model stops with the reset, and a window may still start while the lanes see it
+        wait (!rst_smp_n);
+        for (int lane = 0; lane < LANES; lane++)
+          model_frozen[lane] = 1;
+        #(8.0 * core_period_ns);
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_open[lane] = 0;
+          close_time[lane] = $realtime;
+        end
+      end
+    join
+    first = send(OP_READ_REG, 1, 0, REG_SEED);
+    finish_request(first);
+    expect_code(first, RSP_READ_DATA, 0, "lane 1 read in the first cycle after rst_smp_n");
+    if (first.done && first.data.size() == 1 && first.data[0] != seed_of[1])
+      fail($sformatf("lane 1 SEED reads %08h after rst_smp_n, expected %08h", first.data[0], seed_of[1]));
+    wait_cycles(50);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_reg(lane, 0, REG_CTRL, 0, 32'h1);
+      check_reg(lane, 0, REG_EVENTS, 32'h1, 32'h1);
+      write_reg(lane, 0, REG_EVENTS, 32'h7);
+      check_reg(lane, 0, REG_EVENTS, 32'h0, 32'h1);
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      framer[lane] = null;
+    // restart each lane just ahead of a sync symbol of its signal, as the host would
+    for (int lane = 0; lane < LANES; lane++) begin
+      host_request request;
+      status_t acquiring;
+      longint target;
+      longint low;
+      int q;
+      q = (int'((emitted[lane] - signal_start[lane]) / SYMBOL_SAMPLES) / period + 1) * period;
+      target = signal_start[lane] + signal[lane].core_start(q) + channel_delay[lane] - 36;
+      while (target < emitted[lane] + 100) begin
+        q += period;
+        target = signal_start[lane] + signal[lane].core_start(q) + channel_delay[lane] - 36;
+      end
+      while (emitted[lane] < target)
+        @(negedge clk_core);
+      begin_session(lane);
+      acquiring = status_now[lane];
+      acquiring.state = STATE_ACQUIRING;
+      expect_status(lane, pack_status(acquiring), 32'h00C0_0000, -1);
+      low = emitted[lane];
+      access(OP_WRITE_REG, lane, 0, REG_CTRL, 0, 1, 0, request);
+      expect_code(request, RSP_WRITE_ACK, 0, $sformatf("run lane %0d again", lane));
+      start_live(lane, low - 16, emitted[lane] + 16);
+    end
+    wait_locked(4'hf, 20 * period);
+    wait_symbols(2 * period);
+    for (int lane = 0; lane < LANES; lane++)
+      cut[lane] = emitted[lane];
+    wait_symbols(3);
+    for (int lane = 0; lane < LANES; lane++)
+      check_statuses_due(lane, cut[lane]);
+    void'(sustained_rate(4'hf, cut));
+    for (int lane = 0; lane < LANES; lane++) begin
+      int expected;
+      int good;
+      tally(lane, cut[lane], expected, good);
+      if (expected == 0 || good != expected)
+        fail($sformatf("lane %0d: %0d of %0d windows after the restart came out right", lane, good, expected));
+    end
+  endtask
+
+  // Both resets at minimum length from a random state, then one lane through its first windows
+  task automatic run_reset_random();
+    logic [31:0] value;
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    wait_cycles(3 + int'(rng.next() % 5));
+    pulse_reset(1, 1);
+    wait_cycles(2);
+    bring_up(4'b0010);
+    wait_locked(4'b0010, 3 * period);
+    wait_delivered(1, 2, 3 * period);
+    afe_on[1] = 0;
+    pulse_reset(1, 1);
+    check_reg(0, 1, 8'h02, 0);
+    bring_up(4'b1000);
+    wait_locked(4'b1000, 3 * period);
+    wait_delivered(3, 2, 3 * period);
+  endtask
+
+  // Register map, error codes and accesses to a disabled lane
+  task automatic run_registers();
+    host_request request;
+    host_request behind;
+    logic [31:0] value;
+    longint limit;
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    wait_cycles(4);
+    pulse_reset(1, 1);
+    check_reg(0, 1, 8'h00, TOP_ID_VALUE);
+    check_reg(0, 1, 8'h01, 0);
+    check_reg(0, 1, 8'h02, 0);
+    check_reg(0, 1, 8'h03, 0);
+    expect_error(OP_WRITE_REG, 0, 1, 8'h00, 0, ERR_ACCESS, "write to ID");
+    expect_error(OP_WRITE_REG, 0, 1, 8'h02, 0, ERR_ACCESS, "write to LANE_STATE");
+    expect_error(OP_WRITE_REG, 0, 1, 8'h03, 0, ERR_ACCESS, "write to DROPPED");
+    expect_error(OP_READ_REG, 0, 1, 8'h04, 0, ERR_ACCESS, "read of top address 0x04");
+    expect_error(OP_READ_REG, 0, 1, 8'hff, 0, ERR_ACCESS, "read of top address 0xff");
+    expect_error(4'h0, 0, 1, 8'h00, 0, ERR_ACCESS, "operation 0x0");
+    expect_error(4'h7, 0, 1, 8'h01, 0, ERR_ACCESS, "operation 0x7");
+    expect_error(OP_READ_TAP, 0, 1, 8'h00, 0, ERR_ACCESS, "tap read with the top bit");
+    note("DR-8: every kind of access to lane 2 while it is disabled");
+    expect_error(OP_WRITE_REG, 2, 0, REG_SEED, 0, ERR_LANE_OFF, "write to disabled lane 2");
+    expect_error(OP_READ_REG, 2, 0, REG_STATUS, 0, ERR_LANE_OFF, "read of disabled lane 2");
+    expect_error(OP_WRITE_TAP, 2, 0, 8'd17, 0, ERR_LANE_OFF, "tap write to disabled lane 2");
+    expect_error(OP_READ_TAP, 2, 0, 8'd17, 0, ERR_LANE_OFF, "tap read of disabled lane 2");
+    write_reg(0, 1, 8'h01, 32'h0000_0001);
+    check_reg(0, 1, 8'h01, 32'h0000_0001);
+    expect_error(OP_READ_REG, 2, 0, REG_SEED, 0, ERR_LANE_OFF, "read of lane 2 with only lane 0 enabled");
+    note("DR-8: a lane 2 access in the first cycle after LANE_EN[2] rises");
+    request = send(OP_WRITE_REG, 0, 1, 8'h01, 0, 32'h0000_0005);
+    behind = send(OP_READ_REG, 2, 0, REG_SEED);
+    finish_request(request);
+    expect_code(request, RSP_WRITE_ACK, 0, "set LANE_EN[2]");
+    finish_request(behind);
+    if (behind.done && code_of(behind) == RSP_ERROR) begin
+      expect_code(behind, RSP_ERROR, ERR_LANE_OFF, "lane 2 read right after LANE_EN rises");
+      note("lane 2 read right after LANE_EN rose: error 0x04, lane not yet alive");
+    end else begin
+      note("lane 2 read right after LANE_EN rose: answered, lane already alive");
+      expect_code(behind, RSP_READ_DATA, 0, "lane 2 read right after LANE_EN rises");
+      if (behind.done && behind.data[0] != 32'h0000_0001)
+        fail($sformatf("lane 2 SEED reads %08h right after enable", behind.data[0]));
+    end
+    limit = cycle + 200;
+    do begin
+      read_reg(0, 1, 8'h02, value);
+    end while (value[7:0] != 8'h55 && cycle < limit);
+    if (value[7:0] != 8'h55)
+      fail($sformatf("LANE_STATE %08h after enabling lanes 0 and 2", value));
+    note("lane registers: reset values, masks and read-only addresses");
+    for (int addr = REG_CTRL; addr <= REG_EPOCH; addr++) begin
+      logic [31:0] wanted;
+      case (addr)
+        REG_SEED: wanted = RESET_SEED;
+        REG_SEARCH: wanted = RESET_SEARCH;
+        REG_LOCK: wanted = RESET_LOCK;
+        REG_SYNC: wanted = RESET_SYNC;
+        default: wanted = 0;
+      endcase
+      check_reg(2, 0, addr, wanted, str_lane_regs::mask(addr));
+    end
+
+    // only the fields are checked, because the specification leaves other read bits open
+    write_reg(2, 0, REG_SEED, 32'hffff_ffff);
+    check_reg(2, 0, REG_SEED, 32'h0000_7fff, str_lane_regs::mask(REG_SEED));
+    write_reg(2, 0, REG_SEARCH, 32'hffff_ffff);
+    check_reg(2, 0, REG_SEARCH, 32'h0000_ff0f, str_lane_regs::mask(REG_SEARCH));
+    write_reg(2, 0, REG_LOCK, 32'hffff_ffff);
+    check_reg(2, 0, REG_LOCK, 32'h0003_ffff, str_lane_regs::mask(REG_LOCK));
+    write_reg(2, 0, REG_SYNC, 32'h0000_0123);
+    check_reg(2, 0, REG_SYNC, 32'h0000_0023, str_lane_regs::mask(REG_SYNC));
+    write_reg(2, 0, REG_SEED, 32'h0000_4321);
+    check_reg(2, 0, REG_SEED, 32'h0000_4321, str_lane_regs::mask(REG_SEED));
+    write_reg(2, 0, REG_EVENTS, 32'h0000_0007);
+    check_reg(2, 0, REG_EVENTS, 0, str_lane_regs::mask(REG_EVENTS));
+    expect_error(OP_WRITE_REG, 2, 0, REG_STATUS, 0, ERR_ACCESS, "write to STATUS");
+    expect_error(OP_WRITE_REG, 2, 0, REG_EPOCH, 0, ERR_ACCESS, "write to EPOCH");
+    expect_error(OP_READ_REG, 2, 0, 8'h08, 0, ERR_ACCESS, "read of lane address 0x08");
+    expect_error(OP_WRITE_TAP, 0, 1, 8'h00, 0, ERR_ACCESS, "tap write with the top bit");
+    note("taps: epoch check and read back");
+    expect_error(OP_WRITE_TAP, 2, 0, 8'd200, 1, ERR_STALE_EPOCH, "tap write with a stale epoch");
+    access(OP_WRITE_TAP, 2, 0, 8'd200, 0, 32'h1111_2222, 32'h3333_4444, request);
+    expect_code(request, RSP_WRITE_ACK, 0, "tap write at epoch 0");
+    access(OP_READ_TAP, 2, 0, 8'd200, 0, 0, 0, request);
+    expect_code(request, RSP_READ_DATA, 0, "tap read");
+    if (request.done && (request.data.size() != 2 || request.data[0] != 32'h1111_2222
+                         || request.data[1] != 32'h3333_4444))
+      fail("tap 200 of lane 2 does not read back");
+    note("DR-8: a lane 2 access while its disable is in progress");
+    request = send(OP_WRITE_REG, 0, 1, 8'h01, 0, 32'h0000_0001);
+    behind = send(OP_READ_REG, 2, 0, REG_SEED);
+    finish_request(request);
+    finish_request(behind);
+    expect_code(request, RSP_WRITE_ACK, 0, "clear LANE_EN[2]");
+    expect_code(behind, RSP_ERROR, ERR_LANE_OFF, "lane 2 read while its disable is in progress");
+    limit = cycle + 2000;
+    do begin
+      read_reg(0, 1, 8'h02, value);
+    end while (value[7:0] != 8'h11 && cycle < limit);
+    if (value[7:0] != 8'h11)
+      fail($sformatf("LANE_STATE %08h after clearing LANE_EN[2]", value));
+    expect_error(OP_WRITE_TAP, 2, 0, 8'd3, 0, ERR_LANE_OFF, "tap write to lane 2 after its disable");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Settings, watchdog and verdict
+
+  function automatic void settings();
+    string text;
+    if ($value$plusargs("test=%s", text))
+      test_name = text;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 7.5;
+    if (!$value$plusargs("sync_period=%d", period))
+      period = test_name == "workload" ? 8 : 4;
+    rng = new(seed * 2654435761 + 12345);
+    smp_phase_ns = real'(rng.next() % 8000) / 1000.0;
+    reset_min_ns = 16.0 * (core_period_ns > SMP_PERIOD_NS ? core_period_ns : SMP_PERIOD_NS);
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream[lane] = new();
+      ahead[lane] = new();
+      ahead_used[lane] = 0;
+      emitted[lane] = 0;
+      signal_start[lane] = 0;
+      session[lane] = 0;
+      afe_on[lane] = 0;
+      seed_of[lane] = 16'h1d2b + 16'h0111 * lane;
+      change_symbol[lane] = -1;
+      change_delay[lane] = 0;
+      windows_sent[lane] = 0;
+      windows_ok[lane] = 0;
+      beats_seen[lane] = 0;
+      dropped_expected[lane] = 0;
+      statuses_seen[lane] = 0;
+      close_time[lane] = 0;
+      lane_clear(lane);
+    end
+    channel_taps[0] = '{300, 1000, 250, -120, 60};
+    channel_delay[0] = 2;
+    channel_taps[1] = '{150, 700, 500, 300, 150, 80, 40};
+    channel_delay[1] = 4;
+    channel_taps[2] = '{1000, 200, 100};
+    channel_delay[2] = 1;
+    channel_taps[3] = '{400, 500, 600, 450, 300, 200, 120, 80, 50};
+    channel_delay[3] = 6;
+    watchdog_cycles = 50000;
+    if (test_name == "workload")
+      watchdog_cycles = 60000;
+    if (test_name == "lane_disable" || test_name == "smp_reset")
+      watchdog_cycles = 90000;
+
+    // a random start state is left alone until the first reset pulse
+    rst_core_n = test_name == "reset_random" ? 1'b1 : 1'b0;
+    rst_smp_n = rst_core_n;
+  endfunction
+
+  initial begin : watchdog
+    wait (clocks_on);
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (dmp_expect[lane][i])
+        if (cycle - dmp_expect[lane][i].sent_cycle > 4000) begin
+          fail($sformatf("lane %0d: window at sample %0d never came out whole at the demapper", lane,
+                         dmp_expect[lane][i].first));
+          break;
+        end
+    foreach (tone_queue[i])
+      if (cycle - tone_queue[i].ready_cycle > 4000) begin
+        fail($sformatf("a tone window of lane %0d waited %0d cycles for fft_tone_ready", tone_queue[i].lane,
+                       cycle - tone_queue[i].ready_cycle));
+        break;
+      end
+    for (int lane = 0; lane < LANES; lane++)
+      if (windows_sent[lane] > 0 || beats_seen[lane] > 0)
+        note($sformatf("lane %0d: %0d windows sent, %0d whole and right at the demapper, %0d beats, %0d statuses",
+                       lane, windows_sent[lane], windows_ok[lane], beats_seen[lane], statuses_seen[lane]));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+      $error("bench failed");
+    end
+    $finish;
+  endfunction
+
+  initial begin : main
+    settings();
+    note($sformatf("run %s, seed %0d, clk_core %0.3f ns, clk_smp %0.1f ns, sync every %0d symbols",
+                   test_name, seed, core_period_ns, SMP_PERIOD_NS, period));
+    clocks_on = 1;
+    fork
+      begin
+        forever begin
+          #(core_period_ns / 2.0);
+          clk_core = ~clk_core;
+        end
+      end
+      begin
+        #(smp_phase_ns);
+        forever begin
+          #(SMP_PERIOD_NS / 2.0);
+          clk_smp = ~clk_smp;
+        end
+      end
+    join_none
+    if (test_name == "workload")
+      run_workload();
+    else if (test_name == "fft_drops")
+      run_fft_drops();
+    else if (test_name == "lane_disable")
+      run_lane_disable();
+    else if (test_name == "core_reset")
+      run_core_reset();
+    else if (test_name == "smp_reset")
+      run_smp_reset();
+    else if (test_name == "reset_random")
+      run_reset_random();
+    else if (test_name == "registers")
+      run_registers();
+    else
+      fail($sformatf("unknown run %s", test_name));
+    finish_run();
+  end
+
+endmodule
