@@ -4,7 +4,7 @@ module str_top_tb;
   import str_model_pkg::*;
 
   localparam int LANES = 4;
-  localparam int LAGS = 32;
+  localparam int SCAN_CHAINS = 44;
   localparam real SMP_PERIOD_NS = 8.0;
   localparam real DRIVE_NS = 1.0;
   localparam int TONE_SCALE = 16;
@@ -19,6 +19,7 @@ module str_top_tb;
   string test_name = "workload";
   int unsigned seed = 1;
   real core_period_ns = 7.5;
+  int lags = 24;
   real smp_phase_ns = 0.0;
   real reset_min_ns = 128.0;
   int period = 8;
@@ -35,8 +36,8 @@ module str_top_tb;
 
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [35:0] scan_in = '0;
-  logic [35:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   logic [11:0] afe_data[LANES];
   logic afe_valid[LANES];
@@ -348,7 +349,7 @@ module str_top_tb;
       return;
     lock = record.state_before == STATE_ACQUIRING;
     delta = lock ? 0 : record.window - status_now[lane].window;
-    due = record.symbol_start + CORE_SAMPLES + LAGS;
+    due = record.symbol_start + CORE_SAMPLES + lags;
     if (delta != 0) begin
       str_tap_store rotated;
       rotated = new();
@@ -408,7 +409,7 @@ module str_top_tb;
 
   function automatic str_framer new_framer(int lane, longint origin);
     str_framer model;
-    model = new(LAGS);
+    model = new(lags);
     model.configure(seed_of[lane], SEARCH_WORD & 15, (SEARCH_WORD >> 8) & 255, LOCK_WORD, period);
     model.epoch = epoch_now[lane];
     model.window = status_now[lane].window;
@@ -1796,6 +1797,8 @@ module str_top_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 7.5;
+    if (!$value$plusargs("lags=%d", lags))
+      lags = 24;
     if (!$value$plusargs("sync_period=%d", period))
       period = test_name == "workload" ? 8 : 4;
     rng = new(seed * 2654435761 + 12345);
@@ -1875,8 +1878,8 @@ module str_top_tb;
 
   initial begin : main
     settings();
-    note($sformatf("run %s, seed %0d, clk_core %0.3f ns, clk_smp %0.1f ns, sync every %0d symbols",
-                   test_name, seed, core_period_ns, SMP_PERIOD_NS, period));
+    note($sformatf("run %s, seed %0d, clk_core %0.3f ns, clk_smp %0.1f ns, sync every %0d symbols, %0d lags",
+                   test_name, seed, core_period_ns, SMP_PERIOD_NS, period, lags));
     clocks_on = 1;
     fork
       begin
