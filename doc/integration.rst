@@ -1,0 +1,80 @@
+Integration notes
+=================
+
+These notes tell you how to place ``str_top`` in a chip and what it expects
+from its neighbours. The ports and registers are in the interface
+specification, and the budgets behind the numbers are in the plan.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the checkout. Each lands under
+``build/``, which is never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - str_lane
+     - str_top
+   * - GDS
+     - ``build/pnr/str_lane/final.gds``
+     - ``build/pnr/str_top/final.gds`` (lanes merged)
+   * - LEF abstract
+     - ``build/pnr/str_lane/str_lane.lef``
+     - ``build/pnr/str_top/str_top.lef``
+   * - Liberty, one per corner
+     - ``build/pnr/str_lane/str_lane_{slow,typ,fast}.lib``
+     - ``build/pnr/str_top/str_top_{slow,typ,fast}.lib``
+   * - netlist
+     - ``build/pnr/str_lane/final.v``
+     - ``build/pnr/str_top/final.v``
+   * - SPEF, one per corner
+     - ``build/pnr/str_lane/final_{slow,typ,fast}.spef``
+     - ``build/pnr/str_top/final_{slow,typ,fast}.spef``
+   * - SDC
+     - ``constraints/str_lane.{func,shift}.sdc``
+     - ``constraints/str_top.{func,shift}.sdc``
+
+Each Liberty view was written in a session that had only its own corner
+loaded, because a session with several corners gives the fast view the slow
+corner's clock-to-output.
+
+Clocks
+------
+
+Bring clk_core to the middle of the west edge and clk_smp to the middle of
+the south edge. Both pins must be driven by a cell no stronger than
+``sg13g2_buf_4``. The block's own trunk and trees bring clk_core to every
+register within 5.1 ns of the pin, and clk_smp within 4.6 ns. The port delays
+in the constraints count from the mean arrival at the block's registers, so
+your neighbours must be balanced to the same insertion delay.
+
+In shift mode both clock pins carry the 25 MHz scan clock.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_smp_n`` are asserted asynchronously and released
+through a synchronizer in each level. Hold each for at least 16 cycles of
+clk_smp and 16 of clk_core. ``rst_core_n`` must be shared with the FFT, since
+the FFT frames windows by count.
+
+Test
+----
+
+Set ``scan_en`` and ``test_mode`` to 1 in shift mode and to 0 in functional
+mode. The block has 44 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains
+``10L`` (clk_smp) and ``10L+1`` to ``10L+9`` (clk_core) run through lane ``L``,
+and chains 40 to 43 through the top logic. The SRAMs are held idle while
+``scan_en`` is 1, and their BIST ports are tied off.
+
+Pins and power
+--------------
+
+The AFE pins of each lane are on the south edge below the lane, the FFT pins
+on the north edge, and the demapper and packet pins on the east edge. The top
+routes signals up to TopMetal1. Supply pins ``VDD`` and ``VSS`` are TopMetal2
+stripes; feed them from above. The static drop inside the block is held to
+1.5% at the top and 1.5% in each lane, so the chip grid must add no more than
+its own share on top of 3%.
