@@ -51,6 +51,18 @@ if {[file isdirectory $stages]} {
   file copy -force $stages in/stages
 }
 
+# Let an unknown of the RTL take any value where the reference has one, such
+# as a read past the end of an array, because synthesis chose a value there
+set channel [open in/findings.txt]
+set unknowns [lsearch -all -inline -regexp [split [read $channel] \n] {^(x|undriven|full_case|parallel_case) }]
+close $channel
+if {[llength $unknowns]} {
+  set golden_x dont_care
+  puts "equiv: the RTL leaves values open ([join $unknowns {, }]), so they may take any value"
+} else {
+  set golden_x free
+}
+
 # Write the job
 set job [open job.yaml w]
 puts $job "input_paths:"
@@ -60,7 +72,7 @@ puts $job "verilog_design1_top: '$level'"
 puts $job "verilog_design2_top: '$level'"
 puts $job "liberty_files: \[[join [lmap library $libraries {string cat ' $library '}] {, }]\]"
 puts $job "mode: replace"
-puts $job "golden_x: free"
+puts $job "golden_x: $golden_x"
 puts $job "coarse_cells: true"
 puts $job "clock: \['clk_core', 'clk_smp'\]"
 puts $job "control_rule: off"
