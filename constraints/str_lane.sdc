@@ -64,8 +64,14 @@ set_input_delay {*}$smp_outside -max 4.0 [get_ports {scan_in[0]}]
 set_input_delay {*}$smp_outside -min 0.5 [get_ports {scan_in[0]}]
 set_output_delay {*}$smp_outside -max 4.0 [get_ports {scan_out[0]}]
 set_output_delay {*}$smp_outside -min 0.0 [get_ports {scan_out[0]}]
-set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 1} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set core_scan_inputs [get_ports $core_scan_inputs]
+set core_scan_outputs [get_ports $core_scan_outputs]
 set_input_delay {*}$core_outside -max 4.0 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.5 $core_scan_inputs
 set_output_delay {*}$core_outside -max 4.0 $core_scan_outputs

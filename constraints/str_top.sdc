@@ -52,13 +52,13 @@ set packet_outputs [get_ports {pkt_in_ready pkt_out_data* pkt_out_valid}]
 set_output_delay {*}$core_outside -max 3.4 $packet_outputs
 set_output_delay {*}$core_outside -min 0.0 $packet_outputs
 
-# Scan chains, chain 8L of lane L on clk_smp and all others on clk_core
-set smp_chains {0 8 16 24}
+# Scan chains, chain 10L of lane L on clk_smp and all others on clk_core
+set smp_chains {0 10 20 30}
 set smp_scan_inputs {}
 set smp_scan_outputs {}
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 36} {incr chain} {
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
   if {$chain in $smp_chains} {
     lappend smp_scan_inputs "scan_in\[$chain\]"
     lappend smp_scan_outputs "scan_out\[$chain\]"
