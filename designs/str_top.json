@@ -58,7 +58,7 @@
     "str_lane"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": []},
+  "flow": {"config": "flow/str_top/setup.tcl", "sdc": ["constraints/str_top.func.sdc"]},
   "goal": {"figure": "bench_sustained_msps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
