@@ -46,7 +46,8 @@
       "+test=core_reset +seed=4",
       "+test=smp_reset +seed=5",
       "+test=reset_random +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=registers +seed=7"
+      "+test=registers +seed=7",
+      "+test=overrun +seed=8"
     ]
   },
   "spec": "doc/interface.rst",

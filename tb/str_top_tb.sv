@@ -116,6 +116,7 @@ module str_top_tb;
     logic [63:0] beats[WINDOW_BEATS];
     int next_pair;
     bit bad;
+    bit optional;
     longint sent_cycle;
   endclass
 
@@ -180,6 +181,7 @@ module str_top_tb;
   int syncs_seen[LANES];
   int windows_taken[LANES];
   int dropped_expected[LANES];
+  int overruns_seen[LANES];
 
   str_tap_store tap_versions[LANES][$];
   int epoch_now[LANES];
@@ -208,6 +210,7 @@ module str_top_tb;
   int windows_sent[LANES];
   int windows_ok[LANES];
   bit window_ok_by_key[LANES][int];
+  bit window_dropped_by_key[LANES][int];
   int beats_seen[LANES];
 
   function automatic void lane_clear(int lane);
@@ -577,6 +580,8 @@ module str_top_tb;
   longint burst_first = 0;
   realtime burst_seen = 0;
   bit burst_checked = 0;
+  int burst_overwritten = 0;
+  bit overrun_allowed = 0;
   bit last_dropped = 0;
   int hold_lane = -1;
   int hold_beat = -1;
@@ -592,6 +597,22 @@ module str_top_tb;
   bit tone_paused = 0;
   bit tone_presenting = 0;
 
+  // A beat as sent from the ring, where a long stall may have let the next turn overwrite samples
+  function automatic bit beat_fits(int lane, longint first, logic [47:0] beat);
+    logic [47:0] wanted;
+    logic [47:0] later;
+    wanted = stream[lane].beat(first);
+    if (beat == wanted)
+      return 1;
+    if (!overrun_allowed)
+      return 0;
+    later = stream[lane].beat(first + 1024);
+    for (int i = 0; i < 4; i++)
+      if (beat[12*i +: 12] != wanted[12*i +: 12] && beat[12*i +: 12] != later[12*i +: 12])
+        return 0;
+    return 1;
+  endfunction
+
   // Lane and stream index of a window from its first beat
   function automatic void identify(logic [47:0] beat);
     int count;
@@ -601,7 +622,7 @@ module str_top_tb;
       longint guess;
       if (framer[lane] != null && next_window[lane] < framer[lane].windows.size()) begin
         guess = framer[lane].windows[next_window[lane]].first;
-        if (stream[lane].beat(guess) == beat) begin
+        if (beat_fits(lane, guess, beat)) begin
           burst_lane = lane;
           burst_first = guess;
           return;
@@ -690,13 +711,33 @@ module str_top_tb;
     if (drop_incoming[lane]) begin
       item.expect_out = null;
       dropped_expected[lane]++;
+      window_dropped_by_key[lane][outcome.key] = 1;
       note($sformatf("lane %0d: window at sample %0d completes after the disable, its tones are dropped",
                      lane, burst_first));
+    end else if (burst_overwritten > 0) begin
+      item.expect_out = null;
+      dropped_expected[lane]++;
+      overruns_seen[lane]++;
+      window_dropped_by_key[lane][outcome.key] = 1;
+      note($sformatf("lane %0d: window at sample %0d came with %0d overwritten samples, its tones are dropped",
+                     lane, burst_first, burst_overwritten));
     end else begin
+      // near the ring's turn the lane may flag the window either way
+      outcome.optional = overrun_allowed && emitted[lane] >= burst_first + 1024 - 200;
+      if (outcome.optional)
+        note($sformatf("lane %0d: window at sample %0d was sent close to overrun, dropped or delivered",
+                       lane, burst_first));
       item.expect_out = outcome;
       dmp_expect[lane].push_back(outcome);
     end
     tone_queue.push_back(item);
+  endfunction
+
+  // A window sent close to its overrun that never came out counts as dropped
+  function automatic void drop_optional(int lane, expected_window gone);
+    dropped_expected[lane]++;
+    window_dropped_by_key[lane][gone.key] = 1;
+    note($sformatf("lane %0d: window at sample %0d was dropped as overrun", lane, gone.first));
   endfunction
 
   // Tones of the lane that have not started back are to be dropped from now on
@@ -770,10 +811,20 @@ module str_top_tb;
         end
         if (burst_lane >= 0) begin
           logic [47:0] wanted;
+          logic [47:0] later;
           wanted = stream[burst_lane].beat(burst_first + 4 * smp_beat);
-          if (fft_smp_data !== wanted)
-            fail($sformatf("lane %0d: window at sample %0d beat %0d is %012h, expected %012h",
-                           burst_lane, burst_first, smp_beat, fft_smp_data, wanted));
+          later = stream[burst_lane].beat(burst_first + 4 * smp_beat + 1024);
+          for (int i = 0; i < 4; i++)
+            if (fft_smp_data[12*i +: 12] !== wanted[12*i +: 12]) begin
+              // a sample of the ring's next turn marks a window overrun by a long stall
+              if (overrun_allowed && fft_smp_data[12*i +: 12] === later[12*i +: 12])
+                burst_overwritten++;
+              else begin
+                fail($sformatf("lane %0d: window at sample %0d beat %0d is %012h, expected %012h",
+                               burst_lane, burst_first, smp_beat, fft_smp_data, wanted));
+                break;
+              end
+            end
         end
         smp_beat++;
         if (smp_beat == WINDOW_BEATS) begin
@@ -781,6 +832,7 @@ module str_top_tb;
           smp_beat = 0;
           burst_checked = 0;
           burst_lane = -1;
+          burst_overwritten = 0;
         end
       end
     end
@@ -863,6 +915,12 @@ module str_top_tb;
       return;
     end
     head = dmp_expect[lane][0];
+    if (head.optional && head.next_pair == 0 && word !== head.beats[0] && dmp_expect[lane].size() > 1
+        && word === dmp_expect[lane][1].beats[0]) begin
+      drop_optional(lane, head);
+      void'(dmp_expect[lane].pop_front());
+      head = dmp_expect[lane][0];
+    end
     if (word !== head.beats[head.next_pair]) begin
       dmp_beat_t wanted;
       wanted = unpack_dmp_beat(head.beats[head.next_pair]);
@@ -1283,9 +1341,11 @@ module str_top_tb;
     if (framer[lane] == null)
       return;
     for (int i = 0; i < framer[lane].windows.size(); i++) begin
-      if (framer[lane].windows[i].first + CORE_SAMPLES <= cut) begin
+      int key;
+      key = session[lane] * 65536 + framer[lane].windows[i].index;
+      if (framer[lane].windows[i].first + CORE_SAMPLES <= cut && !window_dropped_by_key[lane].exists(key)) begin
         expected++;
-        if (window_ok_by_key[lane].exists(session[lane] * 65536 + framer[lane].windows[i].index))
+        if (window_ok_by_key[lane].exists(key))
           good++;
       end
     end
@@ -1410,6 +1470,60 @@ module str_top_tb;
       fail("the window start of lane 3 never moved while locked");
     if (rate < 125.0)
       fail($sformatf("rate %0.2f MS/s with one-cycle drops of fft_smp_ready", rate));
+  endtask
+
+  // A long FFT stall in a burst: overrun windows still come whole, and their tones are dropped
+  task automatic run_overrun();
+    longint cut[LANES];
+    longint limit;
+    logic [31:0] value;
+    real rate;
+    overrun_allowed = 1;
+    power_up(4'b1001);
+    wait_locked(4'b1001, 3 * period);
+    wait_delivered(0, 2, 3 * period);
+    wait_delivered(3, 2, 3 * period);
+    hold_beat = 64;
+    hold_lane = 0;
+    limit = cycle + 4 * SYMBOL_SAMPLES;
+    while (!hold_active && cycle < limit)
+      @(negedge clk_core);
+    if (!hold_active)
+      fail("lane 0 sent no window to stall");
+    note("fft_smp_ready held low for 900 cycles at beat 64 of a lane 0 window");
+    wait_cycles(900);
+    hold_release = 1;
+    wait_symbols(3 * period);
+    for (int lane = 0; lane < LANES; lane++)
+      cut[lane] = emitted[lane];
+    wait_symbols(3);
+
+    // settle windows that may have gone either way
+    for (int lane = 0; lane < LANES; lane++)
+      while (dmp_expect[lane].size() > 0 && dmp_expect[lane][0].optional
+             && cycle - dmp_expect[lane][0].sent_cycle > 3000) begin
+        drop_optional(lane, dmp_expect[lane][0]);
+        void'(dmp_expect[lane].pop_front());
+      end
+    read_reg(0, 1, 8'h03, value);
+    note($sformatf("DROPPED reads %08h; lane 0 expects %0d, lane 3 %0d", value, dropped_expected[0],
+                   dropped_expected[3]));
+    if (value[7:0] != 8'(dropped_expected[0]) || value[31:24] != 8'(dropped_expected[3])
+        || value[23:8] != 0)
+      fail($sformatf("DROPPED %08h, expected %0d windows of lane 0 and %0d of lane 3", value,
+                     dropped_expected[0], dropped_expected[3]));
+    if (overruns_seen[0] + overruns_seen[3] == 0)
+      fail("the stall overran no window");
+    for (int lane = 0; lane < LANES; lane += 3) begin
+      read_reg(lane, 0, REG_EVENTS, value);
+      if (value[1] != (dropped_expected[lane] > 0))
+        fail($sformatf("lane %0d: EVENTS %08h after %0d dropped windows", lane, value, dropped_expected[lane]));
+    end
+    rate = sustained_rate(4'b1001, cut);
+    for (int lane = 0; lane < LANES; lane++)
+      check_statuses_due(lane, cut[lane]);
+    if (rate < 125.0)
+      fail($sformatf("windows that did not overrun came out at %0.2f MS/s", rate));
   endtask
 
   // Clear LANE_EN[2] with the FFT held at one beat of its window, or with its tones half back
@@ -1819,6 +1933,7 @@ module str_top_tb;
       windows_ok[lane] = 0;
       beats_seen[lane] = 0;
       dropped_expected[lane] = 0;
+      overruns_seen[lane] = 0;
       statuses_seen[lane] = 0;
       close_time[lane] = 0;
       lane_clear(lane);
@@ -1852,7 +1967,7 @@ module str_top_tb;
   function automatic void finish_run();
     for (int lane = 0; lane < LANES; lane++)
       foreach (dmp_expect[lane][i])
-        if (cycle - dmp_expect[lane][i].sent_cycle > 4000) begin
+        if (cycle - dmp_expect[lane][i].sent_cycle > 4000 && !dmp_expect[lane][i].optional) begin
           fail($sformatf("lane %0d: window at sample %0d never came out whole at the demapper", lane,
                          dmp_expect[lane][i].first));
           break;
@@ -1910,6 +2025,8 @@ module str_top_tb;
       run_reset_random();
     else if (test_name == "registers")
       run_registers();
+    else if (test_name == "overrun")
+      run_overrun();
     else
       fail($sformatf("unknown run %s", test_name));
     finish_run();
