@@ -46,17 +46,17 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports tone_ready]
 
 # Equalized tones to the merge at the east end
 set equalized_outputs [get_ports {eq_data* eq_index* eq_flags* eq_valid}]
-set_output_delay {*}$core_outside -max 2.5 $equalized_outputs
+set_output_delay {*}$core_outside -max 3.0 $equalized_outputs
 set_output_delay {*}$core_outside -min 0.0 $equalized_outputs
-set_input_delay {*}$core_outside -max 2.5 [get_ports eq_ready]
+set_input_delay {*}$core_outside -max 3.0 [get_ports eq_ready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports eq_ready]
 
 # Configuration bus to and from the packet decoder at the east end
 set config_inputs [get_ports {cfg_lane_index* cfg_lane_en cfg_req cfg_write cfg_tap cfg_addr* cfg_epoch* cfg_wdata*}]
-set_input_delay {*}$core_outside -max 2.5 $config_inputs
+set_input_delay {*}$core_outside -max 3.0 $config_inputs
 set_input_delay {*}$core_outside -min 0.0 $config_inputs
 set config_outputs [get_ports {cfg_alive cfg_ack cfg_error* cfg_rdata* cfg_event cfg_status*}]
-set_output_delay {*}$core_outside -max 2.5 $config_outputs
+set_output_delay {*}$core_outside -max 3.0 $config_outputs
 set_output_delay {*}$core_outside -min 0.0 $config_outputs
 
 # Scan chains, chain 0 on clk_smp and the others on clk_core

@@ -47,19 +47,19 @@ output_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = ["eq_data", "eq_index", "eq_flags", "eq_valid"]
-output_ns = [0.0, 2.5]
+output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["eq_ready"]
-input_ns = [0.0, 2.5]
+input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["cfg_lane_index", "cfg_lane_en", "cfg_req", "cfg_write", "cfg_tap", "cfg_addr", "cfg_epoch", "cfg_wdata"]
-input_ns = [0.0, 2.5]
+input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["cfg_alive", "cfg_ack", "cfg_error", "cfg_rdata", "cfg_event", "cfg_status"]
-output_ns = [0.0, 2.5]
+output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["scan_in"]
