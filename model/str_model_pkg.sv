@@ -547,9 +547,9 @@ package str_model_pkg;
       return boundary + CORE_SAMPLES + lags - 1;
     endfunction
 
-    // Apply a search result; a changed window start rotates the taps
-    function void apply(inout sync_t record);
-      record.delta = search.window - window;
+    // Apply a search result; a lock sets the start, a move while locked rotates the taps
+    function void apply(inout sync_t record, input bit acquired);
+      record.delta = acquired ? 0 : search.window - window;
       if (record.delta != 0)
         epoch = (epoch + 1) % 256;
       record.epoch = epoch;
@@ -575,7 +575,7 @@ package str_model_pkg;
         record.window = search.window;
         if (search.peak >= lock_threshold) begin
           record.locked = 1;
-          apply(record);
+          apply(record, 1);
           state = STATE_LOCKED;
           symbol_in_frame = 0;
           boundary += SYMBOL_SAMPLES;
@@ -601,7 +601,7 @@ package str_model_pkg;
         record.window = search.window;
         record.locked = 1;
         record.weak_peak = search.peak < lock_threshold;
-        apply(record);
+        apply(record, 0);
         syncs.push_back(record);
       end else begin
         window_t sent;
