@@ -312,6 +312,14 @@ The top connects ``cfg_lane_index`` of each instance to a constant.
      - 32
      - the lane's status word (see Status word)
 
+The lane's clk_core logic is in reset while ``rst_core_n`` or ``cfg_lane_en`` is
+low. When the top starts a lane, it raises ``cfg_lane_en`` first and keeps the
+lane's ``rst_core_n`` low for at least 4 more clk_core cycles, so that the
+lane's reset synchronizer and registers are cleared by the running clock even
+when the lane's clock was stopped at power-up. The top drives the lane's
+``rst_core_n`` with its own ``rst_core_n`` and a per-lane reset register for
+this.
+
 At most one access is outstanding on the ``cfg_`` bus. The top raises
 ``cfg_req`` only while ``cfg_alive`` is high and no access is outstanding, and
 the lane answers with exactly one ``cfg_ack``.
@@ -322,7 +330,8 @@ Operation
 Normal operation of a lane:
 
 1. The host sets the lane's bit of ``LANE_EN``. The lane's clock starts and its
-   reset is released. ``cfg_alive`` rises within 4 clk_core cycles.
+   reset is released 4 cycles later. ``cfg_alive`` rises within 10 clk_core
+   cycles of the write.
 2. The host writes the lane's ``SEED``, ``SEARCH``, ``LOCK`` and ``SYNC``
    registers and the taps, then sets ``CTRL.run``.
 3. The lane acquires timing (see Acquisition), sends a status packet with state
