@@ -162,6 +162,8 @@ module str_top_tb;
   str_signal signal[LANES];
   str_framer framer[LANES];
   longint emitted[LANES];
+  realtime emit_time[LANES][$];
+  realtime burst_end_time[LANES];
   longint signal_start[LANES];
   bit afe_on[LANES];
   int session[LANES];
@@ -175,6 +177,7 @@ module str_top_tb;
   bit lane_open[LANES];
   bit lane_live[LANES];
   bit model_frozen[LANES];
+  bit session_confirmed[LANES];
   bit drop_incoming[LANES];
   realtime close_time[LANES];
   int next_window[LANES];
@@ -218,6 +221,7 @@ module str_top_tb;
     lane_open[lane] = 0;
     lane_live[lane] = 0;
     model_frozen[lane] = 0;
+    session_confirmed[lane] = 0;
     drop_incoming[lane] = 0;
     next_window[lane] = 0;
     syncs_seen[lane] = 0;
@@ -278,6 +282,7 @@ module str_top_tb;
           afe_valid[lane] = 1'b1;
           ahead_used[lane]++;
           stream[lane].push(int'($signed(afe_data[lane])));
+          emit_time[lane].push_back($realtime);
           emitted[lane]++;
           absorb(lane);
         end
@@ -425,6 +430,7 @@ module str_top_tb;
   // CTRL.run acknowledged with the AFE quiet: sample 0 is the next one driven
   function automatic void begin_session(int lane);
     session[lane]++;
+    session_confirmed[lane] = 0;
     start_versions[lane] = tap_versions[lane].size();
     start_expected[lane] = status_expect[lane].size();
     start_logged[lane] = status_log[lane].size();
@@ -646,6 +652,35 @@ module str_top_tb;
     end
   endfunction
 
+  // Time from which a lane asks for the FFT with a window: its last sample, or the end of its burst before
+  function automatic realtime request_time(int lane, longint first);
+    realtime ready;
+    ready = emit_time[lane][first + CORE_SAMPLES - 1];
+    return ready > burst_end_time[lane] ? ready : burst_end_time[lane];
+  endfunction
+
+  // Oldest request first: no other lane's complete window may have waited clearly longer
+  function automatic void check_order(int lane, longint first);
+    realtime mine;
+    if (first + CORE_SAMPLES > emit_time[lane].size())
+      return;
+    mine = request_time(lane, first);
+    for (int other = 0; other < LANES; other++) begin
+      longint waiting;
+      realtime since;
+      if (other == lane || framer[other] == null || !lane_open[other] || model_frozen[other]
+          || !session_confirmed[other] || next_window[other] >= framer[other].windows.size())
+        continue;
+      waiting = framer[other].windows[next_window[other]].first;
+      if (waiting + CORE_SAMPLES > emit_time[other].size())
+        continue;
+      since = request_time(other, waiting);
+      if (since + 10.0 * core_period_ns < mine)
+        fail($sformatf("lane %0d granted for its window of %0.1f ns while lane %0d's of %0.1f ns waited",
+                       lane, mine, other, since));
+    end
+  endfunction
+
   // A whole window has reached the FFT
   function automatic void window_done();
     int lane;
@@ -658,6 +693,7 @@ module str_top_tb;
     windows_total++;
     if (lane < 0)
       return;
+    burst_end_time[lane] = $realtime;
     if (!lane_open[lane] && burst_seen > close_time[lane]) begin
       fail($sformatf("lane %0d: window at sample %0d sent after its lane stopped", lane, burst_first));
     end
@@ -697,6 +733,7 @@ module str_top_tb;
     end
     index = framer[lane].windows[next_window[lane]].index;
     epoch = epoch_of(lane, framer[lane].windows[next_window[lane]].symbol_start);
+    session_confirmed[lane] = 1;
     next_window[lane]++;
     windows_sent[lane]++;
     outcome = expect_window(lane, index, burst_first, epoch, tones);
@@ -780,6 +817,8 @@ module str_top_tb;
           identify(fft_smp_data);
           burst_seen = $realtime;
           burst_checked = 1;
+          if (burst_lane >= 0)
+            check_order(burst_lane, burst_first);
         end
         if (hold_release) begin
           hold_active = 0;
@@ -1923,6 +1962,7 @@ module str_top_tb;
       ahead[lane] = new();
       ahead_used[lane] = 0;
       emitted[lane] = 0;
+      burst_end_time[lane] = 0;
       signal_start[lane] = 0;
       session[lane] = 0;
       afe_on[lane] = 0;
