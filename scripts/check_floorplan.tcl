@@ -17,7 +17,7 @@ set target(chain_length)  1000
 set target(lane) {
   north {win_* tone_* eq_* cfg_* scan_in* scan_out* scan_en test_mode clk_core rst_core_n}
   south {afe_* clk_smp rst_smp_n}
-  chains {clk_smp 1 clk_core 7}
+  chains {clk_smp 1 clk_core 9}
   first_chain 0
   top_signal_layer Metal5
   supply_layer TopMetal1
@@ -28,7 +28,7 @@ set target(top) {
   south {afe* clk_smp rst_smp_n}
   west {clk_core rst_core_n scan_* test_mode}
   chains {clk_core 4}
-  first_chain 32
+  first_chain 40
   top_signal_layer TopMetal1
   supply_layer TopMetal2
 }
@@ -255,8 +255,10 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal_level} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  for {set step [$decoder next]} {$step != $odb::dbWireDecoder_END_DECODE} {set step [$decoder next]} {
+    if {[[$decoder getLayer] getRoutingLevel] > $top_signal_level} {
       incr high_wires
       break
     }
@@ -405,6 +407,8 @@ foreach {clock count} [dict get $goals chains] {
     incr index
   }
 }
+set scan_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]]
+result [expr {$index == $scan_ports}] "scan ports" "chains [dict get $goals first_chain] to [expr {$index - 1}] planned, $scan_ports scan_in ports"
 set scan_flops 0
 set enable_missing 0
 foreach inst [$block getInsts] {

@@ -247,7 +247,17 @@ proc scan_stitch {chains max_length first_stage band {first_chain 0}} {
         set chain [linsert [lreplace $chain $last $last] end $moved]
       }
 
-      set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+      # take a scan input that nothing reads yet, so that a wrong first chain stops here
+      set port [$block findBTerm "scan_in\[$index\]"]
+      if {$port eq "NULL"} {
+        error "scan: no port scan_in\[$index\] for chain $index"
+      }
+      set net [$port getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          error "scan: scan_in\[$index\] already feeds [plain_name [$iterm getInst]], so chain $index is taken"
+        }
+      }
       foreach inst $chain {
         [$inst findITerm SCD] connect $net
         set net [output_net $inst]

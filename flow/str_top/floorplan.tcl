@@ -246,10 +246,11 @@ foreach bterm [$block getBTerms] {
 }
 # each lane's scan ports go above its column, next to the lane's own scan pins
 set keepout $pins(edge_keepout)
+set lane_chains [llength [lsearch -all -glob [lmap term [[[lindex $lanes 0] getMaster] getMTerms] {$term getName}] scan_in*]]
 foreach lane $lanes x $lane_x {
   regexp {(\d+)$} [plain_name $lane] match index
   set names {}
-  for {set chain [expr {8 * $index}]} {$chain < 8 * $index + 8} {incr chain} {
+  for {set chain [expr {$lane_chains * $index}]} {$chain < $lane_chains * ($index + 1)} {incr chain} {
     lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
   set_io_pin_constraint -pin_names $names -region top:$x-[expr {$x + $lane_width}]
