@@ -31,7 +31,9 @@ TOP_OUT  := $(FLOW_BUILD)/str_top
 SETTINGS_floorplan := design floorplan pins clocks trunk
 SETTINGS_pdn       := grid
 SETTINGS_place     := place scan timing route
-SETTINGS_abstract  := timing
+SETTINGS_clock     := clocks tree place timing route
+SETTINGS_route     := route routing tree place timing
+SETTINGS_views     := views timing
 
 .PHONY: FORCE
 
@@ -62,8 +64,6 @@ $(LANE_OUT)/pdn.key: $(LANE_OUT)/floorplan.key FORCE
 	$(call stage_key,str_lane,pdn,,$<)
 $(LANE_OUT)/place.key: $(LANE_OUT)/pdn.key FORCE
 	$(call stage_key,str_lane,place,,$<)
-$(LANE_OUT)/abstract.key: $(LANE_OUT)/place.key FORCE
-	$(call stage_key,str_lane,abstract,,$<)
 
 $(LANE_OUT)/1_floorplan.odb: $(LANE_OUT)/floorplan.key
 	$(call run_stage,str_lane,floorplan,$(STR_LANE_NETLIST),$(STR_LANE_SDC))
@@ -72,11 +72,50 @@ $(LANE_OUT)/2_pdn.odb: $(LANE_OUT)/pdn.key $(LANE_OUT)/1_floorplan.odb
 $(LANE_OUT)/3_place.odb: $(LANE_OUT)/place.key $(LANE_OUT)/2_pdn.odb
 	$(call run_stage,str_lane,place,$(STR_LANE_NETLIST),$(STR_LANE_SDC))
 $(LANE_OUT)/placed.def $(LANE_OUT)/placed.v: $(LANE_OUT)/3_place.odb ;
-# one session a corner, so that each view keeps its own delays
-$(LANE_OUT)/str_lane.lef: $(LANE_OUT)/abstract.key $(LANE_OUT)/3_place.odb
-	for corner in slow typ fast; do \
-	  FLOW_CORNER=$$corner $(call run_command,str_lane,abstract,$(STR_LANE_NETLIST),$(STR_LANE_SDC)) || exit 1; \
+
+# clock tree, routing and the hand-off views, timed at the slow and fast corners
+LANE_TIMING := $(FLOW_ROOT)/str_lane/timing.tcl
+$(LANE_OUT)/clock.key: $(LANE_OUT)/place.key FORCE
+	$(call stage_key,str_lane,clock,$(LANE_TIMING),$<)
+$(LANE_OUT)/4_clock.odb: $(LANE_OUT)/clock.key $(LANE_OUT)/3_place.odb
+	$(call run_stage,str_lane,clock,$(STR_LANE_NETLIST),$(STR_LANE_SDC))
+
+# the router runs on eight cores of its own
+LANE_ROUTE_CPUS ?= 3-10
+$(LANE_OUT)/route.key: $(LANE_OUT)/clock.key FORCE
+	$(call stage_key,str_lane,route,$(LANE_TIMING),$<)
+$(LANE_OUT)/final.odb: PNR_RUN = taskset -c $(LANE_ROUTE_CPUS) $(PNR_TOOL)
+$(LANE_OUT)/final.odb: $(LANE_OUT)/route.key $(LANE_OUT)/4_clock.odb
+	$(call run_stage,str_lane,route,$(STR_LANE_NETLIST),$(STR_LANE_SDC))
+$(LANE_OUT)/final.def $(LANE_OUT)/final.v $(LANE_OUT)/final.sdc $(LANE_OUT)/final.cells: $(LANE_OUT)/final.odb ;
+
+# GDS of the routed lane with the kit's cell and SRAM layouts
+KLAYOUT ?= klayout
+$(LANE_OUT)/final.gds: $(LANE_OUT)/final.def $(LANE_OUT)/final.cells $(FLOW_ROOT)/str_lane/gds.py
+	$(KLAYOUT) -zz -rd routed_def=$(LANE_OUT)/final.def -rd cells=$(LANE_OUT)/final.cells -rd output=$@ \
+	  -r $(FLOW_ROOT)/str_lane/gds.py 2>&1 | tee $(LANE_OUT)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0 && test -s $@
+
+$(LANE_OUT)/reports/final.png: $(LANE_OUT)/final.def $(FLOW_ROOT)/lib/picture.tcl
+	FLOW_ROOT=$(FLOW_ROOT) FLOW_BLOCK=str_lane FLOW_RESULTS=$(abspath $(LANE_OUT)) \
+	  FLOW_LANE=$(abspath $(LANE_OUT)) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -gui $(FLOW_ROOT)/lib/picture.tcl 2>&1 | grep picture:
+
+# abstract, timing models and parasitics for the top, one session a corner so
+# that each view keeps its own delays
+LANE_CORNERS := slow typ fast
+$(LANE_OUT)/views.key: $(LANE_OUT)/route.key FORCE
+	$(call stage_key,str_lane,views,$(LANE_TIMING),$<)
+$(LANE_OUT)/str_lane.lef: $(LANE_OUT)/views.key $(LANE_OUT)/final.odb
+	@rm -f $(@D)/logs/views.log
+	for corner in $(LANE_CORNERS); do \
+	  FLOW_CORNER=$$corner $(call run_command,str_lane,views,$(STR_LANE_NETLIST),$(STR_LANE_SDC)) || exit 1; \
 	done
+$(foreach corner,$(LANE_CORNERS),$(LANE_OUT)/str_lane_$(corner).lib $(LANE_OUT)/str_lane_$(corner).spef): $(LANE_OUT)/str_lane.lef ;
+
+# every file that the lane hands to the top and to chip integration
+LANE_HANDOFF := $(LANE_OUT)/final.gds $(LANE_OUT)/final.def $(LANE_OUT)/final.v $(LANE_OUT)/final.sdc \
+	$(LANE_OUT)/str_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_OUT)/str_lane_$(corner).lib $(LANE_OUT)/str_lane_$(corner).spef) \
+	$(LANE_OUT)/reports/final.png
 
 # top level, on the lane's abstract
 $(TOP_OUT)/floorplan.key: $(LANE_OUT)/str_lane.lef FORCE
@@ -93,11 +132,15 @@ $(TOP_OUT)/2_pdn.odb: $(TOP_OUT)/pdn.key $(TOP_OUT)/1_floorplan.odb
 $(TOP_OUT)/3_place.odb: $(TOP_OUT)/place.key $(TOP_OUT)/2_pdn.odb
 	$(call run_stage,str_top,place,$(STR_TOP_NETLIST),$(STR_TOP_SDC))
 
-.PHONY: lane-floorplan lane-pdn lane-place lane-abstract top-floorplan top-pdn top-place
+.PHONY: lane-floorplan lane-pdn lane-place lane-clock lane-route lane-gds lane-abstract lane-views top-floorplan top-pdn top-place
 lane-floorplan: $(LANE_OUT)/1_floorplan.odb
 lane-pdn: $(LANE_OUT)/2_pdn.odb
 lane-place: $(LANE_OUT)/3_place.odb
+lane-clock: $(LANE_OUT)/4_clock.odb
+lane-route: $(LANE_OUT)/final.odb
+lane-gds: $(LANE_OUT)/final.gds
 lane-abstract: $(LANE_OUT)/str_lane.lef
+lane-views: $(LANE_HANDOFF)
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
 top-pdn: $(TOP_OUT)/2_pdn.odb
 top-place: $(TOP_OUT)/3_place.odb

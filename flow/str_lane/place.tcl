@@ -7,9 +7,11 @@ set_thread_count $design(threads)
 load_stage 2_pdn
 set_routing_layers -signal $route(layers)
 
-# spread the cells; scan_en waits for its own tree
+# Spread the cells by timing and by routes, since the equalizer's products
+# otherwise crowd the layers under the north pins. scan_en waits for its own
+# tree.
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
-global_placement -timing_driven -density $place(density)
+global_placement -timing_driven -routability_driven -density $place(density)
 unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
 
 # stitch the chains by location now that the registers have places
@@ -20,6 +22,20 @@ close $channel
 
 # give scan_en a tree by location, repair the other nets, then legalize
 buffer_scan_enable scan_en $scan(enable_fanout) $scan(band)
+
+# Put a buffer at every port that switches. buffer_ports leaves out the ports
+# under case analysis, so those that still meet logic get one by hand.
+buffer_ports
+set block [ord::get_db_block]
+foreach name $place(case_ports) {
+  set direct 0
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    incr direct [expr {![is_buffer [$iterm getInst]]}]
+  }
+  if {$direct > 0} {
+    insert_buffer -net $name -buffer_cell $platform(buffer) -buffer_name ${name}_port -net_name ${name}_port
+  }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $place(max_displacement)

@@ -26,6 +26,8 @@ set pins(beside_clock) {cfg_lane_en rst_core_n}
 set pins(edge_keepout) 20.0
 
 # clock entry
+set clocks(gated)        clk_core
+set clocks(sample)       clk_smp
 set clocks(entry_gate)   *u_entry_gate*
 set clocks(corr_gate)    *u_corr_gate*
 
@@ -41,17 +43,50 @@ set grid(strap_pitch)    15.0
 set place(density)   0.60
 set place(max_displacement) 100
 set place(repair_setup)     1
+set place(case_ports)       {scan_en test_mode}
 
 # scan
-set scan(chains)      {clk_smp 1 clk_core 7}
+set scan(chains)      {clk_smp 1 clk_core 9}
 set scan(max_length)  1000
 set scan(first_stage) {*.stage\[0\]*}
 set scan(band)        30.0
 set scan(enable_fanout) 8
 
+# clock tree
+# The library's fanout limit of 8 binds the tree too, so leaf clusters hold
+# at most 8 registers.
+set tree(buffers)          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree(root_buffer)      sg13g2_buf_16
+set tree(entry_buffer)     sg13g2_buf_4
+set tree(cluster_size)     8
+set tree(cluster_diameter) 60
+set tree(buffer_distance)  600
+set tree(max_skew)         0.25
+set tree(delay_buffer)     sg13g2_buf_8
+set tree(balance_buffers)  8
+set tree(balance_tolerance) 0.05
+set tree(setup_margin)     0.1
+set tree(hold_margin)      0.1
+
 # routing
-set route(layers) Metal2-Metal5
+set route(layers)       Metal2-Metal5
 set route(supply_layer) TopMetal1
+
+# Metal2 and Metal3 carry most of the pin access, so global routing keeps
+# more of their room free than on the upper layers.
+set routing(adjustments)    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set routing(repair_global)  1
+set routing(setup_margin)   0.05
+set routing(diode)          sg13g2_antennanp
+set routing(antenna_margin) 10
+set routing(fill_cells)     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# hand-off views
+# The platform's extraction rules are nominal, and sign-off extracts its slow
+# and fast corners about 11% above and below them.
+set views(capacitance) {slow 1.11 typ 1.0 fast 0.89}
 
 # timing
 set timing(derate) {0.95 1.05}
+set timing(free_ports) {scan_en test_mode}
+set timing(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
