@@ -47,7 +47,8 @@
       "+test=smp_reset +seed=5",
       "+test=reset_random +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=registers +seed=7",
-      "+test=overrun +seed=8"
+      "+test=overrun +seed=8",
+      "+test=reset_random +seed=9 +verilator+rand+reset+2 +verilator+seed+2"
     ]
   },
   "spec": "doc/interface.rst",
