@@ -57,6 +57,8 @@ module lane_framer #(
 
   localparam logic [9:0] SYMBOL_LAST = 10'd543;
   localparam logic [9:0] EXTENDED_LAST = 10'(543 + LAGS);
+  localparam logic [9:0] SYMBOL_LENGTH = 10'd544;
+  localparam logic [9:0] LAG_SPAN = 10'(LAGS);
   localparam logic [9:0] ENABLE_LEAD = 10'd8;
   localparam logic [9:0] START_HOLD = 10'd16;
   localparam logic [2:0] START_WAIT = 3'd4;
@@ -86,7 +88,12 @@ module lane_framer #(
   logic [7:0]  period_last;
   logic [9:0]  symbol_start;
   logic        at_start;
+  logic        at_nominal_end;
   logic        at_last;
+  logic        move_due;
+  logic        move_pending;
+  logic [9:0]  lock_offset;
+  logic [9:0]  position_step;
   logic        correlated_now;
   logic        current_eligible;
   logic        previous_eligible;
@@ -123,9 +130,17 @@ module lane_framer #(
   // symbol position
   assign symbol_last = symbol_extended ? EXTENDED_LAST : SYMBOL_LAST;
   assign at_start = (symbol_position == 10'd0);
-  assign at_last = (symbol_position >= symbol_last);
+  assign at_nominal_end = (symbol_position == SYMBOL_LAST);
   assign period_last = sync_period - 8'd1;
   assign correlated_now = (state == ACQUIRING) | (symbol_index == 8'd0);
+
+  // A symbol that would be the last miss of a period is lengthened by LAGS
+  // before its own result is known, because that result comes after its
+  // nominal end. A lock then pulls the next symbol back to the nominal end.
+  assign move_due = (state == ACQUIRING) & (miss_count >= period_last);
+  assign at_last = symbol_extended ? (symbol_position >= EXTENDED_LAST) : ((symbol_position >= SYMBOL_LAST) & ~move_due);
+  assign lock_offset = symbol_extended ? (10'd0 - SYMBOL_LENGTH) : LAG_SPAN;
+  assign position_step = {9'd0, emit};
 
   // search results for the previous symbol
   assign peak_reached = (search_peak >= lock_threshold);
@@ -184,6 +199,7 @@ module lane_framer #(
       current_eligible <= 1'b0;
       previous_eligible <= 1'b0;
       miss_count <= '0;
+      move_pending <= 1'b0;
       update_pending <= 1'b0;
       pending_p <= '0;
       pending_s <= '0;
@@ -214,11 +230,19 @@ module lane_framer #(
           symbol_start <= sample_count;
           current_eligible <= correlated_now;
         end
+        // Hand the symbol over at its nominal end, so that a result that
+        // comes while it is lengthened is taken as its own.
+        if (at_nominal_end) begin
+          previous_eligible <= current_eligible;
+          current_eligible <= 1'b0;
+        end
+        if (at_nominal_end & ~symbol_extended & move_due) begin
+          symbol_extended <= 1'b1;
+          move_pending <= 1'b1;
+        end
         if (at_last) begin
           symbol_position <= '0;
           symbol_extended <= 1'b0;
-          previous_eligible <= current_eligible;
-          current_eligible <= 1'b0;
           if (symbol_index >= period_last) begin
             symbol_index <= '0;
           end else begin
@@ -249,15 +273,21 @@ module lane_framer #(
             symbol_index <= 8'd1;
             current_eligible <= 1'b0;
             miss_count <= '0;
+            move_pending <= 1'b0;
             window_w <= search_w;
             timing_p <= search_p;
             timing_s <= search_s;
             timing_w <= search_w;
-          end else if (miss_count >= period_last) begin
-            // move the boundary of the current symbol by LAGS samples
+            // undo the move
+            if (move_pending) begin
+              symbol_position <= symbol_position + position_step + lock_offset;
+              symbol_start <= sample_count - symbol_position - lock_offset;
+              symbol_extended <= 1'b0;
+            end
+          end else if (move_pending) begin
+            // keep the move
             miss_count <= '0;
-            symbol_extended <= 1'b1;
-            current_eligible <= 1'b0;
+            move_pending <= 1'b0;
           end else begin
             miss_count <= miss_count + 8'd1;
           end
@@ -276,6 +306,7 @@ module lane_framer #(
         state <= IDLE;
         current_eligible <= 1'b0;
         previous_eligible <= 1'b0;
+        move_pending <= 1'b0;
         update_pending <= 1'b0;
       end
       if (run_start) begin
@@ -289,6 +320,7 @@ module lane_framer #(
         current_eligible <= 1'b0;
         previous_eligible <= 1'b0;
         miss_count <= '0;
+        move_pending <= 1'b0;
         update_pending <= 1'b0;
       end
     end

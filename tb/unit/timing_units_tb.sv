@@ -10,7 +10,6 @@
 module timing_units_tb;
 
   localparam int LAGS = 32;
-  localparam int SEARCH_CYCLES = 250;
 
   logic clk_core = 1'b0;
   logic clk_smp = 1'b0;
@@ -234,6 +233,7 @@ module timing_units_tb;
   int corr_id [2];
   int search_queue [$];
   int search_timer = 0;
+  int search_cycles = 250;
   int sample_number = 0;
   int corr_positions [$];
 
@@ -279,7 +279,7 @@ module timing_units_tb;
       end
       if (search_queue.size() > 0) begin
         search_timer++;
-        if (search_timer == SEARCH_CYCLES) begin
+        if (search_timer >= search_cycles) begin
           search_timer = 0;
           search_done <= 1'b1;
           search_peak <= 18'(result_peak[search_queue[0] % 32]);
@@ -667,6 +667,42 @@ module timing_units_tb;
     end
   endtask
 
+  // Lock on the last symbol of a period, which the framer has lengthened
+  // before its result came. The data symbols must start at its nominal end.
+  task automatic lock_at_period_end(input string name, input int latency, input int expected [$]);
+    search_cycles = latency;
+    set_result(5'd3, 5000, 16, 5);
+    expected_windows.delete();
+    for (int j = 1; j <= 3; j++) begin
+      expected_windows.push_back(1632 + 544 * j + 20);
+    end
+    received = 0;
+    announced = 0;
+    start_run();
+    wait (received == 3);
+    wait (corr_positions.size() == expected.size());
+    run_clear = 1'b1;
+    @(negedge clk_core);
+    run_clear = 1'b0;
+    foreach (expected[k]) begin
+      if (corr_positions[k] != expected[k]) begin
+        fail($sformatf("%s: correlation %0d at sample %0d, expected %0d", name, k, corr_positions[k], expected[k]));
+      end
+    end
+    if ((timing_p != 6'd16) | (timing_s != 6'd5) | (timing_w != 8'd20)) begin
+      fail($sformatf("%s: lock gave P %0d s %0d w %0d", name, timing_p, timing_s, timing_w));
+    end
+    if (start_changes != 1) begin
+      fail($sformatf("%s: %0d start changes", name, start_changes));
+    end
+    repeat (3) @(negedge clk_core);
+    if (timing_state != 2'd0) begin
+      fail($sformatf("%s: run bit cleared but the lane did not stop", name));
+    end
+    search_cycles = 250;
+    set_result(5'd3, 100, 16, 2);
+  endtask
+
   task automatic check_positions(input string name, input int count);
     for (int k = 0; k < count; k++) begin
       if (k >= corr_positions.size()) begin
@@ -680,7 +716,7 @@ module timing_units_tb;
   initial begin : main
     int symbol_start;
     int loss_before;
-    int positions [10];
+    int positions [9];
 
     $display("timing units: reset");
     for (int k = 0; k < 32; k++) begin
@@ -698,27 +734,26 @@ module timing_units_tb;
     set_result(5'd1, 100, 16, 2);
     set_result(5'd2, 100, 16, 2);
     set_result(5'd3, 100, 16, 2);
-    set_result(5'd4, 5000, 16, 9);
-    set_result(5'd5, 5000, 16, 4);
-    set_result(5'd6, 5000, 16, 15);
-    set_result(5'd7, 5000, 16, 7);
-    set_result(5'd8, 100, 16, 12);
-    set_result(5'd9, 5000, 16, 7);
-    positions = '{0, 544, 1088, 1632, 2176, 2752, 3296, 4928, 7104, 9280};
-    for (int j = 6; j <= 18; j++) begin
+    set_result(5'd4, 5000, 16, 4);
+    set_result(5'd5, 5000, 16, 9);
+    set_result(5'd6, 5000, 16, 7);
+    set_result(5'd7, 100, 16, 12);
+    set_result(5'd8, 5000, 16, 7);
+    positions = '{0, 544, 1088, 1632, 2208, 2752, 4384, 6560, 8736};
+    for (int j = 5; j <= 18; j++) begin
       symbol_start = 2752 + (j - 5) * 544;
-      if ((j - 5) % 4 != 0) begin
-        expected_windows.push_back(symbol_start + ((j < 10) ? 19 : 22));
+      if ((j - 5) % 4 != 3) begin
+        expected_windows.push_back(symbol_start + ((j < 8) ? 19 : 22));
       end
     end
     stall_window = 1;
     stall_beat = 64;
     stall_length = 250;
     start_run();
-    wait (corr_positions.size() == 7);
+    wait (corr_positions.size() == 6);
     wait_samples(400);
     if (timing_state != 2'd2) begin
-      fail("no lock after the sixth correlation");
+      fail("no lock after the fifth correlation");
     end
     if ((timing_p != 6'd16) | (timing_s != 6'd4) | (timing_w != 8'd19)) begin
       fail($sformatf("lock gave P %0d s %0d w %0d", timing_p, timing_s, timing_w));
@@ -728,9 +763,9 @@ module timing_units_tb;
     stall_window = 4;
     stall_beat = 10;
     stall_length = 1500;
-    wait (received == 9);
+    wait (received == 10);
     repeat (2) @(negedge clk_core);
-    for (int k = 0; k < 10; k++) begin
+    for (int k = 0; k < 9; k++) begin
       if (corr_positions[k] != positions[k]) begin
         fail($sformatf("correlation %0d at sample %0d, expected %0d", k, corr_positions[k], positions[k]));
       end
@@ -756,13 +791,13 @@ module timing_units_tb;
 
     // clk_smp reset alone in the middle of a window transfer
     $display("timing units: clk_smp reset alone during a window transfer");
-    wait ((received == 9) & (beat_in_window == 40));
+    wait ((received == 10) & (beat_in_window == 40));
     loss_before = loss_events;
     @(negedge clk_smp);
     rst_smp_n = 1'b0;
     repeat (20) @(negedge clk_smp);
     rst_smp_n = 1'b1;
-    wait (received == 10);
+    wait (received == 11);
     repeat (200) @(negedge clk_core);
     if (loss_events != loss_before + 1) begin
       fail("no loss of timing after the clk_smp reset");
@@ -844,6 +879,12 @@ module timing_units_tb;
     if (loss_events != loss_before) begin
       fail("loss of timing reported while idle");
     end
+
+    // lock on the last symbol of a period, with the result after and within the lengthened part
+    $display("timing units: lock on the last symbol of a period, result after its lengthened end");
+    lock_at_period_end("late result", 250, '{0, 544, 1088, 1632, 2208, 3808});
+    $display("timing units: lock on the last symbol of a period, result within its lengthened end");
+    lock_at_period_end("early result", 20, '{0, 544, 1088, 1632, 3808});
 
     // delay line on its own
     $display("timing units: delay line, unaligned window");
