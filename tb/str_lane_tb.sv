@@ -133,6 +133,9 @@ module str_lane_tb;
     bit loss_expected;
     bit loss_seen;
     str_framer framer;
+    str_framer candidates[$];
+    longint candidate_origins[$];
+    status_t candidate_status;
     int windows_received;
     int tuple_index;
     int syncs_seen;
@@ -462,7 +465,8 @@ module str_lane_tb;
     if (current != null) begin
       if (status.state == STATE_ACQUIRING)
         current.seen_acquiring = 1;
-      if (status.state == STATE_LOCKED && !current.resolved && !current.failed)
+      if (status.state == STATE_LOCKED && !current.resolved && !current.failed
+          && current.candidates.size() == 0)
         resolve(current, status);
       else if (status.state == STATE_LOCKED && current.resolved)
         check_tuple(current, status);
@@ -731,6 +735,8 @@ module str_lane_tb;
     longint origin;
     int explained;
     explained = 0;
+    run.candidates.delete();
+    run.candidate_origins.delete();
     for (longint o = run.request_count - ORIGIN_BEFORE; o <= run.ack_count + ORIGIN_AFTER; o++) begin
       str_framer framer;
       sync_t lock;
@@ -747,12 +753,23 @@ module str_lane_tb;
       if (lock.prefix == status.prefix && lock.start == status.start
           && lock.window == status.window) begin
         explained++;
+        run.candidates.push_back(framer);
+        run.candidate_origins.push_back(o);
         if (found == null) begin
           found = framer;
           origin = o;
         end
       end
     end
+    // Sample 0 lies somewhere in the crossing's uncertainty. When several
+    // origins give the reported lock, the first window's samples decide.
+    if (explained > 1) begin
+      note($sformatf("%0d origins explain the lock; the first window will pick one", explained));
+      run.candidate_status = status;
+      return;
+    end
+    run.candidates.delete();
+    run.candidate_origins.delete();
     if (found == null) begin
       if (tuple_equal(status, run.start_tuple))
         return;
@@ -763,6 +780,12 @@ module str_lane_tb;
       run.failed = 1;
       return;
     end
+    accept_origin(run, found, origin, status);
+  endfunction
+
+  // Take one origin as the lane's sample 0 and check the lock against it
+  function automatic void accept_origin(timing_run run, str_framer found, longint origin,
+                                        status_t status);
     run.framer = found;
     run.origin = origin;
     run.resolved = 1;
@@ -859,6 +882,42 @@ module str_lane_tb;
     note($sformatf("window %0d matches no stream position within 600 samples", window.number));
   endfunction
 
+  // Choose among origins that explain a lock by the first window's samples
+  function automatic bit pick_origin(timing_run run, received_window window);
+    int match_count;
+    int chosen;
+    match_count = 0;
+    chosen = -1;
+    for (int c = 0; c < run.candidates.size(); c++) begin
+      window_t expected;
+      bit same;
+      if (run.candidates[c].windows.size() == 0)
+        continue;
+      expected = run.candidates[c].windows[0];
+      same = 1;
+      for (int b = 0; b < WINDOW_BEATS && same; b++)
+        if (window.beats[b] !== stream.beat(expected.first + 4 * b))
+          same = 0;
+      if (same) begin
+        match_count++;
+        if (chosen < 0)
+          chosen = c;
+      end
+    end
+    if (chosen < 0) begin
+      fail($sformatf("the first window after the lock match_count none of the %0d origins that explain it",
+                     run.candidates.size()));
+      run.failed = 1;
+      return 0;
+    end
+    note($sformatf("first window picks sample 0 at %0d samples from the run write (%0d of %0d origins match)",
+                   run.candidate_origins[chosen] - run.request_count, match_count, run.candidates.size()));
+    accept_origin(run, run.candidates[chosen], run.candidate_origins[chosen], run.candidate_status);
+    run.candidates.delete();
+    run.candidate_origins.delete();
+    return 1;
+  endfunction
+
   // A received window against the model: 1 once it has been judged
   function automatic bit check_window(received_window window);
     timing_run run;
@@ -870,6 +929,10 @@ module str_lane_tb;
     if (run.failed) begin
       fail($sformatf("window %0d of a run whose lock the model could not explain", window.number));
       return 1;
+    end
+    if (!run.resolved && run.candidates.size() > 1 && window.number == 0) begin
+      if (!pick_origin(run, window))
+        return 1;
     end
     if (!run.resolved || window.number >= run.framer.windows.size())
       return 0;
@@ -977,9 +1040,14 @@ module str_lane_tb;
       timing_run run;
       longint limit;
       run = runs[i];
-      if (!run.resolved)
-        continue;
       limit = run.stopped ? run.stop_limit : afe_count;
+      if (!run.resolved) begin
+        foreach (run.candidates[c])
+          while (run.candidates[c].state != STATE_IDLE && limit > run.candidates[c].next_decision()
+                 && run.candidates[c].step(stream)) begin
+          end
+        continue;
+      end
       while (run.framer.state != STATE_IDLE && limit > run.framer.next_decision()
              && run.framer.step(stream)) begin
       end
