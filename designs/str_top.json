@@ -48,7 +48,8 @@
       "+test=reset_random +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=registers +seed=7",
       "+test=overrun +seed=8",
-      "+test=reset_random +seed=9 +verilator+rand+reset+2 +verilator+seed+2"
+      "+test=reset_random +seed=9 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_random +seed=10 +verilator+rand+reset+2 +verilator+seed+8"
     ]
   },
   "spec": "doc/interface.rst",
