@@ -5,3 +5,7 @@ place-2,str_lane,first synthesis (54090 cells),placement,0.549,0.000,-0.460,not 
 place-2,str_top,first synthesis (9352 cells),placement,-0.887,-48.104,-0.457,not routed,not routed,4199.52 x 2668.68,top region 55.3%,place-2-first-synthesis.rst
 place-3,str_lane,first synthesis (54090 cells),placement,0.926,0.000,-0.545,not routed,not routed,1033.44 x 2135.70,1172316 um2 (53.6%),place-3-top-timing.rst
 place-3,str_top,first synthesis (9352 cells),placement,0.466,0.000,-0.501,not routed,not routed,4234.08 x 2649.78,top region 55.0%,place-3-top-timing.rst
+clock-1,str_lane,LAGS 24 synthesis (47945 cells),clock tree,0.707,0.000,0.100,not routed,not routed,991.20 x 2010.96,1087536 um2 (55.2%),clock-1-gated-trees.rst
+route-1,str_lane,LAGS 24 synthesis (47945 cells),routed,0.473,0.000,0.052,0 (1 edge over the adjusted capacity),0 by the router,991.20 x 2010.96,55.5% before fill,route-1-routed-lane.rst
+route-2,str_lane,LAGS 24 synthesis (48067 cells),routed,0.828,0.000,0.066,0 (38 edges over the adjusted capacity),0 by the router,991.20 x 2010.96,1096351 um2 (55.5%),route-1-routed-lane.rst
+route-3,str_lane,LAGS 24 synthesis (48067 cells),routed,0.809,0.000,0.079,0 (10 edges over the adjusted capacity),0 by the router; kit deck 1840 (density and SRAM-internal only),991.20 x 2010.96,1085760 um2 (55.0%),route-1-routed-lane.rst
