@@ -13,3 +13,6 @@ synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(4) 2>&1 |
 
 # Prove a netlist equal to the RTL: $(call prove_equal,LEVEL,NETLIST,STAGES,WORK_DIR,RTL_FILES)
 prove_equal = tclsh tools/equiv.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5) 2>&1 | tee $(4).log; test $${PIPESTATUS[0]} -eq 0
+
+# Simulate a gate netlist in four states with timing checks off: $(SIM_NETLIST) FILE_LIST TOP
+SIM_NETLIST = env SIM_TOOL=$(SIM_TOOL) SIM_THREADS=$(THREADS) tools/sim_netlist.sh
