@@ -147,9 +147,47 @@ signoff-lane: $(LANE_NETLIST) $(LANE_FINAL_DEF) $(LANE_GDS)
 signoff-top: $(TOP_NETLIST) $(TOP_FINAL_DEF) $(TOP_GDS) $(LANE_LEF) $(LANE_LIBS)
 	signoff run signoff/str_top.toml -j $(THREADS)
 
-# The project's own sign-off scripts, which other makefiles add to SIGNOFF_SCRIPTS
-signoff-scripts: $(SIGNOFF_SCRIPTS)
-	@test -n "$(SIGNOFF_SCRIPTS)" || { echo "signoff: no own sign-off script is listed in SIGNOFF_SCRIPTS"; exit 1; }
+# The project's own sign-off scripts; flow/flow.mk adds the clock report
+SIGNOFF_SCRIPTS += scan-shift flat-timing utilization
+signoff-scripts:
+	@failed=""; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff: $$step"; \
+	  if ! $(MAKE) --no-print-directory $$step; then failed="$$failed $$step"; echo "signoff: $$step FAILED"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff scripts: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff scripts: PASS: $(SIGNOFF_SCRIPTS)"
+
+# Scan shift through every chain of the stitched netlists. The lane alone is
+# shifted with cfg_lane_en at 1, because its core reset takes that input in.
+LANE_FINAL_NETLIST := build/pnr/str_lane/final.v
+TOP_FINAL_NETLIST := build/pnr/str_top/final.v
+SCAN_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+.PHONY: scan-shift flat-timing utilization
+scan-shift: $(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
+	@status=0; \
+	SCAN_SIMULATOR="$(SIM_NETLIST)" SCAN_LIBERTY=$(SCAN_LIBERTY) tclsh scripts/scan_shift.tcl -hold cfg_lane_en=1 \
+	  build/scan_shift/str_lane str_lane $(LANE_FINAL_NETLIST) || status=1; \
+	SCAN_SIMULATOR="$(SIM_NETLIST)" SCAN_LIBERTY=$(SCAN_LIBERTY) tclsh scripts/scan_shift.tcl \
+	  build/scan_shift/str_top str_top $(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST) || status=1; \
+	exit $$status
+
+# Flat timing of the top with every lane, on the netlists and parasitics of
+# both levels' sign-off runs
+SIGNOFF_OUT := build/signoff
+flat-timing:
+	FLAT_TOOL="$(PNR_TOOL) -exit" FLAT_THREADS=$(THREADS) FLAT_OUT=build/flat_timing \
+	FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/str_top/layout/final.v \
+	FLAT_TOP_SPEF_SLOW=$(SIGNOFF_OUT)/str_top/parasitics/slow_1p08V_125C.spef \
+	FLAT_TOP_SPEF_FAST=$(SIGNOFF_OUT)/str_top/parasitics/fast_1p32V_m40C.spef \
+	FLAT_BLOCK_NETLIST=$(SIGNOFF_OUT)/str_lane/layout/final.v \
+	FLAT_BLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/str_lane/parasitics/slow_1p08V_125C.spef \
+	FLAT_BLOCK_SPEF_FAST=$(SIGNOFF_OUT)/str_lane/parasitics/fast_1p32V_m40C.spef \
+	  bash scripts/flat_timing.sh
+
+# Utilization of the lane's core and the top's region at each stage
+utilization: $(LANE_FINAL_DEF) $(TOP_FINAL_DEF)
+	UTIL_TOOL="$(PNR_TOOL) -exit" bash scripts/utilization.sh
 
 .PHONY: clean
 clean:

@@ -1,0 +1,144 @@
+# Flat timing across the hierarchy
+
+source [file join $::env(FLOW_ROOT) lib platform.tcl]
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "flat timing: FAIL, $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+
+proc stop {message} {
+  global mode corner
+  puts "flat timing: FAIL, $mode mode at the $corner corner: $message"
+  exit 1
+}
+
+set mode [setting FLAT_MODE]
+set corner [setting FLAT_CORNER]
+set top [setting FLAT_TOP]
+set block [setting FLAT_BLOCK]
+set top_netlist [setting FLAT_TOP_NETLIST]
+set top_spef [setting FLAT_TOP_SPEF]
+set block_netlist [setting FLAT_BLOCK_NETLIST]
+set block_spef [setting FLAT_BLOCK_SPEF]
+set sdc_dir [setting FLAT_SDC_DIR]
+set report [setting FLAT_REPORT]
+set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+foreach file [list $top_netlist $top_spef $block_netlist $block_spef] {
+  if {![file exists $file]} {
+    stop "no file $file"
+  }
+}
+set_thread_count [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 4}]
+
+# Read technology, cells and SRAMs of one corner
+if {![info exists platform(corner,$corner)]} {
+  stop "no corner $corner in the platform settings"
+}
+lassign $platform(corner,$corner) cell_lib sram_suffix
+read_lef $platform(tech_lef)
+read_lef $platform(cell_lef)
+read_liberty [file join $platform(kit) sg13g2_stdcell lib $cell_lib]
+foreach sram $srams {
+  read_lef [file join $platform(sram_lef) $sram.lef]
+  read_liberty [file join $platform(sram_lib) ${sram}_$sram_suffix.lib]
+}
+
+# Link the top with every copy of the block as its own netlist
+puts "flat timing: $mode mode, $corner corner, $top from $top_netlist, $block from $block_netlist"
+read_verilog $top_netlist
+read_verilog $block_netlist
+link_design -hier $top
+set copies {}
+set handle [open $top_netlist]
+while {[gets $handle line] >= 0} {
+  if {[regexp "^\\s*$block\\s+(\\S+)\\s*\\(" $line -> instance]} {
+    lappend copies [string trimleft $instance \\]
+  }
+}
+close $handle
+if {[llength $copies] == 0} {
+  stop "$top_netlist places no $block"
+}
+puts "flat timing: $block placed as [join $copies {, }]"
+
+# Annotate the top's wires, then each copy's below its instance
+read_spef $top_spef
+foreach instance $copies {
+  read_spef -path $instance $block_spef
+}
+puts "flat timing: parasitics from $top_spef and, for each copy, $block_spef"
+
+# Time the top's constraints on the built clock trees
+set ::clock_tree_built 1
+read_sdc [file join $sdc_dir $top.$mode.sdc]
+set_propagated_clock [all_clocks]
+
+# The block's own bounds between its clocks stand in its constraints, and
+# hold here as there
+set handle [open [file join $sdc_dir $block.sdc]]
+set crossings 0
+while {[gets $handle line] >= 0} {
+  if {[regexp {^set_(max_delay|false_path)\s.*-from \[get_clocks [^]]+\] -to \[get_clocks [^]]+\]\s*$} $line]} {
+    eval $line
+    puts "flat timing: from $block.sdc, $line"
+    incr crossings
+  }
+}
+close $handle
+if {$crossings == 0} {
+  stop "$block.sdc bounds no path between its clocks"
+}
+
+# Count the loaded nets that no parasitics reach
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  set unannotated 0
+}
+
+# Judge setup and hold, recovery, removal and clock gating with them
+proc worst {side} {
+  with_output_to_variable text {report_worst_slack -$side -digits 4}
+  if {![regexp {worst slack (max|min) (\S+)} $text -> found value]} {
+    stop "no $side slack in: $text"
+  }
+  return $value
+}
+proc total {side} {
+  with_output_to_variable text {report_tns -$side -digits 4}
+  if {![regexp {tns (max|min) (\S+)} $text -> found value]} {
+    stop "no $side total in: $text"
+  }
+  return $value
+}
+set setup [worst max]
+set hold [worst min]
+set setup_total [total max]
+set hold_total [total min]
+set failing_setup [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+set failing_hold [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+
+# Keep the worst paths of each side for the record
+with_output_to_variable setup_paths {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3}
+with_output_to_variable hold_paths {report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3}
+set handle [open $report w]
+puts $handle $annotation
+puts $handle $setup_paths
+puts $handle $hold_paths
+close $handle
+
+set summary [format "%s mode at the %s corner: setup WNS %.3f ns, TNS %.3f ns, %d endpoints below 0; hold WNS %.3f ns, TNS %.3f ns, %d endpoints below 0" \
+  $mode $corner $setup $setup_total $failing_setup $hold $hold_total $failing_hold]
+if {$unannotated > 0} {
+  puts "flat timing: FAIL, $unannotated loaded nets have no parasitics, see $report"
+  puts "flat timing: FAIL, $summary"
+  exit 1
+}
+if {$setup < 0 || $hold < 0} {
+  puts "flat timing: FAIL, $summary"
+  exit 1
+}
+puts "flat timing: PASS, $summary"

@@ -1,0 +1,39 @@
+#!/bin/bash
+# Utilization of each level
+
+set -u
+cd "$(dirname "$0")/.."
+
+if [ -z "${UTIL_TOOL:-}" ]; then
+  echo "utilization: FAIL, UTIL_TOOL is not set"
+  exit 1
+fi
+export FLOW_ROOT=$PWD/flow
+results=${UTIL_RESULTS:-build/pnr}
+
+# Judge the start of each level and report its placed and final layouts
+failed=""
+for level in str_lane str_top; do
+  for stage in start:1_floorplan placed:3_place final:final; do
+    name=${stage%%:*}
+    database=$results/$level/${stage#*:}.odb
+    echo "utilization: $level $name from $database"
+    output=$(UTIL_LEVEL=$level UTIL_STAGE=$name UTIL_DATABASE=$database $UTIL_TOOL scripts/utilization.tcl 2>&1)
+    status=$?
+    line=$(grep "^utilization: $level\|^utilization: \(PASS\|FAIL\)" <<< "$output")
+    if [ -z "$line" ]; then
+      line="utilization: FAIL, $level $name gave no figure (exit $status)"
+      status=1
+    fi
+    echo "$line"
+    if [ $status -ne 0 ] || grep -q "FAIL" <<< "$line"; then
+      failed="$failed $level/$name"
+    fi
+  done
+done
+
+if [ -n "$failed" ]; then
+  echo "utilization: FAIL in$failed"
+  exit 1
+fi
+echo "utilization: PASS, both levels start at the plan's 52%"
