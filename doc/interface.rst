@@ -4,7 +4,7 @@ Kampot-STR interface specification
 Kampot-STR is the receive timing block of a four-lane multimode-fiber DMT
 modem. This document gives what you can see at the ports and registers of the
 top level ``str_top`` and of the lane partition ``str_lane``, with every number
-that a testbench needs. The plan (``doc/plan.rst``) gives the floorplan,
+that a testbench needs. The implementation plan gives the floorplan,
 clocking and budgets behind it.
 
 Conventions
@@ -431,7 +431,8 @@ no windows.
 
 While locked, the lane correlates only symbol 0 of each superframe. If a sync
 symbol's ``peak`` falls below ``LOCK.threshold`` the lane keeps its timing and
-sets ``STATUS.weak``. The search result of each sync symbol applies to the data
+sets ``EVENTS.weak``. The search result of a weak sync symbol is applied as
+any other. The search result of each sync symbol applies to the data
 symbols that follow it.
 
 Windows are sent for every data symbol while locked, from the first data
@@ -445,7 +446,7 @@ The lane loses timing when its write buffer is full, when its FIFO overflows,
 or when a reset of the clk_smp domain alone empties its FIFO. It then drops the
 symbol in progress, sends no further windows (a window already granted is
 completed, all 128 beats), clears ``CTRL.run``, sets the state to ``idle`` and
-``STATUS.loss``, and raises ``cfg_event``. The host restarts timing by setting
+``EVENTS.loss``, and raises ``cfg_event``. The host restarts timing by setting
 ``CTRL.run`` again.
 
 Window overrun
@@ -455,7 +456,7 @@ The delay line holds the last 1,024 samples. A window must be sent before its
 samples are overwritten, which gives the FFT about 512 samples of stall after the
 window's last sample. If any beat is overwritten before it is sent, the lane
 still sends all 128 beats, raises ``win_overrun`` with the last beat, and sets
-``STATUS.overrun``. The top drops the tones of that window.
+``EVENTS.overrun``. The top drops the tones of that window.
 
 Realignment and the start epoch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -610,7 +611,9 @@ Error codes: 0x01 unknown operation or address, or write to a read-only
 register; 0x02 tap write with a stale epoch; 0x03 tap write during a
 rotation; 0x04 lane disabled or in reset. An access to a lane whose
 ``LANE_EN`` bit is low, whose disable is in progress, or whose ``cfg_alive`` is
-low is answered by the top with error 0x04.
+low is answered by the top with error 0x04. An unknown operation is answered
+with error 0x01 whatever the state of its lane, and unused register bits read
+as 0.
 
 The block takes the next request only after the last word of the response
 has left ``pkt_out``. A status packet has the header

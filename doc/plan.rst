@@ -7,7 +7,7 @@ block, and equalizes the returning tones per lane before they leave for the
 demapper. It is built in IHP SG13G2 at 133.3 MHz as one lane partition
 (``str_lane``), hardened once and placed four times, and a top level
 (``str_top``). The ports, registers and arithmetic are in the interface
-specification (``doc/interface.rst``). This plan gives the structure, the rates
+specification. This plan gives the structure, the rates
 and budgets that size it, the clocks, the floorplan and the power grid.
 
 Structure
