@@ -16,3 +16,6 @@ prove_equal = tclsh tools/equiv.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5) 2>&1 | t
 
 # Simulate a gate netlist in four states with timing checks off: $(SIM_NETLIST) FILE_LIST TOP
 SIM_NETLIST = env SIM_TOOL=$(SIM_TOOL) SIM_THREADS=$(THREADS) tools/sim_netlist.sh
+
+# Four-state RTL simulation for the reset check: $(SIM_FOUR_STATE) -f FILE_LIST --top TOP
+SIM_FOUR_STATE ?= $(SIM_TOOL) sim
