@@ -24,12 +24,12 @@ and the last column names the test or run that covers it.
      - A correlator behind a FIFO that stalls for each window burst gets a 124-sample backlog per sync symbol, and the start arrives after the next window.
      - medium
      - Pop the FIFO at the sample rate and put a 40-word write buffer in front of the delay line SRAM.
-     - lane bench, run ``test=latewindow``: sync symbol right after a window that waited 384 cycles
+     - lane bench, run ``test=late``: every sync symbol right after a window read that waited 384 cycles
    * - DR-3
      - A tap write computed for the old start lands after the rotation, or one for the new start is rotated twice.
      - medium
      - Every tap write carries the start epoch; a stale one is rejected.
-     - lane bench, run ``test=epoch``: a tap write in every cycle from the search to the end of the rotation
+     - lane bench, run ``test=epoch``: back-to-back tap writes (one outstanding at a time) from the search decision to the end of the rotation
    * - DR-4
      - Two complex 16-bit tones fill a 64-bit beat and leave no room for the lane and tone tag.
      - high
@@ -39,22 +39,22 @@ and the last column names the test or run that covers it.
      - A 32-word buffer overflows on a short FFT stall mid-window and the sample count slips silently.
      - high
      - A stalled cycle goes to a write; a 40-word buffer; an overwritten beat marks the window overrun; a full buffer is loss of timing.
-     - lane bench, run ``test=stalls``: ``win_ready`` low for 3 to 2,000 cycles at beats 0, 64 and 127
+     - lane bench, run ``test=stall``: ``win_ready`` low for 3 to 2,000 cycles at beats 0, 64 and 127; top bench, run ``test=overrun``
    * - DR-6
      - Disabling a lane or resetting mid-burst leaves the FFT a partial window, and every later window straddles two.
      - high
      - A disable takes effect at a window boundary; the FFT shares rst_core_n and frames by count.
-     - top bench, run ``test=disable``
+     - top bench, runs ``test=lane_disable`` (beats 0, 40 and 127) and ``test=core_reset``
    * - DR-7
      - A reset of one domain alone leaves the FIFO's other side with a stale pointer, and stale samples go out as valid.
      - medium
      - Either reset empties both FIFO sides; the framer reports loss of timing.
-     - lane bench, run ``test=resets``
+     - lane bench, runs ``test=fifo_reset`` and ``test=resets``; top bench, run ``test=smp_reset``
    * - DR-8
      - An access to a disabled lane is accepted and lost, or never answered.
      - medium
      - The top answers an access to a lane in reset with error 0x04.
-     - top bench, run ``test=disable``
+     - top bench, runs ``test=lane_disable``, ``test=core_reset`` and ``test=registers``
    * - DR-9
      - Enable registers clocked ahead of their gates break the 0.6 ns skew over all registers.
      - high
@@ -64,7 +64,7 @@ and the last column names the test or run that covers it.
      - A registered ``fft_smp_ready`` loads the next beat on the edge at which the FFT refused one, and a beat is lost.
      - medium
      - ``fft_smp_ready`` drives only the load enables of the output and skid registers.
-     - top bench, run ``test=smpstall``; timing from that port
+     - top bench, run ``test=fft_drops``: random one-cycle drops with a 128-beat scoreboard; timing from that port at sign-off
    * - DR-11
      - The tap store placed R90 has its pins facing the lane boundary, and its outputs exceed their load limit.
      - medium
@@ -94,14 +94,14 @@ and the last column names the test or run that covers it.
      - A reset of one domain clears FIFO registers that feed running logic in the other domain asynchronously.
      - medium
      - The other domain sees a reset only as a synchronized level, used as a synchronous clear.
-     - lane bench, run ``test=resets``; crossing check at sign-off
+     - lane bench, runs ``test=fifo_reset`` and ``test=resets``; top bench, run ``test=reset_random``; crossing check at sign-off
    * - SR-5
      - Rotating taps in place can saturate them, and rounding errors add up with every change of start.
      - medium
      - Host taps are limited to a complex magnitude of 32,767, and all taps are rewritten after at most 16 rotations.
-     - lane bench, run ``test=epoch`` with full-magnitude taps
+     - lane bench, run ``test=saturate``
    * - SR-6
      - Disabling a lane can stop it while a symbol is half equalized, and an unpaired tone in the merge shifts later pairs.
      - medium
      - A lane stops only after every symbol whose tones have started to return has left through the demapper port.
-     - top bench, run ``test=disable``
+     - top bench, run ``test=lane_disable``: a symbol half returned when the bit is cleared comes out whole
