@@ -12,6 +12,7 @@ module pkt_decoder (
   input  logic             pkt_out_ready,
 
   output logic [3:0]       lane_clock_en,
+  output logic [3:0]       lane_reset_n,
   output logic [3:0]       lane_active,
   input  logic [3:0]       lane_alive,
   input  logic [3:0]       lane_drained,
@@ -71,6 +72,9 @@ module pkt_decoder (
   // top registers
   logic [3:0]  lane_enable;
   logic [3:0]  lane_stopping;
+  logic [3:0]  lane_stop;
+  logic [3:0]  lane_up;
+  logic [3:0][1:0] lane_reset_count;
   logic [3:0]  lane_open;
   logic [31:0] register_value;
   logic        register_known;
@@ -207,7 +211,7 @@ module pkt_decoder (
     case (request_address)
       8'h00: register_value = BLOCK_ID;
       8'h01: register_value = {28'd0, lane_enable};
-      8'h02: register_value = {24'd0, lane_alive, lane_clock_en};
+      8'h02: register_value = {24'd0, lane_up, lane_clock_en};
       8'h03: register_value = dropped;
       default: begin
         register_value = '0;
@@ -216,8 +220,13 @@ module pkt_decoder (
     endcase
   end
 
+  // Believe a lane's alive flag and events only while its reset is released.
+  // A lane stopped since power-up holds whatever its registers started with
+  // in simulation, because its reset has had neither an edge nor a clock.
+  assign lane_up = lane_alive & lane_reset_n;
+
   // A lane takes accesses only while enabled, not stopping and out of reset
-  assign lane_open = lane_enable & lane_active & lane_alive;
+  assign lane_open = lane_enable & lane_active & lane_up;
 
   // issue lane accesses on the cfg bus
   always_ff @(posedge clk or negedge rst_n) begin
@@ -304,6 +313,8 @@ module pkt_decoder (
   end
 
   // stop and start lanes
+  assign lane_stop = lane_clock_en & lane_stopping & lane_drained;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_clock_en <= '0;
@@ -311,14 +322,14 @@ module pkt_decoder (
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if (!lane_clock_en[lane]) begin
-          if (lane_enable[lane] && !lane_alive[lane]) begin
+          if (lane_enable[lane] && !lane_up[lane]) begin
             lane_clock_en[lane] <= 1'b1;
           end
         end else if (!lane_stopping[lane]) begin
           if (!lane_enable[lane]) begin
             lane_stopping[lane] <= 1'b1;
           end
-        end else if (lane_drained[lane]) begin
+        end else if (lane_stop[lane]) begin
           lane_clock_en[lane] <= 1'b0;
           lane_stopping[lane] <= 1'b0;
         end
@@ -326,7 +337,28 @@ module pkt_decoder (
     end
   end
 
-  assign lane_active = lane_clock_en & ~lane_stopping;
+  // Release a started lane's reset on the fourth edge after its clock starts.
+  // A lane clock stopped since power-up has never clocked the lane's reset
+  // synchronizer, so it must see reset on running edges to clear at all.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_reset_count <= '0;
+      lane_reset_n <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!lane_clock_en[lane] || lane_stop[lane]) begin
+          lane_reset_count[lane] <= 2'd0;
+          lane_reset_n[lane] <= 1'b0;
+        end else if (!lane_reset_n[lane]) begin
+          lane_reset_count[lane] <= lane_reset_count[lane] + 2'd1;
+          lane_reset_n[lane] <= lane_reset_count[lane] == 2'd3;
+        end
+      end
+    end
+  end
+
+  // A lane takes grants and tones only once its reset is released
+  assign lane_active = lane_clock_en & ~lane_stopping & lane_reset_n;
 
   // keep the newest status of each lane
   always_ff @(posedge clk or negedge rst_n) begin
@@ -335,7 +367,7 @@ module pkt_decoder (
       status_word <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (cfg_event[lane]) begin
+        if (cfg_event[lane] && lane_reset_n[lane]) begin
           status_pending[lane] <= 1'b1;
           status_word[lane] <= cfg_status[lane];
         end else if (start_status && status_pick[lane]) begin

@@ -68,6 +68,8 @@ module str_top (
   logic [3:0]       eq_ready;
 
   logic [3:0]       cfg_lane_en;
+  logic [3:0]       lane_reset_n;
+  logic [3:0]       lane_rst_n;
   logic [3:0]       cfg_alive;
   logic [3:0]       cfg_req;
   logic             cfg_write;
@@ -88,6 +90,7 @@ module str_top (
   logic [31:0] dropped;
   logic [3:0]  reorder_free;
   logic [3:0]  reorder_empty;
+  logic [3:0]  merge_valid;
   logic [3:0]  merge_idle;
   logic [3:0]  tone_write;
   logic [6:0]  tone_beat;
@@ -100,6 +103,17 @@ module str_top (
     .test_mode (test_mode),
     .rst_out_n (core_rst_n)
   );
+
+  // Hold each lane in reset while the top is in reset or the lane's reset
+  // register is low. Test mode leaves the lanes' resets to rst_core_n alone,
+  // so that the shifting reset register cannot clear a lane's chains.
+  assign lane_rst_n = {4{rst_core_n}} & (lane_reset_n | {4{test_mode}});
+
+  // A lane that has never been started has had no reset edge and no clock,
+  // so in simulation its outputs hold their start values. Its equalized
+  // tones are ignored until the top releases its reset, as are its grants,
+  // alive flag and events inside the packet decoder.
+  assign merge_valid = eq_valid & lane_reset_n;
 
   assign afe_data = {afe3_data, afe2_data, afe1_data, afe0_data};
   assign afe_valid = {afe3_valid, afe2_valid, afe1_valid, afe0_valid};
@@ -117,7 +131,7 @@ module str_top (
   str_lane u_lane0 (
     .clk_core       (clk_core),
     .clk_smp        (clk_smp),
-    .rst_core_n     (rst_core_n),
+    .rst_core_n     (lane_rst_n[0]),
     .rst_smp_n      (rst_smp_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
@@ -160,7 +174,7 @@ module str_top (
   str_lane u_lane1 (
     .clk_core       (clk_core),
     .clk_smp        (clk_smp),
-    .rst_core_n     (rst_core_n),
+    .rst_core_n     (lane_rst_n[1]),
     .rst_smp_n      (rst_smp_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
@@ -203,7 +217,7 @@ module str_top (
   str_lane u_lane2 (
     .clk_core       (clk_core),
     .clk_smp        (clk_smp),
-    .rst_core_n     (rst_core_n),
+    .rst_core_n     (lane_rst_n[2]),
     .rst_smp_n      (rst_smp_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
@@ -246,7 +260,7 @@ module str_top (
   str_lane u_lane3 (
     .clk_core       (clk_core),
     .clk_smp        (clk_smp),
-    .rst_core_n     (rst_core_n),
+    .rst_core_n     (lane_rst_n[3]),
     .rst_smp_n      (rst_smp_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
@@ -384,7 +398,7 @@ module str_top (
     .eq_data   (eq_data),
     .eq_index  (eq_index),
     .eq_flags  (eq_flags),
-    .eq_valid  (eq_valid),
+    .eq_valid  (merge_valid),
     .eq_ready  (eq_ready),
     .tone_sent (tone_valid & tone_ready),
     .lane_idle (merge_idle),
@@ -408,6 +422,7 @@ module str_top (
     .pkt_out_valid (pkt_out_valid),
     .pkt_out_ready (pkt_out_ready),
     .lane_clock_en (cfg_lane_en),
+    .lane_reset_n  (lane_reset_n),
     .lane_active   (lane_active),
     .lane_alive    (cfg_alive),
     .lane_drained  (lane_drained),

@@ -62,6 +62,25 @@ module lane_standin #(
 
   assign cfg_alive = alive_shift[2];
 
+  // check that the top holds the reset for four running edges after the enable
+  int reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (!cfg_lane_en) begin
+      reset_edges <= 0;
+      if (rst_n) begin
+        $error("lane %0d: reset released while the lane is disabled", INDEX);
+        failed++;
+      end
+    end else if (!rst_n) begin
+      reset_edges <= reset_edges + 1;
+    end else if (reset_edges < 4) begin
+      $error("lane %0d: reset released after %0d edges of the running clock", INDEX, reset_edges);
+      failed++;
+      reset_edges <= 4;
+    end
+  end
+
   // windows waiting to be sent
   bit       overrun_queue[$];
   int       window_sequence = 0;
@@ -290,6 +309,7 @@ module top_units_tb;
   logic [3:0]       eq_valid;
   logic [3:0]       eq_ready;
   logic [3:0]       cfg_lane_en;
+  logic [3:0]       lane_reset_n;
   logic [3:0]       cfg_alive;
   logic [3:0]       cfg_req;
   logic             cfg_write;
@@ -365,7 +385,7 @@ module top_units_tb;
 
     lane_standin #(.INDEX(lane)) u_lane (
       .clk         (clk),
-      .rst_n       (rst_core_n),
+      .rst_n       (rst_core_n & lane_reset_n[lane]),
       .win_request (win_request[lane]),
       .win_grant   (win_grant[lane]),
       .win_data    (win_data[lane]),
@@ -404,7 +424,7 @@ module top_units_tb;
     .eq_data   (eq_data),
     .eq_index  (eq_index),
     .eq_flags  (eq_flags),
-    .eq_valid  (eq_valid),
+    .eq_valid  (eq_valid & lane_reset_n),
     .eq_ready  (eq_ready),
     .tone_sent (tone_valid & tone_ready),
     .lane_idle (merge_idle),
@@ -423,6 +443,7 @@ module top_units_tb;
     .pkt_out_valid (pkt_out_valid),
     .pkt_out_ready (pkt_out_ready),
     .lane_clock_en (cfg_lane_en),
+    .lane_reset_n  (lane_reset_n),
     .lane_active   (lane_active),
     .lane_alive    (cfg_alive),
     .lane_drained  (~lane_busy & reorder_empty & merge_idle),
