@@ -31,6 +31,7 @@ module fft_arbiter (
 );
 
   localparam int QUEUE_DEPTH = 8;
+  localparam int SAMPLE_GROUPS = 6;
 
   // window in progress
   logic       busy;
@@ -54,6 +55,8 @@ module fft_arbiter (
   logic        skid_valid;
   logic [47:0] skid_data;
   logic        output_advance;
+  logic [SAMPLE_GROUPS-1:0] valid_copy;
+  logic [SAMPLE_GROUPS-1:0] group_advance;
 
   // lane order queue
   logic [QUEUE_DEPTH-1:0]      queue_valid;
@@ -177,6 +180,8 @@ module fft_arbiter (
 
   // Only fft_smp_ready enters the load enables below, because the FFT leaves
   // 2.6 ns inside the block and the output register must not lose a refused beat.
+  // The skid register loads whenever it is empty, so fft_smp_ready reaches
+  // only the output register's enables and the valid flags.
   assign output_advance = fft_smp_ready | ~fft_smp_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -191,11 +196,30 @@ module fft_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_advance) begin
-      fft_smp_data <= skid_valid ? skid_data : beat_data;
+  // Enable the output register in six groups of eight bits, each with its
+  // own copy of fft_smp_valid. fft_smp_ready then drives seven gates and each
+  // gate eight enables, where one shared enable was buffered as a long chain.
+  assign group_advance = {SAMPLE_GROUPS{fft_smp_ready}} | ~valid_copy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_copy <= '0;
+    end else begin
+      for (int group = 0; group < SAMPLE_GROUPS; group++) begin
+        if (group_advance[group]) begin
+          valid_copy[group] <= skid_valid | beat_take;
+        end
+      end
     end
-    if (!output_advance && beat_take) begin
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < SAMPLE_GROUPS; group++) begin
+      if (group_advance[group]) begin
+        fft_smp_data[8*group +: 8] <= skid_valid ? skid_data[8*group +: 8] : beat_data[8*group +: 8];
+      end
+    end
+    if (!skid_valid) begin
       skid_data <= beat_data;
     end
   end

@@ -57,8 +57,11 @@ module pkt_decoder (
   request_state_t state;
   request_state_t state_next;
 
+  // request port register
+  logic        in_valid;
+  logic [31:0] in_data;
+
   // request fields
-  logic       in_take;
   logic [3:0] request_op;
   logic [1:0] request_lane;
   logic       request_top;
@@ -119,8 +122,22 @@ module pkt_decoder (
   logic        skid_end;
   logic        output_advance;
 
-  // take request words
-  assign in_take = pkt_in_valid & pkt_in_ready;
+  // Register the request port, so that pkt_in_valid and pkt_in_data reach
+  // no decode logic in the cycle in which they arrive
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= pkt_in_valid & pkt_in_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pkt_in_ready) begin
+      in_data <= pkt_in_data;
+    end
+  end
+
   assign payload_last = (request_op == OP_WRITE_REG) | payload_second;
 
   // step the request
@@ -128,8 +145,8 @@ module pkt_decoder (
     state_next = state;
     case (state)
       RECEIVE_HEADER: begin
-        if (in_take) begin
-          if (pkt_in_data[31:28] == OP_WRITE_REG || pkt_in_data[31:28] == OP_WRITE_TAP) begin
+        if (in_valid) begin
+          if (in_data[31:28] == OP_WRITE_REG || in_data[31:28] == OP_WRITE_TAP) begin
             state_next = RECEIVE_PAYLOAD;
           end else begin
             state_next = EXECUTE;
@@ -137,7 +154,7 @@ module pkt_decoder (
         end
       end
       RECEIVE_PAYLOAD: begin
-        if (in_take && payload_last) begin
+        if (in_valid && payload_last) begin
           state_next = EXECUTE;
         end
       end
@@ -164,13 +181,17 @@ module pkt_decoder (
     endcase
   end
 
+  // Drop ready for one cycle after every word taken. The word is decoded from
+  // the port register in that cycle, so ready never opens for a word that the
+  // request no longer wants, and the next request stays off the port until
+  // the response has left.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= RECEIVE_HEADER;
       pkt_in_ready <= 1'b0;
     end else begin
       state <= state_next;
-      pkt_in_ready <= (state_next == RECEIVE_HEADER) | (state_next == RECEIVE_PAYLOAD);
+      pkt_in_ready <= ((state_next == RECEIVE_HEADER) | (state_next == RECEIVE_PAYLOAD)) & ~(pkt_in_valid & pkt_in_ready);
     end
   end
 
@@ -186,20 +207,20 @@ module pkt_decoder (
       payload_low <= '0;
       payload_high <= '0;
     end else begin
-      if (in_take && state == RECEIVE_HEADER) begin
-        request_op <= pkt_in_data[31:28];
-        request_lane <= pkt_in_data[27:26];
-        request_top <= pkt_in_data[25];
-        request_address <= pkt_in_data[15:8];
-        request_epoch <= pkt_in_data[7:0];
+      if (in_valid && state == RECEIVE_HEADER) begin
+        request_op <= in_data[31:28];
+        request_lane <= in_data[27:26];
+        request_top <= in_data[25];
+        request_address <= in_data[15:8];
+        request_epoch <= in_data[7:0];
         payload_second <= 1'b0;
       end
-      if (in_take && state == RECEIVE_PAYLOAD) begin
+      if (in_valid && state == RECEIVE_PAYLOAD) begin
         payload_second <= 1'b1;
         if (payload_second) begin
-          payload_high <= pkt_in_data;
+          payload_high <= in_data;
         end else begin
-          payload_low <= pkt_in_data;
+          payload_low <= in_data;
         end
       end
     end
@@ -461,7 +482,9 @@ module pkt_decoder (
   assign send_take = sending & ~skid_valid;
   assign send_end = send_response & (send_index == send_length);
 
-  // drive the packet port through an output and a skid register
+  // Drive the packet port through an output and a skid register. The skid
+  // register loads whenever it is empty, so pkt_out_ready reaches only the
+  // output register's enables and the valid flags.
   assign output_advance = pkt_out_ready | ~pkt_out_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -476,7 +499,7 @@ module pkt_decoder (
         out_end <= skid_valid ? skid_end : (send_take & send_end);
       end
       skid_valid <= ~output_advance & (skid_valid | send_take);
-      if (!output_advance && send_take) begin
+      if (!skid_valid) begin
         skid_end <= send_end;
       end
     end
@@ -486,7 +509,7 @@ module pkt_decoder (
     if (output_advance) begin
       pkt_out_data <= skid_valid ? skid_data : send_word;
     end
-    if (!output_advance && send_take) begin
+    if (!skid_valid) begin
       skid_data <= send_word;
     end
   end

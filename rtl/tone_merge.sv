@@ -20,8 +20,16 @@ module tone_merge (
 
   logic awake;
 
+  // per-lane port register
+  logic [3:0]       port_valid;
+  logic [3:0]       port_arrived;
+  logic [3:0][25:0] port_data;
+  logic [3:0][7:0]  port_index;
+  logic [3:0][1:0]  port_flags;
+  logic [3:0]       port_room;
+  logic [3:0]       port_take;
+
   // per-lane pairing
-  logic [3:0]       eq_take;
   logic [3:0]       held;
   logic [3:0][25:0] held_data;
   logic [3:0]       held_epoch;
@@ -52,22 +60,44 @@ module tone_merge (
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
 
+    // Register each lane's tone at the port, because eq_valid crosses about
+    // 3.6 mm from the lane and has no time left for the pairing enables. Ready
+    // comes from registers only: the port register is empty or moves on.
+    assign port_room[lane] = ~(held[lane] & pair_valid[lane]);
+    assign port_take[lane] = port_valid[lane] & port_room[lane];
+    assign eq_ready[lane] = awake & (~port_valid[lane] | port_room[lane]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_valid[lane] <= 1'b0;
+        port_arrived[lane] <= 1'b0;
+      end else begin
+        port_valid[lane] <= (eq_valid[lane] & eq_ready[lane]) | (port_valid[lane] & ~port_room[lane]);
+        port_arrived[lane] <= eq_valid[lane] & eq_ready[lane];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (eq_ready[lane]) begin
+        port_data[lane] <= eq_data[lane];
+        port_index[lane] <= eq_index[lane];
+        port_flags[lane] <= eq_flags[lane];
+      end
+    end
+
     // An even tone waits for its odd partner, and an odd tone needs the pair
     // register, so a lane stalls only when both are full.
-    assign eq_ready[lane] = awake & ~(held[lane] & pair_valid[lane]);
-    assign eq_take[lane] = eq_valid[lane] & eq_ready[lane];
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         held[lane] <= 1'b0;
         pair_valid[lane] <= 1'b0;
       end else begin
-        if (eq_take[lane] && !eq_index[lane][0]) begin
+        if (port_take[lane] && !port_index[lane][0]) begin
           held[lane] <= 1'b1;
-        end else if (eq_take[lane]) begin
+        end else if (port_take[lane]) begin
           held[lane] <= 1'b0;
         end
-        if (eq_take[lane] && eq_index[lane][0]) begin
+        if (port_take[lane] && port_index[lane][0]) begin
           pair_valid[lane] <= 1'b1;
         end else if (pick[lane]) begin
           pair_valid[lane] <= 1'b0;
@@ -77,32 +107,33 @@ module tone_merge (
 
     // pack tone 2p, tone 2p+1 and the tag
     always_ff @(posedge clk) begin
-      if (eq_take[lane] && !eq_index[lane][0]) begin
-        held_data[lane] <= eq_data[lane];
-        held_epoch[lane] <= eq_flags[lane][0];
-        held_saturated[lane] <= eq_flags[lane][1];
+      if (port_take[lane] && !port_index[lane][0]) begin
+        held_data[lane] <= port_data[lane];
+        held_epoch[lane] <= port_flags[lane][0];
+        held_saturated[lane] <= port_flags[lane][1];
       end
-      if (eq_take[lane] && eq_index[lane][0]) begin
+      if (port_take[lane] && port_index[lane][0]) begin
         pair_beat[lane][25:0] <= held_data[lane];
-        pair_beat[lane][51:26] <= eq_data[lane];
+        pair_beat[lane][51:26] <= port_data[lane];
         pair_beat[lane][52] <= held_epoch[lane];
-        pair_beat[lane][53] <= held_saturated[lane] | eq_flags[lane][1];
-        pair_beat[lane][54] <= eq_index[lane][7:1] == 7'd0;
-        pair_beat[lane][61:55] <= eq_index[lane][7:1];
+        pair_beat[lane][53] <= held_saturated[lane] | port_flags[lane][1];
+        pair_beat[lane][54] <= port_index[lane][7:1] == 7'd0;
+        pair_beat[lane][61:55] <= port_index[lane][7:1];
         pair_beat[lane][63:62] <= 2'(lane);
       end
     end
 
-    // count tones inside the lane's equalizer
+    // Count tones inside the lane's equalizer. A tone leaves the count a cycle
+    // after it arrives, while the port register already holds it.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         in_lane[lane] <= '0;
       end else begin
-        in_lane[lane] <= in_lane[lane] + {5'd0, tone_sent[lane]} - {5'd0, eq_take[lane]};
+        in_lane[lane] <= in_lane[lane] + {5'd0, tone_sent[lane]} - {5'd0, port_arrived[lane]};
       end
     end
 
-    assign lane_idle[lane] = (in_lane[lane] == 6'd0) & ~held[lane] & ~pair_valid[lane];
+    assign lane_idle[lane] = (in_lane[lane] == 6'd0) & ~port_valid[lane] & ~held[lane] & ~pair_valid[lane];
 
   end
 
@@ -143,7 +174,9 @@ module tone_merge (
     end
   end
 
-  // drive the demapper port through an output and a skid register
+  // Drive the demapper port through an output and a skid register. The skid
+  // register loads whenever it is empty, so dmp_ready reaches only the output
+  // register's enables and the valid flags.
   assign output_advance = dmp_ready | ~dmp_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,7 +195,7 @@ module tone_merge (
     if (output_advance) begin
       dmp_data <= skid_valid ? skid_data : picked_beat;
     end
-    if (!output_advance && picked_valid) begin
+    if (!skid_valid) begin
       skid_data <= picked_beat;
     end
   end
