@@ -9,6 +9,12 @@ proc hook_net_layers {nets layers} {
   set_net_routing -layers $layers [get_nets $nets]
 }
 
+# Bound the length of a net; the routers take such nets first and detour
+# them last
+proc hook_net_length {net length} {
+  set_net_routing -max_length $length [get_nets $net]
+}
+
 # Build plain trees below the given nets: no tree waits for another to spare
 # hold cells, and no skew is spent on data paths
 proc hook_clock_trees {nets buffers cluster max_skew} {
