@@ -166,3 +166,67 @@ pictures: $(LANE_OUT)/3_place.odb $(TOP_OUT)/3_place.odb
 
 clock-plan: $(TOP_OUT)/1_floorplan.odb
 	cp $(TOP_OUT)/reports/clock_plan.rst doc/clock_plan.rst
+
+# top clock trees, routing and GDS, on four cores of their own
+TOP_CPUS ?= 11-14
+TOP_TREE := $(addprefix $(FLOW_ROOT)/str_top/,setup.tcl corners.tcl trunk.tcl tree.tcl) tools/layout_hooks.tcl
+
+$(TOP_OUT)/clock.key: $(TOP_OUT)/place.key FORCE
+	$(call stage_key,str_top,clock,$(TOP_TREE) $(LANE_OUT)/str_lane_fast.lib,$<)
+$(TOP_OUT)/4_clock.odb: PNR_RUN = taskset -c $(TOP_CPUS) $(PNR_TOOL)
+$(TOP_OUT)/4_clock.odb: $(TOP_OUT)/clock.key $(TOP_OUT)/3_place.odb
+	$(call run_stage,str_top,clock,$(STR_TOP_NETLIST),$(STR_TOP_SDC))
+$(TOP_OUT)/4_clock.v $(TOP_OUT)/4_clock_slow.spef: $(TOP_OUT)/4_clock.odb ;
+
+$(TOP_OUT)/route.key: $(TOP_OUT)/clock.key FORCE
+	$(call stage_key,str_top,route,$(TOP_TREE),$<)
+$(TOP_OUT)/final.odb: PNR_RUN = taskset -c $(TOP_CPUS) $(PNR_TOOL)
+$(TOP_OUT)/final.odb: $(TOP_OUT)/route.key $(TOP_OUT)/4_clock.odb
+	$(call run_stage,str_top,route,$(STR_TOP_NETLIST),$(STR_TOP_SDC))
+$(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/final.spef $(TOP_OUT)/final.cells: $(TOP_OUT)/final.odb ;
+
+# the top's layout with the four lanes' and the kit's cells and SRAMs
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.def $(TOP_OUT)/final.cells $(LANE_OUT)/final.gds $(FLOW_ROOT)/str_top/gds.py
+	$(KLAYOUT) -zz -rd routed_def=$(TOP_OUT)/final.def -rd cells=$(TOP_OUT)/final.cells -rd output=$@ \
+	  -rd lane_name=str_lane -rd lane_count=4 -r $(FLOW_ROOT)/str_top/gds.py 2>&1 | tee $(TOP_OUT)/logs/gds.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && test -s $@
+
+.PHONY: top-clock top-route top-gds
+top-clock: $(TOP_OUT)/4_clock.odb
+top-route: $(TOP_OUT)/final.odb
+top-gds: $(TOP_OUT)/final.gds
+
+# clock report of both levels, flat: the routed top, and the routed lane's
+# netlist and parasitics where they stand, else the lane's latest placed
+# stage with wires estimated from the placement
+REPORT_OUT := $(TOP_OUT)/clock_report
+REPORT_LANE_DB := $(firstword $(wildcard $(LANE_OUT)/final.odb $(LANE_OUT)/4_clock.odb) $(LANE_OUT)/3_place.odb)
+REPORT_TOP_VIEWS := $(TOP_OUT)/final.v $(TOP_OUT)/final.spef
+ifneq ($(wildcard $(LANE_OUT)/str_lane_slow.spef),)
+REPORT_LANE_VIEWS := $(LANE_OUT)/final.v $(LANE_OUT)/str_lane_slow.spef
+else
+REPORT_LANE_VIEWS := $(REPORT_OUT)/str_lane.v $(REPORT_OUT)/str_lane.spef
+endif
+REPORT_ESTIMATED := $(filter $(REPORT_OUT)/%,$(REPORT_LANE_VIEWS))
+
+$(REPORT_OUT)/str_lane.v $(REPORT_OUT)/str_lane.spef &: $(REPORT_LANE_DB) scripts/estimate_parasitics.tcl
+	@mkdir -p $(@D)
+	FLOW_ROOT=$(FLOW_ROOT) ESTIMATE_BLOCK=str_lane ESTIMATE_DB=$(REPORT_LANE_DB) \
+	  ESTIMATE_SPEF=$(REPORT_OUT)/str_lane.spef ESTIMATE_NETLIST=$(REPORT_OUT)/str_lane.v \
+	  taskset -c $(TOP_CPUS) $(PNR_TOOL) -exit scripts/estimate_parasitics.tcl 2>&1 | grep "^estimate:"
+
+# both modes run, and a miss in either fails the report
+.PHONY: clock-report
+clock-report: $(REPORT_TOP_VIEWS) $(REPORT_LANE_VIEWS) $(TOP_OUT)/reports/clock_plan.rst scripts/clock_report.tcl
+	@mkdir -p $(REPORT_OUT)
+	@status=0; for mode in func shift; do \
+	  FLOW_ROOT=$(FLOW_ROOT) REPORT_MODE=$$mode REPORT_LANES="u_lane0 u_lane1 u_lane2 u_lane3" \
+	    REPORT_TOP_NETLIST=$(word 1,$(REPORT_TOP_VIEWS)) REPORT_TOP_SPEF=$(word 2,$(REPORT_TOP_VIEWS)) \
+	    REPORT_LANE_NETLIST=$(word 1,$(REPORT_LANE_VIEWS)) REPORT_LANE_SPEF=$(word 2,$(REPORT_LANE_VIEWS)) \
+	    REPORT_ESTIMATE="$(if $(REPORT_ESTIMATED),placement estimates in $(notdir $(REPORT_ESTIMATED)))" \
+	    REPORT_PLAN=$(TOP_OUT)/reports/clock_plan.rst REPORT_SDC_DIR=constraints \
+	    REPORT_OUTPUT=$(REPORT_OUT)/$$mode.rpt \
+	    taskset -c $(TOP_CPUS) $(PNR_TOOL) -exit scripts/clock_report.tcl > $(REPORT_OUT)/$$mode.log 2>&1 || status=1; \
+	  grep "^clock report:" $(REPORT_OUT)/$$mode.log || { echo "clock report: $$mode mode did not run"; status=1; }; \
+	done; exit $$status
+SIGNOFF_SCRIPTS += clock-report

@@ -90,18 +90,23 @@ foreach lane $lanes {
   puts [format "floorplan: %-10s at %.2f %.2f" [plain_name $lane] $x $lane_y]
 }
 
-# put each lane's two banks in its column, facing the logic channel between the rows
+# put each lane's two banks at the west side of its column, facing the logic
+# channel between the rows. The strip left east of the last pair holds the
+# east units over the full height of the region. The lower row stands off
+# the region's bottom, since the lanes' interface pins lie under it and their
+# wires leave sideways below it.
+set lower_bank_y [expr {ceil(($region_bottom + $floorplan(pin_escape)) / 0.42) * 0.42}]
+set lower_bank_top [expr {$lower_bank_y + $bank_height}]
 foreach bank $banks {
   if {![regexp {reorder(\d+)} [plain_name $bank] match index]} {
     error "floorplan: [plain_name $bank] belongs to no lane"
   }
-  set centre [expr {[lindex $lane_x $index] + $lane_width / 2}]
-  set x [expr {floor(($centre - $bank_width / 2) / $platform(site_width)) * $platform(site_width)}]
+  set x [snap [lindex $lane_x $index] $platform(site_width)]
   if {[string match $floorplan(upper_bank) [plain_name $bank]]} {
     set y [expr {floor(($region_top - $bank_height) / 0.42) * 0.42}]
     set orient R0
   } else {
-    set y [expr {ceil($region_bottom / 0.42) * 0.42}]
+    set y $lower_bank_y
     set orient MX
   }
   place_macro -macro_name [$bank getName] -orientation $orient -location [list $x $y]
@@ -130,12 +135,17 @@ foreach x [concat 0 [lmap x $lane_x {expr {$x + $lane_width}}]] {
   }
 }
 
+# make every register of the top a scan flop before the grid is built, and
+# before the groups below, since the swap makes each register anew and a new
+# instance belongs to no group
+scan_replace scan_en
+
 # hold the packet decoder and tone merge at the east end of the logic
 # channel, near their ports, and each reorder in its own lane's column.
 # Synthesis keeps only register names, so the logic that feeds a unit's
 # registers joins them by connectivity; logic that feeds two units stays free,
 # or one unit would pull the other's paths across the die.
-set channel_bottom [expr {$region_bottom + $bank_height + $halo}]
+set channel_bottom [expr {$lower_bank_top + $halo}]
 set channel_top [expr {$region_top - $bank_height - $halo}]
 set units [list east_units $floorplan(east_units)]
 foreach lane $lanes {
@@ -179,31 +189,43 @@ proc group_area {name} {
   return [list $cells $area]
 }
 
-proc make_group {name box} {
+proc make_group {name boxes} {
   lassign [group_area $name] cells area
-  lassign $box x0 y0 x1 y1
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set region_area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set region_area [expr {$region_area + ($x1 - $x0) * ($y1 - $y0)}]
+    puts [format "floorplan: %s box %.0f, %.0f to %.0f, %.0f um" $name $x0 $y0 $x1 $y1]
+  }
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
   foreach inst $cells {
     $group addInst $inst
   }
-  puts [format "floorplan: %d cells of %s in %.0f to %.0f um, %.0f%% full" [llength $cells] $name $x0 $x1 \
-    [expr {100 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+  puts [format "floorplan: %d cells of %s, %.0f%% full" [llength $cells] $name [expr {100 * $area / $region_area}]]
 }
 
-set east_width [expr {[lindex [group_area east_units] 1] / $floorplan(east_density) / ($channel_top - $channel_bottom)}]
+# give the east units the strip east of the last bank pair, and as much of
+# the logic channel west of it as their area needs at the set density
 set east_right [expr {$die_width - $channel}]
-set east_left [expr {$east_right - $east_width}]
-make_group east_units [list $east_left $channel_bottom $east_right $channel_top]
+set strip_left [expr {[tcl::mathfunc::max {*}[lmap bank $banks {microns [[$bank getBBox] xMax]}]] + $halo}]
+set strip_area [expr {($east_right - $strip_left) * ($region_top - $region_bottom)}]
+set east_area [expr {[lindex [group_area east_units] 1] / $floorplan(east_density)}]
+set east_left [expr {$strip_left - max(0.0, $east_area - $strip_area) / ($channel_top - $channel_bottom)}]
+set east_boxes [list [list $strip_left $region_bottom $east_right $region_top]]
+if {$east_left < $strip_left} {
+  lappend east_boxes [list $east_left $channel_bottom $strip_left $channel_top]
+}
+make_group east_units $east_boxes
 foreach lane $lanes x $lane_x {
   regexp {(\d+)$} [plain_name $lane] match index
   set right [expr {min($x + $lane_width, $east_left - $platform(site_width))}]
   foreach unit $floorplan(column_units) {
     if {$floorplan(column_regions)} {
-      make_group $unit$index [list $x $channel_bottom $right $channel_top]
+      make_group $unit$index [list [list $x $channel_bottom $right $channel_top]]
     }
   }
 }
@@ -262,14 +284,10 @@ set_io_pin_constraint -pin_names [port_names $pins(west) $fixed] -region left:$k
 place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 2 -min_distance_in_tracks
 
 # plan the clk_core trunk and write its table
-set lower_bank_top [expr {$region_bottom + $bank_height}]
 set channel_row [expr {$lane_top + $floorplan(block_halo) + $platform(row_height) / 2}]
 set plan [build_trunk $lanes $lane_x $channel_row \
   [expr {$lower_bank_top + $halo + $platform(row_height)}] \
   [expr {($lower_bank_top + $region_top - $bank_height) / 2}]]
 write_trunk_plan $plan [report_file clock_plan.rst]
-
-# make every register of the top a scan flop before the grid is built
-scan_replace scan_en
 
 save_stage 1_floorplan

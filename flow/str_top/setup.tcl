@@ -3,7 +3,7 @@
 set design(name)    str_top
 set design(srams)   {RM_IHPSG13_2P_256x32_c2_bm_bist}
 set design(blocks)  {}
-set design(threads) 8
+set design(threads) 4
 if {[info exists ::env(FLOW_LANE)]} {
   set design(blocks) [list [file join $::env(FLOW_LANE) str_lane.lef] [file join $::env(FLOW_LANE) str_lane_slow.lib]]
 }
@@ -18,8 +18,9 @@ set floorplan(block_halo)   2.0
 set floorplan(lanes)        {str_lane *u_lane*}
 set floorplan(banks)        {RM_IHPSG13_2P_256x32_* *u_reorder*}
 set floorplan(upper_bank)   *u_bank1*
+set floorplan(pin_escape)   40.0
 set floorplan(east_units)   {u_pkt_decoder.* u_tone_merge.*}
-set floorplan(east_density) 0.70
+set floorplan(east_density) 0.50
 set floorplan(column_units) {u_reorder}
 set floorplan(column_regions) 0
 
@@ -40,6 +41,17 @@ set trunk(buffer)        sg13g2_buf_8
 set trunk(spacing)       400.0
 set trunk(gate)          *u_reorder*.u_gate*
 set trunk(lane_pin)      clk_core
+set trunk(layers)        Metal4-TopMetal1
+
+# clock trees below the trunk
+set tree(buffers)           {sg13g2_buf_8 sg13g2_buf_16}
+set tree(sink_cluster)      8
+set tree(max_skew)          0.1
+set tree(delay_cell)        sg13g2_buf_2
+set tree(balance_tolerance) 0.02
+set tree(max_delay_cells)   40
+set tree(smp_lane_pin)      clk_smp
+set tree(hold_margin)       0.05
 
 # power grid
 set grid(rail_width)     0.44
@@ -57,15 +69,24 @@ set place(repair_setup)     1
 
 # scan
 set scan(chains)        {clk_core 4}
-set scan(first_chain)   32
+set scan(first_chain)   40
 set scan(max_length)    1000
 set scan(first_stage)   {*.stage\[0\]*}
 set scan(band)          30.0
 set scan(enable_fanout) 8
 
 # routing
-set route(layers)       Metal2-TopMetal1
-set route(supply_layer) TopMetal2
+set route(layers)         Metal2-TopMetal1
+set route(signal_layers)  Metal1-TopMetal1
+set route(supply_layer)   TopMetal2
+set route(adjustments)    {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route(setup_margin)   0.05
+set route(trunk_rule)     {Metal3:Metal5 *2}
+set route(trunk_detour)   1.2
+set route(diode)          sg13g2_antennanp
+set route(antenna_margin) 10
+set route(fill_cells)     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # timing
 set timing(derate) {0.95 1.05}
+set timing(free_ports) {scan_en test_mode}

@@ -1,5 +1,8 @@
 # clk_core trunk
 
+# the router's own commands stand in the tools folder
+source [file join [file dirname $::env(FLOW_ROOT)] tools layout_hooks.tcl]
+
 # Buffer at a site, driven by a net; returns the net it drives
 proc trunk_buffer {name x y input} {
   global trunk trunk_buffers
@@ -18,6 +21,7 @@ proc trunk_buffer {name x y input} {
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
+  hook_net_layers [list $name] $trunk(layers)
   lappend trunk_buffers [list $name $inst]
   return $output
 }
@@ -159,17 +163,22 @@ proc build_trunk {lanes lane_x channel_y gate_y logic_y} {
 # no OCV, written as a table
 proc write_trunk_plan {plan file} {
   global trunk trunk_buffers trunk_route pins
+  # estimate wires on the layers that placement and routing will use
+  set_routing_layers -signal $::route(layers)
+  hook_net_layers [get_full_name [get_nets -of_objects [get_ports $pins(clock_west)]]] $trunk(layers)
   set_propagated_clock [all_clocks]
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
   estimate_parasitics -placement
 
-  # lane gate sites from the lane's floorplan
+  # lane gate sites from the lane's floorplan; a fifth field, where the lane
+  # gives one, is the delay from the lane's pin to the gate
   set sites [open [file join [flow_env FLOW_LANE] reports clock_sites.rpt]]
   set lane_gates {}
   while {[gets $sites line] >= 0} {
     if {[lindex $line 0] eq "gate"} {
-      lappend lane_gates [lindex $line 1] [lindex $line 2] [lindex $line 3]
+      lappend lane_gates [lindex $line 1] [lindex $line 2] [lindex $line 3] \
+        [expr {[llength $line] > 4 ? [lindex $line 4] : 0.0}]
     }
   }
   close $sites
@@ -180,10 +189,10 @@ proc write_trunk_plan {plan file} {
     set lane_pin [$lane findITerm $trunk(lane_pin)]
     set arrival [get_property [get_pins [$lane getName]/$trunk(lane_pin)] arrival_max_rise]
     lassign [$lane getLocation] lane_x lane_y
-    foreach {name x y} $lane_gates {
+    foreach {name x y delay} $lane_gates {
       lappend gate_rows [list "[plain_name $lane]/[string map {.u_cell {}} $name]" \
-        [expr {[microns $lane_x] + $x}] [expr {[microns $lane_y] + $y}] leaf_${index} $arrival]
-      lappend arrivals $arrival
+        [expr {[microns $lane_x] + $x}] [expr {[microns $lane_y] + $y}] leaf_${index} [expr {$arrival + $delay}]]
+      lappend arrivals [expr {$arrival + $delay}]
     }
     set box [$gate getBBox]
     set gate_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
@@ -202,7 +211,8 @@ proc write_trunk_plan {plan file} {
   puts $channel "builds the trunk and writes this page, and \`\`make clock-plan\`\` copies it into doc/."
   puts $channel "Arrivals are at the slow corner with wires estimated from placement and no OCV,"
   puts $channel "counted from the \`\`$pins(clock_west)\`\` pin. A lane's two gates stand within 30 um of"
-  puts $channel "its \`\`clk_core\`\` pin and are listed with the arrival at that pin."
+  puts $channel "its \`\`clk_core\`\` pin and are listed with the arrival at that pin, plus the delay from"
+  puts $channel "the pin to the gate where the lane's clock sites give one."
   puts $channel ""
   puts $channel [format "Planned arrival at the twelve gates: mean %.3f ns, spread %.3f ns." $mean $spread]
   puts $channel ""
