@@ -9,3 +9,11 @@ clock-1,str_lane,LAGS 24 synthesis (47945 cells),clock tree,0.707,0.000,0.100,no
 route-1,str_lane,LAGS 24 synthesis (47945 cells),routed,0.473,0.000,0.052,0 (1 edge over the adjusted capacity),0 by the router,991.20 x 2010.96,55.5% before fill,route-1-routed-lane.rst
 route-2,str_lane,LAGS 24 synthesis (48067 cells),routed,0.828,0.000,0.066,0 (38 edges over the adjusted capacity),0 by the router,991.20 x 2010.96,1096351 um2 (55.5%),route-1-routed-lane.rst
 route-3,str_lane,LAGS 24 synthesis (48067 cells),routed,0.809,0.000,0.079,0 (10 edges over the adjusted capacity),0 by the router; kit deck 1840 (density and SRAM-internal only),991.20 x 2010.96,1085760 um2 (55.0%),route-1-routed-lane.rst
+top-clock-1,str_top,first synthesis (9352 cells),clock tree,0.051,0.000,0.052,not routed,not routed,4234.08 x 2649.78,not read,top-clock-1-trunk-plan.rst
+top-route-1,str_top,first synthesis (9352 cells),global route failed,0.051,0.000,0.052,83880 over the adjusted capacity,not routed,4234.08 x 2649.78,not read,top-route-1-channels.rst
+top-route-2,str_top,44 scan ports (9368 cells),global route failed,-0.519,-4.652,0.054,25700 over the adjusted capacity,not routed,4063.20 x 2543.94,not read,top-route-1-channels.rst
+top-route-3,str_top,44 scan ports (9368 cells),routed,-1.522,-14.087,0.028,13414 over the adjusted capacity,0 by the router,4063.20 x 2543.94,not read,top-route-1-channels.rst
+top-route-4,str_top,44 scan ports (9368 cells),routed,0.006,0.000,0.053,11384 over the adjusted capacity,0 by the router,4063.20 x 2543.94,not read,top-clock-1-trunk-plan.rst
+top-route-5,str_top,44 scan ports (9368 cells),routed,0.115,0.000,0.052,not read,0 by the router,4063.20 x 2543.94,not read,top-clock-1-trunk-plan.rst
+top-route-6,str_top,44 scan ports (9368 cells),global route failed,-0.679,-30.900,0.061,15734 over the adjusted capacity,not routed,4065.12 x 2543.94,not read,top-route-1-channels.rst
+top-route-7,str_top,44 scan ports (9368 cells),routed and merged,0.051,0.000,0.051,7668 over the adjusted capacity,0 by the router,4065.12 x 2543.94,297121 um2 (18211 cells),top-route-1-channels.rst
