@@ -29,6 +29,7 @@ module window_search #(
   logic               fetching;
   logic [INDEX_BITS-1:0] fetch_index;
   logic               fetch_valid;
+  logic signed [20:0] fetch_select;
   logic signed [20:0] fetch_value;
   logic [3:0]         shift_held;
   logic [7:0]         threshold_held;
@@ -58,13 +59,22 @@ module window_search #(
     end
   end
 
+  // Select the lag by decoding the index, so that an index past LAGS - 1
+  // selects zero and never reads outside the lags
+  always_comb begin
+    fetch_select = '0;
+    for (int l = 0; l < LAGS; l++) begin
+      fetch_select = fetch_select | (lag_value[l] & {21{fetch_index == INDEX_BITS'(l)}});
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       fetch_value <= '0;
     end else begin
       fetch_valid <= corr_done | fetching;
-      fetch_value <= lag_value[fetch_index];
+      fetch_value <= fetch_select;
     end
   end
 
