@@ -260,6 +260,8 @@ module tone_equalizer (
   logic [35:0] queue [DEPTH];
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
+  logic        queue_valid;
+  logic        output_advance;
   logic [3:0]  outstanding;
   logic [3:0]  outstanding_next;
 
@@ -277,17 +279,36 @@ module tone_equalizer (
       if (s4_tone) begin
         write_pointer <= write_pointer + 4'd1;
       end
-      if (leave) begin
+      if (queue_valid && output_advance) begin
         read_pointer <= read_pointer + 4'd1;
       end
     end
   end
 
-  assign eq_valid = write_pointer != read_pointer;
-  assign {eq_flags, eq_index, eq_data} = queue[read_pointer[2:0]];
+  assign queue_valid = write_pointer != read_pointer;
+
+  // Drive the eq_ ports from a register, because they cross to the merge at
+  // the east end with 3.0 ns left outside the lane. The register adds one
+  // cycle, so a tone leaves 7 cycles after its transfer.
+  assign output_advance = eq_ready | ~eq_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eq_valid <= 1'b0;
+    end else if (output_advance) begin
+      eq_valid <= queue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_valid && output_advance) begin
+      {eq_flags, eq_index, eq_data} <= queue[read_pointer[2:0]];
+    end
+  end
 
   // Decide tone_ready a cycle ahead. Counting every tone from its transfer
-  // keeps the queue from overflowing while the pipeline cannot stall.
+  // until it leaves eq_ keeps the queue from overflowing while the pipeline
+  // cannot stall. Seven tones are in flight at full rate, one below the limit.
   assign outstanding_next = outstanding + {3'd0, accept} - {3'd0, leave};
 
   always_ff @(posedge clk or negedge rst_n) begin
