@@ -72,9 +72,14 @@ module str_lane #(
     .gated_clk (corr_clk)
   );
 
+  // Keep the lane enable out of the reset in test mode, since it comes from
+  // a top register that shifts with the chains.
+  logic lane_reset_n;
+  assign lane_reset_n = rst_core_n & (cfg_lane_en | test_mode);
+
   reset_sync u_core_reset (
     .clk       (lane_clk),
-    .rst_in_n  (rst_core_n & cfg_lane_en),
+    .rst_in_n  (lane_reset_n),
     .test_mode (test_mode),
     .rst_out_n (core_rst_n)
   );
