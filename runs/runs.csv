@@ -17,3 +17,4 @@ top-route-4,str_top,44 scan ports (9368 cells),routed,0.006,0.000,0.053,11384 ov
 top-route-5,str_top,44 scan ports (9368 cells),routed,0.115,0.000,0.052,not read,0 by the router,4063.20 x 2543.94,not read,top-clock-1-trunk-plan.rst
 top-route-6,str_top,44 scan ports (9368 cells),global route failed,-0.679,-30.900,0.061,15734 over the adjusted capacity,not routed,4065.12 x 2543.94,not read,top-route-1-channels.rst
 top-route-7,str_top,44 scan ports (9368 cells),routed and merged,0.051,0.000,0.051,7668 over the adjusted capacity,0 by the router,4065.12 x 2543.94,297121 um2 (18211 cells),top-route-1-channels.rst
+signoff-lane-1,str_lane,LAGS 24 synthesis (48067 cells),sign-off FAIL (11 checks),0.973,0.000,0.072,0 router violations,0 (density not checked),991.20 x 2010.96,921730 um2 (55.0%),signoff-lane-1.rst
