@@ -93,11 +93,32 @@ if {$crossings == 0} {
   stop "$block.sdc bounds no path between its clocks"
 }
 
-# Count the loaded nets that no parasitics reach
+# Count the loaded nets that no parasitics reach, leaving out outputs that
+# drive nothing (the idle read port of each two-port bank)
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  set unannotated 0
+set unannotated 0
+set unloaded 0
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads 0
+  if {$net ne ""} {
+    set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+  }
+  if {$loads > 0} {
+    incr unannotated
+  } else {
+    incr unloaded
+  }
 }
+puts "flat timing: $unannotated loaded nets without parasitics, $unloaded unannotated nets that drive nothing"
 
 # Judge setup and hold, recovery, removal and clock gating with them
 proc worst {side} {
