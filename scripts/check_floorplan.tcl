@@ -434,6 +434,11 @@ lassign [report_scan_enable scan_en] levels sinks
 result [expr {$enable_missing == 0 && $direct <= 8 && $sinks >= $scan_flops}] "scan enable tree" \
   "$sinks pins in $levels levels, $direct on the port net, $enable_missing flops without it"
 
+# every instance named apart from the nets and ports, so the netlist can be written
+set clashes [name_clashes]
+result [expr {[llength $clashes] == 0}] "netlist names" \
+  "[llength $clashes] instances named as a net or port[expr {[llength $clashes] ? ", first [lindex $clashes 0]" : ""}]"
+
 if {$block_name eq "str_top"} {
   set die_width [microns [$die dx]]
   set die_height [microns [$die dy]]

@@ -35,7 +35,32 @@ proc load_stage {name} {
   source $platform(rc_file)
 }
 
+# Instances that carry the name of a net or a port. DEF allows that, but a
+# Verilog netlist can't declare both, so no reader takes the written netlist.
+proc name_clashes {} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach net [$block getNets] {
+    dict set names [$net getName] 1
+  }
+  foreach bterm [$block getBTerms] {
+    dict set names [$bterm getName] 1
+  }
+  set clashes {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $names [$inst getName]]} {
+      lappend clashes [$inst getName]
+    }
+  }
+  return $clashes
+}
+
+# Refuse to save a stage whose netlist could not be read back
 proc save_stage {name} {
+  set clashes [name_clashes]
+  if {[llength $clashes] > 0} {
+    error "flow: [llength $clashes] instances carry the name of a net or port, first [join [lrange $clashes 0 4] {, }]"
+  }
   set results [flow_env FLOW_RESULTS]
   write_db [file join $results $name.odb]
   write_def [file join $results $name.def]

@@ -372,7 +372,7 @@ proc buffer_scan_enable {port fanout band} {
         set x [expr {$x + $pin_x}]
         set y [expr {$y + $pin_y}]
       }
-      set buffer [odb::dbInst_create $block $master "${port}_tree_${level}_$count"]
+      set buffer [odb::dbInst_create $block $master "${port}_buf_${level}_$count"]
       set net [odb::dbNet_create $block "${port}_tree_${level}_$count"]
       [$buffer findITerm X] connect $net
       foreach iterm $cluster {

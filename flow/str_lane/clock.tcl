@@ -16,7 +16,7 @@ set pin_box [[$block findBTerm $clocks(gated)] getBBox]
 set gate_y [lindex [[find_inst $platform(clock_gate) $clocks(entry_gate)] getLocation] 1]
 insert_buffer -net $clocks(gated) -buffer_cell $tree(entry_buffer) \
   -location [list [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [microns $gate_y]] \
-  -buffer_name clock_entry -net_name clock_entry
+  -buffer_name clock_entry_buf -net_name clock_entry
 
 # Build the trees below the two gates and on clk_smp. The nets from the pin to
 # the gates are left out, so that both gates stay at the arrival that the
@@ -47,7 +47,7 @@ for {set added 0} {$added < $tree(balance_buffers)} {incr added} {
   set early [lindex $gates [expr {$gap > 0}]]
   lassign [$early getLocation] x y
   insert_buffer -net [[$early findITerm GCLK] getNet] -buffer_cell $tree(delay_buffer) \
-    -location [list [microns $x] [microns $y]] -buffer_name clock_balance_$added -net_name clock_balance_$added
+    -location [list [microns $x] [microns $y]] -buffer_name clock_balance_buf_$added -net_name clock_balance_$added
   estimate_parasitics -placement
 }
 report_clock_tree 4_clock_built

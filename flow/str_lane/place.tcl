@@ -33,7 +33,7 @@ foreach name $place(case_ports) {
     incr direct [expr {![is_buffer [$iterm getInst]]}]
   }
   if {$direct > 0} {
-    insert_buffer -net $name -buffer_cell $platform(buffer) -buffer_name ${name}_port -net_name ${name}_port
+    insert_buffer -net $name -buffer_cell $platform(buffer) -buffer_name ${name}_port_buf -net_name ${name}_port
   }
 }
 estimate_parasitics -placement

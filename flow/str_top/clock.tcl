@@ -23,7 +23,7 @@ hold_trunk_layers $plan [list $pins(clock_west) $pins(clock_south)]
 
 # split the top's own branch into taps, and find the roots below the reorder gates
 set top_branch [lindex [lsort -dictionary [lsearch -all -inline [dict keys [dict get $plan buffers]] top_logic_*]] end]
-set roots [build_top_taps [$block findNet $top_branch] $lanes east_units]
+set roots [build_top_taps [[[$block findInst $top_branch] findITerm X] getNet] $lanes east_units]
 foreach gate [insts_of_master $platform(clock_gate)] {
   if {[string match $trunk(gate) [plain_name $gate]] && [regexp {reorder(\d+)} [plain_name $gate] match index]} {
     lappend roots reorder$index [[$gate findITerm GCLK] getNet]

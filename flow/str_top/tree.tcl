@@ -341,7 +341,7 @@ proc balance_branch {name net target} {
       error "tree: $name needs over $tree(max_delay_cells) delay cells to reach [format %.3f $target] ns"
     }
     insert_buffer -buffer_cell $tree(delay_cell) -net [$net getName] -location [list $x $y] \
-      -buffer_name ${name}_delay -net_name ${name}_delay
+      -buffer_name ${name}_delay_buf -net_name ${name}_delay
     incr count
     detailed_placement -max_displacement $::place(max_displacement)
     estimate_parasitics -placement

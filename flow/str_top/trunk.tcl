@@ -3,7 +3,8 @@
 # the router's own commands stand in the tools folder
 source [file join [file dirname $::env(FLOW_ROOT)] tools layout_hooks.tcl]
 
-# Buffer at a site, driven by a net; returns the net it drives
+# Buffer at a site, driven by a net; returns the net it drives, named apart
+# from the buffer so that the netlist can declare both
 proc trunk_buffer {name x y input} {
   global trunk trunk_buffers
   set block [ord::get_db_block]
@@ -18,10 +19,10 @@ proc trunk_buffer {name x y input} {
     place_on_row $inst $x $y
   }
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
-  hook_net_layers [list $name] $trunk(layers)
+  hook_net_layers [list [$output getName]] $trunk(layers)
   lappend trunk_buffers [list $name $inst]
   return $output
 }
