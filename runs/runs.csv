@@ -18,3 +18,10 @@ top-route-5,str_top,44 scan ports (9368 cells),routed,0.115,0.000,0.052,not read
 top-route-6,str_top,44 scan ports (9368 cells),global route failed,-0.679,-30.900,0.061,15734 over the adjusted capacity,not routed,4065.12 x 2543.94,not read,top-route-1-channels.rst
 top-route-7,str_top,44 scan ports (9368 cells),routed and merged,0.051,0.000,0.051,7668 over the adjusted capacity,0 by the router,4065.12 x 2543.94,297121 um2 (18211 cells),top-route-1-channels.rst
 signoff-lane-1,str_lane,LAGS 24 synthesis (48067 cells),sign-off FAIL (11 checks),0.973,0.000,0.072,0 router violations,0 (density not checked),991.20 x 2010.96,921730 um2 (55.0%),signoff-lane-1.rst
+rebuild-1,str_lane,final RTL LAGS 24 (48297 cells),placement,0.918,0.000,-0.491,not routed,not routed,994.56 x 2014.74,1069046 um2 (53.9%),rebuild-1-netlist-names.rst
+rebuild-1,str_lane,final RTL LAGS 24 (48297 cells),clock tree,0.749,0.000,0.100,not routed,not routed,994.56 x 2014.74,1090955 um2 (55.0%),rebuild-1-netlist-names.rst
+rebuild-1,str_lane,final RTL LAGS 24 (48297 cells),routed with views,0.763,0.000,0.071,0 (2 edges over the adjusted capacity),0 by the router,994.56 x 2014.74,1101017 um2 (55.5%),rebuild-1-netlist-names.rst
+rebuild-1,str_top,final RTL (9802 cells),placement,1.099,0.000,-0.426,not routed,not routed,4078.56 x 2551.50,top region 55.1%,rebuild-1-netlist-names.rst
+rebuild-1,str_top,final RTL (9802 cells),clock tree,0.060,0.000,0.051,not routed,not routed,4078.56 x 2551.50,not read,rebuild-1-netlist-names.rst
+rebuild-1,str_top,final RTL (9802 cells),routed and merged,0.245,0.000,0.071,2266 over the adjusted capacity,0 by the router,4078.56 x 2551.50,309506 um2 (18588 cells),rebuild-1-netlist-names.rst
+signoff-lane-2,str_lane,final RTL LAGS 24 (48297 cells),sign-off slack electrical parasitics structure,0.782,0.000,0.064,0 router violations,not run,994.56 x 2014.74,1101017 um2 (55.5%),rebuild-1-netlist-names.rst
