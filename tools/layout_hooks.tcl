@@ -16,10 +16,12 @@ proc hook_net_length {net length} {
 }
 
 # Build plain trees below the given nets: no tree waits for another to spare
-# hold cells, and no skew is spent on data paths
+# hold cells, and no skew is spent on data paths. The tree's nets keep the
+# default rule, since the kit's extraction rules know one width a layer and
+# sign-off found no parasitics on wider wires.
 proc hook_clock_trees {nets buffers cluster max_skew} {
   clock_tree_synthesis -clk_nets $nets -buf_list $buffers -sink_clustering_size $cluster \
-    -max_skew $max_skew -no_timing -no_tree_balance
+    -max_skew $max_skew -no_timing -no_tree_balance -apply_ndr none
 }
 
 # Give long late nets spare tracks and wider wire in setup repair on global routes
