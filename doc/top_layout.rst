@@ -74,7 +74,9 @@ The top routes signals from Metal1 to TopMetal1. TopMetal2 carries only the
 supply grid. Before global routing the stage does the following:
 
 * It holds the trunk and H nets to Metal4 to TopMetal1.
-* It gives them a rule of twice the width and spacing on Metal3 to Metal5.
+* It gives them twice the spacing on Metal3 to Metal5. Their width stays,
+  and so does that of every tree net, because the kit's extraction rules
+  know one width a layer and leave wider wires without parasitics.
 * It bounds their length at 1.2 times the way from driver to loads, so that
   the routers take them first and do not detour them.
 * It puts an ``sg13g2_antennanp`` beside each lane input pin and beside each

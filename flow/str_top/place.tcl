@@ -18,6 +18,11 @@ set channel [open [report_file scan_chains.rpt] w]
 puts $channel [join $chains \n]
 close $channel
 
+# buffer every port that switches, as sign-off asks. scan_en and test_mode
+# stand under case analysis here, so they get none, and scan_en gets its own
+# tree below.
+buffer_ports
+
 # give scan_en a tree by location, repair the other nets, then legalize
 buffer_scan_enable scan_en $scan(enable_fanout) $scan(band)
 estimate_parasitics -placement

@@ -19,11 +19,11 @@ set plan [read_trunk_plan [report_file clock_plan.rst]]
 set trunk_nets [hold_trunk_layers $plan [list $pins(clock_west) $pins(clock_south)]]
 puts "route: [llength $trunk_nets] trunk and H nets on $trunk(layers)"
 
-# route the trunk and H at twice the width and spacing below TopMetal1. Their
-# runs along the channels are long, and the plan's estimate leaves out the
-# resistance and coupling of thin wires, which made the routed trunk 10 to
-# 12% later than planned.
-create_ndr -name clock_trunk -width $route(trunk_rule) -spacing $route(trunk_rule)
+# route the trunk and H at twice the spacing below TopMetal1. Their runs
+# along the channels are long, and the plan's estimate leaves out their
+# coupling. The width stays, because the kit's extraction rules know one
+# width a layer, and sign-off found no parasitics on wider trunk wires.
+create_ndr -name clock_trunk -spacing $route(trunk_spacing)
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
