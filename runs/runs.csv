@@ -25,3 +25,5 @@ rebuild-1,str_top,final RTL (9802 cells),placement,1.099,0.000,-0.426,not routed
 rebuild-1,str_top,final RTL (9802 cells),clock tree,0.060,0.000,0.051,not routed,not routed,4078.56 x 2551.50,not read,rebuild-1-netlist-names.rst
 rebuild-1,str_top,final RTL (9802 cells),routed and merged,0.245,0.000,0.071,2266 over the adjusted capacity,0 by the router,4078.56 x 2551.50,309506 um2 (18588 cells),rebuild-1-netlist-names.rst
 signoff-lane-2,str_lane,final RTL LAGS 24 (48297 cells),sign-off slack electrical parasitics structure,0.782,0.000,0.064,0 router violations,not run,994.56 x 2014.74,1101017 um2 (55.5%),rebuild-1-netlist-names.rst
+top-route-8,str_top,44 scan ports (9368 cells),routed and merged,0.346,0.000,0.102,not read,0 by the router,4065.12 x 2543.94,not read,top-clock-1-trunk-plan.rst
+top-route-9,str_top,44 scan ports (9368 cells),routed and merged,0.332,0.000,0.110,not read,0 by the router,4065.12 x 2543.94,not read,top-clock-1-trunk-plan.rst

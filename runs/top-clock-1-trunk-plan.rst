@@ -98,12 +98,56 @@ times the way from driver to loads::
      - 4.074 ns, 0.282 ns
      - 1.621 ns, 0.047 ns
 
-The insertion and skew are the same in both modes. The routed lane drives
-both of its gates through one buffer at its ``clk_core`` pin, about 0.15 ns,
-which the plan does not count. The eight lane gates therefore miss the 10%
-limit by 5 to 6.5 points. The plan adds a lane's pin-to-gate delay where the
-lane's clock sites report gives it, and the lane's report does not give one
-yet. This stays open.
+The insertion and skew are the same in both modes. On this lane the clock
+reaches both lane gates through one buffer at the lane's ``clk_core`` pin,
+about 0.15 ns, which the plan does not count, so the eight lane gates missed
+the 10% limit by 5 to 6.5 points. The plan adds a lane's pin-to-gate delay
+where the lane's clock sites report gives it, and the lane's report gives
+none.
+
+Wider trunk wires without parasitics
+------------------------------------
+
+The partial sign-off of that top (slack, clocks, electrical, parasitics,
+routing, antenna) found setup at -0.097 ns, from ``u_lane1/eq_data[15]`` to
+the tone merge, and 219 loaded nets without parasitics, the trunk and the
+trees' upper nets among them::
+
+   fail slow_1p08V_125C: 219 of 18111 loaded nets have no or partial parasitics (unrouted or open?): branch_east_0, ...
+
+The kit's extraction rules know one width a layer, and sign-off's extraction
+leaves wider wires out, so its timing saw the trunk as bare pins. The trunk
+now keeps its width with twice the spacing, and the trees keep the default
+rule. The same partial sign-off then passed every check it ran, with setup
++0.094 ns and hold +0.121 ns in both modes at every corner, and the reorder
+gates came closer to the plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk rule
+     - reorder gates
+     - lane gates
+     - trunk spread
+     - clk_core insertion, skew
+     - clk_smp insertion, skew
+   * - double width and spacing
+     - 6.2 to 9.0%
+     - 15.0 to 18.0%
+     - 0.206 ns
+     - 4.101 ns, 0.303 ns
+     - 1.621 ns, 0.047 ns
+   * - double spacing
+     - 3.3 to 3.9%
+     - 12.3 to 12.9%
+     - 0.167 ns
+     - 4.002 ns, 0.261 ns
+     - 1.577 ns, 0.041 ns
+
+Both rows use the same routed lane, before its rebuild. On the rebuilt lane
+of the rebuild record (``runs/rebuild-1-netlist-names.rst``) the same top
+scripts gave the lane gates 6.3 to 7.2% and passed the clock report in both
+modes. Which of the lane's changes gained the lane gates was not measured.
 
 Not checked here: hold and setup at the fast corner beyond the route stage's
 own repair, and the clock slew limits, which are left to sign-off.
