@@ -5,9 +5,10 @@ The top floorplan (``flow/str_top/floorplan.tcl`` with ``flow/str_top/trunk.tcl`
 builds the trunk and writes this page, and ``make clock-plan`` copies it into doc/.
 Arrivals are at the slow corner with wires estimated from placement and no OCV,
 counted from the ``clk_core`` pin. A lane's two gates stand within 30 um of
-its ``clk_core`` pin and are listed with the arrival at that pin.
+its ``clk_core`` pin and are listed with the arrival at that pin, plus the delay from
+the pin to the gate where the lane's clock sites give one.
 
-Planned arrival at the twelve gates: mean 2.428 ns, spread 0.014 ns.
+Planned arrival at the twelve gates: mean 1.862 ns, spread 0.013 ns.
 
 Route
 -----
@@ -15,19 +16,19 @@ Route
 ===========  ==============  ==============  ===========
 segment      from (um)       to (um)         length (um)
 ===========  ==============  ==============  ===========
-trunk        10.0, 1325.1    10.0, 2162.3    837.2
-trunk        10.0, 2162.3    2117.0, 2162.3  2107.0
-branch_west  2117.0, 2162.3  1063.9, 2162.3  1053.1
-leaf_0       1063.9, 2162.3  537.1, 2162.3   526.8
-gate_0       537.1, 2162.3   545.1, 2331.1   176.9
-leaf_1       1063.9, 2162.3  1590.7, 2162.3  526.8
-gate_1       1590.7, 2162.3  1598.7, 2331.1  176.9
-branch_east  2117.0, 2162.3  3170.6, 2162.3  1053.6
-leaf_2       3170.6, 2162.3  2643.8, 2162.3  526.8
-gate_2       2643.8, 2162.3  2651.8, 2331.1  176.9
-leaf_3       3170.6, 2162.3  3697.4, 2162.3  526.8
-gate_3       3697.4, 2162.3  3705.4, 2331.1  176.9
-top_logic    2117.0, 2162.3  2117.0, 2404.1  241.8
+trunk        10.0, 1272.2    10.0, 2037.5    765.4
+trunk        10.0, 2037.5    2032.6, 2037.5  2022.6
+branch_west  2032.6, 2037.5  1021.7, 2037.5  1010.9
+leaf_0       1021.7, 2037.5  516.0, 2037.5   505.7
+gate_0       516.0, 2037.5   524.0, 2246.4   216.9
+leaf_1       1021.7, 2037.5  1527.4, 2037.5  505.7
+gate_1       1527.4, 2037.5  1535.4, 2246.4  216.9
+branch_east  2032.6, 2037.5  3043.9, 2037.5  1011.4
+leaf_2       3043.9, 2037.5  2538.2, 2037.5  505.7
+gate_2       2538.2, 2037.5  2546.2, 2246.4  216.9
+leaf_3       3043.9, 2037.5  3549.6, 2037.5  505.7
+gate_3       3549.6, 2037.5  3557.6, 2246.4  216.9
+top_logic    2032.6, 2037.5  2032.6, 2308.8  271.3
 ===========  ==============  ==============  ===========
 
 Buffers
@@ -36,29 +37,28 @@ Buffers
 =============  ============  ================  =====================
 buffer         cell          site (um)         arrival at input (ns)
 =============  ============  ================  =====================
-trunk_0        sg13g2_buf_8  10.08, 1693.44    0.065
-trunk_1        sg13g2_buf_8  10.08, 2060.10    0.248
-trunk_2        sg13g2_buf_8  276.96, 2162.16   0.427
-trunk_3        sg13g2_buf_8  645.12, 2162.16   0.604
-trunk_4        sg13g2_buf_8  1012.80, 2162.16  0.782
-trunk_5        sg13g2_buf_8  1380.96, 2162.16  0.960
-trunk_6        sg13g2_buf_8  1749.12, 2162.16  1.137
-trunk_7        sg13g2_buf_8  2117.28, 2162.16  1.315
-branch_west_0  sg13g2_buf_8  1765.92, 2162.16  1.552
-branch_west_1  sg13g2_buf_8  1415.04, 2162.16  1.761
-branch_west_2  sg13g2_buf_8  1064.16, 2162.16  1.936
-leaf_0_0       sg13g2_buf_8  800.64, 2162.16   2.123
-leaf_0_1       sg13g2_buf_8  537.12, 2162.16   2.292
-leaf_1_0       sg13g2_buf_8  1327.20, 2162.16  2.123
-leaf_1_1       sg13g2_buf_8  1590.72, 2162.16  2.290
-branch_east_0  sg13g2_buf_8  2468.16, 2162.16  1.551
-branch_east_1  sg13g2_buf_8  2819.52, 2162.16  1.759
-branch_east_2  sg13g2_buf_8  3170.88, 2162.16  1.933
-leaf_2_0       sg13g2_buf_8  2907.36, 2162.16  2.119
-leaf_2_1       sg13g2_buf_8  2643.84, 2162.16  2.288
-leaf_3_0       sg13g2_buf_8  3433.92, 2162.16  2.118
-leaf_3_1       sg13g2_buf_8  3697.44, 2162.16  2.286
-top_logic_0    sg13g2_buf_8  2117.28, 2404.08  1.539
+trunk_0        sg13g2_buf_8  10.08, 1670.76    0.049
+trunk_1        sg13g2_buf_8  41.28, 2037.42    0.216
+trunk_2        sg13g2_buf_8  439.68, 2037.42   0.370
+trunk_3        sg13g2_buf_8  837.60, 2037.42   0.513
+trunk_4        sg13g2_buf_8  1236.00, 2037.42  0.656
+trunk_5        sg13g2_buf_8  1634.40, 2037.42  0.799
+trunk_6        sg13g2_buf_8  2032.80, 2037.42  0.943
+branch_west_0  sg13g2_buf_8  1695.84, 2037.42  1.136
+branch_west_1  sg13g2_buf_8  1358.88, 2037.42  1.307
+branch_west_2  sg13g2_buf_8  1021.92, 2037.42  1.444
+leaf_0_0       sg13g2_buf_8  768.96, 2037.42   1.592
+leaf_0_1       sg13g2_buf_8  516.00, 2037.42   1.731
+leaf_1_0       sg13g2_buf_8  1274.40, 2037.42  1.592
+leaf_1_1       sg13g2_buf_8  1527.36, 2037.42  1.730
+branch_east_0  sg13g2_buf_8  2369.76, 2037.42  1.135
+branch_east_1  sg13g2_buf_8  2706.72, 2037.42  1.306
+branch_east_2  sg13g2_buf_8  3044.16, 2037.42  1.442
+leaf_2_0       sg13g2_buf_8  2791.20, 2037.42  1.590
+leaf_2_1       sg13g2_buf_8  2538.24, 2037.42  1.729
+leaf_3_0       sg13g2_buf_8  3296.64, 2037.42  1.590
+leaf_3_1       sg13g2_buf_8  3549.60, 2037.42  1.728
+top_logic_0    sg13g2_buf_8  2032.80, 2309.58  1.137
 =============  ============  ================  =====================
 
 Gates
@@ -67,17 +67,17 @@ Gates
 ====================  ================  ========  ====================
 gate                  site (um)         fed from  planned arrival (ns)
 ====================  ================  ========  ====================
-u_lane0/u_entry_gate  533.04, 2148.93   leaf_0    2.429
-u_lane0/u_corr_gate   545.04, 2148.93   leaf_0    2.429
-u_reorder0.u_gate     545.28, 2332.26   leaf_0    2.436
-u_lane1/u_entry_gate  1586.64, 2148.93  leaf_1    2.427
-u_lane1/u_corr_gate   1598.64, 2148.93  leaf_1    2.427
-u_reorder1.u_gate     1598.88, 2332.26  leaf_1    2.434
-u_lane2/u_entry_gate  2639.76, 2148.93  leaf_2    2.425
-u_lane2/u_corr_gate   2651.76, 2148.93  leaf_2    2.425
-u_reorder2.u_gate     2652.00, 2332.26  leaf_2    2.432
-u_lane3/u_entry_gate  3693.36, 2148.93  leaf_3    2.422
-u_lane3/u_corr_gate   3705.36, 2148.93  leaf_3    2.422
-u_reorder3.u_gate     3705.60, 2332.26  leaf_3    2.430
+u_lane0/u_entry_gate  511.92, 2024.19   leaf_0    1.860
+u_lane0/u_corr_gate   523.92, 2024.19   leaf_0    1.860
+u_reorder0.u_gate     524.16, 2245.32   leaf_0    1.870
+u_lane1/u_entry_gate  1523.28, 2024.19  leaf_1    1.859
+u_lane1/u_corr_gate   1535.28, 2024.19  leaf_1    1.859
+u_reorder1.u_gate     1535.52, 2245.32  leaf_1    1.870
+u_lane2/u_entry_gate  2534.16, 2024.19  leaf_2    1.858
+u_lane2/u_corr_gate   2546.16, 2024.19  leaf_2    1.858
+u_reorder2.u_gate     2546.40, 2245.32  leaf_2    1.869
+u_lane3/u_entry_gate  3545.52, 2024.19  leaf_3    1.857
+u_lane3/u_corr_gate   3557.52, 2024.19  leaf_3    1.857
+u_reorder3.u_gate     3557.76, 2245.32  leaf_3    1.868
 ====================  ================  ========  ====================
 
