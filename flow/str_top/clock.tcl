@@ -18,7 +18,7 @@ check_trunk $plan
 set lanes [insts_of_master [lindex $floorplan(lanes) 0]]
 set lane_y [microns [lindex [[lindex $lanes 0] getLocation] 1]]
 set smp_row [expr {([lindex $floorplan(core_margin) 0] + $lane_y) / 2}]
-set smp_route [build_sample_h $pins(clock_south) $tree(smp_lane_pin) $smp_row]
+build_sample_h $pins(clock_south) $tree(smp_lane_pin) $smp_row
 hold_trunk_layers $plan [list $pins(clock_west) $pins(clock_south)]
 
 # split the top's own branch into taps, and find the roots below the reorder gates
@@ -89,7 +89,7 @@ puts $channel ""
 puts $channel [format "lane registers %.3f ns (view %.3f to %.3f ns inside)" $target $lane_min $lane_max]
 puts $channel [format "%-10s %9s %7s %7s %7s %7s" branch registers "delay" "first" "mean" "last"]
 foreach item $balance {
-  lassign $item name count start before cells
+  lassign $item name count start balanced cells
   set arrivals [lsort -real [lmap iterm [tree_registers [dict get $roots $name]] {pin_arrival $iterm}]]
   puts $channel [format "%-10s %9d %7d %7.3f %7.3f %7.3f" $name $count $cells [lindex $arrivals 0] \
     [expr {[tcl::mathop::+ {*}$arrivals] / $count}] [lindex $arrivals end]]

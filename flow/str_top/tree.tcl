@@ -167,7 +167,6 @@ proc build_sample_h {port_name lane_pin channel_y} {
     [lindex $item 1] setDoNotTouch 1
   }
   puts "tree: $port_name H of [llength $trunk_buffers] buffers to [llength $pins] lane pins"
-  return $trunk_route
 }
 
 # Split the top's own branch into one tap a lane column and one for the
