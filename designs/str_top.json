@@ -49,7 +49,9 @@
       "+test=registers +seed=7",
       "+test=overrun +seed=8",
       "+test=reset_random +seed=9 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=reset_random +seed=10 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=reset_random +seed=10 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=search +seed=11",
+      "+test=fft_stalls +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

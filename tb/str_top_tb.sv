@@ -174,6 +174,8 @@ module str_top_tb;
   int change_delay[LANES];
 
   int seed_of[LANES];
+  logic [3:0] lanes_enabled = 4'h0;
+  int search_word[LANES];
   bit lane_open[LANES];
   bit lane_live[LANES];
   bit model_frozen[LANES];
@@ -418,7 +420,7 @@ module str_top_tb;
   function automatic str_framer new_framer(int lane, longint origin);
     str_framer model;
     model = new(lags);
-    model.configure(seed_of[lane], SEARCH_WORD & 15, (SEARCH_WORD >> 8) & 255, LOCK_WORD, period);
+    model.configure(seed_of[lane], search_word[lane] & 15, (search_word[lane] >> 8) & 255, LOCK_WORD, period);
     model.epoch = epoch_now[lane];
     model.window = status_now[lane].window;
     model.prefix = status_now[lane].prefix;
@@ -927,6 +929,11 @@ module str_top_tb;
 
   int dmp_drop_per_mille = 0;
   longint dmp_beats_total = 0;
+  // dmp_ready is held low for dmp_hold_cycles once the lane's last owed window reaches pair dmp_hold_pair
+  int dmp_hold_lane = -1;
+  int dmp_hold_pair = 0;
+  int dmp_hold_cycles = 0;
+  int dmp_hold_left = 0;
 
   initial begin : dmp_driver
     wait (clocks_on);
@@ -935,7 +942,10 @@ module str_top_tb;
       #(DRIVE_NS);
       if (!rst_core_n)
         dmp_ready = 1'b0;
-      else if (dmp_drop_per_mille > 0)
+      else if (dmp_hold_left > 0) begin
+        dmp_ready = 1'b0;
+        dmp_hold_left--;
+      end else if (dmp_drop_per_mille > 0)
         dmp_ready = (rng.next() % 1000) >= dmp_drop_per_mille;
       else
         dmp_ready = 1'b1;
@@ -973,6 +983,12 @@ module str_top_tb;
       head.bad = 1;
     end
     head.next_pair++;
+    if (lane == dmp_hold_lane && head.next_pair == dmp_hold_pair && dmp_expect[lane].size() == 1) begin
+      note($sformatf("lane %0d: dmp_ready held low for %0d cycles with %0d pairs of its last window owed", lane,
+                     dmp_hold_cycles, WINDOW_BEATS - dmp_hold_pair));
+      dmp_hold_left = dmp_hold_cycles;
+      dmp_hold_lane = -1;
+    end
     if (head.next_pair == WINDOW_BEATS) begin
       if (!head.bad) begin
         windows_ok[lane]++;
@@ -999,12 +1015,18 @@ module str_top_tb;
   int pkt_out_drop_per_mille = 0;
   int next_request_id = 0;
   logic [31:0] pkt_words[$];
+  bit pkt_word_header[$];
   host_request requests[$];
   host_request current_response;
   int response_words_left = 0;
   bit status_pending = 0;
   logic [31:0] status_header;
   bit pkt_presenting = 0;
+
+  // requests taken and responses whose last word has left pkt_out
+  int headers_taken = 0;
+  int responses_finished = 0;
+  longint response_end_cycle = -1;
 
   initial begin : pkt_driver
     wait (clocks_on);
@@ -1038,10 +1060,25 @@ module str_top_tb;
       @(negedge clk_core);
       if (rst_core_n && pkt_presenting && pkt_in_ready === 1'b1) begin
         void'(pkt_words.pop_front());
+        if (pkt_word_header.pop_front()) begin
+          int done_before;
+          // a response that ends on this same edge has not left yet
+          done_before = responses_finished - (response_end_cycle == cycle ? 1 : 0);
+          if (judging && headers_taken > done_before)
+            fail($sformatf("request header %08h taken before the last word of the response ahead of it left pkt_out",
+                           pkt_in_data));
+          headers_taken++;
+        end
         pkt_presenting = 0;
       end
     end
   end
+
+  function automatic void response_finished(host_request request);
+    request.done = 1;
+    responses_finished++;
+    response_end_cycle = cycle;
+  endfunction
 
   function automatic int payload_of(host_request request, logic [3:0] code);
     if (code != RSP_READ_DATA)
@@ -1073,7 +1110,7 @@ module str_top_tb;
     current_response.header = word;
     response_words_left = payload_of(current_response, header.code);
     if (response_words_left == 0) begin
-      current_response.done = 1;
+      response_finished(current_response);
       void'(requests.pop_front());
       current_response = null;
     end
@@ -1099,7 +1136,7 @@ module str_top_tb;
           current_response.data.push_back(word);
           response_words_left--;
           if (response_words_left == 0) begin
-            current_response.done = 1;
+            response_finished(current_response);
             void'(requests.pop_front());
             current_response = null;
           end
@@ -1115,7 +1152,10 @@ module str_top_tb;
       requests[i].lost = 1;
     requests.delete();
     pkt_words.delete();
+    pkt_word_header.delete();
     pkt_presenting = 0;
+    headers_taken = 0;
+    responses_finished = 0;
     current_response = null;
     response_words_left = 0;
     status_pending = 0;
@@ -1134,10 +1174,15 @@ module str_top_tb;
     request.done = 0;
     request.lost = 0;
     pkt_words.push_back(request_header(op, lane, top, addr, epoch));
-    if (request_payload(op) >= 1)
+    pkt_word_header.push_back(1);
+    if (request_payload(op) >= 1) begin
       pkt_words.push_back(first);
-    if (request_payload(op) == 2)
+      pkt_word_header.push_back(0);
+    end
+    if (request_payload(op) == 2) begin
       pkt_words.push_back(second);
+      pkt_word_header.push_back(0);
+    end
     requests.push_back(request);
     return request;
   endfunction
@@ -1236,6 +1281,7 @@ module str_top_tb;
     if (clocks_on) begin
       fft_reset();
       host_reset();
+      lanes_enabled = 4'h0;
       for (int lane = 0; lane < LANES; lane++) begin
         lane_clear(lane);
         close_time[lane] = $realtime;
@@ -1281,7 +1327,7 @@ module str_top_tb;
     str_tap_store version;
     host_request batch[$];
     write_reg(lane, 0, REG_SEED, seed_of[lane]);
-    write_reg(lane, 0, REG_SEARCH, SEARCH_WORD);
+    write_reg(lane, 0, REG_SEARCH, search_word[lane]);
     write_reg(lane, 0, REG_LOCK, LOCK_WORD);
     write_reg(lane, 0, REG_SYNC, period);
     read_reg(lane, 0, REG_EPOCH, epoch_word);
@@ -1321,6 +1367,7 @@ module str_top_tb;
     logic [31:0] state;
     longint limit;
     write_reg(0, 1, 8'h01, {28'b0, mask});
+    lanes_enabled = mask;
     limit = cycle + 200;
     do begin
       read_reg(0, 1, 8'h02, state);
@@ -1565,34 +1612,35 @@ module str_top_tb;
       fail($sformatf("windows that did not overrun came out at %0.2f MS/s", rate));
   endtask
 
-  // Clear LANE_EN[2] with the FFT held at one beat of its window, or with its tones half back
-  task automatic disable_lane2(int beat, int tone_beat);
+  // Clear LANE_EN[lane] with the FFT held at one beat of its window, or with its tones half back,
+  // and hold dmp_ready low for hold_cycles once the lane's last window reaches pair hold_pair
+  task automatic disable_lane(int lane, int beat, int tone_beat, int hold_pair = 0, int hold_cycles = 0);
     host_request request;
     host_request during;
     logic [31:0] state;
     longint limit;
     int dropped_before;
-    dropped_before = dropped_expected[2];
+    dropped_before = dropped_expected[lane];
     if (beat >= 0) begin
       hold_beat = beat;
-      hold_lane = 2;
+      hold_lane = lane;
       limit = cycle + 4 * SYMBOL_SAMPLES;
       while (!hold_active && cycle < limit)
         @(negedge clk_core);
       if (!hold_active) begin
-        fail($sformatf("lane 2 sent no window to hold at beat %0d", beat));
+        fail($sformatf("lane %0d sent no window to hold at beat %0d", lane, beat));
         hold_lane = -1;
         return;
       end
       tone_pause = 1;
     end else begin
       tone_pause_beat = tone_beat;
-      tone_pause_lane = 2;
+      tone_pause_lane = lane;
       limit = cycle + 4 * SYMBOL_SAMPLES;
       while (!tone_paused && cycle < limit)
         @(negedge clk_core);
       if (!tone_paused) begin
-        fail($sformatf("no tones of lane 2 came back to pause at beat %0d", tone_beat));
+        fail($sformatf("no tones of lane %0d came back to pause at beat %0d", lane, tone_beat));
         tone_pause_lane = -1;
         return;
       end
@@ -1602,58 +1650,72 @@ module str_top_tb;
       @(negedge clk_core);
     if (tone_presenting)
       fail("a tone beat was never taken");
-    note($sformatf("lane 2: clearing LANE_EN[2] with %s %0d held", beat >= 0 ? "window beat" : "tone beat",
-                   beat >= 0 ? beat : tone_beat));
-    request = send(OP_WRITE_REG, 0, 1, 8'h01, 0, 32'h0000_000b);
-    during = send(OP_READ_REG, 2, 0, REG_SEED);
+    note($sformatf("lane %0d: clearing LANE_EN[%0d] with %s %0d held", lane, lane,
+                   beat >= 0 ? "window beat" : "tone beat", beat >= 0 ? beat : tone_beat));
+    lanes_enabled[lane] = 1'b0;
+    request = send(OP_WRITE_REG, 0, 1, 8'h01, 0, {28'b0, lanes_enabled});
+    during = send(OP_READ_REG, lane, 0, REG_SEED);
     finish_request(request);
-    expect_code(request, RSP_WRITE_ACK, 0, "clear LANE_EN[2]");
-    drop_unstarted(2);
-    lane_open[2] = 0;
-    model_frozen[2] = 1;
-    close_time[2] = $realtime;
-    afe_on[2] = 0;
+    expect_code(request, RSP_WRITE_ACK, 0, $sformatf("clear LANE_EN[%0d]", lane));
+    drop_unstarted(lane);
+    lane_open[lane] = 0;
+    model_frozen[lane] = 1;
+    close_time[lane] = $realtime;
+    afe_on[lane] = 0;
     finish_request(during);
-    expect_code(during, RSP_ERROR, ERR_LANE_OFF, "lane 2 access while its disable is in progress");
+    expect_code(during, RSP_ERROR, ERR_LANE_OFF, $sformatf("lane %0d access while its disable is in progress", lane));
+    if (hold_cycles > 0) begin
+      dmp_hold_lane = lane;
+      dmp_hold_pair = hold_pair;
+      dmp_hold_cycles = hold_cycles;
+    end
     hold_release = 1;
     tone_pause = 0;
+
+    // the lane may stop only once its started symbol has left dmp_ whole
     limit = cycle + 8 * SYMBOL_SAMPLES;
     do begin
       read_reg(0, 1, 8'h02, state);
-    end while (state[2] != 0 && cycle < limit);
-    if (state[2] != 0 || state[6] != 0)
-      fail($sformatf("LANE_STATE %08h long after clearing LANE_EN[2]", state));
-    if (dmp_expect[2].size() != 0)
-      fail($sformatf("lane 2 stopped with %0d started symbols not delivered whole", dmp_expect[2].size()));
-    note($sformatf("lane 2 stopped, %0d windows of it to be dropped", dropped_expected[2] - dropped_before));
+    end while (state[lane] != 0 && cycle < limit);
+    if (state[lane] != 0 || state[4 + lane] != 0)
+      fail($sformatf("LANE_STATE %08h long after clearing LANE_EN[%0d]", state, lane));
+    if (dmp_expect[lane].size() != 0)
+      fail($sformatf("lane %0d stopped with %0d started symbols not delivered whole", lane, dmp_expect[lane].size()));
+    if (dmp_hold_lane == lane) begin
+      fail($sformatf("bench: lane %0d never reached pair %0d to hold the demapper", lane, dmp_hold_pair));
+      dmp_hold_lane = -1;
+    end
+    note($sformatf("lane %0d stopped, %0d windows of it to be dropped", lane, dropped_expected[lane] - dropped_before));
   endtask
 
-  // Set LANE_EN[2] again with a lane 2 access right behind it
-  task automatic enable_lane2();
+  // Set LANE_EN[lane] again with an access to the lane right behind it
+  task automatic enable_lane(int lane);
     host_request request;
     host_request behind;
     logic [31:0] value;
-    request = send(OP_WRITE_REG, 0, 1, 8'h01, 0, 32'h0000_000f);
-    behind = send(OP_WRITE_REG, 2, 0, REG_SEED, 0, 32'h0000_2bad);
+    lanes_enabled[lane] = 1'b1;
+    request = send(OP_WRITE_REG, 0, 1, 8'h01, 0, {28'b0, lanes_enabled});
+    behind = send(OP_WRITE_REG, lane, 0, REG_SEED, 0, 32'h0000_2bad);
     finish_request(request);
-    expect_code(request, RSP_WRITE_ACK, 0, "set LANE_EN[2]");
+    expect_code(request, RSP_WRITE_ACK, 0, $sformatf("set LANE_EN[%0d]", lane));
     finish_request(behind);
     if (behind.done && code_of(behind) == RSP_ERROR) begin
-      expect_code(behind, RSP_ERROR, ERR_LANE_OFF, "lane 2 write right after LANE_EN rises");
-      check_reg(2, 0, REG_SEED, 32'h0000_0001);
-      note("lane 2 write right after LANE_EN rose: error 0x04, lane not yet alive");
+      expect_code(behind, RSP_ERROR, ERR_LANE_OFF, $sformatf("lane %0d write right after LANE_EN rises", lane));
+      check_reg(lane, 0, REG_SEED, 32'h0000_0001);
+      note($sformatf("lane %0d write right after LANE_EN rose: error 0x04, lane not yet alive", lane));
     end else begin
-      expect_code(behind, RSP_WRITE_ACK, 0, "lane 2 write right after LANE_EN rises");
-      check_reg(2, 0, REG_SEED, 32'h0000_2bad);
-      note("lane 2 write right after LANE_EN rose: acknowledged, lane already alive");
+      expect_code(behind, RSP_WRITE_ACK, 0, $sformatf("lane %0d write right after LANE_EN rises", lane));
+      check_reg(lane, 0, REG_SEED, 32'h0000_2bad);
+      note($sformatf("lane %0d write right after LANE_EN rose: acknowledged, lane already alive", lane));
     end
-    lane_clear(2);
-    configure_lane(2);
-    run_lane_clean(2);
-    wait_locked(4'b0100, 3 * period);
-    wait_delivered(2, 1, 4 * period);
+    lane_clear(lane);
+    configure_lane(lane);
+    run_lane_clean(lane);
+    wait_locked(4'b0001 << lane, 3 * period);
+    wait_delivered(lane, 1, 4 * period);
   endtask
 
+  // Lane 2 stopped at beats 0, 40 and 127 and with its tones half back, then every lane stopped in turn
   task automatic run_lane_disable();
     longint cut[LANES];
     real rate;
@@ -1663,13 +1725,13 @@ module str_top_tb;
     wait_locked(4'hf, 3 * period);
     for (int lane = 0; lane < LANES; lane++)
       wait_delivered(lane, 1, 2 * period);
-    disable_lane2(0, -1);
-    enable_lane2();
-    disable_lane2(40, -1);
-    enable_lane2();
-    disable_lane2(127, -1);
-    enable_lane2();
-    disable_lane2(-1, 64);
+    disable_lane(2, 0, -1);
+    enable_lane(2);
+    disable_lane(2, 40, -1);
+    enable_lane(2);
+    disable_lane(2, 127, -1);
+    enable_lane(2);
+    disable_lane(2, -1, 64, 96, 300);
     wait_symbols(2);
     for (int lane = 0; lane < LANES; lane++)
       cut[lane] = emitted[lane];
@@ -1690,6 +1752,135 @@ module str_top_tb;
         check_statuses_due(lane, cut[lane]);
     if (rate < 125.0)
       fail($sformatf("lanes 0, 1 and 3 fell to %0.2f MS/s while lane 2 was disabled", rate));
+
+    // the other lanes stop in turn while the demapper holds or refuses their last beats
+    note("lane 3 stops with its last three pairs held at the demapper");
+    disable_lane(3, -1, 100, 125, 200);
+    note("lane 0 stops with half of the demapper beats refused");
+    dmp_drop_per_mille = 500;
+    disable_lane(0, -1, 32);
+    dmp_drop_per_mille = 0;
+    note("lane 1 stops with its last pair held at the demapper");
+    disable_lane(1, -1, 64, 127, 200);
+    wait_cycles(200);
+    read_reg(0, 1, 8'h03, dropped);
+    note($sformatf("DROPPED reads %08h, lanes 0 to 3 expect %0d, %0d, %0d and %0d", dropped, dropped_expected[0],
+                   dropped_expected[1], dropped_expected[2], dropped_expected[3]));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (dropped[8 * lane +: 8] != 8'(dropped_expected[lane]))
+        fail($sformatf("DROPPED %08h, lane %0d expects %0d", dropped, lane, dropped_expected[lane]));
+      if (dmp_expect[lane].size() != 0)
+        fail($sformatf("lane %0d: %0d windows owed to the demapper after its disable", lane, dmp_expect[lane].size()));
+    end
+    if (smp_beats_total - smp_beat != windows_total * WINDOW_BEATS)
+      fail("the FFT saw a partial window");
+  endtask
+
+  // Searches with a full-scale main lag at lag 0, a saturating shift, and a spread channel at a high threshold
+  task automatic run_search();
+    longint cut[LANES];
+    real rate;
+    int spread[$];
+    channel_taps[0] = '{1000, 200, 100};
+    channel_delay[0] = 16;
+    change_symbol[0] = 3 * period;
+    change_delay[0] = 19;
+    search_word[1] = 32'h0000_C008;
+    change_symbol[1] = 3 * period;
+    change_delay[1] = channel_delay[1] - 3;
+    spread.push_back(600);
+    for (int i = 1; i < lags; i++)
+      spread.push_back(rng.next() % 2 ? 100 : -100);
+    channel_taps[2] = spread;
+    channel_delay[2] = 16;
+    search_word[2] = 32'h0000_FF0A;
+    search_word[3] = 32'h0000_6009;
+    change_symbol[3] = 4 * period;
+    change_delay[3] = channel_delay[3] + 4;
+    power_up(4'hf);
+    wait_locked(4'hf, 4 * period);
+    for (int lane = 0; lane < LANES; lane++)
+      note($sformatf("lane %0d: locked with P %0d s %0d w %0d", lane, status_now[lane].prefix,
+                     status_now[lane].start, status_now[lane].window));
+    if (status_now[0].start != 0)
+      fail($sformatf("bench: lane 0 locked with s %0d, not on lag 0", status_now[0].start));
+    if (status_now[2].prefix < 22)
+      fail($sformatf("bench: lane 2 locked with P %0d, not a spread window", status_now[2].prefix));
+    wait_symbols(5 * period);
+    for (int lane = 0; lane < LANES; lane++)
+      cut[lane] = emitted[lane];
+    wait_symbols(3);
+    rate = sustained_rate(4'hf, cut);
+    for (int lane = 0; lane < LANES; lane++)
+      check_statuses_due(lane, cut[lane]);
+    if (tap_versions[0].size() < 2 || tap_versions[1].size() < 2 || tap_versions[3].size() < 2)
+      fail("the window start of lane 0, 1 or 3 never moved while locked");
+    if (rate < 125.0)
+      fail($sformatf("sustained rate %0.2f MS/s is below 125", rate));
+  endtask
+
+  // fft_smp_ready low for 3, 5, 50 and 200 cycles at beats 0, 64 and 127 of lane 3's windows,
+  // and for 6 cycles at each of the last eight beats of every lane's windows
+  task automatic stall_window(int lane, int beat, int cycles);
+    longint limit;
+    hold_lane = lane;
+    hold_beat = beat;
+    limit = cycle + 4 * SYMBOL_SAMPLES;
+    while (!hold_active && cycle < limit)
+      @(negedge clk_core);
+    if (!hold_active) begin
+      fail($sformatf("lane %0d sent no window to stall at beat %0d", lane, beat));
+      hold_lane = -1;
+      return;
+    end
+    wait_cycles(cycles);
+    hold_release = 1;
+    @(negedge clk_core);
+  endtask
+
+  task automatic run_fft_stalls();
+    longint cut[LANES];
+    real rate;
+    int lengths[$];
+    int beats[$];
+    overrun_allowed = 1;
+    fft_drop_per_mille = 20;
+    power_up(4'hf);
+    wait_locked(4'hf, 3 * period);
+    for (int lane = 0; lane < LANES; lane++)
+      wait_delivered(lane, 1, 2 * period);
+    note($sformatf("lane 3 window start %0d", status_now[3].window));
+    lengths = '{3, 5, 50, 200};
+    beats = '{0, 64, 127};
+    foreach (lengths[i])
+      foreach (beats[j]) begin
+        note($sformatf("fft_smp_ready low for %0d cycles at beat %0d of lane 3", lengths[i], beats[j]));
+        stall_window(3, beats[j], lengths[i]);
+      end
+    for (int lane = 0; lane < LANES; lane++)
+      for (int beat = 120; beat < WINDOW_BEATS; beat++) begin
+        note($sformatf("fft_smp_ready low for 6 cycles at beat %0d of lane %0d", beat, lane));
+        stall_window(lane, beat, 6);
+      end
+    wait_symbols(2 * period);
+    for (int lane = 0; lane < LANES; lane++)
+      cut[lane] = emitted[lane];
+    wait_symbols(3);
+    for (int lane = 0; lane < LANES; lane++)
+      while (dmp_expect[lane].size() > 0 && dmp_expect[lane][0].optional
+             && cycle - dmp_expect[lane][0].sent_cycle > 3000) begin
+        drop_optional(lane, dmp_expect[lane][0]);
+        void'(dmp_expect[lane].pop_front());
+      end
+    note($sformatf("%0d windows of 128 beats, %0d beats in all, %0d overrun", windows_total, smp_beats_total,
+                   overruns_seen[0] + overruns_seen[1] + overruns_seen[2] + overruns_seen[3]));
+    if (smp_beats_total - smp_beat != windows_total * WINDOW_BEATS)
+      fail("the FFT saw a partial window");
+    rate = sustained_rate(4'hf, cut);
+    for (int lane = 0; lane < LANES; lane++)
+      check_statuses_due(lane, cut[lane]);
+    if (rate < 125.0)
+      fail($sformatf("windows that did not overrun came out at %0.2f MS/s", rate));
   endtask
 
   // rst_core_n alone at its minimum length in a burst of lane 2
@@ -1839,6 +2030,7 @@ module str_top_tb;
     host_request behind;
     logic [31:0] value;
     longint limit;
+    pkt_out_drop_per_mille = 300;
     rst_core_n = 1'b0;
     rst_smp_n = 1'b0;
     wait_cycles(4);
@@ -1937,6 +2129,35 @@ module str_top_tb;
     if (value[7:0] != 8'h11)
       fail($sformatf("LANE_STATE %08h after clearing LANE_EN[2]", value));
     expect_error(OP_WRITE_TAP, 2, 0, 8'd3, 0, ERR_LANE_OFF, "tap write to lane 2 after its disable");
+
+    note("taps of every lane: queued writes, a stale epoch and queued reads back");
+    enable_lanes(4'hf);
+    for (int lane = 0; lane < LANES; lane++) begin
+      host_request batch[$];
+      logic [31:0] w0[8];
+      logic [31:0] w1[8];
+      int k[8];
+      for (int i = 0; i < 8; i++) begin
+        k[i] = 32 * i + int'(rng.next() % 32);
+        w0[i] = rng.next();
+        w1[i] = rng.next();
+        batch.push_back(send(OP_WRITE_TAP, lane, 0, k[i], 0, w0[i], w1[i]));
+      end
+      foreach (batch[i]) begin
+        finish_request(batch[i]);
+        expect_code(batch[i], RSP_WRITE_ACK, 0, $sformatf("tap write lane %0d tone %0d", lane, k[i]));
+      end
+      expect_error(OP_WRITE_TAP, lane, 0, k[0], 7, ERR_STALE_EPOCH, $sformatf("stale tap write lane %0d", lane));
+      batch.delete();
+      for (int i = 0; i < 8; i++)
+        batch.push_back(send(OP_READ_TAP, lane, 0, k[i]));
+      foreach (batch[i]) begin
+        finish_request(batch[i]);
+        expect_code(batch[i], RSP_READ_DATA, 0, $sformatf("tap read lane %0d tone %0d", lane, k[i]));
+        if (batch[i].done && (batch[i].data.size() != 2 || batch[i].data[0] != w0[i] || batch[i].data[1] != w1[i]))
+          fail($sformatf("tap %0d of lane %0d does not read back", k[i], lane));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1967,6 +2188,7 @@ module str_top_tb;
       session[lane] = 0;
       afe_on[lane] = 0;
       seed_of[lane] = 16'h1d2b + 16'h0111 * lane;
+      search_word[lane] = SEARCH_WORD;
       change_symbol[lane] = -1;
       change_delay[lane] = 0;
       windows_sent[lane] = 0;
@@ -1989,7 +2211,7 @@ module str_top_tb;
     watchdog_cycles = 50000;
     if (test_name == "workload")
       watchdog_cycles = 60000;
-    if (test_name == "lane_disable" || test_name == "smp_reset")
+    if (test_name == "lane_disable" || test_name == "smp_reset" || test_name == "fft_stalls")
       watchdog_cycles = 90000;
 
     // a random start state is left alone until the first reset pulse
@@ -2067,6 +2289,10 @@ module str_top_tb;
       run_registers();
     else if (test_name == "overrun")
       run_overrun();
+    else if (test_name == "search")
+      run_search();
+    else if (test_name == "fft_stalls")
+      run_fft_stalls();
     else
       fail($sformatf("unknown run %s", test_name));
     finish_run();
