@@ -47,6 +47,7 @@ module tone_merge (
   // output stage
   logic        skid_valid;
   logic [63:0] skid_data;
+  logic [3:0]  beat_waiting;
   logic        output_advance;
 
   // hold every ready low until the first cycle out of reset
@@ -133,7 +134,12 @@ module tone_merge (
       end
     end
 
-    assign lane_idle[lane] = (in_lane[lane] == 6'd0) & ~port_valid[lane] & ~held[lane] & ~pair_valid[lane];
+    // A beat of the lane still waiting at the demapper port keeps it busy
+    assign beat_waiting[lane] = (dmp_valid & (dmp_data[63:62] == 2'(lane)))
+                              | (skid_valid & (skid_data[63:62] == 2'(lane)));
+
+    assign lane_idle[lane] = (in_lane[lane] == 6'd0) & ~port_valid[lane] & ~held[lane] & ~pair_valid[lane]
+                           & ~beat_waiting[lane];
 
   end
 
