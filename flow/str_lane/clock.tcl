@@ -70,3 +70,24 @@ report_clock_tree 4_clock
 report_timing_summary 4_clock
 report_design_area
 save_stage 4_clock
+
+# Add the delay from the clock pin to each gate to the clock sites, timed at
+# the slow corner without OCV as the top's trunk plan is, so that the plan
+# counts the buffer at the pin
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set pin_arrival [get_property [get_ports $clocks(gated)] arrival_max_rise]
+set sites_file [report_file clock_sites.rpt]
+set channel [open $sites_file]
+set site_lines [split [string trim [read $channel]] \n]
+close $channel
+set channel [open $sites_file w]
+foreach line $site_lines {
+  if {[lindex $line 0] eq "gate"} {
+    set delay [expr {[get_property [get_pins [lindex $line 1]/CLK] arrival_max_rise] - $pin_arrival}]
+    set line [format "gate %s %s %s %.3f" {*}[lrange $line 1 3] $delay]
+    puts [format "clock: %s %.3f ns from the %s pin" [lindex $line 1] $delay $clocks(gated)]
+  }
+  puts $channel $line
+}
+close $channel
