@@ -230,3 +230,26 @@ clock-report: $(REPORT_TOP_VIEWS) $(REPORT_LANE_VIEWS) $(TOP_OUT)/reports/clock_
 	  grep "^clock report:" $(REPORT_OUT)/$$mode.log || { echo "clock report: $$mode mode did not run"; status=1; }; \
 	done; exit $$status
 SIGNOFF_SCRIPTS += clock-report
+
+# top abstract, timing models, parasitics and final constraints, one session
+# a corner as for the lane, on cores that the routers leave free
+TOP_CORNERS := slow typ fast
+TOP_VIEWS_CPUS ?= 0-2
+$(TOP_OUT)/views.key: $(TOP_OUT)/route.key FORCE
+	$(call stage_key,str_top,views,$(LANE_OUT)/str_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_OUT)/str_lane_$(corner).lib),$<)
+$(TOP_OUT)/str_top.lef: PNR_RUN = taskset -c $(TOP_VIEWS_CPUS) $(PNR_TOOL)
+$(TOP_OUT)/str_top.lef: $(TOP_OUT)/views.key $(TOP_OUT)/final.odb
+	@rm -f $(@D)/logs/views.log
+	for corner in $(TOP_CORNERS); do \
+	  FLOW_CORNER=$$corner $(call run_command,str_top,views,$(STR_TOP_NETLIST),$(STR_TOP_SDC)) || exit 1; \
+	done
+$(TOP_OUT)/final.sdc $(foreach corner,$(TOP_CORNERS),$(TOP_OUT)/str_top_$(corner).lib $(TOP_OUT)/str_top_$(corner).spef): $(TOP_OUT)/str_top.lef ;
+
+# every file that the top hands to chip integration
+TOP_HANDOFF := $(TOP_OUT)/final.gds $(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/final.sdc \
+	$(TOP_OUT)/str_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_OUT)/str_top_$(corner).lib $(TOP_OUT)/str_top_$(corner).spef)
+
+# hand-off views of both levels, from synthesis on
+.PHONY: top-views views
+top-views: $(TOP_HANDOFF)
+views: $(LANE_HANDOFF) $(TOP_HANDOFF)

@@ -1,0 +1,67 @@
+# Top views of one corner
+
+source [file join $::env(FLOW_ROOT) lib common.tcl]
+source [file join $::env(FLOW_ROOT) str_top setup.tcl]
+set_thread_count $design(threads)
+set corner [flow_env FLOW_CORNER]
+set results [flow_env FLOW_RESULTS]
+
+# read one corner alone, the lanes' view of that corner included, so that
+# the model keeps that corner's own delays
+set design(blocks) [string map [list _slow.lib _$corner.lib] $design(blocks)]
+read_libraries $corner
+read_db [file join $results final.odb]
+
+# Extract the routed wires and scale their capacitance to the corner. The
+# platform's rules hold only the nominal case, and the lane's views take the
+# same scale.
+set capacitance_scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
+extract_parasitics -ext_model_file [file join $platform(folder) rcx_patterns.rules]
+set views_folder [file join $results views]
+file mkdir $views_folder
+set nominal [file join $views_folder nominal_$corner.spef]
+write_spef $nominal
+set spef [file join $results $design(name)_$corner.spef]
+set input [open $nominal]
+set output [open $spef w]
+while {[gets $input line] >= 0} {
+  if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line match value unit]} {
+    set line "*C_UNIT [expr {$value * $capacitance_scale}] $unit"
+  }
+  puts $output $line
+}
+close $input
+close $output
+file delete $nominal
+
+# Copy the constraints without their driving cells, which the model would
+# count into every arc
+set sdc_folder [file dirname [flow_env FLOW_SDC]]
+foreach sdc [glob [file join $sdc_folder $design(name)*.sdc]] {
+  set channel [open $sdc]
+  set text [regsub -all -line {^\s*set_driving_cell .*$} [read $channel] ""]
+  close $channel
+  set channel [open [file join $views_folder [file tail $sdc]] w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# time against the budgets of the built tree
+set ::clock_tree_built 1
+read_sdc [file join $views_folder [file tail [flow_env FLOW_SDC]]]
+set_propagated_clock [all_clocks]
+read_spef $spef
+
+write_timing_model -library_name $design(name)_$corner [file join $results $design(name)_$corner.lib]
+report_timing_summary views_$corner
+
+# Write the abstract and the final constraints once, from the slow session.
+# The constraints are read again whole, driving cells included, since they
+# are what the chip's own timing must read.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $results $design(name).lef]
+  read_sdc [flow_env FLOW_SDC]
+  set_propagated_clock [all_clocks]
+  write_sdc [file join $results final.sdc]
+}
+puts "flow: wrote the $corner views of $design(name), capacitance at [format %.2f $capacitance_scale] of nominal"
