@@ -8,8 +8,10 @@ specification, and the budgets behind the numbers are in the plan.
 Hand-off views
 --------------
 
-``make views`` builds every view from the checkout. Each lands under
-``build/``, which is never committed.
+``make views`` builds every view of both levels from the checkout, through
+synthesis and every layout stage, and ``make top-views`` builds the top's alone
+once its layout is routed. Each view lands under ``build/``, which is never
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +22,9 @@ Hand-off views
    * - GDS
      - ``build/pnr/str_lane/final.gds``
      - ``build/pnr/str_top/final.gds`` (lanes merged)
+   * - DEF
+     - ``build/pnr/str_lane/final.def``
+     - ``build/pnr/str_top/final.def``
    * - LEF abstract
      - ``build/pnr/str_lane/str_lane.lef``
      - ``build/pnr/str_top/str_top.lef``
@@ -30,15 +35,28 @@ Hand-off views
      - ``build/pnr/str_lane/final.v``
      - ``build/pnr/str_top/final.v``
    * - SPEF, one per corner
-     - ``build/pnr/str_lane/final_{slow,typ,fast}.spef``
-     - ``build/pnr/str_top/final_{slow,typ,fast}.spef``
-   * - SDC
-     - ``constraints/str_lane.{func,shift}.sdc``
-     - ``constraints/str_top.{func,shift}.sdc``
+     - ``build/pnr/str_lane/str_lane_{slow,typ,fast}.spef``
+     - ``build/pnr/str_top/str_top_{slow,typ,fast}.spef``
+   * - SDC, functional mode with the built tree
+     - ``build/pnr/str_lane/final.sdc``
+     - ``build/pnr/str_top/final.sdc``
+
+The constraints of both modes, as written, are ``constraints/str_lane.{func,shift}.sdc``
+and ``constraints/str_top.{func,shift}.sdc``. The final SDC is the functional
+one as the timer reads it on the routed layout, with each port budget tied to
+the register clock pin whose arrival lies nearest the mean.
 
 Each Liberty view was written in a session that had only its own corner
 loaded, because a session with several corners gives the fast view the slow
-corner's clock-to-output.
+corner's clock-to-output. The views were written from constraints without
+their ``set_driving_cell`` lines, so that no arc counts a driver that your
+chip supplies itself.
+
+The SPEF files come from one extraction with the platform's nominal rules.
+Their capacitance is scaled by 1.11 at the slow corner and 0.89 at the fast
+one, and resistance is left nominal. The top's SPEF holds only the top's
+nets. To time the chip flat, read the lane's SPEF once for each of
+``u_lane0`` to ``u_lane3`` (``read_spef -path``).
 
 Clocks
 ------
