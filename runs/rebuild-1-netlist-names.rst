@@ -52,18 +52,23 @@ Rebuild
 Both levels were then synthesized from the current RTL (framer acquisition,
 search index decode, equalizer port register, the lane reset's test-mode
 bypass of ``cfg_lane_en``, the top's port registers and per-lane reset
-register) and taken through every stage with the make targets. The router ran
-on eight pinned cores at the lane and on the top's own four. No instance of
-either final netlist carries a net's name, and the floorplan check passes on
-the placed and the routed databases of both levels.
+register) and taken through every stage with the make targets
+(``rebuild-1``). The router ran on eight pinned cores at the lane and on the
+top's own four. The top's stages of that pass ran on working copies of its
+scripts that were committed later (port buffers, trunk and H nets at double
+spacing without the double width, tree nets on the default rule).
 
-The top's stages ran on the working copies of its placement, routing and
-settings scripts and of the layout hooks at the time, which were not yet
-committed: port buffers at placement, trunk and H nets at double spacing
-without the double width, and tree nets on the default rule.
+After the RTL freeze (the tone merge's busy count) and the lane's pin-to-gate
+delay in the trunk plan, both levels were built again from the committed
+sources (``rebuild-2``). The lane came out with the same final DEF, byte for
+byte, so its figures and sign-off below hold for both passes. The top figures
+below are those of ``rebuild-2``. No instance of either final netlist carries
+a net's name, and the floorplan check passes on the placed and the routed
+databases of both levels.
 
 Timing at each stage is the slow corner with 5% OCV for setup and the worst of
-both corners for hold, as the stage reports it. Placement has ideal clocks.
+both corners for hold, as the stage reports it. Placement is timed at the
+slow corner alone, with ideal clocks.
 The columns by corner come from a second session on each saved database.
 
 .. list-table::
@@ -90,50 +95,49 @@ The columns by corner come from a second session on each saved database.
      - 0.763 / 2.537
      - 0.170 / 0.071
    * - top placement
-     - 1.099
-     - -0.426
-     - 1.099 / 1.876
-     - -0.426 / -0.198
+     - 0.932
+     - -0.389
+     - 0.932 / 1.851
+     - -0.389 / -0.180
    * - top clock tree
-     - 0.060
-     - 0.051
-     - -0.001 / 1.348
-     - 0.098 / -0.023
+     - 0.435
+     - 0.062
+     - 0.395 / 1.528
+     - 0.211 / 0.060
    * - top routed, extracted
-     - 0.245
-     - 0.071
-     - 0.245 / 1.467
-     - 0.259 / 0.071
+     - 0.448
+     - 0.065
+     - 0.448 / 1.559
+     - 0.188 / 0.065
 
-The second session on the top's clock-tree database reads the
-``fft_smp_data[11]`` enable path 0.06 ns later than the stage did and finds
-``dmp_data[45]`` 0.023 ns short of hold at the fast corner. Both are placement
-estimates, and the route stage repairs and then times the extracted wires.
+The second session reads the top's clock-tree database 0.04 ns worse in setup
+than the stage itself, at the FFT output register (``fft_smp_data[30]``).
+Both are placement estimates, and the route stage times the extracted wires.
 
 The lane's global route ended with 2 gcell edges over the adjusted capacity
 (all with free tracks) and the detailed route with no violation. The top's
-global route kept 2,266 tracks over the adjusted capacity on 1,636 edges,
+global route kept 1,049 tracks over the adjusted capacity on 897 edges,
 against 7,668 tracks in ``top-route-7``, and its detailed route ended with no
 violation. Neither level has an antenna violation after routing.
 
 The flat clock report of both levels passes in both modes::
 
-   u_lane0/u_entry_gate          1.861      1.987       6.7%
-   u_reorder0.u_gate             1.871      1.838      -1.8%
-   pass  trunk spread 0.165 ns, at most 0.25 ns
-   clk_core  all          31737       3.622       3.941     0.319
-   clk_smp   all           2044       1.475       1.504     0.029
+   u_lane0/u_entry_gate          1.993      2.029       1.8%
+   u_reorder0.u_gate             1.871      1.880       0.5%
+   pass  trunk spread 0.190 ns, at most 0.25 ns
+   clk_core  all          31737       3.648       4.043     0.396
+   clk_smp   all           2044       1.478       1.513     0.034
 
-The eight lane gates are now 6.3 to 7.2% late against the plan, where the
-routed top before this run read 12.3 to 12.9%. The trunk rule and the lane's
-own tree both changed in between, so this run does not show which of them
-gained it.
+Every regional gate is now within 2.4% of its plan. The routed top before
+this work read the lane gates 12.3 to 12.9% late, and ``rebuild-1`` 6.3 to
+7.2% late. The plan now counts the lane's delay from its pin to the gates,
+and the trunk rule changed in between as well.
 
 Sign-off of the rebuilt lane
 ----------------------------
 
 Slack, electrical, parasitics and structure were run on the rebuilt lane
-(an export of commit 266f299, whose build folder held this rebuild, because
+(an export of commit 266f299, whose build folder held ``rebuild-1``, because
 the main build folder was in use by a sign-off of the top)::
 
    FAIL  structure    7 of 8 items passed, 14 s
@@ -180,13 +184,16 @@ The shift mode has 4.371 ns of setup and 0.092 ns of hold slack.
      - 4078.56 x 2551.50
    * - top cells, without fill
      - 18,211 (297,121 um2)
-     - 18,588 (309,506 um2)
+     - 18,611 (309,052 um2)
    * - top setup and hold, route stage
      - 0.051 and 0.051 ns
-     - 0.245 and 0.071 ns
+     - 0.448 and 0.065 ns
+   * - top tracks over the adjusted capacity
+     - 7,668
+     - 1,049
    * - lane gates against the trunk plan
      - 12.3 to 12.9% late
-     - 6.3 to 7.2% late
+     - 0.5 to 2.4% late
 
 Not checked here
 ----------------

@@ -27,3 +27,7 @@ rebuild-1,str_top,final RTL (9802 cells),routed and merged,0.245,0.000,0.071,226
 signoff-lane-2,str_lane,final RTL LAGS 24 (48297 cells),sign-off slack electrical parasitics structure,0.782,0.000,0.064,0 router violations,not run,994.56 x 2014.74,1101017 um2 (55.5%),rebuild-1-netlist-names.rst
 top-route-8,str_top,44 scan ports (9368 cells),routed and merged,0.346,0.000,0.102,not read,0 by the router,4065.12 x 2543.94,not read,top-clock-1-trunk-plan.rst
 top-route-9,str_top,44 scan ports (9368 cells),routed and merged,0.332,0.000,0.110,not read,0 by the router,4065.12 x 2543.94,not read,top-clock-1-trunk-plan.rst
+rebuild-2,str_lane,frozen RTL LAGS 24 (48297 cells),routed with views (final DEF as rebuild-1),0.763,0.000,0.071,0 (2 edges over the adjusted capacity),0 by the router,994.56 x 2014.74,1101017 um2 (55.5%),rebuild-1-netlist-names.rst
+rebuild-2,str_top,frozen RTL (9799 cells),placement,0.932,0.000,-0.389,not routed,not routed,4078.56 x 2551.50,top region 55.2%,rebuild-1-netlist-names.rst
+rebuild-2,str_top,frozen RTL (9799 cells),clock tree,0.435,0.000,0.062,not routed,not routed,4078.56 x 2551.50,not read,rebuild-1-netlist-names.rst
+rebuild-2,str_top,frozen RTL (9799 cells),routed and merged,0.448,0.000,0.065,1049 over the adjusted capacity,0 by the router,4078.56 x 2551.50,309052 um2 (18611 cells),rebuild-1-netlist-names.rst
