@@ -253,3 +253,39 @@ TOP_HANDOFF := $(TOP_OUT)/final.gds $(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TO
 .PHONY: top-views views
 top-views: $(TOP_HANDOFF)
 views: $(LANE_HANDOFF) $(TOP_HANDOFF)
+
+# review runs on the routed levels: timing from fft_smp_ready at both corners,
+# the tap store's placement and outputs, and the top region's utilization
+REVIEW_OUT := $(FLOW_BUILD)/reviews
+review_command = FLOW_ROOT=$(FLOW_ROOT) FLOW_LANE=$(abspath $(LANE_OUT)) taskset -c $(TOP_VIEWS_CPUS) $(PNR_TOOL) -exit
+.PHONY: reviews review-fft-ready review-tap-store review-top-region
+review-fft-ready: $(TOP_OUT)/str_top.lef
+	@mkdir -p $(REVIEW_OUT)
+	@status=0; for corner in slow fast; do \
+	  REVIEW_CORNER=$$corner REVIEW_RESULTS=$(abspath $(TOP_OUT)) REVIEW_SDC=$(abspath $(STR_TOP_SDC)) \
+	    REVIEW_OUT=$(abspath $(REVIEW_OUT)) $(review_command) scripts/review_fft_ready.tcl \
+	    > $(REVIEW_OUT)/fft_ready_$$corner.log 2>&1 || status=1; \
+	  grep "^review" $(REVIEW_OUT)/fft_ready_$$corner.log || { echo "review fft_smp_ready: FAIL, $$corner did not run"; status=1; }; \
+	done; exit $$status
+
+review-tap-store: $(LANE_OUT)/str_lane.lef
+	@mkdir -p $(REVIEW_OUT)
+	@REVIEW_RESULTS=$(abspath $(LANE_OUT)) REVIEW_SDC=$(abspath $(STR_LANE_SDC)) $(review_command) \
+	  scripts/review_tap_store.tcl > $(REVIEW_OUT)/tap_store.log 2>&1; status=$$?; \
+	grep "^review" $(REVIEW_OUT)/tap_store.log || { echo "review tap store: FAIL, did not run"; status=1; }; exit $$status
+
+review-top-region: $(TOP_OUT)/1_floorplan.odb $(TOP_OUT)/final.odb
+	@mkdir -p $(REVIEW_OUT)
+	@status=0; for stage in start:1_floorplan routed:final; do \
+	  REVIEW_STAGE=$${stage%%:*} REVIEW_DATABASE=$(abspath $(TOP_OUT))/$${stage#*:}.odb $(review_command) \
+	    scripts/review_top_region.tcl > $(REVIEW_OUT)/top_region_$${stage%%:*}.log 2>&1 || status=1; \
+	  grep "^review" $(REVIEW_OUT)/top_region_$${stage%%:*}.log || { echo "review top region: FAIL, $${stage%%:*} did not run"; status=1; }; \
+	done; exit $$status
+
+reviews:
+	@failed=""; \
+	for step in review-fft-ready review-tap-store review-top-region; do \
+	  if ! $(MAKE) --no-print-directory $$step; then failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reviews: FAIL:$$failed"; exit 1; fi; \
+	echo "reviews: PASS"
