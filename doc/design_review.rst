@@ -64,17 +64,17 @@ and the last column names the test or run that covers it.
      - A registered ``fft_smp_ready`` loads the next beat on the edge at which the FFT refused one, and a beat is lost.
      - medium
      - ``fft_smp_ready`` drives only the load enables of the output and skid registers.
-     - top bench, run ``test=fft_drops``: random one-cycle drops with a 128-beat scoreboard; timing from that port at sign-off
+     - top bench, run ``test=fft_drops``: random one-cycle drops with a 128-beat scoreboard; review run of the port's fan-out and timing on the routed top
    * - DR-11
      - The tap store placed R90 has its pins facing the lane boundary, and its outputs exceed their load limit.
      - medium
      - Place it R270 (DEF orientation E), pins toward the equalizer.
-     - floorplan check in CI; lane capacitance report
+     - floorplan check in CI; review run of the tap store's pin side, load and slew on the routed lane
    * - DR-12
      - On a 3,200 x 2,000 um die the top region is smaller than its logic needs at 52%.
      - medium
      - Size the die from the first synthesis.
-     - floorplan check of the top region's area and utilization
+     - review run of the top region's area and utilization on the routed top
    * - SR-1
      - Picking the largest window energy always returns P = LAGS and s = 0, because a longer window never has less energy.
      - high
