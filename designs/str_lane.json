@@ -37,17 +37,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=model",
-      "+test=regs +seed=1",
+      "+test=regs +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=lock +seed=1",
       "+test=acquire +seed=1",
       "+test=acquire +seed=2",
       "+test=search +seed=3",
       "+test=late +seed=4",
       "+test=epoch +seed=5",
-      "+test=stall +seed=6",
+      "+test=stall +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=fifo_reset +seed=7",
-      "+test=resets +seed=8",
-      "+test=saturate +seed=9"
+      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=saturate +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
     ]
   },
   "spec": "doc/interface.rst",

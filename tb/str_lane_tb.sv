@@ -436,6 +436,9 @@ module str_lane_tb;
       end
     end
 
+    if (cfg_event === 1'b1 && cfg_alive === 1'b1 && checks_on && quiet_cycles > 2 && cfg_status === status_seen)
+      fail($sformatf("cfg_event with the status word unchanged at %h", cfg_status));
+
     // A status change is followed by cfg_event in the same or the next cycle
     if (cfg_alive !== 1'b1) begin
       quiet_cycles = 0;
@@ -1242,11 +1245,13 @@ module str_lane_tb;
     wait_cycles(20);
     #1.7;
     rst_smp_n = 1;
+
+    // start the lane as the top does: its clock first, then rst_core_n low for four more cycles
+    cfg_lane_en = 1;
+    wait_cycles(4);
+    #0.1;
     rst_core_n = 1;
     checks_on = 1;
-    wait_cycles(3);
-    #0.1;
-    cfg_lane_en = 1;
     wait_alive();
     note("lane alive");
   endtask
@@ -1830,9 +1835,11 @@ module str_lane_tb;
     set_channel('{-200, 300, 900, 100, 200}, signal.delay - 5, 2);
     wait_windows(6);
     drain_tones();
-    note("lock threshold above the peak");
+    note("lock threshold above the peak, and the results of the weak syncs applied");
     away_from_sync(200);
     write_lock(262143);
+    wait_windows(6);
+    set_channel('{-200, 300, 900, 100, 200}, signal.delay + 4, 2);
     wait_windows(6);
     drain_tones();
     check_events(3'b100);
@@ -1841,6 +1848,33 @@ module str_lane_tb;
     check_events(3'b000);
     reg_expect(REG_EPOCH, store_epoch);
     check_all_taps();
+
+    note("CTRL.run written again between a window's decision and its last sample");
+    away_from_sync(200);
+    write_lock(40000);
+    restart_in_window();
+    wait_resolved(200000);
+    wait_windows(4);
+    drain_tones();
+  endtask
+
+  // Restart timing at sample 470 of a data symbol, after the lane has fixed its window and before the window's last sample
+  task automatic restart_in_window();
+    longint position;
+    int next_index;
+    longint limit;
+    limit = cycle + 20000;
+    do begin
+      @(posedge clk_core);
+      position = afe_count - current.framer.boundary;
+      next_index = (current.framer.symbol_in_frame + 1) % current.framer.period;
+    end while (!(next_index != 0 && position >= 466 && position < 474) && cycle < limit);
+    if (cycle >= limit) begin
+      fail("bench: no data symbol reached sample 470");
+      return;
+    end
+    stop_run(current);
+    start_timing(afe_count);
   endtask
 
   // Acquisition from an arbitrary phase before a sync symbol
@@ -1937,9 +1971,67 @@ module str_lane_tb;
       fail($sformatf("bench: only %0d sync symbols had every lag at full scale", full));
     else
       note($sformatf("%0d sync symbols with every lag at full scale", full));
+
+    note("thresholds on the steps of P over spread channels");
+    for (int channel = 0; channel < 3; channel++) begin
+      int prefixes[int];
+      taps.delete();
+      taps.push_back(random.range(480, 640));
+      for (int i = 1; i < LAGS; i++)
+        taps.push_back((random.range(0, 1) ? 1 : -1) * random.range(20, 80));
+      away_from_sync(200);
+      set_channel(taps, symbol_offset(), 0);
+      wait_windows(lane_period + 1);
+      for (int i = 0; i < 2 * (LAGS - 8); i++) begin
+        longint decision;
+        int threshold;
+        away_from_sync(200);
+        decision = next_sync_decision();
+        threshold = step_threshold(decision - (CORE_SAMPLES + LAGS - 1), i);
+        write_search(9, threshold);
+
+        // the lane takes the threshold when its correlation ends, some cycles after the AFE sample
+        while (afe_count <= decision + 64)
+          @(posedge clk_core);
+        prefixes[current.framer.prefix] = 1;
+      end
+      begin
+        string list;
+        list = "";
+        foreach (prefixes[p])
+          list = {list, $sformatf(" %0d", p)};
+        note($sformatf("P took%s from the thresholds on its steps", list));
+      end
+      if (prefixes.num() < 8)
+        fail($sformatf("bench: the threshold steps gave only %0d values of P", prefixes.num()));
+    end
     drain_tones();
     check_events(3'b000);
   endtask
+
+  // A threshold on the step number i / 2 of P for the sync symbol at m0, or one below it for odd i
+  function automatic int step_threshold(longint m0, int i);
+    str_search search;
+    int steps[$];
+    int last;
+    while (stream.size() < m0 + CORE_SAMPLES + LAGS)
+      signal.next_symbol(stream);
+    search = new(LAGS, current.framer.shift, 0);
+    search.correlate(stream, m0, current.framer.signs);
+    last = -1;
+    for (int t = 0; t < 256; t++) begin
+      search.threshold = t;
+      search.select();
+      if (last >= 0 && search.prefix != last)
+        steps.push_back(t);
+      last = search.prefix;
+    end
+    if (steps.size() == 0) begin
+      fail("bench: the spread channel gives one P at every threshold");
+      return 192;
+    end
+    return steps[(i / 2) % steps.size()] - i % 2;
+  endfunction
 
   // A sync symbol right after a window read that waited 384 cycles
   task automatic test_late();
