@@ -431,8 +431,8 @@ no windows.
 
 While locked, the lane correlates only symbol 0 of each superframe. If a sync
 symbol's ``peak`` falls below ``LOCK.threshold`` the lane keeps its timing and
-sets ``EVENTS.weak``. The search result of a weak sync symbol is applied as
-any other. The search result of each sync symbol applies to the data
+sets ``EVENTS.weak``. The search result of a weak sync symbol is not applied,
+so ``P``, ``s``, ``w`` and the taps stay as they were. The search result of each sync symbol applies to the data
 symbols that follow it.
 
 Windows are sent for every data symbol while locked, from the first data

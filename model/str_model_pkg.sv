@@ -601,7 +601,16 @@ package str_model_pkg;
         record.window = search.window;
         record.locked = 1;
         record.weak_peak = search.peak < lock_threshold;
-        apply(record, 0);
+        // A weak sync keeps the timing: its result is not applied
+        if (record.weak_peak) begin
+          record.delta = 0;
+          record.epoch = epoch;
+          record.prefix = prefix;
+          record.start = start;
+          record.window = window;
+        end else begin
+          apply(record, 0);
+        end
         syncs.push_back(record);
       end else begin
         window_t sent;

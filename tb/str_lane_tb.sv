@@ -1818,7 +1818,7 @@ module str_lane_tb;
     cfg_scramble = 0;
   endtask
 
-  // Lock, streaming with taps, start changes and a weak sync
+  // Lock, streaming with taps, start changes and weak syncs that keep the timing
   task automatic test_lock();
     new_signal(4, 1000, 700);
     power_up();
@@ -1835,7 +1835,7 @@ module str_lane_tb;
     set_channel('{-200, 300, 900, 100, 200}, signal.delay - 5, 2);
     wait_windows(6);
     drain_tones();
-    note("lock threshold above the peak, and the results of the weak syncs applied");
+    note("lock threshold above the peak: the weak syncs keep the timing");
     away_from_sync(200);
     write_lock(262143);
     wait_windows(6);
