@@ -122,3 +122,8 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives the c
 what = "unread_input"
 names = ["cfg_lane_index"]
 reason = "the lane's number is a constant that the top ties, and no lane unit needs it yet; the port keeps the four placements on one interface"
+
+# power from a run that streams windows and tones at the signed-off periods;
+# the first run, the model's self-test, toggles no clock
+[power]
+workload = "test=lock,seed=1"
