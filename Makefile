@@ -106,10 +106,10 @@ build/equiv/str_top.pass: build/equiv/str_top.sha256
 # Sign-off checks that CI runs at every landing
 .PHONY: check-lane check-top early-lane early-top
 check-lane:
-	signoff run signoff/str_lane.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-str_lane
+	signoff run signoff/str_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-str_lane
 
 check-top:
-	signoff run signoff/str_top.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-str_top
+	signoff run signoff/str_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-str_top
 
 early-lane: $(LANE_PLACED_DEF)
 	signoff run signoff/str_lane.toml --early $(LANE_PLACED_DEF) -j $(THREADS) --out build/signoff/early-str_lane

@@ -88,6 +88,15 @@ stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement, so the RTL ties scan_out low"
 
 # resets: synchronized in functional mode, driven by the tester in shift
+# Each lane is a hardened block with its own reset synchronizers, signed off
+# at its own level; at the top the resets end at the lane's pins.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_smp_n"]
+to = ["u_lane*.rst_core_n", "u_lane*.rst_smp_n"]
+modes = ["func"]
+reason = "the lane synchronizes both resets itself, in its reset_sync instances, and its own sign-off checks them"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_smp_n"]
