@@ -432,8 +432,34 @@ edge with its pins on its west face, toward the equalizer.
 
 The first estimate of 22 um2 a cell gives a lane of 18,000 cells and two SRAMs
 about 1.08 mm2 at 52% utilization, and a top region about 1.95 mm2. The
-outline is recomputed from the first synthesis by the floorplan scripts, which
-print the derivation.
+floorplan scripts recompute the outline from the synthesized netlists and
+print the derivation. From the synthesis of the frozen RTL (``LAGS`` = 24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lane
+     - top region
+   * - standard cells
+     - 48,297 cells, 753,729 um2
+     - 9,799 cells, 192,199 um2
+   * - scan flops replacing plain ones
+     - 7,782, adding 112,957 um2
+     - 2,629, adding 38,160 um2
+   * - SRAMs
+     - 164,030 um2
+     - 8 banks, 770,133 um2
+   * - area at 52% utilization
+     - 1,982,147 um2
+     - 1,924,025 um2
+
+The die is four lane columns and five 20 um channels wide, and a lane plus the
+top region high. Solving ``W = 4 w + 5 x 20`` and ``H = 1.6 W`` with
+``w x h = 2.0 mm2`` for each lane and ``(W - 40) x t = 1.92 mm2`` for the top
+region gives lanes of 994.56 x 2,014.74 um, a top region of 4,038.56 x
+474.08 um and a die of 4,078.56 x 2,551.50 um (aspect 1.598, 10.41 mm2).
+The lane's core is then 51.9% used after scan, and the top region 52.3%.
 
 Power
 -----
