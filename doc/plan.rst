@@ -455,7 +455,7 @@ print the derivation. From the synthesis of the frozen RTL (``LAGS`` = 24):
      - 1,924,025 um2
 
 The die is four lane columns and five 20 um channels wide, and a lane plus the
-top region high. Solving ``W = 4 w + 5 x 20`` and ``H = 1.6 W`` with
+top region high, with the channels and the core margins. Solving ``W = 4 w + 5 x 20`` and ``H = 1.6 W`` with
 ``w x h = 2.0 mm2`` for each lane and ``(W - 40) x t = 1.92 mm2`` for the top
 region gives lanes of 994.56 x 2,014.74 um, a top region of 4,038.56 x
 474.08 um and a die of 4,078.56 x 2,551.50 um (aspect 1.598, 10.41 mm2).
