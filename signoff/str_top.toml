@@ -99,7 +99,7 @@ reason = "the lane synchronizes both resets itself, in its reset_sync instances,
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_smp_n"]
+from = ["rst_core_n"]
 modes = ["func"]
 reason = "asserted at once and released through the two-stage reset synchronizers of the top and of each lane"
 
