@@ -148,7 +148,7 @@ signoff-top: $(TOP_NETLIST) $(TOP_FINAL_DEF) $(TOP_GDS) $(LANE_LEF) $(LANE_LIBS)
 	signoff run signoff/str_top.toml -j $(THREADS)
 
 # The project's own sign-off scripts; flow/flow.mk adds the clock report
-SIGNOFF_SCRIPTS += scan-shift flat-timing utilization
+SIGNOFF_SCRIPTS += scan-shift flat-timing utilization reset-xcheck reviews
 signoff-scripts:
 	@failed=""; \
 	for step in $(SIGNOFF_SCRIPTS); do \
@@ -192,3 +192,8 @@ utilization: $(LANE_FINAL_DEF) $(TOP_FINAL_DEF)
 .PHONY: clean
 clean:
 	rm -rf build/synth build/equiv build/signoff
+
+# Four-state reset check of the top's control outputs
+.PHONY: reset-xcheck
+reset-xcheck:
+	SIM_FOUR_STATE="$(SIM_FOUR_STATE)" bash scripts/reset_xcheck.sh
