@@ -34,4 +34,4 @@ rebuild-2,str_top,frozen RTL (9799 cells),routed and merged,0.448,0.000,0.065,10
 signoff-top-1,str_top,44 scan ports (9368 cells),sign-off FAIL (11 checks),0.180 (flat -0.074),0.000 (flat -0.357),0.089 (flat -0.026),0 router violations,0 (density not checked),4065.12 x 2543.94,297121 um2 (18211 cells),signoff-top-1.rst
 signoff-lane-2,str_lane,frozen RTL LAGS 24 (48297 cells),sign-off FAIL (stale pending rows; mutants open),0.782,0.000,0.064,0 router violations,0 (density not checked),994.56 x 2014.74,936987 um2 (55.5%),signoff-lane-2.rst
 signoff-lane-3,str_lane,frozen RTL LAGS 24 (48297 cells),sign-off 28 checks pass; failed only on two stale pending rows (mutants and record),0.782,0.000,0.064,0 router violations,0,994.56 x 2014.74,936987 um2 cells (55.5%),signoff-lane-3.rst
-signoff-top-2,str_top,frozen RTL (9799 cells),sign-off in progress (every check but DRC and mutants reported),see record,0.000,see record,0 router violations,running,4078.56 x 2551.50,top region 56.4%,signoff-lane-3.rst
+signoff-top-2,str_top,frozen RTL (9799 cells),sign-off 19 checks pass; stale pending rows; mutants 24 of 30,0.364,0.000,0.103,0 router violations,0,4078.56 x 2551.50,top region 56.4%,signoff-lane-3.rst
