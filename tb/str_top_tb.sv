@@ -1754,8 +1754,8 @@ module str_top_tb;
       fail($sformatf("lanes 0, 1 and 3 fell to %0.2f MS/s while lane 2 was disabled", rate));
 
     // the other lanes stop in turn while the demapper holds or refuses their last beats
-    note("lane 3 stops with its last three pairs held at the demapper");
-    disable_lane(3, -1, 100, 125, 200);
+    note("lane 3 stops with its last pair held at the demapper while lanes 0 and 1 stream");
+    disable_lane(3, -1, 100, 127, 200);
     note("lane 0 stops with half of the demapper beats refused");
     dmp_drop_per_mille = 500;
     disable_lane(0, -1, 32);
@@ -1776,15 +1776,17 @@ module str_top_tb;
       fail("the FFT saw a partial window");
   endtask
 
-  // Searches with a full-scale main lag at lag 0, a saturating shift, and a spread channel at a high threshold
+  // Searches on a weak channel at shift 1 and threshold 255, whose small lags decide P and s and whose
+  // main lag moves to lag 0, a saturating shift, and a spread channel at a high threshold
   task automatic run_search();
     longint cut[LANES];
     real rate;
     int spread[$];
-    channel_taps[0] = '{1000, 200, 100};
-    channel_delay[0] = 16;
+    channel_taps[0] = '{4, 1};
+    channel_delay[0] = 26;
+    search_word[0] = 32'h0000_FF01;
     change_symbol[0] = 3 * period;
-    change_delay[0] = 19;
+    change_delay[0] = 16;
     search_word[1] = 32'h0000_C008;
     change_symbol[1] = 3 * period;
     change_delay[1] = channel_delay[1] - 3;
@@ -1802,11 +1804,11 @@ module str_top_tb;
     for (int lane = 0; lane < LANES; lane++)
       note($sformatf("lane %0d: locked with P %0d s %0d w %0d", lane, status_now[lane].prefix,
                      status_now[lane].start, status_now[lane].window));
-    if (status_now[0].start != 0)
-      fail($sformatf("bench: lane 0 locked with s %0d, not on lag 0", status_now[0].start));
     if (status_now[2].prefix < 22)
       fail($sformatf("bench: lane 2 locked with P %0d, not a spread window", status_now[2].prefix));
     wait_symbols(5 * period);
+    if (status_now[0].start != 0)
+      fail($sformatf("bench: lane 0 moved to s %0d, not to lag 0", status_now[0].start));
     for (int lane = 0; lane < LANES; lane++)
       cut[lane] = emitted[lane];
     wait_symbols(3);
