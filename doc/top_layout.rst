@@ -1,12 +1,13 @@
 Top clock trees, routing and GDS
 ================================
 
-The top's layout goes on from the placed database in three steps: the clock
+The top's layout goes on from the placed database in four steps: the clock
 stage (``flow/str_top/clock.tcl``) builds every clock network below the
 planned trunk, the route stage (``flow/str_top/route.tcl``) routes and
-extracts the top, and the GDS merge (``flow/str_top/gds.py``) joins the top
+extracts the top, the ECO stage (``flow/str_top/eco.tcl``) repairs hold
+against flat timing, and the GDS merge (``flow/str_top/gds.py``) joins the top
 with the four lane layouts and the kit's cells and SRAMs. You run them with
-``make top-clock``, ``make top-route`` and ``make top-gds``. Each stage runs
+``make top-clock``, ``make top-route``, ``make top-eco`` and ``make top-gds``. Each stage runs
 on four cores of its own (``TOP_CPUS``, cores 11 to 14 by default).
 
 clk_core
@@ -96,6 +97,48 @@ The lower bank row stands 40 um above the top region's bottom
 (``floorplan(pin_escape)``). The lanes' interface pins lie under it, and
 their wires leave sideways in the band below it. With the row flush on the
 region, global routing overflowed there.
+
+Hold ECO
+--------
+
+The top alone is timed with the lanes as Liberty models. Their registers are
+hidden, so the port budgets count from the mean clock arrival of the top's own
+registers, and the reference register shares much of the tree with the
+register that launches each output. Flat, the reference is a lane register,
+and the FFT sample outputs, launched by the arbiter's registers 0.2 ns before
+the port, missed their 0.0 ns hold budget by up to 0.035 ns at the fast
+corner while the top alone read +0.089 ns.
+
+The ECO stage works on the routed database (``5_route.odb``) and writes
+``final.odb``. It first times the top flat at the fast corner, each step in
+a session with that corner alone: the top is extracted with the platform's
+rules, and each lane is read with the netlist and fast parasitics of the
+lane's sign-off extraction (``make`` runs ``signoff run signoff/str_lane.toml
+--only parasitics`` into ``build/signoff/eco-str_lane``). The lane's own
+views scale the nominal wires, and flat timing on them passed these ports by
+0.05 ns. For each top output that misses ``eco(hold_margin)`` flat, the stage
+lowers the port's minimum output delay by the difference between the top's
+own reading and the flat one, and then repairs hold on the extracted wires
+with the router's incremental routing. It times the result flat again and
+prints how many ports still miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading, fast corner
+     - before the ECO
+     - after the ECO
+   * - flat hold, worst output port
+     - -0.034 ns (47 ports under 0, 49 under 0.05 ns)
+     - +0.053 ns
+   * - hold buffers inserted
+     - 
+     - 47, routed with no violation
+   * - top setup at the slow corner
+     - +0.448 ns
+     - +0.444 ns
+
+These figures come from the stage's log (``build/pnr/str_top/logs/eco.log``).
 
 GDS
 ---

@@ -34,6 +34,7 @@ SETTINGS_place     := place scan timing route
 SETTINGS_clock     := clocks tree place timing route
 SETTINGS_route     := route routing tree place timing
 SETTINGS_views     := views timing
+SETTINGS_eco       := eco route tree timing floorplan
 
 .PHONY: FORCE
 
@@ -59,7 +60,7 @@ endef
 
 # lane partition
 $(LANE_OUT)/floorplan.key: FORCE
-	$(call stage_key,str_lane,floorplan,$(STR_LANE_NETLIST) $(STR_LANE_SDC) $(wildcard constraints/str_lane*.sdc) $(wildcard $(STR_TOP_NETLIST)))
+	$(call stage_key,str_lane,floorplan,$(STR_LANE_NETLIST) $(STR_LANE_SDC) $(wildcard constraints/str_lane*.sdc) $(STR_TOP_NETLIST))
 $(LANE_OUT)/pdn.key: $(LANE_OUT)/floorplan.key FORCE
 	$(call stage_key,str_lane,pdn,,$<)
 $(LANE_OUT)/place.key: $(LANE_OUT)/pdn.key FORCE
@@ -180,9 +181,25 @@ $(TOP_OUT)/4_clock.v $(TOP_OUT)/4_clock_slow.spef: $(TOP_OUT)/4_clock.odb ;
 
 $(TOP_OUT)/route.key: $(TOP_OUT)/clock.key FORCE
 	$(call stage_key,str_top,route,$(TOP_TREE),$<)
-$(TOP_OUT)/final.odb: PNR_RUN = taskset -c $(TOP_CPUS) $(PNR_TOOL)
-$(TOP_OUT)/final.odb: $(TOP_OUT)/route.key $(TOP_OUT)/4_clock.odb
+$(TOP_OUT)/5_route.odb: PNR_RUN = taskset -c $(TOP_CPUS) $(PNR_TOOL)
+$(TOP_OUT)/5_route.odb: $(TOP_OUT)/route.key $(TOP_OUT)/4_clock.odb
 	$(call run_stage,str_top,route,$(STR_TOP_NETLIST),$(STR_TOP_SDC))
+
+# the lane's netlist and fast parasitics as sign-off extracts them, which the
+# top's hold ECO times flat
+LANE_EXTRACTED := build/signoff/eco-str_lane
+LANE_EXTRACTED_FILES := $(LANE_EXTRACTED)/layout/final.v $(LANE_EXTRACTED)/parasitics/fast_1p32V_m40C.spef
+$(LANE_EXTRACTED_FILES) &: $(LANE_OUT)/final.def $(LANE_OUT)/final.gds
+	signoff run signoff/str_lane.toml --only parasitics -j 4 --out $(LANE_EXTRACTED)
+
+# hold ECO on the routed top, timed flat with the lanes
+$(TOP_OUT)/eco.key: $(TOP_OUT)/route.key $(LANE_EXTRACTED_FILES) FORCE
+	$(call stage_key,str_top,eco,$(TOP_TREE) $(FLOW_ROOT)/str_top/eco_extract.tcl scripts/flat_timing.tcl $(LANE_EXTRACTED_FILES),$<)
+$(TOP_OUT)/final.odb: PNR_RUN = taskset -c $(TOP_CPUS) $(PNR_TOOL)
+$(TOP_OUT)/final.odb: export ECO_LANE_NETLIST = $(abspath $(word 1,$(LANE_EXTRACTED_FILES)))
+$(TOP_OUT)/final.odb: export ECO_LANE_SPEF = $(abspath $(word 2,$(LANE_EXTRACTED_FILES)))
+$(TOP_OUT)/final.odb: $(TOP_OUT)/eco.key $(TOP_OUT)/5_route.odb
+	$(call run_stage,str_top,eco,$(STR_TOP_NETLIST),$(STR_TOP_SDC))
 $(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/final.spef $(TOP_OUT)/final.cells: $(TOP_OUT)/final.odb ;
 
 # the top's layout with the four lanes' and the kit's cells and SRAMs
@@ -191,9 +208,10 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/final.def $(TOP_OUT)/final.cells $(LANE_OUT)/fi
 	  -rd lane_name=str_lane -rd lane_count=4 -r $(FLOW_ROOT)/str_top/gds.py 2>&1 | tee $(TOP_OUT)/logs/gds.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && test -s $@
 
-.PHONY: top-clock top-route top-gds
+.PHONY: top-clock top-route top-eco top-gds
 top-clock: $(TOP_OUT)/4_clock.odb
-top-route: $(TOP_OUT)/final.odb
+top-route: $(TOP_OUT)/5_route.odb
+top-eco: $(TOP_OUT)/final.odb
 top-gds: $(TOP_OUT)/final.gds
 
 # clock report of both levels, flat: the routed top, and the routed lane's
@@ -235,7 +253,7 @@ SIGNOFF_SCRIPTS += clock-report
 # a corner as for the lane, on cores that the routers leave free
 TOP_CORNERS := slow typ fast
 TOP_VIEWS_CPUS ?= 0-2
-$(TOP_OUT)/views.key: $(TOP_OUT)/route.key FORCE
+$(TOP_OUT)/views.key: $(TOP_OUT)/eco.key FORCE
 	$(call stage_key,str_top,views,$(LANE_OUT)/str_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_OUT)/str_lane_$(corner).lib),$<)
 $(TOP_OUT)/str_top.lef: PNR_RUN = taskset -c $(TOP_VIEWS_CPUS) $(PNR_TOOL)
 $(TOP_OUT)/str_top.lef: $(TOP_OUT)/views.key $(TOP_OUT)/final.odb

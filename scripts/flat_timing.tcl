@@ -76,6 +76,9 @@ puts "flat timing: parasitics from $top_spef and, for each copy, $block_spef"
 set ::clock_tree_built 1
 read_sdc [file join $sdc_dir $top.$mode.sdc]
 set_propagated_clock [all_clocks]
+foreach clock {clk_core clk_smp} {
+  puts [format "flat timing: mean arrival of %s over its registers %.3f ns" $clock [mean_clock_arrival $clock]]
+}
 
 # The block's own bounds between its clocks stand in its constraints, and
 # hold here as there
@@ -150,6 +153,19 @@ puts $handle $annotation
 puts $handle $setup_paths
 puts $handle $hold_paths
 close $handle
+
+# List the output ports that miss a hold margin, for the top's ECO
+if {[info exists ::env(FLAT_HOLD_LIST)]} {
+  set margin [expr {[info exists ::env(FLAT_HOLD_MARGIN)] ? $::env(FLAT_HOLD_MARGIN) : 0.0}]
+  set handle [open $::env(FLAT_HOLD_LIST) w]
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set name [get_full_name [$path pin]]
+    if {[get_ports -quiet $name] ne ""} {
+      puts $handle [format "%s %.4f" $name [expr {[$path slack] * 1e9}]]
+    }
+  }
+  close $handle
+}
 
 set summary [format "%s mode at the %s corner: setup WNS %.3f ns, TNS %.3f ns, %d endpoints below 0; hold WNS %.3f ns, TNS %.3f ns, %d endpoints below 0" \
   $mode $corner $setup $setup_total $failing_setup $hold $hold_total $failing_hold]

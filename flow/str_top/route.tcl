@@ -106,31 +106,11 @@ report_timing_summary 5_route
 filler_placement $route(fill_cells)
 global_connect
 check_placement
-check_antennas -report_file [report_file final.antenna.rpt]
+check_antennas -report_file [report_file 5_route.antenna.rpt]
 
 # save before extraction, which drops the router's patches
-save_stage final
-write_verilog [file join [flow_env FLOW_RESULTS] final.v]
+save_stage 5_route
 
-# views that the GDS merge reads
-set channel [open [file join [flow_env FLOW_RESULTS] final.cells] w]
-puts $channel "map [file join $platform(folder) sg13g2.map]"
-puts $channel "lef $platform(tech_lef)"
-puts $channel "lef $platform(cell_lef)"
-puts $channel "gds [file join $platform(kit) sg13g2_stdcell gds sg13g2_stdcell.gds]"
-foreach macro $design(srams) {
-  puts $channel "lef [file join $platform(sram_lef) $macro.lef]"
-  puts $channel "gds [file join $platform(kit) sg13g2_sram gds $macro.gds]"
-}
-foreach {lef lib} $design(blocks) {
-  puts $channel "lef $lef"
-  puts $channel "gds [file join [file dirname $lef] final.gds]"
-}
-close $channel
-
-# time the extracted layout at both corners, and keep its parasitics
+# time the extracted layout at both corners
 hook_extract $rc_rules
-write_spef [file join [flow_env FLOW_RESULTS] final.spef]
-report_timing_summary final
-report_clock_latency
-report_design_area
+report_timing_summary 5_route_extracted

@@ -90,3 +90,11 @@ set route(fill_cells)     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 # timing
 set timing(derate) {0.95 1.05}
 set timing(free_ports) {scan_en test_mode}
+
+# hold ECO on the routed top: outputs whose minimum budget counts from the
+# mean clock arrival, with that budget
+set eco(hold_outputs) {
+  clk_core 0.0 {fft_smp_data* fft_smp_valid fft_tone_ready dmp_data* dmp_valid pkt_in_ready pkt_out_data* pkt_out_valid}
+}
+set eco(corner)            fast
+set eco(hold_margin)       0.05
