@@ -273,6 +273,9 @@ module str_top_tb;
       @(posedge clk_smp);
       #(DRIVE_NS);
       for (int lane = 0; lane < LANES; lane++) begin
+        // stop the AFE at the end of a directed burst, which has no signal to follow it
+        if (afe_on[lane] && signal[lane] == null && ahead_used[lane] >= ahead[lane].size())
+          afe_on[lane] = 0;
         if (!afe_on[lane]) begin
           afe_valid[lane] = 1'b0;
           afe_data[lane] = 12'(rng.next());
@@ -1776,8 +1779,120 @@ module str_top_tb;
       fail("the FFT saw a partial window");
   endtask
 
+  // Lock decisions at shift 0, with LOCK.threshold at the peak energy on lanes 0 and 1 and one above it
+  // on lanes 2 and 3. Each lane's symbol correlates to an odd value at one lag and to small values at
+  // the others, so the least significant bit of that lag's correlation decides the lock.
+  task automatic lock_at_peak();
+    localparam int TRAINED = 301;
+    localparam int SEARCH_UNSHIFTED = 32'h0000_C000;
+    str_stream burst[LANES];
+    str_search search[LANES];
+    int peak_lag[LANES];
+    int lock_word[LANES];
+    bit locks[LANES];
+    longint origin[LANES];
+    logic [31:0] wanted[LANES];
+    logic [31:0] value;
+    host_request request;
+    bit running;
+
+    note("lock decisions at shift 0 with LOCK.threshold at the peak energy and one above it");
+    for (int lane = 0; lane < LANES; lane++) begin
+      afe_on[lane] = 0;
+      signal[lane] = null;
+    end
+    pulse_reset(1, 1);
+    wait_cycles(4);
+    enable_lanes(4'hf);
+
+    // build each symbol: the training sequence over TRAINED samples, delayed by the peak lag
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [CORE_SAMPLES-1:0] signs;
+      int sign;
+      status_t status;
+      peak_lag[lane] = (8 + 5 * lane) % lags;
+      sign = lane % 2 == 0 ? 1 : -1;
+      locks[lane] = lane < 2;
+      signs = training_signs(seed_of[lane]);
+      burst[lane] = new();
+      for (int i = 0; i < SYMBOL_SAMPLES; i++) begin
+        int n;
+        n = i - peak_lag[lane];
+        burst[lane].push(n >= 0 && n < TRAINED ? (signs[n] ? -sign : sign) : 0);
+      end
+      search[lane] = new(lags, SEARCH_UNSHIFTED & 15, (SEARCH_UNSHIFTED >> 8) & 255);
+      search[lane].run(burst[lane], 0, signs);
+      if (search[lane].corr[peak_lag[lane]] != sign * TRAINED)
+        fail($sformatf("bench: lane %0d symbol gives c(%0d) = %0d", lane, peak_lag[lane],
+                       search[lane].corr[peak_lag[lane]]));
+      for (int l = 0; l < lags; l++)
+        if (l != peak_lag[lane] && (search[lane].corr[l] >= TRAINED - 1 || search[lane].corr[l] <= 1 - TRAINED))
+          fail($sformatf("bench: lane %0d symbol gives c(%0d) = %0d next to its peak", lane, l,
+                         search[lane].corr[l]));
+      lock_word[lane] = search[lane].peak + (locks[lane] ? 0 : 1);
+      status = '{default: 0};
+      if (locks[lane]) begin
+        status.state = STATE_LOCKED;
+        status.prefix = search[lane].prefix;
+        status.window = search[lane].window;
+        status.start = search[lane].start;
+      end else begin
+        status.state = STATE_ACQUIRING;
+      end
+      wanted[lane] = pack_status(status);
+      if (locks[lane])
+        note($sformatf("lane %0d: c(%0d) = %0d, peak %0d, LOCK.threshold %0d, locks with P %0d s %0d w %0d", lane,
+                       peak_lag[lane], search[lane].corr[peak_lag[lane]], search[lane].peak, lock_word[lane],
+                       search[lane].prefix, search[lane].start, search[lane].window));
+      else
+        note($sformatf("lane %0d: c(%0d) = %0d, peak %0d, LOCK.threshold %0d, stays acquiring", lane,
+                       peak_lag[lane], search[lane].corr[peak_lag[lane]], search[lane].peak, lock_word[lane]));
+    end
+
+    // configure and start every lane with its AFE quiet
+    for (int lane = 0; lane < LANES; lane++) begin
+      status_t acquiring;
+      write_reg(lane, 0, REG_SEED, seed_of[lane]);
+      write_reg(lane, 0, REG_SEARCH, SEARCH_UNSHIFTED);
+      write_reg(lane, 0, REG_LOCK, lock_word[lane]);
+      write_reg(lane, 0, REG_SYNC, period);
+      acquiring = '{default: 0};
+      acquiring.state = STATE_ACQUIRING;
+      expect_status(lane, pack_status(acquiring), 32'h00C0_0000, -1);
+      access(OP_WRITE_REG, lane, 0, REG_CTRL, 0, 1, 0, request);
+      expect_code(request, RSP_WRITE_ACK, 0, $sformatf("run lane %0d", lane));
+    end
+
+    // send the symbols, then let the AFEs fall quiet
+    for (int lane = 0; lane < LANES; lane++) begin
+      origin[lane] = emitted[lane];
+      if (locks[lane])
+        expect_status(lane, wanted[lane], '1, origin[lane] + CORE_SAMPLES + lags);
+      ahead[lane] = burst[lane];
+      ahead_used[lane] = 0;
+      afe_on[lane] = 1;
+    end
+    do begin
+      @(negedge clk_core);
+      running = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        running |= afe_on[lane];
+    end while (running);
+    wait_symbols(1);
+
+    // check the decisions in STATUS and in the status packets
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_reg(lane, 0, REG_STATUS, value);
+      if (value !== wanted[lane])
+        fail($sformatf("lane %0d: STATUS %08h after a peak %0d against LOCK.threshold %0d, expected %08h", lane,
+                       value, search[lane].peak, lock_word[lane], wanted[lane]));
+      check_statuses_due(lane, emitted[lane]);
+    end
+  endtask
+
   // Searches on a weak channel at shift 1 and threshold 255, whose small lags decide P and s and whose
-  // main lag moves to lag 0, a saturating shift, and a spread channel at a high threshold
+  // main lag moves to lag 0, a saturating shift, and a spread channel at a high threshold, then the
+  // lock decisions at shift 0 after a core reset
   task automatic run_search();
     longint cut[LANES];
     real rate;
@@ -1819,6 +1934,7 @@ module str_top_tb;
       fail("the window start of lane 0, 1 or 3 never moved while locked");
     if (rate < 125.0)
       fail($sformatf("sustained rate %0.2f MS/s is below 125", rate));
+    lock_at_peak();
   endtask
 
   // fft_smp_ready low for 3, 5, 50 and 200 cycles at beats 0, 64 and 127 of lane 3's windows,
