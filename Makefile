@@ -118,17 +118,30 @@ early-lane: $(LANE_PLACED_DEF)
 early-top: $(TOP_NETLIST)
 	signoff run signoff/str_top.toml --early $(TOP_NETLIST) -j $(THREADS) --out build/signoff/early-str_top
 
-# Every CI step runs, and the run fails if any step failed
-CI_STEPS := check-lane check-top synth-lane synth-top $(LANE_PLACED_DEF) equiv-lane early-lane early-top check-floorplan
+# Every CI step runs, and the run fails if any step failed. The steps run in
+# three groups side by side, each on THREADS cores.
+CI_GROUP_lane := check-lane
+CI_GROUP_top := check-top
+CI_GROUP_layout := synth-lane synth-top $(LANE_PLACED_DEF) equiv-lane early-lane early-top check-floorplan
+CI_GROUPS := lane top layout
 
-.PHONY: ci
-ci:
-	@failed=""; \
-	for step in $(CI_STEPS); do \
+.PHONY: ci $(addprefix ci-,$(CI_GROUPS))
+$(addprefix ci-,$(CI_GROUPS)): ci-%:
+	@mkdir -p build/ci; failed=""; \
+	for step in $(CI_GROUP_$*); do \
 	  echo "ci: $$step"; \
-	  if ! $(MAKE) --no-print-directory $$step; then failed="$$failed $$step"; echo "ci: $$step FAILED"; fi; \
+	  if ! $(MAKE) --no-print-directory -j1 $$step; then failed="$$failed $$step"; echo "ci: $$step FAILED"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	echo "$$failed" > build/ci/$*.result
+
+ci:
+	@rm -rf build/ci
+	@$(MAKE) --no-print-directory -j $(words $(CI_GROUPS)) --output-sync=target $(addprefix ci-,$(CI_GROUPS)); \
+	failed=""; \
+	for group in $(CI_GROUPS); do \
+	  if [ -f build/ci/$$group.result ]; then failed="$$failed $$(cat build/ci/$$group.result)"; else failed="$$failed ci-$$group"; fi; \
+	done; \
+	if [ -n "$$(echo $$failed)" ]; then echo "CI FAIL: $$failed"; exit 1; fi; \
 	echo "CI PASS: sign-off checks, lane placement, equivalence and early constraints of both levels"
 
 # Full sign-off of both levels from a clean build
