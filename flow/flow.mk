@@ -307,3 +307,10 @@ reviews:
 	done; \
 	if [ -n "$$failed" ]; then echo "reviews: FAIL:$$failed"; exit 1; fi; \
 	echo "reviews: PASS"
+
+# the README's picture of the merged top GDS
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+.PHONY: picture
+picture: $(TOP_OUT)/final.gds scripts/layout_picture.py
+	$(PYTHON_KLAYOUT) scripts/layout_picture.py $(TOP_OUT)/final.gds runs/str_top.png 640 \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
