@@ -36,4 +36,6 @@ signoff-lane-2,str_lane,frozen RTL LAGS 24 (48297 cells),sign-off FAIL (stale pe
 signoff-lane-3,str_lane,frozen RTL LAGS 24 (48297 cells),sign-off 28 checks pass; failed only on two stale pending rows (mutants and record),0.782,0.000,0.064,0 router violations,0,994.56 x 2014.74,936987 um2 cells (55.5%),signoff-lane-3.rst
 signoff-top-2,str_top,frozen RTL (9799 cells),sign-off 19 checks pass; stale pending rows; mutants 24 of 30,0.364,0.000,0.103,0 router violations,0,4078.56 x 2551.50,top region 56.4%,signoff-lane-3.rst
 signoff-lane-4,str_lane,frozen RTL LAGS 24 (48297 cells),sign-off PASS (29 checks),0.782,0.000,0.064,0 router violations,0 (density not checked),994.56 x 2014.74,936987 um2 cells (55.5%),signoff-lane-4.rst
-eco-1,str_top,frozen RTL (9799 cells),hold ECO on the routed top (47 hold buffers),0.444,0.000,0.065 (flat -0.034 before, +0.053 after),0 by the router,0 by the router,4078.56 x 2551.50,not read,doc/top_layout.rst (Hold ECO)
+eco-1,str_top,frozen RTL (9799 cells),hold ECO on the routed top (47 hold buffers),0.444,0.000,0.065 (flat -0.034 before, +0.053 after),0 by the router,0 by the router,4078.56 x 2551.50,not read,signoff-top-4.rst
+rebuild-3,str_top,frozen RTL (9799 cells),routed with the hold ECO and views,0.444,0.000,0.065,0 by the router,0 by the router,4078.56 x 2551.50,309743 um2 (18658 cells; top region 56.4%),signoff-top-4.rst
+signoff-top-4,str_top,frozen RTL (9799 cells),sign-off PASS (30 checks),0.364,0.000,0.103 (flat +0.053),0 router violations,0 (density not checked),4078.56 x 2551.50,top region 56.4%,signoff-top-4.rst
