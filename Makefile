@@ -119,18 +119,22 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/str_top.toml --early $(TOP_NETLIST) -j $(THREADS) --out build/signoff/early-str_top
 
 # Every CI step runs, and the run fails if any step failed. The steps run in
-# three groups side by side, each on THREADS cores.
+# three groups side by side on 15 cores. The top's checks get the most,
+# because its mutant check takes longest.
 CI_GROUP_lane := check-lane
 CI_GROUP_top := check-top
 CI_GROUP_layout := synth-lane synth-top $(LANE_PLACED_DEF) equiv-lane early-lane early-top check-floorplan
 CI_GROUPS := lane top layout
+CI_THREADS_lane ?= 4
+CI_THREADS_top ?= 7
+CI_THREADS_layout ?= 4
 
 .PHONY: ci $(addprefix ci-,$(CI_GROUPS))
 $(addprefix ci-,$(CI_GROUPS)): ci-%:
 	@mkdir -p build/ci; failed=""; \
 	for step in $(CI_GROUP_$*); do \
 	  echo "ci: $$step"; \
-	  if ! $(MAKE) --no-print-directory -j1 $$step; then failed="$$failed $$step"; echo "ci: $$step FAILED"; fi; \
+	  if ! $(MAKE) --no-print-directory -j1 $$step THREADS=$(CI_THREADS_$*); then failed="$$failed $$step"; echo "ci: $$step FAILED"; fi; \
 	done; \
 	echo "$$failed" > build/ci/$*.result
 
