@@ -58,6 +58,14 @@ one, and resistance is left nominal. The top's SPEF holds only the top's
 nets. To time the chip flat, read the lane's SPEF once for each of
 ``u_lane0`` to ``u_lane3`` (``read_spef -path``).
 
+Note that the scaled views are less exact than a corner's own extraction.
+Timed flat on them, the ``fft_smp_data`` outputs passed hold by 0.05 ns where
+the lane's sign-off parasitics failed them by 0.035 ns. The top's hold ECO
+therefore times them on the lane's sign-off extraction, and the delivered
+layout meets hold flat by +0.053 ns there (run ``signoff-top-4``). Leave at
+least that much margin, or time the chip on your own extraction, before you
+rely on the views for hold at these outputs.
+
 Clocks
 ------
 
