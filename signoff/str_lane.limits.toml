@@ -44,3 +44,8 @@ uncertainty_ns = [0.05, 0.24]
 [[goal]]
 figure = "bench_tone_latency_cycles"
 max = 8
+
+# frozen outline: 994.56 x 2,014.74 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2004000

@@ -71,3 +71,8 @@ output_ns = [0.0, 3.4]
 [[goal]]
 figure = "bench_sustained_msps"
 min = 125
+
+# frozen outline: 4,078.56 x 2,551.50 um, lanes at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10407000
