@@ -30,8 +30,8 @@ proc hook_late_nets {} {
 }
 
 # Repair setup, hold, slew and load on extracted wires, routing each round again
-proc hook_repair_routed {hold_margin rules} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+proc hook_repair_routed {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
 
 # Extract the routed wires for the timer
