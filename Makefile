@@ -148,25 +148,36 @@ ci:
 	if [ -n "$$(echo $$failed)" ]; then echo "CI FAIL: $$failed"; exit 1; fi; \
 	echo "CI PASS: sign-off checks, lane placement, equivalence and early constraints of both levels"
 
-# Full sign-off of both levels from a clean build
+# Full sign-off of both levels from a clean build: both levels to GDS with
+# the hand-off views (the top's hold ECO included), each level's whole
+# sign-off under the release bars with its record, then the project's own
+# checks. Layout stages pin their own threads; sign-off and the checks take
+# SIGNOFF_JOBS and THREADS, fixed here so that the run repeats.
+SIGNOFF_JOBS ?= 14
+SIGNOFF_FLAGS ?= --release --record
 .PHONY: signoff signoff-lane signoff-top signoff-scripts
 signoff:
-	@failed=""; \
-	for step in signoff-lane signoff-top signoff-scripts; do \
-	  echo "signoff: $$step"; \
-	  if ! $(MAKE) --no-print-directory $$step; then failed="$$failed $$step"; echo "signoff: $$step FAILED"; fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF RUN FAIL:$$failed"; exit 1; fi; \
-	echo "SIGNOFF RUN PASS: both levels and the project's own checks"
+	@mkdir -p build/signoff-run; start=$$(date +%s); \
+	layouts=FAIL; lane=FAIL; top=FAIL; checks=FAIL; \
+	if $(MAKE) --no-print-directory views THREADS=4; then layouts=PASS; fi; \
+	if [ $$layouts = PASS ]; then \
+	  $(MAKE) --no-print-directory signoff-lane 2>&1 | tee build/signoff-run/str_lane.log; \
+	  lane=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_lane.log | tail -1 | cut -d' ' -f2); \
+	  $(MAKE) --no-print-directory signoff-top 2>&1 | tee build/signoff-run/str_top.log; \
+	  top=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_top.log | tail -1 | cut -d' ' -f2); \
+	  if $(MAKE) --no-print-directory signoff-scripts THREADS=4; then checks=PASS; fi; \
+	fi; \
+	echo "SIGNOFF RUN: layouts $$layouts, str_lane $${lane:-FAIL}, str_top $${top:-FAIL}, project checks $$checks, $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	test $$layouts = PASS && test "$$lane" = PASS && test "$$top" = PASS && test $$checks = PASS
 
 signoff-lane: $(LANE_NETLIST) $(LANE_FINAL_DEF) $(LANE_GDS)
-	signoff run signoff/str_lane.toml -j $(THREADS)
+	signoff run signoff/str_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 signoff-top: $(TOP_NETLIST) $(TOP_FINAL_DEF) $(TOP_GDS) $(LANE_LEF) $(LANE_LIBS)
-	signoff run signoff/str_top.toml -j $(THREADS)
+	signoff run signoff/str_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 # The project's own sign-off scripts; flow/flow.mk adds the clock report
-SIGNOFF_SCRIPTS += scan-shift flat-timing utilization reset-xcheck reviews
+SIGNOFF_SCRIPTS += scan-shift flat-timing views-vs-flat utilization reset-xcheck reviews
 signoff-scripts:
 	@failed=""; \
 	for step in $(SIGNOFF_SCRIPTS); do \
@@ -193,15 +204,25 @@ scan-shift: $(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
 # Flat timing of the top with every lane, on the netlists and parasitics of
 # both levels' sign-off runs
 SIGNOFF_OUT := build/signoff
+SIGNOFF_TOP_RUN ?= $(SIGNOFF_OUT)/str_top
+SIGNOFF_LANE_RUN ?= $(SIGNOFF_OUT)/str_lane
+FLAT_INPUTS = FLAT_TOOL="$(PNR_TOOL) -exit" FLAT_THREADS=$(THREADS) \
+	FLAT_TOP_NETLIST=$(SIGNOFF_TOP_RUN)/layout/final.v \
+	FLAT_TOP_SPEF_SLOW=$(SIGNOFF_TOP_RUN)/parasitics/slow_1p08V_125C.spef \
+	FLAT_TOP_SPEF_FAST=$(SIGNOFF_TOP_RUN)/parasitics/fast_1p32V_m40C.spef \
+	FLAT_BLOCK_NETLIST=$(SIGNOFF_LANE_RUN)/layout/final.v \
+	FLAT_BLOCK_SPEF_SLOW=$(SIGNOFF_LANE_RUN)/parasitics/slow_1p08V_125C.spef \
+	FLAT_BLOCK_SPEF_FAST=$(SIGNOFF_LANE_RUN)/parasitics/fast_1p32V_m40C.spef
 flat-timing:
-	FLAT_TOOL="$(PNR_TOOL) -exit" FLAT_THREADS=$(THREADS) FLAT_OUT=build/flat_timing \
-	FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/str_top/layout/final.v \
-	FLAT_TOP_SPEF_SLOW=$(SIGNOFF_OUT)/str_top/parasitics/slow_1p08V_125C.spef \
-	FLAT_TOP_SPEF_FAST=$(SIGNOFF_OUT)/str_top/parasitics/fast_1p32V_m40C.spef \
-	FLAT_BLOCK_NETLIST=$(SIGNOFF_OUT)/str_lane/layout/final.v \
-	FLAT_BLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/str_lane/parasitics/slow_1p08V_125C.spef \
-	FLAT_BLOCK_SPEF_FAST=$(SIGNOFF_OUT)/str_lane/parasitics/fast_1p32V_m40C.spef \
-	  bash scripts/flat_timing.sh
+	$(FLAT_INPUTS) FLAT_OUT=build/flat_timing bash scripts/flat_timing.sh
+
+# The top timed with the lanes' Liberty views beside flat timing, on the same
+# sign-off extraction
+.PHONY: views-vs-flat
+views-vs-flat:
+	$(FLAT_INPUTS) FLAT_OUT=build/views_vs_flat FLAT_BLOCK_LEF=build/pnr/str_lane/str_lane.lef \
+	FLAT_BLOCK_LIBERTY_SLOW=build/pnr/str_lane/str_lane_slow.lib FLAT_BLOCK_LIBERTY_FAST=build/pnr/str_lane/str_lane_fast.lib \
+	  bash scripts/views_vs_flat.sh
 
 # Utilization of the lane's core and the top's region at each stage
 utilization: $(LANE_FINAL_DEF) $(TOP_FINAL_DEF)

@@ -78,10 +78,15 @@ set_output_delay {*}$core_outside -max 4.0 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 
 # Asynchronous resets
-# Both resets are asserted at once and released through the lane's reset
-# synchronizers, so their wires are only bounded to one clk_core period and
-# removal is not checked.
-set_max_delay -ignore_clock_latency 7.5 -from [get_ports {rst_core_n rst_smp_n}]
+# Each reset may be asserted on its own, at any time, and is released through
+# its own domain's two-stage reset synchronizer; the other domain sees it only
+# as a synchronized level used as a synchronous clear. In the functional mode
+# every register that a reset wire reaches is released by a synchronizer, and
+# in the shift mode the tester holds the resets still; so removal is not
+# checked. The wires have 3.5 ns of the period inside the lane, since the
+# top's own wire to the lane's pin takes the other 4.0 ns (the top's
+# constraints).
+set_max_delay -ignore_clock_latency 3.5 -from [get_ports {rst_core_n rst_smp_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n}]
 
 # Crossings between clk_smp and clk_core

@@ -77,8 +77,17 @@ set_output_delay {*}$core_outside -max 2.0 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_outputs]
 
 # Asynchronous resets
-# Both resets are asserted at once and released through the reset
-# synchronizers of the top and of each lane, so their wires are only bounded
-# to one clk_core period and removal is not checked.
+# Each reset may be asserted on its own, at any time, and is released through
+# its own domain's two-stage reset synchronizers, at the top and in each lane;
+# the other domain sees it only as a synchronized level used as a synchronous
+# clear. In the functional mode every register that a reset wire reaches is
+# released by a synchronizer, and in the shift mode the tester holds the
+# resets still; so removal is not checked, and the wires are bounded to one
+# clk_core period. In the shift mode the reset synchronizers are bypassed and
+# a port's wire runs on inside each lane to all its registers, which the
+# lane's view does not show: the wire to the lane's pins gets 4.0 ns, and the
+# lane's own constraints give the rest, 3.5 ns.
 set_max_delay -ignore_clock_latency 7.5 -from [get_ports {rst_core_n rst_smp_n}]
+set_max_delay -ignore_clock_latency 4.0 -from [get_ports {rst_core_n rst_smp_n}] \
+  -to [get_pins {u_lane*/rst_core_n u_lane*/rst_smp_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n}]

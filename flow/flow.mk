@@ -50,12 +50,23 @@ endef
 # run one stage script: $(call run_stage,BLOCK,STAGE,NETLIST,SDC)
 run_command = FLOW_ROOT=$(FLOW_ROOT) FLOW_RESULTS=$(abspath $(@D)) FLOW_NETLIST=$(abspath $(3)) \
 	FLOW_SDC=$(abspath $(4)) FLOW_LANE=$(abspath $(LANE_OUT)) FLOW_TOP_NETLIST=$(abspath $(STR_TOP_NETLIST)) \
-	$(PNR_RUN) -exit $(FLOW_ROOT)/$(1)/$(2).tcl 2>&1 | tee -a $(@D)/logs/$(2).log
+	FLOW_EXTRACTOR="$(EXTRACT_RUN)" $(PNR_RUN) -exit $(FLOW_ROOT)/$(1)/$(2).tcl 2>&1 | tee -a $(@D)/logs/$(2).log
 
 define run_stage
 	@echo "flow: $(1) $(2)"
 	@rm -f $(@D)/logs/$(2).log
 	$(call run_command,$(1),$(2),$(3),$(4))
+endef
+
+# Corner parasitics of a routed level's DEF, in the open OpenROAD as
+# sign-off extracts them: $(call extract_corners,BLOCK,DEF,PREFIX)
+EXTRACT_RUN = $(OPENROAD) -exit -no_init -threads 1
+define extract_corners
+	@echo "flow: $(1) corner parasitics"
+	FLOW_ROOT=$(FLOW_ROOT) FLOW_LANE=$(abspath $(LANE_OUT)) EXTRACT_SETUP=$(FLOW_ROOT)/$(1)/setup.tcl \
+	  EXTRACT_DEF=$(abspath $(2)) EXTRACT_PREFIX=$(abspath $(3)) $(EXTRACT_RUN) $(FLOW_ROOT)/lib/extraction.tcl \
+	  > $(@D)/logs/extraction.log 2>&1 || { tail -5 $(@D)/logs/extraction.log; exit 1; }
+	@test $$(grep -c '^extraction: ' $(@D)/logs/extraction.log) -eq 3 || { echo "flow: $(1) extraction wrote no three corners"; exit 1; }
 endef
 
 # lane partition
@@ -105,16 +116,29 @@ $(LANE_OUT)/reports/final.png: $(LANE_OUT)/final.def $(FLOW_ROOT)/lib/picture.tc
 # that each view keeps its own delays
 LANE_CORNERS := slow typ fast
 $(LANE_OUT)/views.key: $(LANE_OUT)/route.key FORCE
-	$(call stage_key,str_lane,views,$(LANE_TIMING),$<)
+	$(call stage_key,str_lane,views,$(LANE_TIMING) $(FLOW_ROOT)/lib/extraction.tcl,$<)
 $(LANE_OUT)/str_lane.lef: $(LANE_OUT)/views.key $(LANE_OUT)/final.odb
 	@rm -f $(@D)/logs/views.log
+	$(call extract_corners,str_lane,$(LANE_OUT)/final.def,$(LANE_OUT)/str_lane)
 	for corner in $(LANE_CORNERS); do \
 	  FLOW_CORNER=$$corner $(call run_command,str_lane,views,$(STR_LANE_NETLIST),$(STR_LANE_SDC)) || exit 1; \
 	done
 $(foreach corner,$(LANE_CORNERS),$(LANE_OUT)/str_lane_$(corner).lib $(LANE_OUT)/str_lane_$(corner).spef): $(LANE_OUT)/str_lane.lef ;
 
+# final constraints of each mode for chip integration: $(call final_sdc,BLOCK,MODE)
+MODES := func shift
+define final_sdc
+	FLOW_ROOT=$(FLOW_ROOT) FLOW_BLOCK=$(1) FLOW_RESULTS=$(abspath $(@D)) FLOW_LANE=$(abspath $(LANE_OUT)) \
+	  FLOW_SDC=$(abspath constraints/$(1).$(2).sdc) FINAL_SDC=$(abspath $@) \
+	  $(PNR_TOOL) -exit $(FLOW_ROOT)/lib/final_sdc.tcl > $(@D)/logs/final_$(2).log 2>&1 || { tail -5 $(@D)/logs/final_$(2).log; exit 1; }
+endef
+$(LANE_OUT)/final_%.sdc: $(LANE_OUT)/final.odb constraints/str_lane.%.sdc constraints/str_lane.sdc $(FLOW_ROOT)/lib/final_sdc.tcl
+	$(call final_sdc,str_lane,$*)
+$(TOP_OUT)/final_%.sdc: $(TOP_OUT)/final.odb $(LANE_OUT)/str_lane.lef constraints/str_top.%.sdc constraints/str_top.sdc $(FLOW_ROOT)/lib/final_sdc.tcl
+	$(call final_sdc,str_top,$*)
+
 # every file that the lane hands to the top and to chip integration
-LANE_HANDOFF := $(LANE_OUT)/final.gds $(LANE_OUT)/final.def $(LANE_OUT)/final.v $(LANE_OUT)/final.sdc \
+LANE_HANDOFF := $(LANE_OUT)/final.gds $(LANE_OUT)/final.def $(LANE_OUT)/final.v $(foreach mode,$(MODES),$(LANE_OUT)/final_$(mode).sdc) \
 	$(LANE_OUT)/str_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_OUT)/str_lane_$(corner).lib $(LANE_OUT)/str_lane_$(corner).spef) \
 	$(LANE_OUT)/reports/final.png
 
@@ -194,7 +218,7 @@ $(LANE_EXTRACTED_FILES) &: $(LANE_OUT)/final.def $(LANE_OUT)/final.gds
 
 # hold ECO on the routed top, timed flat with the lanes
 $(TOP_OUT)/eco.key: $(TOP_OUT)/route.key $(LANE_EXTRACTED_FILES) FORCE
-	$(call stage_key,str_top,eco,$(TOP_TREE) $(FLOW_ROOT)/str_top/eco_extract.tcl scripts/flat_timing.tcl $(LANE_EXTRACTED_FILES),$<)
+	$(call stage_key,str_top,eco,$(TOP_TREE) $(FLOW_ROOT)/lib/extraction.tcl $(FLOW_ROOT)/str_top/eco_extract.tcl scripts/flat_timing.tcl $(LANE_EXTRACTED_FILES),$<)
 $(TOP_OUT)/final.odb: PNR_RUN = taskset -c $(TOP_CPUS) $(PNR_TOOL)
 $(TOP_OUT)/final.odb: export ECO_LANE_NETLIST = $(abspath $(word 1,$(LANE_EXTRACTED_FILES)))
 $(TOP_OUT)/final.odb: export ECO_LANE_SPEF = $(abspath $(word 2,$(LANE_EXTRACTED_FILES)))
@@ -217,7 +241,7 @@ top-gds: $(TOP_OUT)/final.gds
 # clock report of both levels, flat: the routed top, and the routed lane's
 # netlist and parasitics where they stand, else the lane's latest placed
 # stage with wires estimated from the placement
-REPORT_OUT := $(TOP_OUT)/clock_report
+REPORT_OUT ?= $(TOP_OUT)/clock_report
 REPORT_LANE_DB := $(firstword $(wildcard $(LANE_OUT)/final.odb $(LANE_OUT)/4_clock.odb) $(LANE_OUT)/3_place.odb)
 REPORT_TOP_VIEWS := $(TOP_OUT)/final.v $(TOP_OUT)/final.spef
 ifneq ($(wildcard $(LANE_OUT)/str_lane_slow.spef),)
@@ -233,38 +257,44 @@ $(REPORT_OUT)/str_lane.v $(REPORT_OUT)/str_lane.spef &: $(REPORT_LANE_DB) script
 	  ESTIMATE_SPEF=$(REPORT_OUT)/str_lane.spef ESTIMATE_NETLIST=$(REPORT_OUT)/str_lane.v \
 	  taskset -c $(TOP_CPUS) $(PNR_TOOL) -exit scripts/estimate_parasitics.tcl 2>&1 | grep "^estimate:"
 
-# both modes run, and a miss in either fails the report
+# both modes run, and a miss in either fails the report; the func run also
+# writes the built trunk beside the plan into doc/
+REPORT_PLAN ?= $(TOP_OUT)/reports/clock_plan.rst
+REPORT_COMPANION ?= doc/clock_plan_built.rst
+REPORT_SDC_DIR ?= constraints
 .PHONY: clock-report
-clock-report: $(REPORT_TOP_VIEWS) $(REPORT_LANE_VIEWS) $(TOP_OUT)/reports/clock_plan.rst scripts/clock_report.tcl
+clock-report: $(REPORT_TOP_VIEWS) $(REPORT_LANE_VIEWS) $(REPORT_PLAN) scripts/clock_report.tcl
 	@mkdir -p $(REPORT_OUT)
 	@status=0; for mode in func shift; do \
 	  FLOW_ROOT=$(FLOW_ROOT) REPORT_MODE=$$mode REPORT_LANES="u_lane0 u_lane1 u_lane2 u_lane3" \
 	    REPORT_TOP_NETLIST=$(word 1,$(REPORT_TOP_VIEWS)) REPORT_TOP_SPEF=$(word 2,$(REPORT_TOP_VIEWS)) \
 	    REPORT_LANE_NETLIST=$(word 1,$(REPORT_LANE_VIEWS)) REPORT_LANE_SPEF=$(word 2,$(REPORT_LANE_VIEWS)) \
 	    REPORT_ESTIMATE="$(if $(REPORT_ESTIMATED),placement estimates in $(notdir $(REPORT_ESTIMATED)))" \
-	    REPORT_PLAN=$(TOP_OUT)/reports/clock_plan.rst REPORT_SDC_DIR=constraints \
+	    REPORT_PLAN=$(REPORT_PLAN) REPORT_SDC_DIR=$(REPORT_SDC_DIR) \
+	    REPORT_COMPANION=$(REPORT_COMPANION) REPORT_LAYOUT_KEY=$$(cat $(REPORT_TOP_VIEWS) $(REPORT_LANE_VIEWS) | sha256sum | head -c 12) \
 	    REPORT_OUTPUT=$(REPORT_OUT)/$$mode.rpt \
 	    taskset -c $(TOP_CPUS) $(PNR_TOOL) -exit scripts/clock_report.tcl > $(REPORT_OUT)/$$mode.log 2>&1 || status=1; \
 	  grep "^clock report:" $(REPORT_OUT)/$$mode.log || { echo "clock report: $$mode mode did not run"; status=1; }; \
 	done; exit $$status
 SIGNOFF_SCRIPTS += clock-report
 
-# top abstract, timing models, parasitics and final constraints, one session
+# top abstract, timing models and parasitics, one session
 # a corner as for the lane, on cores that the routers leave free
 TOP_CORNERS := slow typ fast
 TOP_VIEWS_CPUS ?= 0-2
 $(TOP_OUT)/views.key: $(TOP_OUT)/eco.key FORCE
-	$(call stage_key,str_top,views,$(LANE_OUT)/str_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_OUT)/str_lane_$(corner).lib),$<)
+	$(call stage_key,str_top,views,$(FLOW_ROOT)/lib/extraction.tcl $(LANE_OUT)/str_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_OUT)/str_lane_$(corner).lib),$<)
 $(TOP_OUT)/str_top.lef: PNR_RUN = taskset -c $(TOP_VIEWS_CPUS) $(PNR_TOOL)
 $(TOP_OUT)/str_top.lef: $(TOP_OUT)/views.key $(TOP_OUT)/final.odb
 	@rm -f $(@D)/logs/views.log
+	$(call extract_corners,str_top,$(TOP_OUT)/final.def,$(TOP_OUT)/str_top)
 	for corner in $(TOP_CORNERS); do \
 	  FLOW_CORNER=$$corner $(call run_command,str_top,views,$(STR_TOP_NETLIST),$(STR_TOP_SDC)) || exit 1; \
 	done
-$(TOP_OUT)/final.sdc $(foreach corner,$(TOP_CORNERS),$(TOP_OUT)/str_top_$(corner).lib $(TOP_OUT)/str_top_$(corner).spef): $(TOP_OUT)/str_top.lef ;
+$(foreach corner,$(TOP_CORNERS),$(TOP_OUT)/str_top_$(corner).lib $(TOP_OUT)/str_top_$(corner).spef): $(TOP_OUT)/str_top.lef ;
 
 # every file that the top hands to chip integration
-TOP_HANDOFF := $(TOP_OUT)/final.gds $(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/final.sdc \
+TOP_HANDOFF := $(TOP_OUT)/final.gds $(TOP_OUT)/final.def $(TOP_OUT)/final.v $(foreach mode,$(MODES),$(TOP_OUT)/final_$(mode).sdc) \
 	$(TOP_OUT)/str_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_OUT)/str_top_$(corner).lib $(TOP_OUT)/str_top_$(corner).spef)
 
 # hand-off views of both levels, from synthesis on
@@ -308,9 +338,9 @@ reviews:
 	if [ -n "$$failed" ]; then echo "reviews: FAIL:$$failed"; exit 1; fi; \
 	echo "reviews: PASS"
 
-# the README's picture of the merged top GDS
+# the README's picture of the merged top GDS: partitions, macros and
+# channels drawn over the cells
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 .PHONY: picture
 picture: $(TOP_OUT)/final.gds scripts/layout_picture.py
-	$(PYTHON_KLAYOUT) scripts/layout_picture.py $(TOP_OUT)/final.gds runs/str_top.png 640 \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+	$(PYTHON_KLAYOUT) scripts/layout_picture.py $(TOP_OUT)/final.gds runs/str_top.png 800

@@ -22,12 +22,23 @@ set top [setting FLAT_TOP]
 set block [setting FLAT_BLOCK]
 set top_netlist [setting FLAT_TOP_NETLIST]
 set top_spef [setting FLAT_TOP_SPEF]
-set block_netlist [setting FLAT_BLOCK_NETLIST]
-set block_spef [setting FLAT_BLOCK_SPEF]
 set sdc_dir [setting FLAT_SDC_DIR]
 set report [setting FLAT_REPORT]
 set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-foreach file [list $top_netlist $top_spef $block_netlist $block_spef] {
+
+# With FLAT_BLOCK_LIBERTY the block is timed by its Liberty view instead, as
+# the top's own sign-off times it
+set by_views [expr {[info exists ::env(FLAT_BLOCK_LIBERTY)] && $::env(FLAT_BLOCK_LIBERTY) ne ""}]
+if {$by_views} {
+  set block_liberty $::env(FLAT_BLOCK_LIBERTY)
+  set block_lef [setting FLAT_BLOCK_LEF]
+  set inputs [list $top_netlist $top_spef $block_liberty $block_lef]
+} else {
+  set block_netlist [setting FLAT_BLOCK_NETLIST]
+  set block_spef [setting FLAT_BLOCK_SPEF]
+  set inputs [list $top_netlist $top_spef $block_netlist $block_spef]
+}
+foreach file $inputs {
   if {![file exists $file]} {
     stop "no file $file"
   }
@@ -47,11 +58,19 @@ foreach sram $srams {
   read_liberty [file join $platform(sram_lib) ${sram}_$sram_suffix.lib]
 }
 
-# Link the top with every copy of the block as its own netlist
-puts "flat timing: $mode mode, $corner corner, $top from $top_netlist, $block from $block_netlist"
-read_verilog $top_netlist
-read_verilog $block_netlist
-link_design -hier $top
+# Link the top with every copy of the block as its own netlist, or with its view
+if {$by_views} {
+  puts "flat timing: $mode mode, $corner corner, $top from $top_netlist, $block by its view $block_liberty"
+  read_lef $block_lef
+  read_liberty $block_liberty
+  read_verilog $top_netlist
+  link_design $top
+} else {
+  puts "flat timing: $mode mode, $corner corner, $top from $top_netlist, $block from $block_netlist"
+  read_verilog $top_netlist
+  read_verilog $block_netlist
+  link_design -hier $top
+}
 set copies {}
 set handle [open $top_netlist]
 while {[gets $handle line] >= 0} {
@@ -67,10 +86,14 @@ puts "flat timing: $block placed as [join $copies {, }]"
 
 # Annotate the top's wires, then each copy's below its instance
 read_spef $top_spef
-foreach instance $copies {
-  read_spef -path $instance $block_spef
+if {$by_views} {
+  puts "flat timing: parasitics from $top_spef"
+} else {
+  foreach instance $copies {
+    read_spef -path $instance $block_spef
+  }
+  puts "flat timing: parasitics from $top_spef and, for each copy, $block_spef"
 }
-puts "flat timing: parasitics from $top_spef and, for each copy, $block_spef"
 
 # Time the top's constraints on the built clock trees
 set ::clock_tree_built 1
@@ -92,7 +115,7 @@ while {[gets $handle line] >= 0} {
   }
 }
 close $handle
-if {$crossings == 0} {
+if {$crossings == 0 && !$by_views} {
   stop "$block.sdc bounds no path between its clocks"
 }
 
@@ -162,6 +185,80 @@ if {[info exists ::env(FLAT_HOLD_LIST)]} {
     set name [get_full_name [$path pin]]
     if {[get_ports -quiet $name] ne ""} {
       puts $handle [format "%s %.4f" $name [expr {[$path slack] * 1e9}]]
+    }
+  }
+  close $handle
+}
+
+# Endpoints for comparing the views with flat timing. A path that ends inside
+# a copy of the block is keyed by the block's pin that it enters, which is
+# the endpoint of the same path when the block is timed by its view.
+proc path_key {path_end} {
+  global copies
+  set end [get_full_name [$path_end pin]]
+  set inside ""
+  foreach instance $copies {
+    if {[string match "$instance/*" $end] && [llength [split [string range $end [string length $instance/] end] /]] > 1} {
+      set inside $instance
+    }
+  }
+  if {$inside eq ""} {
+    return $end
+  }
+  # the net of the first pin inside is named after the block's port
+  foreach pin [[$path_end path] pins] {
+    if {[string match "$inside/*" [get_full_name $pin]]} {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {[get_pins -quiet $net] ne ""} {
+        return $net
+      }
+      break
+    }
+  }
+  return $end
+}
+set sides {setup max hold min}
+if {[info exists ::env(FLAT_KEYS_OUT)]} {
+  set handle [open $::env(FLAT_KEYS_OUT) w]
+  foreach {side delay} $sides {
+    # the three worst paths that a session by the views also times: paths
+    # inside one copy of the block are left to the block's own sign-off
+    set kept 0
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+      set key [path_key $path]
+      if {[llength [split $key /]] > 2} {
+        continue
+      }
+      puts $handle [format "%s %s %.4f" $side $key [expr {[$path slack] * 1e9}]]
+      if {[incr kept] == 3} {
+        break
+      }
+    }
+  }
+  close $handle
+}
+if {[info exists ::env(FLAT_KEYS_IN)]} {
+  set handle [open $::env(FLAT_KEYS_IN)]
+  while {[gets $handle line] >= 0} {
+    lassign [split [string trim $line]] side key
+    set delay [dict get $sides $side]
+    set pin [get_pins -quiet $key]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $key]
+    }
+    if {$pin eq ""} {
+      puts "flat timing: key $side $key no pin"
+      continue
+    }
+    set found [find_timing_paths -path_delay $delay -through $pin -group_path_count 1 -endpoint_path_count 1]
+    with_output_to_variable text {report_checks -path_delay $delay -through $pin -format full_clock_expanded -digits 3}
+    set keyed [open $report.keys a]
+    puts $keyed $text
+    close $keyed
+    if {$found eq ""} {
+      puts "flat timing: key $side $key no path"
+    } else {
+      puts [format "flat timing: key %s %s %.4f" $side $key [expr {[[lindex $found 0] slack] * 1e9}]]
     }
   }
   close $handle

@@ -110,7 +110,7 @@ reason = "FIFO words, read only after the write pointer that covers them has cro
 scheme = "reset"
 from = ["rst_core_n", "rst_smp_n"]
 modes = ["func"]
-reason = "asserted at once and released through the lane's two-stage reset synchronizers"
+reason = "each asserted on its own at any time and released through its domain's two-stage reset synchronizer; the other domain sees it only as a synchronized level"
 
 [[crossing]]
 scheme = "other"

@@ -95,13 +95,13 @@ scheme = "other"
 from = ["rst_core_n", "rst_smp_n"]
 to = ["u_lane*.rst_core_n", "u_lane*.rst_smp_n"]
 modes = ["func"]
-reason = "the lane synchronizes both resets itself, in its reset_sync instances, and its own sign-off checks them"
+reason = "the lane synchronizes each reset itself, in its reset_sync instances, and its own sign-off checks them"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "asserted at once and released through the two-stage reset synchronizers of the top and of each lane"
+reason = "asserted on its own at any time and released through its domain's two-stage reset synchronizers at the top and in each lane; the other domain sees it only as a synchronized level"
 
 [[crossing]]
 scheme = "other"

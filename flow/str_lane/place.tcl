@@ -36,6 +36,11 @@ foreach name $place(case_ports) {
     insert_buffer -net $name -buffer_cell $platform(buffer) -buffer_name ${name}_port_buf -net_name ${name}_port
   }
 }
+# keep the reset ports' buffers: repair against the reset budget would
+# otherwise rebuffer the port nets and later take the buffer out
+foreach name {rst_core_n rst_smp_n} {
+  set_dont_touch [get_nets $name]
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $place(max_displacement)

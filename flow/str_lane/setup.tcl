@@ -81,11 +81,6 @@ set routing(diode)          sg13g2_antennanp
 set routing(antenna_margin) 10
 set routing(fill_cells)     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# hand-off views
-# The platform's extraction rules are nominal, and sign-off extracts its slow
-# and fast corners about 11% above and below them.
-set views(capacitance) {slow 1.11 typ 1.0 fast 0.89}
-
 # timing
 set timing(derate) {0.95 1.05}
 set timing(free_ports) {scan_en test_mode}

@@ -11,29 +11,16 @@ set results [flow_env FLOW_RESULTS]
 read_libraries $corner
 read_db [file join $results final.odb]
 
-# Extract the routed wires and scale their capacitance to the corner, since the
-# platform's rules hold only the nominal case.
-extract_parasitics -ext_model_file [file join $platform(folder) rcx_patterns.rules]
-set nominal [file join $results views nominal_$corner.spef]
-file mkdir [file dirname $nominal]
-write_spef $nominal
-set scale [dict get $views(capacitance) $corner]
+# the corner's parasitics, extracted from the DEF as sign-off does
 set spef [file join $results $design(name)_$corner.spef]
-set input [open $nominal]
-set output [open $spef w]
-while {[gets $input line] >= 0} {
-  if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line match value unit]} {
-    set line "*C_UNIT [expr {$value * $scale}] $unit"
-  }
-  puts $output $line
+if {![file exists $spef]} {
+  error "flow: no $corner parasitics in $spef"
 }
-close $input
-close $output
-file delete $nominal
 
 # read the constraints without their driving cells, which the model would
 # otherwise count into every arc, and with the budgets of the built tree
 set views_folder [file join $results views]
+file mkdir $views_folder
 foreach sdc [glob [file join [file dirname [flow_env FLOW_SDC]] $design(name)*.sdc]] {
   set channel [open $sdc]
   set text [regsub -all -line {^\s*set_driving_cell .*$} [read $channel] ""]
@@ -52,4 +39,4 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $results $design(name).lef]
 }
 report_timing_summary views_$corner
-puts "flow: wrote the $corner views of $design(name), capacitance at [format %.2f $scale] of nominal"
+puts "flow: wrote the $corner views of $design(name)"

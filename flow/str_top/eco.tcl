@@ -14,14 +14,15 @@ foreach {clock budget ports} $eco(hold_outputs) {
   set outside($clock) [at_mean_arrival $clock]
 }
 set rc_rules [file join $platform(folder) rcx_patterns.rules]
+use_technology_cuts
 hook_extract $rc_rules
 report_timing_summary eco_before
 
 # Time the routed top flat at the corner where hold is tight, with every lane
-# as sign-off extracts it. The lane's own views scale the nominal wires, and
-# on them the fft_smp_data outputs passed by 0.05 ns where sign-off's lane
-# parasitics fail them. Each step is a session of its own with that corner
-# alone.
+# as sign-off extracts it. The output budgets count from the mean clock
+# arrival over the registers that a session sees, and flat timing sees the
+# lanes' registers too, so some outputs read less hold there than by the
+# lanes' views. Each step is a session of its own with that corner alone.
 proc flat_hold {stage} {
   global eco
   set folder [file join [flow_env FLOW_RESULTS] eco]
@@ -98,7 +99,7 @@ report_timing_summary eco_budgets
 # repair hold on the extracted wires, with the rows free of fillers
 set cells_before [llength [$block getInsts]]
 remove_fillers
-hook_repair_routed $eco(hold_margin) $rc_rules
+hook_repair_routed $route(routed_setup_margin) $eco(hold_margin) $rc_rules
 filler_placement $route(fill_cells)
 global_connect
 check_placement

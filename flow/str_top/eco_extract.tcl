@@ -12,21 +12,11 @@ set design(blocks) [string map [list _slow.lib _$corner.lib] $design(blocks)]
 read_libraries $corner
 read_db [file join [flow_env FLOW_RESULTS] $stage.odb]
 
-# extract and scale the capacitance to the corner, as the views do
-set capacitance_scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
-extract_parasitics -ext_model_file [file join $platform(folder) rcx_patterns.rules]
-set nominal [file join $folder ${stage}_nominal.spef]
-write_spef $nominal
-set input [open $nominal]
-set output [open [file join $folder ${stage}_$corner.spef] w]
-while {[gets $input line] >= 0} {
-  if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line match value unit]} {
-    set line "*C_UNIT [expr {$value * $capacitance_scale}] $unit"
-  }
-  puts $output $line
-}
-close $input
-close $output
-file delete $nominal
+# netlist, and each corner's parasitics extracted from the DEF as sign-off does
 write_verilog [file join $folder $stage.v]
+write_def [file join $folder $stage.def]
+exec env EXTRACT_SETUP=[file join [flow_env FLOW_ROOT] str_top setup.tcl] \
+  EXTRACT_DEF=[file join $folder $stage.def] EXTRACT_PREFIX=[file join $folder $stage] \
+  {*}[flow_env FLOW_EXTRACTOR] [file join [flow_env FLOW_ROOT] lib extraction.tcl] \
+  > [file join $folder ${stage}_extraction.log] 2>@1
 puts "eco: wrote the $corner parasitics and netlist of $stage"

@@ -99,7 +99,8 @@ detailed_route -output_drc [report_file 5_route.drc.rpt] -verbose 1
 
 # repair on the extracted wires; each round is routed and extracted again
 set rc_rules [file join $platform(folder) rcx_patterns.rules]
-hook_repair_routed $tree(hold_margin) $rc_rules
+use_technology_cuts
+hook_repair_routed $route(routed_setup_margin) $tree(hold_margin) $rc_rules
 report_timing_summary 5_route
 
 # fill the rows with filler cells, no decap among them

@@ -81,6 +81,10 @@ set route(signal_layers)  Metal1-TopMetal1
 set route(supply_layer)   TopMetal2
 set route(adjustments)    {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set route(setup_margin)   0.05
+# The router's extraction reads the slow corner at nominal capacitance, and
+# sign-off at 1.12 times that: on the late nets across the die this cost up
+# to 0.39 ns (runs/parasitics-1-corner-views.rst)
+set route(routed_setup_margin) 0.45
 set route(trunk_spacing)  {Metal3:Metal5 *2}
 set route(trunk_detour)   1.2
 set route(diode)          sg13g2_antennanp

@@ -12,27 +12,13 @@ set design(blocks) [string map [list _slow.lib _$corner.lib] $design(blocks)]
 read_libraries $corner
 read_db [file join $results final.odb]
 
-# Extract the routed wires and scale their capacitance to the corner. The
-# platform's rules hold only the nominal case, and the lane's views take the
-# same scale.
-set capacitance_scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
-extract_parasitics -ext_model_file [file join $platform(folder) rcx_patterns.rules]
+# the corner's parasitics, extracted from the DEF as sign-off does
 set views_folder [file join $results views]
 file mkdir $views_folder
-set nominal [file join $views_folder nominal_$corner.spef]
-write_spef $nominal
 set spef [file join $results $design(name)_$corner.spef]
-set input [open $nominal]
-set output [open $spef w]
-while {[gets $input line] >= 0} {
-  if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line match value unit]} {
-    set line "*C_UNIT [expr {$value * $capacitance_scale}] $unit"
-  }
-  puts $output $line
+if {![file exists $spef]} {
+  error "flow: no $corner parasitics in $spef"
 }
-close $input
-close $output
-file delete $nominal
 
 # Copy the constraints without their driving cells, which the model would
 # count into every arc
@@ -55,13 +41,8 @@ read_spef $spef
 write_timing_model -library_name $design(name)_$corner [file join $results $design(name)_$corner.lib]
 report_timing_summary views_$corner
 
-# Write the abstract and the final constraints once, from the slow session.
-# The constraints are read again whole, driving cells included, since they
-# are what the chip's own timing must read.
+# the abstract once, from the slow session
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $results $design(name).lef]
-  read_sdc [flow_env FLOW_SDC]
-  set_propagated_clock [all_clocks]
-  write_sdc [file join $results final.sdc]
 }
-puts "flow: wrote the $corner views of $design(name), capacitance at [format %.2f $capacitance_scale] of nominal"
+puts "flow: wrote the $corner views of $design(name)"
