@@ -156,8 +156,15 @@ Clock report
 its extracted parasitics, and the lane's netlist below each of its four
 instances (``read_spef -path``). Until the lane is routed, the lane's
 latest placed stage is used with wires estimated from its placement, and the
-report says so in its first line. It runs once for each mode and fails on
-any miss.
+report says so in its first line. It runs once for each mode, writes
+``build/pnr/str_top/clock_report/func.rpt`` and ``shift.rpt``, and fails on
+any miss. The func run also writes "Built clk_core trunk against its plan"
+(``doc/clock_plan_built.rst``), which sets each gate's built arrival beside
+the plan, splits the difference along the trunk, branch and leaf, and lists
+every trunk buffer. The page is committed, so rerun the report whenever the
+layout changes. Its first paragraph gives the content key of the layout it
+was made from, the first 12 digits of the SHA-256 of the netlists and
+parasitics of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -180,14 +187,39 @@ any miss.
    * - clk_smp insertion and skew, each mode
      - as for clk_core
      - 4.6 ns and 0.5 ns
+   * - SRAM clocked outside its level's register window
+     - worst setup and hold slack into and out of the SRAM, slow corner with the derate
+     - 0 ns
+   * - SRAM clock pins
+     - each reached by a clock
+     - every one
 
-Registers are the edge-triggered sequential cells. Macros and the clock
-gates' latches are left out. The report lists each level beside the total,
-so that you can see whether a lane or the top sets the figure.
+The insertion and skew figures count only the clock pins of the
+edge-triggered flip-flops, which are the scan flip-flops
+(``sg13g2_sdfrbpq_1`` and ``_2``) on both levels. The 24 clock pins of the 16
+SRAMs are left out and reported on their own rows, because an SRAM's
+timing depends on its access time and its own setup and hold, not on the
+register-to-register margin that the skew limit covers. The clock gates
+(``sg13g2_slgcp_1``) are cells of the tree, whose enables are timed against
+the gate's own clock pin, so they are no sinks either. Note that the SRAMs are
+found by their masters. The flat link marks them as no macros, so a check
+on the macro property would count them as registers.
+
+Below each level's register row, the report gives every SRAM clock pin of
+that level (a lane's two SRAMs in each lane instance, and the eight reorder
+banks at the top, with both ports) with its arrival and its offset from the
+mean arrival of the level's registers. The window is the earliest to the
+latest register arrival of the same level. For an SRAM whose clock lies
+outside it, the report lists the worst setup and hold path into and out of
+the SRAM, with slack, start and end, and fails if any of them is negative.
+Hold is read here at the slow corner only, so the fast corner is left to
+sign-off.
 
 Note that the plan gives each lane gate the arrival at the lane's pin, plus
 the delay from the pin to the gate where the lane's clock sites report
 (``build/pnr/str_lane/reports/clock_sites.rpt``) gives it as a fifth field
 of the gate's line. Any buffer that the lane puts between its pin and its
 gates must be counted there, or the lane gates will arrive later than
-planned.
+planned. The lane measures that delay behind an ``sg13g2_buf_8`` driving
+cell, while the top's leaf net delivers a slower edge, so the built lane
+gates arrive about 0.02 ns later than planned.
