@@ -140,6 +140,132 @@ The first synthesis sets ``LAGS`` within 24 to 40 so that a lane comes nearest
 18,000 cells. The figures of that synthesis are in the README, with the run
 that produced them.
 
+The flat synthesis of the frozen RTL (``make synth``) gives a lane of 48,297
+standard cells and 7,782 registers at ``LAGS`` = 24, 2.7 times the plan's
+18,000. The top's current synthesis gives 9,803 standard cells and 2,629
+registers without the lanes (the outline in the Floorplan section was derived
+from an earlier build of 9,799), against the plan's 11,000. The plan gave no
+estimate below these two totals, so the tables below show where the cells are
+rather than which estimate each unit missed. You make them with ``python3 scripts/unit_size.py``,
+which synthesizes the lane at ``LAGS`` = 24 and 32 and the top with the
+synthesis settings of ``make synth``, but keeps every module of the RTL. Logic
+is still optimized across the module borders, and the kept modules cost 118
+cells in the lane at 24 lags and 308 at the top against the flat builds. The
+script stops if the units do not add up to the totals of their own run.
+SRAMs and the lanes placed in the top are not counted as cells.
+
+.. list-table:: Lane by unit, from ``python3 scripts/unit_size.py``
+   :header-rows: 1
+
+   * - unit
+     - cells at LAGS = 24
+     - registers at LAGS = 24
+     - cells at LAGS = 32
+     - registers at LAGS = 32
+   * - afe_capture
+     - 308
+     - 100
+     - 309
+     - 100
+   * - cdc_fifo
+     - 1,521
+     - 442
+     - 1,534
+     - 442
+   * - lane_framer
+     - 1,672
+     - 270
+     - 1,633
+     - 270
+   * - delay_line
+     - 11,450
+     - 2,524
+     - 11,426
+     - 2,524
+   * - lag_correlator
+     - 6,850
+     - 1,158
+     - 9,098
+     - 1,526
+   * - window_search
+     - 10,576
+     - 1,829
+     - 14,226
+     - 2,485
+   * - realign
+     - 1,860
+     - 146
+     - 1,900
+     - 146
+   * - tap_store
+     - 280
+     - 66
+     - 273
+     - 66
+   * - tone_equalizer
+     - 12,576
+     - 986
+     - 12,620
+     - 986
+   * - lane_regs
+     - 1,053
+     - 256
+     - 1,047
+     - 256
+   * - clock gates, reset synchronizers and glue
+     - 269
+     - 5
+     - 294
+     - 5
+   * - lane
+     - 48,415
+     - 7,782
+     - 54,360
+     - 8,806
+
+.. list-table:: Top by unit, from ``python3 scripts/unit_size.py``
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+   * - pkt_decoder
+     - 2,732
+     - 649
+   * - fft_arbiter
+     - 1,150
+     - 353
+   * - tone_reorder (four)
+     - 3,047
+     - 940
+   * - tone_merge
+     - 2,504
+     - 685
+   * - clock gates, reset synchronizers and glue
+     - 678
+     - 2
+   * - top without the lanes
+     - 10,111
+     - 2,629
+
+Four units hold 86% of the lane at 24 lags: the equalizer (12,576 cells), the
+delay line (11,450), the search (10,576) and the correlator (6,850). Each of
+them alone holds between 38% and 70% of the plan's whole lane, while the
+other six units and the glue take 6,963 cells together. The difference from
+the plan therefore lies in these four, and not in ``LAGS`` alone:
+
+* the correlator and the search grow by 737 cells and 128 registers a lag, so
+  at the planned 32 lags they hold 23,324 cells, more than the plan's whole
+  lane, and the lane holds 54,360
+* the equalizer forms two complex products a tone at one tone per cycle, and
+  no part of it scales with ``LAGS`` (about 12,600 cells at both counts)
+* the delay line's 40-word write buffer (``buffer_word``) holds 1,920 of its
+  2,524 registers
+
+The top comes out at 10,111 cells with its modules kept, under the plan's
+11,000, so the growth to about 203,000 cells in all comes from the lanes
+alone.
+
 Clocks
 ------
 
