@@ -9,9 +9,10 @@ Hand-off views
 --------------
 
 ``make views`` builds every view of both levels from the checkout, through
-synthesis and every layout stage, and ``make top-views`` builds the top's alone
-once its layout is routed. Each view lands under ``build/``, which is never
-committed.
+synthesis and every layout stage and the top's hold ECO; ``make lane-views``
+and ``make top-views`` build one level's. Each view lands under ``build/``,
+which is never committed. ``make signoff`` builds the same views and then
+signs both levels off.
 
 .. list-table::
    :header-rows: 1
@@ -19,59 +20,101 @@ committed.
    * - view
      - str_lane
      - str_top
+     - corners and modes
    * - GDS
      - ``build/pnr/str_lane/final.gds``
-     - ``build/pnr/str_top/final.gds`` (lanes merged)
+     - ``build/pnr/str_top/final.gds``, the four lanes merged
+     - layout
    * - DEF
      - ``build/pnr/str_lane/final.def``
      - ``build/pnr/str_top/final.def``
+     - layout
    * - LEF abstract
      - ``build/pnr/str_lane/str_lane.lef``
      - ``build/pnr/str_top/str_top.lef``
-   * - Liberty, one per corner
+     - layout
+   * - Liberty timing model
      - ``build/pnr/str_lane/str_lane_{slow,typ,fast}.lib``
      - ``build/pnr/str_top/str_top_{slow,typ,fast}.lib``
+     - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C); func mode
    * - netlist
      - ``build/pnr/str_lane/final.v``
      - ``build/pnr/str_top/final.v``
-   * - SPEF, one per corner
+     - with scan and every buffer of the layout
+   * - SPEF
      - ``build/pnr/str_lane/str_lane_{slow,typ,fast}.spef``
      - ``build/pnr/str_top/str_top_{slow,typ,fast}.spef``
-   * - SDC, functional mode with the built tree
-     - ``build/pnr/str_lane/final.sdc``
-     - ``build/pnr/str_top/final.sdc``
+     - one a corner
+   * - SDC with the built tree's budgets
+     - ``build/pnr/str_lane/final_{func,shift}.sdc``
+     - ``build/pnr/str_top/final_{func,shift}.sdc``
+     - func and shift mode
 
-The constraints of both modes, as written, are ``constraints/str_lane.{func,shift}.sdc``
-and ``constraints/str_top.{func,shift}.sdc``. The final SDC is the functional
-one as the timer reads it on the routed layout, with each port budget tied to
-the register clock pin whose arrival lies nearest the mean.
+The make targets are ``lane-gds``, ``lane-abstract`` and ``lane-views`` for
+the lane, and ``top-gds``, ``top-eco`` and ``top-views`` for the top; the
+constraints as written are ``constraints/str_lane.{func,shift}.sdc`` and
+``constraints/str_top.{func,shift}.sdc``. The final SDC of a mode is the
+constraints as the timer reads them on the routed layout, with each port
+budget tied to the register clock pin whose arrival lies nearest the mean.
 
 Each Liberty view was written in a session that had only its own corner
 loaded, because a session with several corners gives the fast view the slow
 corner's clock-to-output. The views were written from constraints without
 their ``set_driving_cell`` lines, so that no arc counts a driver that your
-chip supplies itself.
+chip supplies itself. They model the functional mode only: in the shift
+mode the reset ports bypass the synchronizers and their wires run on inside
+the lane, which no view shows (see Resets).
 
-The SPEF files come from one extraction with the platform's nominal rules.
-Their capacitance is scaled by 1.11 at the slow corner and 0.89 at the fast
-one, and resistance is left nominal. The top's SPEF holds only the top's
-nets. To time the chip flat, read the lane's SPEF once for each of
-``u_lane0`` to ``u_lane3`` (``read_spef -path``).
+The SPEF files are extracted as sign-off extracts: OpenROAD on the level's
+DEF, the kit's nominal rules, the cut resistances of the technology LEF, and
+capacitance at 1.12 of nominal for the slow corner and 0.88 for the fast
+one, resistance left nominal. The top's SPEF holds only the top's nets. To
+time the chip flat, read the lane's SPEF once for each of ``u_lane0`` to
+``u_lane3`` (``read_spef -path``). The run record ``parasitics-1`` shows the
+top timed by the lane's views beside flat timing on sign-off's extraction:
+they agree to 0.1 ps at the worst endpoints, except where a port budget is
+involved (below).
 
-Note that the scaled views are less exact than a corner's own extraction.
-Timed flat on them, the ``fft_smp_data`` outputs passed hold by 0.05 ns where
-the lane's sign-off parasitics failed them by 0.035 ns. The top's hold ECO
-therefore times them on the lane's sign-off extraction, and the delivered
-layout meets hold flat by +0.053 ns there (run ``signoff-top-4``). Leave at
-least that much margin, or time the chip on your own extraction, before you
-rely on the views for hold at these outputs.
+What rests on estimates
+^^^^^^^^^^^^^^^^^^^^^^^
+
+* The SRAMs' timing is the kit's Liberty of each corner, and their layout an
+  abstract: DRC and LVS treat the macros as black boxes.
+* Power is sign-off's estimate from the bench's activity at the typical
+  corner, and the static drop rests on it.
+* The lane's Liberty views are models of one layout; flat timing with the
+  lanes' netlists and SPEF is the reference (``make flat-timing``).
+* Port budgets count from the mean clock arrival over the registers that a
+  timing session sees. Timed with the lane's views, that is the top's
+  registers only; timed flat, the lanes' registers too, and the reference
+  register of a budget moves. On the layout of ``parasitics-1`` that moved
+  the input budget at ``fft_smp_ready`` by 0.070 ns and the output budget at
+  ``dmp_data`` by up to 0.164 ns. The top's hold ECO times the outputs flat
+  and repairs to the flat reading.
+
+What the chip must provide
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Clock entry: clk_core at the middle of the west edge and clk_smp at the
+  middle of the south edge, with neighbours balanced to the block's mean
+  insertion (see Clocks).
+* Drivers and loads at the ports: the constraints assume an ``sg13g2_buf_8``
+  driving each clock pin, an ``sg13g2_buf_4`` driving every other input and
+  10 fF on every output; the port budgets are those of the interface
+  specification's port tables.
+* Reset lengths: each reset held for at least 16 clk_smp and 16 clk_core
+  cycles. The block's reset budgets count from its pins, so the chip's wire
+  to them is the chip's own to time (see Resets).
+* Supply: VDD and VSS from above onto the TopMetal2 stripes.
+* IR drop: the block holds its own static drop to 1.5% at the top and 1.5%
+  in each lane; the chip's grid takes what remains of its budget.
 
 Clocks
 ------
 
 Bring clk_core to the middle of the west edge and clk_smp to the middle of
-the south edge. Both pins must be driven by a cell no stronger than
-``sg13g2_buf_4``. The block's own trunk and trees bring clk_core to every
+the south edge, each driven about as strongly as the ``sg13g2_buf_8`` that
+the constraints assume. The block's own trunk and trees bring clk_core to every
 register within 5.1 ns of the pin, and clk_smp within 4.6 ns. The port delays
 in the constraints count from the mean arrival at the block's registers, so
 your neighbours must be balanced to the same insertion delay.
@@ -81,10 +124,17 @@ In shift mode both clock pins carry the 25 MHz scan clock.
 Resets
 ------
 
-``rst_core_n`` and ``rst_smp_n`` are asserted asynchronously and released
-through a synchronizer in each level. Hold each for at least 16 cycles of
-clk_smp and 16 of clk_core. ``rst_core_n`` must be shared with the FFT, since
-the FFT frames windows by count.
+``rst_core_n`` and ``rst_smp_n`` may each be asserted on its own, at any
+time, and each is released through its own domain's synchronizers in each
+level; the other domain sees it only as a synchronized level. Hold each for
+at least 16 cycles of clk_smp and 16 of clk_core. ``rst_core_n`` must be
+shared with the FFT, since the FFT frames windows by count.
+
+In the functional mode the reset wires are bounded to one clk_core period
+from the block's pins. In the shift mode ``test_mode`` bypasses the
+synchronizers, and the tester drives the resets and holds them still while
+shifting: the top's wire from its pin to each lane's pins then has 4.0 ns and
+the lane's own wire 3.5 ns, which flat timing checks.
 
 Test
 ----
