@@ -150,12 +150,17 @@ ci:
 
 # Full sign-off of both levels from a clean build: both levels to GDS with
 # the hand-off views (the top's hold ECO included), each level's whole
-# sign-off under the release bars with its record, then the project's own
-# checks. Layout stages pin their own threads; sign-off and the checks take
-# SIGNOFF_JOBS and THREADS, fixed here so that the run repeats.
+# sign-off, then the project's own checks. Layout stages pin their own
+# threads; sign-off and the checks take SIGNOFF_JOBS and THREADS, fixed here
+# so that the run repeats. Under the release bars each level's figures must
+# lie within 2% of runs/signoff.csv, so a new layout is first signed off by
+# make signoff-record, whose runs write that file, and the file committed.
 SIGNOFF_JOBS ?= 14
-SIGNOFF_FLAGS ?= --release --record
-.PHONY: signoff signoff-lane signoff-top signoff-scripts
+SIGNOFF_FLAGS ?= --release
+.PHONY: signoff signoff-record signoff-lane signoff-top signoff-scripts
+signoff-record:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
+
 signoff:
 	@mkdir -p build/signoff-run; start=$$(date +%s); \
 	layouts=FAIL; lane=FAIL; top=FAIL; checks=FAIL; \

@@ -141,6 +141,22 @@ The same commands on unchanged copies of the same files all passed:
      - ``check_floorplan: str_lane, 0 failures`` and ``check_floorplan:
        str_top, 0 failures``, with 79 items passed
 
+Views against flat
+------------------
+
+``scripts/views_vs_flat.sh`` (``make views-vs-flat``) came after the table
+above. Its first version passed a run without its inputs: in the first
+attempt of the release run (commit 7c2e428), both levels' sign-off runs had
+stopped, so no sign-off netlist or parasitics existed, and it printed
+``views against flat: done, largest difference 0.0000 ns at ; table in
+build/views_vs_flat/table.txt``. It now fails a session that timed nothing
+and an empty table. Run with ``SIGNOFF_TOP_RUN=build/signoff/nothing-here``
+it printed ``views against flat: FAIL, session func_setup_flat ended without
+timing, see build/views_vs_flat/func_setup_flat.log`` and make exited 2; on
+the runs ``s3-top-timing`` and ``s3-lane-timing`` it passed again with
+``views against flat: done, largest difference 0.0696 ns at func setup
+u_fft_arbiter.fft_smp_data[15]$_DFFE_PP_/D``.
+
 What the faults showed
 ----------------------
 

@@ -35,10 +35,19 @@ session() {
     env "$@" FLAT_BLOCK_LIBERTY="$block_liberty" FLAT_BLOCK_LEF="$FLAT_BLOCK_LEF" \
       FLAT_REPORT="$FLAT_OUT/$name.rpt" $FLAT_TOOL scripts/flat_timing.tcl > "$log" 2>&1
   fi
-  if ! grep -q "^flat timing: \(PASS\|FAIL\), $mode mode" "$log"; then
-    echo "views against flat: FAIL, session $name ended without a verdict, see $log"
+  if ! grep -q "^flat timing: \(PASS\|FAIL\), $mode mode at the $corner corner: setup" "$log"; then
+    echo "views against flat: FAIL, session $name ended without timing, see $log"
     return 1
   fi
+  for keys in "$@"; do
+    case $keys in
+      FLAT_KEYS_OUT=*)
+        if ! grep -q "^$side " "${keys#FLAT_KEYS_OUT=}" 2>/dev/null; then
+          echo "views against flat: FAIL, session $name listed no $side endpoint"
+          return 1
+        fi ;;
+    esac
+  done
 }
 
 # slack of each key in a session's log
@@ -83,7 +92,7 @@ for mode in func shift; do
     done
   done
 done
-if grep -q ' none ' "$table"; then
+if grep -q ' none ' "$table" || [ ! -s "$table" ]; then
   failed=1
 fi
 if [ $failed -ne 0 ]; then
