@@ -33,7 +33,7 @@ proc flat_hold {stage} {
   set ::env(FLOW_CORNER) $eco(corner)
   set ::env(ECO_STAGE) $stage
   set ::env(ECO_FOLDER) $folder
-  exec [info nameofexecutable] -exit [file join [flow_env FLOW_ROOT] str_top eco_extract.tcl] > [file join $folder ${stage}_extract.log] 2>&1
+  exec [info nameofexecutable] -exit [file join [flow_env FLOW_ROOT] str_top eco_extract.tcl] > [file join $folder ${stage}_extract.log] 2>@1
   set flat [list FLAT_MODE func FLAT_CORNER $eco(corner) FLAT_TOP str_top FLAT_BLOCK str_lane \
     FLAT_SDC_DIR [file dirname [flow_env FLOW_SDC]] FLAT_THREADS 4 FLAT_REPORT [file join $folder ${stage}_flat.rpt] \
     FLAT_TOP_NETLIST [file join $folder $stage.v] FLAT_TOP_SPEF [file join $folder ${stage}_$eco(corner).spef] \
@@ -42,7 +42,7 @@ proc flat_hold {stage} {
   foreach {name value} $flat {
     set ::env($name) $value
   }
-  catch {exec [info nameofexecutable] -exit [file join [file dirname [flow_env FLOW_ROOT]] scripts flat_timing.tcl] > $log 2>&1}
+  catch {exec [info nameofexecutable] -exit [file join [file dirname [flow_env FLOW_ROOT]] scripts flat_timing.tcl] > $log 2>@1}
   set channel [open $log]
   set verdict [regexp -all -inline -line {^flat timing: (?:PASS|FAIL).*$} [read $channel]]
   close $channel
