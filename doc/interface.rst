@@ -324,6 +324,79 @@ At most one access is outstanding on the ``cfg_`` bus. The top raises
 ``cfg_req`` only while ``cfg_alive`` is high and no access is outstanding, and
 the lane answers with exactly one ``cfg_ack``.
 
+Clocks
+------
+
+clk_core and clk_smp are asynchronous. The clk_smp domain of each lane is
+small (capture and the FIFO write side) and is never gated. Every other
+register runs on clk_core, directly at the top or behind one of three kinds
+of regional clock gate. Each gate is a latch-based gate cell that passes or
+blocks whole cycles of clk_core. Its latch holds the enable while clk_core is
+high, so the gated clock rises at a rising edge of clk_core exactly when the
+enable was high in the cycle before that edge, and it never rises at any other
+time. In particular a gated clock never rises at a falling edge of clk_core.
+While ``scan_en`` is high every gate passes clk_core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - enable
+     - the gated clock rises at a clk_core edge
+     - the gated clock does not rise at a clk_core edge
+   * - lane entry gate, one per lane
+     - all clk_core logic of the lane
+     - ``cfg_lane_en`` (at the top, the lane's ``LANE_STATE`` bit L)
+     - after every cycle with ``cfg_lane_en`` high
+     - after every cycle with ``cfg_lane_en`` low, so from the cycle after
+       ``LANE_STATE`` bit L falls until it rises again
+   * - correlator gate, one per lane
+     - correlator and window search
+     - a lane register, set while a correlation or search needs the clock, and ``cfg_lane_en``
+     - while acquiring, in every cycle. While locked, from 8 samples before each
+       sync symbol until the search of that symbol has ended
+     - while locked, from sample 700 of each superframe until 16 samples
+       before the next sync symbol (from sample 1,244 in the superframe of the
+       lock), and in every cycle after one with ``cfg_lane_en`` low
+   * - reorder bank gate, one per lane
+     - the lane's two banks and their read data registers
+     - a top register, set while the lane has a window in flight
+     - while a window of the lane is in flight (see below)
+     - more than 6 cycles before the lane's next window and more than 5 cycles
+       after its last one, as defined below
+
+The correlator gate's samples are counted at ``afeN_data`` from the first
+sample of the superframe's sync symbol. The correlation of a sync symbol ends
+with its last lag sample (sample 511 + ``LAGS``, 534 for 24 lags), and the
+search takes about 40 clk_core cycles more, fewer samples than cycles at
+125 MS/s or with gaps in ``afeN_valid``. Together with the samples on their
+way through capture and the FIFO, the clock stops before the AFE delivers
+sample 600, and 700 leaves a margin of 100 samples. In the superframe of the
+lock, the symbol after the lock symbol was already being correlated when the
+lane locked, and its correlation and search run to completion one symbol
+later (544 + 700 = 1,244). The 16 samples before the next sync symbol cover
+the 8-sample lead of the enable and the samples on their way into the lane.
+When timing stops, the correlator clock stops once the search in progress has
+ended. A correlation that the stop cut short keeps it running, because the
+correlator still waits for the rest of its samples, until the next start of
+timing completes or restarts it.
+
+A window of lane L is in flight from its grant until the lane has read its
+last tone from the banks. At the ports the grant comes at most 6 clk_core
+cycles before the window's first beat appears at ``fft_smp_data``, not
+counting cycles in which ``fft_smp_valid`` is high and ``fft_smp_ready`` low,
+because the lane and the arbiter's output stage need 4 cycles to bring the
+first beat out and the grant can follow the window before it while that
+window's last beats still wait in the output stage. The banks are read out
+before the window's last pair leaves ``dmp_``, and for a window whose tones
+are dropped the arbiter releases the lane two cycles after the last tone beat
+at ``fft_tone_``, and the gate's enable register and latch add one cycle. The
+bank clock therefore stops at most 5 cycles after the later of the lane's
+last beat at ``dmp_`` and its last tone beat at ``fft_tone_`` (the design takes
+3), and does not rise again until at most 6 cycles before the next window of
+the lane (the design takes 4).
+
 Operation
 ---------
 
@@ -616,9 +689,17 @@ with error 0x01 whatever the state of its lane, and unused register bits read
 as 0.
 
 The block takes the next request only after the last word of the response
-has left ``pkt_out``. A status packet has the header
-``{0xC, lane, 0, 9'b0, 8'h00, epoch}``, and a response's bits 7:0 are 0
-unless it is an error.
+has left ``pkt_out``, and then without delay: a header that is already
+waiting on ``pkt_in`` is taken at most 3 clk_core cycles after the cycle in
+which the response's last word left, and a header that arrives later is taken
+at most 3 cycles after it arrives. Status packets on ``pkt_out`` never delay
+it. The design takes a waiting header at the second rising edge after the
+response's last word has left, one edge to return the request decoder to its
+header state and one to raise ``pkt_in_ready``, and a later header in the
+cycle in which it arrives, so the bound leaves one cycle of margin.
+
+A status packet has the header ``{0xC, lane, 0, 9'b0, 8'h00, epoch}``, and a
+response's bits 7:0 are 0 unless it is an error.
 
 A status packet is sent whenever a lane raises ``cfg_event``. If a lane's
 status packet is still waiting when it raises another event, the waiting one is
@@ -664,6 +745,24 @@ started to return is delivered whole through the equalizer and ``dmp_``. Only
 then is the lane's clock stopped and its reset asserted, and ``LANE_STATE``
 bit L falls. Setting the bit again restarts the lane from reset, once a stop in
 progress has finished and ``cfg_alive`` has been seen low.
+
+``LANE_STATE`` bits L and 4+L fall together at most 4 clk_core cycles after
+the latest of these events:
+
+* the last word of the response to the ``LANE_EN`` write that cleared bit L
+  has left ``pkt_out``,
+* the lane's last beat has been taken at ``dmp_`` (lane field L),
+* the last tone beat of the lane's last window sent to the FFT has been taken
+  at ``fft_tone_``, whether its tones are delivered or dropped.
+
+A read of ``LANE_STATE`` whose header is taken 4 or more cycles after the
+latest event therefore shows the lane stopped. The design stops the lane's
+clock one cycle after the last ``dmp_`` beat, because the merge reports the
+lane idle as soon as its last beat has left the output register, and two
+cycles after the last tone beat, which needs one cycle in the tone port
+register and one to leave the arbiter's window queue. The response's last word
+leaves at least one cycle after the stop request is registered. The bound
+leaves two cycles of margin over the slowest of these.
 
 Lane registers
 ^^^^^^^^^^^^^^

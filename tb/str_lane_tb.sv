@@ -2,6 +2,79 @@
 
 `timescale 1ns/1ps
 
+// Lane clock watches, bound into the clock gate cells and the SRAM macros. The
+// netlists flatten the gate cells away but keep the macros, so there the entry
+// clock is seen at the macros alone and the correlator clock not at all.
+
+package str_lane_clock_watch;
+  localparam int ENTRY = 0;
+  localparam int CORRELATOR = 1;
+
+  int kind_of_watch[$];
+  int unnamed = 0;
+  int rise_watch[$];
+  realtime rise_time[$];
+
+  function automatic int attach(string path, bit macro);
+    int kind;
+    kind = -1;
+    for (int i = 0; i + 12 <= path.len(); i++) begin
+      if (path.substr(i, i + 11) == "u_entry_gate")
+        kind = ENTRY;
+      if (path.substr(i, i + 10) == "u_corr_gate")
+        kind = CORRELATOR;
+    end
+    if (macro)
+      kind = ENTRY;
+    if (kind < 0)
+      unnamed++;
+    kind_of_watch.push_back(kind);
+    return kind_of_watch.size() - 1;
+  endfunction
+
+  function automatic int count(int kind);
+    int total;
+    total = 0;
+    foreach (kind_of_watch[i])
+      if (kind_of_watch[i] == kind)
+        total++;
+    return total;
+  endfunction
+
+  function automatic void rise(int watch, realtime at);
+    rise_watch.push_back(watch);
+    rise_time.push_back(at);
+  endfunction
+endpackage
+
+module str_lane_gate_watch (
+  input wire GCLK
+);
+  int watch;
+
+  initial
+    watch = str_lane_clock_watch::attach($sformatf("%m"), 0);
+
+  always @(posedge GCLK)
+    str_lane_clock_watch::rise(watch, $realtime);
+endmodule
+
+module str_lane_macro_watch (
+  input wire A_CLK
+);
+  int watch;
+
+  initial
+    watch = str_lane_clock_watch::attach($sformatf("%m"), 1);
+
+  always @(posedge A_CLK)
+    str_lane_clock_watch::rise(watch, $realtime);
+endmodule
+
+bind sg13g2_slgcp_1 str_lane_gate_watch u_gate_watch (.GCLK(GCLK));
+bind RM_IHPSG13_1P_256x48_c2_bm_bist str_lane_macro_watch u_clock_watch (.A_CLK(A_CLK));
+bind RM_IHPSG13_1P_256x64_c2_bm_bist str_lane_macro_watch u_clock_watch (.A_CLK(A_CLK));
+
 module str_lane_tb;
   import str_model_pkg::*;
 
@@ -19,6 +92,12 @@ module str_lane_tb;
   // A loss of timing counts as a full write buffer within 8 words of its 40
   localparam int BUFFER_WORDS = 40;
   localparam int BUFFER_SLACK = 8;
+  // While locked the correlator clock is stopped from sample CORR_STOP of a superframe to CORR_LEAD
+  // samples before the next sync symbol, and from one symbol later in the superframe of the lock;
+  // CORR_LAG samples may be on their way into the lane
+  localparam int CORR_STOP = 700;
+  localparam int CORR_LEAD = 16;
+  localparam int CORR_LAG = 48;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -1479,6 +1558,100 @@ module str_lane_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Gated clocks
+
+  bit enable_before = 0;
+  longint entry_rises = 0;
+  longint corr_rises = 0;
+  int corr_latest = -1;
+  int corr_latest_lock = -1;
+
+  // The latest locked sync symbol that the AFE stream has passed, if the lane is locked
+  function automatic bit sync_anchor(output sync_t anchor);
+    str_framer framer;
+    if (current == null || !current.resolved || current.stopped || current.failed)
+      return 0;
+    framer = current.framer;
+    if (framer.state != STATE_LOCKED)
+      return 0;
+    for (int i = framer.syncs.size() - 1; i >= 0; i--)
+      if (framer.syncs[i].locked) begin
+        anchor = framer.syncs[i];
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  initial begin : clock_monitor
+    bit rose[$];
+    forever begin
+      @(negedge clk_core);
+      rose = '{};
+      foreach (str_lane_clock_watch::kind_of_watch[i])
+        rose.push_back(0);
+      while (str_lane_clock_watch::rise_time.size() > 0) begin
+        realtime at;
+        int watch;
+        int kind;
+        longint edge_number;
+        real phase;
+        at = str_lane_clock_watch::rise_time.pop_front();
+        watch = str_lane_clock_watch::rise_watch.pop_front();
+        kind = str_lane_clock_watch::kind_of_watch[watch];
+        edge_number = longint'($floor((at - core_period / 2.0) / core_period + 0.5)) + 1;
+        phase = at - core_period / 2.0 - real'(edge_number - 1) * core_period;
+        if (cycle < 3 || kind < 0)
+          continue;
+        if (phase > 0.001 || phase < -0.001) begin
+          fail($sformatf("%s clock rose at %0.3f ns, not at a rising edge of clk_core",
+                         kind == str_lane_clock_watch::ENTRY ? "entry" : "correlator", at));
+          continue;
+        end
+        rose[watch] = 1;
+      end
+      if (cycle >= 3 && scan_en === 1'b0)
+        foreach (rose[i]) begin
+          int kind;
+          kind = str_lane_clock_watch::kind_of_watch[i];
+          if (kind == str_lane_clock_watch::ENTRY) begin
+            entry_rises += rose[i];
+            if (rose[i] && !enable_before)
+              fail("entry clock ran in a cycle after cfg_lane_en was low");
+            if (!rose[i] && enable_before)
+              fail("entry clock stopped in a cycle after cfg_lane_en was high");
+          end
+          if (kind == str_lane_clock_watch::CORRELATOR && rose[i]) begin
+            sync_t anchor;
+            longint frame;
+            longint newest;
+            longint stop_from;
+            bit first;
+            corr_rises++;
+            if (!enable_before)
+              fail("correlator clock ran in a cycle after cfg_lane_en was low");
+            if (sync_anchor(anchor) && afe_count >= anchor.symbol_start) begin
+              frame = longint'(current.framer.period) * SYMBOL_SAMPLES;
+              newest = afe_count - anchor.symbol_start;
+              first = anchor.state_before == STATE_ACQUIRING && newest < frame;
+
+              // the symbol after the lock symbol was already being correlated
+              stop_from = first ? SYMBOL_SAMPLES + CORR_STOP : CORR_STOP;
+              newest = newest % frame;
+              if (newest < frame - 64 && !first && newest > corr_latest)
+                corr_latest = int'(newest);
+              if (newest < frame - 64 && first && newest > corr_latest_lock)
+                corr_latest_lock = int'(newest);
+              if (newest - CORR_LAG >= stop_from && newest < frame - CORR_LEAD)
+                fail($sformatf("correlator clock ran while locked at sample %0d of a superframe of %0d, stopped from %0d to %0d",
+                               newest, frame, stop_from, frame - CORR_LEAD));
+            end
+          end
+        end
+      enable_before = cfg_lane_en === 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Common set-ups
 
   // Registers for the test signal, with the lock threshold well above data, and taps
@@ -2403,6 +2576,15 @@ module str_lane_tb;
     end
     if (latency_samples > 0 && eq_ready_percent >= 100)
       $display("FIGURE tone_latency_cycles %0d", latency_worst);
+    note($sformatf("gated clocks: %0d entry and %0d correlator watches, %0d and %0d rises; latest correlator rise while locked at sample %0d of a superframe, %0d in that of the lock",
+                   str_lane_clock_watch::count(str_lane_clock_watch::ENTRY),
+                   str_lane_clock_watch::count(str_lane_clock_watch::CORRELATOR), entry_rises, corr_rises, corr_latest,
+                   corr_latest_lock));
+    if (str_lane_clock_watch::count(str_lane_clock_watch::ENTRY) == 0 || str_lane_clock_watch::unnamed != 0)
+      fail($sformatf("bench: %0d entry clock watches, %0d watches of no known gate",
+                     str_lane_clock_watch::count(str_lane_clock_watch::ENTRY), str_lane_clock_watch::unnamed));
+    if (str_lane_clock_watch::count(str_lane_clock_watch::CORRELATOR) == 0)
+      note("no correlator clock watch: the gate cells are flattened here, so the correlator gate goes unchecked");
     note($sformatf("%0d windows checked (%0d overrun), %0d equalized tones checked, %0d status events, %0d rotations",
                    windows_checked, windows_overrun, eq_checked, event_count, rotations_applied));
     if (errors == 0) begin

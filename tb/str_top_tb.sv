@@ -1,5 +1,51 @@
 // Top-level testbench
 
+// Reorder bank clock watches, bound into every bank macro. They read the
+// macros' two clock pins and drive nothing. The macros stay instances in both
+// netlists, where the clock gate cells are flattened away, so the watches see
+// the bank clocks at every level.
+
+package str_top_bank_watch;
+  int watches = 0;
+  int unnamed = 0;
+  int rise_lane[$];
+  realtime rise_time[$];
+
+  function automatic int lane_of(string path);
+    for (int i = 0; i + 8 <= path.len(); i++)
+      if (path.substr(i, i + 6) == "reorder" && path.getc(i + 7) inside {["0":"3"]})
+        return path.getc(i + 7) - "0";
+    return -1;
+  endfunction
+
+  function automatic void rise(int lane, realtime at);
+    rise_lane.push_back(lane);
+    rise_time.push_back(at);
+  endfunction
+endpackage
+
+module str_top_bank_clock_watch (
+  input wire A_CLK,
+  input wire B_CLK
+);
+  int lane = -1;
+
+  initial begin
+    lane = str_top_bank_watch::lane_of($sformatf("%m"));
+    str_top_bank_watch::watches++;
+    if (lane < 0)
+      str_top_bank_watch::unnamed++;
+  end
+
+  always @(posedge A_CLK)
+    str_top_bank_watch::rise(lane, $realtime);
+
+  always @(posedge B_CLK)
+    str_top_bank_watch::rise(lane, $realtime);
+endmodule
+
+bind RM_IHPSG13_2P_256x32_c2_bm_bist str_top_bank_clock_watch u_bank_clock_watch (.A_CLK(A_CLK), .B_CLK(B_CLK));
+
 module str_top_tb;
   import str_model_pkg::*;
 
@@ -14,6 +60,13 @@ module str_top_tb;
   localparam int SEARCH_WORD = 32'h0000_C00A;
   localparam int LOCK_WORD = 20000;
   localparam int RESPONSE_TIMEOUT = 4000;
+
+  // Bounds of the interface specification (Top registers, Configuration packets, Clocks)
+  localparam int STOP_BOUND = 4;
+  localparam int TAKE_BOUND = 3;
+  localparam int BANK_LEAD = 6;
+  localparam int BANK_TAIL = 5;
+  localparam int BANK_WATCHES = 8;
 
   // Run settings
   string test_name = "workload";
@@ -104,6 +157,9 @@ module str_top_tb;
     int epoch;
     bit done;
     bit lost;
+    logic [31:0] payload;
+    longint taken_cycle;
+    longint end_cycle;
     logic [31:0] header;
     logic [31:0] data[$];
   endclass
@@ -217,6 +273,12 @@ module str_top_tb;
   bit window_ok_by_key[LANES][int];
   bit window_dropped_by_key[LANES][int];
   int beats_seen[LANES];
+
+  // Stop of a disabled lane: its last beat or tone, and the end of the LANE_EN write that cleared it
+  longint last_activity[LANES];
+  longint stop_from[LANES];
+  bit stop_measured[LANES];
+  int stop_delay_worst = -1;
 
   function automatic void lane_clear(int lane);
     framer[lane] = null;
@@ -822,6 +884,7 @@ module str_top_tb;
           identify(fft_smp_data);
           burst_seen = $realtime;
           burst_checked = 1;
+          window_seen(burst_lane);
           if (burst_lane >= 0)
             check_order(burst_lane, burst_first);
         end
@@ -852,10 +915,12 @@ module str_top_tb;
           identify(fft_smp_data);
           burst_seen = $realtime;
           burst_checked = 1;
+          window_seen(burst_lane);
         end
         if (burst_lane >= 0) begin
           logic [47:0] wanted;
           logic [47:0] later;
+          last_activity[burst_lane] = cycle;
           wanted = stream[burst_lane].beat(burst_first + 4 * smp_beat);
           later = stream[burst_lane].beat(burst_first + 4 * smp_beat + 1024);
           for (int i = 0; i < 4; i++)
@@ -918,12 +983,104 @@ module str_top_tb;
       if (rst_core_n && fft_tone_valid === 1'b1 && fft_tone_ready === 1'b1 && tone_presenting) begin
         tone_window head;
         head = tone_queue[0];
+        last_activity[head.lane] = cycle;
         head.started = 1;
         head.next_beat++;
         tone_presenting = 0;
         if (head.next_beat == WINDOW_BEATS)
           void'(tone_queue.pop_front());
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reorder bank clocks
+
+  longint bank_suspects[LANES][$];
+  longint bank_suspect_tails[LANES][$];
+  longint bank_suspect_refused[LANES][$];
+  longint refused_cycles = 0;
+  int bank_lead_worst = -1;
+  int bank_tail_worst = -1;
+  longint bank_rises = 0;
+
+  // A window of the lane is on the sample bus, in the FFT, or owed to the demapper
+  function automatic bit lane_in_flight(int lane);
+    if (burst_checked && (burst_lane == lane || burst_lane < 0))
+      return 1;
+    foreach (tone_queue[i])
+      if (tone_queue[i].lane == lane)
+        return 1;
+    return dmp_expect[lane].size() > 0;
+  endfunction
+
+  // Cycles from a bank clock rise to now, less those in which the FFT refused a beat
+  function automatic longint lead_of(int lane, int i);
+    return cycle - bank_suspects[lane][i] - (refused_cycles - bank_suspect_refused[lane][i]);
+  endfunction
+
+  // A window's first beat excuses the bank clock rises of its lane just before it
+  function automatic void window_seen(int lane);
+    if (lane < 0)
+      return;
+    while (bank_suspects[lane].size() > 0) begin
+      if (lead_of(lane, 0) > bank_lead_worst)
+        bank_lead_worst = int'(lead_of(lane, 0));
+      void'(bank_suspects[lane].pop_front());
+      void'(bank_suspect_tails[lane].pop_front());
+      void'(bank_suspect_refused[lane].pop_front());
+    end
+  endfunction
+
+  initial begin : bank_clock_monitor
+    wait (clocks_on);
+    forever begin
+      @(negedge clk_core);
+      while (str_top_bank_watch::rise_time.size() > 0) begin
+        realtime at;
+        int lane;
+        longint rise_cycle;
+        real phase;
+        at = str_top_bank_watch::rise_time.pop_front();
+        lane = str_top_bank_watch::rise_lane.pop_front();
+        rise_cycle = longint'($floor((at - core_period_ns / 2.0) / core_period_ns + 0.5)) + 1;
+        phase = at - core_period_ns / 2.0 - real'(rise_cycle - 1) * core_period_ns;
+        if (!judging || lane < 0)
+          continue;
+        bank_rises++;
+        if (phase > 0.001 || phase < -0.001) begin
+          fail($sformatf("lane %0d: reorder bank clock rose at %0.3f ns, not at a rising edge of clk_core", lane, at));
+          continue;
+        end
+        if (lane_in_flight(lane))
+          continue;
+        if (bank_suspects[lane].size() == 0 || bank_suspects[lane][$] != rise_cycle) begin
+          bank_suspects[lane].push_back(rise_cycle);
+          bank_suspect_tails[lane].push_back(rise_cycle - last_activity[lane]);
+          bank_suspect_refused[lane].push_back(refused_cycles);
+        end
+      end
+      if (rst_core_n && fft_smp_valid === 1'b1 && fft_smp_ready === 1'b0)
+        refused_cycles++;
+
+      // a rise that is neither just after the lane's last beat nor just before its next window ran the banks idle
+      for (int lane = 0; lane < LANES; lane++)
+        while (bank_suspects[lane].size() > 0 && lead_of(lane, 0) > BANK_LEAD) begin
+          longint tail;
+          tail = bank_suspect_tails[lane].pop_front();
+          void'(bank_suspect_refused[lane].pop_front());
+          if (tail > BANK_TAIL) begin
+            fail($sformatf("lane %0d: reorder bank clock ran in cycle %0d, %0d cycles after the lane's last beat with no window in flight",
+                           lane, bank_suspects[lane][0], tail));
+            bank_suspects[lane].delete();
+            bank_suspect_tails[lane].delete();
+            bank_suspect_refused[lane].delete();
+          end else begin
+            if (tail > bank_tail_worst)
+              bank_tail_worst = int'(tail);
+            void'(bank_suspects[lane].pop_front());
+          end
+        end
     end
   end
 
@@ -962,6 +1119,7 @@ module str_top_tb;
     beat = unpack_dmp_beat(word);
     lane = beat.lane;
     beats_seen[lane]++;
+    last_activity[lane] = cycle;
     if (dmp_expect[lane].size() == 0) begin
       fail($sformatf("lane %0d: demapper beat %016h with no window expected", lane, word));
       return;
@@ -1030,6 +1188,9 @@ module str_top_tb;
   int headers_taken = 0;
   int responses_finished = 0;
   longint response_end_cycle = -1;
+  host_request untaken[$];
+  longint header_shown_cycle = 0;
+  int take_wait_worst = -1;
 
   initial begin : pkt_driver
     wait (clocks_on);
@@ -1044,6 +1205,8 @@ module str_top_tb;
           pkt_in_data = pkt_words[0];
           pkt_in_valid = 1'b1;
           pkt_presenting = 1;
+          if (pkt_word_header[0])
+            header_shown_cycle = cycle;
         end else begin
           pkt_in_valid = 1'b0;
         end
@@ -1070,6 +1233,10 @@ module str_top_tb;
           if (judging && headers_taken > done_before)
             fail($sformatf("request header %08h taken before the last word of the response ahead of it left pkt_out",
                            pkt_in_data));
+          if (judging && headers_taken > 0)
+            check_take_wait();
+          if (untaken.size() > 0)
+            untaken.pop_front().taken_cycle = cycle;
           headers_taken++;
         end
         pkt_presenting = 0;
@@ -1077,10 +1244,55 @@ module str_top_tb;
     end
   end
 
+  // Take the waiting header within TAKE_BOUND cycles of the response's last word
+  function automatic void check_take_wait();
+    longint waiting_from;
+    int wait_cycles;
+    waiting_from = header_shown_cycle > response_end_cycle ? header_shown_cycle : response_end_cycle;
+    wait_cycles = int'(cycle - waiting_from);
+    if (wait_cycles > take_wait_worst)
+      take_wait_worst = wait_cycles;
+    if (wait_cycles > TAKE_BOUND)
+      fail($sformatf("request header %08h taken %0d cycles after the response ahead of it left pkt_out, bound %0d",
+                     pkt_in_data, wait_cycles, TAKE_BOUND));
+  endfunction
+
+  // LANE_EN writes start or end a lane's stop, and LANE_STATE must show a stop within STOP_BOUND cycles
+  function automatic void check_lane_state(host_request request);
+    if (!request.top || request.addr != 8'h02 || request.op != OP_READ_REG || request.data.size() != 1)
+      return;
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint since;
+      if (stop_from[lane] < 0 || lane_in_flight(lane))
+        continue;
+      since = stop_from[lane] > last_activity[lane] ? stop_from[lane] : last_activity[lane];
+      if (request.taken_cycle >= since + STOP_BOUND && (request.data[0][lane] !== 1'b0 || request.data[0][4 + lane] !== 1'b0))
+        fail($sformatf("lane %0d: LANE_STATE %08h read %0d cycles after the lane's last beat and its disable, bound %0d",
+                       lane, request.data[0], request.taken_cycle - since, STOP_BOUND));
+
+      // the register is read two cycles after its header is taken
+      if (!stop_measured[lane] && request.data[0][lane] === 1'b0) begin
+        stop_measured[lane] = 1;
+        if (request.taken_cycle + 2 - since > stop_delay_worst)
+          stop_delay_worst = int'(request.taken_cycle + 2 - since);
+      end
+    end
+  endfunction
+
   function automatic void response_finished(host_request request);
     request.done = 1;
+    request.end_cycle = cycle;
     responses_finished++;
     response_end_cycle = cycle;
+    check_lane_state(request);
+    if (request.top && request.addr == 8'h01 && request.op == OP_WRITE_REG)
+      for (int lane = 0; lane < LANES; lane++)
+        if (request.payload[lane])
+          stop_from[lane] = -1;
+        else if (stop_from[lane] < 0) begin
+          stop_from[lane] = cycle;
+          stop_measured[lane] = 0;
+        end
   endfunction
 
   function automatic int payload_of(host_request request, logic [3:0] code);
@@ -1159,6 +1371,7 @@ module str_top_tb;
     pkt_presenting = 0;
     headers_taken = 0;
     responses_finished = 0;
+    untaken.delete();
     current_response = null;
     response_words_left = 0;
     status_pending = 0;
@@ -1176,6 +1389,10 @@ module str_top_tb;
     request.epoch = epoch;
     request.done = 0;
     request.lost = 0;
+    request.payload = first;
+    request.taken_cycle = -1;
+    request.end_cycle = -1;
+    untaken.push_back(request);
     pkt_words.push_back(request_header(op, lane, top, addr, epoch));
     pkt_word_header.push_back(1);
     if (request_payload(op) >= 1) begin
@@ -1288,6 +1505,8 @@ module str_top_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         lane_clear(lane);
         close_time[lane] = $realtime;
+        stop_from[lane] = cycle;
+        stop_measured[lane] = 1;
       end
     end
   end
@@ -2276,6 +2495,31 @@ module str_top_tb;
           fail($sformatf("tap %0d of lane %0d does not read back", k[i], lane));
       end
     end
+
+    // start and stop timing with the AFE quiet, so that each write's status packet follows its response
+    note("queued requests behind responses that status packets follow");
+    for (int lane = 0; lane < LANES; lane++) begin
+      host_request batch[$];
+      int statuses_before;
+      statuses_before = statuses_seen[lane];
+      for (int i = 0; i < 3; i++) begin
+        batch.push_back(send(OP_WRITE_REG, lane, 0, REG_CTRL, 0, 1));
+        batch.push_back(send(OP_READ_REG, lane, 0, REG_SEED));
+        batch.push_back(send(OP_WRITE_REG, lane, 0, REG_CTRL, 0, 0));
+        batch.push_back(send(OP_READ_REG, 0, 1, 8'h02));
+      end
+      foreach (batch[i]) begin
+        finish_request(batch[i]);
+        if (batch[i].op == OP_WRITE_REG)
+          expect_code(batch[i], RSP_WRITE_ACK, 0, $sformatf("CTRL write lane %0d", lane));
+        else
+          expect_code(batch[i], RSP_READ_DATA, 0, $sformatf("read behind a CTRL write of lane %0d", lane));
+      end
+      wait_cycles(20);
+      if (statuses_seen[lane] - statuses_before < 3)
+        fail($sformatf("lane %0d: %0d status packets for three starts and stops of timing", lane,
+                       statuses_seen[lane] - statuses_before));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2316,6 +2560,9 @@ module str_top_tb;
       overruns_seen[lane] = 0;
       statuses_seen[lane] = 0;
       close_time[lane] = 0;
+      last_activity[lane] = 0;
+      stop_from[lane] = 0;
+      stop_measured[lane] = 1;
       lane_clear(lane);
     end
     channel_taps[0] = '{300, 1000, 250, -120, 60};
@@ -2362,6 +2609,13 @@ module str_top_tb;
       if (windows_sent[lane] > 0 || beats_seen[lane] > 0)
         note($sformatf("lane %0d: %0d windows sent, %0d whole and right at the demapper, %0d beats, %0d statuses",
                        lane, windows_sent[lane], windows_ok[lane], beats_seen[lane], statuses_seen[lane]));
+    note($sformatf("bounds seen: next request taken %0d cycles after a response (bound %0d), first LANE_STATE read showing a stop %0d cycles after the last event (bound %0d)",
+                   take_wait_worst, TAKE_BOUND, stop_delay_worst, STOP_BOUND));
+    note($sformatf("bank clocks: %0d rises from %0d watches, latest %0d cycles after a lane's last beat (bound %0d), earliest %0d before a window (bound %0d)",
+                   bank_rises, str_top_bank_watch::watches, bank_tail_worst, BANK_TAIL, bank_lead_worst, BANK_LEAD));
+    if (str_top_bank_watch::watches != BANK_WATCHES || str_top_bank_watch::unnamed != 0)
+      fail($sformatf("bench: %0d reorder bank clock watches, %0d without a lane, expected %0d", str_top_bank_watch::watches,
+                     str_top_bank_watch::unnamed, BANK_WATCHES));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -1,0 +1,200 @@
+Mutants caught by the interface bounds
+======================================
+
+The top's mutant check of the whole sign-off (Top sign-off passes) left four
+of its 30 mutants alive. Two changed only the reorder bank clock of lane 3
+(its gate enable stuck at 1, and bank 0's clock inverted at the macro's write
+port), which no port shows in a simulation without delays. The other two
+(``tone_sent[2]`` inverted in the merge, and the packet decoder's
+``send_end`` stuck at 1) only delayed a lane's stop or the next request, for
+which the interface specification gave no bound.
+
+The interface specification now gives both bounds and says when each regional
+clock gate stops its clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - rule
+     - design
+     - bound
+   * - Top registers
+     - ``LANE_STATE`` bits L and 4+L fall after the lane's last beat at
+       ``dmp_``, its last tone beat at ``fft_tone_`` and the end of the
+       ``LANE_EN`` write's response
+     - 1 or 2 cycles
+     - 4 cycles
+   * - Configuration packets
+     - a waiting request header is taken after the response's last word has
+       left ``pkt_out``
+     - 2 cycles
+     - 3 cycles
+   * - Clocks
+     - reorder bank clock stopped after the lane's last window
+     - 3 cycles
+     - 5 cycles
+   * - Clocks
+     - reorder bank clock stopped before the lane's next window, not counting
+       refused ``fft_smp_`` beats
+     - 4 cycles
+     - 6 cycles
+   * - Clocks
+     - correlator clock stopped while locked, from this sample of a superframe
+       (lock superframe in brackets)
+     - 582 (1,149)
+     - 700 (1,244)
+   * - Clocks
+     - entry clock rises exactly after the cycles with ``cfg_lane_en`` high
+     - exact
+     - exact
+
+The design figures of the request take and of the two clocks are the largest
+seen over the twelve runs of each bench on the RTL (the notes ``bounds seen``,
+``bank clocks`` and ``gated clocks`` that each run prints at its end). The
+lane stop's figure is read from the RTL, because the host's reads cannot
+resolve it.
+
+Testbench checks
+----------------
+
+The top testbench checks every ``LANE_STATE`` read, every request header
+taken after a response, and every rise of the eight reorder bank clocks. A
+watch is bound into each bank macro and reports the rises of both clock pins,
+which must fall on rising edges of clk_core and may not come while the lane
+has no window in flight. The ``registers`` run now also queues requests behind
+``CTRL`` writes that start and stop timing with the AFE quiet, so that each
+write's status packet follows its response on ``pkt_out``.
+
+The lane testbench checks the entry clock against ``cfg_lane_en`` in both
+directions and the correlator clock against the locked superframe, through
+watches bound into the two clock gate cells and the two SRAM macros.
+
+Netlist runs: the macros are instances in the synthesized and final netlists
+too, so the top's bank watches and the lane's entry watches at the macros
+work at every level. The gate cells are flattened into logic in those
+netlists, so at the lane's netlist level the correlator clock goes unchecked
+and its entry clock is seen at the macros alone. The bench then prints "no
+correlator clock watch". At the top's netlist level the lanes are simulated
+from their RTL, so their gate cells are still there. The bench fails if it
+finds no bank watch (top, 8 expected) or no entry watch (lane).
+
+Runs
+----
+
+Both benches were built as the sign-off bench check builds them and every run
+passed on the RTL. Then the sign-off checks ran, one at a time on four
+threads::
+
+   signoff run signoff/str_top.toml --only bench,mutants -j 4 --out build/h-bench-top
+   signoff run signoff/str_lane.toml --only bench,mutants -j 4 --out build/h-bench-lane
+
+Top (``h-bench-top``, 24 minutes)::
+
+   PASS  bench        16 of 16 items passed, 423 s
+   PASS  mutants      2 of 2 items passed, 1410 s
+           note: survivor 94 (control): rtl/delay_line.sv:111: '~clear' stuck at 0 in 'word_valid & ~clear', in the logic of u_lane1.u_delay_line.drop
+           note: survivor 107 (control): rtl/lag_correlator.sv:164: u_lane1.u_correlator.result_load stuck at 1 as the condition of 'result[l] <= final_value[l];', in the logic of u_lane1.u_correlator.result
+
+Lane (``h-bench-lane``, 13 minutes)::
+
+   PASS  bench        16 of 16 items passed, 374 s
+   PASS  mutants      2 of 2 items passed, 804 s
+           note: survivor 3 (all): rtl/lag_correlator.sv:77: u_correlator.tag_active is never reset
+           note: survivor 18 (all): rtl/sync_bits.sv:16: u_fifo.u_rd_alive_sync.stage[0] stuck at 1
+           note: survivor 25 (all): rtl/window_search.sv:47: bit 2 of the value after 'end else if (corr_done) begin' inverted, in the logic of u_search.threshold_held (Yosys's $mux, pin Y, bit 2 of 8)
+           note: survivor 97 (control): rtl/delay_line.sv:382: u_delay_line.window_sent is never reset
+           note: survivor 99 (control): rtl/cdc_fifo.sv:179: 'rd_gray == drain_target' stuck at 1 in 'draining & (rd_gray == drain_target)', in the logic of u_fifo.draining
+           note: survivor 108 (control): rtl/cdc_fifo.sv:106: 'wr_valid & wr_alive' stuck at 1 in 'wr_valid & wr_alive & ~wr_clear', in the logic of u_fifo.wr_lost
+
+The lane's mutant 10 (the correlator gate's enable stuck at 1), a survivor of
+the whole sign-off, is now caught by the ``regs`` run::
+
+   [3] MISS: correlator clock ran in a cycle after cfg_lane_en was low
+
+Mutants 2 and 92, which failed their runs before, now end as hung: with the
+design broken the run goes on to the bench's watchdog and took longer than the
+mutant check allows. Both count as caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants caught, all / control
+     - signoff-top-4, signoff-lane-4
+     - h-bench-top, h-bench-lane
+   * - top
+     - 26 of 30 / 18 of 20
+     - 30 of 30 / 18 of 20
+   * - lane
+     - 26 of 30 / 17 of 20
+     - 27 of 30 / 17 of 20
+
+The four former survivors and the first line of the run that caught each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - failing line
+   * - 15, ``u_reorder3.gate_enable`` stuck at 1
+     - ``registers``
+     - ``lane 3: reorder bank clock ran in cycle 6, 6 cycles after the lane's last beat with no window in flight``
+   * - 17, ``u_reorder3.u_bank0.clk`` inverted at ``A_CLK``
+     - ``reset_random``, seed 10
+     - ``lane 3: reorder bank clock rose at 52.500 ns, not at a rising edge of clk_core``
+   * - 20, ``tone_sent[2]`` inverted
+     - ``registers``
+     - ``lane 2: LANE_STATE 00000055 read 9 cycles after the lane's last beat and its disable, bound 4``
+   * - 23, ``send_end`` stuck at 1
+     - ``registers``
+     - ``request header 20000100 taken 4 cycles after the response ahead of it left pkt_out, bound 3``
+
+The two control survivors also survived the whole sign-off, and the new
+checks do not reach them. Mutant 94 changes the delay line's write buffer
+only for a word that arrives at a full buffer in the cycle of a clear.
+Mutant 107 reloads the correlator's result registers in every cycle. Neither
+was looked into further here.
+
+The entry gate has no mutant in the draw, and mutant 10 fails the
+correlator check only through ``cfg_lane_en``. Both lane checks were
+therefore also made to fail on a copy of the lane RTL in the scratch folder
+whose gate enables a plusarg forces high (entry gate with ``+break_entry``,
+correlator gate with ``+break_corr``), built as the bench check builds it::
+
+   lock, +break_entry:   [3] MISS: entry clock ran in a cycle after cfg_lane_en was low
+   resets, +break_entry: [19829] MISS: entry clock ran in a cycle after cfg_lane_en was low
+   lock, +break_corr:    [3731] MISS: correlator clock ran while locked at sample 1292 of a superframe of 2176, stopped from 1244 to 2160
+   resets, +break_corr:  [4310] MISS: correlator clock ran while locked at sample 748 of a superframe of 1088, stopped from 700 to 1072
+
+The same build without a plusarg passes ``lock``.
+
+Netlists and what was not run
+-----------------------------
+
+The sign-off gatesim check was not run with the new benches. In its place,
+the lane bench was built on the synthesized lane netlist of the recorded
+whole sign-off as gatesim builds it, and runs ``lock``, ``resets`` and
+``regs`` passed from a random start state::
+
+   [44214] gated clocks: 2 entry and 0 correlator watches, 88388 and 0 rises; ...
+   [44214] no correlator clock watch: the gate cells are flattened here, so the correlator gate goes unchecked
+   BENCH PASS
+
+The top bench was built in the same way on the final top netlist of the
+recorded whole sign-off (the lanes from their RTL), and runs ``lane_disable``,
+``registers`` and ``fft_stalls`` passed from a random start state, each with
+its 8 bank watches::
+
+   [411652.5 ns] bank clocks: 313820 rises from 8 watches, latest 3 cycles after a lane's last beat (bound 5), earliest 4 before a window (bound 6)
+   BENCH PASS
+
+The other runs, the other netlist of each level and the all-ones start were
+not run.
+
+The correlator clock while timing is stopped is not checked, and neither is
+the bank clock's stop during reset. The ``LANE_STATE`` check sees a stop only
+at the rate of the host's reads, and the first read that showed a stop came
+9 to 11 cycles after the last event, so a stop late by fewer than about 10
+cycles can go unseen in one disable. The top bench disables lane 2 four
+times in ``lane_disable`` and once in ``registers``.
