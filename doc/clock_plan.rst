@@ -70,11 +70,11 @@ Gates
 ====================  ================  ========  ====================
 gate                  site (um)         fed from  planned arrival (ns)
 ====================  ================  ========  ====================
-u_lane0/u_entry_gate  513.36, 2027.97   leaf_0    1.996
-u_lane0/u_corr_gate   525.36, 2027.97   leaf_0    1.997
+u_lane0/u_entry_gate  513.36, 2027.97   leaf_0    1.997
+u_lane0/u_corr_gate   525.36, 2027.97   leaf_0    1.998
 u_reorder0.u_gate     525.60, 2249.10   leaf_0    1.872
-u_lane1/u_entry_gate  1528.08, 2027.97  leaf_1    1.995
-u_lane1/u_corr_gate   1540.08, 2027.97  leaf_1    1.996
+u_lane1/u_entry_gate  1528.08, 2027.97  leaf_1    1.996
+u_lane1/u_corr_gate   1540.08, 2027.97  leaf_1    1.997
 u_reorder1.u_gate     1540.32, 2249.10  leaf_1    1.871
 u_lane2/u_entry_gate  2542.32, 2027.97  leaf_2    1.995
 u_lane2/u_corr_gate   2554.32, 2027.97  leaf_2    1.996

@@ -189,8 +189,15 @@ pictures: $(LANE_OUT)/3_place.odb $(TOP_OUT)/3_place.odb
 	  $(OPENROAD) -exit -no_init -gui $(FLOW_ROOT)/lib/picture.tcl 2>&1 | grep picture: || exit 1; \
 	done; done
 
+# the copy points to the built arrivals after the plan's summary line
 clock-plan: $(TOP_OUT)/1_floorplan.odb
-	cp $(TOP_OUT)/reports/clock_plan.rst doc/clock_plan.rst
+	awk '{ print } /^Planned arrival at the twelve gates/ { \
+	  print ""; \
+	  print "The built arrival at each gate is shown beside this plan in \"Built clk_core trunk"; \
+	  print "against its plan\", which ``make clock-report`` writes from the routed top."; \
+	  found = 1 } END { if (!found) { print "clock-plan: no summary line in the plan" > "/dev/stderr"; exit 1 } }' \
+	  $(TOP_OUT)/reports/clock_plan.rst > doc/clock_plan.rst.new
+	mv doc/clock_plan.rst.new doc/clock_plan.rst
 
 # top clock trees, routing and GDS, on four cores of their own
 TOP_CPUS ?= 11-14
