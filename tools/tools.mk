@@ -19,3 +19,6 @@ SIM_NETLIST = env SIM_TOOL=$(SIM_TOOL) SIM_THREADS=$(THREADS) tools/sim_netlist.
 
 # Four-state RTL simulation for the reset check: $(SIM_FOUR_STATE) -f FILE_LIST --top TOP
 SIM_FOUR_STATE ?= $(SIM_TOOL) sim
+
+# Build a testbench as sign-off's bench check does: $(SIM_BENCH) OBJ_DIR TOP FILES
+SIM_BENCH = env SIM_TOOL=$(SIM_TOOL) SIM_THREADS=$(THREADS) tools/sim_bench.sh
