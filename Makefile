@@ -118,12 +118,24 @@ early-lane: $(LANE_PLACED_DEF)
 early-top: $(TOP_NETLIST)
 	signoff run signoff/str_top.toml --early $(TOP_NETLIST) -j $(THREADS) --out build/signoff/early-str_top
 
+# Gated clocks: both benches with the clock watches bound into the gate cells
+# and SRAM macros, which the sign-off bench may not reach, and the same check
+# on copies of the RTL with a clock gate's enable forced high
+.PHONY: clock-watch clock-watch-faults
+clock-watch:
+	@status=0; for level in str_lane str_top; do \
+	  SIM_BENCH="$(SIM_BENCH)" THREADS=$(THREADS) bash scripts/clock_watch.sh $$level || status=1; \
+	done; exit $$status
+
+clock-watch-faults:
+	SIM_BENCH="$(SIM_BENCH)" THREADS=$(THREADS) bash scripts/clock_watch_faults.sh
+
 # Every CI step runs, and the run fails if any step failed. The steps run in
 # three groups side by side on 15 cores. The top's checks get the most,
 # because its mutant check takes longest.
 CI_GROUP_lane := check-lane
 CI_GROUP_top := check-top
-CI_GROUP_layout := synth-lane synth-top $(LANE_PLACED_DEF) equiv-lane early-lane early-top check-floorplan
+CI_GROUP_layout := synth-lane synth-top $(LANE_PLACED_DEF) equiv-lane early-lane early-top check-floorplan clock-watch clock-watch-faults
 CI_GROUPS := lane top layout
 CI_THREADS_lane ?= 4
 CI_THREADS_top ?= 7
@@ -182,7 +194,7 @@ signoff-top: $(TOP_NETLIST) $(TOP_FINAL_DEF) $(TOP_GDS) $(LANE_LEF) $(LANE_LIBS)
 	signoff run signoff/str_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 # The project's own sign-off scripts; flow/flow.mk adds the clock report
-SIGNOFF_SCRIPTS += scan-shift flat-timing views-vs-flat utilization reset-xcheck reviews
+SIGNOFF_SCRIPTS += scan-shift flat-timing views-vs-flat utilization reset-xcheck clock-watch reviews
 signoff-scripts:
 	@failed=""; \
 	for step in $(SIGNOFF_SCRIPTS); do \

@@ -2,9 +2,11 @@
 
 `timescale 1ns/1ps
 
-// Lane clock watches, bound into the clock gate cells and the SRAM macros. The
-// netlists flatten the gate cells away but keep the macros, so there the entry
-// clock is seen at the macros alone and the correlator clock not at all.
+// Rises of the lane's gated clocks, from the watches that
+// tb/clock_watch/str_lane_watch.sv binds into the clock gate cells and the SRAM
+// macros. The sign-off bench keeps to the ports and is built without them;
+// make clock-watch builds it with them and runs it with +clock_watch, which
+// then requires them.
 
 package str_lane_clock_watch;
   localparam int ENTRY = 0;
@@ -47,33 +49,6 @@ package str_lane_clock_watch;
   endfunction
 endpackage
 
-module str_lane_gate_watch (
-  input wire GCLK
-);
-  int watch;
-
-  initial
-    watch = str_lane_clock_watch::attach($sformatf("%m"), 0);
-
-  always @(posedge GCLK)
-    str_lane_clock_watch::rise(watch, $realtime);
-endmodule
-
-module str_lane_macro_watch (
-  input wire A_CLK
-);
-  int watch;
-
-  initial
-    watch = str_lane_clock_watch::attach($sformatf("%m"), 1);
-
-  always @(posedge A_CLK)
-    str_lane_clock_watch::rise(watch, $realtime);
-endmodule
-
-bind sg13g2_slgcp_1 str_lane_gate_watch u_gate_watch (.GCLK(GCLK));
-bind RM_IHPSG13_1P_256x48_c2_bm_bist str_lane_macro_watch u_clock_watch (.A_CLK(A_CLK));
-bind RM_IHPSG13_1P_256x64_c2_bm_bist str_lane_macro_watch u_clock_watch (.A_CLK(A_CLK));
 
 module str_lane_tb;
   import str_model_pkg::*;
@@ -2580,11 +2555,15 @@ module str_lane_tb;
                    str_lane_clock_watch::count(str_lane_clock_watch::ENTRY),
                    str_lane_clock_watch::count(str_lane_clock_watch::CORRELATOR), entry_rises, corr_rises, corr_latest,
                    corr_latest_lock));
-    if (str_lane_clock_watch::count(str_lane_clock_watch::ENTRY) == 0 || str_lane_clock_watch::unnamed != 0)
-      fail($sformatf("bench: %0d entry clock watches, %0d watches of no known gate",
-                     str_lane_clock_watch::count(str_lane_clock_watch::ENTRY), str_lane_clock_watch::unnamed));
-    if (str_lane_clock_watch::count(str_lane_clock_watch::CORRELATOR) == 0)
-      note("no correlator clock watch: the gate cells are flattened here, so the correlator gate goes unchecked");
+    if (str_lane_clock_watch::kind_of_watch.size() == 0 && !$test$plusargs("clock_watch"))
+      note("no clock watch bound: the gated clocks go unchecked in this build");
+    else begin
+      if (str_lane_clock_watch::count(str_lane_clock_watch::ENTRY) == 0 || str_lane_clock_watch::unnamed != 0)
+        fail($sformatf("bench: %0d entry clock watches, %0d watches of no known gate",
+                       str_lane_clock_watch::count(str_lane_clock_watch::ENTRY), str_lane_clock_watch::unnamed));
+      if (str_lane_clock_watch::count(str_lane_clock_watch::CORRELATOR) == 0)
+        note("no correlator clock watch: the gate cells are flattened here, so the correlator gate goes unchecked");
+    end
     note($sformatf("%0d windows checked (%0d overrun), %0d equalized tones checked, %0d status events, %0d rotations",
                    windows_checked, windows_overrun, eq_checked, event_count, rotations_applied));
     if (errors == 0) begin

@@ -1,9 +1,9 @@
 // Top-level testbench
 
-// Reorder bank clock watches, bound into every bank macro. They read the
-// macros' two clock pins and drive nothing. The macros stay instances in both
-// netlists, where the clock gate cells are flattened away, so the watches see
-// the bank clocks at every level.
+// Rises of the reorder bank clocks, from the watches that
+// tb/clock_watch/str_top_watch.sv binds into the bank macros. The sign-off
+// bench keeps to the ports and is built without them; make clock-watch builds
+// it with them and runs it with +clock_watch, which then requires all eight.
 
 package str_top_bank_watch;
   int watches = 0;
@@ -23,28 +23,6 @@ package str_top_bank_watch;
     rise_time.push_back(at);
   endfunction
 endpackage
-
-module str_top_bank_clock_watch (
-  input wire A_CLK,
-  input wire B_CLK
-);
-  int lane = -1;
-
-  initial begin
-    lane = str_top_bank_watch::lane_of($sformatf("%m"));
-    str_top_bank_watch::watches++;
-    if (lane < 0)
-      str_top_bank_watch::unnamed++;
-  end
-
-  always @(posedge A_CLK)
-    str_top_bank_watch::rise(lane, $realtime);
-
-  always @(posedge B_CLK)
-    str_top_bank_watch::rise(lane, $realtime);
-endmodule
-
-bind RM_IHPSG13_2P_256x32_c2_bm_bist str_top_bank_clock_watch u_bank_clock_watch (.A_CLK(A_CLK), .B_CLK(B_CLK));
 
 module str_top_tb;
   import str_model_pkg::*;
@@ -2613,7 +2591,9 @@ module str_top_tb;
                    take_wait_worst, TAKE_BOUND, stop_delay_worst, STOP_BOUND));
     note($sformatf("bank clocks: %0d rises from %0d watches, latest %0d cycles after a lane's last beat (bound %0d), earliest %0d before a window (bound %0d)",
                    bank_rises, str_top_bank_watch::watches, bank_tail_worst, BANK_TAIL, bank_lead_worst, BANK_LEAD));
-    if (str_top_bank_watch::watches != BANK_WATCHES || str_top_bank_watch::unnamed != 0)
+    if (str_top_bank_watch::watches == 0 && !$test$plusargs("clock_watch"))
+      note("no bank clock watch bound: the reorder bank clocks go unchecked in this build");
+    else if (str_top_bank_watch::watches != BANK_WATCHES || str_top_bank_watch::unnamed != 0)
       fail($sformatf("bench: %0d reorder bank clock watches, %0d without a lane, expected %0d", str_top_bank_watch::watches,
                      str_top_bank_watch::unnamed, BANK_WATCHES));
     if (errors == 0) begin

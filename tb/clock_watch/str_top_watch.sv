@@ -1,0 +1,28 @@
+// Reorder bank clock watches for make clock-watch
+
+// Bound into every bank macro, they report each rise of the macros' two clock
+// pins to the top bench's package str_top_bank_watch and drive nothing. The
+// macros stay instances in both netlists, where the clock gate cells are
+// flattened away, so the watches see the bank clocks at every level.
+
+module str_top_bank_clock_watch (
+  input wire A_CLK,
+  input wire B_CLK
+);
+  int lane = -1;
+
+  initial begin
+    lane = str_top_bank_watch::lane_of($sformatf("%m"));
+    str_top_bank_watch::watches++;
+    if (lane < 0)
+      str_top_bank_watch::unnamed++;
+  end
+
+  always @(posedge A_CLK)
+    str_top_bank_watch::rise(lane, $realtime);
+
+  always @(posedge B_CLK)
+    str_top_bank_watch::rise(lane, $realtime);
+endmodule
+
+bind RM_IHPSG13_2P_256x32_c2_bm_bist str_top_bank_clock_watch u_bank_clock_watch (.A_CLK(A_CLK), .B_CLK(B_CLK));
