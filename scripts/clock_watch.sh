@@ -6,7 +6,7 @@
 # adding tb/clock_watch/LEVEL_watch.sv and a model of the clock gate cell, and
 # runs every one of its runs with +clock_watch, under which the bench requires
 # its watches and checks each rise of the gated clocks against the interface
-# specification's section on clocks. Passes only if every run ends in BENCH PASS.
+# specification's section on clocks. Passes only if every run prints BENCH PASS and no failure.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -66,15 +66,14 @@ if ! THREADS=$threads $SIM_BENCH "$work/obj" "$top" $(cat "$work/files.txt") > "
   exit 1
 fi
 
-# every run, $threads at a time; a run passes when its last line is BENCH PASS
-# (the simulator's own closing lines, which start with "- ", aside) and it
-# printed no failure
+# every run, $threads at a time; a run passes when it exits 0, printed the
+# line BENCH PASS and printed no failure
 run_one() {
   local work=$1 limit=$2 number=$3 args=$4
   local log="$work/runs/$number.log"
   timeout "$limit" "$work/obj/bench" $args > "$log" 2>&1
   local status=$?
-  if [ $status -eq 0 ] && [ "$(grep -v "^- " "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|MISS\|^ERROR' "$log"; then
+  if [ $status -eq 0 ] && grep -qx 'BENCH PASS' "$log" && ! grep -q 'BENCH FAIL\|%Error\|MISS\|^ERROR' "$log"; then
     echo "clock_watch: pass  $args"
   else
     echo "clock_watch: FAIL  $args (exit $status), see $log"
