@@ -162,7 +162,9 @@ ci:
 
 # Full sign-off of both levels from a clean build: both levels to GDS with
 # the hand-off views (the top's hold ECO included), each level's whole
-# sign-off, then the project's own checks. Layout stages pin their own
+# sign-off, then the project's own checks. The top's runs after the lane's,
+# because its LVS takes the lane's inside as clean only from a finished lane
+# run in which DRC and LVS passed on the same GDS. Layout stages pin their own
 # threads; sign-off and the checks take SIGNOFF_JOBS and THREADS, fixed here
 # so that the run repeats. Under the release bars each level's figures must
 # lie within 2% of runs/signoff.csv, so a new layout is first signed off by
@@ -178,9 +180,9 @@ signoff:
 	layouts=FAIL; lane=FAIL; top=FAIL; checks=FAIL; \
 	if $(MAKE) --no-print-directory views THREADS=4; then layouts=PASS; fi; \
 	if [ $$layouts = PASS ]; then \
-	  $(MAKE) --no-print-directory signoff-lane 2>&1 | tee build/signoff-run/str_lane.log; \
+	  signoff run signoff/str_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-run/str_lane.log; \
 	  lane=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_lane.log | tail -1 | cut -d' ' -f2); \
-	  $(MAKE) --no-print-directory signoff-top 2>&1 | tee build/signoff-run/str_top.log; \
+	  signoff run signoff/str_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-run/str_top.log; \
 	  top=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_top.log | tail -1 | cut -d' ' -f2); \
 	  if $(MAKE) --no-print-directory signoff-scripts THREADS=4; then checks=PASS; fi; \
 	fi; \

@@ -58,29 +58,39 @@ resolve it.
 Testbench checks
 ----------------
 
-The top testbench checks every ``LANE_STATE`` read, every request header
-taken after a response, and every rise of the eight reorder bank clocks. A
-watch is bound into each bank macro and reports the rises of both clock pins,
-which must fall on rising edges of clk_core and may not come while the lane
-has no window in flight. The ``registers`` run now also queues requests behind
+The top testbench checks every ``LANE_STATE`` read and every request header
+taken after a response. The ``registers`` run now also queues requests behind
 ``CTRL`` writes that start and stop timing with the AFE quiet, so that each
 write's status packet follows its response on ``pkt_out``.
 
-The lane testbench checks the entry clock against ``cfg_lane_en`` in both
-directions and the correlator clock against the locked superframe, through
-watches bound into the two clock gate cells and the two SRAM macros.
+The gated clocks are inside the design, and sign-off's design check fails a
+bench that reaches inside it: with the watches bound in, it failed
+``bench/inside`` on the three ``bind`` lines of the lane bench. The watches
+therefore stand in ``tb/clock_watch/``, and ``make clock-watch`` builds each
+bench with them as the bench check builds it and runs all its twelve runs with
+``+clock_watch``, under which the bench requires its watches. The sign-off
+benches are built without them and note that the gated clocks go unchecked.
 
-Netlist runs: the macros are instances in the synthesized and final netlists
-too, so the top's bank watches and the lane's entry watches at the macros
-work at every level. The gate cells are flattened into logic in those
-netlists, so at the lane's netlist level the correlator clock goes unchecked
-and its entry clock is seen at the macros alone. The bench then prints "no
-correlator clock watch". At the top's netlist level the lanes are simulated
-from their RTL, so their gate cells are still there. The bench fails if it
-finds no bank watch (top, 8 expected) or no entry watch (lane).
+* Top: a watch bound into each of the eight bank macros reports the rises of
+  both clock pins, which must fall on rising edges of clk_core and may not
+  come while the lane has no window in flight.
+* Lane: the entry clock is checked against ``cfg_lane_en`` in both directions
+  and the correlator clock against the locked superframe, through watches
+  bound into the two clock gate cells and the two SRAM macros.
+
+``make clock-watch-faults`` forces each gate's enable high in a copy of the
+RTL and sees the check fail (the lines are in the record of the project's
+own checks on bad inputs, section Gated-clock check). ``make ci`` and
+``make signoff`` run both targets.
 
 Runs
 ----
+
+The runs of this section were made with the watches bound inside the sign-off
+benches, before the design check of a whole sign-off showed that it fails
+such a bench. Their mutant figures therefore count the gated-clock checks,
+which the sign-off benches no longer carry; the section Whole sign-off below
+gives the figures of the benches as they now stand.
 
 Both benches were built as the sign-off bench check builds them and every run
 passed on the RTL. Then the sign-off checks ran, one at a time on four

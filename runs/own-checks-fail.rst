@@ -182,3 +182,23 @@ as if the bank were still in its own column.
 The top's scan shift was not run on a bad input, only the lane's. The top's
 good run above read the top's netlist of 10:45 with the lane's netlist of
 12:01.
+
+Gated-clock check
+-----------------
+
+``make clock-watch`` runs both benches with the clock watches of
+``tb/clock_watch/`` bound in. Its bad inputs are planted by
+``make clock-watch-faults`` itself (``scripts/clock_watch_faults.sh``):
+four copies of ``rtl/`` under ``build/clock_watch_faults/``, each with one clock
+gate's enable forced high, and each must make the check fail (the correlator
+gate's both while the lane is enabled and always). It printed::
+
+   clock_watch_faults: caught reorder_gate_on: ERROR 112.5 ns: lane 0: reorder bank clock ran in cycle 8, 8 cycles after the lane's last beat with no window in flight
+   clock_watch_faults: caught entry_gate_on: [19829] MISS: entry clock ran in a cycle after cfg_lane_en was low
+   clock_watch_faults: caught corr_gate_on: [32748] MISS: correlator clock ran while locked at sample 1292 of a superframe of 1632, stopped from 1244 to 1616
+   clock_watch_faults: caught corr_gate_one: [3] MISS: correlator clock ran in a cycle after cfg_lane_en was low
+   clock_watch_faults: PASS, every planted fault was caught
+
+and ``make clock-watch`` on the unchanged RTL printed ``clock_watch: PASS, 12
+of 12 runs of str_lane passed with the gated clocks watched`` and the same for
+``str_top``. The fault script also fails if a substitution plants nothing.

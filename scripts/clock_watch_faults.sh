@@ -1,6 +1,9 @@
 #!/bin/bash
 # The gated-clock check on planted faults: each fault forces one clock gate's
-# enable high in a copy of the RTL, and the check must fail on it.
+# enable high in a copy of the RTL, and the check must fail on it. The
+# correlator gate is forced both while the lane is enabled and always; the
+# second of these and reorder_gate_on are the changes of the sign-off mutant
+# check's survivors on gate enables, which no port shows.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -30,6 +33,7 @@ done <<'FAULTS'
 reorder_gate_on|str_top|tone_reorder.sv|\.enable    (gate_enable)|.enable    (1'b1)
 entry_gate_on|str_lane|str_lane.sv|\.enable    (cfg_lane_en),|.enable    (1'b1),
 corr_gate_on|str_lane|str_lane.sv|\.enable    (corr_clock_enable \& cfg_lane_en)|.enable    (cfg_lane_en)
+corr_gate_one|str_lane|str_lane.sv|\.enable    (corr_clock_enable \& cfg_lane_en)|.enable    (1'b1)
 FAULTS
 if [ $status -eq 0 ]; then
   echo "clock_watch_faults: PASS, every planted fault was caught"
