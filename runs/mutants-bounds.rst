@@ -208,3 +208,35 @@ at the rate of the host's reads, and the first read that showed a stop came
 9 to 11 cycles after the last event, so a stop late by fewer than about 10
 cycles can go unseen in one disable. The top bench disables lane 2 four
 times in ``lane_disable`` and once in ``registers``.
+
+Whole sign-off
+--------------
+
+The whole sign-off of both levels with ``--record`` (run ``record-1``: the
+lane at commit e210911 and the top at 7eef2bd, which differ only in a script
+that sign-off does not read) drew the same mutants as before. Its mutant check
+passed at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - caught, all / control
+     - survivors
+   * - top
+     - 28 of 30 / 18 of 20
+     - 15 (``u_reorder3.gate_enable`` stuck at 1 at the gate cell), 17
+       (``u_reorder3.u_bank0.clk`` inverted at ``A_CLK``); control 94, 107
+   * - lane
+     - 26 of 30 / 17 of 20
+     - 3 (``u_correlator.tag_active`` never reset), 10 (``u_corr_gate.enable``
+       stuck at 1 at the gate cell), 18, 25; control 97, 99, 108
+
+``tone_sent[2]`` inverted and ``send_end`` stuck at 1, the two survivors that
+the new bounds answer, are caught by the sign-off benches. Top mutants 15 and
+17 and lane mutant 10 change only a gated clock, which the sign-off benches
+may not watch; they stay survivors of the sign-off check. The same three
+changes, planted in copies of the RTL by ``make clock-watch-faults``
+(``reorder_gate_on``, ``bank_clock_inverted``, which inverts the write clock
+of every bank, and ``corr_gate_one``), each fail ``make clock-watch``. The
+other survivors are as listed above and were not looked into further.

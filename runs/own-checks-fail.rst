@@ -189,14 +189,16 @@ Gated-clock check
 ``make clock-watch`` runs both benches with the clock watches of
 ``tb/clock_watch/`` bound in. Its bad inputs are planted by
 ``make clock-watch-faults`` itself (``scripts/clock_watch_faults.sh``):
-four copies of ``rtl/`` under ``build/clock_watch_faults/``, each with one clock
-gate's enable forced high, and each must make the check fail (the correlator
-gate's both while the lane is enabled and always). It printed::
+five copies of ``rtl/`` under ``build/clock_watch_faults/``, four with one clock
+gate's enable forced high (the correlator gate's both while the lane is
+enabled and always) and one with the bank macros' write clock inverted, and
+each must make the check fail. It printed::
 
    clock_watch_faults: caught reorder_gate_on: ERROR 112.5 ns: lane 0: reorder bank clock ran in cycle 8, 8 cycles after the lane's last beat with no window in flight
    clock_watch_faults: caught entry_gate_on: [19829] MISS: entry clock ran in a cycle after cfg_lane_en was low
    clock_watch_faults: caught corr_gate_on: [32748] MISS: correlator clock ran while locked at sample 1292 of a superframe of 1632, stopped from 1244 to 1616
    clock_watch_faults: caught corr_gate_one: [3] MISS: correlator clock ran in a cycle after cfg_lane_en was low
+   clock_watch_faults: caught bank_clock_inverted: ERROR 151612.5 ns: lane 0: reorder bank clock rose at 151605.000 ns, not at a rising edge of clk_core
    clock_watch_faults: PASS, every planted fault was caught
 
 and ``make clock-watch`` on the unchanged RTL printed ``clock_watch: PASS, 12

@@ -17,16 +17,16 @@ str_top,bench_disable_other_lanes_msps,125
 str_top,bench_dmp_occupancy_data_pct,88.25
 str_top,bench_dmp_occupancy_pct,77.22
 str_top,bench_sustained_msps,125
-str_top,cell_area_um2,309743
+str_top,cell_area_um2,310966
 str_top,core_area_um2,1.0361e+07
 str_top,die_area_um2,1.04064e+07
-str_top,excepted_endpoints,1858
-str_top,exceptions,6
-str_top,hold_slack_ns,0.103052
-str_top,max_delays_ns,7.5
+str_top,excepted_endpoints,1874
+str_top,exceptions,7
+str_top,hold_slack_ns,0.093993
+str_top,max_delays_ns,11.5
 str_top,period_ns,7.5
-str_top,power_mw,247.333
-str_top,setup_slack_ns,0.364089
-str_top,synth_cells,9799
+str_top,power_mw,243.812
+str_top,setup_slack_ns,0.490028
+str_top,synth_cells,9803
 str_top,timed_endpoints,14335
-str_top,wire_length_um,2.91094e+06
+str_top,wire_length_um,2.89402e+06

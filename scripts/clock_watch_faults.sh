@@ -2,8 +2,9 @@
 # The gated-clock check on planted faults: each fault forces one clock gate's
 # enable high in a copy of the RTL, and the check must fail on it. The
 # correlator gate is forced both while the lane is enabled and always; the
-# second of these and reorder_gate_on are the changes of the sign-off mutant
-# check's survivors on gate enables, which no port shows.
+# second of these, reorder_gate_on and bank_clock_inverted (every bank's
+# write clock inverted) are the changes of the sign-off mutant check's
+# survivors on gated clocks, which no port shows.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -34,6 +35,7 @@ reorder_gate_on|str_top|tone_reorder.sv|\.enable    (gate_enable)|.enable    (1'
 entry_gate_on|str_lane|str_lane.sv|\.enable    (cfg_lane_en),|.enable    (1'b1),
 corr_gate_on|str_lane|str_lane.sv|\.enable    (corr_clock_enable \& cfg_lane_en)|.enable    (cfg_lane_en)
 corr_gate_one|str_lane|str_lane.sv|\.enable    (corr_clock_enable \& cfg_lane_en)|.enable    (1'b1)
+bank_clock_inverted|str_top|sram_2p_256x32.sv|\.A_CLK       (clk),|.A_CLK       (~clk),
 FAULTS
 if [ $status -eq 0 ]; then
   echo "clock_watch_faults: PASS, every planted fault was caught"
