@@ -6,30 +6,20 @@
 // the entry clock is seen at the macros alone and the correlator clock not at
 // all.
 
-module str_lane_gate_watch (
-  input wire GCLK
+module str_lane_gate_watch #(
+  parameter bit MACRO = 0
+) (
+  input wire CLK
 );
   int watch;
 
   initial
-    watch = str_lane_clock_watch::attach($sformatf("%m"), 0);
+    watch = str_lane_clock_watch::attach($sformatf("%m"), MACRO);
 
-  always @(posedge GCLK)
+  always @(posedge CLK)
     str_lane_clock_watch::rise(watch, $realtime);
 endmodule
 
-module str_lane_macro_watch (
-  input wire A_CLK
-);
-  int watch;
-
-  initial
-    watch = str_lane_clock_watch::attach($sformatf("%m"), 1);
-
-  always @(posedge A_CLK)
-    str_lane_clock_watch::rise(watch, $realtime);
-endmodule
-
-bind sg13g2_slgcp_1 str_lane_gate_watch u_gate_watch (.GCLK(GCLK));
-bind RM_IHPSG13_1P_256x48_c2_bm_bist str_lane_macro_watch u_clock_watch (.A_CLK(A_CLK));
-bind RM_IHPSG13_1P_256x64_c2_bm_bist str_lane_macro_watch u_clock_watch (.A_CLK(A_CLK));
+bind sg13g2_slgcp_1 str_lane_gate_watch u_gate_watch (.CLK(GCLK));
+bind RM_IHPSG13_1P_256x48_c2_bm_bist str_lane_gate_watch #(.MACRO(1)) u_clock_watch (.CLK(A_CLK));
+bind RM_IHPSG13_1P_256x64_c2_bm_bist str_lane_gate_watch #(.MACRO(1)) u_clock_watch (.CLK(A_CLK));
