@@ -5,7 +5,7 @@ Built clk_core trunk against its plan
 top after the hold ECO (``build/pnr/str_top/final.v`` and
 ``build/pnr/str_top/final.spef``) with the lane's netlist ``build/pnr/str_lane/final.v``
 and parasitics ``build/pnr/str_lane/str_lane_slow.spef`` below each lane instance. The
-content key of these four files is 0f17ef97244b. Arrivals are timed in func mode at the
+content key of these four files is f4d5a1160892. Arrivals are timed in func mode at the
 slow corner without OCV, as the clk_core trunk plan times them. The planned figures come
 from the plan that the same top's floorplan wrote
 (``build/pnr/str_top/reports/clock_plan.rst``).

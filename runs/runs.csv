@@ -39,3 +39,9 @@ signoff-lane-4,str_lane,frozen RTL LAGS 24 (48297 cells),sign-off PASS (29 check
 eco-1,str_top,frozen RTL (9799 cells),hold ECO on the routed top (47 hold buffers),0.444,0.000,0.065 (flat -0.034 before, +0.053 after),0 by the router,0 by the router,4078.56 x 2551.50,not read,signoff-top-4.rst
 rebuild-3,str_top,frozen RTL (9799 cells),routed with the hold ECO and views,0.444,0.000,0.065,0 by the router,0 by the router,4078.56 x 2551.50,309743 um2 (18658 cells; top region 56.4%),signoff-top-4.rst
 signoff-top-4,str_top,frozen RTL (9799 cells),sign-off PASS (30 checks),0.364,0.000,0.103 (flat +0.053),0 router violations,0 (density not checked),4078.56 x 2551.50,top region 56.4%,signoff-top-4.rst
+parasitics-1,str_top,frozen RTL (9803 cells),views timed against flat on sign-off's extraction,0.490,0.000,0.094,0 router violations,not run,4078.56 x 2551.50,not read,parasitics-1-corner-views.rst
+clean-1,str_lane,frozen RTL LAGS 24 (48297 cells),sign-off PASS (29 checks) on a clean clone of 7c2e428,0.474,0.000,0.034,0 router violations,0 (density not checked),994.56 x 2014.74,932857 um2 cells (55.3%),record-1.rst
+record-1,str_lane,frozen RTL LAGS 24 (48297 cells),sign-off PASS (29 checks) with --record,0.474,0.000,0.034,0 router violations,0 (density not checked),994.56 x 2014.74,932857 um2 cells (55.3%),record-1.rst
+record-1,str_top,frozen RTL (9803 cells),sign-off PASS (30 checks) with --record,0.490,0.000,0.094 (flat +0.023),0 router violations,0 (density not checked),4078.56 x 2551.50,310966 um2 cells (top region 56.5%),record-1.rst
+release-1.0,str_lane,frozen RTL LAGS 24 (48297 cells),sign-off PASS (30 checks) under --release from a clean clone of 304c612,0.474,0.000,0.034,0 router violations,0 (density and extra rules not run),994.56 x 2014.74,932857 um2 cells (55.3%),release-1.0.rst
+release-1.0,str_top,frozen RTL (9803 cells),sign-off PASS (31 checks) under --release from a clean clone of 304c612,0.490,0.000,0.094 (flat +0.023),0 router violations,0 (density and extra rules not run),4078.56 x 2551.50,310966 um2 cells (top region 56.5%),release-1.0.rst
