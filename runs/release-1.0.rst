@@ -185,3 +185,24 @@ Not run
 * The gated clocks are not watched by the sign-off benches, which may not
   reach inside the design; ``make clock-watch`` ran among the project checks
   and passed.
+
+Followed as a new user
+----------------------
+
+The README's steps were followed from fresh clones, each with ``build/``
+linked to an empty folder under /var/cache:
+
+* ``bash .ci/run`` with an empty HOME on a clone of a377ecc: it installed its
+  packages, ran ``make ci`` and printed ``CI PASS`` after 18 minutes, with a
+  sign-off run of the top sharing the machine;
+* ``make signoff`` on a clone of 304c612: the run above, whose first step is
+  ``make views``. ``make views`` alone was also run from an empty ``build/``
+  in the working tree at the start of the closure runs (15:10 to 15:21).
+
+What did not work as written, and was fixed before the release run: with
+the two levels' sign-off started side by side, the top's LVS stopped with
+``error inside/str_lane: nothing shows that this macro is clean``, since it
+takes the lane's inside as clean only from a finished lane run; and two makes
+started at once raced on the lane's floorplan content key (``rm: cannot
+remove 'build/pnr/str_lane/floorplan.key.new'``). ``make signoff`` now runs
+the lane's sign-off and then the top's, directly and not through make.
