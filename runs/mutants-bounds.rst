@@ -240,3 +240,89 @@ changes, planted in copies of the RTL by ``make clock-watch-faults``
 (``reorder_gate_on``, ``bank_clock_inverted``, which inverts the write clock
 of every bank, and ``corr_gate_one``), each fail ``make clock-watch``. The
 other survivors are as listed above and were not looked into further.
+
+Tests for the other survivors
+-----------------------------
+
+After the release run, each remaining survivor was worked through against the
+interface specification, and the benches got one new test each, within
+existing runs (commit after 176380e; the design and the draw unchanged):
+
+* lane, ``fifo_reset``: the lane is held disabled and in core reset for 120
+  cycles with the AFE running, started as the top starts it, and ``CTRL.run``
+  is written as soon as ``cfg_alive`` rises; 60 cycles later ``EVENTS.loss``
+  must be 0 and ``CTRL.run`` still 1 (specification sections Resets and Loss
+  of timing);
+* top, the three ``reset_random`` runs: ``fft_smp_ready`` is held low at beat
+  64 of a lane 1 window until two or three windows wait behind it, then
+  released, so that the queued windows go out back to back and their reads
+  starve the write buffer. Either the lane loses timing, and then ``CTRL.run``
+  must read 0, ``STATUS`` idle, and an idle status packet must come, or it
+  keeps timing and its next two windows must arrive whole and right (Loss of
+  timing, Requests that meet). The loss branch's three checks were seen to
+  fail on a scratch RTL copy in which loss cleared neither run nor state.
+
+``signoff run ... --only bench,mutants -j 6`` on each bench (runs
+``mutants-2-lane`` and ``mutants-2-top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - caught, all / control
+     - newly caught, run and first failing line
+   * - lane
+     - 27 of 30 / 17 of 20
+     - 18 (``u_fifo.u_rd_alive_sync.stage[0]`` stuck at 1), ``fifo_reset``:
+       ``MISS: EVENTS is 0x00000001 after a run set at once on a lane enabled
+       after 120 cycles off``
+   * - top
+     - 28 of 30 / 19 of 20
+     - 94 (``'~clear'`` stuck at 0 in the delay line's ``drop``),
+       ``reset_random`` seed 9: ``lane 1: window at sample 6026 beat 36 is
+       f57f7fff9f85, expected 0e905aff9f85``
+
+Both benches passed all sixteen bench items in those runs, and ``make
+clock-watch`` passed on them. The survivors that remain, and why no port
+shows them:
+
+* lane 3, ``tag_active`` never reset: stale tags shift only with accepted
+  samples and stay ahead of the next correlation's first tag; they touch only
+  accumulators that the first tag clears, so no result, ``corr_done`` or busy
+  flag changes.
+* lane 25, bit 2 of the held threshold inverted: the mux output toggles that
+  bit on every correlator clock edge while held, and the product stage reads
+  it 27 edges after ``corr_done``, an odd count, during which the correlator
+  clock cannot stop, so the true threshold is always read. Held constant
+  instead, in a scratch copy, the same bit fails the ``search`` run.
+* lane 97, ``window_sent`` never reset: it is loaded with 0 on the reset
+  synchronizer's edges, before the core reset is released; only
+  ``test_mode`` high could show it, and the specification holds that input
+  at 0 in functional mode.
+* lane 99, the FIFO drain ending after one word: at most one word waits at a
+  ``CTRL.run`` write unless a second write lands within the 4-cycle start
+  wait, and then one more word (4 samples) stays; the specification does not
+  fix sample 0 that finely (the bench accepts an origin from 12 samples
+  before to 48 after the write), so a check would invent a rule.
+* lane 108, a full FIFO counted as lost without a write: the specification
+  says the FIFO cannot fill at 125 MS/s, and reset or disable clears the
+  write side, so no legal stimulus reaches it.
+* top 107, the correlator's results reloaded every cycle: the search reads
+  lag l at most l+3 cycles after the last lag's final sample, and the next
+  correlation reaches lag l at least 10+l cycles later; results differ only
+  when a start of timing or the symbol after a lock cuts a correlation
+  short, and the framer discards those results.
+* lane 10, top 15 and 17: gated clocks only, caught by ``make clock-watch``
+  as above.
+
+These reasons come from reading the RTL and the specification, not from a
+proof. The sign-off gate-level simulation was run on the new benches as
+``--only gatesim`` at both levels (section below).
+
+Gate-level runs of the new benches
+----------------------------------
+
+``signoff run signoff/LEVEL.toml --only gatesim -j 7`` on the layouts of
+``release-1.0`` (runs ``s4-gatesim-str_lane`` and ``s4-gatesim-str_top``):
+``PASS  gatesim      24 of 24 items passed`` at both levels, every run on
+the synthesized and the final netlist from random and all-ones starts.

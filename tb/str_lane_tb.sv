@@ -2396,6 +2396,40 @@ module str_lane_tb;
       end
     end
     drain_tones();
+    run_after_long_disable();
+  endtask
+
+  // A disabled lane holds its FIFO write side cleared (Resets), so a run set
+  // as soon as cfg_alive rises has no cause to lose timing (Loss of timing)
+  task automatic run_after_long_disable();
+    logic [31:0] events;
+    away_from_sync(200);
+    core_reset_model();
+    @(posedge clk_core);
+    #0.1;
+    cfg_lane_en = 0;
+    rst_core_n = 0;
+    note("cfg_lane_en and rst_core_n low for 120 cycles with the AFE running");
+
+    // Keep the lane off for more than eight FIFO words, then start it as the top does
+    wait_cycles(120);
+    #0.1;
+    cfg_lane_en = 1;
+    wait_cycles(4);
+    #0.1;
+    rst_core_n = 1;
+    wait_alive();
+
+    // Set run at once and give a stale overflow time to arrive
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(60);
+    reg_read(REG_EVENTS, events);
+    if (events[EVENT_LOSS] !== 1'b0)
+      fail($sformatf("EVENTS is 0x%h after a run set at once on a lane enabled after 120 cycles off",
+                     events));
+    reg_expect(REG_CTRL, 32'h1);
+    reg_write(REG_CTRL, 32'h0);
+    note("run stopped");
   endtask
 
   // Resets alone and together: from a random state, mid-traffic, across a FIFO word transfer

@@ -2320,6 +2320,64 @@ module str_top_tb;
     end
   endtask
 
+  // A long FFT stall at beat 64 of a window, then the windows queued behind it back to back. Their reads
+  // starve the write buffer, so the lane either loses timing or keeps sending the right samples
+  // (Loss of timing, Requests that meet).
+  task automatic flood_after_stall(int lane);
+    localparam int RELEASE_SAMPLES = 2100;
+    logic [31:0] value;
+    longint held_first;
+    longint limit;
+    int logged;
+    bit idle_seen;
+    overrun_allowed = 1;
+    hold_lane = lane;
+    hold_beat = 64;
+    limit = cycle + 4 * SYMBOL_SAMPLES;
+    while (!hold_active && cycle < limit)
+      @(negedge clk_core);
+    if (!hold_active) begin
+      fail($sformatf("lane %0d sent no window to stall", lane));
+      hold_lane = -1;
+      return;
+    end
+    logged = status_log[lane].size();
+    held_first = burst_first;
+    note($sformatf("lane %0d: fft_smp_ready held low at beat 64 of its window at sample %0d", lane, held_first));
+
+    // Release before the held beats are overwritten a second time, because the beat checks follow
+    // only the ring's next turn. Two or three windows wait by then.
+    while (emitted[lane] < held_first + RELEASE_SAMPLES)
+      @(negedge clk_core);
+    hold_release = 1;
+    note($sformatf("lane %0d: fft_smp_ready released at sample %0d, its queued windows go back to back", lane,
+                   emitted[lane]));
+    wait_symbols(1);
+    read_reg(lane, 0, REG_EVENTS, value);
+
+    // loss of timing: run cleared, state idle, a status packet, no window after the one granted
+    if (value[0]) begin
+      note($sformatf("lane %0d lost timing after the stall", lane));
+      model_frozen[lane] = 1;
+      lane_open[lane] = 0;
+      close_time[lane] = $realtime;
+      check_reg(lane, 0, REG_CTRL, 0, 32'h1);
+      check_reg(lane, 0, REG_STATUS, 0, 32'h00C0_0000);
+      idle_seen = 0;
+      for (int i = logged; i < status_log[lane].size(); i++)
+        if (unpack_status(status_log[lane][i]).state == STATE_IDLE)
+          idle_seen = 1;
+      if (!idle_seen)
+        fail($sformatf("lane %0d: no status packet with state idle after its loss of timing", lane));
+      wait_symbols(1);
+    end else begin
+      // timing kept: the windows after the stall hold the right samples
+      note($sformatf("lane %0d kept timing through the stall", lane));
+      wait_delivered(lane, 2, 3 * period);
+    end
+    overrun_allowed = 0;
+  endtask
+
   // Both resets at minimum length from a random state, then one lane through its first windows
   task automatic run_reset_random();
     logic [31:0] value;
@@ -2331,6 +2389,7 @@ module str_top_tb;
     bring_up(4'b0010);
     wait_locked(4'b0010, 3 * period);
     wait_delivered(1, 2, 3 * period);
+    flood_after_stall(1);
     afe_on[1] = 0;
     pulse_reset(1, 1);
     check_reg(0, 1, 8'h02, 0);
