@@ -45,3 +45,5 @@ record-1,str_lane,frozen RTL LAGS 24 (48297 cells),sign-off PASS (29 checks) wit
 record-1,str_top,frozen RTL (9803 cells),sign-off PASS (30 checks) with --record,0.490,0.000,0.094 (flat +0.023),0 router violations,0 (density not checked),4078.56 x 2551.50,310966 um2 cells (top region 56.5%),record-1.rst
 release-1.0,str_lane,frozen RTL LAGS 24 (48297 cells),sign-off PASS (30 checks) under --release from a clean clone of 304c612,0.474,0.000,0.034,0 router violations,0 (density and extra rules not run),994.56 x 2014.74,932857 um2 cells (55.3%),release-1.0.rst
 release-1.0,str_top,frozen RTL (9803 cells),sign-off PASS (31 checks) under --release from a clean clone of 304c612,0.490,0.000,0.094 (flat +0.023),0 router violations,0 (density and extra rules not run),4078.56 x 2551.50,310966 um2 cells (top region 56.5%),release-1.0.rst
+mutants-2-lane,str_lane,frozen RTL LAGS 24 (48297 cells),bench and mutants on the bench after the release: 27 of 30 / 17 of 20,,,,not routed here,not run,994.56 x 2014.74,not read,mutants-bounds.rst
+mutants-2-top,str_top,frozen RTL (9803 cells),bench and mutants on the bench after the release: 28 of 30 / 19 of 20,,,,not routed here,not run,4078.56 x 2551.50,not read,mutants-bounds.rst
