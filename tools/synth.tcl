@@ -28,10 +28,12 @@ foreach sram $srams {
 }
 
 # Bar cells that only later steps may place
-# Clock gates come only from the RTL, scan flops from the scan step, latches
-# only as lockups, and delay cells only from hold repair.
+# Clock gates are the RTL's regional gates and those that synthesis makes of
+# register enables, all of the kind with a test enable; scan flops come from
+# the scan step, latches only as lockups, and delay cells only from hold
+# repair.
 set_dont_use {
-  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_dlygate*
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
@@ -42,6 +44,10 @@ set_keep_registers
 set_design_rules -same_polarity
 set_thread_count $threads
 
+# The reset ports, so that registers cleared through the reset synchronizers
+# count as reset and their enables may become clock gates
+set_reset_inputs {rst_core_n rst_smp_n}
+
 # Read the RTL, the hardened lane left as a box at the top
 if {$level eq "str_top"} {
   read_rtl -top $level -blackbox str_lane $rtl_files
@@ -49,6 +55,9 @@ if {$level eq "str_top"} {
   read_rtl -top $level $rtl_files
 }
 
+# The constraints time the reset ports for synthesis by input delays, not by
+# the exceptions of layout and sign-off (see the level's constraints)
+set ::sdc_for_synthesis 1
 read_sdc -read_dir /opt/signoff $sdc
 
 # Build for 5% more late derate than layout signs off with, to leave room
@@ -69,6 +78,12 @@ puts "synth: [llength $wrappers] SRAM wrappers and macros kept"
 if {[llength $wrappers]} {
   set_dont_touch $wrappers
 }
+
+# Turn the enables of registers into clock gates. A gate drives at most the
+# library's fanout limit of registers, so that it takes the place of a leaf
+# buffer of the clock tree. Its test enable is tied low here and joined to
+# scan_en by the scan step of the layout.
+set_clock_gating -cells sg13g2_slgcp_1
 
 synthesize -stages [file join $out_dir stages]
 
