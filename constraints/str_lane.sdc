@@ -86,7 +86,18 @@ set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 # checked. The wires have 3.5 ns of the period inside the lane, since the
 # top's own wire to the lane's pin takes the other 4.0 ns (the top's
 # constraints).
-set_max_delay -ignore_clock_latency 3.5 -from [get_ports {rst_core_n rst_smp_n}]
+#
+# Synthesis reads the same budget as an input delay on an ideal clock: with
+# an exception on the reset ports, or with test_mode untimed, it takes every
+# register that they clear as untimed and turns no enable of such a register
+# into a clock gate. test_mode and scan_en stay at 0 by case analysis.
+if {[info exists ::sdc_for_synthesis]} {
+  set_input_delay -clock clk_core 0.0 [get_ports {test_mode scan_en}]
+  set_input_delay -clock clk_core 4.0 [get_ports rst_core_n]
+  set_input_delay -clock clk_smp 4.5 [get_ports rst_smp_n]
+} else {
+  set_max_delay -ignore_clock_latency 3.5 -from [get_ports {rst_core_n rst_smp_n}]
+}
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n}]
 
 # Crossings between clk_smp and clk_core

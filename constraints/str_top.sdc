@@ -87,7 +87,19 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_outputs]
 # a port's wire runs on inside each lane to all its registers, which the
 # lane's view does not show: the wire to the lane's pins gets 4.0 ns, and the
 # lane's own constraints give the rest, 3.5 ns.
-set_max_delay -ignore_clock_latency 7.5 -from [get_ports {rst_core_n rst_smp_n}]
-set_max_delay -ignore_clock_latency 4.0 -from [get_ports {rst_core_n rst_smp_n}] \
-  -to [get_pins {u_lane*/rst_core_n u_lane*/rst_smp_n}]
+#
+# Synthesis reads the whole period as an input delay of 0 on an ideal clock:
+# with an exception on the reset ports, or with test_mode untimed, it takes
+# every register that they clear as untimed and turns no enable of such a
+# register into a clock gate. test_mode and scan_en stay at 0 by case
+# analysis.
+if {[info exists ::sdc_for_synthesis]} {
+  set_input_delay -clock clk_core 0.0 [get_ports {test_mode scan_en}]
+  set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+  set_input_delay -clock clk_smp 0.0 [get_ports rst_smp_n]
+} else {
+  set_max_delay -ignore_clock_latency 7.5 -from [get_ports {rst_core_n rst_smp_n}]
+  set_max_delay -ignore_clock_latency 4.0 -from [get_ports {rst_core_n rst_smp_n}] \
+    -to [get_pins {u_lane*/rst_core_n u_lane*/rst_smp_n}]
+}
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n}]

@@ -38,6 +38,26 @@ proc scan_replace {scan_enable} {
     }
   }
   puts "scan: $swapped registers replaced by scan flops"
+
+  # Synthesis ties the test enable of the gates that it makes of register
+  # enables low: join each to scan_en, so that the registers behind it shift
+  set joined 0
+  foreach gate [insts_of_master $platform(clock_gate)] {
+    set test_pin [$gate findITerm SCE]
+    set net [$test_pin getNet]
+    if {$net eq "NULL"} {
+      error "scan: [$gate getName] has no test enable"
+    }
+    # the RTL's regional gates take scan_en already, maybe through buffers
+    if {![is_constant $net]} {
+      continue
+    }
+    $test_pin disconnect
+    $test_pin connect $enable_net
+    incr joined
+  }
+  remove_idle_ties
+  puts "scan: $joined clock gates' test enables joined to $scan_enable"
   return $swapped
 }
 

@@ -44,7 +44,23 @@ proc extract_layout {} {
   extract_parasitics -for_timing -ext_model_file [file join $platform(folder) rcx_patterns.rules]
 }
 
-# Follow a register's clock pin up to a clock gate or to the port
+# A regional gate of the lane, as against a gate that synthesis made of a
+# register enable
+proc is_regional_gate {inst} {
+  global clocks platform
+  if {[[$inst getMaster] getName] ne $platform(clock_gate)} {
+    return 0
+  }
+  foreach pattern [list $clocks(entry_gate) $clocks(corr_gate)] {
+    if {[string match $pattern [plain_name $inst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Follow a register's clock pin up to a regional clock gate or to the port,
+# through the gates that synthesis made of enables
 proc clock_gate_above {iterm} {
   global platform
   set net [$iterm getNet]
@@ -57,8 +73,12 @@ proc clock_gate_above {iterm} {
       return ""
     }
     set inst [$driver getInst]
-    if {[[$inst getMaster] getName] eq $platform(clock_gate)} {
+    if {[is_regional_gate $inst]} {
       return $inst
+    }
+    if {[[$inst getMaster] getName] eq $platform(clock_gate)} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
     }
     set inputs [input_pins $inst]
     if {[llength $inputs] != 1} {
@@ -135,6 +155,36 @@ proc report_clock_tree {tag} {
   }
   lappend lines [format "%-9s %5d registers clocked ahead of a gate" $clocks(gated) $ungated]
   dict set figures ungated $ungated
+
+  # the gates that synthesis made of register enables, each below a regional
+  # gate or on clk_smp, and the registers behind them
+  set leaf_gates [dict create]
+  set behind [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $platform(clock_gate) && ![is_regional_gate $inst]} {
+      set above [clock_gate_above [$inst findITerm CLK]]
+      set key [expr {$above eq "" ? [clock_root [$inst findITerm CLK]] : [plain_name $above]}]
+      dict incr leaf_gates $key
+      continue
+    }
+    if {![$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    if {$driver ne "" && [[[$driver getInst] getMaster] getName] eq $platform(clock_gate)
+      && ![is_regional_gate [$driver getInst]]} {
+      set above [clock_gate_above [$inst findITerm CLK]]
+      set key [expr {$above eq "" ? [clock_root [$inst findITerm CLK]] : [plain_name $above]}]
+      dict incr behind $key
+    }
+  }
+  foreach key [lsort [dict keys $leaf_gates]] {
+    set count [expr {[dict exists $behind $key] ? [dict get $behind $key] : 0}]
+    lappend lines [format "leaf      %-20s %4d enable gates, %5d registers behind them" $key [dict get $leaf_gates $key] $count]
+  }
+  dict set figures leaf_gates [tcl::mathop::+ 0 {*}[dict values $leaf_gates]]
+  dict set figures behind_leaf_gates [tcl::mathop::+ 0 {*}[dict values $behind]]
 
   foreach pattern [list $clocks(entry_gate) $clocks(corr_gate)] {
     set gate [find_inst $platform(clock_gate) $pattern]

@@ -166,7 +166,22 @@ foreach {name patterns} $units {
       }
     }
   }
-  dict set cones $name [add_input_cones $registers]
+  # with the gates that synthesis made of the registers' enables
+  set gates [dict create]
+  foreach inst $registers {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$clock_pin getNet] getITerms] {
+      set gate [$driver getInst]
+      if {[$driver isOutputSignal] && [[$gate getMaster] getName] eq $platform(clock_gate)
+        && ![string match $trunk(gate) [plain_name $gate]]} {
+        dict set gates [$gate getName] $gate
+      }
+    }
+  }
+  dict set cones $name [concat [add_input_cones $registers] [dict values $gates]]
   foreach inst [dict get $cones $name] {
     dict lappend owners [$inst getName] $name
   }
@@ -178,9 +193,10 @@ proc group_area {name} {
   set area 0.0
   foreach inst [dict get $cones $name] {
     set master [$inst getMaster]
-    # the clock gates keep the sites that the trunk plan gives them
+    # the regional clock gates keep the sites that the trunk plan gives
+    # them; the gates that synthesis made of enables join their registers
     if {[llength [lsort -unique [dict get $owners [$inst getName]]]] > 1 || [$master isBlock]
-      || [$master getName] eq $platform(clock_gate)} {
+      || ([$master getName] eq $platform(clock_gate) && [string match $::trunk(gate) [plain_name $inst]])} {
       continue
     }
     lappend cells $inst

@@ -295,7 +295,9 @@ proc tree_registers {net} {
       if {[$master isBlock]} {
         continue
       }
-      if {[$master isSequential]} {
+      # through the gates that synthesis made of register enables, on to
+      # the registers behind them
+      if {[$master isSequential] && [$master getName] ne $::platform(clock_gate)} {
         lappend registers $iterm
         continue
       }
