@@ -278,7 +278,7 @@ clock-report: $(REPORT_TOP_VIEWS) $(REPORT_LANE_VIEWS) $(REPORT_PLAN) scripts/cl
 	    REPORT_LANE_NETLIST=$(word 1,$(REPORT_LANE_VIEWS)) REPORT_LANE_SPEF=$(word 2,$(REPORT_LANE_VIEWS)) \
 	    REPORT_ESTIMATE="$(if $(REPORT_ESTIMATED),placement estimates in $(notdir $(REPORT_ESTIMATED)))" \
 	    REPORT_PLAN=$(REPORT_PLAN) REPORT_SDC_DIR=$(REPORT_SDC_DIR) \
-	    REPORT_COMPANION=$(REPORT_COMPANION) REPORT_LAYOUT_KEY=$$(cat $(REPORT_TOP_VIEWS) $(REPORT_LANE_VIEWS) | sha256sum | head -c 12) \
+	    REPORT_COMPANION=$(REPORT_COMPANION) REPORT_LAYOUT_KEY=$$(cat $(REPORT_TOP_VIEWS) $(REPORT_LANE_VIEWS) | sed '/^\*DATE /d' | sha256sum | head -c 12) \
 	    REPORT_OUTPUT=$(REPORT_OUT)/$$mode.rpt \
 	    taskset -c $(TOP_CPUS) $(PNR_TOOL) -exit scripts/clock_report.tcl > $(REPORT_OUT)/$$mode.log 2>&1 || status=1; \
 	  grep "^clock report:" $(REPORT_OUT)/$$mode.log || { echo "clock report: $$mode mode did not run"; status=1; }; \

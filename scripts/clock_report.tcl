@@ -227,7 +227,7 @@ if {$mode eq "func"} {
       (\`\`[flow_env REPORT_TOP_NETLIST]\`\` and \`\`[flow_env REPORT_TOP_SPEF]\`\`) with the\
       lane's netlist \`\`[flow_env REPORT_LANE_NETLIST]\`\` and parasitics\
       \`\`[flow_env REPORT_LANE_SPEF]\`\` below each lane instance. The content key of these four\
-      files is [flow_env REPORT_LAYOUT_KEY]. Arrivals are\
+      files, without the date lines of the parasitics, is [flow_env REPORT_LAYOUT_KEY]. Arrivals are\
       timed in func mode at the slow corner without OCV, as the clk_core trunk plan times them.\
       The planned figures come from the plan that the same top's floorplan wrote\
       (\`\`[flow_env REPORT_PLAN]\`\`)."]
@@ -281,6 +281,35 @@ foreach pin $sram_pins {
     judge 0 "SRAM clock pin [get_full_name $pin] reaches no clock"
   }
 }
+
+# the gates that synthesis made of register enables, by level, and the
+# registers behind them; a regional gate's cell is named u_cell
+say ""
+say [format "%-8s %12s %17s" level "enable gates" "registers behind"]
+set enable_gates [dict create]
+set behind_gates [dict create]
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  if {[string match *u_cell [get_full_name $gate]]} {
+    continue
+  }
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  set level [level_of [get_full_name $output]]
+  dict incr enable_gates $level
+  set registers 0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    judge 0 "enable gate [get_full_name $gate] clocks no register"
+  }
+  dict incr behind_gates $level $registers
+}
+foreach level [lsort -dictionary [dict keys $enable_gates]] {
+  say [format "%-8s %12d %17d" $level [dict get $enable_gates $level] [dict get $behind_gates $level]]
+}
+say [format "%-8s %12d %17d" all [tcl::mathop::+ 0 {*}[dict values $enable_gates]] [tcl::mathop::+ 0 {*}[dict values $behind_gates]]]
 
 say ""
 say [format "%-9s %-8s %9s %11s %11s %11s %9s" clock level registers "first (ns)" "mean (ns)" "last (ns)" "skew (ns)"]
