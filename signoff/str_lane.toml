@@ -127,3 +127,9 @@ reason = "the lane's number is a constant that the top ties, and no lane unit ne
 # the first run, the model's self-test, toggles no clock
 [power]
 workload = "test=lock,seed=1"
+
+# power of release 1.1: at least 20% below release 1.0 (54.03 mW), under the
+# same workload as release 1.0
+[[goal]]
+figure = "power_mw"
+max = 43.0

@@ -108,3 +108,9 @@ scheme = "other"
 from = ["rst_core_n", "rst_smp_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives the clears and holds them inactive while shifting"
+
+# power of release 1.1: at least 20% below release 1.0 (243.81 mW), under the
+# same workload as release 1.0
+[[goal]]
+figure = "power_mw"
+max = 195.0
