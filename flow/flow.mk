@@ -225,7 +225,7 @@ $(LANE_EXTRACTED_FILES) &: $(LANE_OUT)/final.def $(LANE_OUT)/final.gds
 
 # hold ECO on the routed top, timed flat with the lanes
 $(TOP_OUT)/eco.key: $(TOP_OUT)/route.key $(LANE_EXTRACTED_FILES) FORCE
-	$(call stage_key,str_top,eco,$(TOP_TREE) $(FLOW_ROOT)/lib/extraction.tcl $(FLOW_ROOT)/str_top/eco_extract.tcl scripts/flat_timing.tcl $(LANE_EXTRACTED_FILES),$<)
+	$(call stage_key,str_top,eco,$(TOP_TREE) tools/eco_hooks.tcl $(FLOW_ROOT)/lib/extraction.tcl $(FLOW_ROOT)/str_top/eco_extract.tcl scripts/flat_timing.tcl $(LANE_EXTRACTED_FILES),$<)
 $(TOP_OUT)/final.odb: PNR_RUN = taskset -c $(TOP_CPUS) $(PNR_TOOL)
 $(TOP_OUT)/final.odb: export ECO_LANE_NETLIST = $(abspath $(word 1,$(LANE_EXTRACTED_FILES)))
 $(TOP_OUT)/final.odb: export ECO_LANE_SPEF = $(abspath $(word 2,$(LANE_EXTRACTED_FILES)))

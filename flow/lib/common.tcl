@@ -240,3 +240,23 @@ proc add_input_cones {insts} {
   }
   return [dict values $found]
 }
+
+# Put a buffer of the given cell on the output of every clock gate that
+# synthesis made of an enable, beside the gate. The regional gates, named by
+# the RTL's wrapper (u_cell) or by the pattern given, are left as they are.
+proc enable_gate_buffers {cell {regional ""}} {
+  global platform
+  set count 0
+  foreach gate [insts_of_master $platform(clock_gate)] {
+    set name [plain_name $gate]
+    if {[string match *u_cell $name] || ($regional ne "" && [string match $regional $name])} {
+      continue
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    lassign [$gate getLocation] x y
+    insert_buffer -net [$net getName] -buffer_cell $cell -location [list [microns $x] [microns $y]] \
+      -buffer_name enable_gate_buf_$count -net_name enable_gate_clk_$count
+    incr count
+  }
+  return $count
+}

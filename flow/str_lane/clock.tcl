@@ -18,6 +18,13 @@ insert_buffer -net $clocks(gated) -buffer_cell $tree(entry_buffer) \
   -location [list [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [microns $gate_y]] \
   -buffer_name clock_entry_buf -net_name clock_entry
 
+# A gate that synthesis made of an enable cannot drive its registers' clock
+# pins within the slew limit alone: give each a buffer beside it before the
+# trees are built, so that the tree builder counts the buffer's delay with
+# the gate's when it balances the gate's clock pin against the registers.
+set enable_gates [enable_gate_buffers $tree(gate_buffer)]
+puts "clock: $enable_gates enable gates each drive their registers through a $tree(gate_buffer)"
+
 # Build the trees below the two gates and on clk_smp. The nets from the pin to
 # the gates are left out, so that both gates stay at the arrival that the
 # top's trunk plan gives the lane's pin.

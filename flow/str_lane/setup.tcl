@@ -13,6 +13,10 @@ set floorplan(core_margin) {3.78 3.78 2.88 2.88}
 set floorplan(halo)        12.0
 set floorplan(top_cells)   11000
 set floorplan(top_srams)   {RM_IHPSG13_2P_256x32_c2_bm_bist 8}
+# The outline of release 1.0 stays frozen, in um: the enable gates of
+# release 1.1 took a quarter of the cells out, from which the derivation
+# above would give a smaller lane and top.
+set floorplan(outline)     {994.56 2014.74}
 set floorplan(delay_line)  {RM_IHPSG13_1P_256x48_* MX south-west}
 set floorplan(tap_store)   {RM_IHPSG13_1P_256x64_* R270 north-east}
 
@@ -58,6 +62,8 @@ set scan(enable_fanout) 8
 set tree(buffers)          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree(root_buffer)      sg13g2_buf_16
 set tree(entry_buffer)     sg13g2_buf_4
+# the buffer behind each gate that synthesis made of an enable
+set tree(gate_buffer)      sg13g2_buf_4
 set tree(cluster_size)     8
 set tree(cluster_diameter) 60
 set tree(buffer_distance)  600

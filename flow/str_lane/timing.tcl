@@ -89,6 +89,28 @@ proc clock_gate_above {iterm} {
   return ""
 }
 
+# The first clock gate above a clock pin, through buffers and inverters
+proc first_gate_above {iterm} {
+  global platform
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $platform(clock_gate)} {
+      return $inst
+    }
+    set inputs [input_pins $inst]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
 # Registers below one clock gate, with the mean, earliest and latest late
 # arrival at their clock pins
 proc gate_tree_latency {gate} {
@@ -171,9 +193,8 @@ proc report_clock_tree {tag} {
     if {![$master isSequential] || [$master isBlock]} {
       continue
     }
-    set driver [net_driver [[$inst findITerm CLK] getNet]]
-    if {$driver ne "" && [[[$driver getInst] getMaster] getName] eq $platform(clock_gate)
-      && ![is_regional_gate [$driver getInst]]} {
+    set first [first_gate_above [$inst findITerm CLK]]
+    if {$first ne "" && ![is_regional_gate $first]} {
       set above [clock_gate_above [$inst findITerm CLK]]
       set key [expr {$above eq "" ? [clock_root [$inst findITerm CLK]] : [plain_name $above]}]
       dict incr behind $key

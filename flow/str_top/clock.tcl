@@ -42,6 +42,12 @@ foreach group [$block getGroups] {
 
 # build plain balanced trees: the branches are balanced against the lanes
 # below, so no tree may wait for another or spend skew on paths
+# A gate that synthesis made of an enable cannot drive its registers' clock
+# pins within the slew limit alone: give each a buffer beside it before the
+# trees are built, so that the tree builder counts the buffer's delay with
+# the gate's when it balances the gate's clock pin against the registers.
+set enable_gates [enable_gate_buffers $tree(gate_buffer) $trunk(gate)]
+puts "tree: $enable_gates enable gates each drive their registers through a $tree(gate_buffer)"
 hook_clock_trees [lmap {name net} $roots {$net getName}] $tree(buffers) $tree(sink_cluster) $tree(max_skew)
 
 # legalize the tree before it is measured

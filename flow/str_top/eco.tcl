@@ -4,6 +4,7 @@ source [file join $::env(FLOW_ROOT) lib common.tcl]
 source [file join $::env(FLOW_ROOT) str_top setup.tcl]
 source [file join $::env(FLOW_ROOT) str_top corners.tcl]
 source [file join [file dirname $::env(FLOW_ROOT)] tools layout_hooks.tcl]
+source [file join [file dirname $::env(FLOW_ROOT)] tools eco_hooks.tcl]
 set_thread_count $design(threads)
 set ::clock_tree_built 1
 load_stage_corners 5_route
@@ -99,7 +100,7 @@ report_timing_summary eco_budgets
 # repair hold on the extracted wires, with the rows free of fillers
 set cells_before [llength [$block getInsts]]
 remove_fillers
-hook_repair_routed $route(routed_setup_margin) $eco(hold_margin) $rc_rules
+hook_repair_routed_late $route(routed_setup_margin) $eco(hold_margin) $rc_rules $eco(late_capacitance)
 filler_placement $route(fill_cells)
 global_connect
 check_placement

@@ -52,6 +52,8 @@ set tree(balance_tolerance) 0.02
 set tree(max_delay_cells)   40
 set tree(smp_lane_pin)      clk_smp
 set tree(hold_margin)       0.05
+# the buffer behind each gate that synthesis made of an enable
+set tree(gate_buffer)       sg13g2_buf_4
 
 # power grid
 set grid(rail_width)     0.44
@@ -102,3 +104,8 @@ set eco(hold_outputs) {
 }
 set eco(corner)            fast
 set eco(hold_margin)       0.05
+# The repair's wire capacitance near the setup target is raised by the share
+# by which the corner parasitics of extraction.tcl scale the slow corner
+# (1.12 of nominal): a long broadcast net with slews near 1 ns passed the
+# repair at +0.51 ns and missed sign-off's setup by 2 ps.
+set eco(late_capacitance)  0.12
