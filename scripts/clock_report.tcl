@@ -295,10 +295,18 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
   set output [get_pins -of_objects $gate -filter "direction == output"]
   set level [level_of [get_full_name $output]]
   dict incr enable_gates $level
+  # through the buffer that the layout puts behind the gate, and the tree
   set registers 0
-  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-    if {[get_property $pin is_register_clock]} {
-      incr registers
+  set nets [list [get_nets -of_objects $output]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} {
+        incr registers
+      } elseif {[regexp {^sg13g2_(buf|inv)_} [get_property [$pin instance] ref_name]]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects [$pin instance] -filter "direction == output"]]
+      }
     }
   }
   if {$registers == 0} {

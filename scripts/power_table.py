@@ -257,8 +257,9 @@ def main():
     print(title)
     print("=" * len(title))
     print()
-    print(f"From {os.path.join(args.run, 'power', 'instances.tsv')}: {len(power)} instances, "
-          f"{mw(total)} mW in all.")
+    print(f"Written by ``scripts/power_table.py`` from the sign-off run's "
+          f"``power/instances.tsv``, ``layout/final.v`` and ``layout/final.def`` in "
+          f"``{args.run}``: {len(power)} instances, {mw(total)} mW in all.")
     print()
     print(".. list-table:: By kind (mW)")
     print("   :header-rows: 1")
