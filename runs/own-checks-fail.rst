@@ -53,6 +53,18 @@ Bad inputs
        (+15.6%)``, five more gates alike, ``clock report: FAIL  trunk spread
        0.428 ns, at most 0.25 ns`` and ``clock report: 7 misses in func mode``
      - FAIL as expected (make exit 2)
+   * - clock report, enable gates (release 1.1)
+     - copy of the routed top's ``final.v`` of the ``p2`` layout (commit
+       675dc1c) with the clock output of the enable gate ``clockgate$_1``
+       moved to a new net that nothing reads, so that its buffer and six
+       registers lose their clock
+     - the func-mode line of the ``make -n clock-report`` recipe, with
+       ``REPORT_TOP_NETLIST`` at the copy and ``REPORT_OUTPUT`` and
+       ``REPORT_COMPANION`` under ``build/h-fail/clock_report/``
+     - ``clock report: FAIL  enable gate clockgate$_1 clocks no register``,
+       the top's row ``top 280 1535`` (1,541 registers behind the gates on
+       the good netlist) and ``clock report: 1 misses in func mode``
+     - FAIL as expected (exit 1)
    * - flat timing
      - copy of the top's slow sign-off SPEF without the first 50 net sections
        (``afe0_data[0]`` to ``afe3_data[8]``)
