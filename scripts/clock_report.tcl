@@ -292,12 +292,12 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
   if {[string match *u_cell [get_full_name $gate]]} {
     continue
   }
-  set output [get_pins -of_objects $gate -filter "direction == output"]
-  set level [level_of [get_full_name $output]]
+  set gate_output [get_pins -of_objects $gate -filter "direction == output"]
+  set level [level_of [get_full_name $gate_output]]
   dict incr enable_gates $level
   # through the buffer that the layout puts behind the gate, and the tree
   set registers 0
-  set nets [list [get_nets -of_objects $output]]
+  set nets [list [get_nets -of_objects $gate_output]]
   while {[llength $nets] > 0} {
     set net [lindex $nets end]
     set nets [lrange $nets 0 end-1]
