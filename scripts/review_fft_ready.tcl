@@ -73,17 +73,61 @@ while {[llength $pending] > 0} {
 set cone_ends [lsort -unique $cone_ends]
 puts "review fft_smp_ready: the cone passes $gates gates and ends at [llength $cone_ends] pins"
 
-# Accept only the data pins of the output and skid registers and of their
-# valid flags
+# Registers clocked by a gate that synthesis made of an enable, through the
+# buffer behind it
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend registers [plain_name $inst]
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# Accept only the load enables of the output and skid registers and of their
+# valid flags: their data pins, or the enable of a gate that clocks only them
 set strays {}
-set groups [dict create]
+set loaded [dict create]
 foreach end $cone_ends {
   lassign $end name pin
-  if {$name eq "port" || $pin ne "D" || ![regexp $allowed $name match group]} {
+  set inst [expr {$name eq "port" ? "NULL" : [$block findInst $name]}]
+  if {$inst ne "NULL" && $pin eq "GATE" && [[$inst getMaster] getName] eq $platform(clock_gate)} {
+    set registers [gated_registers $inst]
+    if {[llength $registers] == 0} {
+      lappend strays "$name/$pin (clocks no register)"
+    }
+    foreach register $registers {
+      if {[regexp $allowed $register match group]} {
+        dict set loaded $register $group
+      } else {
+        lappend strays "$name/$pin (clocks $register)"
+      }
+    }
+  } elseif {$name eq "port" || $pin ne "D" || ![regexp $allowed $name match group]} {
     lappend strays "$name/$pin"
   } else {
-    dict incr groups $group
+    dict set loaded $name $group
   }
+}
+set groups [dict create]
+foreach group [dict values $loaded] {
+  dict incr groups $group
 }
 
 # time setup and hold from the port, and list the ends that timing reaches
