@@ -80,8 +80,14 @@ What rests on estimates
 
 * The SRAMs' timing is the kit's Liberty of each corner, and their layout an
   abstract: DRC and LVS treat the macros as black boxes.
-* Power is sign-off's estimate from the bench's activity at the typical
-  corner, and the static drop rests on it.
+* Power is sign-off's estimate at the typical corner from the activity of
+  one bench run on the final netlist, and the static drop rests on it. The
+  lane's figure comes from the lane bench's run ``test=lock,seed=1``
+  (acquisition on weak sync symbols, restarts, then windows and tones
+  streamed at the signed-off periods). The top's figure counts each of the
+  four lanes at that lane figure and its own logic and SRAMs at the top
+  bench's run ``test=workload,seed=1``, four lanes sustained at 125 MS/s.
+  Another workload gives another figure.
 * The lane's Liberty views are models of one layout; flat timing with the
   lanes' netlists and SPEF is the reference (``make flat-timing``).
 * Port budgets count from the mean clock arrival over the registers that a

@@ -329,6 +329,39 @@ and captured by a gate clocked at about 2.5 ns, one period later:
 No register is clocked ahead of a gate, since its latency of about 2.5 ns
 would break the skew target of 0.6 ns over all registers.
 
+Enable gates
+~~~~~~~~~~~~
+
+Synthesis turns the enables of registers into clock gates of the same cell,
+``sg13g2_slgcp_1`` (``tools/synth.tcl``); the RTL is unchanged. Each gate
+takes one enable and at most eight registers, the library's fanout limit.
+The gate has one drive strength, too weak for eight clock pins within the
+clock slew limit of 150 ps, so the layout puts one ``sg13g2_buf_4`` beside
+each gate before the trees are built, and the gate and its buffer stand in
+the place of a leaf buffer of the tree. Where they sit:
+
+* in the lane, 569 gates with 3,308 registers below the entry gate and 404
+  gates with 2,343 registers below the correlator gate; clk_smp has none,
+  since synthesis gated none of its enables;
+* in the top, 280 gates with 1,541 registers on the branches of the top's own
+  logic and below the reorder gates.
+
+Counts are from the synthesis of the release 1.1 netlists; the clock report
+(``make clock-report``) and the lane's clock-tree report count them in the
+layout. The layout's scan step joins each gate's test enable, which synthesis
+ties low, to ``scan_en``, so that the registers behind it shift in the shift
+mode. The tree builder takes each gate's clock pin as a sink and balances it,
+with the delay of the gate and its buffer, against the registers on the same
+branch; the trunk and the twelve regional gates are as planned.
+
+An enable gate's enable is launched by a register at the leaf latency and
+captured by the gate's latch at the gate's own clock arrival, one gate delay
+(about 0.25 ns) before its registers' edge, one period later. That leaves
+about 6.5 ns of the 7.5 ns period for the enable's logic and wire, against
+3.8 ns for a regional gate. The enable is timed by the gate's clock-gating
+setup and hold checks with propagated clocks, in both modes and at every
+corner, with the same uncertainty and OCV as every path and with no exception.
+
 Targets
 ~~~~~~~
 
@@ -586,6 +619,14 @@ top region high, with the channels and the core margins. Solving ``W = 4 w + 5 x
 region gives lanes of 994.56 x 2,014.74 um, a top region of 4,038.56 x
 474.08 um and a die of 4,078.56 x 2,551.50 um (aspect 1.598, 10.41 mm2).
 The lane's core is then 51.9% used after scan, and the top region 52.3%.
+
+In release 1.1 synthesis turns the registers' enables into clock gates (see
+Clocks, Enable gates), which takes the multiplexers out: 36,651 lane cells of
+676,029 um2 and 7,061 top cells of 213,185 um2 with scan. The same
+derivation then gives lanes of 962.40 x 1,924.02 um (1,851,677 um2) with the
+core 52.0% used after scan, and a die of 3,949.92 x 2,472.12 um, within the
+die-area goals of release 1.0. The partitions still start at 52%, so the
+outline shrinks with the cells and is not held at release 1.0's.
 
 Power
 -----
