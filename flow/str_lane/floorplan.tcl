@@ -68,14 +68,7 @@ set core_width [snap [expr {$width - $margin_left - $margin_right}] $platform(si
 set core_height [snap [expr {$core_area / $core_width}] $platform(row_height)]
 set die_width [expr {$core_width + $margin_left + $margin_right}]
 set die_height [expr {$core_height + $margin_bottom + $margin_top}]
-set derived_outline [list $die_width $die_height]
 
-# a frozen outline stands in place of the derived one
-if {[llength $floorplan(outline)] == 2} {
-  lassign $floorplan(outline) die_width die_height
-  set core_width [expr {$die_width - $margin_left - $margin_right}]
-  set core_height [expr {$die_height - $margin_bottom - $margin_top}]
-}
 lassign [die_from_lane $die_width $die_height $top_area $channel] chip_width chip_height top_height
 
 set derivation [list \
@@ -85,8 +78,7 @@ set derivation [list \
   "core at [format %.0f%% [expr {100 * $floorplan(utilization)}]] utilization               [format %10.0f $core_area] um2" \
   "top region           $top_source, [format %.0f $top_cell_area] um2, and $bank_count banks at [format %.0f%% [expr {100 * $floorplan(utilization)}]]: [format %.0f $top_area] um2" \
   "die [format %.2f $floorplan(aspect)]:1 with $channel um channels gives a lane width of [format %.1f $width] um" \
-  "derived outline           [format %.2f [lindex $derived_outline 0]] x [format %.2f [lindex $derived_outline 1]] um" \
-  "lane outline              [format %.2f $die_width] x [format %.2f $die_height] um  ([format %.0f [expr {$die_width * $die_height}]] um2)[expr {[llength $floorplan(outline)] == 2 ? ", frozen" : ""}]" \
+  "lane outline              [format %.2f $die_width] x [format %.2f $die_height] um  ([format %.0f [expr {$die_width * $die_height}]] um2)" \
   "core                      [format %.2f $core_width] x [format %.2f $core_height] um, [format %.1f%% [expr {100 * ($cell_area + $scan_growth + $sram_area) / ($core_width * $core_height)}]] utilized after scan" \
   "die estimate              [format %.0f $chip_width] x [format %.0f $chip_height] um, top region [format %.0f $top_height] um high" \
 ]

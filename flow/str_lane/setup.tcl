@@ -13,10 +13,6 @@ set floorplan(core_margin) {3.78 3.78 2.88 2.88}
 set floorplan(halo)        12.0
 set floorplan(top_cells)   11000
 set floorplan(top_srams)   {RM_IHPSG13_2P_256x32_c2_bm_bist 8}
-# The outline of release 1.0 stays frozen, in um: the enable gates of
-# release 1.1 took a quarter of the cells out, from which the derivation
-# above would give a smaller lane and top.
-set floorplan(outline)     {994.56 2014.74}
 set floorplan(delay_line)  {RM_IHPSG13_1P_256x48_* MX south-west}
 set floorplan(tap_store)   {RM_IHPSG13_1P_256x64_* R270 north-east}
 
