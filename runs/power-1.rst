@@ -29,9 +29,10 @@ Runs
      - the lane and the top synthesized with clock gating on, in folders
        outside ``build/``, 21:35 to 22:20 (below, Tried and failed)
    * - ``p1``
-     - the first layouts with enable gates: the lane on commit 5a03cd1 and
-       its power alone (32.98 mW, ``p1-lane``), the top's slack on the first
-       top (``p1-top-slack``)
+     - the first layouts with enable gates: the lane on commit 5a03cd1, its
+       power alone (32.98 mW, ``p1-lane``) and then its whole sign-off with
+       ``--record`` (FAIL on clocks, 28 checks passed), and the top's slack on
+       the first top (``p1-top-slack``)
    * - ``p2``
      - the layouts after the fixes of commit 675dc1c, on release 1.0's
        outline: lane clocks (``p2-lane-clocks``), top slack, electrical and

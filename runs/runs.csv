@@ -47,3 +47,11 @@ release-1.0,str_lane,frozen RTL LAGS 24 (48297 cells),sign-off PASS (30 checks) 
 release-1.0,str_top,frozen RTL (9803 cells),sign-off PASS (31 checks) under --release from a clean clone of 304c612,0.490,0.000,0.094 (flat +0.023),0 router violations,0 (density and extra rules not run),4078.56 x 2551.50,310966 um2 cells (top region 56.5%),release-1.0.rst
 mutants-2-lane,str_lane,frozen RTL LAGS 24 (48297 cells),bench and mutants on the bench after the release: 27 of 30 / 17 of 20,,,,not routed here,not run,994.56 x 2014.74,not read,mutants-bounds.rst
 mutants-2-top,str_top,frozen RTL (9803 cells),bench and mutants on the bench after the release: 28 of 30 / 19 of 20,,,,not routed here,not run,4078.56 x 2551.50,not read,mutants-bounds.rst
+power-0,str_lane,frozen RTL LAGS 24 (48297 cells),power of the release 1.0 layouts rebuilt from faf58b3: 54.03 mW,,,,not routed here,not run,994.56 x 2014.74,932857 um2 cells,power-1.rst
+power-0,str_top,frozen RTL (9803 cells),power of the release 1.0 layouts: own cells 27.68 mW (243.81 with four lanes),,,,not routed here,not run,4078.56 x 2551.50,310966 um2 cells,power-1.rst
+p1,str_lane,enable gates (36651 cells),sign-off FAIL with --record (28 passed; clocks: gate slew 360 ps); 32.98 mW,0.613,0.000,0.067,0 router violations,0 (density not checked),962.40 x 1924.02,55.2% of the core,power-1.rst
+p1,str_top,enable gates (7061 cells),routed; sign-off setup -0.002 ns at cfg_wdata[27],-0.002,-0.002,0.083,0 router violations,not run,3949.92 x 2472.12,not read,power-1.rst
+p2,str_lane,enable gates (36651 cells),sign-off PASS (29 checks) with --record on release 1.0's outline; 32.99 mW,0.774,0.000,0.042,0 router violations,0 (density not checked),994.56 x 2014.74,48.0% at the start (utilization check failed),power-1.rst
+p2,str_top,enable gates (7061 cells),sign-off PASS (30 checks) with --record on release 1.0's outline; 153.46 mW,0.620,0.000,0.109,0 router violations,0 (density not checked),4078.56 x 2551.50,51.4% at the start (utilization check failed),power-1.rst
+record-2,str_lane,enable gates (36651 cells),sign-off PASS (29 checks) with --record; 32.96 mW,0.626,0.000,0.059,0 router violations,0 (density not checked),962.40 x 1924.02,52.0% at the start / 56.5% routed,power-1.rst
+record-2,str_top,enable gates (7061 cells),sign-off PASS (30 checks) with --record; 153.00 mW,0.558,0.000,0.080 (flat +0.041),0 router violations,0 (density not checked),3949.92 x 2472.12,51.8% at the start / 56.2% routed,power-1.rst
