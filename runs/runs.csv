@@ -55,3 +55,5 @@ p2,str_lane,enable gates (36651 cells),sign-off PASS (29 checks) with --record o
 p2,str_top,enable gates (7061 cells),sign-off PASS (30 checks) with --record on release 1.0's outline; 153.46 mW,0.620,0.000,0.109,0 router violations,0 (density not checked),4078.56 x 2551.50,51.4% at the start (utilization check failed),power-1.rst
 record-2,str_lane,enable gates (36651 cells),sign-off PASS (29 checks) with --record; 32.96 mW,0.626,0.000,0.059,0 router violations,0 (density not checked),962.40 x 1924.02,52.0% at the start / 56.5% routed,power-1.rst
 record-2,str_top,enable gates (7061 cells),sign-off PASS (30 checks) with --record; 153.00 mW,0.558,0.000,0.080 (flat +0.041),0 router violations,0 (density not checked),3949.92 x 2472.12,51.8% at the start / 56.2% routed,power-1.rst
+release-1.1,str_lane,enable gates (36651 cells),sign-off PASS (30 checks) under --release from a clean clone of 9ef2e5b; 32.96 mW,0.626,0.000,0.059,0 router violations,0 (density and extra rules not run),962.40 x 1924.02,52.0% at the start / 56.5% routed,release-1.1.rst
+release-1.1,str_top,enable gates (7061 cells),sign-off PASS (31 checks) under --release from a clean clone of 9ef2e5b; 153.00 mW,0.558,0.000,0.080 (flat +0.041),0 router violations,0 (density and extra rules not run),3949.92 x 2472.12,51.8% at the start / 56.2% routed,release-1.1.rst
