@@ -355,12 +355,13 @@ with the delay of the gate and its buffer, against the registers on the same
 branch; the trunk and the twelve regional gates are as planned.
 
 An enable gate's enable is launched by a register at the leaf latency and
-captured by the gate's latch at the gate's own clock arrival, one gate delay
-(about 0.25 ns) before its registers' edge, one period later. That leaves
-about 6.5 ns of the 7.5 ns period for the enable's logic and wire, against
-3.8 ns for a regional gate. The enable is timed by the gate's clock-gating
-setup and hold checks with propagated clocks, in both modes and at every
-corner, with the same uncertainty and OCV as every path and with no exception.
+captured by the gate's latch at the gate's own clock arrival, one period
+later. The gate sits at the leaf level, so its arrival is that of its
+registers less the delay of the gate and its buffer, and the enable has most
+of the 7.5 ns period for its logic and wire, against 3.8 ns for a regional
+gate. The enable is timed by the gate's clock-gating setup and hold checks
+with propagated clocks, in both modes and at every corner, with the same
+uncertainty and OCV as every path and with no exception.
 
 Targets
 ~~~~~~~
