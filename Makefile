@@ -52,6 +52,9 @@ FORCE:
 # Layout flow: placement, clock tree, routing and views of each level
 -include flow/flow.mk
 
+# Functional ECOs on the routed databases of a frozen release
+include eco/eco1.mk
+
 # The layout of each level starts from its synthesized netlist. The lane's
 # outline also counts the top's cells, so the top is synthesized first.
 build/pnr/str_lane/floorplan.key: $(LANE_NETLIST) $(TOP_NETLIST)

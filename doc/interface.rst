@@ -720,8 +720,8 @@ Top registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x5354_0100
-     - block identifier
+     - 0x5354_0101
+     - block identifier; bits 7:0 count functional revisions
    * - 0x01
      - ``LANE_EN``
      - RW
@@ -737,6 +737,9 @@ Top registers
      - RO
      - 0
      - bits 8L+7:8L: windows of lane L whose tones were dropped, modulo 256
+
+Releases 1.0 and 1.1 read ``ID`` as 0x5354_0100. Release 1.2 added the lane's
+``PEAK`` register and reads 0x5354_0101.
 
 Clearing a ``LANE_EN`` bit stops the lane gracefully: the arbiter makes no new
 grant to the lane after its current window; tones of the lane's windows that
@@ -815,6 +818,29 @@ Lane registers
      - RO
      - 0
      - bits 7:0: start epoch
+   * - 0x08
+     - ``PEAK``
+     - RO
+     - 0
+     - bits 17:0: ``peak`` of the last symbol searched
+
+Addresses 0x09 and above are unknown and answered with error 0x01, as is a
+write to a read-only register.
+
+``PEAK`` is loaded with ``peak`` each time the lane's search of a symbol ends:
+every symbol while acquiring, and each sync symbol while locked, weak ones
+included. A search that was running when timing stopped or restarted also
+loads its peak when it ends. ``PEAK`` keeps its value over a loss of timing and
+a new ``CTRL.run``, and is cleared only with the lane's clk_core logic, by
+``rst_core_n`` or a cleared ``LANE_EN`` bit. Releases 1.0 and 1.1 have no
+``PEAK`` and answer an access to 0x08 with error 0x01.
+
+The load and the lane's status word are in a fixed relation at a lock. The
+load cycle is the cycle at whose end ``PEAK`` takes the new value. For the lock
+symbol, the status word shows the locked state and ``cfg_event`` is high two
+cycles after the load cycle. To use the peak as a
+threshold, read ``PEAK`` once lock is reported and set ``LOCK.threshold`` to a
+fraction of it.
 
 Status word
 ^^^^^^^^^^^
@@ -862,6 +888,9 @@ Requests that meet
    * - ``cfg_`` bus
      - one packet at a time
      - serialized by the top; at most one access outstanding.
+   * - ``PEAK``
+     - load at the end of a search, host read
+     - a read whose ``cfg_req`` comes before the load cycle returns the previous peak, and one whose ``cfg_req`` comes in the load cycle or later returns the new peak. At a lock, a read with ``cfg_req`` three or more cycles before the lane's ``cfg_event`` for the lock therefore returns the previous peak, and one with ``cfg_req`` two cycles before it or later returns the lock symbol's peak.
    * - ``pkt_out``
      - responses, status packets
      - whole packets; the order of a status packet against a response is free.
