@@ -22,3 +22,8 @@ SIM_FOUR_STATE ?= $(SIM_TOOL) sim
 
 # Build a testbench as sign-off's bench check does: $(SIM_BENCH) OBJ_DIR TOP FILES
 SIM_BENCH = env SIM_TOOL=$(SIM_TOOL) SIM_THREADS=$(THREADS) tools/sim_bench.sh
+
+# Registers whose next state differs between two synthesized netlists, with
+# the inputs that show each: $(call eco_points,LEVEL,OLD,NEW,WORK_DIR,RTL_FILES)
+eco_points = mkdir -p $(4) && tclsh tools/eco_points.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5) > $(4).log 2>&1 \
+	|| { tail -5 $(4).log; exit 1; }; tail -1 $(4).log

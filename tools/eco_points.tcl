@@ -1,0 +1,93 @@
+# Registers that a patch changes
+
+# Take level, old and new synthesized netlists, work folder, threads and
+# the RTL that declares the lane's ports
+lassign $argv level old new work threads
+set old [file normalize $old]
+set new [file normalize $new]
+set rtl_files [lmap file [lrange $argv 5 end] {file normalize $file}]
+
+set kit [file join $env(PDK_ROOT) ihp-sg13g2 libs.ref]
+set libraries [list [file join $kit sg13g2_stdcell lib sg13g2_stdcell_slow_1p08V_125C.lib]]
+foreach sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+  lappend libraries [file join $kit sg13g2_sram lib ${sram}_slow_1p08V_125C.lib]
+}
+
+# Work in the real folder with the inputs one level below, as eqcheck wants
+file mkdir $work
+set work [exec realpath $work]
+file delete -force [file join $work in] [file join $work report.json] [file join $work points.json]
+file mkdir [file join $work in]
+cd $work
+file copy $old in/old.v
+file copy $new in/new.v
+puts "eco points: $level, $old against $new in $work"
+
+# Box the hardened lane at the top
+set inputs [list in/old.v in/new.v]
+if {$level eq "str_top"} {
+  set box_args [list --top $level --blackbox str_lane -o in/box.v]
+  foreach library $libraries {
+    lappend box_args --lib $library
+  }
+  exec gatesyn ref {*}$box_args {*}$rtl_files 2>@ stderr
+  set inputs [list "\['in/old.v', 'in/box.v.boxes'\]" "\['in/new.v', 'in/box.v.boxes'\]"]
+}
+
+# Compare register by register, with every clock gate taken as an enable
+set job [open job.yaml w]
+puts $job "input_paths:"
+foreach input $inputs {
+  if {[string index $input 0] eq "\["} {
+    puts $job "  - $input"
+  } else {
+    puts $job "  - '$input'"
+  }
+}
+puts $job "verilog_design1_top: '$level'"
+puts $job "verilog_design2_top: '$level'"
+puts $job "liberty_files: \[[join [lmap library $libraries {string cat ' $library '}] {, }]\]"
+puts $job "registers: paired"
+puts $job "clock: \['clk_core', 'clk_smp'\]"
+puts $job "control_rule: off"
+puts $job "constants: {scan_en: 0}"
+puts $job "logic_that_cancels: allow"
+puts $job "clock_gates: as_enables"
+puts $job "threads: $threads"
+puts $job "budget_wall_s: 1800"
+puts $job "report_json: 'report.json'"
+puts $job "log_file: 'eqcheck.log'"
+close $job
+
+# Exit 1 lists the points that differ; an open point or any other end fails
+catch {exec eqcheck --config job.yaml >@ stdout 2>@ stderr} message options
+set code [expr {[dict get $options -code] ? [lindex [dict get $options -errorcode] end] : 0}]
+if {$code ni {0 1} || ![file exists report.json]} {
+  puts "eco points: FAIL, no answer (exit $code)"
+  exit 1
+}
+package require json
+set channel [open report.json]
+set report [json::json2dict [read $channel]]
+close $channel
+set diagnosis [expr {[dict exists $report diagnosis] ? [dict get $report diagnosis] : {}}]
+if {$code == 1 && ([dict get $diagnosis undecided] != 0 || ![dict exists $diagnosis failing])} {
+  puts "eco points: FAIL, points left undecided"
+  exit 1
+}
+
+# Write each differing register with the inputs that show it
+set points {}
+if {$code == 1} {
+  foreach point [dict get $diagnosis failing] {
+    set leaves {}
+    dict for {name value} [dict get $point leaves] {
+      lappend leaves "\"$name\": $value"
+    }
+    lappend points "{\"point\": \"[dict get $point candidate]\", \"leaves\": {[join $leaves {, }]}}"
+  }
+}
+set channel [open points.json w]
+puts $channel "\[[join $points ",\n "]\]"
+close $channel
+puts "eco points: [llength $points] registers differ"
