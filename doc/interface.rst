@@ -822,25 +822,28 @@ Lane registers
      - ``PEAK``
      - RO
      - 0
-     - bits 17:0: ``peak`` of the last symbol searched
+     - bits 17:0: ``peak`` of the last search result that the lane took
 
 Addresses 0x09 and above are unknown and answered with error 0x01, as is a
 write to a read-only register.
 
-``PEAK`` is loaded with ``peak`` each time the lane's search of a symbol ends:
+``PEAK`` is loaded with ``peak`` each time the lane takes a search result:
 every symbol while acquiring, and each sync symbol while locked, weak ones
-included. A search that was running when timing stopped or restarted also
-loads its peak when it ends. ``PEAK`` keeps its value over a loss of timing and
-a new ``CTRL.run``, and is cleared only with the lane's clk_core logic, by
+included. A result that the lane does not take leaves ``PEAK`` as it is: that
+of the symbol after a lock symbol, whose correlation was already running when
+the lane locked (see Clocks), and that of a search that ends while timing is
+stopped or in the cycle of a loss of timing or of a write of 1 to
+``CTRL.run``. ``PEAK`` keeps its value over a loss of timing and a new
+``CTRL.run``, and is cleared only with the lane's clk_core logic, by
 ``rst_core_n`` or a cleared ``LANE_EN`` bit. Releases 1.0 and 1.1 have no
 ``PEAK`` and answer an access to 0x08 with error 0x01.
 
 The load and the lane's status word are in a fixed relation at a lock. The
 load cycle is the cycle at whose end ``PEAK`` takes the new value. For the lock
 symbol, the status word shows the locked state and ``cfg_event`` is high two
-cycles after the load cycle. To use the peak as a
-threshold, read ``PEAK`` once lock is reported and set ``LOCK.threshold`` to a
-fraction of it.
+cycles after the load cycle. To use the peak as a threshold, read ``PEAK``
+once lock is reported, at any time before the next sync symbol's result, and
+set ``LOCK.threshold`` to a fraction of it.
 
 Status word
 ^^^^^^^^^^^

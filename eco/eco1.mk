@@ -155,3 +155,29 @@ ECO1_TOP_HANDOFF := $(ECO1_TOP)/final.gds $(ECO1_TOP)/final.def $(ECO1_TOP)/fina
 .PHONY: eco1-top eco1-views
 eco1-top: $(ECO1_TOP)/final.odb
 eco1-views: $(ECO1_LANE_HANDOFF) $(ECO1_TOP_HANDOFF)
+
+# Equivalence of each ECO'd netlist with the patched RTL
+.PHONY: eco1-equiv eco1-equiv-lane eco1-equiv-top
+eco1-equiv: eco1-equiv-lane eco1-equiv-top
+eco1-equiv-lane: $(ECO1)/equiv/str_lane.pass
+eco1-equiv-top: $(ECO1)/equiv/str_top.pass
+
+$(ECO1)/equiv/str_lane.sha256: FORCE
+	$(call content_stamp,$(ECO1_LANE)/final.v $(ECO1_LANE_NETLIST) $(ECO1_LANE_RTL) tools/equiv.tcl,eco1 str_lane routed)
+$(ECO1)/equiv/str_lane.pass: $(ECO1)/equiv/str_lane.sha256
+	$(call prove_equal,str_lane,$(ECO1_LANE)/final.v,$(ECO1)/synth/str_lane/stages,$(ECO1)/equiv/str_lane,$(ECO1_LANE_RTL))
+	touch $@
+
+$(ECO1)/equiv/str_top.sha256: FORCE
+	$(call content_stamp,$(ECO1_TOP)/final.v $(ECO1_TOP_NETLIST) $(ECO1_TOP_RTL) tools/equiv.tcl,eco1 str_top routed)
+$(ECO1)/equiv/str_top.pass: $(ECO1)/equiv/str_top.sha256
+	$(call prove_equal,str_top,$(ECO1_TOP)/final.v,$(ECO1)/synth/str_top/stages,$(ECO1)/equiv/str_top,$(ECO1_TOP_RTL))
+	touch $@
+
+# Sign-off checks of the ECO configurations that CI runs at every landing
+.PHONY: check-eco1-lane check-eco1-top
+check-eco1-lane: $(ECO1_SRC)/applied
+	signoff run signoff/str_lane_eco1.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-str_lane_eco1
+
+check-eco1-top: $(ECO1_SRC)/applied
+	signoff run signoff/str_top_eco1.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-str_top_eco1

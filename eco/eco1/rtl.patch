@@ -1,3 +1,22 @@
+diff -ru a/rtl/lane_framer.sv b/rtl/lane_framer.sv
+--- a/rtl/lane_framer.sv
++++ b/rtl/lane_framer.sv
+@@ -46,6 +46,7 @@
+   output logic        loss_event,
+   output logic        overrun_event,
+   output logic        weak_event,
++  output logic        search_taken,
+   output logic        start_change,
+   output logic [7:0]  start_delta,
+   output logic        window_sent
+@@ -145,6 +146,7 @@
+   // search results for the previous symbol
+   assign peak_reached = (search_peak >= lock_threshold);
+   assign result_used = search_done & previous_eligible & running & ~run_start & ~loss & ~stop;
++  assign search_taken = result_used;
+ 
+   // window decision
+   assign decide = emit & (state == LOCKED) & (symbol_index != 8'd0) & (symbol_position == DECISION_POSITION);
 diff -ru a/rtl/lane_regs.sv b/rtl/lane_regs.sv
 --- a/rtl/lane_regs.sv
 +++ b/rtl/lane_regs.sv
@@ -47,8 +66,8 @@ diff -ru a/rtl/lane_regs.sv b/rtl/lane_regs.sv
      end
    end
  
-+  // Peak of the last search. A read decided in the cycle of a load returns
-+  // the previous peak.
++  // Peak of the last search result that the framer took. A read decided in
++  // the cycle of a load returns the previous peak.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      peak <= 18'd0;
@@ -75,11 +94,27 @@ diff -ru a/rtl/pkt_decoder.sv b/rtl/pkt_decoder.sv
 diff -ru a/rtl/str_lane.sv b/rtl/str_lane.sv
 --- a/rtl/str_lane.sv
 +++ b/rtl/str_lane.sv
-@@ -343,6 +343,8 @@
+@@ -183,6 +183,7 @@
+   logic        loss_event;
+   logic        overrun_event;
+   logic        weak_event;
++  logic        search_taken;
+   logic        start_change;
+   logic [7:0]  start_delta;
+   logic        window_sent;
+@@ -228,6 +229,7 @@
+     .loss_event        (loss_event),
+     .overrun_event     (overrun_event),
+     .weak_event        (weak_event),
++    .search_taken      (search_taken),
+     .start_change      (start_change),
+     .start_delta       (start_delta),
+     .window_sent       (window_sent)
+@@ -343,6 +345,8 @@
      .loss_event       (loss_event),
      .overrun_event    (overrun_event),
      .weak_event       (weak_event),
-+    .peak_load        (search_done),
++    .peak_load        (search_taken),
 +    .peak_value       (search_peak),
      .rotate_running   (rotate_running),
      .status_hold      (status_hold),

@@ -11,6 +11,8 @@ from collections import defaultdict
 PATTERN_BITS = 1 << 16
 MASK = (1 << PATTERN_BITS) - 1
 ECO_PREFIX = "eco1"
+FANOUT_LIMIT = 7
+BUFFER = "sg13g2_buf_2"
 
 
 # Liberty: pin directions and output functions
@@ -319,7 +321,7 @@ def main():
                     forced[key][1] |= bit
         print(f"eco cones: {len(proved)} changed registers and their counterexamples read from {arguments.points}")
     generator = random.Random(arguments.seed)
-    patterns = {}
+    patterns = {("port", "scan_en"): 0}
 
     def source_pattern(key):
         if key not in patterns:
@@ -406,17 +408,15 @@ def main():
     # cone stops at every net of the layout that carries the same function,
     # so that only the logic that differs is added.
 
-    # nets of the layout that carry a known function: those whose driver
-    # keeps its old name, and the outputs of registers and input ports
+    # nets of the layout that carry a known function, simulated on the
+    # layout itself with the scan enable low
+    layout_values = simulate(layout, library, source_pattern)
     reusable = {}
-    for net, value in old_values.items():
-        driver = old.drivers.get(net)
-        if driver is None or net not in layout.drivers:
+    for net, value in layout_values.items():
+        driver = layout.drivers.get(net)
+        if driver is None or driver[0] is None:
             continue
-        layout_driver = layout.drivers[net]
-        if driver[0] is None or layout_driver[0] != driver[0]:
-            continue
-        if sequential(library, old.insts[driver[0]]["master"]):
+        if sequential(library, layout.insts[driver[0]]["master"]):
             continue
         reusable.setdefault(value, net)
 
@@ -433,6 +433,12 @@ def main():
             return ("pin", inst, driver[1])
         return None
 
+    # A net that is seldom 0 or seldom 1 under random inputs may match
+    # another by chance, so only nets of a clear pattern are reused
+    def rich(value):
+        ones = bin(value).count("1")
+        return min(ones, PATTERN_BITS - ones) >= PATTERN_BITS // 256
+
     lines = []
     counters = {"cell": 0, "net": 0}
     copied = {}
@@ -446,13 +452,15 @@ def main():
         source = layout_net_of_source(net)
         if source is not None:
             if source[0] == "port":
-                reference = ("net", net)
+                # a port is read behind its input buffer, where it has one
+                value = new_values.get(net)
+                reference = ("net", reusable[value]) if value in reusable else ("net", net)
             else:
                 reference = ("pin", source[1], source[2])
             copied[net] = reference
             return reference
         value = new_values.get(net)
-        if value in reusable:
+        if value in reusable and rich(value):
             copied[net] = ("net", reusable[value])
             return copied[net]
         driver = new.drivers[net]
@@ -473,9 +481,278 @@ def main():
         lines.append(f"eco_cell {cell_name} {inst['master']}")
         lines.append(f"eco_connect {cell_name} {driver[1]} {{net {net_name}}}")
         for pin, reference in inputs:
-            lines.append(f"eco_connect {cell_name} {pin} {{{' '.join(reference)}}}")
+            lines.append(f"eco_connect {cell_name} {pin} {{{' '.join(tap(reference))}}}")
         cells_added.append((cell_name, inst["master"], driver[0]))
         return copied[net]
+
+    # A new load goes on a net of the layout only while that net keeps one
+    # load under the library's fanout limit of 8, since antenna repair may
+    # add a diode, else behind a new buffer
+    loads_now = {}
+    buffered = {}
+
+    def layout_net(reference):
+        if reference[0] == "net":
+            return reference[1] if reference[1] in layout.drivers else None
+        inst = layout.insts.get(reference[1])
+        return inst["pins"].get(reference[2]) if inst else None
+
+    def load_count(net):
+        return loads_now.setdefault(net, len(layout.loads.get(net, [])))
+
+    def tap(reference):
+        net = layout_net(reference)
+        if net is None:
+            return reference
+        if load_count(net) < FANOUT_LIMIT:
+            loads_now[net] += 1
+            return reference
+        entry = buffered.get(net)
+        if entry is None or entry[1] >= FANOUT_LIMIT:
+            counters["cell"] += 1
+            counters["net"] += 1
+            cell_name = f"{ECO_PREFIX}_cell_{counters['cell']}"
+            net_name = f"{ECO_PREFIX}_net_{counters['net']}"
+            lines.append(f"eco_cell {cell_name} {BUFFER}")
+            lines.append(f"eco_connect {cell_name} A {{{' '.join(reference)}}}")
+            lines.append(f"eco_connect {cell_name} X {{net {net_name}}}")
+            cells_added.append((cell_name, BUFFER, f"load of {net}"))
+            loads_now[net] += 1
+            entry = [net_name, 0]
+            buffered[net] = entry
+        entry[1] += 1
+        return ("net", entry[0])
+
+    def next_state(netlist, values, name):
+        pins = netlist.insts[name]["pins"]
+        state = source_pattern(("cell", name, "Q"))
+        gate = enable(netlist, values, name)
+        return (gate & values.get(pins.get("D"), 0)) | (~gate & MASK & state)
+
+    def leaf_key(leaf):
+        name, _, pin = leaf.partition(":")
+        return ("cell", name, pin.upper()) if pin else ("port", name)
+
+    # The cube of register and port values that every counterexample shares,
+    # kept to the values whose flip takes each counterexample's difference
+    # away. Outside the cube the old and new cones agree, which the proof of
+    # the ECO'd netlist checks in the end.
+    def confining_cube():
+        points = json.load(open(arguments.points))
+        clocks = {"clk_core", "clk_smp"}
+        common = None
+        for point in points:
+            leaves = {leaf: value for leaf, value in point["leaves"].items() if leaf not in clocks}
+            common = dict(leaves) if common is None else {k: v for k, v in common.items() if leaves.get(k) == v}
+        literals = sorted(common or {})
+        if not literals:
+            return []
+        count = len(points)
+        forced_test = defaultdict(lambda: [0, 0])
+        for block in range(len(literals) + 1):
+            for index, point in enumerate(points):
+                bit = 1 << (block * count + index)
+                for leaf, value in point["leaves"].items():
+                    if leaf in clocks:
+                        continue
+                    if block > 0 and leaf == literals[block - 1]:
+                        value = 1 - value
+                    key = leaf_key(leaf)
+                    forced_test[key][0] |= bit
+                    if value:
+                        forced_test[key][1] |= bit
+        test_generator = random.Random(arguments.seed + 1)
+        test_patterns = {("port", "scan_en"): 0}
+
+        def test_pattern(key):
+            if key not in test_patterns:
+                value = test_generator.getrandbits(PATTERN_BITS)
+                if key in forced_test:
+                    mask, bits = forced_test[key]
+                    value = (value & ~mask & MASK) | bits
+                test_patterns[key] = value
+            return test_patterns[key]
+
+        old_test = simulate(old, library, test_pattern)
+        new_test = simulate(new, library, test_pattern)
+
+        def differs(name, bit):
+            old_pins = old.insts[name]["pins"]
+            new_pins = new.insts[name]["pins"]
+            state = test_pattern(("cell", name, "Q"))
+            old_gate = enable(old, old_test, name)
+            new_gate = enable(new, new_test, name)
+            old_next = (old_gate & old_test.get(old_pins.get("D"), 0)) | (~old_gate & MASK & state)
+            new_next = (new_gate & new_test.get(new_pins.get("D"), 0)) | (~new_gate & MASK & state)
+            return (old_next ^ new_next) >> bit & 1
+
+        registers_of = [point["point"].split(":")[0] for point in points]
+        needed = []
+        for block, literal in enumerate(literals, 1):
+            if all(differs(name, index) and not differs(name, block * count + index)
+                   for index, name in enumerate(registers_of)):
+                needed.append((leaf_key(literal), common[literal]))
+        print(f"eco cones: the change lies in a cube of {len(needed)} values: "
+              + ", ".join(f"{key[1]}={value}" for key, value in needed))
+        return needed
+
+    # Each changed register keeps its old cone behind a multiplexer that
+    # takes, under the cube, the new cone with the cube's values folded in
+    def patch_under_cube(cube):
+        folded = {key: (MASK if value else 0) for key, value in cube}
+        cube_generator = random.Random(arguments.seed + 2)
+        cube_patterns = {("port", "scan_en"): 0}
+
+        def cube_pattern(key):
+            if key in folded:
+                return folded[key]
+            if key not in cube_patterns:
+                cube_patterns[key] = source_pattern(key) if key in patterns else cube_generator.getrandbits(PATTERN_BITS)
+            return cube_patterns[key]
+
+        new_cube = simulate(new, library, cube_pattern)
+        layout_cube = simulate(layout, library, cube_pattern)
+        reusable_cube = {}
+        for net, value in layout_cube.items():
+            driver = layout.drivers.get(net)
+            if driver is None or driver[0] is None or sequential(library, layout.insts[driver[0]]["master"]):
+                continue
+            reusable_cube.setdefault(value, net)
+        ties = {}
+        folded_nets = {}
+
+        def new_cell(master):
+            counters["cell"] += 1
+            counters["net"] += 1
+            cell_name = f"{ECO_PREFIX}_cell_{counters['cell']}"
+            net_name = f"{ECO_PREFIX}_net_{counters['net']}"
+            lines.append(f"eco_cell {cell_name} {master}")
+            return cell_name, net_name
+
+        def tie(value):
+            if value not in ties:
+                master, pin = ("sg13g2_tiehi", "L_HI") if value else ("sg13g2_tielo", "L_LO")
+                cell_name, net_name = new_cell(master)
+                lines.append(f"eco_connect {cell_name} {pin} {{net {net_name}}}")
+                cells_added.append((cell_name, master, "constant"))
+                ties[value] = ("net", net_name)
+            return ties[value]
+
+        def gate(master, inputs, origin):
+            cell_name, net_name = new_cell(master)
+            output = [pin for pin in library[master]["outputs"]][0]
+            lines.append(f"eco_connect {cell_name} {output} {{net {net_name}}}")
+            for pin, reference in inputs:
+                lines.append(f"eco_connect {cell_name} {pin} {{{' '.join(tap(reference))}}}")
+            cells_added.append((cell_name, master, origin))
+            return ("net", net_name)
+
+        # an inverse stands as a mark until a cell reads it
+        def invert(reference):
+            return reference[1] if reference[0] == "not" else ("not", reference)
+
+        inverters = {}
+
+        def real(reference):
+            if reference[0] != "not":
+                return reference
+            key = reference[1]
+            if key not in inverters:
+                inverters[key] = gate("sg13g2_inv_1", [("A", key)], "inverse")
+            return inverters[key]
+
+        def fold(net):
+            if net in folded_nets:
+                return folded_nets[net]
+            value = new_cube.get(net)
+            if value == 0 or value == MASK:
+                result = ("const", 1 if value else 0)
+            elif (source := layout_net_of_source(net)) is not None and source[0] == "pin":
+                result = ("pin", source[1], source[2])
+            elif source is not None and value not in reusable_cube:
+                result = ("net", net)
+            elif value in reusable_cube and rich(value):
+                result = ("net", reusable_cube[value])
+            else:
+                driver = new.drivers[net]
+                inst = new.insts[driver[0]]
+                if sequential(library, inst["master"]):
+                    raise SystemExit(f"eco cones: folded cone reaches {driver[0]}")
+                cell = library[inst["master"]]
+                inputs = [(pin, fold(inst["pins"][pin])) for pin in cell["inputs"] if inst["pins"].get(pin) is not None]
+                free = [(pin, ref) for pin, ref in inputs if ref[0] != "const"]
+                function = compile_function(cell["outputs"][driver[1]])
+                table = []
+                for code in range(1 << len(free)):
+                    values = {pin: (MASK if ref[1] else 0) for pin, ref in inputs if ref[0] == "const"}
+                    for position, (pin, _) in enumerate(free):
+                        values[pin] = MASK if code >> position & 1 else 0
+                    table.append(1 if function(values) else 0)
+                used = [position for position in range(len(free))
+                        if any(table[code] != table[code ^ (1 << position)] for code in range(len(table)))]
+                if not used:
+                    result = ("const", table[0])
+                elif len(used) == 1:
+                    position = used[0]
+                    follows = all(table[code] == (code >> position & 1) for code in range(len(table)))
+                    result = free[position][1] if follows else invert(free[position][1])
+                else:
+                    result = gate(inst["master"], [(pin, tie(ref[1]) if ref[0] == "const" else real(ref))
+                                                   for pin, ref in inputs], driver[0])
+            folded_nets[net] = result
+            return result
+
+        # the cube's select, an AND of its values, and its complement
+        def reference_of(key):
+            if key[0] == "port":
+                value = layout_values.get(key[1])
+                return ("net", reusable[value]) if value in reusable else ("net", key[1])
+            return ("pin", key[1], key[2])
+
+        groups = []
+        ones = [reference_of(key) for key, value in cube if value]
+        zeros = [reference_of(key) for key, value in cube if not value]
+        and_cells = {2: "sg13g2_and2_1", 3: "sg13g2_and3_1", 4: "sg13g2_and4_1"}
+        nor_cells = {2: "sg13g2_nor2_1", 3: "sg13g2_nor3_1", 4: "sg13g2_nor4_1"}
+        pins_of = {2: ["A", "B"], 3: ["A", "B", "C"], 4: ["A", "B", "C", "D"]}
+        for start in range(0, len(zeros), 4):
+            part = zeros[start:start + 4]
+            if len(part) == 1:
+                groups.append(gate("sg13g2_inv_1", [("A", part[0])], "cube"))
+            else:
+                groups.append(gate(nor_cells[len(part)], list(zip(pins_of[len(part)], part)), "cube"))
+        groups.extend(ones)
+        while len(groups) > 1:
+            part, groups = groups[:4], groups[4:]
+            groups.append(gate(and_cells[len(part)], list(zip(pins_of[len(part)], part)), "cube") if len(part) > 1 else part[0])
+        select = groups[0]
+        select_inverse = None
+
+        # buffered copies of the select, a few loads each
+        copies = []
+
+        def select_copy(inverse=False):
+            nonlocal select_inverse
+            source = select
+            if inverse:
+                if select_inverse is None:
+                    select_inverse = gate("sg13g2_inv_1", [("A", select)], "cube")
+                return select_inverse
+            if not copies or copies[-1][1] >= 6:
+                copies.append([gate(BUFFER, [("A", source)], "cube"), 0])
+            copies[-1][1] += 1
+            return copies[-1][0]
+
+        for name, _ in changed:
+            old_d = layout.insts[name]["pins"]["D"]
+            folded_d = fold(new.insts[name]["pins"]["D"])
+            if folded_d == ("const", 0):
+                patched = gate("sg13g2_and2_1", [("A", ("net", old_d)), ("B", select_copy(inverse=True))], name)
+            elif folded_d == ("const", 1):
+                patched = gate("sg13g2_or2_1", [("A", ("net", old_d)), ("B", select_copy())], name)
+            else:
+                patched = gate("sg13g2_mux2_1", [("A0", ("net", old_d)), ("A1", real(folded_d)), ("S", select_copy())], name)
+            lines.append(f"eco_reconnect {{{name}}} D {{{' '.join(patched)}}}")
 
     # new registers first, so that cones may read them
     new_gates = {}
@@ -507,29 +784,43 @@ def main():
         if anchor is None:
             raise SystemExit(f"eco cones: no changed register shares the parent clock of {gate_origin}")
         lines.append(f"eco_gate {{{gate_name}}} {gate['master']} {{{anchor}}} {{{' '.join(members)}}}")
-        lines.append(f"eco_connect {{{gate_name}}} GATE {{{' '.join(map_net(gate['pins']['GATE']))}}}")
+        lines.append(f"eco_connect {{{gate_name}}} GATE {{{' '.join(tap(map_net(gate['pins']['GATE'])))}}}")
     if added:
         chain = sorted(added, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
         lines.append(f"eco_scan_insert {{{anchor}}} {{{' '.join(chain)}}}")
     # A new register takes its clear from the leaf of the reset tree that
     # clears a kept register of the same reset, one after another, so that
     # no root of that tree gets the new loads.
+    # A new register takes its clear from a leaf of the reset tree that
+    # clears a register of its own module, changed ones first, so that no
+    # root or far branch of that tree gets the new loads.
+    module = {name: name.rsplit(".", 1)[0] if "." in name else "" for name in added}
     kept_order = [name for name, _ in changed] + sorted(new_registers & old_registers & set(layout.insts))
     cleared_by = defaultdict(list)
     for name in kept_order:
         cleared_by[new.insts[name]["pins"].get("RESET_B")].append(name)
     for index, name in enumerate(added):
         inst = new.insts[name]
-        lines.append(f"eco_connect {{{name}}} D {{{' '.join(map_net(inst['pins']['D']))}}}")
-        siblings = cleared_by.get(inst["pins"]["RESET_B"])
-        if siblings:
-            reference = ("pin", siblings[index % len(siblings)], "RESET_B")
-        else:
-            reference = map_net(inst["pins"]["RESET_B"])
+        lines.append(f"eco_connect {{{name}}} D {{{' '.join(tap(map_net(inst['pins']['D'])))}}}")
+        siblings = [sibling for sibling in cleared_by.get(inst["pins"]["RESET_B"], [])
+                    if sibling.startswith(module[name] + ".")]
+        reference = None
+        for sibling in siblings[index % max(len(siblings), 1):] + siblings[:index % max(len(siblings), 1)]:
+            net = layout.insts[sibling]["pins"].get("RESET_B")
+            if net is not None and load_count(net) < FANOUT_LIMIT:
+                reference = ("pin", sibling, "RESET_B")
+                break
+        if reference is None:
+            reference = ("pin", siblings[0], "RESET_B") if siblings else map_net(inst["pins"]["RESET_B"])
+        reference = tap(reference)
         lines.append(f"eco_connect {{{name}}} RESET_B {{{' '.join(reference)}}}")
-    for name, pins in changed:
-        for pin in pins:
-            lines.append(f"eco_reconnect {{{name}}} {pin} {{{' '.join(map_net(new.insts[name]['pins'][pin]))}}}")
+    cube = confining_cube() if arguments.points and all(pins == ["D"] for _, pins in changed) else []
+    if cube:
+        patch_under_cube(cube)
+    else:
+        for name, pins in changed:
+            for pin in pins:
+                lines.append(f"eco_reconnect {{{name}}} {pin} {{{' '.join(tap(map_net(new.insts[name]['pins'][pin])))}}}")
 
     with open(arguments.edits, "w") as handle:
         handle.write("# Edits of the functional ECO, written from the synthesized netlists\n\n")

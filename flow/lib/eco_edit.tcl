@@ -9,8 +9,16 @@ proc eco_block {} {
   return [ord::get_db_block]
 }
 
+# Database names escape the brackets of flattened names
+proc eco_escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc eco_inst {name} {
-  set inst [[eco_block] findInst $name]
+  set inst [[eco_block] findInst [eco_escaped $name]]
+  if {$inst eq "NULL"} {
+    set inst [[eco_block] findInst $name]
+  }
   if {$inst eq "NULL"} {
     error "eco: no instance $name"
   }
@@ -58,7 +66,7 @@ proc eco_create {name master_name} {
   if {$master eq "NULL"} {
     error "eco: no cell $master_name"
   }
-  set inst [odb::dbInst_create [eco_block] $master $name]
+  set inst [odb::dbInst_create [eco_block] $master [eco_escaped $name]]
   if {$inst eq "NULL"} {
     error "eco: instance $name exists already"
   }
@@ -127,14 +135,95 @@ proc eco_gate_above {inst} {
   error "eco: no enable gate above [$inst getName]"
 }
 
+# Driver of a net, or ""
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# First clock gate above a clock net, through buffers
+proc eco_gate_over {net} {
+  global platform
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[[$driver getMaster] getName] eq $platform(clock_gate)} {
+      return $driver
+    }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Cells that a gate clocks, through the buffer beside it
+proc eco_gate_loads {gate} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lappend loads $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads [$load getInst]
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# Leaf with the fewest loads among those that clock the enable gates of the
+# anchor's module below the same regional gate as the anchor's own gate
+proc eco_gate_leaf {anchor_gate prefix} {
+  global platform
+  set best [[$anchor_gate findITerm CLK] getNet]
+  set regional [eco_gate_over $best]
+  set best_loads [llength [$best getITerms]]
+  foreach inst [[eco_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $platform(clock_gate) || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+      continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL" || [llength [$leaf getITerms]] >= $best_loads || [eco_gate_over $leaf] ne $regional} {
+      continue
+    }
+    foreach load [eco_gate_loads $inst] {
+      if {[string match "$prefix*" [$load getName]]} {
+        set best $leaf
+        set best_loads [llength [$leaf getITerms]]
+        break
+      }
+    }
+  }
+  return $best
+}
+
 # New enable gate on the leaf that clocks the anchor's own gate, with a
 # buffer beside it as every enable gate has
 proc eco_gate {name master anchor members} {
   global eco
   set anchor_gate [eco_gate_above [eco_inst $anchor]]
   set gate [eco_create $name $master]
-  [$gate findITerm CLK] connect [[$anchor_gate findITerm CLK] getNet]
-  eco_touch [[$anchor_gate findITerm CLK] getNet]
+  set leaf [eco_gate_leaf $anchor_gate [string range $anchor 0 [string last . $anchor]]]
+  [$gate findITerm CLK] connect $leaf
+  eco_touch $leaf
   [$gate findITerm SCE] connect [[$anchor_gate findITerm SCE] getNet]
   eco_touch [[$anchor_gate findITerm SCE] getNet]
   set gated [eco_new_net ${name}_clk]
@@ -166,6 +255,13 @@ proc eco_scan_insert {anchor members} {
   }
   eco_touch $previous
   $next disconnect
+
+  # Delay the shift into the new registers, which are clocked later than
+  # the anchor through their own enable gates and buffers
+  set delay [eco_create eco1_scan_delay sg13g2_dlygate4sd3_1]
+  [$delay findITerm A] connect $previous
+  set previous [eco_new_net eco1_scan_delay_out]
+  [$delay findITerm X] connect $previous
   foreach member $members {
     set inst [eco_inst $member]
     [$inst findITerm SCD] connect $previous
@@ -309,11 +405,21 @@ proc eco_place {fill_pattern window max_displacement} {
     }
   }
 
-  # lock every kept cell, legalize the new ones, and restore the status
+  eco_legalize $max_displacement
+  return $removed
+}
+
+# Lock every kept cell, legalize the new ones, and restore the status
+proc eco_legalize {max_displacement} {
+  global eco
+  set block [eco_block]
   set status [dict create]
-  set new_names [lmap inst $eco(cells) {$inst getName}]
+  set new_names [dict create]
+  foreach inst $eco(cells) {
+    dict set new_names [$inst getName] 1
+  }
   foreach inst [$block getInsts] {
-    if {[$inst getName] in $new_names} {
+    if {[dict exists $new_names [$inst getName]]} {
       continue
     }
     dict set status [$inst getName] [$inst getPlacementStatus]
@@ -327,7 +433,65 @@ proc eco_place {fill_pattern window max_displacement} {
       $inst setPlacementStatus [dict get $status [$inst getName]]
     }
   }
-  return $removed
+}
+
+# Size the new cells for timing, and pad their hold. Every kept cell and net
+# is held and no cell moves, so that the repair can only change what the ECO
+# added.
+proc eco_repair {setup_margin hold_margin max_displacement} {
+  global eco
+  set block [eco_block]
+  set new_cells [dict create]
+  foreach inst $eco(cells) {
+    dict set new_cells [$inst getName] 1
+  }
+  set new_nets [dict create]
+  foreach inst $eco(cells) {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        dict set new_nets [$net getName] 1
+      }
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $new_nets [$net getName]] && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  estimate_parasitics -placement
+  repair_timing -setup -sequence size -skip_last_gasp -setup_margin $setup_margin
+  repair_timing -hold -skip_last_gasp -hold_margin $hold_margin
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+
+  # take in the cells that the repair added, and route all their nets
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend eco(cells) $inst
+    }
+  }
+  foreach inst $eco(cells) {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        eco_touch [$iterm getNet]
+      }
+    }
+  }
+  eco_legalize $max_displacement
 }
 
 # Kept cells and where they stand
@@ -366,7 +530,7 @@ proc eco_compare {start} {
 # One ECO round on a loaded routed database: the edits, placement of the
 # new cells, routing of the touched nets and the fill, with a report of
 # what changed against the start
-proc eco_round {edits layers adjustments fill_cells diode antenna_margin} {
+proc eco_round {edits layers adjustments fill_cells diode antenna_margin setup_margin hold_margin} {
   global eco
   set block [eco_block]
   set start [eco_locations]
@@ -383,9 +547,12 @@ proc eco_round {edits layers adjustments fill_cells diode antenna_margin} {
   set swept [eco_sweep]
   puts "flow: eco added [llength $eco(cells)] cells and swept [llength $swept]"
 
-  # place the new cells between the kept ones
+  # place the new cells between the kept ones, and size them
   set fillers [eco_place sg13g2_fill_* 40 100]
   puts "flow: eco took out [llength $fillers] fillers"
+  set count [llength $eco(cells)]
+  eco_repair $setup_margin $hold_margin 100
+  puts "flow: eco repair added [expr {[llength $eco(cells)] - $count}] cells"
 
   # route the touched nets again
   set rerouted 0
