@@ -54,6 +54,7 @@ FORCE:
 
 # Functional ECOs on the routed databases of a frozen release
 include eco/eco1.mk
+include eco/eco1_checks.mk
 
 # The layout of each level starts from its synthesized netlist. The lane's
 # outline also counts the top's cells, so the top is synthesized first.
@@ -136,9 +137,9 @@ clock-watch-faults:
 # Every CI step runs, and the run fails if any step failed. The steps run in
 # three groups side by side on 15 cores. The top's checks get the most,
 # because its mutant check takes longest.
-CI_GROUP_lane := check-lane
+CI_GROUP_lane := check-lane check-eco1-lane
 CI_GROUP_top := check-top
-CI_GROUP_layout := synth-lane synth-top $(LANE_PLACED_DEF) equiv-lane early-lane early-top check-floorplan clock-watch clock-watch-faults
+CI_GROUP_layout := synth-lane synth-top $(LANE_PLACED_DEF) equiv-lane early-lane early-top check-floorplan clock-watch clock-watch-faults check-eco1-top
 CI_GROUPS := lane top layout
 CI_THREADS_lane ?= 4
 CI_THREADS_top ?= 7
@@ -163,15 +164,18 @@ ci:
 	if [ -n "$$(echo $$failed)" ]; then echo "CI FAIL: $$failed"; exit 1; fi; \
 	echo "CI PASS: sign-off checks, lane placement, equivalence and early constraints of both levels"
 
-# Full sign-off of both levels from a clean build: both levels to GDS with
-# the hand-off views (the top's hold ECO included), each level's whole
-# sign-off, then the project's own checks. The top's runs after the lane's,
-# because its LVS takes the lane's inside as clean only from a finished lane
-# run in which DRC and LVS passed on the same GDS. Layout stages pin their own
+# Full sign-off of release 1.2 from a clean build: release 1.1's layouts of
+# both levels to GDS with their hand-off views (the top's hold ECO included),
+# the functional ECO on both, each ECO configuration's whole sign-off, then
+# the project's own checks on the ECO'd layouts and the ECO'd netlists'
+# equivalence with the patched RTL. The top's runs after the lane's, because
+# its LVS takes the lane's inside as clean only from a finished lane run in
+# which DRC and LVS passed on the same GDS. Layout stages pin their own
 # threads; sign-off and the checks take SIGNOFF_JOBS and THREADS, fixed here
 # so that the run repeats. Under the release bars each level's figures must
 # lie within 2% of runs/signoff.csv, so a new layout is first signed off by
 # make signoff-record, whose runs write that file, and the file committed.
+# Release 1.1 is signed off by make signoff in a checkout of its own commit.
 SIGNOFF_JOBS ?= 14
 SIGNOFF_FLAGS ?= --release
 .PHONY: signoff signoff-record signoff-lane signoff-top signoff-scripts
@@ -181,15 +185,15 @@ signoff-record:
 signoff:
 	@mkdir -p build/signoff-run; start=$$(date +%s); \
 	layouts=FAIL; lane=FAIL; top=FAIL; checks=FAIL; \
-	if $(MAKE) --no-print-directory views THREADS=4; then layouts=PASS; fi; \
+	if $(MAKE) --no-print-directory views THREADS=4 && $(MAKE) --no-print-directory eco1-views THREADS=4; then layouts=PASS; fi; \
 	if [ $$layouts = PASS ]; then \
-	  signoff run signoff/str_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-run/str_lane.log; \
-	  lane=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_lane.log | tail -1 | cut -d' ' -f2); \
-	  signoff run signoff/str_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-run/str_top.log; \
-	  top=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_top.log | tail -1 | cut -d' ' -f2); \
-	  if $(MAKE) --no-print-directory signoff-scripts THREADS=4; then checks=PASS; fi; \
+	  signoff run signoff/str_lane_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-run/str_lane_eco1.log; \
+	  lane=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_lane_eco1.log | tail -1 | cut -d' ' -f2); \
+	  signoff run signoff/str_top_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-run/str_top_eco1.log; \
+	  top=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_top_eco1.log | tail -1 | cut -d' ' -f2); \
+	  if $(MAKE) --no-print-directory eco1-signoff-scripts eco1-equiv THREADS=4; then checks=PASS; fi; \
 	fi; \
-	echo "SIGNOFF RUN: layouts $$layouts, str_lane $${lane:-FAIL}, str_top $${top:-FAIL}, project checks $$checks, $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	echo "SIGNOFF RUN: layouts $$layouts, str_lane_eco1 $${lane:-FAIL}, str_top_eco1 $${top:-FAIL}, project checks $$checks, $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	test $$layouts = PASS && test "$$lane" = PASS && test "$$top" = PASS && test $$checks = PASS
 
 signoff-lane: $(LANE_NETLIST) $(LANE_FINAL_DEF) $(LANE_GDS)
@@ -214,13 +218,14 @@ signoff-scripts:
 LANE_FINAL_NETLIST := build/pnr/str_lane/final.v
 TOP_FINAL_NETLIST := build/pnr/str_top/final.v
 SCAN_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SCAN_SHIFT_OUT ?= build/scan_shift
 .PHONY: scan-shift flat-timing utilization
 scan-shift: $(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
 	@status=0; \
 	SCAN_SIMULATOR="$(SIM_NETLIST)" SCAN_LIBERTY=$(SCAN_LIBERTY) tclsh scripts/scan_shift.tcl -hold cfg_lane_en=1 \
-	  build/scan_shift/str_lane str_lane $(LANE_FINAL_NETLIST) || status=1; \
+	  $(SCAN_SHIFT_OUT)/str_lane str_lane $(LANE_FINAL_NETLIST) || status=1; \
 	SCAN_SIMULATOR="$(SIM_NETLIST)" SCAN_LIBERTY=$(SCAN_LIBERTY) tclsh scripts/scan_shift.tcl \
-	  build/scan_shift/str_top str_top $(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST) || status=1; \
+	  $(SCAN_SHIFT_OUT)/str_top str_top $(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST) || status=1; \
 	exit $$status
 
 # Flat timing of the top with every lane, on the netlists and parasitics of
@@ -235,15 +240,18 @@ FLAT_INPUTS = FLAT_TOOL="$(PNR_TOOL) -exit" FLAT_THREADS=$(THREADS) \
 	FLAT_BLOCK_NETLIST=$(SIGNOFF_LANE_RUN)/layout/final.v \
 	FLAT_BLOCK_SPEF_SLOW=$(SIGNOFF_LANE_RUN)/parasitics/slow_1p08V_125C.spef \
 	FLAT_BLOCK_SPEF_FAST=$(SIGNOFF_LANE_RUN)/parasitics/fast_1p32V_m40C.spef
+FLAT_TIMING_OUT ?= build/flat_timing
 flat-timing:
-	$(FLAT_INPUTS) FLAT_OUT=build/flat_timing bash scripts/flat_timing.sh
+	$(FLAT_INPUTS) FLAT_OUT=$(FLAT_TIMING_OUT) bash scripts/flat_timing.sh
 
 # The top timed with the lanes' Liberty views beside flat timing, on the same
 # sign-off extraction
 .PHONY: views-vs-flat
+VIEWS_VS_FLAT_OUT ?= build/views_vs_flat
+VIEWS_LANE ?= build/pnr/str_lane
 views-vs-flat:
-	$(FLAT_INPUTS) FLAT_OUT=build/views_vs_flat FLAT_BLOCK_LEF=build/pnr/str_lane/str_lane.lef \
-	FLAT_BLOCK_LIBERTY_SLOW=build/pnr/str_lane/str_lane_slow.lib FLAT_BLOCK_LIBERTY_FAST=build/pnr/str_lane/str_lane_fast.lib \
+	$(FLAT_INPUTS) FLAT_OUT=$(VIEWS_VS_FLAT_OUT) FLAT_BLOCK_LEF=$(VIEWS_LANE)/str_lane.lef \
+	FLAT_BLOCK_LIBERTY_SLOW=$(VIEWS_LANE)/str_lane_slow.lib FLAT_BLOCK_LIBERTY_FAST=$(VIEWS_LANE)/str_lane_fast.lib \
 	  bash scripts/views_vs_flat.sh
 
 # Utilization of the lane's core and the top's region at each stage

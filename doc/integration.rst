@@ -8,11 +8,16 @@ specification, and the budgets behind the numbers are in the plan.
 Hand-off views
 --------------
 
-``make views`` builds every view of both levels from the checkout, through
-synthesis and every layout stage and the top's hold ECO; ``make lane-views``
-and ``make top-views`` build one level's. Each view lands under ``build/``,
-which is never committed. ``make signoff`` builds the same views and then
-signs both levels off.
+Release 1.2 is release 1.1 with one functional ECO (the lane's ``PEAK``
+register and the ``ID`` revision), applied by script to release 1.1's routed
+databases. Take its views from ``build/eco1/pnr/str_lane`` and
+``build/eco1/pnr/str_top``: ``make eco1-views`` builds them from the checkout,
+first rebuilding release 1.1's layouts, then the patched RTL's synthesis and
+the ECO of each level. The table gives the paths of release 1.2 under
+``build/eco1/pnr``; release 1.1's views, which ``make views`` builds, lie at
+the same names under ``build/pnr``. Each view lands under ``build/``, which is
+never committed. ``make signoff`` builds the same views and then signs both
+ECO'd levels off.
 
 .. list-table::
    :header-rows: 1
@@ -22,36 +27,38 @@ signs both levels off.
      - str_top
      - corners and modes
    * - GDS
-     - ``build/pnr/str_lane/final.gds``
-     - ``build/pnr/str_top/final.gds``, the four lanes merged
+     - ``build/eco1/pnr/str_lane/final.gds``
+     - ``build/eco1/pnr/str_top/final.gds``, the four lanes merged
      - layout
    * - DEF
-     - ``build/pnr/str_lane/final.def``
-     - ``build/pnr/str_top/final.def``
+     - ``build/eco1/pnr/str_lane/final.def``
+     - ``build/eco1/pnr/str_top/final.def``
      - layout
    * - LEF abstract
-     - ``build/pnr/str_lane/str_lane.lef``
-     - ``build/pnr/str_top/str_top.lef``
+     - ``build/eco1/pnr/str_lane/str_lane.lef``
+     - ``build/eco1/pnr/str_top/str_top.lef``
      - layout
    * - Liberty timing model
-     - ``build/pnr/str_lane/str_lane_{slow,typ,fast}.lib``
-     - ``build/pnr/str_top/str_top_{slow,typ,fast}.lib``
+     - ``build/eco1/pnr/str_lane/str_lane_{slow,typ,fast}.lib``
+     - ``build/eco1/pnr/str_top/str_top_{slow,typ,fast}.lib``
      - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C); func mode
    * - netlist
-     - ``build/pnr/str_lane/final.v``
-     - ``build/pnr/str_top/final.v``
+     - ``build/eco1/pnr/str_lane/final.v``
+     - ``build/eco1/pnr/str_top/final.v``
      - with scan and every buffer of the layout
    * - SPEF
-     - ``build/pnr/str_lane/str_lane_{slow,typ,fast}.spef``
-     - ``build/pnr/str_top/str_top_{slow,typ,fast}.spef``
+     - ``build/eco1/pnr/str_lane/str_lane_{slow,typ,fast}.spef``
+     - ``build/eco1/pnr/str_top/str_top_{slow,typ,fast}.spef``
      - one a corner
    * - SDC with the built tree's budgets
-     - ``build/pnr/str_lane/final_{func,shift}.sdc``
-     - ``build/pnr/str_top/final_{func,shift}.sdc``
+     - ``build/eco1/pnr/str_lane/final_{func,shift}.sdc``
+     - ``build/eco1/pnr/str_top/final_{func,shift}.sdc``
      - func and shift mode
 
-The make targets are ``lane-gds``, ``lane-abstract`` and ``lane-views`` for
-the lane, and ``top-gds``, ``top-eco`` and ``top-views`` for the top; the
+The make targets of release 1.2 are ``eco1-lane``, ``eco1-lane-views``,
+``eco1-top`` and ``eco1-views``; those of release 1.1 are ``lane-gds``,
+``lane-abstract`` and ``lane-views`` for the lane, and ``top-gds``,
+``top-eco`` and ``top-views`` for the top. The
 constraints as written are ``constraints/str_lane.{func,shift}.sdc`` and
 ``constraints/str_top.{func,shift}.sdc``. The final SDC of a mode is the
 constraints as the timer reads them on the routed layout, with each port
@@ -61,9 +68,15 @@ Each Liberty view was written in a session that had only its own corner
 loaded, because a session with several corners gives the fast view the slow
 corner's clock-to-output. The views were written from constraints without
 their ``set_driving_cell`` lines, so that no arc counts a driver that your
-chip supplies itself. They model the functional mode only: in the shift
-mode the reset ports bypass the synchronizers and their wires run on inside
-the lane, which no view shows (see Resets).
+chip supplies itself. They model the functional mode, except at the reset
+pins. In release 1.2 the lane's views give ``rst_core_n`` and ``rst_smp_n`` an
+arc written from the lane's own reset bound (3.5 ns from the pin to every
+register) in both modes, so that the top's 4.0 ns share at the lane's pins
+adds up to the 7.5 ns that flat timing checks. Release 1.1's lane views, and
+the top's views of both releases, carry instead the arc that the model
+writer derives from the functional mode against the registers' clock
+latency, which does not fit these bounds (run record ``views-2``). Time the
+top's reset pins against the 7.5 ns bound flat, not by the top's view.
 
 The SPEF files are extracted as sign-off extracts: OpenROAD on the level's
 DEF, the kit's nominal rules, the cut resistances of the technology LEF, and
@@ -140,7 +153,9 @@ In the functional mode the reset wires are bounded to one clk_core period
 from the block's pins. In the shift mode ``test_mode`` bypasses the
 synchronizers, and the tester drives the resets and holds them still while
 shifting: the top's wire from its pin to each lane's pins then has 4.0 ns and
-the lane's own wire 3.5 ns, which flat timing checks.
+the lane's own wire 3.5 ns. Flat timing checks their sum, 7.5 ns from the
+block's pin to every register; the split is held by each level's own
+sign-off.
 
 Test
 ----

@@ -12,7 +12,9 @@ cd "$(dirname "$0")/.."
 
 level=${1:?level}
 rtl_dir=${2:-rtl}
-work=${CLOCK_WATCH_OUT:-build/clock_watch/$level}
+design=${CLOCK_WATCH_DESIGNS:-designs}/$level.json
+watches=${CLOCK_WATCH_TB:-tb/clock_watch}
+work=${CLOCK_WATCH_OUT:-${CLOCK_WATCH_DIR:-build/clock_watch}/$level}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 threads=${THREADS:-4}
 limit_s=${CLOCK_WATCH_LIMIT_S:-900}
@@ -28,22 +30,22 @@ if [ -z "$SIM_BENCH" ]; then
 fi
 
 # files and runs of the level's bench, the RTL taken from rtl_dir
-python3 - "$level" "$rtl_dir" "$work" "$kit" <<'PY' || { echo "clock_watch: FAIL, cannot read designs/$level.json"; exit 2; }
+python3 - "$level" "$rtl_dir" "$work" "$kit" "$design" "$watches" <<'PY' || { echo "clock_watch: FAIL, cannot read $design"; exit 2; }
 import json, os, sys
-level, rtl_dir, work, kit = sys.argv[1:]
-design = json.load(open(f"designs/{level}.json"))
+level, rtl_dir, work, kit, design_file, watches = sys.argv[1:]
+design = json.load(open(design_file))
 files = []
 for macro in ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_core_behavioral_bm_bist"]:
     files.append(f"{kit}/{macro}.v")
 if level == "str_top":
     files += [f"{kit}/RM_IHPSG13_2P_256x32_c2_bm_bist.v", f"{kit}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-files.append("tb/clock_watch/sg13g2_slgcp_1.sv")
+files.append(f"{watches}/sg13g2_slgcp_1.sv")
 for name in design["files"]:
     if name.startswith("rtl/"):
         name = os.path.join(rtl_dir, name[len("rtl/"):])
     files.append(name)
 files += design["bench"]["files"]
-files.append(f"tb/clock_watch/{level}_watch.sv")
+files.append(f"{watches}/{level}_watch.sv")
 open(f"{work}/files.txt", "w").write("\n".join(files) + "\n")
 period = design["clocks"][0]["period_ns"]
 with open(f"{work}/runs.txt", "w") as runs:

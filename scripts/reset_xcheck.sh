@@ -5,7 +5,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 rtl_dir=${1:-rtl}
-work=build/reset_xcheck
+design=${RESET_XCHECK_DESIGN:-designs/str_top.json}
+bench=${RESET_XCHECK_BENCH:-tb/reset_xcheck_tb.sv}
+work=${RESET_XCHECK_OUT:-build/reset_xcheck}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p "$work"
 
@@ -19,10 +21,10 @@ if [ -z "$SIM_FOUR_STATE" ]; then
 fi
 
 # list the design's files, with the RTL taken from rtl_dir
-echo "reset_xcheck: RTL from $rtl_dir, files as designs/str_top.json lists them"
-python3 - "$rtl_dir" > "$work/files.f" <<'EOF' || { echo "reset_xcheck: FAIL, cannot read designs/str_top.json"; exit 2; }
+echo "reset_xcheck: RTL from $rtl_dir, files as $design lists them"
+python3 - "$rtl_dir" "$design" > "$work/files.f" <<'EOF' || { echo "reset_xcheck: FAIL, cannot read $design"; exit 2; }
 import json, os, sys
-design = json.load(open("designs/str_top.json"))
+design = json.load(open(sys.argv[2]))
 for name in design["files"]:
     if name.startswith("rtl/"):
         name = os.path.join(sys.argv[1], name[len("rtl/"):])
@@ -38,7 +40,7 @@ EOF
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  echo "tb/reset_xcheck_tb.sv"
+  echo "$bench"
 } >> "$work/files.f"
 for file in $(cat "$work/files.f"); do
   if [ ! -f "$file" ]; then

@@ -11,12 +11,19 @@ fi
 export FLOW_ROOT=$PWD/flow
 results=${UTIL_RESULTS:-build/pnr}
 
+# A functional ECO changes only the routed database, so its final stage may
+# lie apart from the start and placement that it was made on
+final_results=${UTIL_FINAL_RESULTS:-$results}
+
 # Judge the start of each level and report its placed and final layouts
 failed=""
 for level in str_lane str_top; do
   for stage in start:1_floorplan placed:3_place final:final; do
     name=${stage%%:*}
     database=$results/$level/${stage#*:}.odb
+    if [ "$name" = final ]; then
+      database=$final_results/$level/${stage#*:}.odb
+    fi
     echo "utilization: $level $name from $database"
     output=$(UTIL_LEVEL=$level UTIL_STAGE=$name UTIL_DATABASE=$database $UTIL_TOOL scripts/utilization.tcl 2>&1)
     status=$?
