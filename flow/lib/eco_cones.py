@@ -352,6 +352,12 @@ def main():
             seen += 1
         return result
 
+    # enable and next state of a register: its data where enabled, else its state
+    def next_state(netlist, values, pattern, name):
+        gate = enable(netlist, values, name)
+        data = values.get(netlist.insts[name]["pins"].get("D"), 0)
+        return gate, (gate & data) | (~gate & MASK & pattern(("cell", name, "Q")))
+
     def registers(netlist):
         return {name for name, inst in netlist.insts.items()
                 if sequential(library, inst["master"]) and "D" in inst["pins"]}
@@ -362,11 +368,8 @@ def main():
     for name in sorted(new_registers & old_registers):
         old_pins = old.insts[name]["pins"]
         new_pins = new.insts[name]["pins"]
-        state = source_pattern(("cell", name, "Q"))
-        old_enable = enable(old, old_values, name)
-        new_enable = enable(new, new_values, name)
-        old_next = (old_enable & old_values.get(old_pins.get("D"), 0)) | (~old_enable & MASK & state)
-        new_next = (new_enable & new_values.get(new_pins.get("D"), 0)) | (~new_enable & MASK & state)
+        old_enable, old_next = next_state(old, old_values, source_pattern, name)
+        new_enable, new_next = next_state(new, new_values, source_pattern, name)
         pins = []
         if old_next != new_next:
             pins.append("D" if old_enable == new_enable else "CLK")
@@ -523,12 +526,6 @@ def main():
         entry[1] += 1
         return ("net", entry[0])
 
-    def next_state(netlist, values, name):
-        pins = netlist.insts[name]["pins"]
-        state = source_pattern(("cell", name, "Q"))
-        gate = enable(netlist, values, name)
-        return (gate & values.get(pins.get("D"), 0)) | (~gate & MASK & state)
-
     def leaf_key(leaf):
         name, _, pin = leaf.partition(":")
         return ("cell", name, pin.upper()) if pin else ("port", name)
@@ -577,13 +574,8 @@ def main():
         new_test = simulate(new, library, test_pattern)
 
         def differs(name, bit):
-            old_pins = old.insts[name]["pins"]
-            new_pins = new.insts[name]["pins"]
-            state = test_pattern(("cell", name, "Q"))
-            old_gate = enable(old, old_test, name)
-            new_gate = enable(new, new_test, name)
-            old_next = (old_gate & old_test.get(old_pins.get("D"), 0)) | (~old_gate & MASK & state)
-            new_next = (new_gate & new_test.get(new_pins.get("D"), 0)) | (~new_gate & MASK & state)
+            old_next = next_state(old, old_test, test_pattern, name)[1]
+            new_next = next_state(new, new_test, test_pattern, name)[1]
             return (old_next ^ new_next) >> bit & 1
 
         registers_of = [point["point"].split(":")[0] for point in points]

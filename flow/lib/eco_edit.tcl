@@ -5,6 +5,12 @@ set eco(nets) [dict create]
 set eco(sweep) {}
 set eco(count) 0
 
+# Size the new cells with a margin, since sign-off extracts the slow
+# corner's wires with more capacitance than the flow's rules give, and the
+# cones come from synthesis at the smallest sizes
+set eco(setup_margin) 0.6
+set eco(hold_margin) 0.05
+
 proc eco_block {} {
   return [ord::get_db_block]
 }
@@ -189,28 +195,42 @@ proc eco_gate_loads {gate} {
   return $loads
 }
 
-# Leaf with the fewest loads among those that clock the enable gates of the
-# anchor's module below the same regional gate as the anchor's own gate
-proc eco_gate_leaf {anchor_gate prefix} {
+# Leaf nearest the anchor register among those that clock enable gates of
+# the anchor's module below the same regional gate and have room for a load
+proc eco_gate_leaf {anchor_gate anchor prefix} {
   global platform
-  set best [[$anchor_gate findITerm CLK] getNet]
-  set regional [eco_gate_over $best]
-  set best_loads [llength [$best getITerms]]
+  set anchor_leaf [[$anchor_gate findITerm CLK] getNet]
+  set regional [eco_gate_over $anchor_leaf]
+  lassign [$anchor getLocation] anchor_x anchor_y
+  set best ""
   foreach inst [[eco_block] getInsts] {
     if {[[$inst getMaster] getName] ne $platform(clock_gate) || [[$inst findITerm GCLK] getNet] eq "NULL"} {
       continue
     }
     set leaf [[$inst findITerm CLK] getNet]
-    if {$leaf eq "NULL" || [llength [$leaf getITerms]] >= $best_loads || [eco_gate_over $leaf] ne $regional} {
+    if {$leaf eq "NULL" || [llength [$leaf getITerms]] > 7 || [eco_gate_over $leaf] ne $regional} {
       continue
     }
+    set serves 0
     foreach load [eco_gate_loads $inst] {
       if {[string match "$prefix*" [$load getName]]} {
-        set best $leaf
-        set best_loads [llength [$leaf getITerms]]
+        set serves 1
         break
       }
     }
+    if {!$serves} {
+      continue
+    }
+    set driver [eco_driver $leaf]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    return $anchor_leaf
   }
   return $best
 }
@@ -221,7 +241,7 @@ proc eco_gate {name master anchor members} {
   global eco
   set anchor_gate [eco_gate_above [eco_inst $anchor]]
   set gate [eco_create $name $master]
-  set leaf [eco_gate_leaf $anchor_gate [string range $anchor 0 [string last . $anchor]]]
+  set leaf [eco_gate_leaf $anchor_gate [eco_inst $anchor] [string range $anchor 0 [string last . $anchor]]]
   [$gate findITerm CLK] connect $leaf
   eco_touch $leaf
   [$gate findITerm SCE] connect [[$anchor_gate findITerm SCE] getNet]
@@ -230,6 +250,8 @@ proc eco_gate {name master anchor members} {
   $gated setSigType CLOCK
   [$gate findITerm GCLK] connect $gated
   set buffer [eco_create ${name}_buf sg13g2_buf_4]
+  set eco(beside,[$buffer getName]) $gate
+  set eco(group,[$gate getName]) [lmap member $members {eco_inst $member}]
   [$buffer findITerm A] connect $gated
   set leaf [eco_new_net ${name}_buf_clk]
   $leaf setSigType CLOCK
@@ -241,6 +263,7 @@ proc eco_gate {name master anchor members} {
 
 # Stitch new registers into the anchor's chain, right after it
 proc eco_scan_insert {anchor members} {
+  global eco
   set anchor_inst [eco_inst $anchor]
   set previous [[$anchor_inst findITerm Q] getNet]
   set scan_enable [[$anchor_inst findITerm SCE] getNet]
@@ -264,6 +287,7 @@ proc eco_scan_insert {anchor members} {
   [$delay findITerm X] connect $previous
   foreach member $members {
     set inst [eco_inst $member]
+    set eco(anchor,[$inst getName]) $anchor_inst
     [$inst findITerm SCD] connect $previous
     [$inst findITerm SCE] connect $scan_enable
     set previous [eco_net [list pin $member Q]]
@@ -320,6 +344,21 @@ proc eco_sweep {} {
   return $removed
 }
 
+# Centre of cells, once all are placed
+proc eco_centre {insts placed} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    if {![dict exists $placed [$inst getName]]} {
+      return {}
+    }
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
 # Centre of the placed cells on a new cell's nets
 proc eco_target {inst placed} {
   set xs {}
@@ -360,7 +399,16 @@ proc eco_place {fill_pattern window max_displacement} {
   for {set pass 0} {$pass < 8 && [llength $pending] > 0} {incr pass} {
     set later {}
     foreach inst $pending {
-      set target [eco_target $inst $placed]
+      set name [$inst getName]
+      if {[info exists eco(anchor,$name)]} {
+        set target [$eco(anchor,$name) getLocation]
+      } elseif {[info exists eco(group,$name)]} {
+        set target [eco_centre $eco(group,$name) $placed]
+      } elseif {[info exists eco(beside,$name)]} {
+        set target [eco_centre [list $eco(beside,$name)] $placed]
+      } else {
+        set target [eco_target $inst $placed]
+      }
       if {$target eq {}} {
         lappend later $inst
         continue
@@ -530,7 +578,7 @@ proc eco_compare {start} {
 # One ECO round on a loaded routed database: the edits, placement of the
 # new cells, routing of the touched nets and the fill, with a report of
 # what changed against the start
-proc eco_round {edits layers adjustments fill_cells diode antenna_margin setup_margin hold_margin} {
+proc eco_round {edits layers adjustments fill_cells diode antenna_margin} {
   global eco
   set block [eco_block]
   set start [eco_locations]
@@ -551,7 +599,7 @@ proc eco_round {edits layers adjustments fill_cells diode antenna_margin setup_m
   set fillers [eco_place sg13g2_fill_* 40 100]
   puts "flow: eco took out [llength $fillers] fillers"
   set count [llength $eco(cells)]
-  eco_repair $setup_margin $hold_margin 100
+  eco_repair $eco(setup_margin) $eco(hold_margin) 100
   puts "flow: eco repair added [expr {[llength $eco(cells)] - $count}] cells"
 
   # route the touched nets again

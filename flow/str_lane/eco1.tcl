@@ -16,13 +16,8 @@ read_constraints
 source $platform(rc_file)
 set_propagated_clock [all_clocks]
 
-# Size the new cells with a margin, since sign-off extracts the slow
-# corner's wires with more capacitance than the flow's rules give, and the
-# cones come from synthesis at the smallest sizes
-set eco_setup_margin 0.6
-set eco_hold_margin 0.05
 eco_round [flow_env ECO_EDITS] $route(layers) $routing(adjustments) $routing(fill_cells) \
-  $routing(diode) $routing(antenna_margin) $eco_setup_margin $eco_hold_margin
+  $routing(diode) $routing(antenna_margin)
 
 save_stage final
 write_verilog [file join $results final.v]

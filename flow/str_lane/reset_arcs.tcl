@@ -35,17 +35,13 @@ if {![file exists $spef]} {
   stop "no $corner parasitics in $spef"
 }
 
-# Constraints without driving cells
+# Constraints without driving cells, as the views step wrote them
 set sdc_folder [file dirname [flow_env FLOW_SDC]]
-set copies [file join [file dirname $view_out] reset_arcs_sdc]
-file mkdir $copies
+set copies [file join $results views]
 foreach sdc [glob [file join $sdc_folder $design(name)*.sdc]] {
-  set channel [open $sdc]
-  set text [regsub -all -line {^\s*set_driving_cell .*$} [read $channel] ""]
-  close $channel
-  set channel [open [file join $copies [file tail $sdc]] w]
-  puts -nonewline $channel $text
-  close $channel
+  if {![file exists [file join $copies [file tail $sdc]]]} {
+    stop "no copy of [file tail $sdc] in $copies; run the views step first"
+  }
 }
 
 # List the modes, the FLOW_SDC's first

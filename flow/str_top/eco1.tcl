@@ -14,13 +14,8 @@ load_stage_corners start
 file delete [file join $results start.odb]
 set_propagated_clock [all_clocks]
 
-# Size the new cells with a margin, since sign-off extracts the slow
-# corner's wires with more capacitance than the flow's rules give, and the
-# cones come from synthesis at the smallest sizes
-set eco_setup_margin 0.6
-set eco_hold_margin 0.05
 eco_round [flow_env ECO_EDITS] $route(layers) $route(adjustments) $route(fill_cells) \
-  $route(diode) $route(antenna_margin) $eco_setup_margin $eco_hold_margin
+  $route(diode) $route(antenna_margin)
 
 save_stage final
 write_verilog [file join $results final.v]
