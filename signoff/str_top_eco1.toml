@@ -21,12 +21,6 @@ lib = { slow = "build/eco1/pnr/str_lane/str_lane_slow.lib", typical = "build/eco
 start = "build/pnr/str_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal2", "TopVia2"]
-except = [
-  # the logic of the old cone of the response register's bit 0, which
-  # drives nothing once that register takes its new cone
-  "_06775_", "_06776_", "_06777_", "_06779_", "_06780_",
-]
-reason = "The patch changes the ID constant's bit 0, which gives u_pkt_decoder.response_word0[0] a new input cone; the old cone's cells that drive nothing after that are removed. Every other cell keeps its place."
 
 # the ECO's own targets: no kept cell moves, and at most 1% of release 1.1's
 # 16,234 nets are routed again
