@@ -13,6 +13,20 @@ str_lane,setup_slack_ns,0.626259
 str_lane,synth_cells,36651
 str_lane,timed_endpoints,45982
 str_lane,wire_length_um,2.1851e+06
+str_lane_eco1,bench_tone_latency_cycles,7
+str_lane_eco1,cell_area_um2,873153
+str_lane_eco1,core_area_um2,1.83336e+06
+str_lane_eco1,die_area_um2,1.85168e+06
+str_lane_eco1,excepted_endpoints,12856
+str_lane_eco1,exceptions,10
+str_lane_eco1,hold_slack_ns,0.059278
+str_lane_eco1,max_delays_ns,11
+str_lane_eco1,period_ns,7.5
+str_lane_eco1,power_mw,32.9854
+str_lane_eco1,setup_slack_ns,0.319651
+str_lane_eco1,synth_cells,36564
+str_lane_eco1,timed_endpoints,46096
+str_lane_eco1,wire_length_um,2.20322e+06
 str_top,bench_disable_other_lanes_msps,125
 str_top,bench_dmp_occupancy_data_pct,88.25
 str_top,bench_dmp_occupancy_pct,77.22
@@ -30,3 +44,20 @@ str_top,setup_slack_ns,0.557601
 str_top,synth_cells,7061
 str_top,timed_endpoints,14879
 str_top,wire_length_um,2.99953e+06
+str_top_eco1,bench_disable_other_lanes_msps,125
+str_top_eco1,bench_dmp_occupancy_data_pct,88.25
+str_top_eco1,bench_dmp_occupancy_pct,77.22
+str_top_eco1,bench_sustained_msps,125
+str_top_eco1,cell_area_um2,296219
+str_top_eco1,core_area_um2,9.72062e+06
+str_top_eco1,die_area_um2,9.76468e+06
+str_top_eco1,excepted_endpoints,1874
+str_top_eco1,exceptions,7
+str_top_eco1,hold_slack_ns,0.080143
+str_top_eco1,max_delays_ns,11.5
+str_top_eco1,period_ns,7.5
+str_top_eco1,power_mw,153.104
+str_top_eco1,setup_slack_ns,0.556745
+str_top_eco1,synth_cells,7077
+str_top_eco1,timed_endpoints,14879
+str_top_eco1,wire_length_um,3.00031e+06
