@@ -7,17 +7,9 @@ set old [file normalize $old]
 set new [file normalize $new]
 set rtl_files [lmap file [lrange $argv 5 end] {file normalize $file}]
 
-set kit [file join $env(PDK_ROOT) ihp-sg13g2 libs.ref]
-set libraries [list [file join $kit sg13g2_stdcell lib sg13g2_stdcell_slow_1p08V_125C.lib]]
-foreach sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-  lappend libraries [file join $kit sg13g2_sram lib ${sram}_slow_1p08V_125C.lib]
-}
-
-# Work in the real folder with the inputs one level below, as eqcheck wants
-file mkdir $work
-set work [exec realpath $work]
-file delete -force [file join $work in] [file join $work report.json] [file join $work points.json]
-file mkdir [file join $work in]
+source [file join [file dirname [info script]] equiv_setup.tcl]
+set libraries [kit_libraries]
+set work [clean_work $work {report.json points.json}]
 cd $work
 file copy $old in/old.v
 file copy $new in/new.v
