@@ -285,6 +285,24 @@ def simulate(netlist, library, source_pattern):
     return values
 
 
+# Patterns of each source, drawn once and kept, with the scan enable low and
+# the forced bits of each source put in
+def pattern_source(seed, forced):
+    generator = random.Random(seed)
+    patterns = {("port", "scan_en"): 0}
+
+    def pattern(key):
+        if key not in patterns:
+            value = generator.getrandbits(PATTERN_BITS)
+            if key in forced:
+                mask, bits = forced[key]
+                value = (value & ~mask & MASK) | bits
+            patterns[key] = value
+        return patterns[key]
+
+    return pattern, patterns
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="synthesized netlist of the frozen release")
@@ -320,17 +338,7 @@ def main():
                 if value:
                     forced[key][1] |= bit
         print(f"eco cones: {len(proved)} changed registers and their counterexamples read from {arguments.points}")
-    generator = random.Random(arguments.seed)
-    patterns = {("port", "scan_en"): 0}
-
-    def source_pattern(key):
-        if key not in patterns:
-            value = generator.getrandbits(PATTERN_BITS)
-            if key in forced:
-                mask, bits = forced[key]
-                value = (value & ~mask & MASK) | bits
-            patterns[key] = value
-        return patterns[key]
+    source_pattern, patterns = pattern_source(arguments.seed, forced)
 
     old_values = simulate(old, library, source_pattern)
     new_values = simulate(new, library, source_pattern)
@@ -558,17 +566,7 @@ def main():
                     forced_test[key][0] |= bit
                     if value:
                         forced_test[key][1] |= bit
-        test_generator = random.Random(arguments.seed + 1)
-        test_patterns = {("port", "scan_en"): 0}
-
-        def test_pattern(key):
-            if key not in test_patterns:
-                value = test_generator.getrandbits(PATTERN_BITS)
-                if key in forced_test:
-                    mask, bits = forced_test[key]
-                    value = (value & ~mask & MASK) | bits
-                test_patterns[key] = value
-            return test_patterns[key]
+        test_pattern, _ = pattern_source(arguments.seed + 1, forced_test)
 
         old_test = simulate(old, library, test_pattern)
         new_test = simulate(new, library, test_pattern)
