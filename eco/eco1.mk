@@ -57,13 +57,13 @@ define eco1_edits
 	  --points $(ECO1)/points/$(1)/points.json --edits $(@D)/edits.tcl --report $(@D)/cones.rpt
 endef
 
-$(ECO1_LANE)/edits.key: FORCE
+$(ECO1_LANE)/edits.key: $(LANE_NETLIST) $(ECO1_LANE_NETLIST) $(LANE_OUT)/final.v FORCE
 	$(call content_stamp,$(LANE_NETLIST) $(ECO1_LANE_NETLIST) $(LANE_OUT)/final.v flow/lib/eco_cones.py tools/eco_points.tcl,eco1 str_lane cones)
 $(ECO1_LANE)/edits.tcl: $(ECO1_LANE)/edits.key
 	$(call eco1_edits,str_lane,$(LANE_NETLIST),$(ECO1_LANE_NETLIST),$(LANE_OUT)/final.v,$(LANE_RTL))
 
 # the ECO stage on release 1.1's routed lane, on eight cores of its own
-$(ECO1_LANE)/eco.key: $(ECO1_LANE)/edits.tcl FORCE
+$(ECO1_LANE)/eco.key: $(ECO1_LANE)/edits.tcl $(LANE_OUT)/final.odb $(LANE_OUT)/final.cells FORCE
 	$(call content_stamp,$(LANE_OUT)/final.odb $(LANE_OUT)/final.cells $(ECO1_LANE)/edits.tcl flow/str_lane/eco1.tcl \
 	  flow/str_lane/setup.tcl flow/str_lane/timing.tcl $(ECO1_EDIT_LIB),eco1 str_lane)
 $(ECO1_LANE)/final.odb: PNR_RUN = taskset -c $(LANE_ROUTE_CPUS) $(PNR_TOOL)
@@ -108,12 +108,12 @@ eco1-lane-views: $(ECO1_LANE_HANDOFF)
 # Cone of the changed ID bit, copied into the routed top after its hold ECO,
 # which then takes the ECO'd lane's views
 ECO1_TOP := $(ECO1)/pnr/str_top
-$(ECO1_TOP)/edits.key: FORCE
+$(ECO1_TOP)/edits.key: $(TOP_NETLIST) $(ECO1_TOP_NETLIST) $(TOP_OUT)/final.v FORCE
 	$(call content_stamp,$(TOP_NETLIST) $(ECO1_TOP_NETLIST) $(TOP_OUT)/final.v flow/lib/eco_cones.py tools/eco_points.tcl,eco1 str_top cones)
 $(ECO1_TOP)/edits.tcl: $(ECO1_TOP)/edits.key
 	$(call eco1_edits,str_top,$(TOP_NETLIST),$(ECO1_TOP_NETLIST),$(TOP_OUT)/final.v,$(TOP_RTL))
 
-$(ECO1_TOP)/eco.key: $(ECO1_TOP)/edits.tcl $(ECO1_LANE)/str_lane.lef FORCE
+$(ECO1_TOP)/eco.key: $(ECO1_TOP)/edits.tcl $(ECO1_LANE)/str_lane.lef $(TOP_OUT)/final.odb $(TOP_OUT)/final.cells FORCE
 	$(call content_stamp,$(TOP_OUT)/final.odb $(TOP_OUT)/final.cells $(ECO1_TOP)/edits.tcl flow/str_top/eco1.tcl \
 	  flow/str_top/setup.tcl flow/str_top/corners.tcl $(ECO1_EDIT_LIB) $(ECO1_LANE)/str_lane.lef \
 	  $(foreach corner,$(LANE_CORNERS),$(ECO1_LANE)/str_lane_$(corner).lib),eco1 str_top)
