@@ -204,5 +204,5 @@ Not checked
   derives from the functional mode; only the lane's views carry the
   correction.
 * Density rules were not run (no fill). The release run of release 1.2
-  (``make signoff`` under ``--release`` from a clean clone) is recorded
-  separately once it has run.
+  (``make signoff`` under ``--release`` from a clean clone of 6995d88) passed
+  and is recorded in ``runs/release-1.2.rst``.

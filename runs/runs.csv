@@ -61,3 +61,5 @@ eco-1a,str_lane,whole new cones (138 cells added, 85 removed),ECO quick sign-off
 eco-1b,str_lane,cube patch (53 cells added),ECO quick sign-off: frozen and slack pass; gates' leaf over fanout; skew 0.56 ns over the top,0.269,0.000,0.059,0 router violations,not run,962.40 x 1924.02,56.6% routed,eco-1.rst
 record-3,str_lane_eco1,release 1.1's layout with the ECO (53 cells added),sign-off PASS (30 checks) with --record; 32.99 mW; 158 nets routed again,0.320,0.000,0.059,0 router violations,0 (density not checked),962.40 x 1924.02,52.0% at the start / 56.6% routed,eco-1.rst
 record-3,str_top_eco1,release 1.1's layout with the ECO (8 cells added),sign-off PASS (31 checks) with --record; 153.10 mW; 37 nets routed again,0.557,0.000,0.080 (flat +0.041),0 router violations,0 (density not checked),3949.92 x 2472.12,51.8% at the start / 56.2% routed,eco-1.rst
+release-1.2,str_lane_eco1,release 1.1's layout with the ECO (53 cells added),sign-off PASS (31 checks) under --release from a clean clone of 6995d88; 32.99 mW; 158 nets routed again,0.320,0.000,0.059,0 router violations,0 (density and extra rules not run),962.40 x 1924.02,52.0% at the start / 56.6% routed,release-1.2.rst
+release-1.2,str_top_eco1,release 1.1's layout with the ECO (8 cells added),sign-off PASS (32 checks) under --release from a clean clone of 6995d88; 153.10 mW; 37 nets routed again,0.557,0.000,0.080 (flat +0.041),0 router violations,0 (density and extra rules not run),3949.92 x 2472.12,51.8% at the start / 56.2% routed,release-1.2.rst
