@@ -264,6 +264,33 @@ if {[info exists ::env(FLAT_KEYS_IN)]} {
   close $handle
 }
 
+# Reset pins at the slews of a view's table
+# Each line of FLAT_RESET_POINTS names a reset port, its clock and the two
+# slews. The slack of the rising reset against the reset bound is the bound
+# that the top leaves at its pin, which the view's arc gives as its negative.
+# The slews hold only with constraints that set no driving cell.
+if {[info exists ::env(FLAT_RESET_POINTS)]} {
+  set handle [open $::env(FLAT_RESET_POINTS)]
+  while {[gets $handle line] >= 0} {
+    lassign $line pin clock clock_slew reset_slew
+    set port [get_ports -quiet $pin]
+    if {$port eq "" || [get_clocks -quiet $clock] eq ""} {
+      puts "flat timing: reset $pin $clock_slew $reset_slew no port or clock"
+      continue
+    }
+    set_input_transition $clock_slew [get_ports $clock]
+    set_input_transition $reset_slew $port
+    set found [find_timing_paths -rise_from $port -to [get_clocks $clock] -path_delay max -group_path_count 1 -sort_by_slack]
+    if {$found eq ""} {
+      puts "flat timing: reset $pin $clock_slew $reset_slew no path"
+    } else {
+      set path [lindex $found 0]
+      puts [format "flat timing: reset %s %s %s %.4f %s" $pin $clock_slew $reset_slew [expr {[$path slack] * 1e9}] [get_full_name [$path pin]]]
+    }
+  }
+  close $handle
+}
+
 set summary [format "%s mode at the %s corner: setup WNS %.3f ns, TNS %.3f ns, %d endpoints below 0; hold WNS %.3f ns, TNS %.3f ns, %d endpoints below 0" \
   $mode $corner $setup $setup_total $failing_setup $hold $hold_total $failing_hold]
 if {$unannotated > 0} {
