@@ -55,6 +55,7 @@ FORCE:
 # Functional ECOs on the routed databases of a frozen release
 include eco/eco1.mk
 include eco/eco1_checks.mk
+include eco/spares.mk
 
 # The layout of each level starts from its synthesized netlist. The lane's
 # outline also counts the top's cells, so the top is synthesized first.
