@@ -169,6 +169,26 @@ the runs ``s3-top-timing`` and ``s3-lane-timing`` it passed again with
 ``views against flat: done, largest difference 0.0696 ns at func setup
 u_fft_arbiter.fft_smp_data[15]$_DFFE_PP_/D``.
 
+Its section for the top's reset pins (``FLAT_SECTIONS=reset-pins``, run
+record ``views-3``) was run through the recipe given for it, from a make file
+under ``build/h-arcs/`` that includes the Makefile, on release 1.2's top and
+lane with three sets of top views:
+
+* release 1.2's views, whose reset arcs the model writer made: each of the
+  486 points differed from flat timing by 2.1 to 4.3 ns, and it printed
+  ``views against flat: reset pins FAIL, slow corner, rst_core_n: 81 points,
+  0 without slack, 81 beyond 0.0010 ns, largest difference -2.1457 ns at
+  slews 0 and 0`` and ``views against flat: FAIL, reset pins of the top's
+  views`` (make exit 2)
+* a copy of the rewritten slow view with one point of the ``rst_smp_n``
+  table raised by 2 ps, and no typical or fast view: ``reset pins FAIL,
+  slow corner, rst_smp_n: 81 points, 0 without slack, 1 beyond 0.0010 ns,
+  largest difference -0.0021 ns at slews 0 and 0.174``, ``views against
+  flat: FAIL, the typ view was not timed`` with ``reset view: FAIL, no file
+  .../str_top_typ.lib``, the same for the fast view (make exit 2)
+* the rewritten views: ``views against flat: reset pins done, every point
+  within 0.001 ns of flat timing`` (make exit 0).
+
 What the faults showed
 ----------------------
 
@@ -216,3 +236,112 @@ each must make the check fail. It printed::
 and ``make clock-watch`` on the unchanged RTL printed ``clock_watch: PASS, 12
 of 12 runs of str_lane passed with the gated clocks watched`` and the same for
 ``str_top``. The fault script also fails if a substitution plants nothing.
+
+Spare report
+------------
+
+``scripts/spare_report.tcl`` reports the spare cells of one level's routed
+database of release 1.3 (``make spare-report``), and
+``scripts/spare_report_faults.sh`` (``make spare-report-faults``) plants its
+bad inputs itself, in copies of one level's database, with
+``scripts/spare_report_faults.tcl``. It runs the report on the good database
+first and then on five copies, each with one fault, and it fails unless the
+good database passes and each copy makes the report exit 1 with the line of
+its own fault. That line must name the cluster that the fault was planted
+in, so that a database which already fails can't pass a fault on a line of
+its own.
+
+Release 1.3's databases were not finished when the report was written, so
+both scripts were run on copies of release 1.2's routed databases
+(``build/eco1/pnr/str_lane/final.odb`` and ``build/eco1/pnr/str_top/final.odb``)
+to which a development script outside the project had added spares, named as
+release 1.3 names them. The lane's copy holds nine logic clusters and one
+register cluster each beside ``lane_regs`` and the framer, and the top's
+copy five logic clusters and one register cluster beside ``pkt_decoder``.
+The copies are in ``build/h-report/``. Parasitics and constraints were
+release 1.2's (``str_lane_slow.spef``, ``str_top_slow.spef`` and
+``final_func.sdc`` of each level), which lack the spare nets, and the report
+counted 70 nets in the lane and 37 at the top that carry spare pins without
+parasitics. The top's read path was timed with release 1.2's lane view
+``build/eco1/pnr/str_lane/str_lane_slow.lib``.
+
+On the lane, ``make spare-report-faults SPARE_FAULTS_LEVEL=str_lane
+SPARE_FAULTS_FOLDER=...`` printed::
+
+   spare_report_faults: good database passed: PASS, every spare tied or connected as planned, all seven sections written
+   spare_report_faults: planted untied_input: spare_l00_nand0/A taken off its tie net
+   spare_report_faults: caught untied_input (exit 1): spare_l00_nand0/A is on no net
+   spare_report_faults: planted loaded_output: spare_l00_nor0/Y now drives _28742_/A
+   spare_report_faults: caught loaded_output (exit 1): spare_l00_nor0/Y drives _28742_/A, planned nothing
+   spare_report_faults: planted tie_fanout: spare_l00_tie0 now drives 9 pins
+   spare_report_faults: caught tie_fanout (exit 1): tie cell spare_l00_tie0 drives 9 loads
+   spare_report_faults: planted other_reset: spare_rframer0_rstbuf/A moved to net429, the reset of u_capture.partial\[0\]$_DFFE_PP0P_
+   spare_report_faults: caught other_reset (exit 1): spare_rframer0 reset root _48986_, u_framer's registers use _33370_
+   spare_report_faults: planted other_reset_leaf: spare_rframer0_rstbuf/A moved to net11976, the reset of cfg_alive$_DFF_PP0_
+   spare_report_faults: caught other_reset_leaf (exit 1): spare_rframer0 reset net net11976 off the reset tree of u_framer's registers
+   spare_report_faults: PASS, str_lane: the good database passed and every planted fault was caught
+
+Each caught fault also ended the report with its verdict, for example
+``spare report: FAIL, 1 miss: spare_rframer0 reset root _48986_, u_framer's
+registers use _33370_``. The two reset faults differ in the net that the
+reset buffer is moved to. ``other_reset`` takes a leaf of another reset root
+where there is one (the lane's ``clk_smp`` reset, whose root ``_48986_`` is
+the output multiplexer of ``u_smp_reset``), and ``other_reset_leaf`` a leaf
+of the same root that reaches none of the unit's registers.
+
+The top's run caught the same five faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - line printed
+   * - untied input
+     - ``spare_l00_nand0/A is on no net``
+   * - loaded output
+     - ``spare_l00_nor0/Y drives _05442_/A, planned nothing``
+   * - tie over its fanout
+     - ``tie cell spare_l00_tie0 drives 9 loads``
+   * - another unit's reset
+     - ``spare_rdecoder0 reset root rst_core_n, u_pkt_decoder's registers use
+       _06333_`` (the reset of ``u_reset_sync`` itself, ahead of the
+       synchronizer)
+   * - another leaf of the same reset
+     - ``spare_rdecoder0 reset net net9303 off the reset tree of
+       u_pkt_decoder's registers`` (a leaf of ``u_fft_arbiter``)
+
+and the good copy passed. Every top unit takes its reset from the one
+synchronizer, so only the check of the net against the unit's own reset tree
+tells a decoder cluster from one on the arbiter's reset there.
+
+Run at the top without the lane's view (``SPARE_LANE_LIBERTY`` unset), the
+report printed ``spare report: cannot run: SPARE_LANE_LIBERTY is not set``
+and ``spare report: FAIL, section 1, 2, 3, 4, 5, 6, 7 did not finish``, and
+exited 1.
+
+The fault script was then run on the lane's database of release 1.3 as it
+stood (``build/spares/pnr/str_lane/final.odb``, whose sha256 begins with
+``4379477d1c21``). It caught the same five faults in the same clusters, and
+failed because the unchanged database failed the report itself, with
+``296 of 296 spare tie nets not named as their tie cell, first:
+spare_l00_tie0 drives spare_l00_low0`` and ``spare_rregs1_rstbuf/A is on
+net219, whose root is constant _56614_``. The second is a fault of the
+database: ``net219`` is a buffered copy of a tie-high output that holds the
+reset pins of the 82 registers of ``lane_regs`` that have no reset, so the
+flops of ``spare_rregs1`` would never be reset.
+
+The report's check that the parasitics belong to the database was seen to
+fail on the same database while its slow SPEF was still that of the stage's
+previous build: ``spare report: FAIL  46432 nets in the parasitics, 8 of them
+not in the database, first spare_l70_low0``. After the stage wrote its views
+again the same check printed ``pass  46424 nets in the parasitics, 0 of them
+not in the database``. The top's database of release 1.3 did not yet exist.
+
+The report now expects each tie cell ``spare_X_tieK`` to drive the net
+``spare_X_lowK``, because a cell and a net of one name cannot both be saved,
+and the stage takes the register clusters' reset from a leaf under the unit's
+own reset root. On the databases that ``make spares-views`` rebuilt from a
+clean build on 24 December, ``make spare-report`` passed at both levels and
+``make spare-report-faults`` caught all five faults in the lane and ended
+with ``spare_report_faults: PASS, str_lane: the good database passed and
+every planted fault was caught``.
