@@ -832,11 +832,11 @@ every symbol while acquiring, and each sync symbol while locked, weak ones
 included. A result that the lane does not take leaves ``PEAK`` as it is: that
 of the symbol after a lock symbol, whose correlation was already running when
 the lane locked (see Clocks), and that of a search that ends while timing is
-stopped or in the cycle of a loss of timing or of a write of 1 to
-``CTRL.run``. ``PEAK`` keeps its value over a loss of timing and a new
-``CTRL.run``, and is cleared only with the lane's clk_core logic, by
-``rst_core_n`` or a cleared ``LANE_EN`` bit. Releases 1.0 and 1.1 have no
-``PEAK`` and answer an access to 0x08 with error 0x01.
+stopped, in the cycle of a loss of timing, or too late for a write to
+``CTRL.run`` (see Requests that meet). ``PEAK`` keeps its value over a loss
+of timing and a new ``CTRL.run``, and is cleared only with the lane's
+clk_core logic, by ``rst_core_n`` or a cleared ``LANE_EN`` bit. Releases 1.0
+and 1.1 have no ``PEAK`` and answer an access to 0x08 with error 0x01.
 
 The load and the lane's status word are in a fixed relation at a lock. The
 load cycle is the cycle at whose end ``PEAK`` takes the new value. For the lock
@@ -892,8 +892,8 @@ Requests that meet
      - one packet at a time
      - serialized by the top; at most one access outstanding.
    * - ``PEAK``
-     - load at the end of a search, host read
-     - a read whose ``cfg_req`` comes before the load cycle returns the previous peak, and one whose ``cfg_req`` comes in the load cycle or later returns the new peak. At a lock, a read with ``cfg_req`` three or more cycles before the lane's ``cfg_event`` for the lock therefore returns the previous peak, and one with ``cfg_req`` two cycles before it or later returns the lock symbol's peak.
+     - load at the end of a search, host read, host write to ``CTRL.run``
+     - a read whose ``cfg_req`` comes before the load cycle returns the previous peak, and one whose ``cfg_req`` comes in the load cycle or later returns the new peak. At a lock, a read with ``cfg_req`` three or more cycles before the lane's ``cfg_event`` for the lock therefore returns the previous peak, and one with ``cfg_req`` two cycles before it or later returns the lock symbol's peak. A write of 0 or 1 to ``CTRL.run`` ends the run in progress. Of that run, the lane takes a result whose search ends in the cycle after the write's ``cfg_req`` or earlier, and loads ``PEAK`` in that cycle. It takes no result whose search ends two or more cycles after the ``cfg_req``. The order is fixed, for a restart as for a stop.
    * - ``pkt_out``
      - responses, status packets
      - whole packets; the order of a status packet against a response is free.

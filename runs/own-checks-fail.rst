@@ -345,3 +345,51 @@ clean build on 24 December, ``make spare-report`` passed at both levels and
 ``make spare-report-faults`` caught all five faults in the lane and ended
 with ``spare_report_faults: PASS, str_lane: the good database passed and
 every planted fault was caught``.
+
+PEAK at a CTRL.run write
+------------------------
+
+The lane testbench of functional ECO 1 (``eco/eco1/tb_lane.patch``) checks
+which search results the lane takes around a write to ``CTRL.run``. Its
+``regs`` run writes 1 and then 0 to ``CTRL.run`` with ``cfg_req`` one and two
+cycles before the load cycle of a sync symbol's search, and reads ``PEAK`` and
+``EVENTS`` after each write. It finds the load cycle from the cycle in which
+the FIFO takes the word of the symbol's last lag sample, with a delay that it
+measures at every lock and requires to be the same at each. The check was run
+on two copies of the patched RTL in ``build/h-bench/``, with the bench built
+as sign-off's bench check builds it (``tools/sim_bench.sh``) and run with the
+plusargs of ``regs``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - line printed
+     - result
+   * - ``lane_framer`` also takes a result in the cycle of ``run_start``
+       (``~run_start`` taken out of ``result_used``), one cycle later than
+       the specification allows
+     - ``[42438] MISS: PEAK reads 191844 after a write of 1 to CTRL.run with
+       cfg_req 2 cycles before the load cycle of the sync symbol at 39197,
+       expected 152100 (its peak 191844, the one before 152100)``, then
+       ``register 6 reads 0x00000004, expected 0x00000000`` (the weak sync
+       that was taken)
+     - BENCH FAIL, 3 misses
+   * - ``lane_regs`` does not load ``PEAK`` in the cycle in which a ``CTRL``
+       write is decided (``peak_load & ~write_ctrl``), one cycle earlier than
+       the specification allows
+     - ``[37796] MISS: PEAK reads 151321 after a write of 1 to CTRL.run with
+       cfg_req 1 cycles before the load cycle of the sync symbol at 34845,
+       expected 152100 (its peak 152100, the one before 151321)``, and the
+       same for the write of 0 at cycle 47080
+     - BENCH FAIL, 4 misses
+
+Release 1.2's lane testbench passed both copies (``BENCH PASS``, no miss),
+because it accepted either peak within 32 samples of a stop or restart. On
+the unchanged patched RTL the new testbench passed all twelve runs. All 54
+locks of the eleven runs that lock loaded ``PEAK`` 45 cycles after the FIFO
+took the word of their last lag sample, and the ``regs`` run printed
+``PEAK reads 152100 after a write of 1 to CTRL.run with cfg_req 1 cycles
+before the load cycle, so the search was taken`` and ``... with cfg_req 2
+cycles before the load cycle, so the search was not taken``, and the same for
+the writes of 0.

@@ -5,14 +5,14 @@
    localparam int CORR_LEAD = 16;
    localparam int CORR_LAG = 48;
 +  // A search has ended, and PEAK holds its peak if the lane took the result, before the AFE
-+  // delivers sample PEAK_LOAD_BY of its symbol. The bench knows a stop of timing to within
-+  // PEAK_STOP_SLACK samples.
++  // delivers sample PEAK_LOAD_BY of its symbol
 +  localparam int PEAK_LOAD_BY = 600;
-+  localparam int PEAK_STOP_SLACK = 32;
++  // Recent samples whose crossing cycle is kept, for the load cycle of each search
++  localparam int WORD_RING = 65536;
  
    // ---------------------------------------------------------------------------
    // Ports
-@@ -176,10 +181,14 @@
+@@ -176,10 +181,15 @@
    // One start of timing and what the model makes of it
    class timing_run;
      int id;
@@ -22,12 +22,13 @@
      longint origin;
      longint stop_limit;
 +    longint stop_count;
++    longint stop_cycle;
 +    longint lock_event_cycle;
 +    int after_lock_peak;
      bit resolved;
      bit failed;
      bit stopped;
-@@ -201,6 +210,15 @@
+@@ -201,6 +211,15 @@
      int period;
    endclass
  
@@ -43,7 +44,7 @@
    // ---------------------------------------------------------------------------
    // Bench state
  
-@@ -321,6 +339,18 @@
+@@ -321,6 +340,30 @@
    longint decision_cycle_for[int];
    bit status_timing_check = 0;
  
@@ -59,10 +60,35 @@
 +  bit record_samples = 0;
 +  longint sample_cycle[longint];
 +
++  // For each recent sample, the clk_core cycle at the clk_smp edge two after the one that took it
++  // from the port, where the FIFO's write pointer moves if the sample ends a word; and the delay
++  // from there to the load cycle of a search that ends in that word, measured at each lock
++  longint word_sample[WORD_RING];
++  longint word_cycle[WORD_RING];
++  longint port_sample[3] = '{-1, -1, -1};
++  longint load_delay = -1;
++  int load_delay_checks = 0;
++  initial
++    foreach (word_sample[i])
++      word_sample[i] = -1;
++
    // ---------------------------------------------------------------------------
    // Messages
  
-@@ -363,6 +393,8 @@
+@@ -350,6 +393,12 @@
+ 
+   // Count FIFO words from the last reset of the write side
+   always @(posedge clk_smp) begin
++    if (port_sample[2] >= 0) begin
++      word_sample[port_sample[2] % WORD_RING] = port_sample[2];
++      word_cycle[port_sample[2] % WORD_RING] = cycle;
++    end
++    port_sample[2] = port_sample[1];
++    port_sample[1] = afe_valid === 1'b1 ? afe_count - 1 : -1;
+     if (rst_smp_n !== 1'b1 || rst_core_n !== 1'b1)
+       smp_taken = 0;
+     else if (afe_valid === 1'b1) begin
+@@ -363,6 +412,8 @@
          signal.next_symbol(stream);
        afe_data <= 12'(stream.at(afe_count));
        afe_valid <= 1;
@@ -71,7 +97,7 @@
        afe_count++;
      end else begin
        afe_valid <= 0;
-@@ -477,6 +509,8 @@
+@@ -477,6 +528,8 @@
        if (cfg_outstanding != 0)
          fail("bench: cfg_req with an access outstanding");
        cfg_outstanding++;
@@ -80,7 +106,7 @@
      end
      if (cfg_ack === 1'b1 && checks_on) begin
        if (cfg_outstanding == 0) begin
-@@ -522,6 +556,8 @@
+@@ -522,6 +575,8 @@
      if (current != null) begin
        if (status.state == STATE_ACQUIRING)
          current.seen_acquiring = 1;
@@ -89,15 +115,64 @@
        if (status.state == STATE_LOCKED && !current.resolved && !current.failed
            && current.candidates.size() == 0)
          resolve(current, status);
-@@ -767,6 +803,7 @@
+@@ -536,6 +591,8 @@
+           fail($sformatf("the lane stopped timing with no cause (write buffer estimate at most %0d words)",
+                          buffer_peak));
+         end
++        if (current.stop_cycle < 0)
++          current.stop_cycle = cycle - 3;
+         stop_run(current);
+         current.loss_seen = 1;
+         loss_grace = 3;
+@@ -767,6 +824,47 @@
      if (!run.stopped) begin
        run.stopped = 1;
        run.stop_limit = afe_count + 64;
 +      run.stop_count = afe_count;
++    end
++  endfunction
++
++  // The cycle in which the FIFO takes the run's word that holds the given sample, or -1 if no
++  // longer kept. The run's sample 0 begins a word.
++  function automatic longint word_written(timing_run run, longint sample);
++    longint word_end;
++    if (run == null || !run.resolved || sample < run.origin)
++      return -1;
++    word_end = run.origin + (sample - run.origin) / 4 * 4 + 3;
++    if (word_sample[word_end % WORD_RING] != word_end)
++      return -1;
++    return word_cycle[word_end % WORD_RING];
++  endfunction
++
++  // Load cycle of a run's search whose last lag sample is the given stream sample, or -1
++  function automatic longint load_cycle(timing_run run, longint last);
++    longint written;
++    written = word_written(run, last);
++    if (load_delay < 0 || written < 0)
++      return -1;
++    return written + load_delay;
++  endfunction
++
++  // The delay from the write of a word to the load, from a lock's cfg_event two cycles after its load
++  function automatic void measure_load_delay(timing_run run, sync_t lock);
++    longint written;
++    longint delay;
++    written = word_written(run, lock.symbol_start + CORE_SAMPLES + LAGS - 1);
++    if (run.lock_event_cycle < 0 || written < 0)
++      return;
++    delay = run.lock_event_cycle - 2 - written;
++    load_delay_checks++;
++    if (load_delay < 0) begin
++      load_delay = delay;
++      note($sformatf("a search loads PEAK %0d cycles after the FIFO took the word of its last lag sample",
++                     delay));
++    end else if (delay != load_delay) begin
++      fail($sformatf("bench: the lock at %0d loaded %0d cycles after the FIFO took its last word, not %0d",
++                     lock.symbol_start, delay, load_delay));
      end
    endfunction
  
-@@ -840,16 +877,26 @@
+@@ -840,16 +938,27 @@
      accept_origin(run, found, origin, status);
    endfunction
  
@@ -122,46 +197,69 @@
                     origin - run.request_count, found.correlated, found.moves,
 -                   found.syncs[$].symbol_start, found.syncs[$].peak));
 +                   lock.symbol_start, lock.peak));
++    measure_load_delay(run, lock);
      if (!run.seen_acquiring)
        fail("no status event showed the acquiring state before lock");
      note_syncs(run);
-@@ -1092,6 +1139,106 @@
+@@ -1092,6 +1201,133 @@
      return 1;
    endfunction
  
-+  // Values that PEAK may hold once the AFE has driven count samples in a run: the peak of the last
-+  // result that the lane has certainly taken, and of one that it may be taking. A stopped run's
-+  // result is taken only if its search ended before the stop. 1 with the values, 0 while the model
-+  // does not know them yet, -1 if it never will.
-+  function automatic int peak_choices(timing_run run, longint count, output int choices[$]);
++  // The value that PEAK holds for a read whose cfg_req came in cycle request, with count samples
++  // driven: the peak of the last result that the lane took and loaded before that cycle. A run
++  // that a CTRL.run write or a loss of timing ended takes no result that would load after its
++  // stop_cycle. 1 with the value, 0 while the model does not know it yet, -1 if it never will,
++  // -2 if the bench cannot tell when a search near the read or the stop loaded.
++  function automatic int peak_choices(timing_run run, longint count, longint request,
++                                      output int choices[$]);
 +    int state;
 +    choices.delete();
 +    if (run == null) begin
 +      choices.push_back(0);
 +      return 1;
 +    end
++    // a run stopped before its first search could end took no result
++    if (run.stopped && !run.resolved && run.candidates.size() == 0 && !run.failed
++        && run.stop_limit < run.request_count - ORIGIN_BEFORE + CORE_SAMPLES + LAGS - 1)
++      return peak_choices(run.previous, 64'h7FFF_FFFF_FFFF_FFFF, 64'h7FFF_FFFF_FFFF_FFFF, choices);
 +    if (run.failed || (run.stopped && !run.resolved && run.candidates.size() == 0))
 +      return -1;
 +    if (!run.resolved)
 +      return 0;
-+    state = peak_choices(run.previous, 64'h7FFF_FFFF_FFFF_FFFF, choices);
++    state = peak_choices(run.previous, 64'h7FFF_FFFF_FFFF_FFFF, 64'h7FFF_FFFF_FFFF_FFFF, choices);
 +    if (state != 1)
 +      return state;
 +    foreach (run.framer.syncs[i]) begin
 +      sync_t sync;
 +      longint last;
-+      bit taken;
-+      bit near_stop;
++      longint load;
 +      sync = run.framer.syncs[i];
 +      last = sync.symbol_start + CORE_SAMPLES + LAGS - 1;
-+      taken = !run.stopped || sync.symbol_start + PEAK_LOAD_BY + PEAK_STOP_SLACK < run.stop_count;
-+      near_stop = run.stopped && !taken && last < run.stop_count + PEAK_STOP_SLACK;
-+      if (taken && count > sync.symbol_start + PEAK_LOAD_BY) begin
-+        choices.delete();
-+        choices.push_back(sync.peak);
-+      end else if ((taken || near_stop) && count > last) begin
-+        choices.push_back(sync.peak);
++      load = load_cycle(run, last);
++
++      // a search long past or still to come when its load cycle is no longer kept
++      if (load < 0) begin
++        if (sync.symbol_start + PEAK_LOAD_BY < count
++            && (!run.stopped || sync.symbol_start + PEAK_LOAD_BY < run.stop_count)) begin
++          choices.delete();
++          choices.push_back(sync.peak);
++          continue;
++        end
++        if (last >= count || (run.stopped && last >= run.stop_count))
++          continue;
++        return -2;
 +      end
++
++      if (load > request)
++        continue;
++      if (run.stopped) begin
++        if (run.stop_cycle < 0)
++          return 0;
++        if (load > run.stop_cycle)
++          continue;
++      end
++      choices.delete();
++      choices.push_back(sync.peak);
 +    end
 +    return 1;
 +  endfunction
@@ -198,9 +296,14 @@
 +    string list;
 +    if (afe_count <= read.count + 1)
 +      return 0;
-+    state = peak_choices(read.run, read.count, choices);
++    state = peak_choices(read.run, read.count, read.request_cycle, choices);
 +    if (state == 0)
 +      return 0;
++    if (state == -2) begin
++      fail($sformatf("bench: PEAK read %s (cfg_req in cycle %0d): the load cycle of a search near it is not known",
++                     read.what, read.request_cycle));
++      return 1;
++    end
 +    if (state < 0) begin
 +      peak_dropped++;
 +      note($sformatf("PEAK read %s not judged: the model never explained its run", read.what));
@@ -232,7 +335,7 @@
    function automatic void service_model();
      foreach (runs[i]) begin
        timing_run run;
-@@ -1114,6 +1261,8 @@
+@@ -1114,6 +1350,8 @@
        void'(windows_pending.pop_front());
      while (eq_pending.size() > 0 && check_eq(eq_pending[0]))
        void'(eq_pending.pop_front());
@@ -241,7 +344,38 @@
    endfunction
  
    always @(posedge clk_core) begin
-@@ -1366,6 +1515,10 @@
+@@ -1348,8 +1586,19 @@
+       current.framer.lock_threshold = lock;
+   endtask
+ 
+-  // Set CTRL.run when the AFE reaches the given sample
+-  task automatic start_timing(longint at_count);
++  // Wait so that the next access raises cfg_req in the given cycle
++  task automatic aim_request(longint at);
++    #0.05;
++    if (cycle > at - 2)
++      fail($sformatf("bench: cfg_req aimed at cycle %0d, now %0d", at, cycle));
++    while (cycle < at - 2) begin
++      @(posedge clk_core);
++      #0.05;
++    end
++  endtask
++
++  // Set CTRL.run when the AFE reaches the given sample, and with cfg_req in the given cycle
++  task automatic start_timing(longint at_count, longint request_at = -1);
+     timing_run run;
+     if (afe_count > at_count)
+       fail($sformatf("bench: run planned at sample %0d, now %0d", at_count, afe_count));
+@@ -1357,6 +1606,8 @@
+     @(posedge clk_core);
+     while (cfg_outstanding != 0)
+       @(posedge clk_core);
++    if (request_at >= 0)
++      aim_request(request_at);
+     run = new;
+     run.id = runs.size();
+     run.seed = int'(regs.seed);
+@@ -1366,6 +1617,11 @@
      run.period = int'(regs.period);
      if (runs.size() > 0 && runs[$].resolved && !core_reset_since_run)
        known_tuple = runs[$].framer.status();
@@ -249,10 +383,37 @@
 +      run.previous = runs[$];
 +    run.lock_event_cycle = -1;
 +    run.after_lock_peak = -1;
++    run.stop_cycle = -1;
      run.start_tuple = known_tuple;
      core_reset_since_run = 0;
      run.request_count = afe_count;
-@@ -1508,6 +1661,7 @@
+@@ -1373,6 +1629,12 @@
+     current = run;
+     reg_write(REG_CTRL, 32'h1);
+     run.ack_count = afe_count;
++
++    // the write ends the run before it, which takes no result from its cfg_ack cycle on
++    if (run.previous != null && run.previous.stop_cycle < 0) begin
++      stop_run(run.previous);
++      run.previous.stop_cycle = request_cycle + 1;
++    end
+     note($sformatf("timing started near sample %0d", run.request_count));
+   endtask
+ 
+@@ -1442,8 +1704,11 @@
+ 
+   // The rest of the lane when rst_core_n or cfg_lane_en drops
+   function automatic void core_reset_model();
+-    if (current != null)
++    if (current != null) begin
+       stop_run(current);
++      if (current.stop_cycle < 0)
++        current.stop_cycle = cycle;
++    end
+     current = null;
+     window_active = 0;
+     grant_countdown = -1;
+@@ -1508,6 +1773,7 @@
      reg_expect(REG_STATUS, 0);
      reg_expect(REG_EVENTS, 0);
      reg_expect(REG_EPOCH, 0);
@@ -260,7 +421,7 @@
    endtask
  
    // After rst_smp_n alone: loss of timing, read in the first cycle
-@@ -1658,6 +1812,277 @@
+@@ -1658,6 +1924,373 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -384,6 +545,8 @@
 +    current.loss_expected = 1;
 +    stop_run(current);
 +    reg_write(REG_CTRL, 32'h0);
++    if (current.stop_cycle < 0)
++      current.stop_cycle = request_cycle + 1;
 +    note($sformatf("CTRL.run written 0 at sample %0d of the sync symbol at %0d, acknowledged at sample %0d",
 +                   stop_request - sync_start, sync_start, afe_count - sync_start));
 +    if (afe_count > stop_request + 8)
@@ -413,6 +576,100 @@
 +      note($sformatf("PEAK reads %0d right after the new CTRL.run", held));
 +    wait_resolved();
 +    wait_windows(1);
++  endtask
++
++  // CTRL.run written with cfg_req one or two cycles before the load cycle of a sync symbol's
++  // search whose peak differs from the last one taken. The lane takes the result only if it loads
++  // before the write's cfg_ack cycle, two cycles after cfg_req. LOCK.threshold is above every peak
++  // meanwhile, so that a result taken is a weak sync, which moves nothing and sets EVENTS.weak.
++  task automatic write_at_search();
++    int lead[4] = '{1, 2, 1, 2};
++    bit value[4] = '{1, 1, 0, 0};
++    for (int attempt = 0; attempt < 4; attempt++) begin
++      longint last;
++      longint sync_start;
++      longint load;
++      longint request;
++      longint write_request;
++      int held;
++      int expected;
++      bit taken;
++      sync_t sync;
++      timing_run ended;
++      peak_read read;
++
++      // a new main tap for the first sync symbol not yet generated
++      away_from_search();
++      write_lock(262143);
++      held = current.framer.peak;
++      if (attempt % 2 == 0)
++        set_channel('{160, 800, 260, -120}, signal.delay, 1);
++      else
++        set_channel('{160, 900, 260, -120}, signal.delay, 1);
++      last = next_sync_decision();
++      while (last - CORE_SAMPLES - LAGS + 1 - 64 < stream.size())
++        last += longint'(current.framer.period) * SYMBOL_SAMPLES;
++      sync_start = last - CORE_SAMPLES - LAGS + 1;
++      while (afe_count < sync_start)
++        @(posedge clk_core);
++      reg_write(REG_EVENTS, 32'h7);
++      regs.events = 0;
++
++      // the write, aimed once the FIFO has taken the word of the last lag sample
++      while (load_cycle(current, last) < 0)
++        @(posedge clk_core);
++      load = load_cycle(current, last);
++      request = load - lead[attempt];
++      ended = current;
++      stop_run(current);
++      if (value[attempt]) begin
++        start_timing(afe_count, request);
++      end else begin
++        current.loss_expected = 1;
++        aim_request(request);
++        reg_write(REG_CTRL, 32'h0);
++        if (current.stop_cycle < 0)
++          current.stop_cycle = request_cycle + 1;
++      end
++      write_request = request_cycle;
++      if (write_request != request)
++        fail($sformatf("bench: cfg_req of the CTRL.run write aimed at cycle %0d came in %0d", request,
++                       write_request));
++      taken = load <= write_request + 1;
++
++      // PEAK and EVENTS once the search has ended, before a new run's first result
++      while (cycle <= load + 2)
++        @(posedge clk_core);
++      sync = ended.framer.syncs[$];
++      if (sync.symbol_start != sync_start || sync.peak == held || !sync.weak_peak)
++        fail($sformatf("bench: the sync symbol at %0d has peak %0d against %0d before it, weak %0d, model's last search at %0d",
++                       sync_start, sync.peak, held, sync.weak_peak, sync.symbol_start));
++      expected = taken ? sync.peak : held;
++      read_peak("after a CTRL.run write at a search's end", read);
++      if (read.value !== 32'(expected))
++        fail($sformatf("PEAK reads %0d after a write of %0d to CTRL.run with cfg_req %0d cycles before the load cycle of the sync symbol at %0d, expected %0d (its peak %0d, the one before %0d)",
++                       read.value, value[attempt], load - write_request, sync_start, expected, sync.peak,
++                       held));
++      else
++        note($sformatf("PEAK reads %0d after a write of %0d to CTRL.run with cfg_req %0d cycles before the load cycle, so the search was %0s",
++                       read.value, value[attempt], load - write_request, taken ? "taken" : "not taken"));
++      check_events(taken ? 3'b100 : 3'b000);
++      reg_write(REG_EVENTS, 32'h7);
++      regs.events = 0;
++
++      // timing again from a quick start; a run restarted by the write is stopped first
++      if (value[attempt]) begin
++        current.loss_expected = 1;
++        stop_run(current);
++        reg_write(REG_CTRL, 32'h0);
++        if (current.stop_cycle < 0)
++          current.stop_cycle = request_cycle + 1;
++      end
++      write_lock(40000);
++      start_quick();
++      wait_resolved();
++      wait_windows(1);
++    end
 +  endtask
 +
 +  // Wait for a beat in the middle of a window burst
@@ -495,7 +752,7 @@
 +      if (index > 0) begin
 +        previous_peak = current.framer.syncs[index - 1].peak;
 +      end else begin
-+        if (peak_choices(current.previous, 64'h7FFF_FFFF_FFFF_FFFF, carried) != 1
++        if (peak_choices(current.previous, 64'h7FFF_FFFF_FFFF_FFFF, 64'h7FFF_FFFF_FFFF_FFFF, carried) != 1
 +            || carried.size() != 1) begin
 +          fail("bench: the peak before the lock is not known");
 +          break;
@@ -538,7 +795,7 @@
    // Runs
  
    // Model against hand-calculated values
-@@ -1676,6 +2101,9 @@
+@@ -1676,6 +2309,9 @@
      logic [31:0] request[$];
      str_tap_store store;
      str_tap_store saved;
@@ -548,7 +805,7 @@
  
      note("model: training PRBS");
      signs = training_signs(1);
-@@ -1737,13 +2165,41 @@
+@@ -1737,13 +2373,41 @@
        fail($sformatf("lock at %0d after %0d moves, peak %0d, P %0d s %0d w %0d total %0d",
                       lock.symbol_start, framer.moves, lock.peak, lock.prefix, lock.start,
                       lock.window, framer.search.total));
@@ -590,7 +847,7 @@
      framer = new(32);
      framer.configure(1, 10, 192, 40000, 2);
      framer.run(0);
-@@ -1848,7 +2304,7 @@
+@@ -1848,7 +2512,7 @@
        fail("LANE_EN write response");
      request = '{request_header(OP_READ_REG, 3, 1, TOP_ID)};
      top.respond(request, response);
@@ -599,7 +856,7 @@
        fail("ID read response");
      request = '{request_header(OP_READ_REG, 1, 0, REG_STATUS)};
      top.respond(request, response);
-@@ -1874,6 +2330,29 @@
+@@ -1874,6 +2538,29 @@
      top.respond(request, response);
      if (response[0] !== 32'hA000_0001)
        fail("unknown operation");
@@ -629,7 +886,7 @@
  
      note("model: test signal");
      x = new;
-@@ -1924,7 +2403,7 @@
+@@ -1924,7 +2611,7 @@
      reg_expect(REG_EPOCH, 0);
      reg_write(REG_EVENTS, 32'h0000_0007);
      reg_expect(REG_EVENTS, 0);
@@ -638,7 +895,7 @@
        cfg_access(0, 0, addr, 0, 64'h0, error, rdata);
        if (error !== ERR_ACCESS)
          fail($sformatf("read of address 0x%h: error 0x%h", addr, error));
-@@ -1933,6 +2412,11 @@
+@@ -1933,6 +2620,11 @@
          fail($sformatf("write of address 0x%h: error 0x%h", addr, error));
      end
  
@@ -650,7 +907,7 @@
      note("tap store");
      load_taps(32767);
      check_all_taps();
-@@ -1966,6 +2450,84 @@
+@@ -1966,6 +2658,87 @@
      cfg_scramble = 0;
    endtask
  
@@ -696,6 +953,9 @@
 +    note("PEAK kept when timing stops during a sync symbol's search");
 +    stop_in_search();
 +
++    note("PEAK around a CTRL.run write at the end of a sync symbol's search");
++    write_at_search();
++
 +    note("PEAK cleared by rst_core_n alone in a window burst");
 +    away_from_search();
 +    read_peak("before rst_core_n", read);
@@ -735,7 +995,7 @@
    // Lock, streaming with taps, start changes and weak syncs that keep the timing
    task automatic test_lock();
      new_signal(4, 1000, 700);
-@@ -2028,6 +2590,7 @@
+@@ -2028,6 +2801,7 @@
    // Acquisition from an arbitrary phase before a sync symbol
    task automatic test_acquire();
      longint at;
@@ -743,7 +1003,7 @@
      afe_gap_percent = seed % 2 == 0 ? 6 : 0;
      afe_random = new(32'(seed) + 32'd5);
      new_signal(2 + seed % 3, 1000, 700);
-@@ -2037,7 +2600,7 @@
+@@ -2037,7 +2811,7 @@
      at = afe_count + 600 + random.range(0, lane_period * SYMBOL_SAMPLES - 1);
      note($sformatf("superframe of %0d symbols, run at sample %0d", lane_period, at));
      start_timing(at);
@@ -752,7 +1012,7 @@
      if (current.resolved) begin
        sync_t lock;
        bit on_sync;
-@@ -2056,9 +2619,18 @@
+@@ -2056,9 +2830,18 @@
        if (!on_sync)
          fail("bench: the lock is not on a sync symbol's main path");
      end
@@ -771,7 +1031,7 @@
    endtask
  
    // Search results with a full-scale main lag and sidelobes, then every lag at full scale
-@@ -2567,6 +3139,8 @@
+@@ -2567,6 +3350,8 @@
          fail($sformatf("%0d windows were never judged against the model", windows_pending.size()));
        if (eq_pending.size() > 0)
          fail($sformatf("%0d equalized tones were never judged against the model", eq_pending.size()));
@@ -780,17 +1040,20 @@
        if (current_resolved() && !current_lost()) begin
          int missing;
          missing = 0;
-@@ -2600,6 +3174,9 @@
+@@ -2600,6 +3385,12 @@
      end
      note($sformatf("%0d windows checked (%0d overrun), %0d equalized tones checked, %0d status events, %0d rotations",
                     windows_checked, windows_overrun, eq_checked, event_count, rotations_applied));
 +    if (peak_judged + peak_dropped > 0)
 +      note($sformatf("%0d PEAK reads judged (%0d with one value allowed), %0d left unjudged", peak_judged,
 +                     peak_single, peak_dropped));
++    if (load_delay_checks > 0)
++      note($sformatf("%0d locks loaded %0d cycles after the FIFO took the word of their last lag sample",
++                     load_delay_checks, load_delay));
      if (errors == 0) begin
        $display("BENCH PASS");
        $finish;
-@@ -2634,7 +3211,10 @@
+@@ -2634,7 +3425,10 @@
               smp_period);
      case (test_name)
        "model": test_model();
