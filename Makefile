@@ -165,10 +165,11 @@ ci:
 	if [ -n "$$(echo $$failed)" ]; then echo "CI FAIL: $$failed"; exit 1; fi; \
 	echo "CI PASS: sign-off checks, lane placement, equivalence and early constraints of both levels"
 
-# Full sign-off of release 1.2 from a clean build: release 1.1's layouts of
+# Full sign-off of release 1.3 from a clean build: release 1.1's layouts of
 # both levels to GDS with their hand-off views (the top's hold ECO included),
-# the functional ECO on both, each ECO configuration's whole sign-off, then
-# the project's own checks on the ECO'd layouts and the ECO'd netlists'
+# the functional ECO on both, the spare cells on both ECO'd layouts, each
+# spares configuration's whole sign-off, then the project's own checks and
+# the spare report on the layouts with spares and their netlists'
 # equivalence with the patched RTL. The top's runs after the lane's, because
 # its LVS takes the lane's inside as clean only from a finished lane run in
 # which DRC and LVS passed on the same GDS. Layout stages pin their own
@@ -176,7 +177,8 @@ ci:
 # so that the run repeats. Under the release bars each level's figures must
 # lie within 2% of runs/signoff.csv, so a new layout is first signed off by
 # make signoff-record, whose runs write that file, and the file committed.
-# Release 1.1 is signed off by make signoff in a checkout of its own commit.
+# Releases 1.1 and 1.2 are signed off by make signoff in a checkout of their
+# own commits.
 SIGNOFF_JOBS ?= 14
 SIGNOFF_FLAGS ?= --release
 .PHONY: signoff signoff-record signoff-lane signoff-top signoff-scripts
@@ -186,15 +188,16 @@ signoff-record:
 signoff:
 	@mkdir -p build/signoff-run; start=$$(date +%s); \
 	layouts=FAIL; lane=FAIL; top=FAIL; checks=FAIL; \
-	if $(MAKE) --no-print-directory views THREADS=4 && $(MAKE) --no-print-directory eco1-views THREADS=4; then layouts=PASS; fi; \
+	if $(MAKE) --no-print-directory views THREADS=4 && $(MAKE) --no-print-directory eco1-views THREADS=4 \
+	  && $(MAKE) --no-print-directory spares-views THREADS=4; then layouts=PASS; fi; \
 	if [ $$layouts = PASS ]; then \
-	  signoff run signoff/str_lane_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-run/str_lane_eco1.log; \
-	  lane=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_lane_eco1.log | tail -1 | cut -d' ' -f2); \
-	  signoff run signoff/str_top_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-run/str_top_eco1.log; \
-	  top=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_top_eco1.log | tail -1 | cut -d' ' -f2); \
-	  if $(MAKE) --no-print-directory eco1-signoff-scripts eco1-equiv THREADS=4; then checks=PASS; fi; \
+	  signoff run signoff/str_lane_spares.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-run/str_lane_spares.log; \
+	  lane=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_lane_spares.log | tail -1 | cut -d' ' -f2); \
+	  signoff run signoff/str_top_spares.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-run/str_top_spares.log; \
+	  top=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_top_spares.log | tail -1 | cut -d' ' -f2); \
+	  if $(MAKE) --no-print-directory spares-signoff-scripts spares-equiv THREADS=4; then checks=PASS; fi; \
 	fi; \
-	echo "SIGNOFF RUN: layouts $$layouts, str_lane_eco1 $${lane:-FAIL}, str_top_eco1 $${top:-FAIL}, project checks $$checks, $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	echo "SIGNOFF RUN: layouts $$layouts, str_lane_spares $${lane:-FAIL}, str_top_spares $${top:-FAIL}, project checks $$checks, $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	test $$layouts = PASS && test "$$lane" = PASS && test "$$top" = PASS && test $$checks = PASS
 
 signoff-lane: $(LANE_NETLIST) $(LANE_FINAL_DEF) $(LANE_GDS)

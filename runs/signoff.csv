@@ -27,6 +27,20 @@ str_lane_eco1,setup_slack_ns,0.319651
 str_lane_eco1,synth_cells,36564
 str_lane_eco1,timed_endpoints,46096
 str_lane_eco1,wire_length_um,2.20322e+06
+str_lane_spares,bench_tone_latency_cycles,7
+str_lane_spares,cell_area_um2,886169
+str_lane_spares,core_area_um2,1.83336e+06
+str_lane_spares,die_area_um2,1.85168e+06
+str_lane_spares,excepted_endpoints,12888
+str_lane_spares,exceptions,10
+str_lane_spares,hold_slack_ns,0.059313
+str_lane_spares,max_delays_ns,11
+str_lane_spares,period_ns,7.5
+str_lane_spares,power_mw,33.0053
+str_lane_spares,setup_slack_ns,0.320107
+str_lane_spares,synth_cells,36564
+str_lane_spares,timed_endpoints,46168
+str_lane_spares,wire_length_um,2.21823e+06
 str_top,bench_disable_other_lanes_msps,125
 str_top,bench_dmp_occupancy_data_pct,88.25
 str_top,bench_dmp_occupancy_pct,77.22
@@ -61,3 +75,20 @@ str_top_eco1,setup_slack_ns,0.556745
 str_top_eco1,synth_cells,7077
 str_top_eco1,timed_endpoints,14879
 str_top_eco1,wire_length_um,3.00031e+06
+str_top_spares,bench_disable_other_lanes_msps,125
+str_top_spares,bench_dmp_occupancy_data_pct,88.25
+str_top_spares,bench_dmp_occupancy_pct,77.22
+str_top_spares,bench_sustained_msps,125
+str_top_spares,cell_area_um2,301619
+str_top_spares,core_area_um2,9.72062e+06
+str_top_spares,die_area_um2,9.76468e+06
+str_top_spares,excepted_endpoints,1890
+str_top_spares,exceptions,7
+str_top_spares,hold_slack_ns,0.080973
+str_top_spares,max_delays_ns,11.5
+str_top_spares,period_ns,7.5
+str_top_spares,power_mw,153.199
+str_top_spares,setup_slack_ns,0.547639
+str_top_spares,synth_cells,7077
+str_top_spares,timed_endpoints,14915
+str_top_spares,wire_length_um,3.00875e+06
