@@ -326,3 +326,101 @@ Gate-level runs of the new benches
 ``release-1.0`` (runs ``s4-gatesim-str_lane`` and ``s4-gatesim-str_top``):
 ``PASS  gatesim      24 of 24 items passed`` at both levels, every run on
 the synthesized and the final netlist from random and all-ones starts.
+
+Release 1.3: survivors read from the RTL
+----------------------------------------
+
+Release 1.2's sign-off runs left five lane mutants and one top mutant alive
+whose reasons came from reading the RTL: lane 3, 25, 97, 99 and 108 and top
+107. Each was worked through again against the lane testbench of functional
+ECO 1, which also checks ``PEAK`` around a ``CTRL.run`` write to the cycle
+(interface specification, Requests that meet). Neither testbench patch was
+changed, so that check stands as it was.
+
+Each change was planted by hand in its own copy of the patched RTL in the
+scratch folder ``build/h-mut/`` (``m3``, ``m25``, ``m97``, ``m99``, ``m107``,
+``m108``). Top mutant 107 changes the lane's RTL, which the top places
+unchanged, so it was planted in the lane. Where a proof was tried, the
+reference was written from the patched RTL and the copy was synthesized with
+the same library, both for a small unit around the changed module, and the
+equivalence check ran from a reset with the unit's clock ticking and the
+reset free afterwards.
+
+The equivalence check takes invariants as hints, which it checks rather than
+believes, and pairs registers of the same name. For lane 3 the hint states
+that a tag bit of the copy differs only above every tag of the reference
+since its last reset, and that an accumulator differs only while no tag of a
+correlation has yet reached its lag. The register names had to differ in the
+copy, because a named pair is required to stay equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - tried
+     - result
+   * - lane 3
+     - ``u_correlator.tag_active`` never reset
+     - unit of the correlator alone (run ``h-mut/eq_m3corr``), without and
+       with the invariant hint, 900 s each
+     - no answer (exit 2) both times. Without the hint no relation was
+       found. With it, 6,907 of 7,454 step goals were proved, and an
+       accumulator failed in a state that the relation allows but no run
+       reaches, because the accumulators were still paired by name. A third
+       run with them renamed was started and stopped unfinished.
+   * - lane 97
+     - ``u_delay_line.window_sent`` never reset
+     - unit of the reset synchronizer and the delay line, ``test_mode`` held
+       at 0, with the hint that the two registers agree whenever the
+       synchronized reset is released (run ``h-mut/eq_m97dl``)
+     - not equal (exit 1), at the register's clear. The unit's own
+       ``window_sent`` output shows the stale value while the delay line is
+       in reset, which the lane hides from every port, so the unit was
+       chosen too small. No lane-level job was run.
+   * - lane 25
+     - bit 2 of the held threshold inverted after ``corr_done``
+     - reading only
+     - not tried. The copy reads the true bit after an odd count of 27
+       correlator clock edges, but the search alone would differ with two
+       ``corr_done`` pulses 10 cycles apart, so a proof needs the correlator
+       and the search together.
+   * - top 107
+     - correlator results reloaded every cycle
+     - reading only
+     - not tried. The copy differs only in results that the framer does not
+       take, so a proof needs the framer too.
+   * - lane 99
+     - the FIFO drain after a ``CTRL.run`` write ends after one word
+     - reading against the specification
+     - cannot be tested. Two words can wait at a clear only when a second
+       write's ``cfg_req`` comes 5 cycles after the first, and the word left
+       behind was written into the FIFO at most one cycle before that
+       ``cfg_req``. The original design drops or keeps such a word depending
+       on where the crossing samples the pointer, and the specification
+       (Sample and symbol numbers, Acquisition) fixes sample 0 no closer.
+   * - lane 108
+     - a full FIFO counts as lost without a write
+     - reading against the specification
+     - cannot be tested. The specification (Sample path) says that the FIFO
+       cannot fill at 125 MS/s, and the lane pops a word in 4 clk_core
+       cycles against 4.27 for the AFE to deliver one. The equivalence check
+       lets the clocks tick in any order, so it can fill the FIFO and cannot
+       prove this change.
+
+None of the six was killed or proved, and all stay survivors. A run that ends
+with no answer proves nothing, and the runs are listed only to show what was
+tried.
+
+The lane's sign-off checks on the unchanged benches drew the same mutants
+and left the same survivors (run ``h-mut/lane-0``, ``signoff run
+signoff/str_lane_eco1.toml --only bench,coverage,mutants -j 3``)::
+
+   PASS  bench        16 of 16 items passed, 812 s
+   PASS  coverage     3 of 3 items passed, 812 s
+   PASS  mutants      2 of 2 items passed, 1188 s
+
+with 27 of 30 mutants caught over all modules and 17 of 20 in control logic.
+Mutants 14 and 15 were set aside by rule and redrawn. The top's checks were
+not run again, because its patch did not change. The hint files and units are
+in the scratch folder only, since no proof passed.
