@@ -2,10 +2,13 @@
 """Sign-off figures of two runs side by side"""
 
 import argparse
+import csv
 import json
 import sys
 
 FIGURES = [
+    ("setup_slack_ns", "worst setup slack, both modes and corners (ns)", "{:+.3f}"),
+    ("hold_slack_ns", "worst hold slack, both modes and corners (ns)", "{:+.3f}"),
     ("setup_slack_func_slow_1p08V_125C_ns", "setup slack, func, slow (ns)", "{:+.3f}"),
     ("setup_slack_func_typ_1p20V_25C_ns", "setup slack, func, typical (ns)", "{:+.3f}"),
     ("setup_slack_func_fast_1p32V_m40C_ns", "setup slack, func, fast (ns)", "{:+.3f}"),
@@ -39,6 +42,8 @@ FIGURES = [
 
 
 def figures(path):
+    if "@" in path:
+        return recorded(*path.split("@", 1))
     report = json.load(open(path))
     values = dict(report.get("figures", {}))
     for check in report.get("checks", {}).values():
@@ -47,16 +52,24 @@ def figures(path):
     return values
 
 
-def cell(value, form):
+# Recorded figures of one configuration: NAME@runs/signoff.csv
+def recorded(name, path):
+    values = {row["figure"]: float(row["value"]) for row in csv.DictReader(open(path)) if row["name"] == name}
+    if not values:
+        sys.exit(f"compare runs: no row of {name} in {path}")
+    return values
+
+
+def cell(value, form, source):
     if value is None:
-        return "not measured"
+        return "not recorded" if "@" in source else "not measured"
     return form.format(value)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--title", required=True)
-    parser.add_argument("--before", required=True, help="report.json of the earlier run")
+    parser.add_argument("--before", required=True, help="report.json of the earlier run, or NAME@signoff.csv for its recorded figures")
     parser.add_argument("--after", required=True, help="report.json of the later run")
     parser.add_argument("--before-name", required=True)
     parser.add_argument("--after-name", required=True)
@@ -76,8 +89,8 @@ def main():
         if key not in before and key not in after:
             continue
         print(f"   * - {label}")
-        print(f"     - {cell(before.get(key), form)}")
-        print(f"     - {cell(after.get(key), form)}")
+        print(f"     - {cell(before.get(key), form, arguments.before)}")
+        print(f"     - {cell(after.get(key), form, arguments.after)}")
         rows += 1
     if rows == 0:
         sys.exit("compare runs: no figure in either report")
