@@ -105,3 +105,49 @@ and the last column names the test or run that covers it.
      - medium
      - A lane stops only after every symbol whose tones have started to return has left through the demapper port.
      - top bench, run ``test=lane_disable``: a symbol half returned when the bit is cleared comes out whole
+
+Spare cells
+-----------
+
+The spare-cell plan of release 1.3 was reviewed in the same way. Its ids
+belong to this table alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - A spare flop left unclocked can never be clocked by a metal-only change, since every leaf is full and a gated leaf ticks only on its own write.
+     - high
+     - Each register cluster's gate hangs on a leaf of its unit's branch now, and its clock, reset and ``scan_en`` nets keep four free loads.
+     - spare report, section 4 (free loads); sign-off's clock figures and the clock report with the spare flops counted; the scan shift through every chain
+   * - SR-2
+     - The nearest chain or reset leaf can belong to the other clock or reset domain (the FIFO's clk_smp chain, its read side's reset).
+     - medium
+     - A cluster takes its clock branch, reset net and chain neighbours from its own unit's registers, traced to their roots.
+     - spare report, section 4 (domains); sign-off's crossings check
+   * - SR-3
+     - The read path at +0.320 ns holds one added stage and no second one.
+     - medium
+     - The margin is measured on the read path itself. The +0.320 ns path is not a read, and the read keeps +1.331 ns into ``cfg_rdata``.
+     - spare report, section 7 (``cfg_rdata`` slacks); run record ``spares-1``
+   * - SR-4
+     - The first mix cannot carry a 4-bit field or a 4-bit reset value change.
+     - medium
+     - A register cluster has 4 flops, 4 multiplexers, 2 and2, 2 or2 and 4 inverters.
+     - spare report, section 1 (spares by kind)
+   * - SR-5
+     - A tie cell moved for a constant breaks the base layers.
+     - low
+     - A constant changes by rewiring to a cluster's tie net or a spare inverter on it (plan, Spare cells).
+     - the frozen check of the next metal-only change; not run in release 1.3
+   * - SR-6
+     - A distance over every placed cell counts the top's clock trees at the south edge.
+     - low
+     - The distance counts logic cells alone, and clock and reset tree cells and repeaters are reported apart.
+     - spare report at the top, section 5

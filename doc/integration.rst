@@ -8,16 +8,28 @@ specification, and the budgets behind the numbers are in the plan.
 Hand-off views
 --------------
 
-Release 1.2 is release 1.1 with one functional ECO (the lane's ``PEAK``
-register and the ``ID`` revision), applied by script to release 1.1's routed
-databases. Take its views from ``build/eco1/pnr/str_lane`` and
-``build/eco1/pnr/str_top``: ``make eco1-views`` builds them from the checkout,
-first rebuilding release 1.1's layouts, then the patched RTL's synthesis and
-the ECO of each level. The table gives the paths of release 1.2 under
-``build/eco1/pnr``; release 1.1's views, which ``make views`` builds, lie at
-the same names under ``build/pnr``. Each view lands under ``build/``, which is
+Release 1.3 is release 1.2 with spare cells added to both levels in the
+place of fill, so that a later functional change can be made in metal and
+vias alone. Its logic, benches, clocks, outline and pins are release 1.2's,
+which is release 1.1 with one functional ECO (the lane's ``PEAK`` register
+and the ``ID`` revision). Take its views from ``build/spares/pnr/str_lane``
+and ``build/spares/pnr/str_top``: ``make spares-views`` builds them from the
+checkout, first rebuilding release 1.1's layouts, then the patched RTL's
+synthesis, the ECO and the spare stage of each level. The top of release 1.3
+holds four lanes of release 1.3. Each view lands under ``build/``, which is
 never committed. ``make signoff`` builds the same views and then signs both
-ECO'd levels off.
+levels off. Release 1.2's views lie at the same names under
+``build/eco1/pnr`` and release 1.1's under ``build/pnr``, but a checkout of
+this release does not sign them off: check out release 1.2's commit (see the
+README) to rebuild and sign off that release.
+
+The spare cells are in the netlist, the DEF, the GDS and the LEF of each
+level, named ``spare_`` followed by the cluster and the cell's role. Their
+flops are clocked, reset and on the scan chains of their units, so the
+netlist has more registers and longer chains than release 1.2's (see Test).
+Every other spare input is tied, and no spare output drives a load. Keep
+them in the netlist that your chip's tools read, and do not let a netlist
+optimization remove them as unloaded logic.
 
 .. list-table::
    :header-rows: 1
@@ -27,38 +39,39 @@ ECO'd levels off.
      - str_top
      - corners and modes
    * - GDS
-     - ``build/eco1/pnr/str_lane/final.gds``
-     - ``build/eco1/pnr/str_top/final.gds``, the four lanes merged
+     - ``build/spares/pnr/str_lane/final.gds``
+     - ``build/spares/pnr/str_top/final.gds``, the four lanes merged
      - layout
    * - DEF
-     - ``build/eco1/pnr/str_lane/final.def``
-     - ``build/eco1/pnr/str_top/final.def``
+     - ``build/spares/pnr/str_lane/final.def``
+     - ``build/spares/pnr/str_top/final.def``
      - layout
    * - LEF abstract
-     - ``build/eco1/pnr/str_lane/str_lane.lef``
-     - ``build/eco1/pnr/str_top/str_top.lef``
+     - ``build/spares/pnr/str_lane/str_lane.lef``
+     - ``build/spares/pnr/str_top/str_top.lef``
      - layout
    * - Liberty timing model
-     - ``build/eco1/pnr/str_lane/str_lane_{slow,typ,fast}.lib``
-     - ``build/eco1/pnr/str_top/str_top_{slow,typ,fast}.lib``
+     - ``build/spares/pnr/str_lane/str_lane_{slow,typ,fast}.lib``
+     - ``build/spares/pnr/str_top/str_top_{slow,typ,fast}.lib``
      - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C); func mode
    * - netlist
-     - ``build/eco1/pnr/str_lane/final.v``
-     - ``build/eco1/pnr/str_top/final.v``
+     - ``build/spares/pnr/str_lane/final.v``
+     - ``build/spares/pnr/str_top/final.v``
      - with scan and every buffer of the layout
    * - SPEF
-     - ``build/eco1/pnr/str_lane/str_lane_{slow,typ,fast}.spef``
-     - ``build/eco1/pnr/str_top/str_top_{slow,typ,fast}.spef``
+     - ``build/spares/pnr/str_lane/str_lane_{slow,typ,fast}.spef``
+     - ``build/spares/pnr/str_top/str_top_{slow,typ,fast}.spef``
      - one a corner
    * - SDC with the built tree's budgets
-     - ``build/eco1/pnr/str_lane/final_{func,shift}.sdc``
-     - ``build/eco1/pnr/str_top/final_{func,shift}.sdc``
+     - ``build/spares/pnr/str_lane/final_{func,shift}.sdc``
+     - ``build/spares/pnr/str_top/final_{func,shift}.sdc``
      - func and shift mode
 
-The make targets of release 1.2 are ``eco1-lane``, ``eco1-lane-views``,
-``eco1-top`` and ``eco1-views``; those of release 1.1 are ``lane-gds``,
-``lane-abstract`` and ``lane-views`` for the lane, and ``top-gds``,
-``top-eco`` and ``top-views`` for the top. The
+The make targets of release 1.3 are ``spares-lane``, ``spares-lane-views``,
+``spares-top`` and ``spares-views``; those of release 1.2 are ``eco1-lane``,
+``eco1-lane-views``, ``eco1-top`` and ``eco1-views``, and those of release
+1.1 are ``lane-gds``, ``lane-abstract`` and ``lane-views`` for the lane, and
+``top-gds``, ``top-eco`` and ``top-views`` for the top. The
 constraints as written are ``constraints/str_lane.{func,shift}.sdc`` and
 ``constraints/str_top.{func,shift}.sdc``. The final SDC of a mode is the
 constraints as the timer reads them on the routed layout, with each port
@@ -69,14 +82,21 @@ loaded, because a session with several corners gives the fast view the slow
 corner's clock-to-output. The views were written from constraints without
 their ``set_driving_cell`` lines, so that no arc counts a driver that your
 chip supplies itself. They model the functional mode, except at the reset
-pins. In release 1.2 the lane's views give ``rst_core_n`` and ``rst_smp_n`` an
-arc written from the lane's own reset bound (3.5 ns from the pin to every
-register) in both modes, so that the top's 4.0 ns share at the lane's pins
-adds up to the 7.5 ns that flat timing checks. Release 1.1's lane views, and
-the top's views of both releases, carry instead the arc that the model
-writer derives from the functional mode against the registers' clock
-latency, which does not fit these bounds (run record ``views-2``). Time the
-top's reset pins against the 7.5 ns bound flat, not by the top's view.
+pins. From release 1.3 the views of both levels give ``rst_core_n`` and
+``rst_smp_n`` an arc written from the level's own reset bound in both modes.
+The lane's arc is its use of its 3.5 ns from the pin to every register, less
+3.5 ns, so that the top's 4.0 ns share at the lane's pins adds up to the
+7.5 ns that flat timing checks. The top's arc is its use of the whole 7.5 ns
+from its pin to every register of both levels, less 7.5 ns. Give your wire
+to each reset pin a bound of its own with ``set_max_delay
+-ignore_clock_latency`` and the top's arc then closes the path. The run
+record ``views-3-top-reset-arc`` and the release's checks compare the top's
+views with flat timing at these pins. Release 1.2's lane views already had
+these arcs, but its top views, and the views of both levels in release 1.1,
+carry the arc that the model writer derives from the functional mode against
+the registers' clock latency, which does not fit these bounds (run record
+``views-2``). With those views, time the top's reset pins against the 7.5 ns
+bound flat.
 
 The SPEF files are extracted as sign-off extracts: OpenROAD on the level's
 DEF, the kit's nominal rules, the cut resistances of the technology LEF, and

@@ -646,3 +646,156 @@ most about 1,000 flops, and never ends on a synchronizer's first stage. A lane
 has ten chains (chain 0 on clk_smp, chains 1 to 9 on clk_core), and the top
 logic four. In shift mode ``scan_en`` and ``test_mode`` are 1, the gates pass
 the clock, the reset synchronizers are bypassed and the SRAMs are held idle.
+
+Spare cells
+-----------
+
+Release 1.3 adds spare cells to both levels of release 1.2, so that a later
+functional change can be made in metal and vias alone. Every existing cell
+keeps its place, the spares take the place of fillers, and only their own
+nets are new. Every clock, reset and ``scan_en`` leaf is built to the fanout
+limit of 8, and a later change can add no buffer, so spare flops get their
+clock, reset and chain place now. The figures below are from the stage's log
+and the spare report on the routed databases of the release run (see the run
+record ``spares-1``).
+
+Changes the spares must carry
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells taken from the spares
+   * - sticky status bit, set by an existing strobe, read through an existing
+       read multiplexer
+     - 1 spare flop with its gate enabled, 1 multiplexer on the read, 2 or 3
+       two-input gates
+   * - read-only field of up to 4 bits from existing nets
+     - 4 two-input multiplexers, and2 or or2 of one register cluster
+   * - reset value of up to 4 register bits changed
+     - 2 inverters around each flop (a register cluster has 4)
+   * - constant bit changed
+     - a 0 from a cluster's tie net, a 1 from a spare inverter on that net
+   * - one more term on an existing enable or select
+     - 1 or 2 two-input gates
+
+Clusters
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - where
+   * - logic cluster, 17 cells
+     - 2 ``mux2``, 3 ``nand2``, 3 ``nor2``, 2 ``inv``, 1 ``xor2``, 1
+       ``a21oi``, 1 ``buf_4``, 4 ``tielo``
+     - at the centre of the logic cells of each grid square, then where logic
+       lies farthest from a cluster
+   * - register cluster, 25 cells
+     - 4 ``sdfrbpq_1`` flops, 1 ``slgcp_1`` gate with its ``buf_4``, 1 reset
+       buffer, 1 ``scan_en`` buffer, 1 ``dlygate4sd3_1`` chain delay, 4
+       ``mux2``, 2 ``and2``, 2 ``or2``, 4 ``inv``, 4 ``tielo``
+     - two for each of ``lane_regs`` and the framer in the lane and of
+       ``pkt_decoder`` at the top, at the centres of the unit's two halves
+
+A tie cell drives at most 8 pins, hence four a cluster. Spare outputs are left
+open. A register cluster's gate hangs on the clock leaf nearest the cluster
+that has a load to spare, on its unit's own regional branch (clk_core under
+the lane's entry gate, and the east branch at the top). Its reset buffer takes
+one load of a net of its unit's own reset tree, its ``scan_en`` buffer one
+load of the ``scan_en`` tree in the same polarity, and both leave four free
+loads. The four flops are stitched into the unit's chain between two of its
+registers on one clock leaf, behind the delay cell, because their clock
+arrives later. The gate's enable is the first spare flop's output, not a tie:
+with a tied-low enable the timer takes the gated clock as a constant in both
+modes and leaves the next register's scan input untimed. The flop resets to
+0, so the gate stays off in functional mode and the spare flops take no clock
+power. In shift mode the gate's test enable passes the clock.
+
+Count and spread
+^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - top
+   * - logic clusters
+     - 70, on a 150 um grid
+     - 28, north of the lanes
+   * - register clusters
+     - 4
+     - 2
+   * - spare cells
+     - 1,290
+     - 526
+   * - spare area
+     - 13,017 um2, 0.71% of the core
+     - 5,400 um2, 0.06% of the core
+   * - utilization of the core
+     - 57.28%
+     - 56.47% of the top region
+   * - spare leakage, slow corner
+     - 0.50 uW, 1.0% of the other cells'
+     - 0.21 uW, 1.2% of the other cells'
+   * - largest distance from a logic cell to a logic cluster
+     - 227 um
+     - 335 um
+   * - largest distance from a unit register to its register cluster
+     - 424 um (``lane_regs``), 861 um (framer)
+     - 374 um (``pkt_decoder``)
+   * - nets routed again or new
+     - 353 of 460 allowed
+     - 150 of 162 allowed
+
+The first plan asked for about 150 um to a logic cluster in the lane, about
+100 um at the top with about 40 clusters, and about 50 um from each register
+to its cluster. The layouts correct it in three places:
+
+* Each logic cluster brings four tie nets, and a register cluster about 19
+  nets, and every one counts against the limit of 1% of the level's nets
+  routed again. At the top 28 logic clusters fit within 162 nets, not 40.
+  They sit in the band of top logic north of the lanes, and the farthest
+  logic cell is 335 um from one.
+* In the lane the grid leaves out squares with fewer than 50 logic cells, and
+  the cells near the north-east corner are 227 um from a cluster. A change
+  there takes a few hundred um of Metal2 to Metal5 wire, which the lane's
+  margins carry.
+* ``lane_regs`` spreads over about 470 x 650 um and the framer over most of
+  the lane's height, so no cluster of 25 cells lies within 50 um of every
+  register. Most registers are over 50 um from their nearest cluster (225 of
+  274 in ``lane_regs``, 240 of 270 in the framer, 582 of 649 in
+  ``pkt_decoder``), and a spare flop's wire to its unit's logic is a few
+  hundred um.
+
+Read path margin
+^^^^^^^^^^^^^^^^
+
+The first plan took the lane's worst setup path, +0.320 ns at the slow
+corner, for a register read into ``cfg_rdata``. It is not: that path runs from
+``u_search.search_peak[0]`` to ``u_framer.symbol_position[9]``. The read path
+keeps +1.331 ns into the ``cfg_rdata`` registers and +3.441 ns at the
+``cfg_rdata`` ports, and the top's ``answer_data`` registers keep +0.655 ns
+from the lanes' pins. One added two-input stage (about 0.2 ns at the slow
+corner) and 100 um of wire fit on every bit with room to spare, so no cell on
+the path was resized.
+
+Using the spares
+^^^^^^^^^^^^^^^^
+
+A metal-only change keeps every base-layer shape of release 1.3 (the same
+cells in the same places, fill included), adds and moves no cell, and uses
+spares and existing cells alone. List the spares with their prefix
+(``spare_``): each name gives its cluster and role, and the spare report gives
+each cluster's place and free loads. A spare flop keeps the clock, reset and
+chain place that release 1.3 gave it, so it stays in its unit's domains and
+the scan shift still covers it. To use one, move its gate's enable from the
+first spare flop's output to a spare inverter whose input is on a tie net,
+and rewire the flop's D and Q. A constant bit is
+changed by taking a 0 from a cluster's tie net or a 1 from a spare inverter
+whose input stays on that net. A tie cell is never moved for it, because that
+would change the base layers.
