@@ -63,3 +63,5 @@ record-3,str_lane_eco1,release 1.1's layout with the ECO (53 cells added),sign-o
 record-3,str_top_eco1,release 1.1's layout with the ECO (8 cells added),sign-off PASS (31 checks) with --record; 153.10 mW; 37 nets routed again,0.557,0.000,0.080 (flat +0.041),0 router violations,0 (density not checked),3949.92 x 2472.12,51.8% at the start / 56.2% routed,eco-1.rst
 release-1.2,str_lane_eco1,release 1.1's layout with the ECO (53 cells added),sign-off PASS (31 checks) under --release from a clean clone of 6995d88; 32.99 mW; 158 nets routed again,0.320,0.000,0.059,0 router violations,0 (density and extra rules not run),962.40 x 1924.02,52.0% at the start / 56.6% routed,release-1.2.rst
 release-1.2,str_top_eco1,release 1.1's layout with the ECO (8 cells added),sign-off PASS (32 checks) under --release from a clean clone of 6995d88; 153.10 mW; 37 nets routed again,0.557,0.000,0.080 (flat +0.041),0 router violations,0 (density and extra rules not run),3949.92 x 2472.12,51.8% at the start / 56.2% routed,release-1.2.rst
+release-1.3,str_lane_spares,release 1.2's layout with spares (1290 cells added),sign-off PASS (30 checks) under --release from a clean clone of 0669a8a; 33.01 mW; 353 nets routed again,0.320,0.000,0.059,0 router violations,0 (density and extra rules not run),962.40 x 1924.02,52.0% at the start / 57.3% routed,spares-1.rst
+release-1.3,str_top_spares,release 1.2's layout with spares (526 cells added),sign-off PASS (31 checks) under --release from a clean clone of 0669a8a; 153.20 mW; 150 nets routed again,0.548,0.000,0.081 (flat +0.041),0 router violations,0 (density and extra rules not run),3949.92 x 2472.12,51.8% at the start / 56.5% routed,spares-1.rst
