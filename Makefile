@@ -56,6 +56,7 @@ FORCE:
 include eco/eco1.mk
 include eco/eco1_checks.mk
 include eco/spares.mk
+include eco/eco2.mk
 
 # The layout of each level starts from its synthesized netlist. The lane's
 # outline also counts the top's cells, so the top is synthesized first.
