@@ -48,7 +48,7 @@ eco1-synth: $(ECO1_LANE_NETLIST) $(ECO1_TOP_NETLIST)
 # Cones of the changed and new registers, copied into the routed lane
 ECO1_LANE := $(ECO1)/pnr/str_lane
 ECO1_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-ECO1_EDIT_LIB := flow/lib/eco_edit.tcl $(FLOW_LIB)
+ECO1_EDIT_LIB := flow/lib/eco_edit.tcl flow/lib/eco_route.tcl $(FLOW_LIB)
 
 # $(call eco1_edits,LEVEL,OLD_NETLIST,NEW_NETLIST,LAYOUT_NETLIST,RTL_FILES)
 define eco1_edits

@@ -1,7 +1,7 @@
 # Spare cells (release 1.3) on the routed databases of release 1.2
 
 SPARES := build/spares
-SPARES_LIB := flow/lib/spares.tcl flow/lib/eco_edit.tcl $(FLOW_LIB)
+SPARES_LIB := flow/lib/spares.tcl flow/lib/eco_edit.tcl flow/lib/eco_route.tcl $(FLOW_LIB)
 
 # Spares on release 1.2's routed lane, on eight cores of its own
 SPARES_LANE := $(SPARES)/pnr/str_lane

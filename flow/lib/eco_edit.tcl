@@ -1,5 +1,7 @@
 # Functional ECO edits
 
+source [file join [file dirname [info script]] eco_route.tcl]
+
 set eco(cells) {}
 set eco(nets) [dict create]
 set eco(sweep) {}
@@ -602,27 +604,8 @@ proc eco_round {edits layers adjustments fill_cells diode antenna_margin} {
   eco_repair $eco(setup_margin) $eco(hold_margin) 100
   puts "flow: eco repair added [expr {[llength $eco(cells)] - $count}] cells"
 
-  # route the touched nets again
-  set rerouted 0
-  foreach name [dict keys $eco(nets)] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-  puts "flow: eco reroutes $rerouted nets"
-  global_route -end_incremental
-  detailed_route -output_drc [report_file eco1_route.drc.rpt] -verbose 1
-
-  # mend antennas of the rerouted nets
-  if {[check_antennas -report_file [report_file eco1.antenna.rpt]] > 0} {
-    repair_antennas $diode -ratio_margin $antenna_margin
-    detailed_route -output_drc [report_file eco1_antenna_route.drc.rpt] -verbose 1
-  }
+  # route the touched nets again and mend their antennas
+  set rerouted [eco_route_touched [dict keys $eco(nets)] eco1 $diode $antenna_margin]
 
   # fill the freed rows again
   filler_placement $fill_cells

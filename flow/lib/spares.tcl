@@ -926,32 +926,14 @@ proc spares_round {start_def logic_sites register_units layers adjustments fill_
   eco_repair $eco(setup_margin) $eco(hold_margin) 100
   puts "spares: repair added [spare_rename_added $before] cells"
 
-  # route the touched nets again
-  set rerouted 0
-  foreach name [dict keys $eco(nets)] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-  puts "spares: reroutes $rerouted nets"
-  global_route -end_incremental
-  detailed_route -output_drc [report_file spares_route.drc.rpt] -verbose 1
-
-  # mend antennas of the rerouted nets
+  # route the touched nets again and mend their antennas, naming any diode
+  # after the spares
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
-  if {[check_antennas -report_file [report_file spares.antenna.rpt]] > 0} {
-    repair_antennas $diode -ratio_margin $antenna_margin
-    detailed_route -output_drc [report_file spares_antenna_route.drc.rpt] -verbose 1
-    puts "spares: antenna repair added [spare_rename_added $before] cells"
-  }
+  set rerouted [eco_route_touched [dict keys $eco(nets)] spares $diode $antenna_margin]
+  puts "spares: antenna repair added [spare_rename_added $before] cells"
 
   # fill the freed rows again
   filler_placement $fill_cells
