@@ -542,8 +542,11 @@ reported ``w`` if needed. While locked, when the window start changes from
 ``w_old`` to ``w_new`` (``D = w_new - w_old``), the lane rotates every tap after the last tone of the last window sent with
 ``w_old`` has been equalized and before the first tone of a window sent with
 ``w_new`` is equalized (``tone_ready`` is held low meanwhile). The first access
-of the rotation increments ``EPOCH``. While the rotation runs, every tap write is
-rejected with error 0x03. The new epoch, ``P``, ``s`` and ``w`` are reported in the
+of the rotation increments ``EPOCH`` and sets ``EVENTS.moved``, both at the end
+of that access's cycle (the step cycle). A start change that is decided while
+a rotation is still pending is merged into it, so the lane makes one rotation,
+one step of ``EPOCH`` and one set of ``EVENTS.moved`` for both. While the
+rotation runs, every tap write is rejected with error 0x03. The new epoch, ``P``, ``s`` and ``w`` are reported in the
 status word after the last access. A tap write whose epoch differs from
 ``EPOCH`` is rejected with error 0x02.
 
@@ -560,6 +563,9 @@ tap ``W = Wr + j Wi`` is multiplied by ``exp(-j 2 pi a / 512)`` (W0) or
 limits to -32768 .. 32767. A tap's complex magnitude must not exceed 32767.
 Each rotation adds at most about one LSB of rounding error to each part, so
 the host must rewrite all taps after at most 16 realignments.
+``EVENTS.moved`` shows that a realignment has happened since the host last
+cleared it, so you can count realignments against this limit without polling
+``EPOCH``.
 
 Equalizer
 ~~~~~~~~~
@@ -720,7 +726,7 @@ Top registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x5354_0101
+     - 0x5354_0102
      - block identifier; bits 7:0 count functional revisions
    * - 0x01
      - ``LANE_EN``
@@ -739,7 +745,8 @@ Top registers
      - bits 8L+7:8L: windows of lane L whose tones were dropped, modulo 256
 
 Releases 1.0 and 1.1 read ``ID`` as 0x5354_0100. Release 1.2 added the lane's
-``PEAK`` register and reads 0x5354_0101.
+``PEAK`` register, and releases 1.2 and 1.3 read 0x5354_0101. Release 1.4
+added ``EVENTS.moved`` and reads 0x5354_0102.
 
 Clearing a ``LANE_EN`` bit stops the lane gracefully: the arbiter makes no new
 grant to the lane after its current window; tones of the lane's windows that
@@ -812,7 +819,7 @@ Lane registers
      - ``EVENTS``
      - RW1C
      - 0
-     - bit 0 ``loss``, bit 1 ``overrun``, bit 2 ``weak``; sticky, a write of 1 clears
+     - bit 0 ``loss``, bit 1 ``overrun``, bit 2 ``weak``, bit 3 ``moved``; sticky, a write of 1 clears
    * - 0x07
      - ``EPOCH``
      - RO
@@ -837,6 +844,17 @@ stopped, in the cycle of a loss of timing, or too late for a write to
 of timing and a new ``CTRL.run``, and is cleared only with the lane's
 clk_core logic, by ``rst_core_n`` or a cleared ``LANE_EN`` bit. Releases 1.0
 and 1.1 have no ``PEAK`` and answer an access to 0x08 with error 0x01.
+
+``EVENTS.moved`` is set at each realignment, in the step cycle in which
+``EPOCH`` is incremented (see Realignment and the start epoch). A lock sets
+no start change and leaves it as it is. Like the other ``EVENTS`` bits it
+keeps its value over a loss of timing and a new ``CTRL.run``, is cleared by a
+write of 1 to bit 3, and is cleared with the lane's clk_core logic, by
+``rst_core_n`` or a cleared ``LANE_EN`` bit. It raises no ``cfg_event`` of its
+own, because the status word changes after the rotation and that change
+raises one. No realignment can start before the lane has locked, so the bit
+reads 0 in every access after a reset until the next realignment. Releases
+1.0 to 1.3 read bit 3 as 0.
 
 The load and the lane's status word are in a fixed relation at a lock. The
 load cycle is the cycle at whose end ``PEAK`` takes the new value. For the lock
@@ -894,6 +912,9 @@ Requests that meet
    * - ``PEAK``
      - load at the end of a search, host read, host write to ``CTRL.run``
      - a read whose ``cfg_req`` comes before the load cycle returns the previous peak, and one whose ``cfg_req`` comes in the load cycle or later returns the new peak. At a lock, a read with ``cfg_req`` three or more cycles before the lane's ``cfg_event`` for the lock therefore returns the previous peak, and one with ``cfg_req`` two cycles before it or later returns the lock symbol's peak. A write of 0 or 1 to ``CTRL.run`` ends the run in progress. Of that run, the lane takes a result whose search ends in the cycle after the write's ``cfg_req`` or earlier, and loads ``PEAK`` in that cycle. It takes no result whose search ends two or more cycles after the ``cfg_req``. The order is fixed, for a restart as for a stop.
+   * - ``EVENTS.moved`` and ``EPOCH``
+     - set and step at a realignment, host read, host write of 1 to bit 3, reset
+     - both change at the end of the step cycle. A read whose ``cfg_req`` comes before the step cycle returns the previous epoch and ``moved`` as it was, and one whose ``cfg_req`` comes in the step cycle or later returns the new epoch and ``moved`` set. A write to ``EVENTS`` acts at the end of the cycle after its ``cfg_req``. A clear that acts in the step cycle (``cfg_req`` one cycle before it) meets the set, and the bit stays set, as for bits 0 to 2. An earlier clear is followed by the set, and one with ``cfg_req`` in the step cycle or later clears the bit. A set in the cycle in which a reset ends cannot happen, because a realignment needs a lock first and ``CTRL.run`` is 0 after a reset. A write to ``EVENTS`` in the cycle in which ``cfg_lane_en`` falls meets the reset, and the reset wins, so the lane returns with ``EVENTS`` at 0.
    * - ``pkt_out``
      - responses, status packets
      - whole packets; the order of a status packet against a response is free.
