@@ -117,8 +117,9 @@ proc spare_is_free {inst} {
 }
 
 # Clusters whose free spares cover the roles asked for, nearest first:
-# list of {distance cluster}
-proc spare_clusters_near {pattern point roles} {
+# list of {distance cluster}. With a second point, the distance is the way
+# from the first point through the cluster to the second.
+proc spare_clusters_near {pattern point roles {through ""}} {
   set members [dict create]
   foreach inst [[rewire_block] getInsts] {
     set name [$inst getName]
@@ -149,7 +150,11 @@ proc spare_clusters_near {pattern point roles} {
     }
     if {$enough} {
       set centre [list [expr {[lindex $centre 0] / $count}] [expr {[lindex $centre 1] / $count}]]
-      lappend found [list [rewire_distance $centre $point] $cluster]
+      set distance [rewire_distance $centre $point]
+      if {$through ne ""} {
+        incr distance [rewire_distance $centre $through]
+      }
+      lappend found [list $distance $cluster]
     }
   }
   return [lsort -integer -index 0 $found]

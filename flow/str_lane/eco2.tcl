@@ -136,8 +136,15 @@ if {$distance > [dbu 200]} {
   rewire_pin $join A $set_strobe
 }
 
-# Read moved at bit 3 through the logic cluster nearest the read gate
-set read_cluster [lindex [spare_clusters_near {l[0-9]+} $read_point {aoi inv}] 0 1]
+# Read moved at bit 3 through the logic cluster that lengthens the read
+# path least, between bit 3's merge and its next gate
+set read_next {0 0}
+foreach iterm [rewire_loads $read_bit] {
+  lassign [rewire_centre [$iterm getInst]] x y
+  set count [llength [rewire_loads $read_bit]]
+  set read_next [list [expr {[lindex $read_next 0] + $x / $count}] [expr {[lindex $read_next 1] + $y / $count}]]
+}
+set read_cluster [lindex [spare_clusters_near {l[0-9]+} $read_point {aoi inv} $read_next] 0 1]
 set term [spare_take $read_cluster aoi $read_point]
 set invert [spare_take $read_cluster inv $read_point]
 set read_loads [rewire_loads $read_bit]
