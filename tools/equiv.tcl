@@ -34,6 +34,23 @@ set text $head[string range $text [expr {$head_end + 1}] end]
 if {![regsub {\moutput\s+(\[[0-9]+:[0-9]+\]\s+)?scan_out\s*;} $text {wire \1scan_out;} text]} {
   error "equiv: no scan_out port in $netlist"
 }
+# Give registers that a metal-only change made from spare flops the names
+# of the RTL registers they stand for, listed by the change as pairs
+if {[info exists ::env(EQUIV_REGISTERS)] && $::env(EQUIV_REGISTERS) ne ""} {
+  set channel [open $::env(EQUIV_REGISTERS)]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] != 2} {
+      continue
+    }
+    lassign $line spare register
+    set count [regsub -all "(\\s)[string map {. \\.} $spare](\\s+\\()" $text "\\1\\\\[string map {\\ \\\\ & \\&} $register] \\2" text]
+    if {$count != 1} {
+      error "equiv: instance $spare found $count times in $netlist"
+    }
+    puts "equiv: $spare named $register in the copy"
+  }
+  close $channel
+}
 set channel [open in/net.v w]
 puts -nonewline $channel $text
 close $channel
