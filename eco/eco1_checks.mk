@@ -14,6 +14,11 @@ CHECK_TOP ?= $(ECO1_TOP)
 CHECK_RESULTS ?= $(ECO1)/pnr
 CHECK_LABEL ?= eco1
 
+# the patched RTL and benches that the reset check and the clock watch read
+CHECK_SRC ?= $(ECO1_SRC)
+CHECK_LANE_DESIGN ?= $(ECO1_LANE_DESIGN)
+CHECK_TOP_DESIGN ?= $(ECO1_TOP_DESIGN)
+
 # the ECO's own sign-off runs, whose netlists and parasitics flat timing reads
 ECO1_SIGNOFF_LANE_RUN ?= build/signoff/str_lane_eco1
 ECO1_SIGNOFF_TOP_RUN ?= build/signoff/str_top_eco1
@@ -79,19 +84,19 @@ eco1-utilization:
 # Reset check and gated clocks on the patched RTL and benches
 .PHONY: eco1-reset-xcheck eco1-clock-watch
 eco1-reset-xcheck:
-	@$(call eco1_require,$(CHECK_LABEL) reset check,$(ECO1_SRC)/applied $(ECO1_TOP_DESIGN) $(ECO1_SRC)/tb/reset_xcheck_tb.sv)
+	@$(call eco1_require,$(CHECK_LABEL) reset check,$(CHECK_SRC)/applied $(CHECK_TOP_DESIGN) $(CHECK_SRC)/tb/reset_xcheck_tb.sv)
 	@mkdir -p $(ECO1_CHECKS)/reset_xcheck
-	@RESET_XCHECK_DESIGN=$(ECO1_TOP_DESIGN) RESET_XCHECK_BENCH=$(ECO1_SRC)/tb/reset_xcheck_tb.sv \
+	@RESET_XCHECK_DESIGN=$(CHECK_TOP_DESIGN) RESET_XCHECK_BENCH=$(CHECK_SRC)/tb/reset_xcheck_tb.sv \
 	  RESET_XCHECK_OUT=$(ECO1_CHECKS)/reset_xcheck SIM_FOUR_STATE="$(SIM_FOUR_STATE)" \
-	  taskset -c $(ECO1_CHECK_CPUS) bash scripts/reset_xcheck.sh $(ECO1_SRC)/rtl $(call eco1_log,$(ECO1_CHECKS)/reset_xcheck)
+	  taskset -c $(ECO1_CHECK_CPUS) bash scripts/reset_xcheck.sh $(CHECK_SRC)/rtl $(call eco1_log,$(ECO1_CHECKS)/reset_xcheck)
 
 eco1-clock-watch:
-	@$(call eco1_require,$(CHECK_LABEL) clock watch,$(ECO1_SRC)/applied $(ECO1_LANE_DESIGN) $(ECO1_TOP_DESIGN))
+	@$(call eco1_require,$(CHECK_LABEL) clock watch,$(CHECK_SRC)/applied $(CHECK_LANE_DESIGN) $(CHECK_TOP_DESIGN))
 	@mkdir -p $(ECO1_CHECKS)/clock_watch
 	@(status=0; for level in str_lane str_top; do \
-	  CLOCK_WATCH_DESIGNS=$(patsubst %/,%,$(dir $(ECO1_LANE_DESIGN))) CLOCK_WATCH_TB=$(ECO1_SRC)/tb/clock_watch \
+	  CLOCK_WATCH_DESIGNS=$(patsubst %/,%,$(dir $(CHECK_LANE_DESIGN))) CLOCK_WATCH_TB=$(CHECK_SRC)/tb/clock_watch \
 	  CLOCK_WATCH_DIR=$(ECO1_CHECKS)/clock_watch SIM_BENCH="$(SIM_BENCH)" THREADS=$(THREADS) \
-	    taskset -c $(ECO1_CHECK_CPUS) bash scripts/clock_watch.sh $$level $(ECO1_SRC)/rtl || status=1; \
+	    taskset -c $(ECO1_CHECK_CPUS) bash scripts/clock_watch.sh $$level $(CHECK_SRC)/rtl || status=1; \
 	done; exit $$status) $(call eco1_log,$(ECO1_CHECKS)/clock_watch)
 
 # Clock report of the ECO'd top with the ECO'd lanes

@@ -139,16 +139,20 @@ ECO2_TOP_HANDOFF := $(ECO2_TOP)/final.gds $(ECO2_TOP)/final.def $(ECO2_TOP)/fina
 eco2-top: $(ECO2_TOP)/final.odb
 eco2-views: $(ECO2_LANE_HANDOFF) $(ECO2_TOP_HANDOFF)
 
-# Equivalence of each changed netlist with the patched RTL
+# Equivalence of each changed netlist with the patched RTL, guided by the
+# stages of its synthesis. The lane's spare flop takes the name of the RTL
+# register that it holds in the checked copy: without it the search found no
+# relation between the registers within its budget.
 .PHONY: eco2-equiv eco2-equiv-lane eco2-equiv-top
 eco2-equiv: eco2-equiv-lane eco2-equiv-top
 eco2-equiv-lane: $(ECO2)/equiv/str_lane.pass
 eco2-equiv-top: $(ECO2)/equiv/str_top.pass
 
 $(ECO2)/equiv/str_lane.sha256: FORCE
-	$(call content_stamp,$(ECO2_LANE)/final.v $(ECO2_LANE_NETLIST) $(ECO2_LANE_RTL) tools/equiv.tcl,eco2 str_lane routed)
+	$(call content_stamp,$(ECO2_LANE)/final.v $(ECO2_LANE)/reports/eco2_registers.txt $(ECO2_LANE_NETLIST) $(ECO2_LANE_RTL) tools/equiv.tcl,eco2 str_lane routed)
 $(ECO2)/equiv/str_lane.pass: $(ECO2)/equiv/str_lane.sha256
-	$(call prove_equal,str_lane,$(ECO2_LANE)/final.v,$(ECO2)/synth/str_lane/stages,$(ECO2)/equiv/str_lane,$(ECO2_LANE_RTL))
+	EQUIV_REGISTERS=$(ECO2_LANE)/reports/eco2_registers.txt \
+	  $(call prove_equal,str_lane,$(ECO2_LANE)/final.v,$(ECO2)/synth/str_lane/stages,$(ECO2)/equiv/str_lane,$(ECO2_LANE_RTL))
 	touch $@
 
 $(ECO2)/equiv/str_top.sha256: FORCE

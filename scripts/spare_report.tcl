@@ -112,6 +112,19 @@ proc is_spare {inst} {
   return [string match spare_* [$inst getName]]
 }
 
+# Spares that a later change used, by name or glob pattern (SPARE_USED):
+# they are listed as connected instead of judged against the plan
+proc is_used {name} {
+  global used_patterns used_matched
+  foreach pattern $used_patterns {
+    if {[string match $pattern $name]} {
+      dict set used_matched $pattern 1
+      return 1
+    }
+  }
+  return 0
+}
+
 proc is_clock_gate {inst} {
   global platform
   return [expr {[[$inst getMaster] getName] eq $platform(clock_gate)}]
@@ -426,6 +439,8 @@ if {[catch {
   set spef [input_file SPARE_SPEF]
   set sdc [input_file SPARE_SDC]
   set lane_liberty [expr {$level eq "str_top" ? [input_file SPARE_LANE_LIBERTY] : ""}]
+  set used_patterns [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+  set used_matched [dict create]
   set_thread_count [expr {[info exists ::env(SPARE_THREADS)] ? $::env(SPARE_THREADS) : 2}]
 
   # Take the library's fanout limit
@@ -617,6 +632,7 @@ if {[catch {
   judge [expr {[llength $misnamed] == 0}] "[llength $misnamed] of $tie_nets spare tie nets not named after their tie cell (tieK drives lowK)[expr {[llength $misnamed] ? ", first: [lindex $misnamed 0]" : ""}]"
 
   # 2. Check every spare input and output against the plan
+  set used_count 0
   set inputs_checked 0
   set outputs_checked 0
   set input_misses 0
@@ -627,6 +643,18 @@ if {[catch {
       regsub {\d+$} $role {} base
       set name [$inst getName]
       if {$base eq "fix"} {
+        continue
+      }
+      if {[is_used $name]} {
+        incr used_count
+        set connections {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            lappend connections "[[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "open" : [$net getName]}]"
+          }
+        }
+        say "used by the change: $name, [join $connections {, }]"
         continue
       }
 
@@ -756,6 +784,16 @@ if {[catch {
     if {![string match spare_* [$net getName]]} {
       judge 0 "spare diode [$inst getName] is on [$net getName], a kept net"
     }
+  }
+  if {[llength $used_patterns] > 0} {
+    set unmatched {}
+    foreach pattern $used_patterns {
+      if {![dict exists $used_matched $pattern]} {
+        lappend unmatched $pattern
+      }
+    }
+    judge [expr {[llength $unmatched] == 0}] \
+      "$used_count spares used by the change listed as connected, [llength $unmatched] of [llength $used_patterns] names in SPARE_USED matching no spare[expr {[llength $unmatched] ? ", first [lindex $unmatched 0]" : ""}]"
   }
   judge [expr {$input_misses == 0}] "$inputs_checked spare inputs checked, $input_misses not tied or connected as planned"
   judge [expr {$output_misses == 0}] "$outputs_checked spare outputs checked, $output_misses loaded other than planned"

@@ -160,6 +160,14 @@ foreach iterm $read_loads {
 }
 rewire_report [report_file eco2_rewire.rpt]
 
+# Name the RTL register that the spare flop now holds, for the equivalence
+# check, after the name that synthesis gave bit 0
+set register [string map {\\ {}} [[lindex $events 0] getName]]
+regsub {events\[0\]} $register {events[3]} register
+set channel [open [report_file eco2_registers.txt] w]
+puts $channel [list [$moved getName] $register]
+close $channel
+
 # Route the touched nets, metal and vias alone
 set touched [dict keys $rewire(nets)]
 set rerouted [eco_route_touched $touched eco2 $routing(diode) $routing(antenna_margin) 1]
