@@ -27,6 +27,20 @@ str_lane_eco1,setup_slack_ns,0.319651
 str_lane_eco1,synth_cells,36564
 str_lane_eco1,timed_endpoints,46096
 str_lane_eco1,wire_length_um,2.20322e+06
+str_lane_eco2,bench_tone_latency_cycles,7
+str_lane_eco2,cell_area_um2,886169
+str_lane_eco2,core_area_um2,1.83336e+06
+str_lane_eco2,die_area_um2,1.85168e+06
+str_lane_eco2,excepted_endpoints,12888
+str_lane_eco2,exceptions,10
+str_lane_eco2,hold_slack_ns,0.059313
+str_lane_eco2,max_delays_ns,11
+str_lane_eco2,period_ns,7.5
+str_lane_eco2,power_mw,33.0423
+str_lane_eco2,setup_slack_ns,0.318421
+str_lane_eco2,synth_cells,36676
+str_lane_eco2,timed_endpoints,46168
+str_lane_eco2,wire_length_um,2.21902e+06
 str_lane_spares,bench_tone_latency_cycles,7
 str_lane_spares,cell_area_um2,886169
 str_lane_spares,core_area_um2,1.83336e+06
@@ -75,6 +89,23 @@ str_top_eco1,setup_slack_ns,0.556745
 str_top_eco1,synth_cells,7077
 str_top_eco1,timed_endpoints,14879
 str_top_eco1,wire_length_um,3.00031e+06
+str_top_eco2,bench_disable_other_lanes_msps,125
+str_top_eco2,bench_dmp_occupancy_data_pct,88.25
+str_top_eco2,bench_dmp_occupancy_pct,77.22
+str_top_eco2,bench_sustained_msps,125
+str_top_eco2,cell_area_um2,301619
+str_top_eco2,core_area_um2,9.72062e+06
+str_top_eco2,die_area_um2,9.76468e+06
+str_top_eco2,excepted_endpoints,1890
+str_top_eco2,exceptions,7
+str_top_eco2,hold_slack_ns,0.080757
+str_top_eco2,max_delays_ns,11.5
+str_top_eco2,period_ns,7.5
+str_top_eco2,power_mw,153.347
+str_top_eco2,setup_slack_ns,0.546365
+str_top_eco2,synth_cells,7072
+str_top_eco2,timed_endpoints,14915
+str_top_eco2,wire_length_um,3.0092e+06
 str_top_spares,bench_disable_other_lanes_msps,125
 str_top_spares,bench_dmp_occupancy_data_pct,88.25
 str_top_spares,bench_dmp_occupancy_pct,77.22
