@@ -134,7 +134,7 @@ belong to this table alone.
    * - SR-3
      - The read path at +0.320 ns holds one added stage and no second one.
      - medium
-     - The margin is measured on the read path itself. The +0.320 ns path is not a read, and the read keeps +1.331 ns into ``cfg_rdata``.
+     - The margin is measured on the read path itself. The premise was wrong, because the +0.320 ns path is not a read. Release 1.3's record gives +1.331 ns into the ``cfg_rdata`` registers, and no cell on the read path was resized.
      - spare report, section 7 (``cfg_rdata`` slacks); run record ``spares-1``
    * - SR-4
      - The first mix cannot carry a 4-bit field or a 4-bit reset value change.
@@ -145,9 +145,41 @@ belong to this table alone.
      - A tie cell moved for a constant breaks the base layers.
      - low
      - A constant changes by rewiring to a cluster's tie net or a spare inverter on it (plan, Spare cells).
-     - the frozen check of the next metal-only change; not run in release 1.3
+     - the frozen check of the next metal-only change. Closed by release 1.4's frozen check (run ``record-4``), which finds no base-layer change and no cell moved at either level, with ``ID`` bit 0 made 0 on a spare tie net.
    * - SR-6
      - A distance over every placed cell counts the top's clock trees at the south edge.
      - low
      - The distance counts logic cells alone, and clock and reset tree cells and repeaters are reported apart.
      - spare report at the top, section 5
+
+Metal-only change of release 1.4
+--------------------------------
+
+The mapping of ``EVENTS.moved`` and the new ``ID`` onto the spares of
+release 1.3 was reviewed in the same way. Its ids belong to this table
+alone. The results of run ``eco-2`` come from the change's figures report
+and the spare report run again on the new layouts, and those of
+``record-4`` from sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 8 22 20 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - ME-1
+     - A read stage taken from the register cluster, up to 424 um from the read multiplexer, puts about 1 ns of wire on the read path.
+     - high
+     - The read stage comes from a logic cluster near bit 3's read gates, and the long wire is the ``moved`` flop's output.
+     - slow-corner setup slack of the path into ``cfg_rdata[3]`` and of the ``moved`` flop's input, and the length of each new net
+     - ``eco-2``: +1.771 ns into ``cfg_rdata[3]``, +2.436 ns at the flop's input, 229.5 um on the flop's output, the read wire of bit 3 from 227.0 to 303.1 um
+   * - ME-2
+     - Bit 3 of ``EVENTS`` and bit 1 of ``ID`` read 0 in the frozen RTL, so the 0x06 read select, the ``EVENTS`` write strobe and the written bit 3 need not exist as nets.
+     - medium
+     - The stages list every tapped net with its fanout and stop if one is missing or would exceed 8 loads. A missing select is decoded from existing nets with logic-cluster gates.
+     - the stages' list of tapped nets, sign-off's fanout check, the spares used against those left
+     - ``eco-2``: every tapped net found and none decoded again, at most 7 loads on a tapped net, 9 of 1,290 spares used in the lane and 3 of 526 at the top. ``record-4``: no pin over 8 loads at either level.

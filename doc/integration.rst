@@ -8,27 +8,32 @@ specification, and the budgets behind the numbers are in the plan.
 Hand-off views
 --------------
 
-Release 1.3 is release 1.2 with spare cells added to both levels in the
-place of fill, so that a later functional change can be made in metal and
-vias alone. Its logic, benches, clocks, outline and pins are release 1.2's,
-which is release 1.1 with one functional ECO (the lane's ``PEAK`` register
-and the ``ID`` revision). Take its views from ``build/spares/pnr/str_lane``
-and ``build/spares/pnr/str_top``: ``make spares-views`` builds them from the
-checkout, first rebuilding release 1.1's layouts, then the patched RTL's
-synthesis, the ECO and the spare stage of each level. The top of release 1.3
-holds four lanes of release 1.3. Each view lands under ``build/``, which is
-never committed. ``make signoff`` builds the same views and then signs both
-levels off. Release 1.2's views lie at the same names under
-``build/eco1/pnr`` and release 1.1's under ``build/pnr``, but a checkout of
-this release does not sign them off: check out release 1.2's commit (see the
-README) to rebuild and sign off that release.
+Release 1.4 is release 1.3 changed in metal and vias alone. Each lane gains
+``EVENTS.moved`` and the top's ``ID`` reads 0x5354_0102 (see Registers).
+Every cell and fill cell of release 1.3 stays in its place, so only metal
+and via masks change (see Masks). Its clocks, outline and pins are release
+1.3's. Take its views from ``build/eco2/pnr/str_lane`` and
+``build/eco2/pnr/str_top``: ``make eco2-views`` builds them from the
+checkout, first rebuilding release 1.1's layouts, then ECO 1, the spare
+stage and the change of each level. The top of release 1.4 holds four lanes
+of release 1.4. Each view lands under ``build/``, which is never committed.
+``make signoff`` builds the same views and then signs both levels off.
+Release 1.3's views lie at the same names under ``build/spares/pnr``,
+release 1.2's under ``build/eco1/pnr`` and release 1.1's under
+``build/pnr``, but a checkout of this release does not sign them off:
+check out that release's commit (see the README) to rebuild and sign it
+off.
 
-The spare cells are in the netlist, the DEF, the GDS and the LEF of each
-level, named ``spare_`` followed by the cluster and the cell's role. Their
-flops are clocked, reset and on the scan chains of their units, so the
-netlist has more registers and longer chains than release 1.2's (see Test).
-Every other spare input is tied, and no spare output drives a load. Keep
-them in the netlist that your chip's tools read, and do not let a netlist
+Release 1.3 added spare cells to both levels in the place of fill, and
+release 1.4 uses 9 of the lane's 1,290 and 3 of the top's 526 (run
+``eco-2``). The spare cells are in the netlist, the DEF, the GDS and the
+LEF of each level, named ``spare_`` followed by the cluster and the cell's
+role. Their flops are clocked, reset and on the scan chains of their units,
+so the netlist has more registers and longer chains than release 1.2's (see
+Test). In each lane ``spare_rregs0_ff0`` now holds ``EVENTS.moved``, and
+the clock gate of its cluster is always enabled. Apart from the flops,
+every unused spare has its inputs tied and its outputs open. Keep the
+spares in the netlist that your chip's tools read, and do not let a netlist
 optimization remove them as unloaded logic.
 
 .. list-table::
@@ -39,39 +44,46 @@ optimization remove them as unloaded logic.
      - str_top
      - corners and modes
    * - GDS
-     - ``build/spares/pnr/str_lane/final.gds``
-     - ``build/spares/pnr/str_top/final.gds``, the four lanes merged
+     - ``build/eco2/pnr/str_lane/final.gds``
+     - ``build/eco2/pnr/str_top/final.gds``, the four lanes merged
      - layout
    * - DEF
-     - ``build/spares/pnr/str_lane/final.def``
-     - ``build/spares/pnr/str_top/final.def``
+     - ``build/eco2/pnr/str_lane/final.def``
+     - ``build/eco2/pnr/str_top/final.def``
      - layout
    * - LEF abstract
-     - ``build/spares/pnr/str_lane/str_lane.lef``
-     - ``build/spares/pnr/str_top/str_top.lef``
+     - ``build/eco2/pnr/str_lane/str_lane.lef``
+     - ``build/eco2/pnr/str_top/str_top.lef``
      - layout
    * - Liberty timing model
-     - ``build/spares/pnr/str_lane/str_lane_{slow,typ,fast}.lib``
-     - ``build/spares/pnr/str_top/str_top_{slow,typ,fast}.lib``
+     - ``build/eco2/pnr/str_lane/str_lane_{slow,typ,fast}.lib``
+     - ``build/eco2/pnr/str_top/str_top_{slow,typ,fast}.lib``
      - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C); func mode
    * - netlist
-     - ``build/spares/pnr/str_lane/final.v``
-     - ``build/spares/pnr/str_top/final.v``
+     - ``build/eco2/pnr/str_lane/final.v``
+     - ``build/eco2/pnr/str_top/final.v``
      - with scan and every buffer of the layout
    * - SPEF
-     - ``build/spares/pnr/str_lane/str_lane_{slow,typ,fast}.spef``
-     - ``build/spares/pnr/str_top/str_top_{slow,typ,fast}.spef``
+     - ``build/eco2/pnr/str_lane/str_lane_{slow,typ,fast}.spef``
+     - ``build/eco2/pnr/str_top/str_top_{slow,typ,fast}.spef``
      - one a corner
    * - SDC with the built tree's budgets
-     - ``build/spares/pnr/str_lane/final_{func,shift}.sdc``
-     - ``build/spares/pnr/str_top/final_{func,shift}.sdc``
+     - ``build/eco2/pnr/str_lane/final_{func,shift}.sdc``
+     - ``build/eco2/pnr/str_top/final_{func,shift}.sdc``
      - func and shift mode
 
-The make targets of release 1.3 are ``spares-lane``, ``spares-lane-views``,
-``spares-top`` and ``spares-views``; those of release 1.2 are ``eco1-lane``,
-``eco1-lane-views``, ``eco1-top`` and ``eco1-views``, and those of release
-1.1 are ``lane-gds``, ``lane-abstract`` and ``lane-views`` for the lane, and
-``top-gds``, ``top-eco`` and ``top-views`` for the top. The
+The abstracts of both levels (``str_lane.lef`` and ``str_top.lef``) and the
+final SDC files of both modes are byte for byte those of release 1.3, so a
+chip floorplan made with the lane or the top of release 1.3 needs no change.
+The GDS, DEF, netlist, Liberty and SPEF views are new.
+
+The make targets of release 1.4 are ``eco2-lane``, ``eco2-lane-views``,
+``eco2-top`` and ``eco2-views``. Those of release 1.3 are ``spares-lane``,
+``spares-lane-views``, ``spares-top`` and ``spares-views``, those of release
+1.2 are ``eco1-lane``, ``eco1-lane-views``, ``eco1-top`` and
+``eco1-views``, and those of release 1.1 are ``lane-gds``,
+``lane-abstract`` and ``lane-views`` for the lane, and ``top-gds``,
+``top-eco`` and ``top-views`` for the top. The
 constraints as written are ``constraints/str_lane.{func,shift}.sdc`` and
 ``constraints/str_top.{func,shift}.sdc``. The final SDC of a mode is the
 constraints as the timer reads them on the routed layout, with each port
@@ -107,6 +119,68 @@ time the chip flat, read the lane's SPEF once for each of ``u_lane0`` to
 top timed by the lane's views beside flat timing on sign-off's extraction:
 they agree to 0.1 ps at the worst endpoints, except where a port budget is
 involved (below).
+
+Masks
+^^^^^
+
+Release 1.4 keeps every component of release 1.3's DEF at both levels,
+fill included. None of the lane's 123,179 components or the top's 96,262
+is added, removed, resized, moved or turned, and the power nets are
+unchanged. Only the wires and vias of the nets that the change touched
+differ, 20 nets in the lane and 6 at the top. The table counts wire in um of centre line and vias
+in cuts, from the comparison of release 1.3's and release 1.4's DEF of each
+level (run ``eco-2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - lane, removed and added
+     - top, removed and added
+   * - Metal1
+     - 9.0 and 19.4 um
+     - 4.8 and 14.9 um
+   * - Metal2
+     - 333.8 and 784.2 um
+     - 43.0 and 100.1 um
+   * - Metal3
+     - 401.0 and 973.4 um
+     - 45.8 and 273.4 um
+   * - Metal4
+     - 762.6 and 856.5 um
+     - 15.1 and 122.6 um
+   * - Metal5
+     - 404.0 and 69.6 um
+     - 176.4 and 217.5 um
+   * - TopMetal1 and TopMetal2
+     - none
+     - none
+   * - Cont
+     - none
+     - none
+   * - Via1
+     - 30 and 45
+     - 8 and 11
+   * - Via2
+     - 72 and 81
+     - 6 and 18
+   * - Via3
+     - 36 and 36
+     - 2 and 14
+   * - Via4
+     - 14 and 8
+     - 4 and 14
+   * - TopVia1 and TopVia2
+     - none
+     - none
+
+The masks of Metal1 to Metal5 and Via1 to Via4 therefore change, and the
+contact, top metal and top via masks are release 1.3's. The top's GDS
+holds four lanes of release 1.4, so a chip changes on the same layers.
+Sign-off's frozen check of each level against release 1.3's DEF (run
+``record-4``) finds no change in the ports, pins, pin order, outline, base
+layers, clock tree or power-only layers (TopMetal1 and TopVia1 in the lane,
+TopMetal2 and TopVia2 at the top).
 
 What rests on estimates
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -185,6 +259,36 @@ mode. The block has 44 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains
 ``10L`` (clk_smp) and ``10L+1`` to ``10L+9`` (clk_core) run through lane ``L``,
 and chains 40 to 43 through the top logic. The SRAMs are held idle while
 ``scan_en`` is 1, and their BIST ports are tied off.
+
+Registers
+---------
+
+Release 1.4 changes two registers that your software sees. The interface
+specification gives their behaviour in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - address
+     - release 1.3
+     - release 1.4
+   * - ``ID``
+     - top register 0x00
+     - 0x5354_0101
+     - 0x5354_0102
+   * - ``EVENTS``
+     - lane register 0x06, in each lane
+     - bits 2:0, bit 3 reads 0
+     - bit 3 ``moved`` added
+
+``EVENTS.moved`` is set at each realignment, in the cycle in which
+``EPOCH`` steps, and cleared by a write of 1 to bit 3. A set in the same
+cycle as a clear wins. Like the other ``EVENTS`` bits it is sticky, but it
+raises no ``cfg_event`` of its own. It lets you see that a realignment has
+happened without polling ``EPOCH``, which helps you rewrite the taps within
+16 realignments. Read ``ID`` first, because a block that reads
+0x5354_0101 or lower always returns 0 in bit 3 of ``EVENTS``.
 
 Pins and power
 --------------

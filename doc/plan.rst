@@ -660,7 +660,7 @@ and the spare report on the routed databases of the release run (see the run
 record ``spares-1``).
 
 Changes the spares must carry
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -681,7 +681,7 @@ Changes the spares must carry
      - 1 or 2 two-input gates
 
 Clusters
-^^^^^^^^
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -716,7 +716,7 @@ modes and leaves the next register's scan input untimed. The flop resets to
 power. In shift mode the gate's test enable passes the clock.
 
 Count and spread
-^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -773,7 +773,7 @@ to its cluster. The layouts correct it in three places:
   hundred um.
 
 Read path margin
-^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~
 
 The first plan took the lane's worst setup path, +0.320 ns at the slow
 corner, for a register read into ``cfg_rdata``. It is not: that path runs from
@@ -785,7 +785,7 @@ corner) and 100 um of wire fit on every bit with room to spare, so no cell on
 the path was resized.
 
 Using the spares
-^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~
 
 A metal-only change keeps every base-layer shape of release 1.3 (the same
 cells in the same places, fill included), adds and moves no cell, and uses
@@ -799,3 +799,294 @@ and rewire the flop's D and Q. A constant bit is
 changed by taking a 0 from a cluster's tie net or a 1 from a spare inverter
 whose input stays on that net. A tie cell is never moved for it, because that
 would change the base layers.
+
+Metal-only change of release 1.4
+--------------------------------
+
+Release 1.4 adds ``EVENTS.moved`` to the lane and raises the top's ``ID`` to
+0x5354_0102 on release 1.3's routed layouts, in metal and vias alone. The
+change stage of each level finds the nets it taps by query on the routed
+database, takes its cells from the spare clusters, and routes only the nets
+that it touched. Unless another run is named, the figures in this section
+are from run ``eco-2``: the stage's own log, the change's figures report
+(spares used and left, the changed nets with their lengths and slacks) and
+release 1.3's spare report run again on the new layouts.
+
+Tapped nets
+~~~~~~~~~~~
+
+In the frozen RTL bit 3 of ``EVENTS`` and bit 1 of ``ID`` read 0, so
+synthesis folded them away and the change cannot start from an existing
+cell of either bit. Every net that the change needs still existed in
+release 1.3's netlist, and no select had to be decoded again. A tapped net
+may drive at most 8 loads with its new one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - net
+     - where it was found
+     - loads before and after
+   * - set strobe (step enable of ``EPOCH``)
+     - ``net2541``
+     - enable of ``clockgate$_12``, the gate above the ``EPOCH`` registers
+     - 5 and 6
+   * - ``EVENTS`` write strobe
+     - ``_18062_``
+     - beside ``request_data[0]`` in the next state of bit 0, and the same for bit 1
+     - 3 and 4
+   * - written data bit 3
+     - ``net6224``
+     - data input of ``search_shift[3]``, a buffered copy of ``request_data[3]``
+     - 6 and 7
+   * - read select of 0x06
+     - ``_18061_``
+     - partner of each ``EVENTS`` bit in its read term
+     - 4 and 5
+   * - bit 3 of the read value
+     - ``_24459_``
+     - output of ``_52343_``, where the read terms of bit 3 meet
+     - 1, its load moved to the read stage
+   * - ID read strobe (top)
+     - ``eco1_net_7``
+     - input B of ``eco1_cell_8``, the OR gate ahead of ``response_word0[0]``, decoded from all eight address bits
+     - 1, its load moved to bit 1
+
+Mapping
+~~~~~~~
+
+The lane takes 8 spares and the top 2. The figures report also counts the
+clock gate whose enable moved and the tie cell that took a new load, hence
+9 used of the lane's 1,290 and 3 of the top's 526.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare cell
+     - cluster
+     - nets
+   * - ``moved`` register
+     - ``spare_rregs0_ff0`` (``sdfrbpq_1``)
+     - ``spare_rregs0``
+     - D ``eco2_moved_next``, Q ``spare_rregs0_chain1``
+   * - enable of the cluster's clock gate, a constant 1
+     - ``spare_rregs0_inv0`` (``inv_1``)
+     - ``spare_rregs0``
+     - ``spare_rregs0_low3`` in, ``eco2_rregs0_enable`` to ``spare_rregs0_gate``
+   * - clear on a write of 1 to bit 3
+     - ``spare_rregs0_and0`` (``and2_1``)
+     - ``spare_rregs0``
+     - ``_18062_`` and ``net6224`` in, ``eco2_moved_clear`` out
+   * - hold unless cleared
+     - ``spare_rregs0_mux0`` (``mux2_1``)
+     - ``spare_rregs0``
+     - selects ``spare_rregs0_chain1`` or the tie net, ``eco2_moved_held`` out
+   * - set, which wins over a clear
+     - ``spare_rregs0_or1`` (``or2_1``)
+     - ``spare_rregs0``
+     - ``eco2_epoch_step`` and ``eco2_moved_held`` in, ``eco2_moved_next`` out
+   * - repeater of the set strobe
+     - ``spare_l45_buf0`` (``buf_4``)
+     - ``spare_l45``
+     - ``net2541`` in, ``eco2_epoch_step`` out
+   * - read term of ``moved`` with the 0x06 select, merged into bit 3
+     - ``spare_l32_aoi0`` (``a21oi_1``)
+     - ``spare_l32``
+     - ``spare_rregs0_chain1``, ``_18061_`` and ``_24459_`` in, ``eco2_read_bit3_n`` out
+   * - read polarity
+     - ``spare_l32_inv1`` (``inv_1``)
+     - ``spare_l32``
+     - ``eco2_read_bit3`` to ``_52344_``
+   * - top, ``ID`` bit 1 raised on an ID read
+     - ``spare_l08_nor1`` (``nor2_1``) and ``spare_l08_inv0`` (``inv_1``)
+     - ``spare_l08``
+     - ``_02642_`` and ``eco1_net_7`` in, ``eco2_id_bit1`` to ``response_word0[1]``
+   * - top, ``ID`` bit 0 cleared
+     - tie net of ``spare_l08_tie1``
+     - ``spare_l08``
+     - ``spare_l08_low1`` in place of ``eco1_net_7`` at ``eco1_cell_8``
+
+No constant 1 was needed at the top. The ID read strobe itself is raised
+into bit 1, and bit 0's ID term is moved onto the tie net that the NOR gate
+left.
+
+Lengths and slacks
+~~~~~~~~~~~~~~~~~~
+
+Setup is the worst slack at the slow corner of the paths through the net's
+driver, and hold the same at the fast corner, in the functional mode with
+parasitics and a derate of 0.95 early and 1.05 late. Tie nets and ``eco2_rregs0_enable`` are constant and not timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - length before and after (um)
+     - setup (ns)
+     - hold (ns)
+   * - ``net2541``
+     - ``rebuffer2541`` (``inv_1``)
+     - 541.7, 596.5
+     - +2.947
+     - +0.553
+   * - ``eco2_epoch_step``
+     - ``spare_l45_buf0``
+     - new, 425.9
+     - +3.175
+     - +0.635
+   * - ``_18062_``
+     - ``_45946_`` (``nor2b_1``)
+     - 36.3, 39.1
+     - +2.436
+     - +0.590
+   * - ``net6224``
+     - ``fanout6224`` (``buf_1``)
+     - 578.2, 599.4
+     - +4.707
+     - +0.382
+   * - ``eco2_moved_clear``
+     - ``spare_rregs0_and0``
+     - new, 4.9
+     - +2.436
+     - +0.547
+   * - ``eco2_moved_held``
+     - ``spare_rregs0_mux0``
+     - new, 16.6
+     - +2.436
+     - +0.393
+   * - ``eco2_moved_next``
+     - ``spare_rregs0_or1``
+     - new, 49.6
+     - +2.436
+     - +0.393
+   * - ``spare_rregs0_chain1``
+     - ``spare_rregs0_ff0``
+     - 34.6, 229.5
+     - +4.443
+     - +0.248
+   * - ``_18061_``
+     - ``_45945_`` (``nor3_1``)
+     - 256.5, 278.5
+     - +1.615
+     - +0.590
+   * - ``_24459_``
+     - ``_52343_`` (``nand3_1``)
+     - 227.0, 156.7
+     - +1.889
+     - +0.738
+   * - ``eco2_read_bit3_n``
+     - ``spare_l32_aoi0``
+     - new, 32.3
+     - +1.771
+     - +0.662
+   * - ``eco2_read_bit3``
+     - ``spare_l32_inv1``
+     - new, 114.1
+     - +1.771
+     - +0.662
+   * - top, ``eco1_net_7``
+     - ``eco1_cell_7`` (``buf_1``)
+     - 211.4, 196.1
+     - +4.242
+     - +0.510
+   * - top, ``_02642_``
+     - ``_06786_`` (``inv_1``)
+     - 6.4, 161.2
+     - +0.405
+     - +0.451
+   * - top, ``eco2_id_bit1_n``
+     - ``spare_l08_nor1``
+     - new, 37.6
+     - +0.405
+     - +0.451
+   * - top, ``eco2_id_bit1``
+     - ``spare_l08_inv0``
+     - new, 208.2
+     - +0.405
+     - +0.451
+
+The register of ``cfg_rdata[3]`` keeps +1.771 ns at the slow corner, and
+the smallest slack into any ``cfg_rdata`` register is +1.386 ns, on bit 15.
+At the top the smallest slack into ``answer_data`` is +0.654 ns.
+
+What the layouts show
+~~~~~~~~~~~~~~~~~~~~~
+
+``spare_rregs0`` lies among the ``EVENTS`` registers, about 19 um from their
+centre, so the flop and its set and clear gates are joined by nets of at
+most 50 um. The set strobe is the exception. Its nearest pin, the enable of
+the clock gate above ``EPOCH``, lies about 350 um from the cluster by the
+placement. The stage takes a ``buf_4`` from the logic cluster nearest that
+pin and runs the 425.9 um to the OR gate from it, so ``net2541``, which
+also enables ``clockgate$_11``, gains one load and 54.8 um and keeps
++2.947 ns. The same connection without the repeater was not laid out, so
+the time that it saves is not measured.
+
+The read gates of bit 3 lie about 215 um north of the point where its read
+terms meet, and the register cluster about 240 um south of them. The long
+wire of the change is therefore the ``moved`` flop's output (229.5 um,
++4.443 ns), while the read path gains one ``a21oi``, one inverter and 76.1
+um of wire (227.0 um before, 303.1 um after). A later change that reads a
+register bit from ``lane_regs`` can expect the same picture.
+
+The top's bit 1 now leaves ``_06786_`` beside its register for
+``spare_l08``, about 190 um away, and comes back, 407.0 um in all against
+6.4 um before. Its +0.405 ns is the smallest slack of the change at either
+level, so a later change on the top's response path has less than half a
+nanosecond to spend there.
+
+.. list-table:: Spares left after release 1.4
+   :header-rows: 1
+
+   * - kind
+     - lane, of 1,290
+     - top, of 526
+   * - logic ``mux2``, ``nand2``, ``nor2``, ``xor2``
+     - 140, 210, 210, 70
+     - 56, 84, 83, 28
+   * - logic ``inv``, ``a21oi``, ``buf_4``
+     - 139, 69, 69
+     - 55, 28, 28
+   * - register-cluster flops and gates
+     - 15 and 3
+     - 8 and 2
+   * - register-cluster ``mux2``, ``and2``, ``or2``, ``inv``
+     - 15, 7, 7, 15
+     - 8, 4, 4, 8
+
+In the lane ``spare_rregs0`` keeps 19 of its 25 cells and the two logic
+clusters used keep 15 and 16 of 17. At the top ``spare_l08`` keeps 14. The
+comparison of the two DEF files finds 20 nets routed again in the lane, of
+464 allowed, and 6 at the top, of 163. Sign-off of both levels (run
+``record-4``) passed and counts the same nets, with no cell added, removed,
+moved or resized. Its worst setup slacks at the slow corner, +0.318 ns in
+the lane and +0.546 ns at the top, lie on paths that the change does not
+touch.
+
+Corrections to the spare plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change corrects the plan of release 1.3 in four places:
+
+* A sticky bit takes a flop and three two-input gates (``and2``, ``mux2``
+  and ``or2``) from the register cluster, an inverter for the gate's
+  enable, and an ``a21oi`` with an inverter on the read, not a multiplexer.
+  A strobe whose nearest pin lies more than 200 um from the cluster also
+  takes a ``buf_4`` from a logic cluster as a repeater.
+* Choose the logic cluster of a read stage by the way from the bit's merge
+  through the cluster to the merge's next gate, not by its distance to the
+  merge. By the cluster centres, ``spare_l31`` lies nearest the merge but
+  adds about 120 um to that way, and ``spare_l32`` adds about 30 um. The
+  first mapping took ``spare_l31`` and was redone.
+* A read-only constant such as ``ID`` is a term of its read select, not a
+  tie at a register. Make a 1 by ORing the select into the bit and a 0 by
+  moving the select's pin onto a tie net. The spare inverter on a tie net
+  is needed only for a constant that no select gates.
+* Once a register cluster's gate is enabled from an inverter on a tie net,
+  the timer takes the enable as a constant 1 and the gated clock as a plain
+  clock, and the new flop's input is timed (+2.436 ns at the slow corner).
+  The other three flops of that cluster are clocked from then on. They take
+  clock power, and a later change can use them without touching the gate.
