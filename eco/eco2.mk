@@ -151,7 +151,7 @@ eco2-equiv-top: $(ECO2)/equiv/str_top.pass
 $(ECO2)/equiv/str_lane.sha256: FORCE
 	$(call content_stamp,$(ECO2_LANE)/final.v $(ECO2_LANE)/reports/eco2_registers.txt $(ECO2_LANE_NETLIST) $(ECO2_LANE_RTL) tools/equiv.tcl,eco2 str_lane routed)
 $(ECO2)/equiv/str_lane.pass: $(ECO2)/equiv/str_lane.sha256
-	EQUIV_REGISTERS=$(ECO2_LANE)/reports/eco2_registers.txt \
+	EQUIV_REGISTERS=$(abspath $(ECO2_LANE)/reports/eco2_registers.txt) \
 	  $(call prove_equal,str_lane,$(ECO2_LANE)/final.v,$(ECO2)/synth/str_lane/stages,$(ECO2)/equiv/str_lane,$(ECO2_LANE_RTL))
 	touch $@
 
