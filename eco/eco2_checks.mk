@@ -52,3 +52,9 @@ check-eco2-lane: $(ECO2_SRC)/applied
 
 check-eco2-top: $(ECO2_SRC)/applied
 	signoff run signoff/str_top_eco2.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-str_top_eco2
+
+# Picture of the lane's used register cluster and the change's new wires
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_LANE)/final.gds $(ECO2_LANE)/final.def scripts/eco_picture.py
+	$(PYTHON_KLAYOUT) scripts/eco_picture.py $(ECO2_LANE)/final.gds $(ECO2_LANE)/final.def \
+	  $(ECO2_LANE)/reports/eco2_rewire.rpt runs/eco2_lane.png 640
