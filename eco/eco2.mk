@@ -137,7 +137,8 @@ ECO2_TOP_HANDOFF := $(ECO2_TOP)/final.gds $(ECO2_TOP)/final.def $(ECO2_TOP)/fina
 
 .PHONY: eco2-top eco2-views
 eco2-top: $(ECO2_TOP)/final.odb
-eco2-views: $(ECO2_LANE_HANDOFF) $(ECO2_TOP_HANDOFF)
+# the synthesized netlists of the patched RTL are the sign-off's files.synth
+eco2-views: $(ECO2_LANE_HANDOFF) $(ECO2_TOP_HANDOFF) $(ECO2_LANE_NETLIST) $(ECO2_TOP_NETLIST)
 
 # Equivalence of each changed netlist with the patched RTL, guided by the
 # stages of its synthesis. The lane's spare flop takes the name of the RTL

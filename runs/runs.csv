@@ -65,3 +65,7 @@ release-1.2,str_lane_eco1,release 1.1's layout with the ECO (53 cells added),sig
 release-1.2,str_top_eco1,release 1.1's layout with the ECO (8 cells added),sign-off PASS (32 checks) under --release from a clean clone of 6995d88; 153.10 mW; 37 nets routed again,0.557,0.000,0.080 (flat +0.041),0 router violations,0 (density and extra rules not run),3949.92 x 2472.12,51.8% at the start / 56.2% routed,release-1.2.rst
 release-1.3,str_lane_spares,release 1.2's layout with spares (1290 cells added),sign-off PASS (30 checks) under --release from a clean clone of 0669a8a; 33.01 mW; 353 nets routed again,0.320,0.000,0.059,0 router violations,0 (density and extra rules not run),962.40 x 1924.02,52.0% at the start / 57.3% routed,spares-1.rst
 release-1.3,str_top_spares,release 1.2's layout with spares (526 cells added),sign-off PASS (31 checks) under --release from a clean clone of 0669a8a; 153.20 mW; 150 nets routed again,0.548,0.000,0.081 (flat +0.041),0 router violations,0 (density and extra rules not run),3949.92 x 2472.12,51.8% at the start / 56.5% routed,spares-1.rst
+eco-2,str_lane,release 1.3's layout with the metal-only change (8 spares rewired),ECO stage and its figures; 18 nets changed or new,0.236,0.000,0.065,0 router violations,not run,962.40 x 1924.02,57.3% routed,eco-2.rst
+eco-2,str_top,release 1.3's layout with the metal-only change (2 spares rewired),ECO stage and its figures; 6 nets changed or new,0.683,0.000,0.058,0 router violations,not run,3949.92 x 2472.12,56.5% routed,eco-2.rst
+record-4,str_lane_eco2,release 1.3's layout with the metal-only change,sign-off PASS (30 checks) with --record; 33.04 mW; 20 nets routed again,0.318,0.000,0.059,0 router violations,0 (density and extra rules not run),962.40 x 1924.02,52.0% at the start / 57.3% routed,eco-2.rst
+record-4,str_top_eco2,release 1.3's layout with the metal-only change,sign-off PASS (31 checks) with --record; 153.35 mW; 6 nets routed again,0.546,0.000,0.081 (flat +0.041),0 router violations,0 (density and extra rules not run),3949.92 x 2472.12,51.8% at the start / 56.5% routed,eco-2.rst
