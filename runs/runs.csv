@@ -69,3 +69,5 @@ eco-2,str_lane,release 1.3's layout with the metal-only change (8 spares rewired
 eco-2,str_top,release 1.3's layout with the metal-only change (2 spares rewired),ECO stage and its figures; 6 nets changed or new,0.683,0.000,0.058,0 router violations,not run,3949.92 x 2472.12,56.5% routed,eco-2.rst
 record-4,str_lane_eco2,release 1.3's layout with the metal-only change,sign-off PASS (30 checks) with --record; 33.04 mW; 20 nets routed again,0.318,0.000,0.059,0 router violations,0 (density and extra rules not run),962.40 x 1924.02,52.0% at the start / 57.3% routed,eco-2.rst
 record-4,str_top_eco2,release 1.3's layout with the metal-only change,sign-off PASS (31 checks) with --record; 153.35 mW; 6 nets routed again,0.546,0.000,0.081 (flat +0.041),0 router violations,0 (density and extra rules not run),3949.92 x 2472.12,51.8% at the start / 56.5% routed,eco-2.rst
+release-1.4,str_lane_eco2,release 1.3's layout with the metal-only change (8 spares rewired),sign-off PASS (31 checks) under --release from a clean clone of 19665fb with the lock check passed; 33.04 mW; 20 nets routed again,0.318,0.000,0.059,0 router violations,0 (density and extra rules not run),962.40 x 1924.02,52.0% at the start / 57.3% routed,eco-2.rst
+release-1.4,str_top_eco2,release 1.3's layout with the metal-only change (2 spares rewired),sign-off PASS (32 checks) under --release from a clean clone of 19665fb with the lock check passed; 153.35 mW; 6 nets routed again,0.546,0.000,0.081 (flat +0.041),0 router violations,0 (density and extra rules not run),3949.92 x 2472.12,51.8% at the start / 56.5% routed,eco-2.rst
