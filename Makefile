@@ -52,14 +52,6 @@ FORCE:
 # Layout flow: placement, clock tree, routing and views of each level
 -include flow/flow.mk
 
-# Functional ECOs on the routed databases of a frozen release
-include eco/eco1.mk
-include eco/eco1_checks.mk
-include eco/spares.mk
-include eco/eco2.mk
-include eco/eco2_checks.mk
-include eco/eco2_bench.mk
-include eco/eco2_figures.mk
 
 # The layout of each level starts from its synthesized netlist. The lane's
 # outline also counts the top's cells, so the top is synthesized first.
@@ -142,9 +134,9 @@ clock-watch-faults:
 # Every CI step runs, and the run fails if any step failed. The steps run in
 # three groups side by side on 15 cores. The top's checks get the most,
 # because its mutant check takes longest.
-CI_GROUP_lane := check-lane check-eco1-lane
-CI_GROUP_top := check-top check-eco2-lane
-CI_GROUP_layout := synth-lane synth-top $(LANE_PLACED_DEF) equiv-lane early-lane early-top check-floorplan clock-watch clock-watch-faults check-eco1-top check-eco2-top
+CI_GROUP_lane := check-lane
+CI_GROUP_top := check-top
+CI_GROUP_layout := synth-lane synth-top $(LANE_PLACED_DEF) equiv-lane early-lane early-top check-floorplan clock-watch clock-watch-faults
 CI_GROUPS := lane top layout
 CI_THREADS_lane ?= 4
 CI_THREADS_top ?= 7
@@ -169,21 +161,17 @@ ci:
 	if [ -n "$$(echo $$failed)" ]; then echo "CI FAIL: $$failed"; exit 1; fi; \
 	echo "CI PASS: sign-off checks, lane placement, equivalence and early constraints of both levels"
 
-# Full sign-off of release 1.4 from a clean build: release 1.1's layouts of
-# both levels to GDS with their hand-off views (the top's hold ECO included),
-# the functional ECO on both, the spare cells on both ECO'd layouts, the
-# metal-only ECO 2 on both layouts with spares, each ECO 2 configuration's
-# whole sign-off, then the project's own checks, the ECO figures, the bench
-# faults and the changed netlists' equivalence with the patched RTL. The
-# top's run follows the lane's, because its LVS takes the lane's inside as
-# clean only from a finished lane run in which DRC and LVS passed on the
-# same GDS. Layout stages pin their own threads; sign-off and the checks
-# take SIGNOFF_JOBS and THREADS, fixed here so that the run repeats. Under
-# the release bars each level's figures must lie within 2% of
-# runs/signoff.csv, so a new layout is first signed off by make
+# Full sign-off from a clean build: both levels to GDS with their hand-off
+# views (the top's hold ECO included), each level's whole sign-off, then the
+# project's own checks. The top's run follows the lane's, because its LVS
+# takes the lane's inside as clean only from a finished lane run in which DRC
+# and LVS passed on the same GDS. Layout stages pin their own threads;
+# sign-off and the checks take SIGNOFF_JOBS and THREADS, fixed here so that
+# the run repeats. Under the release bars each level's figures must lie
+# within 2% of runs/signoff.csv, so a new layout is first signed off by make
 # signoff-record, whose runs write that file, and the file committed.
 # Sign-off's lock check compares the project with the locked copies beside
-# the checkout. Releases 1.1 to 1.3 are signed off by make signoff in a
+# the checkout. Earlier releases are signed off by make signoff in a
 # checkout of their own commits.
 SIGNOFF_JOBS ?= 14
 SIGNOFF_FLAGS ?= --release
@@ -194,16 +182,15 @@ signoff-record:
 signoff:
 	@mkdir -p build/signoff-run; start=$$(date +%s); \
 	layouts=FAIL; lane=FAIL; top=FAIL; checks=FAIL; \
-	if $(MAKE) --no-print-directory views THREADS=4 && $(MAKE) --no-print-directory eco1-views THREADS=4 \
-	  && $(MAKE) --no-print-directory spares-views THREADS=4 && $(MAKE) --no-print-directory eco2-views THREADS=4; then layouts=PASS; fi; \
+	if $(MAKE) --no-print-directory views THREADS=4; then layouts=PASS; fi; \
 	if [ $$layouts = PASS ]; then \
-	  signoff run signoff/str_lane_eco2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-run/str_lane_eco2.log; \
-	  lane=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_lane_eco2.log | tail -1 | cut -d' ' -f2); \
-	  signoff run signoff/str_top_eco2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-run/str_top_eco2.log; \
-	  top=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_top_eco2.log | tail -1 | cut -d' ' -f2); \
-	  if $(MAKE) --no-print-directory eco2-signoff-scripts eco2-equiv eco2-bench-faults THREADS=4; then checks=PASS; fi; \
+	  signoff run signoff/str_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-run/str_lane.log; \
+	  lane=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_lane.log | tail -1 | cut -d' ' -f2); \
+	  signoff run signoff/str_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-run/str_top.log; \
+	  top=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_top.log | tail -1 | cut -d' ' -f2); \
+	  if $(MAKE) --no-print-directory signoff-scripts THREADS=4; then checks=PASS; fi; \
 	fi; \
-	echo "SIGNOFF RUN: layouts $$layouts, str_lane_eco2 $${lane:-FAIL}, str_top_eco2 $${top:-FAIL}, project checks $$checks, $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	echo "SIGNOFF RUN: layouts $$layouts, str_lane $${lane:-FAIL}, str_top $${top:-FAIL}, project checks $$checks, $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	test $$layouts = PASS && test "$$lane" = PASS && test "$$top" = PASS && test $$checks = PASS
 
 signoff-lane: $(LANE_NETLIST) $(LANE_FINAL_DEF) $(LANE_GDS)

@@ -19,13 +19,14 @@ package str_model_pkg;
   localparam int REG_STATUS = 8'h05;
   localparam int REG_EVENTS = 8'h06;
   localparam int REG_EPOCH = 8'h07;
+  localparam int REG_PEAK = 8'h08;
 
   // top register addresses
   localparam int TOP_ID = 8'h00;
   localparam int TOP_LANE_EN = 8'h01;
   localparam int TOP_LANE_STATE = 8'h02;
   localparam int TOP_DROPPED = 8'h03;
-  localparam logic [31:0] TOP_ID_VALUE = 32'h5354_0100;
+  localparam logic [31:0] TOP_ID_VALUE = 32'h5354_0102;
 
   // lane register reset values
   localparam logic [31:0] RESET_SEED = 32'h0000_0001;
@@ -42,6 +43,7 @@ package str_model_pkg;
   localparam int EVENT_LOSS = 0;
   localparam int EVENT_OVERRUN = 1;
   localparam int EVENT_WEAK = 2;
+  localparam int EVENT_MOVED = 3;
 
   // error codes of cfg_error and of error responses
   localparam logic [7:0] ERR_NONE = 8'h00;
@@ -484,6 +486,9 @@ package str_model_pkg;
     int window;
     int epoch;
 
+    // PEAK: the peak of the last search result taken, kept over a new run
+    int peak;
+
     // results so far
     window_t windows[$];
     sync_t syncs[$];
@@ -508,6 +513,7 @@ package str_model_pkg;
       start = 0;
       window = 0;
       epoch = 0;
+      peak = 0;
       windows.delete();
       syncs.delete();
       correlated = 0;
@@ -569,6 +575,7 @@ package str_model_pkg;
       if (state == STATE_ACQUIRING) begin
         search.run(x, boundary, signs);
         correlated++;
+        peak = search.peak;
         record.peak = search.peak;
         record.prefix = search.prefix;
         record.start = search.start;
@@ -595,6 +602,7 @@ package str_model_pkg;
       if (symbol_in_frame == 0) begin
         search.run(x, boundary, signs);
         correlated++;
+        peak = search.peak;
         record.peak = search.peak;
         record.prefix = search.prefix;
         record.start = search.start;
@@ -754,7 +762,8 @@ package str_model_pkg;
     logic [7:0] threshold;
     logic [17:0] lock;
     logic [7:0] period;
-    logic [2:0] events;
+    logic [3:0] events;
+    logic [17:0] peak;
     status_t status;
 
     function new();
@@ -769,6 +778,7 @@ package str_model_pkg;
       lock = RESET_LOCK[17:0];
       period = RESET_SYNC[7:0];
       events = 0;
+      peak = 0;
       status = '{default: 0};
     endfunction
 
@@ -781,8 +791,9 @@ package str_model_pkg;
         REG_LOCK: return 32'h0003_FFFF;
         REG_SYNC: return 32'h0000_00FF;
         REG_STATUS: return 32'hFFFF_FF3F;
-        REG_EVENTS: return 32'h0000_0007;
+        REG_EVENTS: return 32'h0000_000F;
         REG_EPOCH: return 32'h0000_00FF;
+        REG_PEAK: return 32'h0003_FFFF;
         default: return 32'h0;
       endcase
     endfunction
@@ -826,17 +837,28 @@ package str_model_pkg;
         end
         REG_EVENTS: begin
           if (write)
-            events &= ~wdata[2:0];
-          rdata = {29'b0, events};
+            events &= ~wdata[3:0];
+          rdata = {28'b0, events};
         end
         REG_EPOCH: begin
           if (write)
             return ERR_ACCESS;
           rdata = {24'b0, 8'(status.epoch)};
         end
+        REG_PEAK: begin
+          if (write)
+            return ERR_ACCESS;
+          rdata = {14'b0, peak};
+        end
         default: return ERR_ACCESS;
       endcase
       return ERR_NONE;
+    endfunction
+
+    // EVENTS.moved at the EPOCH step of a realignment. A clear in the same
+    // cycle loses, so apply that clear first.
+    function void realigned();
+      events[EVENT_MOVED] = 1;
     endfunction
 
     // Outcome of a tap write carrying an epoch, given the lane's epoch

@@ -46,6 +46,7 @@ module lane_framer #(
   output logic        loss_event,
   output logic        overrun_event,
   output logic        weak_event,
+  output logic        search_taken,
   output logic        start_change,
   output logic [7:0]  start_delta,
   output logic        window_sent
@@ -145,6 +146,7 @@ module lane_framer #(
   // search results for the previous symbol
   assign peak_reached = (search_peak >= lock_threshold);
   assign result_used = search_done & previous_eligible & running & ~run_start & ~loss & ~stop;
+  assign search_taken = result_used;
 
   // window decision
   assign decide = emit & (state == LOCKED) & (symbol_index != 8'd0) & (symbol_position == DECISION_POSITION);

@@ -31,6 +31,8 @@ module lane_regs (
   input  logic        loss_event,
   input  logic        overrun_event,
   input  logic        weak_event,
+  input  logic        peak_load,
+  input  logic [17:0] peak_value,
 
   input  logic        rotate_running,
   input  logic        status_hold,
@@ -56,6 +58,7 @@ module lane_regs (
   localparam logic [7:0] ADDR_STATUS = 8'h05;
   localparam logic [7:0] ADDR_EVENTS = 8'h06;
   localparam logic [7:0] ADDR_EPOCH = 8'h07;
+  localparam logic [7:0] ADDR_PEAK = 8'h08;
 
   // response codes
   localparam logic [7:0] ERROR_NONE = 8'h00;
@@ -103,12 +106,14 @@ module lane_regs (
   logic [31:0] register_value;
 
   assign register_access = (state == DECIDE) & ~request_tap;
-  assign register_known = request_addr <= ADDR_EPOCH;
-  assign register_writable = register_known & (request_addr != ADDR_STATUS) & (request_addr != ADDR_EPOCH);
+  assign register_known = request_addr <= ADDR_PEAK;
+  assign register_writable = register_known & (request_addr != ADDR_STATUS) & (request_addr != ADDR_EPOCH)
+                             & (request_addr != ADDR_PEAK);
   assign register_write = register_access & request_write & register_writable;
 
-  logic [2:0]  events;
+  logic [3:0]  events;
   logic [7:0]  epoch;
+  logic [17:0] peak;
 
   always_comb begin
     case (request_addr)
@@ -118,8 +123,9 @@ module lane_regs (
       ADDR_LOCK: register_value = {14'd0, lock_threshold};
       ADDR_SYNC: register_value = {24'd0, sync_period};
       ADDR_STATUS: register_value = cfg_status;
-      ADDR_EVENTS: register_value = {29'd0, events};
+      ADDR_EVENTS: register_value = {28'd0, events};
       ADDR_EPOCH: register_value = {24'd0, epoch};
+      ADDR_PEAK: register_value = {14'd0, peak};
       default: register_value = 32'd0;
     endcase
   end
@@ -233,16 +239,18 @@ module lane_regs (
     end
   end
 
-  // sticky events, a new event wins over a clear in the same cycle
-  logic [2:0] event_set;
-  logic [2:0] event_clear;
+  // Sticky events, a new event wins over a clear in the same cycle. Bit 3
+  // (moved) is set with each step of the start epoch, so at each
+  // realignment, in the cycle whose end increments EPOCH.
+  logic [3:0] event_set;
+  logic [3:0] event_clear;
 
-  assign event_set = {weak_event, overrun_event, loss_event};
-  assign event_clear = write_events ? request_data[2:0] : 3'b000;
+  assign event_set = {epoch_step, weak_event, overrun_event, loss_event};
+  assign event_clear = write_events ? request_data[3:0] : 4'b0000;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      events <= 3'b000;
+      events <= 4'b0000;
     end else begin
       events <= (events & ~event_clear) | event_set;
     end
@@ -256,6 +264,16 @@ module lane_regs (
       epoch <= 8'd0;
     end else if (epoch_step) begin
       epoch <= epoch + 8'd1;
+    end
+  end
+
+  // Peak of the last search result that the framer took. A read decided in
+  // the cycle of a load returns the previous peak.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak <= 18'd0;
+    end else if (peak_load) begin
+      peak <= peak_value;
     end
   end
 

@@ -31,7 +31,7 @@ module pkt_decoder (
   input  logic [3:0][31:0] cfg_status
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5354_0100;
+  localparam logic [31:0] BLOCK_ID = 32'h5354_0102;
 
   localparam logic [3:0] OP_WRITE_REG = 4'h1;
   localparam logic [3:0] OP_READ_REG = 4'h2;

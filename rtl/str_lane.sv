@@ -183,6 +183,7 @@ module str_lane #(
   logic        loss_event;
   logic        overrun_event;
   logic        weak_event;
+  logic        search_taken;
   logic        start_change;
   logic [7:0]  start_delta;
   logic        window_sent;
@@ -228,6 +229,7 @@ module str_lane #(
     .loss_event        (loss_event),
     .overrun_event     (overrun_event),
     .weak_event        (weak_event),
+    .search_taken      (search_taken),
     .start_change      (start_change),
     .start_delta       (start_delta),
     .window_sent       (window_sent)
@@ -343,6 +345,8 @@ module str_lane #(
     .loss_event       (loss_event),
     .overrun_event    (overrun_event),
     .weak_event       (weak_event),
+    .peak_load        (search_taken),
+    .peak_value       (search_peak),
     .rotate_running   (rotate_running),
     .status_hold      (status_hold),
     .epoch_step       (epoch_step),
