@@ -52,6 +52,11 @@ FORCE:
 # Layout flow: placement, clock tree, routing and views of each level
 -include flow/flow.mk
 
+# Spare cells on the routed layouts of both levels, and the project's checks
+# of the final layouts
+include eco/spares.mk
+include eco/checks.mk
+
 
 # The layout of each level starts from its synthesized netlist. The lane's
 # outline also counts the top's cells, so the top is synthesized first.
@@ -162,19 +167,22 @@ ci:
 	echo "CI PASS: sign-off checks, lane placement, equivalence and early constraints of both levels"
 
 # Full sign-off from a clean build: both levels to GDS with their hand-off
-# views (the top's hold ECO included), each level's whole sign-off, then the
-# project's own checks. The top's run follows the lane's, because its LVS
-# takes the lane's inside as clean only from a finished lane run in which DRC
-# and LVS passed on the same GDS. Layout stages pin their own threads;
-# sign-off and the checks take SIGNOFF_JOBS and THREADS, fixed here so that
-# the run repeats. Under the release bars each level's figures must lie
-# within 2% of runs/signoff.csv, so a new layout is first signed off by make
-# signoff-record, whose runs write that file, and the file committed.
+# views (the top's hold ECO included), the spare cells on both routed levels,
+# each level's whole sign-off on the final layouts, then the project's own
+# checks of those layouts, the equivalence of the netlists with spares and
+# the trunk and floorplan reviews. The top's run follows the lane's, because
+# its LVS takes the lane's inside as clean only from a finished lane run in
+# which DRC and LVS passed on the same GDS. Layout stages pin their own
+# threads; sign-off and the checks take SIGNOFF_JOBS and THREADS, fixed here
+# so that the run repeats. Under the release bars each level's figures must
+# lie within 2% of runs/signoff.csv, so a new layout is first signed off by
+# make signoff-record, whose runs write that file, and the file committed.
 # Sign-off's lock check compares the project with the locked copies beside
 # the checkout. Earlier releases are signed off by make signoff in a
 # checkout of their own commits.
 SIGNOFF_JOBS ?= 14
 SIGNOFF_FLAGS ?= --release
+SIGNOFF_CHECKS ?= final-signoff-scripts spares-equiv reviews
 .PHONY: signoff signoff-record signoff-lane signoff-top signoff-scripts
 signoff-record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
@@ -182,13 +190,16 @@ signoff-record:
 signoff:
 	@mkdir -p build/signoff-run; start=$$(date +%s); \
 	layouts=FAIL; lane=FAIL; top=FAIL; checks=FAIL; \
-	if $(MAKE) --no-print-directory views THREADS=4; then layouts=PASS; fi; \
+	if $(MAKE) --no-print-directory views THREADS=4 && $(MAKE) --no-print-directory spares-views THREADS=4; then layouts=PASS; fi; \
 	if [ $$layouts = PASS ]; then \
 	  signoff run signoff/str_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-run/str_lane.log; \
 	  lane=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_lane.log | tail -1 | cut -d' ' -f2); \
 	  signoff run signoff/str_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-run/str_top.log; \
 	  top=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff-run/str_top.log | tail -1 | cut -d' ' -f2); \
-	  if $(MAKE) --no-print-directory signoff-scripts THREADS=4; then checks=PASS; fi; \
+	  checks=PASS; for step in $(SIGNOFF_CHECKS); do \
+	    echo "signoff checks: $$step"; \
+	    $(MAKE) --no-print-directory $$step THREADS=4 || { checks=FAIL; echo "signoff checks: $$step FAILED"; }; \
+	  done; \
 	fi; \
 	echo "SIGNOFF RUN: layouts $$layouts, str_lane $${lane:-FAIL}, str_top $${top:-FAIL}, project checks $$checks, $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	test $$layouts = PASS && test "$$lane" = PASS && test "$$top" = PASS && test $$checks = PASS

@@ -1,18 +1,18 @@
-# Spare cells (release 1.3) on the routed databases of release 1.2
+# Spare cells on the routed databases of both levels
 
 SPARES := build/spares
 SPARES_LIB := flow/lib/spares.tcl flow/lib/eco_edit.tcl flow/lib/eco_route.tcl $(FLOW_LIB)
 
-# Spares on release 1.2's routed lane, on eight cores of its own
+# Spares on the routed lane, on cores of its own
 SPARES_LANE := $(SPARES)/pnr/str_lane
-$(SPARES_LANE)/spares.key: $(ECO1_LANE)/final.odb $(ECO1_LANE)/final.cells FORCE
-	$(call content_stamp,$(ECO1_LANE)/final.odb $(ECO1_LANE)/final.cells flow/str_lane/spares.tcl \
+$(SPARES_LANE)/spares.key: $(LANE_OUT)/final.odb $(LANE_OUT)/final.cells FORCE
+	$(call content_stamp,$(LANE_OUT)/final.odb $(LANE_OUT)/final.cells flow/str_lane/spares.tcl \
 	  flow/str_lane/setup.tcl flow/str_lane/timing.tcl $(SPARES_LIB),spares str_lane)
 $(SPARES_LANE)/final.odb: PNR_RUN = taskset -c $(LANE_ROUTE_CPUS) $(PNR_TOOL)
-$(SPARES_LANE)/final.odb: export SPARES_START = $(abspath $(ECO1_LANE)/final.odb)
+$(SPARES_LANE)/final.odb: export SPARES_START = $(abspath $(LANE_OUT)/final.odb)
 $(SPARES_LANE)/final.odb: $(SPARES_LANE)/spares.key
 	@mkdir -p $(@D)/logs
-	$(call run_stage,str_lane,spares,$(ECO1_LANE_NETLIST),$(STR_LANE_SDC))
+	$(call run_stage,str_lane,spares,$(LANE_NETLIST),$(STR_LANE_SDC))
 $(SPARES_LANE)/final.def $(SPARES_LANE)/final.v $(SPARES_LANE)/final.sdc $(SPARES_LANE)/final.cells: $(SPARES_LANE)/final.odb ;
 
 .PHONY: spares-lane
@@ -30,8 +30,8 @@ $(SPARES_LANE)/str_lane.lef: $(SPARES_LANE)/final.odb $(LANE_TIMING) $(FLOW_ROOT
 	@rm -f $(@D)/logs/views.log $(@D)/logs/reset_arcs.log
 	$(call extract_corners,str_lane,$(SPARES_LANE)/final.def,$(SPARES_LANE)/str_lane)
 	for corner in $(LANE_CORNERS); do \
-	  FLOW_CORNER=$$corner $(call run_command,str_lane,views,$(ECO1_LANE_NETLIST),$(STR_LANE_SDC)) || exit 1; \
-	  FLOW_CORNER=$$corner $(call run_command,str_lane,reset_arcs,$(ECO1_LANE_NETLIST),$(STR_LANE_SDC)) || exit 1; \
+	  FLOW_CORNER=$$corner $(call run_command,str_lane,views,$(LANE_NETLIST),$(STR_LANE_SDC)) || exit 1; \
+	  FLOW_CORNER=$$corner $(call run_command,str_lane,reset_arcs,$(LANE_NETLIST),$(STR_LANE_SDC)) || exit 1; \
 	done
 $(foreach corner,$(LANE_CORNERS),$(SPARES_LANE)/str_lane_$(corner).lib $(SPARES_LANE)/str_lane_$(corner).spef): $(SPARES_LANE)/str_lane.lef ;
 
@@ -45,29 +45,29 @@ SPARES_LANE_HANDOFF := $(SPARES_LANE)/final.gds $(SPARES_LANE)/final.def $(SPARE
 .PHONY: spares-lane-views
 spares-lane-views: $(SPARES_LANE_HANDOFF)
 
-# Spares on release 1.2's routed top, which then takes the lane views of
-# release 1.3
+# Spares on the routed top, which then takes the views of the lane with
+# spares
 SPARES_TOP := $(SPARES)/pnr/str_top
-$(SPARES_TOP)/spares.key: $(SPARES_LANE)/str_lane.lef $(ECO1_TOP)/final.odb $(ECO1_TOP)/final.cells FORCE
-	$(call content_stamp,$(ECO1_TOP)/final.odb $(ECO1_TOP)/final.cells flow/str_top/spares.tcl \
+$(SPARES_TOP)/spares.key: $(SPARES_LANE)/str_lane.lef $(TOP_OUT)/final.odb $(TOP_OUT)/final.cells FORCE
+	$(call content_stamp,$(TOP_OUT)/final.odb $(TOP_OUT)/final.cells flow/str_top/spares.tcl \
 	  flow/str_top/setup.tcl flow/str_top/corners.tcl $(SPARES_LIB) $(SPARES_LANE)/str_lane.lef \
 	  $(foreach corner,$(LANE_CORNERS),$(SPARES_LANE)/str_lane_$(corner).lib),spares str_top)
 $(SPARES_TOP)/final.odb: PNR_RUN = taskset -c $(TOP_CPUS) $(PNR_TOOL)
 $(SPARES_TOP)/final.odb: private LANE_OUT = $(SPARES_LANE)
-$(SPARES_TOP)/final.odb: export SPARES_START = $(abspath $(ECO1_TOP)/final.odb)
-$(SPARES_TOP)/final.odb: export SPARES_RELEASE_LANE = $(abspath $(ECO1_LANE))
+$(SPARES_TOP)/final.odb: export SPARES_START = $(abspath $(TOP_OUT)/final.odb)
+$(SPARES_TOP)/final.odb: export SPARES_RELEASE_LANE = $(abspath $(LANE_OUT))
 $(SPARES_TOP)/final.odb: $(SPARES_TOP)/spares.key
 	@mkdir -p $(@D)/logs
-	$(call run_stage,str_top,spares,$(ECO1_TOP_NETLIST),$(STR_TOP_SDC))
+	$(call run_stage,str_top,spares,$(TOP_NETLIST),$(STR_TOP_SDC))
 $(SPARES_TOP)/final.def $(SPARES_TOP)/final.v $(SPARES_TOP)/final.spef $(SPARES_TOP)/final.cells: $(SPARES_TOP)/final.odb ;
 
-# the top's layout with the four lanes of release 1.3
+# the top's layout with the four lanes with spares
 $(SPARES_TOP)/final.gds: $(SPARES_TOP)/final.def $(SPARES_TOP)/final.cells $(SPARES_LANE)/final.gds $(FLOW_ROOT)/str_top/gds.py
 	$(KLAYOUT) -zz -rd routed_def=$(SPARES_TOP)/final.def -rd cells=$(SPARES_TOP)/final.cells -rd output=$@ \
 	  -rd lane_name=str_lane -rd lane_count=4 -r $(FLOW_ROOT)/str_top/gds.py 2>&1 | tee $(SPARES_TOP)/logs/gds.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && test -s $@
 
-# the top's views and final constraints, on the lane views of release 1.3,
+# the top's views and final constraints, on the views of the lane with spares,
 # with the reset arcs of both modes written from the top's own bound
 $(SPARES_TOP)/str_top.lef: PNR_RUN = taskset -c $(TOP_VIEWS_CPUS) $(PNR_TOOL)
 $(SPARES_TOP)/str_top.lef: private LANE_OUT = $(SPARES_LANE)
@@ -76,8 +76,8 @@ $(SPARES_TOP)/str_top.lef: $(SPARES_TOP)/final.odb $(FLOW_ROOT)/str_top/views.tc
 	@rm -f $(@D)/logs/views.log $(@D)/logs/reset_arcs.log
 	$(call extract_corners,str_top,$(SPARES_TOP)/final.def,$(SPARES_TOP)/str_top)
 	for corner in $(TOP_CORNERS); do \
-	  FLOW_CORNER=$$corner $(call run_command,str_top,views,$(ECO1_TOP_NETLIST),$(STR_TOP_SDC)) || exit 1; \
-	  FLOW_CORNER=$$corner $(call run_command,str_top,reset_arcs,$(ECO1_TOP_NETLIST),$(STR_TOP_SDC)) || exit 1; \
+	  FLOW_CORNER=$$corner $(call run_command,str_top,views,$(TOP_NETLIST),$(STR_TOP_SDC)) || exit 1; \
+	  FLOW_CORNER=$$corner $(call run_command,str_top,reset_arcs,$(TOP_NETLIST),$(STR_TOP_SDC)) || exit 1; \
 	done
 $(foreach corner,$(TOP_CORNERS),$(SPARES_TOP)/str_top_$(corner).lib $(SPARES_TOP)/str_top_$(corner).spef): $(SPARES_TOP)/str_top.lef ;
 
@@ -93,24 +93,24 @@ SPARES_TOP_HANDOFF := $(SPARES_TOP)/final.gds $(SPARES_TOP)/final.def $(SPARES_T
 spares-top: $(SPARES_TOP)/final.odb
 spares-views: $(SPARES_LANE_HANDOFF) $(SPARES_TOP_HANDOFF)
 
-# Equivalence of each netlist with spares with the patched RTL
+# Equivalence of each netlist with spares with the RTL
 .PHONY: spares-equiv
 spares-equiv: $(SPARES)/equiv/str_lane.pass $(SPARES)/equiv/str_top.pass
 
 $(SPARES)/equiv/str_lane.sha256: FORCE
-	$(call content_stamp,$(SPARES_LANE)/final.v $(ECO1_LANE_NETLIST) $(ECO1_LANE_RTL) tools/equiv.tcl,spares str_lane routed)
+	$(call content_stamp,$(SPARES_LANE)/final.v $(LANE_NETLIST) $(LANE_RTL) tools/equiv.tcl,spares str_lane routed)
 $(SPARES)/equiv/str_lane.pass: $(SPARES)/equiv/str_lane.sha256
-	$(call prove_equal,str_lane,$(SPARES_LANE)/final.v,$(ECO1)/synth/str_lane/stages,$(SPARES)/equiv/str_lane,$(ECO1_LANE_RTL))
+	$(call prove_equal,str_lane,$(SPARES_LANE)/final.v,$(LANE_STAGES),$(SPARES)/equiv/str_lane,$(LANE_RTL))
 	touch $@
 
 $(SPARES)/equiv/str_top.sha256: FORCE
-	$(call content_stamp,$(SPARES_TOP)/final.v $(ECO1_TOP_NETLIST) $(ECO1_TOP_RTL) tools/equiv.tcl,spares str_top routed)
+	$(call content_stamp,$(SPARES_TOP)/final.v $(TOP_NETLIST) $(TOP_RTL) tools/equiv.tcl,spares str_top routed)
 $(SPARES)/equiv/str_top.pass: $(SPARES)/equiv/str_top.sha256
-	$(call prove_equal,str_top,$(SPARES_TOP)/final.v,$(ECO1)/synth/str_top/stages,$(SPARES)/equiv/str_top,$(ECO1_TOP_RTL))
+	$(call prove_equal,str_top,$(SPARES_TOP)/final.v,$(TOP_STAGES),$(SPARES)/equiv/str_top,$(TOP_RTL))
 	touch $@
 
-# Project checks on the layouts with spares: release 1.2's checks, the
-# spare report of each level and the top views at the reset pins
+# Spare report of each level and the top views at the reset pins, which
+# the final checks run
 SPARES_CHECKS := $(SPARES)/checks
 SPARES_CHECK_CPUS ?= 0-3
 
@@ -125,21 +125,6 @@ spares-reset-pins:
 	FLAT_TOP_SPEF_FAST=$(SPARES_TOP)/str_top_fast.spef FLAT_BLOCK_SPEF_SLOW=$(SPARES_LANE)/str_lane_slow.spef \
 	FLAT_BLOCK_SPEF_TYP=$(SPARES_LANE)/str_lane_typ.spef FLAT_BLOCK_SPEF_FAST=$(SPARES_LANE)/str_lane_fast.spef \
 	  bash scripts/views_vs_flat.sh 2>&1 | tee $(SPARES_CHECKS)/reset_pins/check.log; test $${PIPESTATUS[0]} -eq 0
-
-.PHONY: spares-signoff-scripts
-spares-signoff-scripts:
-	@mkdir -p $(SPARES_CHECKS)
-	@failed=""; \
-	if ! $(MAKE) --no-print-directory -f Makefile eco1-signoff-scripts CHECK_LANE=$(SPARES_LANE) CHECK_TOP=$(SPARES_TOP) \
-	  CHECK_RESULTS=$(SPARES)/pnr CHECK_LABEL=spares ECO1_CHECKS=$(SPARES_CHECKS) ECO1_CHECK_CPUS=$(SPARES_CHECK_CPUS) \
-	  ECO1_SIGNOFF_LANE_RUN=build/signoff/str_lane_spares ECO1_SIGNOFF_TOP_RUN=build/signoff/str_top_spares; then \
-	  failed="$$failed release-1.2-checks"; fi; \
-	for step in spare-report spares-reset-pins; do \
-	  echo "spares signoff: $$step"; \
-	  if ! $(MAKE) --no-print-directory $$step; then failed="$$failed $$step"; echo "spares signoff: $$step FAILED"; fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "spares signoff scripts: FAIL:$$failed" | tee $(SPARES_CHECKS)/result.all; exit 1; fi; \
-	echo "spares signoff scripts: PASS: release 1.2's checks, spare-report, spares-reset-pins" | tee $(SPARES_CHECKS)/result.all
 
 # Spare report of each level, on its final database, the slow parasitics
 # and the final functional constraints
