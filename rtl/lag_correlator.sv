@@ -11,14 +11,13 @@ module lag_correlator #(
   input  logic [14:0]        seed,
   output logic               corr_busy,
   output logic               corr_done,
-  output logic [LAGS*21-1:0] corr_values
+  output logic               lag_valid,
+  output logic               lag_first,
+  output logic signed [20:0] lag_value
 );
 
   localparam int LAST_INDEX = 511;
-
-  // A lag below EARLY_LAGS restarts for the next correlation before the last lag of the
-  // current one is final, so its final value is kept in a snapshot register until the load.
-  localparam int EARLY_LAGS = (LAGS > 33) ? LAGS - 33 : 0;
+  localparam int INDEX_BITS = $clog2(LAGS);
 
   if (LAGS < 24 || LAGS > 40) begin : g_lags_check
     $error("lag_correlator: LAGS must lie in 24..40");
@@ -121,54 +120,51 @@ module lag_correlator #(
     end
   end
 
-  // Early lag snapshots
-  logic signed [20:0] final_value [LAGS];
+  // Lag stream
+  // Lag l is final one sample after lag l-1, so at most one bit of lag_final is set and its
+  // accumulator holds the final value for at least the cycle after.
+  logic [INDEX_BITS-1:0] final_index;
+  logic [INDEX_BITS-1:0] lag_index;
+  logic                  lag_last;
 
-  for (genvar l = 0; l < LAGS; l++) begin : g_final
-    if (l < EARLY_LAGS) begin : g_snapshot
-      logic signed [20:0] snapshot;
-
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          snapshot <= '0;
-        end else if (lag_final[l]) begin
-          snapshot <= accumulator_next[l];
-        end
-      end
-
-      assign final_value[l] = snapshot;
-    end else begin : g_direct
-      assign final_value[l] = accumulator[l];
+  always_comb begin
+    final_index = '0;
+    for (int l = 0; l < LAGS; l++) begin
+      final_index = final_index | (lag_final[l] ? INDEX_BITS'(l) : '0);
     end
   end
-
-  // Result registers
-  logic               result_load;
-  logic signed [20:0] result [LAGS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_load <= 1'b0;
-      corr_done <= 1'b0;
+      lag_valid <= 1'b0;
+      lag_index <= '0;
     end else begin
-      result_load <= lag_final[LAGS-1];
-      corr_done <= result_load;
-    end
-  end
-
-  for (genvar l = 0; l < LAGS; l++) begin : g_result
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        result[l] <= '0;
-      end else if (result_load) begin
-        result[l] <= final_value[l];
+      lag_valid <= |lag_final;
+      if (|lag_final) begin
+        lag_index <= final_index;
       end
     end
-
-    assign corr_values[21*l +: 21] = result[l];
   end
 
-  // Busy while a correlation still needs samples or is being loaded
-  assign corr_busy = training | (|tag_last[LAGS-2:0]) | (tag_last[LAGS-1] & sample_loaded) | result_load | corr_done;
+  always_comb begin
+    lag_value = '0;
+    for (int l = 0; l < LAGS; l++) begin
+      lag_value = lag_value | (accumulator[l] & {21{lag_index == INDEX_BITS'(l)}});
+    end
+  end
+
+  assign lag_first = lag_valid & (lag_index == INDEX_BITS'(0));
+  assign lag_last = lag_valid & (lag_index == INDEX_BITS'(LAGS - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_done <= 1'b0;
+    end else begin
+      corr_done <= lag_last;
+    end
+  end
+
+  // Busy while a correlation still needs samples or streams its last lag
+  assign corr_busy = training | (|tag_last[LAGS-2:0]) | (tag_last[LAGS-1] & sample_loaded) | lag_last | corr_done;
 
 endmodule

@@ -161,7 +161,9 @@ module str_lane #(
   logic        corr_start;
   logic        corr_busy;
   logic        corr_done;
-  logic [LAGS*21-1:0] corr_values;
+  logic        lag_valid;
+  logic        lag_first;
+  logic [20:0] lag_value;
   logic        search_busy;
   logic        search_done;
   logic [5:0]  search_p;
@@ -246,7 +248,9 @@ module str_lane #(
     .seed         (seed),
     .corr_busy    (corr_busy),
     .corr_done    (corr_done),
-    .corr_values  (corr_values)
+    .lag_valid    (lag_valid),
+    .lag_first    (lag_first),
+    .lag_value    (lag_value)
   );
 
   window_search #(
@@ -254,8 +258,11 @@ module str_lane #(
   ) u_search (
     .clk          (corr_clk),
     .rst_n        (core_rst_n),
+    .run_start    (run_start),
+    .lag_valid    (lag_valid),
+    .lag_first    (lag_first),
+    .lag_value    (lag_value),
     .corr_done    (corr_done),
-    .corr_values  (corr_values),
     .shift        (search_shift),
     .threshold    (search_threshold),
     .search_busy  (search_busy),

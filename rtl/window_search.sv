@@ -5,8 +5,11 @@ module window_search #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               run_start,
+  input  logic               lag_valid,
+  input  logic               lag_first,
+  input  logic signed [20:0] lag_value,
   input  logic               corr_done,
-  input  logic [LAGS*21-1:0] corr_values,
   input  logic [3:0]         shift,
   input  logic [7:0]         threshold,
   output logic               search_busy,
@@ -18,98 +21,83 @@ module window_search #(
 );
 
   localparam int MIN_PREFIX = 8;
-  localparam int INDEX_BITS = $clog2(LAGS);
+  localparam int WINDOWS = LAGS - MIN_PREFIX + 1;
+  localparam int COMPARATORS = (WINDOWS + 1) / 2;
+  localparam int COUNT_BITS = $clog2(LAGS + 1);
+  localparam int SUM_BITS = $clog2(LAGS * 511 * 511 + 1);
+  localparam int WEIGHTED_BITS = SUM_BITS + 8;
+
+  // Hold search_done to DONE_DELAY cycles after corr_done, the cycle of release 1.4.
+  // The passes end a few cycles earlier, and the framer takes a result only after the
+  // symbol's hand-over at position 543.
+  localparam int DONE_DELAY = LAGS + 10;
+  localparam int HOLD_BITS = $clog2(DONE_DELAY);
+
+  // Bit 2 of the phase marks the second pass, which selects the window taps
+  localparam logic [2:0] IDLE = 3'b000;
+  localparam logic [2:0] STREAM = 3'b001;
+  localparam logic [2:0] SHORT_CHOICE = 3'b010;
+  localparam logic [2:0] READY = 3'b011;
+  localparam logic [2:0] SWEEP = 3'b100;
+  localparam logic [2:0] LONG_CHOICE = 3'b101;
 
   if (LAGS < 24 || LAGS > 40) begin : g_lags_check
     $error("window_search: LAGS must lie in 24..40");
   end
 
-  // Settings capture and lag fetch
-  logic signed [20:0] lag_value [LAGS];
-  logic               fetching;
-  logic [INDEX_BITS-1:0] fetch_index;
-  logic               fetch_valid;
-  logic signed [20:0] fetch_select;
-  logic signed [20:0] fetch_value;
-  logic [3:0]         shift_held;
-  logic [7:0]         threshold_held;
+  logic [2:0]            phase;
+  logic [COUNT_BITS-1:0] count;
+  logic                  long_pass;
+  logic                  restart;
+  logic                  clear;
+  logic                  accept;
 
-  for (genvar l = 0; l < LAGS; l++) begin : g_lag_value
-    assign lag_value[l] = corr_values[21*l +: 21];
-  end
+  // Stream control
+  assign restart = lag_valid & lag_first & ~run_start;
+  assign clear = restart | run_start;
+  assign accept = lag_valid & (lag_first | (phase == STREAM)) & ~run_start;
+  assign long_pass = phase[2];
+
+  // Settings of the stream
+  logic [3:0] shift_held;
+  logic [7:0] threshold_held;
+  logic [3:0] shift_used;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetching <= 1'b0;
-      fetch_index <= '0;
       shift_held <= 4'd0;
       threshold_held <= 8'd0;
-    end else if (corr_done) begin
-      fetching <= 1'b1;
-      fetch_index <= INDEX_BITS'(1);
+    end else if (restart) begin
       shift_held <= shift;
       threshold_held <= threshold;
-    end else if (fetching) begin
-      if (fetch_index == INDEX_BITS'(LAGS - 1)) begin
-        fetching <= 1'b0;
-        fetch_index <= '0;
-      end else begin
-        fetch_index <= fetch_index + INDEX_BITS'(1);
-      end
     end
   end
 
-  // Select the lag by decoding the index, so that an index past LAGS - 1
-  // selects zero and never reads outside the lags
-  always_comb begin
-    fetch_select = '0;
-    for (int l = 0; l < LAGS; l++) begin
-      fetch_select = fetch_select | (lag_value[l] & {21{fetch_index == INDEX_BITS'(l)}});
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fetch_valid <= 1'b0;
-      fetch_value <= '0;
-    end else begin
-      fetch_valid <= corr_done | fetching;
-      fetch_value <= fetch_select;
-    end
-  end
-
-  // Magnitude
-  logic        magnitude_valid;
-  logic [20:0] magnitude;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      magnitude_valid <= 1'b0;
-      magnitude <= '0;
-    end else begin
-      magnitude_valid <= fetch_valid;
-      magnitude <= fetch_value[20] ? 21'(-fetch_value) : 21'(fetch_value);
-    end
-  end
+  assign shift_used = lag_first ? shift : shift_held;
 
   // Shift and limit to nine bits
   logic        level_valid;
   logic [8:0]  level;
+  logic [20:0] magnitude;
   logic [20:0] magnitude_shifted;
 
-  assign magnitude_shifted = magnitude >> shift_held;
+  assign magnitude = lag_value[20] ? 21'(-lag_value) : 21'(lag_value);
+  assign magnitude_shifted = magnitude >> shift_used;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level_valid <= 1'b0;
       level <= '0;
     end else begin
-      level_valid <= magnitude_valid;
-      level <= (|magnitude_shifted[20:9]) ? 9'd511 : magnitude_shifted[8:0];
+      level_valid <= accept;
+      if (accept) begin
+        level <= (|magnitude_shifted[20:9]) ? 9'd511 : magnitude_shifted[8:0];
+      end
     end
   end
 
   // Square
+  // A restart drops the older lags still in the pipeline.
   logic        energy_valid;
   logic [17:0] energy;
 
@@ -118,35 +106,111 @@ module window_search #(
       energy_valid <= 1'b0;
       energy <= '0;
     end else begin
-      energy_valid <= level_valid;
-      energy <= level * level;
+      energy_valid <= level_valid & ~clear;
+      if (level_valid) begin
+        energy <= level * level;
+      end
     end
   end
 
-  // Prefix sums and peak
-  // After k energies the prefix holds S(k) and history[j] holds S(k-j), so the window
-  // of P lags that ends before lag k is prefix - history[P].
-  logic        prefix_new;
-  logic [5:0]  prefix_count;
-  logic [23:0] prefix;
-  logic [23:0] history [1:LAGS];
-  logic [17:0] peak;
+  // Energy steps of both passes
+  // The first pass takes the energies as they arrive. The second rotates the stored
+  // energies once, so that e(0) to e(LAGS-1) come out of the last entry in order.
+  logic        apply;
+  logic        feed;
+  logic        step;
+  logic        summed;
+  logic        load_target;
+  logic [17:0] energy_in;
+  logic [17:0] history [LAGS];
+
+  assign apply = energy_valid & (phase == STREAM) & (count < COUNT_BITS'(LAGS));
+  assign feed = (phase == SWEEP) & (count < COUNT_BITS'(LAGS));
+  assign step = apply | feed;
+  assign energy_in = long_pass ? history[LAGS-1] : energy;
+  assign load_target = summed & (count == COUNT_BITS'(LAGS)) & ((phase == STREAM) | (phase == SWEEP));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prefix_new <= 1'b0;
-      prefix_count <= 6'd0;
-      prefix <= '0;
-      peak <= '0;
+      for (int i = 0; i < LAGS; i++) begin
+        history[i] <= '0;
+      end
+    end else if (step) begin
+      history[0] <= energy_in;
+      for (int i = 1; i < LAGS; i++) begin
+        history[i] <= history[i-1];
+      end
+    end
+  end
+
+  // Pass sequence
+  logic finish;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      count <= '0;
+      summed <= 1'b0;
     end else begin
-      prefix_new <= energy_valid;
-      if (corr_done) begin
-        prefix_count <= 6'd0;
-        prefix <= '0;
-        peak <= '0;
-      end else if (energy_valid) begin
-        prefix_count <= prefix_count + 6'd1;
-        prefix <= prefix + 24'(energy);
+      summed <= step;
+      if (step) begin
+        count <= count + COUNT_BITS'(1);
+      end
+
+      case (phase)
+        STREAM: begin
+          if (load_target) begin
+            phase <= SHORT_CHOICE;
+          end
+        end
+        SHORT_CHOICE: begin
+          phase <= SWEEP;
+          count <= '0;
+        end
+        SWEEP: begin
+          if (load_target) begin
+            phase <= LONG_CHOICE;
+          end
+        end
+        LONG_CHOICE: begin
+          phase <= READY;
+        end
+        READY: begin
+          if (finish) begin
+            phase <= IDLE;
+          end
+        end
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+
+      if (restart) begin
+        phase <= STREAM;
+        count <= '0;
+      end
+      if (run_start) begin
+        phase <= IDLE;
+      end
+    end
+  end
+
+  // Weighted total and peak
+  // The target is (total * t) >> 8, so the first pass sums e(l) * t and drops the low byte.
+  logic [WEIGHTED_BITS-1:0] weighted_total;
+  logic [SUM_BITS-1:0]      target;
+  logic [17:0]              peak;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weighted_total <= '0;
+      peak <= '0;
+    end else if (apply) begin
+      if (count == '0) begin
+        weighted_total <= WEIGHTED_BITS'(energy) * WEIGHTED_BITS'(threshold_held);
+        peak <= energy;
+      end else begin
+        weighted_total <= weighted_total + WEIGHTED_BITS'(energy) * WEIGHTED_BITS'(threshold_held);
         if (energy > peak) begin
           peak <= energy;
         end
@@ -154,154 +218,144 @@ module window_search #(
     end
   end
 
-  for (genvar j = 1; j <= LAGS; j++) begin : g_history
+  assign target = weighted_total[WEIGHTED_BITS-1:8];
+
+  // Window sums and running maximum per comparator
+  // Comparator j sums windows of P = 8 + j in the first pass and P = 8 + COMPARATORS + j in
+  // the second. After each pass its window register carries the target for one cycle, so
+  // the same comparator tells whether best(P) reaches it.
+  logic [COMPARATORS-1:0] candidate;
+  logic [5:0]             window_end [COMPARATORS];
+
+  for (genvar j = 0; j < COMPARATORS; j++) begin : g_window
+    localparam int SHORT = MIN_PREFIX + j;
+    localparam int LONG = MIN_PREFIX + COMPARATORS + j;
+    localparam bit HAS_LONG = (LONG <= LAGS);
+
+    logic                  full;
+    logic                  window_valid;
+    logic                  window_first;
+    logic                  greater;
+    logic [17:0]           leaving;
+    logic [SUM_BITS-1:0]   window_sum;
+    logic [SUM_BITS-1:0]   best;
+    logic [COUNT_BITS-1:0] end_held;
+
+    if (HAS_LONG) begin : g_long
+      assign leaving = long_pass ? history[LONG-1] : history[SHORT-1];
+      assign full = long_pass ? (count >= COUNT_BITS'(LONG)) : (count >= COUNT_BITS'(SHORT));
+      assign window_first = summed & (long_pass ? (count == COUNT_BITS'(LONG)) : (count == COUNT_BITS'(SHORT)));
+      assign candidate[j] = ~greater;
+    end else begin : g_short
+      assign leaving = history[SHORT-1];
+      assign full = ~long_pass & (count >= COUNT_BITS'(SHORT));
+      assign window_first = summed & ~long_pass & (count == COUNT_BITS'(SHORT));
+      assign candidate[j] = ~greater & ~long_pass;
+    end
+
+    assign window_valid = summed & full;
+
+    // Subtract the energy that leaves the window once the window is full
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        history[j] <= '0;
-      end else if (energy_valid) begin
-        if (j == 1) begin
-          history[j] <= prefix;
+        window_sum <= '0;
+      end else if (load_target) begin
+        window_sum <= target;
+      end else if (step) begin
+        if (count == '0) begin
+          window_sum <= SUM_BITS'(energy_in);
+        end else if (full) begin
+          window_sum <= window_sum + SUM_BITS'(energy_in) - SUM_BITS'(leaving);
         end else begin
-          history[j] <= history[j-1];
+          window_sum <= window_sum + SUM_BITS'(energy_in);
         end
       end
     end
-  end
 
-  // Threshold target
-  logic        total_ready;
-  logic        product_valid;
-  logic [27:0] product_low;
-  logic [27:0] product_high;
-  logic        target_valid;
-  logic [23:0] target;
+    assign greater = window_sum > best;
 
-  assign total_ready = prefix_new & (prefix_count == 6'(LAGS));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-      product_low <= '0;
-      product_high <= '0;
-      target_valid <= 1'b0;
-      target <= '0;
-    end else begin
-      product_valid <= total_ready;
-      product_low <= prefix * threshold_held[3:0];
-      product_high <= prefix * threshold_held[7:4];
-      target_valid <= product_valid;
-      target <= 24'((32'(product_low) + {product_high, 4'd0}) >> 8);
-    end
-  end
-
-  // Window sums and running maximum per prefix length
-  // The window register also carries the target for one cycle after the sweep, so the
-  // same comparators tell which best(P) reach it.
-  logic [5:0]      window_end;
-  logic [LAGS:0]   greater;
-  logic [5:0]      best_end [LAGS+1];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_end <= 6'd0;
-    end else begin
-      window_end <= prefix_count;
-    end
-  end
-
-  for (genvar p = 0; p <= LAGS; p++) begin : g_prefix
-    if (p < MIN_PREFIX) begin : g_unused
-      assign greater[p] = 1'b0;
-      assign best_end[p] = 6'd0;
-    end else begin : g_window
-      logic        window_valid;
-      logic        window_first;
-      logic [23:0] window_sum;
-      logic [23:0] best;
-      logic [5:0]  end_held;
-
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          window_valid <= 1'b0;
-          window_first <= 1'b0;
-          window_sum <= '0;
-        end else begin
-          window_valid <= prefix_new & (prefix_count >= 6'(p));
-          window_first <= prefix_new & (prefix_count == 6'(p));
-          if (target_valid) begin
-            window_sum <= target;
-          end else begin
-            window_sum <= prefix - history[p];
-          end
-        end
+    // Keep the compare and select a single stage, with nothing else in the loop
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        best <= '0;
+        end_held <= '0;
+      end else if (window_valid && (window_first || greater)) begin
+        best <= window_sum;
+        end_held <= count;
       end
-
-      assign greater[p] = window_sum > best;
-
-      // Keep the compare and select a single stage, with nothing else in the loop
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          best <= '0;
-          end_held <= 6'd0;
-        end else if (window_valid && (window_first || greater[p])) begin
-          best <= window_sum;
-          end_held <= window_end;
-        end
-      end
-
-      assign best_end[p] = end_held;
     end
+
+    assign window_end[j] = 6'(end_held);
   end
 
-  // Smallest prefix that reaches the target
-  logic          target_loaded;
-  logic          reach_valid;
-  logic [LAGS:0] reaches;
-  logic          choice_valid;
-  logic [LAGS:0] choice;
-  logic [LAGS:0] choice_next;
-  logic [LAGS:0] reached_below;
+  // Shortest window that reaches the target
+  logic [COMPARATORS-1:0] candidate_below;
+  logic [COMPARATORS-1:0] choice;
+  logic [5:0]             chosen_prefix;
+  logic [5:0]             chosen_end;
 
   always_comb begin
-    reached_below = '0;
-    for (int p = MIN_PREFIX + 1; p <= LAGS; p++) begin
-      reached_below[p] = reached_below[p-1] | reaches[p-1];
+    candidate_below = '0;
+    for (int j = 1; j < COMPARATORS; j++) begin
+      candidate_below[j] = candidate_below[j-1] | candidate[j-1];
     end
   end
 
-  assign choice_next = reaches & ~reached_below;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      target_loaded <= 1'b0;
-      reach_valid <= 1'b0;
-      reaches <= '0;
-      choice_valid <= 1'b0;
-      choice <= '0;
-    end else begin
-      target_loaded <= target_valid;
-      reach_valid <= target_loaded;
-      for (int p = 0; p <= LAGS; p++) begin
-        reaches[p] <= (p >= MIN_PREFIX) && !greater[p];
-      end
-      choice_valid <= reach_valid;
-      choice <= choice_next;
-    end
-  end
-
-  // Result
-  logic [5:0] chosen_prefix;
-  logic [5:0] chosen_end;
+  assign choice = candidate & ~candidate_below;
 
   always_comb begin
     chosen_prefix = 6'd0;
     chosen_end = 6'd0;
-    for (int p = MIN_PREFIX; p <= LAGS; p++) begin
-      chosen_prefix = chosen_prefix | (choice[p] ? 6'(p) : 6'd0);
-      chosen_end = chosen_end | (choice[p] ? best_end[p] : 6'd0);
+    for (int j = 0; j < COMPARATORS; j++) begin
+      chosen_prefix = chosen_prefix | (choice[j] ? 6'(MIN_PREFIX + j) : 6'd0);
+      chosen_end = chosen_end | (choice[j] ? window_end[j] : 6'd0);
+    end
+    if (long_pass) begin
+      chosen_prefix = chosen_prefix + 6'(COMPARATORS);
     end
   end
 
+  // The second pass holds longer windows, so a choice of the first pass stands
+  logic       short_found;
+  logic [5:0] result_prefix;
+  logic [5:0] result_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      short_found <= 1'b0;
+      result_prefix <= 6'd0;
+      result_end <= 6'd0;
+    end else if (phase == SHORT_CHOICE) begin
+      short_found <= |candidate;
+      result_prefix <= chosen_prefix;
+      result_end <= chosen_end;
+    end else if ((phase == LONG_CHOICE) && !short_found) begin
+      result_prefix <= chosen_prefix;
+      result_end <= chosen_end;
+    end
+  end
+
+  // Hold from corr_done to search_done
+  logic                 running;
+  logic [HOLD_BITS-1:0] hold_count;
+
+  assign finish = running & (hold_count == HOLD_BITS'(DONE_DELAY - 2));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      hold_count <= '0;
+    end else if (corr_done) begin
+      running <= 1'b1;
+      hold_count <= '0;
+    end else if (finish) begin
+      running <= 1'b0;
+    end else if (running) begin
+      hold_count <= hold_count + HOLD_BITS'(1);
+    end
+  end
+
+  // Result
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_done <= 1'b0;
@@ -310,26 +364,13 @@ module window_search #(
       search_w <= 8'd0;
       search_peak <= 18'd0;
     end else begin
-      search_done <= choice_valid;
-      if (choice_valid) begin
-        search_p <= chosen_prefix;
-        search_s <= chosen_end - chosen_prefix;
-        search_w <= 8'(chosen_end) - 8'd1;
+      search_done <= finish & (phase == READY) & ~clear;
+      if (finish && (phase == READY) && !clear) begin
+        search_p <= result_prefix;
+        search_s <= result_end - result_prefix;
+        search_w <= 8'(result_end) - 8'd1;
         search_peak <= peak;
       end
-    end
-  end
-
-  // Busy from corr_done to search_done
-  logic running;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      running <= 1'b0;
-    end else if (corr_done) begin
-      running <= 1'b1;
-    end else if (choice_valid) begin
-      running <= 1'b0;
     end
   end
 
