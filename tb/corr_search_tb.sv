@@ -21,7 +21,7 @@ module corr_search_tb;
   localparam int BUSY_LEAD = 2;
 
   localparam int ORDINARY_CORRELATIONS = 40;
-  localparam int ABORTS = 4;
+  localparam int ABORTS = 5;
   localparam longint CYCLE_LIMIT = 600000;
 
   typedef enum int {
@@ -452,7 +452,7 @@ module corr_search_tb;
     end
     if (idle_check_at != 0 && now == idle_check_at) begin
       if (started == idle_reference)
-        check(!corr_busy && !search_busy, idle_reason);
+        check(!corr_busy && !search_busy, $sformatf("%s (corr_busy %0b, search_busy %0b)", idle_reason, corr_busy, search_busy));
       idle_check_at = 0;
     end
   endfunction
@@ -757,7 +757,7 @@ module corr_search_tb;
   endtask
 
   // A stop in the k-th of the last 23 samples, then run_start and a new run
-  task automatic stop_case(int cut_sample, bit strict, string name);
+  task automatic stop_case(int cut_sample, bit strict, bit full_rate, string name);
     correlation_record cut_record;
     correlation_record next_record;
     int failed_before;
@@ -768,11 +768,11 @@ module corr_search_tb;
     failed_before = failed;
     unexpected_before = unexpected_dones;
     k = cut_sample - FIRST_FINAL;
-    $display("%s: stop at sample %0d of the correlation", name, cut_sample);
+    $display("%s: samples 0 to %0d of the correlation fed, then run_start", name, cut_sample - 1);
 
     cut_record = new_correlation(pick_stimulus(), name);
     cut_record.cut = fed.size() + cut_sample;
-    send_correlation(cut_record, pick_pacing());
+    send_correlation(cut_record, full_rate ? FULL_RATE : pick_pacing());
     cut_id = cut_record.id;
     cut_open = 1'b1;
     spare_allowed = !strict;
@@ -783,7 +783,7 @@ module corr_search_tb;
     idle(random_range(0, 30));
 
     next_record = new_correlation(pick_stimulus(), $sformatf("after %s", name));
-    send_correlation(next_record, pick_pacing());
+    send_correlation(next_record, full_rate ? FULL_RATE : pick_pacing());
     send_filler(random_range(0, 12), AFE_RATE);
     idle(DONE_LIMIT + 20);
 
@@ -819,7 +819,8 @@ module corr_search_tb;
 
     case (index)
       0: offset = 1;
-      1: offset = done_latency_min - 1;
+      1: offset = done_latency_min / 2;
+      2: offset = done_latency_min - 1;
       default: offset = random_range(1, done_latency_min - 1);
     endcase
     run_cycle = record.done_cycle + offset;
@@ -864,9 +865,9 @@ module corr_search_tb;
     back_to_back();
 
     for (int k = 1; k < LAGS; k++)
-      stop_case(FIRST_FINAL + k, 1'b1, $sformatf("stop k=%0d", k));
-    stop_case(FIRST_FINAL, 1'b0, "stop before lag 0");
-    stop_case(random_range(40, 400), 1'b0, "stop mid-correlation");
+      stop_case(FIRST_FINAL + k, 1'b1, k % 2 == 1, $sformatf("stop k=%0d", k));
+    stop_case(FIRST_FINAL, 1'b0, 1'b0, "stop before lag 0");
+    stop_case(random_range(40, 400), 1'b0, 1'b0, "stop mid-correlation");
 
     if (done_latency_min < 2) begin
       check(1'b0, "abort: search_done came too soon after corr_done to place a run_start in the second pass");
