@@ -345,6 +345,8 @@ module window_search #(
     if (!rst_n) begin
       running <= 1'b0;
       hold_count <= '0;
+    end else if (run_start) begin
+      running <= 1'b0;
     end else if (corr_done) begin
       running <= 1'b1;
       hold_count <= '0;
