@@ -57,6 +57,9 @@ FORCE:
 include eco/spares.mk
 include eco/checks.mk
 
+# Unit benches
+include tb/unit.mk
+
 
 # The layout of each level starts from its synthesized netlist. The lane's
 # outline also counts the top's cells, so the top is synthesized first.
@@ -139,7 +142,7 @@ clock-watch-faults:
 # Every CI step runs, and the run fails if any step failed. The steps run in
 # three groups side by side on 15 cores. The top's checks get the most,
 # because its mutant check takes longest.
-CI_GROUP_lane := check-lane
+CI_GROUP_lane := check-lane unit-search unit-search-faults
 CI_GROUP_top := check-top
 CI_GROUP_layout := synth-lane synth-top $(LANE_PLACED_DEF) equiv-lane early-lane early-top check-floorplan clock-watch clock-watch-faults
 CI_GROUPS := lane top layout
@@ -182,7 +185,7 @@ ci:
 # checkout of their own commits.
 SIGNOFF_JOBS ?= 14
 SIGNOFF_FLAGS ?= --release
-SIGNOFF_CHECKS ?= final-signoff-scripts spares-equiv reviews
+SIGNOFF_CHECKS ?= final-signoff-scripts spares-equiv reviews unit-search unit-search-faults
 .PHONY: signoff signoff-record signoff-lane signoff-top signoff-scripts
 signoff-record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
