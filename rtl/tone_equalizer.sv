@@ -64,29 +64,23 @@ module tone_equalizer (
     end
   end
 
-  // read the taps of the tone
-  assign tap_read = s0_valid;
-  assign tap_index = s0_index;
+  // Read the taps in the transfer cycle. The equalizer has priority at the
+  // tap store, so no host write can land between this read and the tone.
+  assign tap_read = accept;
+  assign tap_index = tone_index;
 
   // delay the tone while the macro and the tap store register read
   logic        s1_valid;
-  logic        s2_valid;
   logic [31:0] s1_tone;
-  logic [31:0] s2_tone;
   logic [31:0] s1_previous;
-  logic [31:0] s2_previous;
   logic [7:0]  s1_index;
-  logic [7:0]  s2_index;
   logic        s1_epoch;
-  logic        s2_epoch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
     end else begin
       s1_valid <= s0_valid;
-      s2_valid <= s1_valid;
     end
   end
 
@@ -95,10 +89,6 @@ module tone_equalizer (
     s1_previous <= s0_previous;
     s1_index <= s0_index;
     s1_epoch <= epoch_bit;
-    s2_tone <= s1_tone;
-    s2_previous <= s1_previous;
-    s2_index <= s1_index;
-    s2_epoch <= s1_epoch;
   end
 
   // A rotation word takes the tone's place: W0 is multiplied by the first
@@ -106,8 +96,8 @@ module tone_equalizer (
   logic [31:0] operand0;
   logic [31:0] operand1;
 
-  assign operand0 = rotate_valid ? rotate_twiddle0 : s2_tone;
-  assign operand1 = rotate_valid ? rotate_twiddle1 : s2_previous;
+  assign operand0 = rotate_valid ? rotate_twiddle0 : s1_tone;
+  assign operand1 = rotate_valid ? rotate_twiddle1 : s1_previous;
 
   // parts of the taps and of both operands
   logic signed [15:0] tap_real [2];
@@ -168,7 +158,7 @@ module tone_equalizer (
       s3_rotate <= 1'b0;
       s4_rotate <= 1'b0;
     end else begin
-      s3_tone <= s2_valid;
+      s3_tone <= s1_valid;
       s4_tone <= s3_tone;
       s3_rotate <= rotate_valid;
       s4_rotate <= s3_rotate;
@@ -176,8 +166,8 @@ module tone_equalizer (
   end
 
   always_ff @(posedge clk) begin
-    s3_index <= rotate_valid ? rotate_index : s2_index;
-    s3_epoch <= s2_epoch;
+    s3_index <= rotate_valid ? rotate_index : s1_index;
+    s3_epoch <= s1_epoch;
     s4_index <= s3_index;
     s4_epoch <= s3_epoch;
   end
@@ -289,7 +279,7 @@ module tone_equalizer (
 
   // Drive the eq_ ports from a register, because they cross to the merge at
   // the east end with 3.0 ns left outside the lane. The register adds one
-  // cycle, so a tone leaves 7 cycles after its transfer.
+  // cycle, so a tone leaves 6 cycles after its transfer.
   assign output_advance = eq_ready | ~eq_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -308,7 +298,7 @@ module tone_equalizer (
 
   // Decide tone_ready a cycle ahead. Counting every tone from its transfer
   // until it leaves eq_ keeps the queue from overflowing while the pipeline
-  // cannot stall. Seven tones are in flight at full rate, one below the limit.
+  // cannot stall. Six tones are in flight at full rate, two below the limit.
   assign outstanding_next = outstanding + {3'd0, accept} - {3'd0, leave};
 
   always_ff @(posedge clk or negedge rst_n) begin
