@@ -43,7 +43,6 @@ module delay_line (
   logic        accept;
   logic        drop;
 
-  logic [9:0]  write_count;
   logic [9:0]  sram_count;
   logic [7:0]  word_base;
   logic [9:0]  destroyed_word;
@@ -56,19 +55,18 @@ module delay_line (
   logic        enqueue_a_valid;
   logic [7:0]  enqueue_a_residue;
   logic [1:0]  enqueue_a_offset;
-  logic [9:0]  enqueue_a_newest;
+  logic [9:0]  newest_word;
   logic        enqueue_b_valid;
   logic [9:0]  enqueue_b_first;
   logic [1:0]  enqueue_b_offset;
-  logic [9:0]  enqueue_b_last;
 
-  logic [QUEUE_DEPTH-1:0] queue_valid;
   logic [9:0]  queue_first [QUEUE_DEPTH];
-  logic [9:0]  queue_last [QUEUE_DEPTH];
   logic [1:0]  queue_offset [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_overrun;
   logic [3:0]  queue_count;
   logic [3:0]  queue_write_index;
+  logic        queue_head_valid;
+  logic [9:0]  queue_head_last;
   logic        queue_push;
   logic        queue_lost;
   logic        queue_pop;
@@ -139,7 +137,6 @@ module delay_line (
       buffer_count <= '0;
       buffer_empty <= 1'b1;
       buffer_at_limit <= 1'b0;
-      write_count <= '0;
       sram_count <= '0;
       word_base <= '0;
     end else if (clear) begin
@@ -148,14 +145,12 @@ module delay_line (
       buffer_count <= '0;
       buffer_empty <= 1'b1;
       buffer_at_limit <= 1'b0;
-      write_count <= sram_count;
       word_base <= sram_count[7:0];
     end else begin
       buffer_count <= buffer_count_next;
       buffer_empty <= (buffer_count_next == 6'd0);
       buffer_at_limit <= (buffer_count_next == 6'(BUFFER_DEPTH));
       if (accept) begin
-        write_count <= write_count + 10'd1;
         buffer_tail <= (buffer_tail == 6'(BUFFER_DEPTH - 1)) ? 6'd0 : buffer_tail + 6'd1;
       end
       if (sram_write) begin
@@ -183,13 +178,17 @@ module delay_line (
 
   // Locate a window in absolute words. Its first word is the latest one
   // accepted with the matching ring address, because the window is announced
-  // within a few words of its last sample.
+  // within a few words of its last sample. The newest word is the words
+  // written plus those still in the buffer, taken a cycle after the
+  // announcement. A word accepted in that cycle cannot change the result,
+  // since the window's first word lies far less than 255 words back.
+  assign newest_word = sram_count + {4'd0, buffer_count} - 10'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enqueue_a_valid <= 1'b0;
       enqueue_a_residue <= '0;
       enqueue_a_offset <= '0;
-      enqueue_a_newest <= '0;
       enqueue_b_valid <= 1'b0;
       enqueue_b_first <= '0;
       enqueue_b_offset <= '0;
@@ -197,58 +196,49 @@ module delay_line (
       enqueue_a_valid <= window_valid & ~clear;
       enqueue_a_residue <= word_base + window_start[9:2];
       enqueue_a_offset <= window_start[1:0];
-      enqueue_a_newest <= write_count - 10'd1;
       enqueue_b_valid <= enqueue_a_valid & ~clear;
       enqueue_b_offset <= enqueue_a_offset;
       enqueue_b_first[7:0] <= enqueue_a_residue;
-      if (enqueue_a_residue > enqueue_a_newest[7:0]) begin
-        enqueue_b_first[9:8] <= enqueue_a_newest[9:8] - 2'd1;
+      if (enqueue_a_residue > newest_word[7:0]) begin
+        enqueue_b_first[9:8] <= newest_word[9:8] - 2'd1;
       end else begin
-        enqueue_b_first[9:8] <= enqueue_a_newest[9:8];
+        enqueue_b_first[9:8] <= newest_word[9:8];
       end
     end
   end
 
-  assign enqueue_b_last = enqueue_b_first + 10'd127 + {9'd0, enqueue_b_offset != 2'd0};
-
   // window queue, head in entry 0
+  assign queue_head_valid = (queue_count != 4'd0);
+  assign queue_head_last = queue_first[0] + 10'd127 + {9'd0, queue_offset[0] != 2'd0};
   assign grant_taken = win_grant & ~active;
-  assign queue_pop = grant_taken & queue_valid[0];
+  assign queue_pop = grant_taken & queue_head_valid;
   assign queue_push = enqueue_b_valid & ~clear & ((queue_count != 4'(QUEUE_DEPTH)) | queue_pop);
   assign queue_lost = enqueue_b_valid & ~clear & ~queue_push;
   assign queue_write_index = queue_count - {3'd0, queue_pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_valid <= '0;
       queue_overrun <= '0;
       queue_count <= '0;
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         queue_first[i] <= '0;
-        queue_last[i] <= '0;
         queue_offset[i] <= '0;
       end
     end else if (clear) begin
-      queue_valid <= '0;
       queue_overrun <= '0;
       queue_count <= '0;
     end else begin
       queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (queue_push & (queue_write_index == 4'(i))) begin
-          queue_valid[i] <= 1'b1;
           queue_first[i] <= enqueue_b_first;
-          queue_last[i] <= enqueue_b_last;
           queue_offset[i] <= enqueue_b_offset;
           queue_overrun[i] <= 1'b0;
         end else if (queue_pop & (i < QUEUE_DEPTH - 1)) begin
-          queue_valid[i] <= queue_valid[i+1];
           queue_first[i] <= queue_first[i+1];
-          queue_last[i] <= queue_last[i+1];
           queue_offset[i] <= queue_offset[i+1];
           queue_overrun[i] <= queue_overrun[i+1] | (sram_write & (queue_first[i+1] == destroyed_word));
         end else if (queue_pop) begin
-          queue_valid[i] <= 1'b0;
           queue_overrun[i] <= 1'b0;
         end else begin
           queue_overrun[i] <= queue_overrun[i] | (sram_write & (queue_first[i] == destroyed_word));
@@ -258,8 +248,8 @@ module delay_line (
   end
 
   // request once the head window is wholly in the SRAM
-  assign head_distance = sram_count - 10'd1 - queue_last[0];
-  assign head_ready = queue_valid[0] & ((head_distance < 10'd512) | queue_overrun[0]);
+  assign head_distance = sram_count - 10'd1 - queue_head_last;
+  assign head_ready = queue_head_valid & ((head_distance < 10'd512) | queue_overrun[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -288,7 +278,7 @@ module delay_line (
       read_offset <= queue_offset[0];
       read_primer <= (queue_offset[0] != 2'd0);
       reads_left <= (queue_offset[0] != 2'd0) ? 8'd128 : 8'd127;
-      active_overrun <= ~queue_valid[0] | queue_overrun[0] | (sram_write & (queue_first[0] == destroyed_word));
+      active_overrun <= ~queue_head_valid | queue_overrun[0] | (sram_write & (queue_first[0] == destroyed_word));
     end else if (sram_read) begin
       read_word <= read_word + 10'd1;
       reads_left <= reads_left - 8'd1;
