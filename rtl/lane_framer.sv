@@ -76,8 +76,8 @@ module lane_framer #(
   logic        stop;
   logic [2:0]  start_wait;
 
-  logic [47:0] word_hold;
   logic [2:0]  samples_left;
+  logic [11:0] next_sample;
   logic        keep_word;
   logic        emit;
 
@@ -106,15 +106,13 @@ module lane_framer #(
   logic [5:0]  pending_p;
   logic [5:0]  pending_s;
   logic [7:0]  pending_w;
-  logic [7:0]  window_w;
 
   logic        decide;
   logic        window_calc;
   logic        window_calc_last;
   logic        window_armed;
-  logic [7:0]  window_last_word;
+  logic [7:0]  window_end_count;
   logic [7:0]  word_count;
-  logic [7:0]  dl_word_index;
 
   logic        enable_next;
 
@@ -151,23 +149,31 @@ module lane_framer #(
   // window decision
   assign decide = emit & (state == LOCKED) & (symbol_index != 8'd0) & (symbol_position == DECISION_POSITION);
 
+  // The samples are taken from the word held for the delay line, the first
+  // one while four are left.
+  always_comb begin
+    case (samples_left)
+      3'd4: next_sample = dl_word_data[11:0];
+      3'd3: next_sample = dl_word_data[23:12];
+      3'd2: next_sample = dl_word_data[35:24];
+      default: next_sample = dl_word_data[47:36];
+    endcase
+  end
+
   // stream of samples and words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_hold <= '0;
       samples_left <= '0;
       sample_valid <= 1'b0;
       sample_data <= '0;
       dl_word_valid <= 1'b0;
       dl_word_data <= '0;
-      dl_word_index <= '0;
       word_count <= '0;
     end else begin
       sample_valid <= emit;
       dl_word_valid <= fifo_pop & keep_word;
       if (emit) begin
-        sample_data <= word_hold[11:0];
-        word_hold <= word_hold >> 12;
+        sample_data <= next_sample;
       end
       if (run_start | loss | stop) begin
         samples_left <= '0;
@@ -177,9 +183,7 @@ module lane_framer #(
         samples_left <= samples_left - 3'd1;
       end
       if (fifo_pop & keep_word) begin
-        word_hold <= fifo_data;
         dl_word_data <= fifo_data;
-        dl_word_index <= word_count;
         word_count <= word_count + 8'd1;
       end
       if (run_start) begin
@@ -206,7 +210,6 @@ module lane_framer #(
       pending_p <= '0;
       pending_s <= '0;
       pending_w <= '0;
-      window_w <= '0;
       timing_p <= '0;
       timing_s <= '0;
       timing_w <= '0;
@@ -258,12 +261,11 @@ module lane_framer #(
       // apply a new start to the windows
       if (decide & update_pending) begin
         update_pending <= 1'b0;
-        window_w <= pending_w;
         timing_p <= pending_p;
         timing_s <= pending_s;
         timing_w <= pending_w;
-        start_change <= (pending_w != window_w);
-        start_delta <= pending_w - window_w;
+        start_change <= (pending_w != timing_w);
+        start_delta <= pending_w - timing_w;
       end
 
       // use the search result
@@ -276,7 +278,6 @@ module lane_framer #(
             current_eligible <= 1'b0;
             miss_count <= '0;
             move_pending <= 1'b0;
-            window_w <= search_w;
             timing_p <= search_p;
             timing_s <= search_s;
             timing_w <= search_w;
@@ -328,27 +329,29 @@ module lane_framer #(
     end
   end
 
-  // window of each data symbol
+  // Window of each data symbol. The word count is one past the window's last
+  // word in the cycle that word goes to the delay line, and the window start
+  // holds until the next decision, which comes after that word.
+  assign window_end_count = dl_window_start[9:2] + 8'd128 + {7'd0, dl_window_start[1:0] != 2'd0};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_calc <= 1'b0;
       window_calc_last <= 1'b0;
       window_armed <= 1'b0;
       dl_window_start <= '0;
-      window_last_word <= '0;
       dl_window_valid <= 1'b0;
     end else begin
       window_calc <= decide;
       window_calc_last <= window_calc;
       dl_window_valid <= 1'b0;
       if (window_calc) begin
-        dl_window_start <= symbol_start + {2'b00, window_w};
+        dl_window_start <= symbol_start + {2'b00, timing_w};
       end
       if (window_calc_last) begin
-        window_last_word <= dl_window_start[9:2] + 8'd127 + {7'd0, dl_window_start[1:0] != 2'd0};
         window_armed <= 1'b1;
       end
-      if (window_armed & dl_word_valid & (dl_word_index == window_last_word)) begin
+      if (window_armed & dl_word_valid & (word_count == window_end_count)) begin
         dl_window_valid <= 1'b1;
         window_armed <= 1'b0;
       end
