@@ -60,11 +60,12 @@ module lane_regs (
   localparam logic [7:0] ADDR_EPOCH = 8'h07;
   localparam logic [7:0] ADDR_PEAK = 8'h08;
 
-  // response codes
-  localparam logic [7:0] ERROR_NONE = 8'h00;
-  localparam logic [7:0] ERROR_ADDRESS = 8'h01;
-  localparam logic [7:0] ERROR_STALE = 8'h02;
-  localparam logic [7:0] ERROR_ROTATING = 8'h03;
+  // Response codes. The lane's own codes fit two bits, so only these are
+  // held and the upper six bits of cfg_error are 0.
+  localparam logic [1:0] ERROR_NONE = 2'h0;
+  localparam logic [1:0] ERROR_ADDRESS = 2'h1;
+  localparam logic [1:0] ERROR_STALE = 2'h2;
+  localparam logic [1:0] ERROR_ROTATING = 2'h3;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -79,15 +80,22 @@ module lane_regs (
   logic        request_write;
   logic        request_tap;
   logic [7:0]  request_addr;
-  logic [7:0]  request_epoch;
+  logic        request_stale;
   logic [63:0] request_data;
+  logic [7:0]  epoch;
+  logic [7:0]  epoch_next;
+
+  // Compare a tap write's epoch with EPOCH as it stands in the next cycle,
+  // where the write is checked, so that a step at the end of the request
+  // cycle counts.
+  assign epoch_next = epoch + {7'd0, epoch_step};
 
   always_ff @(posedge clk) begin
     if (cfg_req && state == IDLE) begin
       request_write <= cfg_write;
       request_tap <= cfg_tap;
       request_addr <= cfg_addr;
-      request_epoch <= cfg_epoch;
+      request_stale <= cfg_epoch != epoch_next;
       request_data <= cfg_wdata;
     end
   end
@@ -112,7 +120,6 @@ module lane_regs (
   assign register_write = register_access & request_write & register_writable;
 
   logic [3:0]  events;
-  logic [7:0]  epoch;
   logic [17:0] peak;
 
   always_comb begin
@@ -133,18 +140,22 @@ module lane_regs (
   // tap writes are checked against the rotation and the epoch
   logic tap_write_check;
   logic tap_rejected;
-  logic [7:0] tap_error;
+  logic [1:0] tap_error;
 
   assign tap_write_check = (state == DECIDE) & request_tap & request_write;
-  assign tap_rejected = tap_write_check & (rotate_running | (request_epoch != epoch));
+  assign tap_rejected = tap_write_check & (rotate_running | request_stale);
   assign tap_error = rotate_running ? ERROR_ROTATING : ERROR_STALE;
 
   // access sequence and response
+  logic [1:0] response_error;
+
+  assign cfg_error = {6'd0, response_error};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       cfg_ack <= 1'b0;
-      cfg_error <= ERROR_NONE;
+      response_error <= ERROR_NONE;
       cfg_rdata <= 64'd0;
     end else begin
       cfg_ack <= 1'b0;
@@ -158,12 +169,12 @@ module lane_regs (
           if (!request_tap) begin
             state <= IDLE;
             cfg_ack <= 1'b1;
-            cfg_error <= (register_known && (!request_write || register_writable)) ? ERROR_NONE : ERROR_ADDRESS;
+            response_error <= (register_known && (!request_write || register_writable)) ? ERROR_NONE : ERROR_ADDRESS;
             cfg_rdata <= (register_known && !request_write) ? {32'd0, register_value} : 64'd0;
           end else if (tap_rejected) begin
             state <= IDLE;
             cfg_ack <= 1'b1;
-            cfg_error <= tap_error;
+            response_error <= tap_error;
             cfg_rdata <= 64'd0;
           end else begin
             state <= TAP_ACCESS;
@@ -173,7 +184,7 @@ module lane_regs (
           if (tap_grant && request_write) begin
             state <= IDLE;
             cfg_ack <= 1'b1;
-            cfg_error <= ERROR_NONE;
+            response_error <= ERROR_NONE;
             cfg_rdata <= 64'd0;
           end else if (tap_grant) begin
             state <= TAP_READ;
@@ -183,7 +194,7 @@ module lane_regs (
           if (tap_read_valid) begin
             state <= IDLE;
             cfg_ack <= 1'b1;
-            cfg_error <= ERROR_NONE;
+            response_error <= ERROR_NONE;
             cfg_rdata <= tap_read_data;
           end
         end
@@ -263,7 +274,7 @@ module lane_regs (
     if (!rst_n) begin
       epoch <= 8'd0;
     end else if (epoch_step) begin
-      epoch <= epoch + 8'd1;
+      epoch <= epoch_next;
     end
   end
 
@@ -280,9 +291,15 @@ module lane_regs (
   // Status word. P, s and w follow the framer only while locked, and with
   // the epoch they keep their values while a rotation is pending or running.
   logic        status_follow;
+  logic [7:0]  status_epoch;
+  logic [1:0]  status_state;
+  logic [5:0]  status_p;
+  logic [7:0]  status_w;
+  logic [5:0]  status_s;
   logic [31:0] status_next;
 
   assign status_follow = ~status_hold & (timing_state == 2'd2);
+  assign cfg_status = {status_epoch, status_state, status_p, status_w, 2'b00, status_s};
 
   always_comb begin
     status_next = cfg_status;
@@ -299,10 +316,18 @@ module lane_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_status <= 32'd0;
+      status_epoch <= 8'd0;
+      status_state <= 2'd0;
+      status_p <= 6'd0;
+      status_w <= 8'd0;
+      status_s <= 6'd0;
       cfg_event <= 1'b0;
     end else begin
-      cfg_status <= status_next;
+      status_epoch <= status_next[31:24];
+      status_state <= status_next[23:22];
+      status_p <= status_next[21:16];
+      status_w <= status_next[15:8];
+      status_s <= status_next[5:0];
       cfg_event <= status_next != cfg_status;
     end
   end
