@@ -12,7 +12,6 @@ module afe_capture (
 
   logic [11:0] port_data;
   logic        port_valid;
-  logic [35:0] partial;
   logic [1:0]  slot;
 
   // register the port
@@ -26,10 +25,11 @@ module afe_capture (
     end
   end
 
-  // pack four samples, first in the low bits
+  // Pack four samples in place, first in the low bits. The FIFO takes the
+  // word at the edge after its last sample, so the next word's first sample
+  // can be written at that edge without harm.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial <= '0;
       slot <= '0;
       word_valid <= 1'b0;
       word_data <= '0;
@@ -40,12 +40,7 @@ module afe_capture (
       word_valid <= port_valid & (slot == 2'd3);
       if (port_valid) begin
         slot <= slot + 2'd1;
-        case (slot)
-          2'd0: partial[11:0] <= port_data;
-          2'd1: partial[23:12] <= port_data;
-          2'd2: partial[35:24] <= port_data;
-          default: word_data <= {port_data, partial};
-        endcase
+        word_data[12*slot +: 12] <= port_data;
       end
     end
   end
