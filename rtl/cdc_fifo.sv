@@ -121,6 +121,11 @@ module cdc_fifo (
 
   // Keep the words out of the write reset, because the read side may still
   // take a valid word in the cycles before it sees that reset.
+  //
+  // Synthesis leaves these words, like every clk_smp register, without enable
+  // gates. test_mode reaches each clk_smp clear through the bypass of the
+  // clk_smp reset synchronizer and is timed to clk_core, so every clk_smp
+  // enable lies on a crossing path that the constraints make an exception.
   always_ff @(posedge wr_clk) begin
     if (wr_accept) begin
       storage[wr_binary[2:0]] <= wr_data;
