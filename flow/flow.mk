@@ -221,7 +221,7 @@ $(TOP_OUT)/5_route.odb: $(TOP_OUT)/route.key $(TOP_OUT)/4_clock.odb
 LANE_EXTRACTED := build/signoff/eco-str_lane
 LANE_EXTRACTED_FILES := $(LANE_EXTRACTED)/layout/final.v $(LANE_EXTRACTED)/parasitics/fast_1p32V_m40C.spef
 $(LANE_EXTRACTED_FILES) &: $(LANE_OUT)/final.def $(LANE_OUT)/final.gds
-	signoff run signoff/str_lane.toml --only parasitics -j 4 --out $(LANE_EXTRACTED)
+	signoff run signoff/str_lane.toml -D layout=$(LANE_OUT) --only parasitics -j 4 --out $(LANE_EXTRACTED)
 
 # hold ECO on the routed top, timed flat with the lanes
 $(TOP_OUT)/eco.key: $(TOP_OUT)/route.key $(LANE_EXTRACTED_FILES) FORCE
