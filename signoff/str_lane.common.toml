@@ -115,6 +115,11 @@ what = "unread_input"
 names = ["cfg_lane_index"]
 reason = "the lane's number is a constant that the top ties, and no lane unit needs it yet; the port keeps the four placements on one interface"
 
+[[allow]]
+what = "constant_output"
+names = ["cfg_error[7]", "cfg_error[6]", "cfg_error[5]", "cfg_error[4]", "cfg_error[3]", "cfg_error[2]", "cfg_status[7]", "cfg_status[6]"]
+reason = "the lane answers only the error codes 0x00 to 0x03, so bits 7:2 of cfg_error are 0, and bits 7:6 of the status word are unused and read 0 (interface specification, Registers and Status word); the ports keep the top's 8-bit error code and 32-bit status word"
+
 # power from a run that streams windows and tones at the signed-off periods;
 # the first run, the model's self-test, toggles no clock
 [power]
