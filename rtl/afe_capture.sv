@@ -40,7 +40,12 @@ module afe_capture (
       word_valid <= port_valid & (slot == 2'd3);
       if (port_valid) begin
         slot <= slot + 2'd1;
-        word_data[12*slot +: 12] <= port_data;
+        case (slot)
+          2'd0: word_data[11:0] <= port_data;
+          2'd1: word_data[23:12] <= port_data;
+          2'd2: word_data[35:24] <= port_data;
+          default: word_data[47:36] <= port_data;
+        endcase
       end
     end
   end
