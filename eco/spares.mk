@@ -55,7 +55,7 @@ $(SPARES_TOP)/spares.key: $(SPARES_LANE)/str_lane.lef $(TOP_OUT)/final.odb $(TOP
 $(SPARES_TOP)/final.odb: PNR_RUN = taskset -c $(TOP_CPUS) $(PNR_TOOL)
 $(SPARES_TOP)/final.odb: private LANE_OUT = $(SPARES_LANE)
 $(SPARES_TOP)/final.odb: export SPARES_START = $(abspath $(TOP_OUT)/final.odb)
-$(SPARES_TOP)/final.odb: export SPARES_RELEASE_LANE = $(abspath $(LANE_OUT))
+$(SPARES_TOP)/final.odb: export SPARES_RELEASE_LANE = $(abspath $(FLOW_BUILD)/str_lane)
 $(SPARES_TOP)/final.odb: $(SPARES_TOP)/spares.key
 	@mkdir -p $(@D)/logs
 	$(call run_stage,str_top,spares,$(TOP_NETLIST),$(STR_TOP_SDC))
