@@ -28,9 +28,12 @@ top = layout.top_cell()
 die = top.dbbox()
 print(f"layout_picture: {gds}, {top.name} of {die.width():.0f} x {die.height():.0f} um")
 
-# find the partitions, the large blocks placed in the top
+# Find the partitions, the large blocks placed in the top. The kit's SRAMs
+# are not leaf cells in its GDS, and on a smaller die a reorder bank passes
+# the size bar, so they are left out by name.
 partitions = sorted((inst.dbbox() for inst in top.each_inst()
-                     if not inst.cell.is_leaf() and inst.dbbox().area() > 0.01 * die.area()),
+                     if not inst.cell.is_leaf() and not inst.cell.name.startswith("RM_")
+                     and inst.dbbox().area() > 0.01 * die.area()),
                     key=lambda box: box.left)
 
 # Find the macros at every level. A leaf cell larger than 20 um both ways
