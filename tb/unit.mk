@@ -29,13 +29,17 @@ unit-search:
 	exit $$status
 
 # Planted faults, each a sed edit of one unit's copy
-UNIT_SEARCH_FAULTS := no-run-clear tie-latest late-done
+UNIT_SEARCH_FAULTS := no-run-clear tie-latest late-done run-start-stream
 UNIT_FAULT_FILE_no-run-clear := window_search.sv
 UNIT_FAULT_EDIT_no-run-clear := s/^      if (run_start) begin$$/      if (1'b0) begin/
 UNIT_FAULT_FILE_tie-latest := window_search.sv
 UNIT_FAULT_EDIT_tie-latest := s/assign greater = window_sum > best;/assign greater = window_sum >= best;/
 UNIT_FAULT_FILE_late-done := window_search.sv
 UNIT_FAULT_EDIT_late-done := s/localparam int DONE_DELAY = LAGS + 10;/localparam int DONE_DELAY = LAGS + 40;/
+
+# sign-off's lane mutant 105 of release 2.0, which the lane bench misses
+UNIT_FAULT_FILE_run-start-stream := window_search.sv
+UNIT_FAULT_EDIT_run-start-stream := /if (run_start) begin/{n;s/phase <= IDLE;/phase <= STREAM;/}
 
 UNIT_FAULT_DIR := $(UNIT_DIR)/search_faults
 
