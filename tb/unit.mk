@@ -29,7 +29,7 @@ unit-search:
 	exit $$status
 
 # Planted faults, each a sed edit of one unit's copy
-UNIT_SEARCH_FAULTS := no-run-clear tie-latest late-done run-start-stream
+UNIT_SEARCH_FAULTS := no-run-clear tie-latest late-done run-start-stream window-sum-bit
 UNIT_FAULT_FILE_no-run-clear := window_search.sv
 UNIT_FAULT_EDIT_no-run-clear := s/^      if (run_start) begin$$/      if (1'b0) begin/
 UNIT_FAULT_FILE_tie-latest := window_search.sv
@@ -40,6 +40,11 @@ UNIT_FAULT_EDIT_late-done := s/localparam int DONE_DELAY = LAGS + 10;/localparam
 # sign-off's lane mutant 105 of release 2.0, which the lane bench misses
 UNIT_FAULT_FILE_run-start-stream := window_search.sv
 UNIT_FAULT_EDIT_run-start-stream := /if (run_start) begin/{n;s/phase <= IDLE;/phase <= STREAM;/}
+
+# sign-off's top mutant 0 of release 2.0, bit 0 of the second comparator's
+# full-window sum stuck at 1, which the top bench misses
+UNIT_FAULT_FILE_window-sum-bit := window_search.sv
+UNIT_FAULT_EDIT_window-sum-bit := s/window_sum <= window_sum + SUM_BITS'(energy_in) - SUM_BITS'(leaving);/window_sum <= ((window_sum + SUM_BITS'(energy_in)) | SUM_BITS'(j == 1)) - SUM_BITS'(leaving);/
 
 UNIT_FAULT_DIR := $(UNIT_DIR)/search_faults
 
