@@ -8,7 +8,7 @@ counted from the ``clk_core`` pin. A lane's two gates stand within 30 um of
 its ``clk_core`` pin and are listed with the arrival at that pin, plus the delay from
 the pin to the gate where the lane's clock sites give one.
 
-Planned arrival at the twelve gates: mean 1.954 ns, spread 0.129 ns.
+Planned arrival at the twelve gates: mean 1.888 ns, spread 0.129 ns.
 
 The built arrival at each gate is shown beside this plan in "Built clk_core trunk
 against its plan", which ``make clock-report`` writes from the routed top.
@@ -19,19 +19,19 @@ Route
 ===========  ==============  ==============  ===========
 segment      from (um)       to (um)         length (um)
 ===========  ==============  ==============  ===========
-trunk        10.0, 1276.0    10.0, 2041.3    765.4
-trunk        10.0, 2041.3    2039.3, 2041.3  2029.3
-branch_west  2039.3, 2041.3  1024.8, 2041.3  1014.5
-leaf_0       1024.8, 2041.3  517.4, 2041.3   507.4
-gate_0       517.4, 2041.3   525.4, 2250.2   216.9
-leaf_1       1024.8, 2041.3  1532.2, 2041.3  507.4
-gate_1       1532.2, 2041.3  1540.2, 2250.2  216.9
-branch_east  2039.3, 2041.3  3053.8, 2041.3  1014.5
-leaf_2       3053.8, 2041.3  2546.4, 2041.3  507.4
-gate_2       2546.4, 2041.3  2554.4, 2250.2  216.9
-leaf_3       3053.8, 2041.3  3561.1, 2041.3  507.4
-gate_3       3561.1, 2041.3  3569.1, 2250.2  216.9
-top_logic    2039.3, 2041.3  2039.3, 2314.5  273.2
+trunk        10.0, 1177.7    10.0, 1810.7    633.1
+trunk        10.0, 1810.7    1879.9, 1810.7  1869.9
+branch_west  1879.9, 1810.7  945.1, 1810.7   934.8
+leaf_0       945.1, 1810.7   477.6, 1810.7   467.5
+gate_0       477.6, 1810.7   485.6, 2019.6   216.9
+leaf_1       945.1, 1810.7   1412.6, 1810.7  467.5
+gate_1       1412.6, 1810.7  1420.6, 2019.6  216.9
+branch_east  1879.9, 1810.7  2814.7, 1810.7  934.8
+leaf_2       2814.7, 1810.7  2347.2, 1810.7  467.5
+gate_2       2347.2, 1810.7  2355.2, 2019.6  216.9
+leaf_3       2814.7, 1810.7  3282.2, 1810.7  467.5
+gate_3       3282.2, 1810.7  3290.2, 2019.6  216.9
+top_logic    1879.9, 1810.7  1879.9, 2100.9  290.2
 ===========  ==============  ==============  ===========
 
 Buffers
@@ -40,28 +40,28 @@ Buffers
 =============  ============  ================  =====================
 buffer         cell          site (um)         arrival at input (ns)
 =============  ============  ================  =====================
-trunk_0        sg13g2_buf_8  10.08, 1674.54    0.049
-trunk_1        sg13g2_buf_8  43.20, 2041.20    0.216
-trunk_2        sg13g2_buf_8  442.56, 2041.20   0.370
-trunk_3        sg13g2_buf_8  841.44, 2041.20   0.514
-trunk_4        sg13g2_buf_8  1240.80, 2041.20  0.657
-trunk_5        sg13g2_buf_8  1640.16, 2041.20  0.800
-trunk_6        sg13g2_buf_8  2039.52, 2041.20  0.944
-branch_west_0  sg13g2_buf_8  1701.12, 2041.20  1.137
-branch_west_1  sg13g2_buf_8  1363.20, 2041.20  1.308
-branch_west_2  sg13g2_buf_8  1024.80, 2041.20  1.445
-leaf_0_0       sg13g2_buf_8  771.36, 2041.20   1.594
-leaf_0_1       sg13g2_buf_8  517.44, 2041.20   1.733
-leaf_1_0       sg13g2_buf_8  1278.72, 2041.20  1.594
-leaf_1_1       sg13g2_buf_8  1532.16, 2041.20  1.732
-branch_east_0  sg13g2_buf_8  2377.44, 2041.20  1.136
-branch_east_1  sg13g2_buf_8  2715.84, 2041.20  1.308
-branch_east_2  sg13g2_buf_8  3053.76, 2041.20  1.444
-leaf_2_0       sg13g2_buf_8  2800.32, 2041.20  1.592
-leaf_2_1       sg13g2_buf_8  2546.40, 2041.20  1.731
-leaf_3_0       sg13g2_buf_8  3307.68, 2041.20  1.592
-leaf_3_1       sg13g2_buf_8  3561.12, 2041.20  1.730
-top_logic_0    sg13g2_buf_8  2039.52, 2313.36  1.138
+trunk_0        sg13g2_buf_8  10.08, 1534.68    0.044
+trunk_1        sg13g2_buf_8  92.16, 1810.62    0.201
+trunk_2        sg13g2_buf_8  449.76, 1810.62   0.346
+trunk_3        sg13g2_buf_8  807.36, 1810.62   0.484
+trunk_4        sg13g2_buf_8  1164.96, 1810.62  0.621
+trunk_5        sg13g2_buf_8  1522.56, 1810.62  0.759
+trunk_6        sg13g2_buf_8  1880.16, 1810.62  0.896
+branch_west_0  sg13g2_buf_8  1568.16, 1810.62  1.085
+branch_west_1  sg13g2_buf_8  1256.64, 1810.62  1.253
+branch_west_2  sg13g2_buf_8  945.12, 1810.62   1.387
+leaf_0_0       sg13g2_buf_8  711.36, 1810.62   1.531
+leaf_0_1       sg13g2_buf_8  477.60, 1810.62   1.666
+leaf_1_0       sg13g2_buf_8  1178.88, 1810.62  1.531
+leaf_1_1       sg13g2_buf_8  1412.64, 1810.62  1.666
+branch_east_0  sg13g2_buf_8  2191.68, 1810.62  1.085
+branch_east_1  sg13g2_buf_8  2503.20, 1810.62  1.252
+branch_east_2  sg13g2_buf_8  2814.72, 1810.62  1.385
+leaf_2_0       sg13g2_buf_8  2580.96, 1810.62  1.529
+leaf_2_1       sg13g2_buf_8  2347.20, 1810.62  1.664
+leaf_3_0       sg13g2_buf_8  3048.48, 1810.62  1.529
+leaf_3_1       sg13g2_buf_8  3282.24, 1810.62  1.664
+top_logic_0    sg13g2_buf_8  1880.16, 2101.68  1.088
 =============  ============  ================  =====================
 
 Gates
@@ -70,17 +70,17 @@ Gates
 ====================  ================  ========  ====================
 gate                  site (um)         fed from  planned arrival (ns)
 ====================  ================  ========  ====================
-u_lane0/u_entry_gate  513.36, 2027.97   leaf_0    1.997
-u_lane0/u_corr_gate   525.36, 2027.97   leaf_0    1.998
-u_reorder0.u_gate     525.60, 2249.10   leaf_0    1.872
-u_lane1/u_entry_gate  1528.08, 2027.97  leaf_1    1.996
-u_lane1/u_corr_gate   1540.08, 2027.97  leaf_1    1.997
-u_reorder1.u_gate     1540.32, 2249.10  leaf_1    1.871
-u_lane2/u_entry_gate  2542.32, 2027.97  leaf_2    1.995
-u_lane2/u_corr_gate   2554.32, 2027.97  leaf_2    1.996
-u_reorder2.u_gate     2554.56, 2249.10  leaf_2    1.870
-u_lane3/u_entry_gate  3557.04, 2027.97  leaf_3    1.994
-u_lane3/u_corr_gate   3569.04, 2027.97  leaf_3    1.995
-u_reorder3.u_gate     3569.28, 2249.10  leaf_3    1.869
+u_lane0/u_entry_gate  473.52, 1797.39   leaf_0    1.932
+u_lane0/u_corr_gate   485.52, 1797.39   leaf_0    1.932
+u_reorder0.u_gate     485.76, 2018.52   leaf_0    1.805
+u_lane1/u_entry_gate  1408.56, 1797.39  leaf_1    1.931
+u_lane1/u_corr_gate   1420.56, 1797.39  leaf_1    1.931
+u_reorder1.u_gate     1420.80, 2018.52  leaf_1    1.804
+u_lane2/u_entry_gate  2343.12, 1797.39  leaf_2    1.930
+u_lane2/u_corr_gate   2355.12, 1797.39  leaf_2    1.930
+u_reorder2.u_gate     2355.36, 2018.52  leaf_2    1.803
+u_lane3/u_entry_gate  3278.16, 1797.39  leaf_3    1.929
+u_lane3/u_corr_gate   3290.16, 1797.39  leaf_3    1.929
+u_reorder3.u_gate     3290.40, 2018.52  leaf_3    1.802
 ====================  ================  ========  ====================
 

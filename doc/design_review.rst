@@ -183,3 +183,59 @@ and the spare report run again on the new layouts, and those of
      - The stages list every tapped net with its fanout and stop if one is missing or would exceed 8 loads. A missing select is decoded from existing nets with logic-cluster gates.
      - the stages' list of tapped nets, sign-off's fanout check, the spares used against those left
      - ``eco-2``: every tapped net found and none decoded again, at most 7 loads on a tapped net, 9 of 1,290 spares used in the lane and 3 of 526 at the top. ``record-4``: no pin over 8 loads at either level.
+
+Area recovery of release 2.0
+----------------------------
+
+The plan's section on the area recovery was read against the requirements,
+the rest of the plan, release 1.4's RTL and specification and the locked
+benches. Its ids belong to this table alone. ``unit-search`` is the
+correlator and search unit bench (``make unit-search``), and
+``release-2.0`` the release run of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 8 22 20 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - AR-1
+     - The placed goal took sign-off's cell area as including the SRAMs. It does not, so a goal of 814,000 um2 is only 8.1% below release 1.4 and a lane that misses 10% would pass.
+     - high
+     - The placed goal is at most 797,500 um2 (0.9 x 886,169), standard cells only, with the spares in.
+     - sign-off's ``cell_area_um2`` goal in ``signoff/str_lane.toml``
+     - ``release-2.0``: 750,586 um2 with the spares, 15.3% below release 1.4, goal passed
+   * - AR-2
+     - The baseline mixed two bases, synthesized area without scan and with it, so the target and the register count that it takes were misstated.
+     - high
+     - One basis: synthesized area plus 14.515 um2 a register, as the outline's derivation counts.
+     - the floorplan derivation of both builds and ``scripts/unit_size.py``, in the plan's section Area recovery of release 2.0
+     - 790,441 to 674,206 um2 (-14.7%) on the outline's basis; 793,581 to 678,465 um2 (-14.5%) by unit
+   * - AR-3
+     - Two passes after the correlation, each over 24 stored energies, end near sample 606, past the sample 600 by which the correlator clock must stop.
+     - high
+     - Exactly two passes, the first on the lag stream, ending by about E+55.
+     - the locked benches' correlator-clock and ``PEAK`` checks in every run, the clock watch, and ``unit-search`` (``search_done`` by E+55)
+     - passes end at E+30 and ``search_done`` comes at E+34 in every ``unit-search`` run; latest correlator rise while locked at sample 582 (``make clock-watch``, 12 of 12 runs of each bench)
+   * - AR-4
+     - Removing both equalizer delay copies needs the tap read a cycle before the transfer, and a host tap write between the read and the transfer is then missed.
+     - medium
+     - One copy fewer: the tap store is read in the transfer cycle from ``tone_index`` (latency 6).
+     - the lane bench's tap-version check with tap writes between tones, and the tone latency figure
+     - every lane bench run passes; ``bench_tone_latency_cycles`` 6
+   * - AR-5
+     - A latch array for the write buffer or an RTL clock gate on the FIFO's ``clk_smp`` words fails the lane bench's clock watch and sits outside the scan chains.
+     - medium
+     - No latch array and no RTL gate on ``clk_smp``. The FIFO words are gated by synthesis's enable gating, or the cause is recorded.
+     - the clock watch of each bench, the scan shift, and the ``clk_smp`` insertion and skew figures
+     - clock watch 12 of 12 runs of each bench; the ``clk_smp`` words stay ungated, with the cause in the plan (``test_mode`` on the reset synchronizer's bypass puts each enable on an excepted path); clk_smp 1.512 / 0.027 ns insertion and skew, scan shift through 44 chains
+   * - AR-6
+     - The correlator has no clear at ``run_start``. A stop in the last 23 samples of a correlation leaves lags to become final on the new run's samples with no lag 0, and a search that counts 24 streamed lags stays misaligned.
+     - medium
+     - A stream restarts on lag 0, a stream without lag 0 is dropped, ``run_start`` clears the search, and ``search_done`` is held to E+34 by a counter.
+     - ``unit-search`` (a stop in each of the last 23 samples and a restart, against the model), ``make unit-search-faults``, and the locked benches' stop and restart cases
+     - ``unit-search`` passes with seeds 1 to 3 and fails on each of its three planted faults; the locked benches pass

@@ -8,33 +8,29 @@ specification, and the budgets behind the numbers are in the plan.
 Hand-off views
 --------------
 
-Release 1.4 is release 1.3 changed in metal and vias alone. Each lane gains
-``EVENTS.moved`` and the top's ``ID`` reads 0x5354_0102 (see Registers).
-Every cell and fill cell of release 1.3 stays in its place, so only metal
-and via masks change (see Masks). Its clocks, outline and pins are release
-1.3's. Take its views from ``build/eco2/pnr/str_lane`` and
-``build/eco2/pnr/str_top``: ``make eco2-views`` builds them from the
-checkout, first rebuilding release 1.1's layouts, then ECO 1, the spare
-stage and the change of each level. The top of release 1.4 holds four lanes
-of release 1.4. Each view lands under ``build/``, which is never committed.
-``make signoff`` builds the same views and then signs both levels off.
-Release 1.3's views lie at the same names under ``build/spares/pnr``,
-release 1.2's under ``build/eco1/pnr`` and release 1.1's under
-``build/pnr``, but a checkout of this release does not sign them off:
-check out that release's commit (see the README) to rebuild and sign it
-off.
+Release 2.0 is a new layout of both levels with release 1.4's function and
+a lane about 15% smaller in standard-cell area (see the plan's section Area
+recovery of release 2.0). Its registers, ports and pins are those of
+release 1.4, and ``ID`` still reads 0x5354_0102. The outline is smaller:
+the lane is 914.88 x 1,784.16 um and the top 3,759.84 x 2,354.94 um. Take
+its views from ``build/spares/pnr/str_lane`` and
+``build/spares/pnr/str_top``: ``make spares-views`` builds them from the
+checkout, first routing both levels under ``build/pnr`` and then adding the
+spare cells. The top of release 2.0 holds four lanes of release 2.0. Each
+view lands under ``build/``, which is never committed. ``make signoff``
+builds the same views and then signs both levels off. The views of an
+earlier release come from a checkout of that release's commit (see the
+README).
 
-Release 1.3 added spare cells to both levels in the place of fill, and
-release 1.4 uses 9 of the lane's 1,290 and 3 of the top's 526 (run
-``eco-2``). The spare cells are in the netlist, the DEF, the GDS and the
-LEF of each level, named ``spare_`` followed by the cluster and the cell's
-role. Their flops are clocked, reset and on the scan chains of their units,
-so the netlist has more registers and longer chains than release 1.2's (see
-Test). In each lane ``spare_rregs0_ff0`` now holds ``EVENTS.moved``, and
-the clock gate of its cluster is always enabled. Apart from the flops,
-every unused spare has its inputs tied and its outputs open. Keep the
-spares in the netlist that your chip's tools read, and do not let a netlist
-optimization remove them as unloaded logic.
+Both levels carry spare cells in the place of fill, so that a later change
+can be made in metal and vias alone: 64 logic clusters and 4 clocked
+register clusters in each lane, 28 and 2 at the top. The spare cells are
+in the netlist, the DEF, the GDS and the LEF of each level, named
+``spare_`` followed by the cluster and the cell's role. Their flops are
+clocked, reset and on the scan chains of their units (see Test). Every
+spare has its inputs tied and its outputs open. Keep the spares in the
+netlist that your chip's tools read, and do not let a netlist optimization
+remove them as unloaded logic.
 
 .. list-table::
    :header-rows: 1
@@ -44,47 +40,38 @@ optimization remove them as unloaded logic.
      - str_top
      - corners and modes
    * - GDS
-     - ``build/eco2/pnr/str_lane/final.gds``
-     - ``build/eco2/pnr/str_top/final.gds``, the four lanes merged
+     - ``build/spares/pnr/str_lane/final.gds``
+     - ``build/spares/pnr/str_top/final.gds``, the four lanes merged
      - layout
    * - DEF
-     - ``build/eco2/pnr/str_lane/final.def``
-     - ``build/eco2/pnr/str_top/final.def``
+     - ``build/spares/pnr/str_lane/final.def``
+     - ``build/spares/pnr/str_top/final.def``
      - layout
    * - LEF abstract
-     - ``build/eco2/pnr/str_lane/str_lane.lef``
-     - ``build/eco2/pnr/str_top/str_top.lef``
+     - ``build/spares/pnr/str_lane/str_lane.lef``
+     - ``build/spares/pnr/str_top/str_top.lef``
      - layout
    * - Liberty timing model
-     - ``build/eco2/pnr/str_lane/str_lane_{slow,typ,fast}.lib``
-     - ``build/eco2/pnr/str_top/str_top_{slow,typ,fast}.lib``
+     - ``build/spares/pnr/str_lane/str_lane_{slow,typ,fast}.lib``
+     - ``build/spares/pnr/str_top/str_top_{slow,typ,fast}.lib``
      - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C); func mode
    * - netlist
-     - ``build/eco2/pnr/str_lane/final.v``
-     - ``build/eco2/pnr/str_top/final.v``
+     - ``build/spares/pnr/str_lane/final.v``
+     - ``build/spares/pnr/str_top/final.v``
      - with scan and every buffer of the layout
    * - SPEF
-     - ``build/eco2/pnr/str_lane/str_lane_{slow,typ,fast}.spef``
-     - ``build/eco2/pnr/str_top/str_top_{slow,typ,fast}.spef``
+     - ``build/spares/pnr/str_lane/str_lane_{slow,typ,fast}.spef``
+     - ``build/spares/pnr/str_top/str_top_{slow,typ,fast}.spef``
      - one a corner
    * - SDC with the built tree's budgets
-     - ``build/eco2/pnr/str_lane/final_{func,shift}.sdc``
-     - ``build/eco2/pnr/str_top/final_{func,shift}.sdc``
+     - ``build/spares/pnr/str_lane/final_{func,shift}.sdc``
+     - ``build/spares/pnr/str_top/final_{func,shift}.sdc``
      - func and shift mode
 
-The abstracts of both levels (``str_lane.lef`` and ``str_top.lef``) and the
-final SDC files of both modes are byte for byte those of release 1.3, so a
-chip floorplan made with the lane or the top of release 1.3 needs no change.
-The GDS, DEF, netlist, Liberty and SPEF views are new.
-
-The make targets of release 1.4 are ``eco2-lane``, ``eco2-lane-views``,
-``eco2-top`` and ``eco2-views``. Those of release 1.3 are ``spares-lane``,
-``spares-lane-views``, ``spares-top`` and ``spares-views``, those of release
-1.2 are ``eco1-lane``, ``eco1-lane-views``, ``eco1-top`` and
-``eco1-views``, and those of release 1.1 are ``lane-gds``,
-``lane-abstract`` and ``lane-views`` for the lane, and ``top-gds``,
-``top-eco`` and ``top-views`` for the top. The
-constraints as written are ``constraints/str_lane.{func,shift}.sdc`` and
+The make targets of release 2.0 are ``lane-views`` and ``top-views`` for
+the routed levels under ``build/pnr``, and ``spares-lane-views`` and
+``spares-views`` for the final views with spares. The constraints as
+written are ``constraints/str_lane.{func,shift}.sdc`` and
 ``constraints/str_top.{func,shift}.sdc``. The final SDC of a mode is the
 constraints as the timer reads them on the routed layout, with each port
 budget tied to the register clock pin whose arrival lies nearest the mean.
@@ -123,64 +110,10 @@ involved (below).
 Masks
 ^^^^^
 
-Release 1.4 keeps every component of release 1.3's DEF at both levels,
-fill included. None of the lane's 123,179 components or the top's 96,262
-is added, removed, resized, moved or turned, and the power nets are
-unchanged. Only the wires and vias of the nets that the change touched
-differ, 20 nets in the lane and 6 at the top. The table counts wire in um of centre line and vias
-in cuts, from the comparison of release 1.3's and release 1.4's DEF of each
-level (run ``eco-2``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - layer
-     - lane, removed and added
-     - top, removed and added
-   * - Metal1
-     - 9.0 and 19.4 um
-     - 4.8 and 14.9 um
-   * - Metal2
-     - 333.8 and 784.2 um
-     - 43.0 and 100.1 um
-   * - Metal3
-     - 401.0 and 973.4 um
-     - 45.8 and 273.4 um
-   * - Metal4
-     - 762.6 and 856.5 um
-     - 15.1 and 122.6 um
-   * - Metal5
-     - 404.0 and 69.6 um
-     - 176.4 and 217.5 um
-   * - TopMetal1 and TopMetal2
-     - none
-     - none
-   * - Cont
-     - none
-     - none
-   * - Via1
-     - 30 and 45
-     - 8 and 11
-   * - Via2
-     - 72 and 81
-     - 6 and 18
-   * - Via3
-     - 36 and 36
-     - 2 and 14
-   * - Via4
-     - 14 and 8
-     - 4 and 14
-   * - TopVia1 and TopVia2
-     - none
-     - none
-
-The masks of Metal1 to Metal5 and Via1 to Via4 therefore change, and the
-contact, top metal and top via masks are release 1.3's. The top's GDS
-holds four lanes of release 1.4, so a chip changes on the same layers.
-Sign-off's frozen check of each level against release 1.3's DEF (run
-``record-4``) finds no change in the ports, pins, pin order, outline, base
-layers, clock tree or power-only layers (TopMetal1 and TopVia1 in the lane,
-TopMetal2 and TopVia2 at the top).
+Every mask of both levels is new in release 2.0, and so is the die's
+outline: a chip floorplan made for release 1.4 must be redone with the new
+abstracts. The pin sides are those of release 1.4, and the pins are
+placed again by query on the new edges.
 
 What rests on estimates
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -263,32 +196,19 @@ and chains 40 to 43 through the top logic. The SRAMs are held idle while
 Registers
 ---------
 
-Release 1.4 changes two registers that your software sees. The interface
-specification gives their behaviour in full.
+Release 2.0 changes no register that your software sees. Release 1.4
+added ``EVENTS.moved`` (lane register 0x06, bit 3) and raised ``ID`` to
+0x5354_0102, and release 2.0 keeps both. ``EVENTS.moved`` is set at each
+realignment, in the cycle in which ``EPOCH`` steps, and cleared by a write
+of 1 to bit 3. A set in the same cycle as a clear wins. Read ``ID`` first,
+because a block that reads 0x5354_0101 or lower always returns 0 in bit 3
+of ``EVENTS``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - address
-     - release 1.3
-     - release 1.4
-   * - ``ID``
-     - top register 0x00
-     - 0x5354_0101
-     - 0x5354_0102
-   * - ``EVENTS``
-     - lane register 0x06, in each lane
-     - bits 2:0, bit 3 reads 0
-     - bit 3 ``moved`` added
-
-``EVENTS.moved`` is set at each realignment, in the cycle in which
-``EPOCH`` steps, and cleared by a write of 1 to bit 3. A set in the same
-cycle as a clear wins. Like the other ``EVENTS`` bits it is sticky, but it
-raises no ``cfg_event`` of its own. It lets you see that a realignment has
-happened without polling ``EPOCH``, which helps you rewrite the taps within
-16 realignments. Read ``ID`` first, because a block that reads
-0x5354_0101 or lower always returns 0 in bit 3 of ``EVENTS``.
+Two latencies that the specification leaves free changed. A tone now takes
+6 clk_core cycles from the lane's tone input to its equalized output, one
+fewer than in release 1.4, within the specification's 8. The search now
+takes each lag as it becomes final and gives its result at the same cycle
+as before.
 
 Pins and power
 --------------

@@ -1090,3 +1090,199 @@ The change corrects the plan of release 1.3 in four places:
   clock, and the new flop's input is timed (+2.436 ns at the slow corner).
   The other three flops of that cluster are clocked from then on. They take
   clock power, and a later change can use them without touching the gate.
+
+Area recovery of release 2.0
+----------------------------
+
+Release 2.0 rebuilds both levels from RTL with release 1.4's function and a
+smaller lane. The kit's only flip-flops carry an asynchronous reset, so
+synthesis maps every register to ``sg13g2_dfrbpq_1`` (49.0 um2) and the scan
+step turns it into ``sg13g2_sdfrbpq_1`` (63.5 um2). In release 1.4 the
+registers held about 63% of the lane's standard-cell area with scan, so the
+recovery is made register by register: a register taken out saves about 69
+um2 with its share of an enable gate, and no function, unit, register or
+status bit of the specification is cut. ``LAGS`` stays 24 and the 16 SRAMs
+stay as they are.
+
+Basis and baseline
+~~~~~~~~~~~~~~~~~~
+
+Area is counted on the basis from which the outline is derived: the
+synthesized standard-cell area plus 14.515 um2 for each register, the
+difference between the scan flop and the plain flop. The lane's floorplan
+script prints both terms. The baseline is the mainline RTL with the patches
+of ECO 1 and ECO 2 folded in, synthesized with release 1.1's settings before
+any change.
+
+.. list-table:: Lane on the outline's basis, from the floorplan derivation of ``make views``
+   :header-rows: 1
+
+   * - 
+     - cells
+     - registers
+     - synthesized area (um2)
+     - scan growth (um2)
+     - area with scan (um2)
+   * - baseline
+     - 36,676
+     - 7,801
+     - 677,208
+     - 113,233
+     - 790,441
+   * - release 2.0
+     - 33,760
+     - 6,217
+     - 583,965
+     - 90,241
+     - 674,206 (-14.7%)
+
+The table by unit comes from ``python3 scripts/unit_size.py``, which keeps
+every module of the RTL and so counts a little more than the flat builds.
+Its totals are 793,581 um2 for the baseline and 678,465 um2 for release 2.0
+(-14.5%) on the same basis.
+
+.. list-table:: Lane by unit at ``LAGS`` = 24, area with scan, from ``python3 scripts/unit_size.py``
+   :header-rows: 1
+
+   * - unit
+     - registers, baseline
+     - registers, release 2.0
+     - area, baseline (um2)
+     - area, release 2.0 (um2)
+   * - ``afe_capture``
+     - 100
+     - 64
+     - 8,055
+     - 5,121
+   * - ``cdc_fifo``
+     - 442
+     - 442
+     - 36,657
+     - 36,954
+   * - ``lane_framer``
+     - 270
+     - 198
+     - 28,144
+     - 22,728
+   * - ``delay_line``
+     - 2,524
+     - 2,416
+     - 208,924
+     - 199,272
+   * - ``lag_correlator``
+     - 1,158
+     - 659
+     - 110,480
+     - 75,876
+   * - ``window_search``
+     - 1,829
+     - 1,049
+     - 179,451
+     - 121,957
+   * - ``realign``
+     - 146
+     - 146
+     - 24,092
+     - 24,054
+   * - ``tap_store``
+     - 66
+     - 66
+     - 5,974
+     - 5,976
+   * - ``tone_equalizer``
+     - 986
+     - 912
+     - 167,156
+     - 162,154
+   * - ``lane_regs``
+     - 275
+     - 260
+     - 22,613
+     - 21,579
+   * - clock gates, reset synchronizers and glue
+     - 5
+     - 5
+     - 2,034
+     - 2,796
+   * - lane
+     - 7,801
+     - 6,217
+     - 793,581
+     - 678,465
+
+Changes
+~~~~~~~
+
+Each change keeps the lane's behaviour at its ports wherever the
+specification fixes a cycle, a count or an order.
+
+* ``lag_correlator`` (499 registers). The 24 result registers of 21 bits are
+  gone. Lag l becomes final one accepted sample after lag l-1, which is the
+  order in which the search takes them, so each lag is handed to the search
+  in the cycle after it becomes final (``lag_valid``, ``lag_first``,
+  ``lag_value``).
+* ``window_search`` (780 registers). The search keeps 24 energies of 18 bits
+  in place of 24 prefix sums of 24 bits, and makes exactly two passes with
+  nine window comparators: prefixes of 8 to 16 lags while the lags arrive,
+  and 17 to 24 lags over the stored energies after the last one. A stream
+  starts again on lag 0, a stream without lag 0 is dropped, and
+  ``run_start`` clears the search, because a stop can cut a correlation in
+  its last 23 samples and the next run then completes the remaining lags on
+  its own samples. The running maximum stays a one-cycle compare and select.
+* ``tone_equalizer`` (74 registers). The tap store is read in the tone's
+  transfer cycle from ``tone_index``, which removes one delay copy of the
+  tone, the previous tone, the index, the epoch bit and the valid flag, and
+  one cycle of tone latency (6 cycles). An earlier read would miss a tap
+  write made between the read and the transfer. The tap word stays
+  registered after the SRAM.
+* ``delay_line`` (108 registers). The window queue's last words and valid
+  flags are computed from each entry's first word, offset and the queue
+  count, the write count equals the SRAM count plus the buffer count, and
+  the stored newest word of the window lookup is computed.
+* ``lane_framer`` (72 registers). Samples are selected from the word held
+  for the delay line, the word index is the word count less one, the
+  window's last word follows from the held start, and ``window_w`` always
+  equalled ``timing_w``.
+* ``afe_capture`` (36 registers). The four samples are packed in place in
+  the word that the FIFO takes.
+* ``lane_regs`` (15 registers). Bits 7:2 of ``cfg_error`` and bits 7:6 of
+  the status word are never set, and a tap write's epoch is kept as one
+  stale flag, compared with ``EPOCH`` in the decide cycle.
+
+The write buffer's 40 words stay flip-flops. A latch array would need
+instantiated latches and gates that the lane bench's clock watch counts as
+unknown, and it would sit outside the scan chains. The FIFO's ``clk_smp``
+words stay ungated: ``test_mode`` reaches the clear of every ``clk_smp``
+register through the bypass of the ``clk_smp`` reset synchronizer and
+synthesis times it to clk_core, so each ``clk_smp`` enable lies on a path
+that the constraints make an exception and keeps its multiplexer. The
+sentence of the specification that ``clk_smp`` is never gated stands.
+
+Search timing
+~~~~~~~~~~~~~
+
+With ``corr_done`` at cycle E, the two passes end at E+30 and a counter
+holds ``search_done`` to E+34, the cycle of release 1.4, so the search's
+result reaches the framer about 28 cycles after the symbol's hand-over at
+position 543 and the correlator clock stops as before. The lane bench's
+clock watch finds the latest correlator clock rise while locked at sample
+582 of a superframe, and at sample 1,149 in the superframe of the lock,
+against the limits of 600 and 1,244.
+
+Outline
+~~~~~~~
+
+The outline is derived again with release 1.1's rules: 52% utilization
+after scan, 20 um channels and a 1.6:1 die, with the top region sized from
+the top's own synthesis (7,072 cells, 213,304 um2 with scan, and eight
+banks). The lane comes to 914.88 x 1,784.16 um (1,632,292 um2, against
+1,851,677 um2 in release 1.4) and the die to 3,759.84 x 2,354.94 um
+(8,854,079 um2, against 9,764,676 um2), within the specification's goals of
+2,004,000 and 10,407,000 um2. The lane keeps its floorplan rules: the delay
+line in the south-west corner with its pins to the north, the tap store
+standing R270 on the east edge under the north edge, the AFE pins in the
+south and the interface pins in the north, all placed by query. The trunk
+plan is written again by the top's floorplan for the new die
+(``doc/clock_plan.rst``), and the spare stage of release 1.3 runs on the
+routed databases of both levels with its cluster kinds unchanged and the
+counts following the logic area.

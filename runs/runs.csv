@@ -71,3 +71,9 @@ record-4,str_lane_eco2,release 1.3's layout with the metal-only change,sign-off 
 record-4,str_top_eco2,release 1.3's layout with the metal-only change,sign-off PASS (31 checks) with --record; 153.35 mW; 6 nets routed again,0.546,0.000,0.081 (flat +0.041),0 router violations,0 (density and extra rules not run),3949.92 x 2472.12,51.8% at the start / 56.5% routed,eco-2.rst
 release-1.4,str_lane_eco2,release 1.3's layout with the metal-only change (8 spares rewired),sign-off PASS (31 checks) under --release from a clean clone of 19665fb with the lock check passed; 33.04 mW; 20 nets routed again,0.318,0.000,0.059,0 router violations,0 (density and extra rules not run),962.40 x 1924.02,52.0% at the start / 57.3% routed,eco-2.rst
 release-1.4,str_top_eco2,release 1.3's layout with the metal-only change (2 spares rewired),sign-off PASS (32 checks) under --release from a clean clone of 19665fb with the lock check passed; 153.35 mW; 6 nets routed again,0.546,0.000,0.081 (flat +0.041),0 router violations,0 (density and extra rules not run),3949.92 x 2472.12,51.8% at the start / 56.5% routed,eco-2.rst
+area-1,str_lane,baseline: mainline RTL with both ECOs folded in (36676 cells),sign-off FAIL on its goals alone (883490 um2 of cells; 33.49 mW),0.572,0.000,0.027,0 router violations,0 (density and extra rules not run),962.88 x 1927.80,52.0% at the start
+area-1,str_lane,correlator and search changed (34531 cells),placement and routing; placed setup +1.002 ns,0.424,0.000,0.100,0 router violations,not run,925.44 x 1814.40,51.9% at the start
+record-5,str_lane,release 2.0 (33760 cells),sign-off with --record: 27 passed; structure failed on eight constant outputs and mutants could not run (both mended); 750586 um2 of cells; 28.61 mW,0.404,0.000,0.077,0 router violations,0 (extra rules run),914.88 x 1784.16,51.9% at the start / 56.6% routed,area-1.rst
+record-5,str_top,release 2.0 (7072 cells),sign-off with --record on the checks that give the recorded figures; the whole run before it failed crossings on the lanes' constant pins and LVS on a top GDS that merged the lane without spares (both mended); 135.68 mW,0.497,0.000,0.085,0 router violations,not run,3759.84 x 2354.94,52.1% at the start / 56.9% routed,area-1.rst
+release-2.0,str_lane,release 2.0 (33760 cells),sign-off PASS (30 checks) under --release from a clean clone of 5d16c9e with the lock check passed; 750586 um2 of cells; 28.61 mW,0.404,0.000,0.077,0 router violations,0 (density and extra rules not run),914.88 x 1784.16,51.9% at the start / 56.6% routed,area-1.rst
+release-2.0,str_top,release 2.0 (7072 cells),sign-off PASS (31 checks) under --release from a clean clone of 5d16c9e with the lock check passed; 135.68 mW,0.497,0.000,0.085 (flat +0.051),0 router violations,0 (density and extra rules not run),3759.84 x 2354.94,52.1% at the start / 56.9% routed,area-1.rst
