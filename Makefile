@@ -139,6 +139,19 @@ clock-watch:
 clock-watch-faults:
 	SIM_BENCH="$(SIM_BENCH)" THREADS=$(THREADS) bash scripts/clock_watch_faults.sh
 
+# Planted faults that each level's bench must catch, each in the run that
+# tests the broken case
+.PHONY: bench-faults bench-faults-lane bench-faults-top
+bench-faults:
+	@status=0; $(MAKE) --no-print-directory bench-faults-lane || status=1; \
+	$(MAKE) --no-print-directory bench-faults-top || status=1; exit $$status
+
+bench-faults-lane:
+	SIM_BENCH="$(SIM_BENCH)" THREADS=$(THREADS) bash scripts/bench_faults.sh str_lane tests/cases/bench_faults_str_lane.txt
+
+bench-faults-top:
+	SIM_BENCH="$(SIM_BENCH)" THREADS=$(THREADS) bash scripts/bench_faults.sh str_top tests/cases/bench_faults_str_top.txt
+
 # Every CI step runs, and the run fails if any step failed. The steps run in
 # three groups side by side on 15 cores. The top's checks get the most,
 # because its mutant check takes longest.

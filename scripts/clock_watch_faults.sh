@@ -1,10 +1,12 @@
 #!/bin/bash
-# The gated-clock check on planted faults: each fault forces one clock gate's
-# enable high in a copy of the RTL, and the check must fail on it. The
-# correlator gate is forced both while the lane is enabled and always; the
-# second of these, reorder_gate_on and bank_clock_inverted (every bank's
-# write clock inverted) are the changes of the sign-off mutant check's
-# survivors on gated clocks, which no port shows.
+# The gated-clock check on planted faults
+#
+# Usage: scripts/clock_watch_faults.sh [FAULT_FILE...]
+# Each fault (a block of lines fault, file, edit and why, as in
+# tests/cases/clock_watch_faults_LEVEL.txt) is a sed edit of one file in a
+# copy of rtl/, and the clock watch of LEVEL, taken from the file's name, must
+# fail on it. Faults that no port shows, such as a gate's enable forced high,
+# are caught only here.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -12,14 +14,40 @@ work=build/clock_watch_faults
 rm -rf "$work"
 mkdir -p "$work"
 status=0
+lists=${*:-tests/cases/clock_watch_faults_str_lane.txt tests/cases/clock_watch_faults_str_top.txt}
 
-# name, level, file, text, replacement
-while IFS='|' read -r name level file text replacement; do
+# one line a fault: level, name, file, edit
+for list in $lists; do
+  level=$(basename "$list" .txt)
+  level=${level#clock_watch_faults_}
+  if [ ! -f "$list" ] || [ ! -f "designs/$level.json" ]; then
+    echo "clock_watch_faults: FAIL, cannot read $list for a level $level"
+    exit 2
+  fi
+  awk -v level="$level" -v file="$list" '
+    function flush() { if (name != "") print level "\t" name "\t" target "\t" edit; name = ""; target = ""; edit = "" }
+    /^#/ { next }
+    /^[[:space:]]*$/ { flush(); next }
+    { key = $1; value = $0; sub(/^[a-z]+[[:space:]]+/, "", value) }
+    key == "fault" { flush(); name = value; next }
+    key == "file" { target = value; next }
+    key == "edit" { edit = value; next }
+    key == "why" { next }
+    { print "clock_watch_faults: unknown line in " file ": " $0 > "/dev/stderr"; bad = 1 }
+    END { flush(); exit bad }
+  ' "$list" >> "$work/faults.tsv" || { echo "clock_watch_faults: FAIL, cannot parse $list"; exit 2; }
+done
+count=$(wc -l < "$work/faults.tsv")
+if [ "$count" -eq 0 ] || awk -F'\t' 'NF != 4 || $3 == "" || $4 == ""' "$work/faults.tsv" | grep -q .; then
+  echo "clock_watch_faults: FAIL, no faults, or a fault without a file or an edit"
+  exit 2
+fi
+
+while IFS=$'\t' read -r level name target edit; do
   copy=$work/$name
   cp -r rtl "$copy"
-  sed -i "s/$text/$replacement/" "$copy/$file"
-  if cmp -s "rtl/$file" "$copy/$file"; then
-    echo "clock_watch_faults: FAIL, $name planted nothing in $file"
+  if ! sed -i -e "$edit" "$copy/$target" 2> "$work/$name.sed.log" || cmp -s "rtl/$target" "$copy/$target"; then
+    echo "clock_watch_faults: FAIL, $name planted nothing in $target"
     status=1
     continue
   fi
@@ -28,16 +56,10 @@ while IFS='|' read -r name level file text replacement; do
     echo "clock_watch_faults: FAIL, $name was not caught, see $work/$name.log"
     status=1
   else
-    echo "clock_watch_faults: caught $name: $(grep -m 1 'MISS\|ERROR' "$work/$name.log" | sed 's/^clock_watch: *//')"
+    echo "clock_watch_faults: caught $name ($level): $(grep -m 1 'MISS\|ERROR' "$work/$name.log" | sed 's/^clock_watch: *//')"
   fi
-done <<'FAULTS'
-reorder_gate_on|str_top|tone_reorder.sv|\.enable    (gate_enable)|.enable    (1'b1)
-entry_gate_on|str_lane|str_lane.sv|\.enable    (cfg_lane_en),|.enable    (1'b1),
-corr_gate_on|str_lane|str_lane.sv|\.enable    (corr_clock_enable \& cfg_lane_en)|.enable    (cfg_lane_en)
-corr_gate_one|str_lane|str_lane.sv|\.enable    (corr_clock_enable \& cfg_lane_en)|.enable    (1'b1)
-bank_clock_inverted|str_top|sram_2p_256x32.sv|\.A_CLK       (clk),|.A_CLK       (~clk),
-FAULTS
+done < "$work/faults.tsv"
 if [ $status -eq 0 ]; then
-  echo "clock_watch_faults: PASS, every planted fault was caught"
+  echo "clock_watch_faults: PASS, $count of $count planted faults caught"
 fi
 exit $status
