@@ -83,3 +83,93 @@ unit-search-fault-%: unit-search-reference
 	fi; \
 	echo "$$added" | head -3; \
 	echo "unit-search-faults: $*: PASS, the bench failed on it"
+
+# Further unit benches, each on the RTL of its units and the kit's models
+
+UNIT_KIT := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+UNIT_SEEDS ?= 1 2 3
+UNIT_LIMIT_S ?= 60
+
+UNIT_TOP_tone-side := tone_side_tb
+UNIT_TB_tone-side := tb/unit/tone_side_tb.sv
+UNIT_MODELS_tone-side := $(UNIT_KIT)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(UNIT_KIT)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+UNIT_RTL_tone-side := rtl/sram_1p_256x64.sv rtl/twiddle_rom.sv rtl/tap_store.sv rtl/realign.sv rtl/lane_regs.sv \
+	rtl/tone_equalizer.sv
+UNIT_PASS_tone-side := ^tone_side_tb: [0-9]+ passed, 0 failed$$
+
+UNIT_BENCHES := tone-side
+UNIT_FAIL_LINES := ERROR|FAIL|%Error|%Fatal|unexpected
+
+.PHONY: $(addprefix unit-,$(UNIT_BENCHES)) $(addsuffix -faults,$(addprefix unit-,$(UNIT_BENCHES))) \
+	$(addsuffix -reference,$(addprefix unit-,$(UNIT_BENCHES)))
+
+# Build BENCH in DIR on RTL_FILES: $(call unit_build,BENCH,DIR,RTL_FILES)
+unit_build = $(SIM_BENCH) $(2)/obj $(UNIT_TOP_$(1)) $(UNIT_MODELS_$(1)) $(3) $(UNIT_TB_$(1)) > $(2)/build.log 2>&1 \
+	|| { tail -20 $(2)/build.log; echo "unit-$(1): FAIL, the bench did not build in $(2)"; exit 1; }
+
+# Run the bench of DIR with a seed, random start state included, and keep the
+# exit status and the kinds of failure lines: $(call unit_run,DIR,SEED,NAME)
+unit_run = timeout $(UNIT_LIMIT_S) $(1)/obj/bench +verilator+seed+$(2) +verilator+rand+reset+2 > $(1)/$(3).log 2>&1; \
+	echo $$? > $(1)/$(3).status; \
+	grep -E '$(UNIT_FAIL_LINES)' $(1)/$(3).log | sed 's/[0-9][0-9]*/N/g' | sort -u > $(1)/$(3).kinds
+
+# Each bench on rtl/, once a seed
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
+	@work=$(UNIT_DIR)/$*; rm -rf $$work; mkdir -p $$work; \
+	echo "unit-$*: building in $$work"; \
+	$(call unit_build,$*,$$work,$(UNIT_RTL_$*)); \
+	status=0; \
+	for seed in $(UNIT_SEEDS); do \
+	  $(call unit_run,$$work,$$seed,seed$$seed); \
+	  if [ "$$(cat $$work/seed$$seed.status)" = 0 ] && grep -Eq '$(UNIT_PASS_$*)' $$work/seed$$seed.log; then \
+	    echo "unit-$*: seed $$seed passed, log $$work/seed$$seed.log"; \
+	  else \
+	    status=1; echo "unit-$*: seed $$seed FAILED, log $$work/seed$$seed.log"; head -5 $$work/seed$$seed.kinds; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "unit-$*: PASS"; else echo "unit-$*: FAIL"; fi; \
+	exit $$status
+
+# Planted faults, each a sed edit of one unit's copy
+
+UNIT_FAULTS_tone-side := peak-unknown peak-early moved-unset equalizer-rounding realign-unsigned
+UNIT_FAULT_FILE_peak-unknown := lane_regs.sv
+UNIT_FAULT_EDIT_peak-unknown := s/assign register_known = request_addr <= ADDR_PEAK;/assign register_known = request_addr <= ADDR_EPOCH;/
+UNIT_FAULT_FILE_peak-early := lane_regs.sv
+UNIT_FAULT_EDIT_peak-early := s/ADDR_PEAK: register_value = {14'd0, peak};/ADDR_PEAK: register_value = {14'd0, peak_load ? peak_value : peak};/
+UNIT_FAULT_FILE_moved-unset := lane_regs.sv
+UNIT_FAULT_EDIT_moved-unset := s/assign event_set = {epoch_step, weak_event/assign event_set = {1'b0, weak_event/
+UNIT_FAULT_FILE_equalizer-rounding := tone_equalizer.sv
+UNIT_FAULT_EDIT_equalizer-rounding := s/33'sd16384 : 33'sd131072;/33'sd16384 : 33'sd65536;/
+UNIT_FAULT_FILE_realign-unsigned := realign.sv
+UNIT_FAULT_EDIT_realign-unsigned := s/assign change_delta = {start_delta\[7\], start_delta};/assign change_delta = {1'b0, start_delta};/
+
+# As for the search, a fault counts as caught only by a kind of failure line
+# that the run on rtl/ with the same seed does not show.
+$(addsuffix -reference,$(addprefix unit-,$(UNIT_BENCHES))): unit-%-reference:
+	@work=$(UNIT_DIR)/$*_faults/reference; rm -rf $$work; mkdir -p $$work; \
+	echo "unit-$*-faults: reference run on $(UNIT_RTL_$*)"; \
+	$(call unit_build,$*,$$work,$(UNIT_RTL_$*)); \
+	$(call unit_run,$$work,1,run); \
+	if [ "$$(cat $$work/run.status)" != 0 ]; then echo "unit-$*-faults: note, the reference run fails:"; head -5 $$work/run.kinds; fi
+
+# Plant one fault of BENCH and run seed 1: $(call unit_fault,BENCH,FAULT)
+unit_fault = work=$(UNIT_DIR)/$(1)_faults/$(2); rm -rf $$work; mkdir -p $$work/rtl; \
+	cp $(UNIT_RTL_$(1)) $$work/rtl/; \
+	sed -i -e "$(UNIT_FAULT_EDIT_$(2))" $$work/rtl/$(UNIT_FAULT_FILE_$(2)); \
+	if cmp -s rtl/$(UNIT_FAULT_FILE_$(2)) $$work/rtl/$(UNIT_FAULT_FILE_$(2)); then \
+	  echo "unit-$(1)-faults: $(2): FAIL, the edit changed nothing in $(UNIT_FAULT_FILE_$(2))"; exit 1; \
+	fi; \
+	echo "unit-$(1)-faults: $(2): $(UNIT_FAULT_FILE_$(2)) edited with $(UNIT_FAULT_EDIT_$(2))"; \
+	$(call unit_build,$(1),$$work,$(addprefix $$work/rtl/,$(notdir $(UNIT_RTL_$(1))))); \
+	$(call unit_run,$$work,1,run); \
+	added=$$(comm -13 $(UNIT_DIR)/$(1)_faults/reference/run.kinds $$work/run.kinds); \
+	if [ "$$(cat $$work/run.status)" = 0 ] || [ -z "$$added" ]; then \
+	  tail -3 $$work/run.log; echo "unit-$(1)-faults: $(2): FAIL, the bench did not fail on the fault"; exit 1; \
+	fi; \
+	echo "$$added" | head -3; \
+	echo "unit-$(1)-faults: $(2): PASS, the bench failed on it"
+
+unit-tone-side-faults: $(addprefix unit-tone-side-fault-,$(UNIT_FAULTS_tone-side))
+$(addprefix unit-tone-side-fault-,$(UNIT_FAULTS_tone-side)): unit-tone-side-fault-%: unit-tone-side-reference
+	@$(call unit_fault,tone-side,$*)

@@ -5,7 +5,7 @@
 module tone_side_tb;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   always #5 clk = ~clk;
 
@@ -43,6 +43,8 @@ module tone_side_tb;
   logic        start_change = 1'b0;
   logic [7:0]  start_delta = '0;
   logic        window_sent = 1'b0;
+  logic        peak_load = 1'b0;
+  logic [17:0] peak_value = '0;
 
   logic        ctrl_run;
   logic        run_start;
@@ -109,6 +111,8 @@ module tone_side_tb;
     .loss_event       (loss_event),
     .overrun_event    (overrun_event),
     .weak_event       (weak_event),
+    .peak_load        (peak_load),
+    .peak_value       (peak_value),
     .rotate_running   (rotate_running),
     .status_hold      (status_hold),
     .epoch_step       (epoch_step),
@@ -302,7 +306,7 @@ module tone_side_tb;
     if (cfg_req) begin
       requests <= requests + 1;
     end
-    if (cfg_ack) begin
+    if (rst_n && cfg_ack) begin
       acks <= acks + 1;
     end
   end
@@ -395,6 +399,37 @@ module tone_side_tb;
     start_change = 1'b0;
   endtask
 
+  // load PEAK as the framer does
+  task automatic pulse_peak(input logic [17:0] value);
+    @(negedge clk);
+    peak_load = 1'b1;
+    peak_value = value;
+    @(negedge clk);
+    peak_load = 1'b0;
+    peak_value = 18'h3ffff;
+  endtask
+
+  // Read PEAK with its cfg_req placed lead cycles after the load cycle. A
+  // request before the load cycle must return the previous peak.
+  task automatic peak_race(input int lead, input logic [17:0] previous, input logic [17:0] next);
+    logic [7:0]  error;
+    logic [63:0] rdata;
+    logic [17:0] expected;
+    expected = (lead >= 0) ? next : previous;
+    fork
+      begin
+        repeat (4 + lead) @(negedge clk);
+        access(1'b0, 1'b0, 8'h08, 8'd0, 64'd0, error, rdata);
+      end
+      begin
+        repeat (4) @(negedge clk);
+        pulse_peak(next);
+      end
+    join
+    check(error == 8'h00 && rdata == {46'd0, expected},
+          $sformatf("PEAK read %0d cycles after the load cycle: 0x%05h, expected 0x%05h", lead, rdata[17:0], expected));
+  endtask
+
   // equalizer scoreboard
   typedef struct {
     int          sent_cycle;
@@ -415,7 +450,7 @@ module tone_side_tb;
   event        tone_taken;
 
   always @(posedge clk) begin
-    if (tone_valid && tone_ready) begin
+    if (rst_n && tone_valid && tone_ready) begin
       expected_t item;
       logic [31:0] prior;
       logic [26:0] result;
@@ -436,7 +471,7 @@ module tone_side_tb;
         taken_while_rotating++;
       end
     end
-    if (eq_valid && eq_ready) begin
+    if (rst_n && eq_valid && eq_ready) begin
       expected_t item;
       int latency;
       if (expected.size() == 0) begin
@@ -632,7 +667,9 @@ module tone_side_tb;
     read_register(8'h05, 32'h0000_0000, 8'h00);
     read_register(8'h06, 32'h0000_0000, 8'h00);
     read_register(8'h07, 32'h0000_0000, 8'h00);
-    read_register(8'h08, 32'h0, 8'h01);
+    read_register(8'h08, 32'h0000_0000, 8'h00);
+    read_register(8'h09, 32'h0, 8'h01);
+    read_register(8'hff, 32'h0, 8'h01);
     write_register(8'h01, 32'hffff_5a5a, 8'h00);
     read_register(8'h01, 32'h0000_5a5a, 8'h00);
     check(seed == 15'h5a5a, "seed reaches the correlator");
@@ -648,6 +685,8 @@ module tone_side_tb;
     check(sync_period == 8'h08, "sync period reaches the framer");
     write_register(8'h05, 32'h1, 8'h01);
     write_register(8'h07, 32'h1, 8'h01);
+    write_register(8'h08, 32'h1, 8'h01);
+    read_register(8'h08, 32'h0000_0000, 8'h00);
     write_register(8'h40, 32'h1, 8'h01);
 
     $display("tone_side_tb: run bit and events");
@@ -676,6 +715,29 @@ module tone_side_tb;
     write_register(8'h06, 32'h1, 8'h00);
     read_register(8'h06, 32'h4, 8'h00);
     write_register(8'h06, 32'h7, 8'h00);
+    read_register(8'h06, 32'h0, 8'h00);
+
+    $display("tone_side_tb: PEAK");
+    pulse_peak(18'h2_5a5a);
+    read_register(8'h08, 32'h0002_5a5a, 8'h00);
+    for (int lead = -3; lead <= 3; lead++) begin
+      peak_race(lead, 18'h2_5a5a + 18'(lead + 3), 18'h2_5a5a + 18'(lead + 4));
+    end
+    read_register(8'h08, 32'h0002_5a61, 8'h00);
+    write_register(8'h08, 32'h0, 8'h01);
+    read_register(8'h08, 32'h0002_5a61, 8'h00);
+
+    // PEAK keeps its value over a loss of timing and a new run
+    write_register(8'h00, 32'h1, 8'h00);
+    @(negedge clk);
+    loss_event = 1'b1;
+    @(negedge clk);
+    loss_event = 1'b0;
+    read_register(8'h08, 32'h0002_5a61, 8'h00);
+    write_register(8'h00, 32'h1, 8'h00);
+    read_register(8'h08, 32'h0002_5a61, 8'h00);
+    write_register(8'h00, 32'h0, 8'h00);
+    write_register(8'h06, 32'hf, 8'h00);
     read_register(8'h06, 32'h0, 8'h00);
 
     $display("tone_side_tb: status word");
@@ -759,6 +821,11 @@ module tone_side_tb;
     check(rotation_reads - reads_before == 256 && rotation_writes - writes_before == 256, "rotation reads and writes every word once");
     check(rotation_lost == 0, "every rotation access granted");
     read_register(8'h07, 32'd1, 8'h00);
+    read_register(8'h06, 32'h8, 8'h00);
+    write_register(8'h06, 32'h7, 8'h00);
+    read_register(8'h06, 32'h8, 8'h00);
+    write_register(8'h06, 32'h8, 8'h00);
+    read_register(8'h06, 32'h0, 8'h00);
     repeat (2) @(negedge clk);
     check(cfg_status == 32'h0198_1b04, $sformatf("status after the rotation 0x%08h", cfg_status));
     check(status_events > events_before, "cfg_event after the rotation");
@@ -838,6 +905,8 @@ module tone_side_tb;
     check(accepted_old > 0 && rejected_busy > 0 && rejected_stale > 0, "writes saw every outcome");
     compare_taps("after the rotation by -19");
     read_register(8'h07, 32'd2, 8'h00);
+    read_register(8'h06, 32'h8, 8'h00);
+    write_register(8'h06, 32'h8, 8'h00);
 
     $display("tone_side_tb: equalizer after the second rotation");
     make_symbol(25000);
@@ -891,12 +960,34 @@ module tone_side_tb;
     $display("tone_side_tb: one access, one answer");
     repeat (4) @(negedge clk);
     check(requests == acks, $sformatf("%0d requests, %0d acks", requests, acks));
+    read_register(8'h07, 32'd15, 8'h00);
+    read_register(8'h06, 32'h8, 8'h00);
+
+    $display("tone_side_tb: reset clears PEAK, EVENTS and EPOCH");
+    pulse_peak(18'h1_2345);
+    read_register(8'h08, 32'h0001_2345, 8'h00);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    read_register(8'h08, 32'h0, 8'h00);
+    read_register(8'h06, 32'h0, 8'h00);
+    read_register(8'h07, 32'h0, 8'h00);
+    check(cfg_status[31:24] == 8'd0, $sformatf("status word epoch %0d after the reset", cfg_status[31:24]));
 
     $display("tone_side_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "tone_side_tb: %0d checks failed", failed);
     end
     $finish;
+  end
+
+  // Assert the resets by an edge after time 0, so that every asynchronous
+  // reset acts before the first clock edge whatever the start state.
+  initial begin
+    #1;
+    rst_n = 1'b0;
   end
 
   // bound the run
