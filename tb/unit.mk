@@ -90,6 +90,13 @@ UNIT_KIT := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 UNIT_SEEDS ?= 1 2 3
 UNIT_LIMIT_S ?= 60
 
+UNIT_TOP_timing := timing_units_tb
+UNIT_TB_timing := tb/unit/timing_units_tb.sv
+UNIT_MODELS_timing := $(UNIT_KIT)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(UNIT_KIT)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+UNIT_RTL_timing := rtl/sync_bits.sv rtl/reset_sync.sv rtl/sram_1p_256x48.sv rtl/afe_capture.sv rtl/cdc_fifo.sv \
+	rtl/lane_framer.sv rtl/delay_line.sv
+UNIT_PASS_timing := ^timing units: PASS$$
+
 UNIT_TOP_tone-side := tone_side_tb
 UNIT_TB_tone-side := tb/unit/tone_side_tb.sv
 UNIT_MODELS_tone-side := $(UNIT_KIT)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(UNIT_KIT)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -97,7 +104,7 @@ UNIT_RTL_tone-side := rtl/sram_1p_256x64.sv rtl/twiddle_rom.sv rtl/tap_store.sv 
 	rtl/tone_equalizer.sv
 UNIT_PASS_tone-side := ^tone_side_tb: [0-9]+ passed, 0 failed$$
 
-UNIT_BENCHES := tone-side
+UNIT_BENCHES := timing tone-side
 UNIT_FAIL_LINES := ERROR|FAIL|%Error|%Fatal|unexpected
 
 .PHONY: $(addprefix unit-,$(UNIT_BENCHES)) $(addsuffix -faults,$(addprefix unit-,$(UNIT_BENCHES))) \
@@ -131,6 +138,20 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	exit $$status
 
 # Planted faults, each a sed edit of one unit's copy
+
+UNIT_FAULTS_timing := capture-slot fifo-overflow-lost taken-any-done overrun-unflagged drop-during-clear
+UNIT_FAULT_FILE_capture-slot := afe_capture.sv
+UNIT_FAULT_EDIT_capture-slot := s/2'd1: word_data\[23:12\] <= port_data;/2'd1: word_data[35:24] <= port_data;/
+UNIT_FAULT_FILE_fifo-overflow-lost := cdc_fifo.sv
+UNIT_FAULT_EDIT_fifo-overflow-lost := s/rd_overflow <= (overflow_toggle_at_rd ^ overflow_toggle_seen) & wr_alive_at_rd;/rd_overflow <= 1'b0;/
+UNIT_FAULT_FILE_taken-any-done := lane_framer.sv
+UNIT_FAULT_EDIT_taken-any-done := s/assign search_taken = result_used;/assign search_taken = search_done;/
+UNIT_FAULT_FILE_overrun-unflagged := delay_line.sv
+UNIT_FAULT_EDIT_overrun-unflagged := s/assign win_overrun = output_overrun\[0\];/assign win_overrun = 1'b0;/
+
+# sign-off's mutant 94 of release 1.3, which survives the lane bench
+UNIT_FAULT_FILE_drop-during-clear := delay_line.sv
+UNIT_FAULT_EDIT_drop-during-clear := s/assign drop = word_valid & ~clear & buffer_at_limit;/assign drop = word_valid \& buffer_at_limit;/
 
 UNIT_FAULTS_tone-side := peak-unknown peak-early moved-unset equalizer-rounding realign-unsigned
 UNIT_FAULT_FILE_peak-unknown := lane_regs.sv
@@ -169,6 +190,10 @@ unit_fault = work=$(UNIT_DIR)/$(1)_faults/$(2); rm -rf $$work; mkdir -p $$work/r
 	fi; \
 	echo "$$added" | head -3; \
 	echo "unit-$(1)-faults: $(2): PASS, the bench failed on it"
+
+unit-timing-faults: $(addprefix unit-timing-fault-,$(UNIT_FAULTS_timing))
+$(addprefix unit-timing-fault-,$(UNIT_FAULTS_timing)): unit-timing-fault-%: unit-timing-reference
+	@$(call unit_fault,timing,$*)
 
 unit-tone-side-faults: $(addprefix unit-tone-side-fault-,$(UNIT_FAULTS_tone-side))
 $(addprefix unit-tone-side-fault-,$(UNIT_FAULTS_tone-side)): unit-tone-side-fault-%: unit-tone-side-reference

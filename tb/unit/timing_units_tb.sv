@@ -25,8 +25,8 @@ module timing_units_tb;
   endtask
 
   // resets as the lane makes them
-  logic rst_core_n = 1'b0;
-  logic rst_smp_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_smp_n = 1'b1;
   logic core_rst_n;
   logic smp_rst_n;
 
@@ -82,6 +82,7 @@ module timing_units_tb;
   logic [5:0]  search_s;
   logic [7:0]  search_w;
   logic [17:0] search_peak;
+  logic        search_taken;
 
   logic        dl_clear;
   logic        dl_word_valid;
@@ -176,6 +177,7 @@ module timing_units_tb;
     .loss_event        (loss_event),
     .overrun_event     (overrun_event),
     .weak_event        (weak_event),
+    .search_taken      (search_taken),
     .start_change      (start_change),
     .start_delta       (start_delta),
     .window_sent       (window_sent)
@@ -236,6 +238,7 @@ module timing_units_tb;
   int search_cycles = 250;
   int sample_number = 0;
   int corr_positions [$];
+  int search_done_id = -1;
 
   always @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -246,6 +249,15 @@ module timing_units_tb;
       search_s <= '0;
       search_w <= '0;
       search_peak <= '0;
+      corr_left[0] = 0;
+      corr_left[1] = 0;
+      search_queue.delete();
+      search_timer = 0;
+    end else if (run_start) begin
+      // a start of timing clears the search, so no earlier result comes
+      search_done <= 1'b0;
+      search_busy <= 1'b0;
+      corr_busy <= 1'b0;
       corr_left[0] = 0;
       corr_left[1] = 0;
       search_queue.delete();
@@ -286,6 +298,7 @@ module timing_units_tb;
           search_p <= 6'(result_p[search_queue[0] % 32]);
           search_s <= 6'(result_s[search_queue[0] % 32]);
           search_w <= 8'(result_w[search_queue[0] % 32]);
+          search_done_id = search_queue[0];
           void'(search_queue.pop_front());
         end
       end
@@ -364,6 +377,35 @@ module timing_units_tb;
       end
     end
   end
+
+  // Results that the framer takes, by correlation number within a run. Each
+  // is taken at most once and only with search_done.
+  bit result_taken [int];
+
+  always @(posedge clk_core) begin
+    if (run_start) begin
+      result_taken.delete();
+    end else if (search_taken) begin
+      if (!search_done) begin
+        fail("search_taken without search_done");
+      end else if (result_taken.exists(search_done_id)) begin
+        fail($sformatf("result %0d taken twice", search_done_id));
+      end
+      result_taken[search_done_id] = 1'b1;
+    end
+  end
+
+  task automatic check_taken(input string name, input int count, input int not_taken [$]);
+    for (int k = 0; k < count; k++) begin
+      bit expected;
+      expected = !(k inside {not_taken});
+      if (expected && !result_taken.exists(k)) begin
+        fail($sformatf("%s: result %0d not taken", name, k));
+      end else if (!expected && result_taken.exists(k)) begin
+        fail($sformatf("%s: result %0d taken", name, k));
+      end
+    end
+  endtask
 
   // window announcements
   int expected_windows [$];
@@ -507,7 +549,7 @@ module timing_units_tb;
   end
 
   // direct delay line
-  logic        direct_rst_n = 1'b0;
+  logic        direct_rst_n = 1'b1;
   logic        direct_clear = 1'b0;
   logic        direct_word_valid = 1'b0;
   logic [47:0] direct_word_data = '0;
@@ -549,7 +591,15 @@ module timing_units_tb;
     .window_sent   (direct_window_sent)
   );
 
+  // A word offered with clear belongs to the run that ends, so it is not
+  // counted as lost to a full write buffer.
+  logic direct_clear_q = 1'b0;
+
   always @(posedge clk_core) begin
+    direct_clear_q <= direct_clear;
+    if (direct_buffer_full & direct_clear_q) begin
+      fail("write buffer full reported for the word offered with clear");
+    end
     if (direct_buffer_full) begin
       direct_full_pulses++;
     end
@@ -695,6 +745,7 @@ module timing_units_tb;
     if (start_changes != 1) begin
       fail($sformatf("%s: %0d start changes", name, start_changes));
     end
+    check_taken(name, 5, '{4});
     repeat (3) @(negedge clk_core);
     if (timing_state != 2'd0) begin
       fail($sformatf("%s: run bit cleared but the lane did not stop", name));
@@ -716,6 +767,7 @@ module timing_units_tb;
   initial begin : main
     int symbol_start;
     int loss_before;
+    int full_before;
     int positions [9];
 
     $display("timing units: reset");
@@ -788,6 +840,10 @@ module timing_units_tb;
     if (enable_low_locked == 0) begin
       fail("correlator clock never stopped while locked");
     end
+
+    // The symbol after the lock symbol was already correlating at the lock,
+    // so its result is not taken. Weak sync symbols are taken.
+    check_taken("acquisition and tracking", 9, '{5});
 
     // clk_smp reset alone in the middle of a window transfer
     $display("timing units: clk_smp reset alone during a window transfer");
@@ -921,6 +977,18 @@ module timing_units_tb;
     if (direct_request) begin
       fail("request after the window taken");
     end
+    $display("timing units: delay line, clear with a word while the write buffer is full");
+    direct_clear = 1'b1;
+    @(negedge clk_core);
+    direct_clear = 1'b0;
+    direct_words = 0;
+    direct_push(130, 2);
+    direct_announce(4);
+    full_before = direct_full_pulses;
+    direct_take(4, 1'b0, 100, 110);
+    if (direct_full_pulses == full_before) begin
+      fail("write buffer never full during the window");
+    end
 
     if (errors == 0) begin
       $display("timing units: PASS");
@@ -929,6 +997,15 @@ module timing_units_tb;
       $fatal(1, "timing units testbench failed");
     end
     $finish;
+  end
+
+  // Assert the resets by an edge after time 0, so that every asynchronous
+  // reset acts before the first clock edge whatever the start state.
+  initial begin
+    #1;
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    direct_rst_n = 1'b0;
   end
 
   // time limit
