@@ -104,7 +104,16 @@ UNIT_RTL_tone-side := rtl/sram_1p_256x64.sv rtl/twiddle_rom.sv rtl/tap_store.sv 
 	rtl/tone_equalizer.sv
 UNIT_PASS_tone-side := ^tone_side_tb: [0-9]+ passed, 0 failed$$
 
-UNIT_BENCHES := timing tone-side
+# The clock gate cell is taken from the clock watch's functional model.
+UNIT_TOP_top := top_units_tb
+UNIT_TB_top := tb/unit/top_units_tb.sv
+UNIT_MODELS_top := $(UNIT_KIT)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(UNIT_KIT)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	tb/clock_watch/sg13g2_slgcp_1.sv
+UNIT_RTL_top := rtl/clock_gate.sv rtl/sram_2p_256x32.sv rtl/reset_sync.sv rtl/fft_arbiter.sv rtl/tone_reorder.sv \
+	rtl/tone_merge.sv rtl/pkt_decoder.sv
+UNIT_PASS_top := ^top_units_tb: PASS$$
+
+UNIT_BENCHES := timing tone-side top
 UNIT_FAIL_LINES := ERROR|FAIL|%Error|%Fatal|unexpected
 
 .PHONY: $(addprefix unit-,$(UNIT_BENCHES)) $(addsuffix -faults,$(addprefix unit-,$(UNIT_BENCHES))) \
@@ -165,6 +174,16 @@ UNIT_FAULT_EDIT_equalizer-rounding := s/33'sd16384 : 33'sd131072;/33'sd16384 : 3
 UNIT_FAULT_FILE_realign-unsigned := realign.sv
 UNIT_FAULT_EDIT_realign-unsigned := s/assign change_delta = {start_delta\[7\], start_delta};/assign change_delta = {1'b0, start_delta};/
 
+UNIT_FAULTS_top := id-revision tie-reversed half-free-filling merge-first-flag
+UNIT_FAULT_FILE_id-revision := pkt_decoder.sv
+UNIT_FAULT_EDIT_id-revision := s/32'h5354_0102/32'h5354_0101/
+UNIT_FAULT_FILE_tie-reversed := fft_arbiter.sv
+UNIT_FAULT_EDIT_tie-reversed := s/older\[i\]\[j\] <= (i < j);/older[i][j] <= (i > j);/
+UNIT_FAULT_FILE_half-free-filling := tone_reorder.sv
+UNIT_FAULT_EDIT_half-free-filling := s/assign half_free = filling ? ~full\[~write_half\] : ~full\[write_half\];/assign half_free = ~full[write_half];/
+UNIT_FAULT_FILE_merge-first-flag := tone_merge.sv
+UNIT_FAULT_EDIT_merge-first-flag := s/pair_beat\[lane\]\[54\] <= port_index\[lane\]\[7:1\] == 7'd0;/pair_beat[lane][54] <= port_index[lane][7:1] == 7'd1;/
+
 # As for the search, a fault counts as caught only by a kind of failure line
 # that the run on rtl/ with the same seed does not show.
 $(addsuffix -reference,$(addprefix unit-,$(UNIT_BENCHES))): unit-%-reference:
@@ -198,3 +217,7 @@ $(addprefix unit-timing-fault-,$(UNIT_FAULTS_timing)): unit-timing-fault-%: unit
 unit-tone-side-faults: $(addprefix unit-tone-side-fault-,$(UNIT_FAULTS_tone-side))
 $(addprefix unit-tone-side-fault-,$(UNIT_FAULTS_tone-side)): unit-tone-side-fault-%: unit-tone-side-reference
 	@$(call unit_fault,tone-side,$*)
+
+unit-top-faults: $(addprefix unit-top-fault-,$(UNIT_FAULTS_top))
+$(addprefix unit-top-fault-,$(UNIT_FAULTS_top)): unit-top-fault-%: unit-top-reference
+	@$(call unit_fault,top,$*)

@@ -197,7 +197,7 @@ module lane_standin #(
   end
 
   // registers and taps
-  logic [31:0] registers [8];
+  logic [31:0] registers [9];
   logic [63:0] taps [256];
   int          answer_wait = 0;
 
@@ -216,7 +216,7 @@ module lane_standin #(
     cfg_error = '0;
     cfg_rdata = '0;
     win_valid = 1'b0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 9; i++) begin
       registers[i] = 32'h100 + i;
     end
   end
@@ -224,7 +224,8 @@ module lane_standin #(
   always @(posedge clk) begin
     cfg_ack <= 1'b0;
     if (cfg_req) begin
-      if (!cfg_alive) begin
+      // skip the first edge, as at the block's ports
+      if (!cfg_alive && cycle > 0) begin
         $error("lane %0d: access while in reset", INDEX);
         failed++;
       end
@@ -240,12 +241,12 @@ module lane_standin #(
         taps[cfg_addr] <= cfg_wdata;
       end else if (cfg_tap) begin
         cfg_rdata <= taps[cfg_addr];
-      end else if (cfg_addr > 8'd7 || (cfg_write && (cfg_addr == 8'd5 || cfg_addr == 8'd7))) begin
+      end else if (cfg_addr > 8'd8 || (cfg_write && (cfg_addr == 8'd5 || cfg_addr == 8'd7 || cfg_addr == 8'd8))) begin
         cfg_error <= 8'h01;
       end else if (cfg_write) begin
-        registers[cfg_addr[2:0]] <= cfg_wdata[31:0];
+        registers[cfg_addr[3:0]] <= cfg_wdata[31:0];
       end else begin
-        cfg_rdata <= {32'd0, registers[cfg_addr[2:0]]};
+        cfg_rdata <= {32'd0, registers[cfg_addr[3:0]]};
       end
     end
     if (answer_wait > 0) begin
@@ -261,7 +262,7 @@ module top_units_tb;
   localparam int FFT_LATENCY = 150;
 
   logic clk = 1'b0;
-  logic rst_core_n = 1'b0;
+  logic rst_core_n = 1'b1;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic core_rst_n;
@@ -461,6 +462,13 @@ module top_units_tb;
     .cfg_status    (cfg_status)
   );
 
+  // Assert the resets by an edge after time 0, so that every asynchronous
+  // reset acts before the first clock edge whatever the start state.
+  initial begin
+    #1;
+    rst_core_n = 1'b0;
+  end
+
   function automatic logic [7:0] bitrev(logic [7:0] m);
     logic [7:0] r;
     for (int i = 0; i < 8; i++) begin
@@ -474,13 +482,15 @@ module top_units_tb;
     return {4'hA, 2'(id % 4), 10'(id), 8'(k), 8'(k) ^ 8'(id)};
   endfunction
 
-  // check that ports refuse transfers in reset
+  // Check that ports refuse transfers in reset. The first edge is skipped,
+  // because a reset synchronizer that starts low gives the units behind it no
+  // reset edge, so their flops take the reset only at that clock edge.
   int since_reset = 0;
 
   always @(posedge clk) begin
     since_reset <= rst_core_n ? since_reset + 1 : 0;
-    if (since_reset < 2 && (pkt_in_ready || fft_tone_ready || fft_smp_valid || dmp_valid || pkt_out_valid)) begin
-      $error("a port is open %0d cycles after reset", since_reset);
+    if (cycle > 0 && since_reset < 2 && (pkt_in_ready || fft_tone_ready || fft_smp_valid || dmp_valid || pkt_out_valid)) begin
+      $error("a port is open %0d cycles after reset: pkt_in_ready %b fft_tone_ready %b fft_smp_valid %b dmp_valid %b pkt_out_valid %b", since_reset, pkt_in_ready, fft_tone_ready, fft_smp_valid, dmp_valid, pkt_out_valid);
       failed++;
     end
   end
@@ -495,6 +505,7 @@ module top_units_tb;
   int   tone_beat_out = 0;
   int   tone_window = -1;
   bit   corrupt_tone = 0;
+  bit   hold_last_beat = 0;
 
   always @(posedge clk) begin
     fft_smp_ready <= fft_drops ? ($urandom_range(4) != 0) : 1'b1;
@@ -545,7 +556,8 @@ module top_units_tb;
       if (corrupt_tone && tone_window == 5 && tone_beat_out == 3) begin
         pair[5] = ~pair[5];
       end
-      fft_tone_valid <= ($urandom_range(5) != 0);
+      fft_tone_valid <= ($urandom_range(5) != 0)
+                        && !(hold_last_beat && tone_beat_out == 127 && !(fft_pending.size() > 0 && fft_ready_at[0] <= cycle));
       fft_tone_data <= pair;
     end
   end
@@ -749,6 +761,7 @@ module top_units_tb;
     endcase
   endtask
   logic [31:0] header;
+  int          third_window;
   logic [31:0] word0;
   logic [31:0] word1;
 
@@ -765,7 +778,7 @@ module top_units_tb;
 
     // top registers and closed lanes
     $display("[%0d] packets: top registers and closed lanes", cycle);
-    request("read ID", 4'h2, 0, 1, 0, 0, 0, 0, 4'h9, 0, 32'h5354_0100, 0);
+    request("read ID", 4'h2, 0, 1, 0, 0, 0, 0, 4'h9, 0, 32'h5354_0102, 0);
     request("read LANE_EN", 4'h2, 3, 1, 1, 0, 0, 0, 4'h9, 0, 32'h0, 0);
     request("write ID", 4'h1, 0, 1, 0, 0, 32'h1, 0, 4'hA, 8'h01, 0, 0);
     request("read top 0x09", 4'h2, 0, 1, 9, 0, 0, 0, 4'hA, 8'h01, 0, 0);
@@ -783,6 +796,8 @@ module top_units_tb;
     request("write lane 1 SEED", 4'h1, 1, 0, 1, 0, 32'h1234, 0, 4'h8, 0, 0, 0);
     request("read lane 1 SEED", 4'h2, 1, 0, 1, 0, 0, 0, 4'h9, 0, 32'h1234, 0);
     request("write lane 3 STATUS", 4'h1, 3, 0, 5, 0, 32'h1, 0, 4'hA, 8'h01, 0, 0);
+    request("read lane 2 PEAK", 4'h2, 2, 0, 8, 0, 0, 0, 4'h9, 0, 32'h108, 0);
+    request("read lane 2 0x09", 4'h2, 2, 0, 9, 0, 0, 0, 4'hA, 8'h01, 0, 0);
     request("tap write lane 0", 4'h3, 0, 0, 10, 0, 32'hAAAA_5555, 32'h1234_8765, 4'h8, 0, 0, 0);
     request("tap read lane 0", 4'h4, 0, 0, 10, 0, 0, 0, 4'h9, 0, 32'hAAAA_5555, 32'h1234_8765);
     request("stale tap write lane 0", 4'h3, 0, 0, 11, 5, 32'h1, 32'h2, 4'hA, 8'h02, 0, 0);
@@ -817,16 +832,27 @@ module top_units_tb;
 
     // both halves of lane 2 full: its third window waits at the FFT
     $display("[%0d] reorder full: lane 2 stops reading", cycle);
+    // The FFT holds each last beat until the next window's tones are ready, so
+    // that the next window follows the last beat at once.
     g_lane[2].u_lane.hold_tones = 1;
+    hold_last_beat = 1;
     repeat (3) begin
       make_window(2, 0);
     end
     repeat (1500) @(posedge clk);
-    if (reorder_free[2] || fft_tone_ready || tone_window != g_lane[2].u_lane.window_sequence * 4 - 2 || tone_beat_out != 0) begin
+
+    // The block decides ready a beat ahead, so the FFT stops at the third
+    // window's first beat, or at the second window's last beat when the third
+    // is already queued by then.
+    third_window = g_lane[2].u_lane.window_sequence * 4 - 2;
+    $display("[%0d] reorder full: FFT stopped at window %0d beat %0d", cycle, tone_window, tone_beat_out);
+    if (reorder_free[2] || fft_tone_ready
+        || !((tone_window == third_window && tone_beat_out == 0) || (tone_window == third_window - 4 && tone_beat_out == 127))) begin
       $error("reorder full: free %b, ready %b, FFT at window %0d beat %0d", reorder_free[2], fft_tone_ready, tone_window, tone_beat_out);
       failed++;
     end
     g_lane[2].u_lane.hold_tones = 0;
+    hold_last_beat = 0;
     wait_quiet(5000);
     collect();
     check_windows("reorder full");
@@ -845,7 +871,7 @@ module top_units_tb;
     g_lane[2].u_lane.raise_event(32'h0505_0002);
     repeat (3) @(posedge clk);
     host_hold = 0;
-    request("read ID after status", 4'h2, 0, 1, 0, 0, 0, 0, 4'h9, 0, 32'h5354_0100, 0);
+    request("read ID after status", 4'h2, 0, 1, 0, 0, 0, 0, 4'h9, 0, 32'h5354_0102, 0);
     repeat (40) @(posedge clk);
     while (out_words.size() > 0) begin
       next_word(header);
