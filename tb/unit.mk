@@ -221,3 +221,18 @@ $(addprefix unit-tone-side-fault-,$(UNIT_FAULTS_tone-side)): unit-tone-side-faul
 unit-top-faults: $(addprefix unit-top-fault-,$(UNIT_FAULTS_top))
 $(addprefix unit-top-fault-,$(UNIT_FAULTS_top)): unit-top-fault-%: unit-top-reference
 	@$(call unit_fault,top,$*)
+
+# Every unit bench and every planted fault, each step timed. A failing step
+# does not stop the others, and the target fails if any step failed.
+UNIT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(THREADS)
+
+.PHONY: unit unit-faults
+unit unit-faults:
+	@failed=""; \
+	for step in $(if $(filter unit,$@),unit-search $(addprefix unit-,$(UNIT_BENCHES)),unit-search-faults $(addsuffix -faults,$(addprefix unit-,$(UNIT_BENCHES)))); do \
+	  start=$$(date +%s%N); \
+	  $(UNIT_MAKE) $$step || failed="$$failed $$step"; \
+	  echo "$@: $$step took $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed"; exit 1; fi; \
+	echo "$@: PASS"
