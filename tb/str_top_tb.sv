@@ -2217,6 +2217,235 @@ module str_top_tb;
     end
   endtask
 
+  // Searches whose P, s and w turn on one step of energy. The chosen prefix's two best windows are
+  // equal, where the lowest start must win, or differ by exactly 1 with the larger one first or last,
+  // and SEARCH.threshold puts the target as close above best(P - 1) as its steps allow. Each lane's
+  // symbol is a few small impulses, so that every c(l) is a small exact value at shift 0 and window
+  // sums differ by single units.
+  localparam int STEP_TIE = 0;
+  localparam int STEP_FIRST = 1;
+  localparam int STEP_LAST = 2;
+  localparam int STEP_TRIES = 20000;
+
+  // Sum of every window of one prefix, by start
+  function automatic void window_sums(str_search search, int prefix, output longint sums[$]);
+    sums.delete();
+    for (int s = 0; s <= lags - prefix; s++) begin
+      longint sum;
+      sum = 0;
+      for (int i = s; i < s + prefix; i++)
+        sum += search.energy[i];
+      sums.push_back(sum);
+    end
+  endfunction
+
+  // The best window of the prefix, and the start of a runner-up one step below it (-1 if none)
+  function automatic void best_two(str_search search, int prefix, output int winner, output int runner_up,
+                                   output int ties);
+    longint sums[$];
+    longint best;
+    window_sums(search, prefix, sums);
+    best = -1;
+    winner = 0;
+    foreach (sums[s])
+      if (sums[s] > best) begin
+        best = sums[s];
+        winner = s;
+      end
+    ties = 0;
+    runner_up = -1;
+    foreach (sums[s]) begin
+      if (sums[s] == best)
+        ties++;
+      if (s != winner && (sums[s] == best || (sums[s] == best - 1 && runner_up < 0)))
+        runner_up = s;
+    end
+  endfunction
+
+  function automatic bit step_fits(str_search search, int prefix, int kind);
+    int winner;
+    int runner_up;
+    int ties;
+    best_two(search, prefix, winner, runner_up, ties);
+    case (kind)
+      STEP_TIE: return ties >= 2;
+      STEP_FIRST: return ties == 1 && runner_up > winner;
+      default: return ties == 1 && runner_up >= 0 && runner_up < winner;
+    endcase
+  endfunction
+
+  // The largest SEARCH.threshold with which the prefix is the smallest P whose best(P) reaches the
+  // target; -1 if none
+  function automatic int threshold_for(str_search search, int prefix);
+    int chosen;
+    chosen = -1;
+    for (int t = 0; t < 256; t++) begin
+      longint target;
+      target = (search.best[lags] * t) >>> 8;
+      if (target <= search.best[prefix] && (prefix == 8 || target > search.best[prefix - 1]))
+        chosen = t;
+    end
+    return chosen;
+  endfunction
+
+  // A burst of small impulses at the low edge, the high edge or inside the correlation span
+  function automatic void impulse_burst(str_random random, logic [CORE_SAMPLES-1:0] signs, str_search search,
+                                        ref int samples[SYMBOL_SAMPLES]);
+    int count;
+    for (int m = 0; m < SYMBOL_SAMPLES; m++)
+      samples[m] = 0;
+    count = random.range(3, 8);
+    repeat (count) begin
+      int region;
+      int position;
+      region = random.range(0, 2);
+      position = region == 0 ? random.range(0, lags - 1)
+               : region == 1 ? random.range(CORE_SAMPLES, CORE_SAMPLES + lags - 2)
+               : random.range(lags, CORE_SAMPLES - 1);
+      samples[position] += random.range(1, 3) * (random.range(0, 1) == 1 ? 1 : -1);
+    end
+    for (int l = 0; l < lags; l++) begin
+      int sum;
+      sum = 0;
+      for (int m = l; m < l + CORE_SAMPLES; m++)
+        if (samples[m] != 0)
+          sum += signs[m - l] ? -samples[m] : samples[m];
+      search.corr[l] = sum;
+    end
+  endfunction
+
+  task automatic search_steps();
+    int step_prefix[$];
+    int step_kind[$];
+    string kind_name[3];
+    str_random random;
+    kind_name = '{"two equal best windows", "the first larger by 1", "the last larger by 1"};
+    step_prefix = '{9, 9, 18, 18, 9, 18, 10, 19, 8, 12, 16, 17, 21, 23, 14, 11};
+    step_kind = '{STEP_TIE, STEP_FIRST, STEP_TIE, STEP_FIRST, STEP_LAST, STEP_LAST, STEP_FIRST, STEP_TIE,
+                  STEP_FIRST, STEP_TIE, STEP_FIRST, STEP_TIE, STEP_FIRST, STEP_TIE, STEP_LAST, STEP_FIRST};
+    random = new(seed * 7919 + 4242);
+    for (int round = 0; round < step_prefix.size() / LANES; round++) begin
+      str_stream burst[LANES];
+      str_search search[LANES];
+      int search_value[LANES];
+      logic [31:0] wanted[LANES];
+      logic [31:0] value;
+      host_request request;
+      bit running;
+
+      // find a symbol for each lane's case
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [CORE_SAMPLES-1:0] signs;
+        int samples[SYMBOL_SAMPLES];
+        int prefix;
+        int kind;
+        int threshold;
+        int tries;
+        int winner;
+        int runner_up;
+        int ties;
+        longint sums[$];
+        status_t status;
+        prefix = step_prefix[LANES * round + lane];
+        kind = step_kind[LANES * round + lane];
+        signs = training_signs(seed_of[lane]);
+        threshold = -1;
+        tries = 0;
+        while (threshold < 0 && tries < STEP_TRIES) begin
+          str_search trial;
+          tries++;
+          trial = new(lags, 0, 0);
+          impulse_burst(random, signs, trial, samples);
+          trial.select();
+          if (trial.peak == 0 || !step_fits(trial, prefix, kind))
+            continue;
+          threshold = threshold_for(trial, prefix);
+        end
+        if (threshold < 0) begin
+          fail($sformatf("bench: no symbol with P %0d and %s in %0d tries", prefix, kind_name[kind], tries));
+          threshold = 0;
+        end
+
+        // the model's own correlation and search of the burst give the expected result
+        burst[lane] = new();
+        for (int m = 0; m < SYMBOL_SAMPLES; m++)
+          burst[lane].push(samples[m]);
+        search[lane] = new(lags, 0, threshold);
+        search[lane].run(burst[lane], 0, signs);
+        search_value[lane] = threshold << 8;
+        if (search[lane].prefix != prefix || !step_fits(search[lane], prefix, kind))
+          fail($sformatf("bench: lane %0d symbol gives P %0d, not P %0d with %s", lane, search[lane].prefix,
+                         prefix, kind_name[kind]));
+        best_two(search[lane], prefix, winner, runner_up, ties);
+        window_sums(search[lane], prefix, sums);
+        note($sformatf("lane %0d: P %0d with %s: windows at s %0d and %0d sum to %0d and %0d, target %0d over best(%0d) %0d, threshold %0d, %0d tries",
+                       lane, prefix, kind_name[kind], winner, runner_up, sums[winner],
+                       sums[runner_up < 0 ? winner : runner_up], search[lane].target, prefix - 1,
+                       prefix > 8 ? search[lane].best[prefix - 1] : -1, threshold, tries));
+        status = '{default: 0};
+        status.state = STATE_LOCKED;
+        status.prefix = search[lane].prefix;
+        status.window = search[lane].window;
+        status.start = search[lane].start;
+        wanted[lane] = pack_status(status);
+      end
+
+      // start every lane from reset with its AFE quiet, locking on the peak of its symbol
+      for (int lane = 0; lane < LANES; lane++) begin
+        afe_on[lane] = 0;
+        signal[lane] = null;
+      end
+      pulse_reset(1, 1);
+      wait_cycles(4);
+      enable_lanes(4'hf);
+      for (int lane = 0; lane < LANES; lane++) begin
+        status_t acquiring;
+        write_reg(lane, 0, REG_SEED, seed_of[lane]);
+        write_reg(lane, 0, REG_SEARCH, search_value[lane]);
+        write_reg(lane, 0, REG_LOCK, search[lane].peak);
+        write_reg(lane, 0, REG_SYNC, period);
+        acquiring = '{default: 0};
+        acquiring.state = STATE_ACQUIRING;
+        expect_status(lane, pack_status(acquiring), 32'h00C0_0000, -1);
+        access(OP_WRITE_REG, lane, 0, REG_CTRL, 0, 1, 0, request);
+        expect_code(request, RSP_WRITE_ACK, 0, $sformatf("run lane %0d", lane));
+      end
+
+      // send the symbols, then let the AFEs fall quiet
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_status(lane, wanted[lane], '1, emitted[lane] + CORE_SAMPLES + lags);
+        ahead[lane] = burst[lane];
+        ahead_used[lane] = 0;
+        afe_on[lane] = 1;
+      end
+      do begin
+        @(negedge clk_core);
+        running = 0;
+        for (int lane = 0; lane < LANES; lane++)
+          running |= afe_on[lane];
+      end while (running);
+      wait_symbols(1);
+
+      // check P, s and w in STATUS and in the status packets, and the peak
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_reg(lane, 0, REG_STATUS, value);
+        if (value !== wanted[lane]) begin
+          status_t seen;
+          seen = unpack_status(value);
+          fail($sformatf("lane %0d: STATUS %08h (state %0d P %0d s %0d w %0d) for P %0d with %s, expected P %0d s %0d w %0d",
+                         lane, value, seen.state, seen.prefix, seen.start, seen.window,
+                         step_prefix[LANES * round + lane], kind_name[step_kind[LANES * round + lane]],
+                         search[lane].prefix, search[lane].start, search[lane].window));
+        end else begin
+          note($sformatf("lane %0d: locked with P %0d s %0d w %0d as the model chose", lane, search[lane].prefix,
+                         search[lane].start, search[lane].window));
+        end
+        check_statuses_due(lane, emitted[lane]);
+        check_reg(lane, 0, REG_PEAK, search[lane].peak);
+      end
+    end
+  endtask
+
   // Searches on a weak channel at shift 1 and threshold 255, whose small lags decide P and s and whose
   // main lag moves to lag 0, a saturating shift, and a spread channel at a high threshold, then the
   // lock decisions at shift 0 after a core reset
@@ -2272,6 +2501,7 @@ module str_top_tb;
       fail($sformatf("sustained rate %0.2f MS/s is below 125", rate));
     moved_after_search();
     lock_at_peak();
+    search_steps();
   endtask
 
   // ID of release 1.4, and EVENTS.moved of each lane: set by its realignments since its reset, then
