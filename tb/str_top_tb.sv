@@ -648,18 +648,24 @@ module str_top_tb;
   bit tone_paused = 0;
   bit tone_presenting = 0;
 
-  // A beat as sent from the ring, where a long stall may have let the next turn overwrite samples
+  // Whether a sample of a window is that of a later turn of the ring, which a long stall let overwrite it
+  function automatic bit later_turn(int lane, longint index, logic [11:0] sample);
+    for (longint later = index + 1024; later < emitted[lane]; later += 1024)
+      if (sample == 12'(stream[lane].at(later)))
+        return 1;
+    return 0;
+  endfunction
+
+  // A beat as sent from the ring, where a long stall may have let later turns overwrite samples
   function automatic bit beat_fits(int lane, longint first, logic [47:0] beat);
     logic [47:0] wanted;
-    logic [47:0] later;
     wanted = stream[lane].beat(first);
     if (beat == wanted)
       return 1;
     if (!overrun_allowed)
       return 0;
-    later = stream[lane].beat(first + 1024);
     for (int i = 0; i < 4; i++)
-      if (beat[12*i +: 12] != wanted[12*i +: 12] && beat[12*i +: 12] != later[12*i +: 12])
+      if (beat[12*i +: 12] != wanted[12*i +: 12] && !later_turn(lane, first + i, beat[12*i +: 12]))
         return 0;
     return 1;
   endfunction
@@ -897,14 +903,12 @@ module str_top_tb;
         end
         if (burst_lane >= 0) begin
           logic [47:0] wanted;
-          logic [47:0] later;
           last_activity[burst_lane] = cycle;
           wanted = stream[burst_lane].beat(burst_first + 4 * smp_beat);
-          later = stream[burst_lane].beat(burst_first + 4 * smp_beat + 1024);
           for (int i = 0; i < 4; i++)
             if (fft_smp_data[12*i +: 12] !== wanted[12*i +: 12]) begin
-              // a sample of the ring's next turn marks a window overrun by a long stall
-              if (overrun_allowed && fft_smp_data[12*i +: 12] === later[12*i +: 12])
+              // a sample of a later turn of the ring marks a window overrun by a long stall
+              if (overrun_allowed && later_turn(burst_lane, burst_first + 4 * smp_beat + i, fft_smp_data[12*i +: 12]))
                 burst_overwritten++;
               else begin
                 fail($sformatf("lane %0d: window at sample %0d beat %0d is %012h, expected %012h",
@@ -2589,6 +2593,164 @@ module str_top_tb;
       check_statuses_due(lane, cut[lane]);
     if (rate < 125.0)
       fail($sformatf("windows that did not overrun came out at %0.2f MS/s", rate));
+    stall_patterns(3);
+  endtask
+
+  // The win_ready stalls of the lane bench, made at the top on lane 3 alone after a core reset:
+  // fft_smp_ready is held low for 384 cycles at the first beat of a window, then for 3 to 2,000
+  // cycles at beat 0, 64 or 127 of it. The window and those queued behind it wait in the delay line
+  // up to and past their overwrite, and with no other lane waiting the lane's next window is
+  // granted as soon as the one before has ended.
+  localparam int STALL_LEAD = 384;
+
+  // Whether a window of the lane beyond the one on the bus is complete, so that the two go back to back
+  function automatic bit backlog_of(int lane);
+    return framer[lane] != null && framer[lane].windows.size() >= next_window[lane] + 2
+           && framer[lane].windows[next_window[lane] + 1].first + CORE_SAMPLES <= emitted[lane];
+  endfunction
+
+  // Loss of timing after a stall: run cleared, EVENTS.loss set, a status packet with state idle. Windows
+  // read back to back starve the write buffer, but a single window's reads never fill it, since every
+  // window of normal operation is read in one burst.
+  task automatic stall_loss(int lane, int logged, bit backlog, output bit lost);
+    logic [31:0] value;
+    status_t idle;
+    bit idle_seen;
+    read_reg(lane, 0, REG_EVENTS, value);
+    lost = value[EVENT_LOSS];
+    if (!lost)
+      return;
+    note($sformatf("lane %0d lost timing after the stall", lane));
+    if (!backlog)
+      fail($sformatf("lane %0d lost timing with no second window waiting behind the stalled one", lane));
+    model_frozen[lane] = 1;
+    lane_open[lane] = 0;
+    close_time[lane] = $realtime;
+    idle = status_now[lane];
+    idle.state = STATE_IDLE;
+    expect_status(lane, pack_status(idle), 32'h00C0_0000, -1);
+    check_reg(lane, 0, REG_CTRL, 0, 32'h1);
+    check_reg(lane, 0, REG_STATUS, 0, 32'h00C0_0000);
+    idle_seen = 0;
+    for (int i = logged; i < status_log[lane].size(); i++)
+      if (unpack_status(status_log[lane][i]).state == STATE_IDLE)
+        idle_seen = 1;
+    if (!idle_seen)
+      fail($sformatf("lane %0d: no status packet with state idle after its loss of timing", lane));
+    write_reg(lane, 0, REG_EVENTS, 32'h1 << EVENT_LOSS);
+  endtask
+
+  // CTRL.run set again just ahead of a sync symbol with the AFE running; the first window tells where
+  // the lane locked
+  task automatic restart_live(int lane);
+    host_request request;
+    status_t acquiring;
+    longint target;
+    longint low;
+    int q;
+    framer[lane] = null;
+    q = (int'((emitted[lane] - signal_start[lane]) / SYMBOL_SAMPLES) / period + 1) * period;
+    target = signal_start[lane] + signal[lane].core_start(q) + channel_delay[lane] - 36;
+    while (target < emitted[lane] + 100) begin
+      q += period;
+      target = signal_start[lane] + signal[lane].core_start(q) + channel_delay[lane] - 36;
+    end
+    while (emitted[lane] < target)
+      @(negedge clk_core);
+    begin_session(lane);
+    acquiring = status_now[lane];
+    acquiring.state = STATE_ACQUIRING;
+    expect_status(lane, pack_status(acquiring), 32'h00C0_0000, -1);
+    low = emitted[lane];
+    access(OP_WRITE_REG, lane, 0, REG_CTRL, 0, 1, 0, request);
+    expect_code(request, RSP_WRITE_ACK, 0, $sformatf("run lane %0d again", lane));
+    start_live(lane, low - 16, emitted[lane] + 16);
+  endtask
+
+  task automatic stall_patterns(int lane);
+    int lengths[$];
+    int beats[$];
+    int dropped_before;
+    int overruns_before;
+    int losses;
+    longint cut[LANES];
+    logic [31:0] value;
+    real rate;
+    note($sformatf("core reset, then lane %0d alone for the stall patterns of the lane bench", lane));
+    for (int other = 0; other < LANES; other++)
+      afe_on[other] = 0;
+    pulse_reset(1, 1);
+    wait_cycles(4);
+    windows_total = 0;
+    smp_beats_total = 0;
+    smp_beat = 0;
+    dropped_before = dropped_expected[lane];
+    overruns_before = overruns_seen[lane];
+    losses = 0;
+    bring_up(4'(1 << lane));
+    wait_locked(4'(1 << lane), 3 * period);
+    wait_delivered(lane, 2, 2 * period);
+    note($sformatf("lane %0d window start %0d", lane, status_now[lane].window));
+    if (status_now[lane].window % 4 == 0)
+      fail($sformatf("bench: lane %0d window start %0d is a multiple of 4", lane, status_now[lane].window));
+    lengths = '{3, 5, 50, 200, 2000};
+    beats = '{0, 64, 127};
+    foreach (lengths[i])
+      foreach (beats[j]) begin
+        int logged;
+        bit backlog;
+        bit lost;
+        logged = status_log[lane].size();
+        note($sformatf("fft_smp_ready low for %0d cycles at beat 0 and %0d more at beat %0d of lane %0d",
+                       STALL_LEAD, lengths[i], beats[j], lane));
+        if (beats[j] == 0) begin
+          stall_window(lane, 0, STALL_LEAD + lengths[i]);
+        end else begin
+          stall_window(lane, 0, STALL_LEAD);
+          stall_window(lane, beats[j], lengths[i]);
+        end
+        backlog = backlog_of(lane);
+        wait_symbols(lengths[i] >= 2000 ? 6 : 2);
+        stall_loss(lane, logged, backlog, lost);
+        if (lost) begin
+          losses++;
+          restart_live(lane);
+          wait_locked(4'(1 << lane), 3 * period);
+          wait_delivered(lane, 1, 2 * period);
+        end
+      end
+    wait_symbols(2 * period);
+    for (int other = 0; other < LANES; other++)
+      cut[other] = emitted[other];
+    wait_symbols(3);
+
+    // settle windows that may have gone either way, then count the dropped ones
+    while (dmp_expect[lane].size() > 0 && dmp_expect[lane][0].optional
+           && cycle - dmp_expect[lane][0].sent_cycle > 3000) begin
+      drop_optional(lane, dmp_expect[lane][0]);
+      void'(dmp_expect[lane].pop_front());
+    end
+    read_reg(0, 1, 8'h03, value);
+    note($sformatf("DROPPED reads %08h; lane %0d expects %0d, %0d of them with overwritten samples; %0d losses of timing",
+                   value, lane, dropped_expected[lane] - dropped_before, overruns_seen[lane] - overruns_before,
+                   losses));
+    for (int other = 0; other < LANES; other++)
+      if (value[8 * other +: 8] != (other == lane ? 8'(dropped_expected[lane] - dropped_before) : 8'd0))
+        fail($sformatf("DROPPED %08h, expected %0d windows of lane %0d and none of the others", value,
+                       dropped_expected[lane] - dropped_before, lane));
+    if (overruns_seen[lane] == overruns_before)
+      fail($sformatf("the stalls overran no window of lane %0d", lane));
+    read_reg(lane, 0, REG_EVENTS, value);
+    if (value[EVENT_OVERRUN] !== 1'b1 || value[EVENT_LOSS] !== 1'b0)
+      fail($sformatf("lane %0d: EVENTS %08h after %0d dropped windows and no loss of timing since the last", lane,
+                     value, dropped_expected[lane] - dropped_before));
+    note($sformatf("%0d windows of 128 beats, %0d beats in all", windows_total, smp_beats_total));
+    if (smp_beats_total - smp_beat != windows_total * WINDOW_BEATS)
+      fail("the FFT saw a partial window");
+    rate = sustained_rate(4'(1 << lane), cut);
+    check_statuses_due(lane, cut[lane]);
+    if (rate < 125.0)
+      fail($sformatf("lane %0d: windows that did not overrun came out at %0.2f MS/s", lane, rate));
   endtask
 
   // rst_core_n alone at its minimum length in a burst of lane 2
@@ -3019,8 +3181,10 @@ module str_top_tb;
     watchdog_cycles = 50000;
     if (test_name == "workload")
       watchdog_cycles = 60000;
-    if (test_name == "lane_disable" || test_name == "smp_reset" || test_name == "fft_stalls")
+    if (test_name == "lane_disable" || test_name == "smp_reset")
       watchdog_cycles = 90000;
+    if (test_name == "fft_stalls")
+      watchdog_cycles = 160000;
 
     // a random start state is left alone until the first reset pulse
     rst_core_n = test_name == "reset_random" ? 1'b1 : 1'b0;
