@@ -1,9 +1,11 @@
 // Top-level testbench
 
 // Rises of the reorder bank clocks, from the watches that
-// tb/clock_watch/str_top_watch.sv binds into the bank macros. The sign-off
-// bench keeps to the ports and is built without them; make clock-watch builds
-// it with them and runs it with +clock_watch, which then requires all eight.
+// tb/clock_watch/str_top_watch.sv binds into the bank macros, and LANE_STATE
+// as the packet decoder holds it. The sign-off bench keeps to the ports and is
+// built without them; make clock-watch builds it with them and runs it with
+// +clock_watch, which then requires all eight bank watches and the register
+// watch.
 
 package str_top_bank_watch;
   int watches = 0;
@@ -21,6 +23,22 @@ package str_top_bank_watch;
   function automatic void rise(int lane, realtime at);
     rise_lane.push_back(lane);
     rise_time.push_back(at);
+  endfunction
+
+  // LANE_STATE, kept only when it changes
+  int state_watches = 0;
+  logic [7:0] state_value[$];
+  bit state_reset[$];
+  realtime state_time[$];
+  logic [7:0] state_last = '0;
+
+  function automatic void lane_state(logic [7:0] value, bit in_reset, realtime at);
+    if (value == state_last)
+      return;
+    state_last = value;
+    state_value.push_back(value);
+    state_reset.push_back(in_reset);
+    state_time.push_back(at);
   endfunction
 endpackage
 
@@ -257,6 +275,10 @@ module str_top_tb;
   longint stop_from[LANES];
   bit stop_measured[LANES];
   int stop_delay_worst = -1;
+
+  // Edges of the lane's last beat taken at dmp_ and of its last tone beat taken at fft_tone_
+  longint last_dmp_edge[LANES];
+  longint last_tone_edge[LANES];
 
   function automatic void lane_clear(int lane);
     framer[lane] = null;
@@ -966,6 +988,7 @@ module str_top_tb;
         tone_window head;
         head = tone_queue[0];
         last_activity[head.lane] = cycle;
+        last_tone_edge[head.lane] = cycle + 1;
         head.started = 1;
         head.next_beat++;
         tone_presenting = 0;
@@ -1014,10 +1037,141 @@ module str_top_tb;
     end
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // LANE_STATE at the register, from the watch in the packet decoder
+
+  logic [7:0] lane_state_seen = '0;
+  longint state_fall_edge[LANES] = '{default: -1};
+  longint state_rise_edge[LANES] = '{default: -1};
+  bit stop_overdue[LANES];
+  int state_stops = 0;
+  int state_stop_worst = -1;
+  int reset_rises_checked = 0;
+  int held_rises_checked = 0;
+
+  // The lane's clock running in the cycle after the edge_number, as bit L of the register shows it
+  function automatic bit clock_bit_after(int lane, longint edge_number);
+    if (state_fall_edge[lane] < 0 || state_fall_edge[lane] > edge_number)
+      return state_rise_edge[lane] >= 0 && state_rise_edge[lane] <= edge_number;
+    return state_rise_edge[lane] > state_fall_edge[lane] && state_rise_edge[lane] <= edge_number;
+  endfunction
+
+  // Edge at which the last word of the response to the LANE_EN write that stops the lane left pkt_out,
+  // or -1 while that response is still on its way. A write that sets the bit again raises it before
+  // its own response ends, so an end before the latest rise belongs to an earlier stop.
+  function automatic longint stop_edge_of(int lane);
+    if (stop_from[lane] < 0 || stop_from[lane] + 1 <= state_rise_edge[lane])
+      return -1;
+    return stop_from[lane] + 1;
+  endfunction
+
+  // Bits L and 4+L fall together, at most STOP_BOUND cycles after the latest of the end of the
+  // LANE_EN write's response, the lane's last dmp_ beat and its last tone beat, and no beat of the
+  // lane comes after
+  function automatic void lane_stopped(int lane, longint edge_number);
+    longint latest;
+    latest = last_dmp_edge[lane] > last_tone_edge[lane] ? last_dmp_edge[lane] : last_tone_edge[lane];
+    if (latest > edge_number)
+      fail($sformatf("lane %0d: LANE_STATE fell at edge %0d, before the lane's beat at edge %0d", lane, edge_number, latest));
+    state_stops++;
+
+    // a response still on its way is the latest event, and the stop came before it
+    if (stop_edge_of(lane) < 0)
+      return;
+    if (stop_edge_of(lane) > latest)
+      latest = stop_edge_of(lane);
+    if (edge_number - latest > state_stop_worst)
+      state_stop_worst = int'(edge_number - latest);
+    if (edge_number - latest > STOP_BOUND)
+      fail($sformatf("lane %0d: LANE_STATE bits %0d and %0d fell %0d cycles after the latest of the LANE_EN response, the last dmp_ beat and the last tone beat, bound %0d",
+                     lane, lane, 4 + lane, edge_number - latest, STOP_BOUND));
+  endfunction
+
+  function automatic void take_lane_states();
+    while (str_top_bank_watch::state_time.size() > 0) begin
+      realtime at;
+      logic [7:0] value;
+      bit in_reset;
+      longint edge_number;
+      at = str_top_bank_watch::state_time.pop_front();
+      value = str_top_bank_watch::state_value.pop_front();
+      in_reset = str_top_bank_watch::state_reset.pop_front();
+      edge_number = longint'($floor(at / core_period_ns + 0.5));
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_state_seen[lane] && !value[lane])
+          state_fall_edge[lane] = edge_number;
+        if (!lane_state_seen[lane] && value[lane])
+          state_rise_edge[lane] = edge_number;
+        if (in_reset || !judging)
+          continue;
+        if (lane_state_seen[4 + lane] && !value[4 + lane] && value[lane])
+          fail($sformatf("lane %0d: LANE_STATE bit %0d fell at edge %0d with bit %0d still set", lane, 4 + lane,
+                         edge_number, lane));
+        if (lane_state_seen[lane] && !value[lane] && lane_state_seen[4 + lane] && value[4 + lane])
+          fail($sformatf("lane %0d: LANE_STATE bit %0d fell at edge %0d with bit %0d still set", lane, lane, edge_number,
+                         4 + lane));
+        if (lane_state_seen[lane] && !value[lane])
+          lane_stopped(lane, edge_number);
+        if (value[lane])
+          stop_overdue[lane] = 0;
+      end
+      lane_state_seen = value;
+    end
+  endfunction
+
+  // A stop that never shows: the lane is done and its write answered, yet bit L stays set
+  initial begin : lane_state_monitor
+    wait (clocks_on);
+    forever begin
+      @(negedge clk_core);
+      take_lane_states();
+      if (str_top_bank_watch::state_watches == 0 || !judging || !rst_core_n)
+        continue;
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint latest;
+        if (!lane_state_seen[lane] || stop_edge_of(lane) < 0 || stop_overdue[lane] || lane_in_flight(lane))
+          continue;
+        latest = last_dmp_edge[lane] > last_tone_edge[lane] ? last_dmp_edge[lane] : last_tone_edge[lane];
+        if (stop_edge_of(lane) > latest)
+          latest = stop_edge_of(lane);
+        if (cycle > latest + STOP_BOUND + BANK_LEAD) begin
+          stop_overdue[lane] = 1;
+          fail($sformatf("lane %0d: LANE_STATE bit %0d still set %0d cycles after the latest of the LANE_EN response, the last dmp_ beat and the last tone beat, bound %0d",
+                         lane, lane, cycle - latest, STOP_BOUND));
+        end
+      end
+    end
+  end
+
+  // Bank clocks in reset: the enable is a top register, held low while rst_core_n is asserted and
+  // for the synchronizer's two cycles after, so no rise comes at an edge_number that ends a cycle of reset.
+  // While LANE_EN holds a lane in reset it has no window in flight, and its bank clock rises only
+  // within BANK_TAIL cycles of its last beat.
+  function automatic void check_rise_in_reset(int lane, longint edge_number, realtime at);
+    bit in_reset;
+    longint latest;
+    in_reset = core_reset_fall < at && (core_reset_rise < core_reset_fall || core_reset_rise > at);
+    if (in_reset || (core_reset_rise >= 0 && at >= core_reset_rise && at - core_reset_rise < 2.0 * core_period_ns - 0.001)) begin
+      string when;
+      when = in_reset ? "with rst_core_n asserted" : "within two cycles of the release of rst_core_n";
+      fail($sformatf("lane %0d: reorder bank clock rose at %0.1f ns, %s", lane, at, when));
+      return;
+    end
+    reset_rises_checked++;
+    if (str_top_bank_watch::state_watches == 0 || clock_bit_after(lane, edge_number - 1))
+      return;
+    held_rises_checked++;
+    latest = last_dmp_edge[lane] > last_tone_edge[lane] ? last_dmp_edge[lane] : last_tone_edge[lane];
+    if (edge_number > latest + BANK_TAIL)
+      fail($sformatf("lane %0d: reorder bank clock rose at edge %0d while LANE_EN held the lane in reset, %0d cycles after its last beat",
+                     lane, edge_number, edge_number - latest));
+  endfunction
+
   initial begin : bank_clock_monitor
     wait (clocks_on);
     forever begin
       @(negedge clk_core);
+      take_lane_states();
       while (str_top_bank_watch::rise_time.size() > 0) begin
         realtime at;
         int lane;
@@ -1034,6 +1188,7 @@ module str_top_tb;
           fail($sformatf("lane %0d: reorder bank clock rose at %0.3f ns, not at a rising edge of clk_core", lane, at));
           continue;
         end
+        check_rise_in_reset(lane, rise_cycle, at);
         if (lane_in_flight(lane))
           continue;
         if (bank_suspects[lane].size() == 0 || bank_suspects[lane][$] != rise_cycle) begin
@@ -1102,6 +1257,7 @@ module str_top_tb;
     lane = beat.lane;
     beats_seen[lane]++;
     last_activity[lane] = cycle;
+    last_dmp_edge[lane] = cycle + 1;
     if (dmp_expect[lane].size() == 0) begin
       fail($sformatf("lane %0d: demapper beat %016h with no window expected", lane, word));
       return;
@@ -1595,8 +1751,15 @@ module str_top_tb;
     end
   end
 
+  realtime core_reset_fall = 0.0;
+  realtime core_reset_rise = -1.0;
+
+  always @(posedge rst_core_n)
+    core_reset_rise = $realtime;
+
   // Bench state follows the core reset at once, as the FFT beyond the block does
   always @(negedge rst_core_n) begin
+    core_reset_fall = $realtime;
     if (clocks_on) begin
       fft_reset();
       host_reset();
@@ -3166,6 +3329,8 @@ module str_top_tb;
       statuses_seen[lane] = 0;
       close_time[lane] = 0;
       last_activity[lane] = 0;
+      last_dmp_edge[lane] = 0;
+      last_tone_edge[lane] = 0;
       stop_from[lane] = 0;
       stop_measured[lane] = 1;
       lane_clear(lane);
@@ -3220,11 +3385,19 @@ module str_top_tb;
                    take_wait_worst, TAKE_BOUND, stop_delay_worst, STOP_BOUND));
     note($sformatf("bank clocks: %0d rises from %0d watches, latest %0d cycles after a lane's last beat (bound %0d), earliest %0d before a window (bound %0d)",
                    bank_rises, str_top_bank_watch::watches, bank_tail_worst, BANK_TAIL, bank_lead_worst, BANK_LEAD));
+    note($sformatf("bank clocks: %0d rises checked against the core reset, %0d of them with LANE_EN holding the lane in reset",
+                   reset_rises_checked, held_rises_checked));
+    note($sformatf("lane stops: %0d seen at LANE_STATE from %0d watches, latest %0d cycles after the last event (bound %0d)",
+                   state_stops, str_top_bank_watch::state_watches, state_stop_worst, STOP_BOUND));
     if (str_top_bank_watch::watches == 0 && !$test$plusargs("clock_watch"))
       note("no bank clock watch bound: the reorder bank clocks go unchecked in this build");
     else if (str_top_bank_watch::watches != BANK_WATCHES || str_top_bank_watch::unnamed != 0)
       fail($sformatf("bench: %0d reorder bank clock watches, %0d without a lane, expected %0d", str_top_bank_watch::watches,
                      str_top_bank_watch::unnamed, BANK_WATCHES));
+    if (str_top_bank_watch::state_watches == 0 && !$test$plusargs("clock_watch"))
+      note("no LANE_STATE watch bound: the stop bound is checked by reads alone in this build");
+    else if (str_top_bank_watch::state_watches != 1)
+      fail($sformatf("bench: %0d LANE_STATE watches, expected 1", str_top_bank_watch::state_watches));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -26,3 +26,19 @@ module str_top_bank_clock_watch (
 endmodule
 
 bind RM_IHPSG13_2P_256x32_c2_bm_bist str_top_bank_clock_watch u_bank_clock_watch (.A_CLK(A_CLK), .B_CLK(B_CLK));
+
+// LANE_STATE as the packet decoder holds it, sampled after each rising edge
+module str_top_lane_state_watch (
+  input wire clk,
+  input wire rst_n,
+  input wire [3:0] lane_clock_en,
+  input wire [3:0] lane_up
+);
+  initial
+    str_top_bank_watch::state_watches++;
+
+  always @(negedge clk)
+    str_top_bank_watch::lane_state({lane_up, lane_clock_en}, !rst_n, $realtime);
+endmodule
+
+bind pkt_decoder str_top_lane_state_watch u_lane_state_watch (.clk(clk), .rst_n(rst_n), .lane_clock_en(lane_clock_en), .lane_up(lane_up));
