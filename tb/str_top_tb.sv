@@ -2615,7 +2615,7 @@ module str_top_tb;
 
   // Searches on a weak channel at shift 1 and threshold 255, whose small lags decide P and s and whose
   // main lag moves to lag 0, a saturating shift, and a spread channel at a high threshold, then the
-  // lock decisions at shift 0 after a core reset
+  // lock decisions at shift 0 after a core reset and the searches that turn on one step of energy
   task automatic run_search();
     longint cut[LANES];
     real rate;
@@ -2695,7 +2695,8 @@ module str_top_tb;
   endtask
 
   // fft_smp_ready low for 3, 5, 50 and 200 cycles at beats 0, 64 and 127 of lane 3's windows,
-  // and for 6 cycles at each of the last eight beats of every lane's windows
+  // and for 6 cycles at each of the last eight beats of every lane's windows, then the stall
+  // patterns of the lane bench on lane 3 alone
   task automatic stall_window(int lane, int beat, int cycles);
     longint limit;
     hold_lane = lane;
