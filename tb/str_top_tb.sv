@@ -2385,10 +2385,11 @@ module str_top_tb;
   endtask
 
   // Searches whose P, s and w turn on one step of energy. The chosen prefix's two best windows are
-  // equal, where the lowest start must win, or differ by exactly 1 with the larger one first or last,
-  // and SEARCH.threshold puts the target as close above best(P - 1) as its steps allow. Each lane's
-  // symbol is a few small impulses, so that every c(l) is a small exact value at shift 0 and window
-  // sums differ by single units.
+  // equal, where the lowest start must win, or differ by exactly 1 with the larger one first or last.
+  // SEARCH.threshold puts the target either exactly on best(P) or one above best(P - 1), so that a
+  // unit more in best(P - 1) or a unit less in best(P) moves P. Each lane's symbol is a few small
+  // impulses, so that every c(l) is a small exact value at shift 0 and window sums differ by single
+  // units.
   localparam int STEP_TIE = 0;
   localparam int STEP_FIRST = 1;
   localparam int STEP_LAST = 2;
@@ -2441,18 +2442,18 @@ module str_top_tb;
     endcase
   endfunction
 
-  // The largest SEARCH.threshold with which the prefix is the smallest P whose best(P) reaches the
-  // target; -1 if none
-  function automatic int threshold_for(str_search search, int prefix);
-    int chosen;
-    chosen = -1;
+  // A SEARCH.threshold that makes the prefix the smallest P whose best(P) reaches the target, with the
+  // target one above best(P - 1) or equal to best(P); -1 if none
+  function automatic int threshold_for(str_search search, int prefix, bit above_shorter);
     for (int t = 0; t < 256; t++) begin
       longint target;
       target = (search.best[lags] * t) >>> 8;
-      if (target <= search.best[prefix] && (prefix == 8 || target > search.best[prefix - 1]))
-        chosen = t;
+      if (target > search.best[prefix] || (prefix > 8 && target <= search.best[prefix - 1]))
+        continue;
+      if (above_shorter ? target == search.best[prefix - 1] + 1 : target == search.best[prefix])
+        return t;
     end
-    return chosen;
+    return -1;
   endfunction
 
   // A burst of small impulses at the low edge, the high edge or inside the correlation span
@@ -2484,12 +2485,15 @@ module str_top_tb;
   task automatic search_steps();
     int step_prefix[$];
     int step_kind[$];
+    bit step_above[$];
     string kind_name[3];
     str_random random;
     kind_name = '{"two equal best windows", "the first larger by 1", "the last larger by 1"};
-    step_prefix = '{9, 9, 18, 18, 9, 18, 10, 19, 8, 12, 16, 17, 21, 23, 14, 11};
-    step_kind = '{STEP_TIE, STEP_FIRST, STEP_TIE, STEP_FIRST, STEP_LAST, STEP_LAST, STEP_FIRST, STEP_TIE,
-                  STEP_FIRST, STEP_TIE, STEP_FIRST, STEP_TIE, STEP_FIRST, STEP_TIE, STEP_LAST, STEP_FIRST};
+    step_prefix = '{9, 9, 10, 18, 18, 9, 19, 18, 10, 19, 8, 12, 16, 17, 21, 23, 14, 11, 13, 20};
+    step_kind = '{STEP_TIE, STEP_FIRST, STEP_FIRST, STEP_TIE, STEP_FIRST, STEP_LAST, STEP_TIE, STEP_LAST,
+                  STEP_TIE, STEP_FIRST, STEP_FIRST, STEP_TIE, STEP_FIRST, STEP_TIE, STEP_FIRST, STEP_TIE,
+                  STEP_LAST, STEP_FIRST, STEP_TIE, STEP_LAST};
+    step_above = '{0, 0, 1, 0, 0, 0, 1, 0, 1, 1, 0, 1, 1, 0, 1, 0, 1, 0, 0, 1};
     random = new(seed * 7919 + 4242);
     for (int round = 0; round < step_prefix.size() / LANES; round++) begin
       str_stream burst[LANES];
@@ -2506,6 +2510,7 @@ module str_top_tb;
         int samples[SYMBOL_SAMPLES];
         int prefix;
         int kind;
+        bit above;
         int threshold;
         int tries;
         int winner;
@@ -2515,6 +2520,7 @@ module str_top_tb;
         status_t status;
         prefix = step_prefix[LANES * round + lane];
         kind = step_kind[LANES * round + lane];
+        above = step_above[LANES * round + lane];
         signs = training_signs(seed_of[lane]);
         threshold = -1;
         tries = 0;
@@ -2526,7 +2532,7 @@ module str_top_tb;
           trial.select();
           if (trial.peak == 0 || !step_fits(trial, prefix, kind))
             continue;
-          threshold = threshold_for(trial, prefix);
+          threshold = threshold_for(trial, prefix, above);
         end
         if (threshold < 0) begin
           fail($sformatf("bench: no symbol with P %0d and %s in %0d tries", prefix, kind_name[kind], tries));
@@ -2540,7 +2546,8 @@ module str_top_tb;
         search[lane] = new(lags, 0, threshold);
         search[lane].run(burst[lane], 0, signs);
         search_value[lane] = threshold << 8;
-        if (search[lane].prefix != prefix || !step_fits(search[lane], prefix, kind))
+        if (search[lane].prefix != prefix || !step_fits(search[lane], prefix, kind)
+            || search[lane].target != (above ? search[lane].best[prefix - 1] + 1 : search[lane].best[prefix]))
           fail($sformatf("bench: lane %0d symbol gives P %0d, not P %0d with %s", lane, search[lane].prefix,
                          prefix, kind_name[kind]));
         best_two(search[lane], prefix, winner, runner_up, ties);

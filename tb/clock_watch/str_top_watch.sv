@@ -1,4 +1,4 @@
-// Reorder bank clock watches for make clock-watch
+// Top clock and LANE_STATE watches for make clock-watch
 
 // Bound into every bank macro, they report each rise of the macros' two clock
 // pins to the top bench's package str_top_bank_watch and drive nothing. The
@@ -27,7 +27,9 @@ endmodule
 
 bind RM_IHPSG13_2P_256x32_c2_bm_bist str_top_bank_clock_watch u_bank_clock_watch (.A_CLK(A_CLK), .B_CLK(B_CLK));
 
-// LANE_STATE as the packet decoder holds it, sampled after each rising edge
+// LANE_STATE as the packet decoder holds it, sampled after each rising edge.
+// It reaches into the design, which the sign-off bench may not, and finds the
+// decoder as a module only in the RTL, on which make clock-watch runs.
 module str_top_lane_state_watch (
   input wire clk,
   input wire rst_n,
