@@ -1134,6 +1134,7 @@ module str_top_tb;
         latest = last_dmp_edge[lane] > last_tone_edge[lane] ? last_dmp_edge[lane] : last_tone_edge[lane];
         if (stop_edge_of(lane) > latest)
           latest = stop_edge_of(lane);
+        // allow for a grant just ahead of the stop, whose first beat may take BANK_LEAD cycles to show
         if (cycle > latest + STOP_BOUND + BANK_LEAD) begin
           stop_overdue[lane] = 1;
           fail($sformatf("lane %0d: LANE_STATE bit %0d still set %0d cycles after the latest of the LANE_EN response, the last dmp_ beat and the last tone beat, bound %0d",
@@ -2463,14 +2464,17 @@ module str_top_tb;
     for (int m = 0; m < SYMBOL_SAMPLES; m++)
       samples[m] = 0;
     count = random.range(3, 8);
+    // draw one value a statement, because the order of two calls in one expression is the simulator's
     repeat (count) begin
       int region;
       int position;
+      int size;
       region = random.range(0, 2);
       position = region == 0 ? random.range(0, lags - 1)
                : region == 1 ? random.range(CORE_SAMPLES, CORE_SAMPLES + lags - 2)
                : random.range(lags, CORE_SAMPLES - 1);
-      samples[position] += random.range(1, 3) * (random.range(0, 1) == 1 ? 1 : -1);
+      size = random.range(1, 3);
+      samples[position] += random.range(0, 1) == 1 ? size : -size;
     end
     for (int l = 0; l < lags; l++) begin
       int sum;
