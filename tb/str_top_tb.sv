@@ -1,9 +1,11 @@
 // Top-level testbench
 
 // Rises of the reorder bank clocks, from the watches that
-// tb/clock_watch/str_top_watch.sv binds into the bank macros. The sign-off
-// bench keeps to the ports and is built without them; make clock-watch builds
-// it with them and runs it with +clock_watch, which then requires all eight.
+// tb/clock_watch/str_top_watch.sv binds into the bank macros, and LANE_STATE
+// as the packet decoder holds it. The sign-off bench keeps to the ports and is
+// built without them; make clock-watch builds it with them and runs it with
+// +clock_watch, which then requires all eight bank watches and the register
+// watch.
 
 package str_top_bank_watch;
   int watches = 0;
@@ -21,6 +23,22 @@ package str_top_bank_watch;
   function automatic void rise(int lane, realtime at);
     rise_lane.push_back(lane);
     rise_time.push_back(at);
+  endfunction
+
+  // LANE_STATE, kept only when it changes
+  int state_watches = 0;
+  logic [7:0] state_value[$];
+  bit state_reset[$];
+  realtime state_time[$];
+  logic [7:0] state_last = '0;
+
+  function automatic void lane_state(logic [7:0] value, bit in_reset, realtime at);
+    if (value == state_last)
+      return;
+    state_last = value;
+    state_value.push_back(value);
+    state_reset.push_back(in_reset);
+    state_time.push_back(at);
   endfunction
 endpackage
 
@@ -257,6 +275,10 @@ module str_top_tb;
   longint stop_from[LANES];
   bit stop_measured[LANES];
   int stop_delay_worst = -1;
+
+  // Edges of the lane's last beat taken at dmp_ and of its last tone beat taken at fft_tone_
+  longint last_dmp_edge[LANES];
+  longint last_tone_edge[LANES];
 
   function automatic void lane_clear(int lane);
     framer[lane] = null;
@@ -648,18 +670,24 @@ module str_top_tb;
   bit tone_paused = 0;
   bit tone_presenting = 0;
 
-  // A beat as sent from the ring, where a long stall may have let the next turn overwrite samples
+  // Whether a sample of a window is that of a later turn of the ring, which a long stall let overwrite it
+  function automatic bit later_turn(int lane, longint index, logic [11:0] sample);
+    for (longint later = index + 1024; later < emitted[lane]; later += 1024)
+      if (sample == 12'(stream[lane].at(later)))
+        return 1;
+    return 0;
+  endfunction
+
+  // A beat as sent from the ring, where a long stall may have let later turns overwrite samples
   function automatic bit beat_fits(int lane, longint first, logic [47:0] beat);
     logic [47:0] wanted;
-    logic [47:0] later;
     wanted = stream[lane].beat(first);
     if (beat == wanted)
       return 1;
     if (!overrun_allowed)
       return 0;
-    later = stream[lane].beat(first + 1024);
     for (int i = 0; i < 4; i++)
-      if (beat[12*i +: 12] != wanted[12*i +: 12] && beat[12*i +: 12] != later[12*i +: 12])
+      if (beat[12*i +: 12] != wanted[12*i +: 12] && !later_turn(lane, first + i, beat[12*i +: 12]))
         return 0;
     return 1;
   endfunction
@@ -897,14 +925,12 @@ module str_top_tb;
         end
         if (burst_lane >= 0) begin
           logic [47:0] wanted;
-          logic [47:0] later;
           last_activity[burst_lane] = cycle;
           wanted = stream[burst_lane].beat(burst_first + 4 * smp_beat);
-          later = stream[burst_lane].beat(burst_first + 4 * smp_beat + 1024);
           for (int i = 0; i < 4; i++)
             if (fft_smp_data[12*i +: 12] !== wanted[12*i +: 12]) begin
-              // a sample of the ring's next turn marks a window overrun by a long stall
-              if (overrun_allowed && fft_smp_data[12*i +: 12] === later[12*i +: 12])
+              // a sample of a later turn of the ring marks a window overrun by a long stall
+              if (overrun_allowed && later_turn(burst_lane, burst_first + 4 * smp_beat + i, fft_smp_data[12*i +: 12]))
                 burst_overwritten++;
               else begin
                 fail($sformatf("lane %0d: window at sample %0d beat %0d is %012h, expected %012h",
@@ -962,6 +988,7 @@ module str_top_tb;
         tone_window head;
         head = tone_queue[0];
         last_activity[head.lane] = cycle;
+        last_tone_edge[head.lane] = cycle + 1;
         head.started = 1;
         head.next_beat++;
         tone_presenting = 0;
@@ -1010,10 +1037,142 @@ module str_top_tb;
     end
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // LANE_STATE at the register, from the watch in the packet decoder
+
+  logic [7:0] lane_state_seen = '0;
+  longint state_fall_edge[LANES] = '{default: -1};
+  longint state_rise_edge[LANES] = '{default: -1};
+  bit stop_overdue[LANES];
+  int state_stops = 0;
+  int state_stop_worst = -1;
+  int reset_rises_checked = 0;
+  int held_rises_checked = 0;
+
+  // The lane's clock running in the cycle after the edge_number, as bit L of the register shows it
+  function automatic bit clock_bit_after(int lane, longint edge_number);
+    if (state_fall_edge[lane] < 0 || state_fall_edge[lane] > edge_number)
+      return state_rise_edge[lane] >= 0 && state_rise_edge[lane] <= edge_number;
+    return state_rise_edge[lane] > state_fall_edge[lane] && state_rise_edge[lane] <= edge_number;
+  endfunction
+
+  // Edge at which the last word of the response to the LANE_EN write that stops the lane left pkt_out,
+  // or -1 while that response is still on its way. A write that sets the bit again raises it before
+  // its own response ends, so an end before the latest rise belongs to an earlier stop.
+  function automatic longint stop_edge_of(int lane);
+    if (stop_from[lane] < 0 || stop_from[lane] + 1 <= state_rise_edge[lane])
+      return -1;
+    return stop_from[lane] + 1;
+  endfunction
+
+  // Bits L and 4+L fall together, at most STOP_BOUND cycles after the latest of the end of the
+  // LANE_EN write's response, the lane's last dmp_ beat and its last tone beat, and no beat of the
+  // lane comes after
+  function automatic void lane_stopped(int lane, longint edge_number);
+    longint latest;
+    latest = last_dmp_edge[lane] > last_tone_edge[lane] ? last_dmp_edge[lane] : last_tone_edge[lane];
+    if (latest > edge_number)
+      fail($sformatf("lane %0d: LANE_STATE fell at edge %0d, before the lane's beat at edge %0d", lane, edge_number, latest));
+    state_stops++;
+
+    // a response still on its way is the latest event, and the stop came before it
+    if (stop_edge_of(lane) < 0)
+      return;
+    if (stop_edge_of(lane) > latest)
+      latest = stop_edge_of(lane);
+    if (edge_number - latest > state_stop_worst)
+      state_stop_worst = int'(edge_number - latest);
+    if (edge_number - latest > STOP_BOUND)
+      fail($sformatf("lane %0d: LANE_STATE bits %0d and %0d fell %0d cycles after the latest of the LANE_EN response, the last dmp_ beat and the last tone beat, bound %0d",
+                     lane, lane, 4 + lane, edge_number - latest, STOP_BOUND));
+  endfunction
+
+  function automatic void take_lane_states();
+    while (str_top_bank_watch::state_time.size() > 0) begin
+      realtime at;
+      logic [7:0] value;
+      bit in_reset;
+      longint edge_number;
+      at = str_top_bank_watch::state_time.pop_front();
+      value = str_top_bank_watch::state_value.pop_front();
+      in_reset = str_top_bank_watch::state_reset.pop_front();
+      edge_number = longint'($floor(at / core_period_ns + 0.5));
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_state_seen[lane] && !value[lane])
+          state_fall_edge[lane] = edge_number;
+        if (!lane_state_seen[lane] && value[lane])
+          state_rise_edge[lane] = edge_number;
+        if (in_reset || !judging)
+          continue;
+        if (lane_state_seen[4 + lane] && !value[4 + lane] && value[lane])
+          fail($sformatf("lane %0d: LANE_STATE bit %0d fell at edge %0d with bit %0d still set", lane, 4 + lane,
+                         edge_number, lane));
+        if (lane_state_seen[lane] && !value[lane] && lane_state_seen[4 + lane] && value[4 + lane])
+          fail($sformatf("lane %0d: LANE_STATE bit %0d fell at edge %0d with bit %0d still set", lane, lane, edge_number,
+                         4 + lane));
+        if (lane_state_seen[lane] && !value[lane])
+          lane_stopped(lane, edge_number);
+        if (value[lane])
+          stop_overdue[lane] = 0;
+      end
+      lane_state_seen = value;
+    end
+  endfunction
+
+  // A stop that never shows: the lane is done and its write answered, yet bit L stays set
+  initial begin : lane_state_monitor
+    wait (clocks_on);
+    forever begin
+      @(negedge clk_core);
+      take_lane_states();
+      if (str_top_bank_watch::state_watches == 0 || !judging || !rst_core_n)
+        continue;
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint latest;
+        if (!lane_state_seen[lane] || stop_edge_of(lane) < 0 || stop_overdue[lane] || lane_in_flight(lane))
+          continue;
+        latest = last_dmp_edge[lane] > last_tone_edge[lane] ? last_dmp_edge[lane] : last_tone_edge[lane];
+        if (stop_edge_of(lane) > latest)
+          latest = stop_edge_of(lane);
+        // allow for a grant just ahead of the stop, whose first beat may take BANK_LEAD cycles to show
+        if (cycle > latest + STOP_BOUND + BANK_LEAD) begin
+          stop_overdue[lane] = 1;
+          fail($sformatf("lane %0d: LANE_STATE bit %0d still set %0d cycles after the latest of the LANE_EN response, the last dmp_ beat and the last tone beat, bound %0d",
+                         lane, lane, cycle - latest, STOP_BOUND));
+        end
+      end
+    end
+  end
+
+  // Bank clocks in reset: the enable is a top register, held low while rst_core_n is asserted and
+  // for the synchronizer's two cycles after, so no rise comes at an edge_number that ends a cycle of reset.
+  // While LANE_EN holds a lane in reset it has no window in flight, and its bank clock rises only
+  // within BANK_TAIL cycles of its last beat.
+  function automatic void check_rise_in_reset(int lane, longint edge_number, realtime at);
+    bit in_reset;
+    longint latest;
+    in_reset = core_reset_fall < at && (core_reset_rise < core_reset_fall || core_reset_rise > at);
+    if (in_reset || (core_reset_rise >= 0 && at >= core_reset_rise && at - core_reset_rise < 2.0 * core_period_ns - 0.001)) begin
+      string when;
+      when = in_reset ? "with rst_core_n asserted" : "within two cycles of the release of rst_core_n";
+      fail($sformatf("lane %0d: reorder bank clock rose at %0.1f ns, %s", lane, at, when));
+      return;
+    end
+    reset_rises_checked++;
+    if (str_top_bank_watch::state_watches == 0 || clock_bit_after(lane, edge_number - 1))
+      return;
+    held_rises_checked++;
+    latest = last_dmp_edge[lane] > last_tone_edge[lane] ? last_dmp_edge[lane] : last_tone_edge[lane];
+    if (edge_number > latest + BANK_TAIL)
+      fail($sformatf("lane %0d: reorder bank clock rose at edge %0d while LANE_EN held the lane in reset, %0d cycles after its last beat",
+                     lane, edge_number, edge_number - latest));
+  endfunction
+
   initial begin : bank_clock_monitor
     wait (clocks_on);
     forever begin
       @(negedge clk_core);
+      take_lane_states();
       while (str_top_bank_watch::rise_time.size() > 0) begin
         realtime at;
         int lane;
@@ -1030,6 +1189,7 @@ module str_top_tb;
           fail($sformatf("lane %0d: reorder bank clock rose at %0.3f ns, not at a rising edge of clk_core", lane, at));
           continue;
         end
+        check_rise_in_reset(lane, rise_cycle, at);
         if (lane_in_flight(lane))
           continue;
         if (bank_suspects[lane].size() == 0 || bank_suspects[lane][$] != rise_cycle) begin
@@ -1098,6 +1258,7 @@ module str_top_tb;
     lane = beat.lane;
     beats_seen[lane]++;
     last_activity[lane] = cycle;
+    last_dmp_edge[lane] = cycle + 1;
     if (dmp_expect[lane].size() == 0) begin
       fail($sformatf("lane %0d: demapper beat %016h with no window expected", lane, word));
       return;
@@ -1591,8 +1752,15 @@ module str_top_tb;
     end
   end
 
+  realtime core_reset_fall = 0.0;
+  realtime core_reset_rise = -1.0;
+
+  always @(posedge rst_core_n)
+    core_reset_rise = $realtime;
+
   // Bench state follows the core reset at once, as the FFT beyond the block does
   always @(negedge rst_core_n) begin
+    core_reset_fall = $realtime;
     if (clocks_on) begin
       fft_reset();
       host_reset();
@@ -2217,9 +2385,248 @@ module str_top_tb;
     end
   endtask
 
+  // Searches whose P, s and w turn on one step of energy. The chosen prefix's two best windows are
+  // equal, where the lowest start must win, or differ by exactly 1 with the larger one first or last.
+  // SEARCH.threshold puts the target either exactly on best(P) or one above best(P - 1), so that a
+  // unit more in best(P - 1) or a unit less in best(P) moves P. Each lane's symbol is a few small
+  // impulses, so that every c(l) is a small exact value at shift 0 and window sums differ by single
+  // units.
+  localparam int STEP_TIE = 0;
+  localparam int STEP_FIRST = 1;
+  localparam int STEP_LAST = 2;
+  localparam int STEP_TRIES = 20000;
+
+  // Sum of every window of one prefix, by start
+  function automatic void window_sums(str_search search, int prefix, output longint sums[$]);
+    sums.delete();
+    for (int s = 0; s <= lags - prefix; s++) begin
+      longint sum;
+      sum = 0;
+      for (int i = s; i < s + prefix; i++)
+        sum += search.energy[i];
+      sums.push_back(sum);
+    end
+  endfunction
+
+  // The best window of the prefix, and the start of a runner-up one step below it (-1 if none)
+  function automatic void best_two(str_search search, int prefix, output int winner, output int runner_up,
+                                   output int ties);
+    longint sums[$];
+    longint best;
+    window_sums(search, prefix, sums);
+    best = -1;
+    winner = 0;
+    foreach (sums[s])
+      if (sums[s] > best) begin
+        best = sums[s];
+        winner = s;
+      end
+    ties = 0;
+    runner_up = -1;
+    foreach (sums[s]) begin
+      if (sums[s] == best)
+        ties++;
+      if (s != winner && (sums[s] == best || (sums[s] == best - 1 && runner_up < 0)))
+        runner_up = s;
+    end
+  endfunction
+
+  function automatic bit step_fits(str_search search, int prefix, int kind);
+    int winner;
+    int runner_up;
+    int ties;
+    best_two(search, prefix, winner, runner_up, ties);
+    case (kind)
+      STEP_TIE: return ties >= 2;
+      STEP_FIRST: return ties == 1 && runner_up > winner;
+      default: return ties == 1 && runner_up >= 0 && runner_up < winner;
+    endcase
+  endfunction
+
+  // A SEARCH.threshold that makes the prefix the smallest P whose best(P) reaches the target, with the
+  // target one above best(P - 1) or equal to best(P); -1 if none
+  function automatic int threshold_for(str_search search, int prefix, bit above_shorter);
+    for (int t = 0; t < 256; t++) begin
+      longint target;
+      target = (search.best[lags] * t) >>> 8;
+      if (target > search.best[prefix] || (prefix > 8 && target <= search.best[prefix - 1]))
+        continue;
+      if (above_shorter ? target == search.best[prefix - 1] + 1 : target == search.best[prefix])
+        return t;
+    end
+    return -1;
+  endfunction
+
+  // A burst of small impulses at the low edge, the high edge or inside the correlation span
+  function automatic void impulse_burst(str_random random, logic [CORE_SAMPLES-1:0] signs, str_search search,
+                                        ref int samples[SYMBOL_SAMPLES]);
+    int count;
+    for (int m = 0; m < SYMBOL_SAMPLES; m++)
+      samples[m] = 0;
+    count = random.range(3, 8);
+    // draw one value a statement, because the order of two calls in one expression is the simulator's
+    repeat (count) begin
+      int region;
+      int position;
+      int size;
+      region = random.range(0, 2);
+      position = region == 0 ? random.range(0, lags - 1)
+               : region == 1 ? random.range(CORE_SAMPLES, CORE_SAMPLES + lags - 2)
+               : random.range(lags, CORE_SAMPLES - 1);
+      size = random.range(1, 3);
+      samples[position] += random.range(0, 1) == 1 ? size : -size;
+    end
+    for (int l = 0; l < lags; l++) begin
+      int sum;
+      sum = 0;
+      for (int m = l; m < l + CORE_SAMPLES; m++)
+        if (samples[m] != 0)
+          sum += signs[m - l] ? -samples[m] : samples[m];
+      search.corr[l] = sum;
+    end
+  endfunction
+
+  task automatic search_steps();
+    int step_prefix[$];
+    int step_kind[$];
+    bit step_above[$];
+    string kind_name[3];
+    str_random random;
+    kind_name = '{"two equal best windows", "the first larger by 1", "the last larger by 1"};
+    step_prefix = '{9, 9, 10, 18, 18, 9, 19, 18, 10, 19, 8, 12, 16, 17, 21, 23, 14, 11, 13, 20};
+    step_kind = '{STEP_TIE, STEP_FIRST, STEP_FIRST, STEP_TIE, STEP_FIRST, STEP_LAST, STEP_TIE, STEP_LAST,
+                  STEP_TIE, STEP_FIRST, STEP_FIRST, STEP_TIE, STEP_FIRST, STEP_TIE, STEP_FIRST, STEP_TIE,
+                  STEP_LAST, STEP_FIRST, STEP_TIE, STEP_LAST};
+    step_above = '{0, 0, 1, 0, 0, 0, 1, 0, 1, 1, 0, 1, 1, 0, 1, 0, 1, 0, 0, 1};
+    random = new(seed * 7919 + 4242);
+    for (int round = 0; round < step_prefix.size() / LANES; round++) begin
+      str_stream burst[LANES];
+      str_search search[LANES];
+      int search_value[LANES];
+      logic [31:0] wanted[LANES];
+      logic [31:0] value;
+      host_request request;
+      bit running;
+
+      // find a symbol for each lane's case
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [CORE_SAMPLES-1:0] signs;
+        int samples[SYMBOL_SAMPLES];
+        int prefix;
+        int kind;
+        bit above;
+        int threshold;
+        int tries;
+        int winner;
+        int runner_up;
+        int ties;
+        longint sums[$];
+        status_t status;
+        prefix = step_prefix[LANES * round + lane];
+        kind = step_kind[LANES * round + lane];
+        above = step_above[LANES * round + lane];
+        signs = training_signs(seed_of[lane]);
+        threshold = -1;
+        tries = 0;
+        while (threshold < 0 && tries < STEP_TRIES) begin
+          str_search trial;
+          tries++;
+          trial = new(lags, 0, 0);
+          impulse_burst(random, signs, trial, samples);
+          trial.select();
+          if (trial.peak == 0 || !step_fits(trial, prefix, kind))
+            continue;
+          threshold = threshold_for(trial, prefix, above);
+        end
+        if (threshold < 0) begin
+          fail($sformatf("bench: no symbol with P %0d and %s in %0d tries", prefix, kind_name[kind], tries));
+          threshold = 0;
+        end
+
+        // the model's own correlation and search of the burst give the expected result
+        burst[lane] = new();
+        for (int m = 0; m < SYMBOL_SAMPLES; m++)
+          burst[lane].push(samples[m]);
+        search[lane] = new(lags, 0, threshold);
+        search[lane].run(burst[lane], 0, signs);
+        search_value[lane] = threshold << 8;
+        if (search[lane].prefix != prefix || !step_fits(search[lane], prefix, kind)
+            || search[lane].target != (above ? search[lane].best[prefix - 1] + 1 : search[lane].best[prefix]))
+          fail($sformatf("bench: lane %0d symbol gives P %0d, not P %0d with %s", lane, search[lane].prefix,
+                         prefix, kind_name[kind]));
+        best_two(search[lane], prefix, winner, runner_up, ties);
+        window_sums(search[lane], prefix, sums);
+        note($sformatf("lane %0d: P %0d with %s: windows at s %0d and %0d sum to %0d and %0d, target %0d over best(%0d) %0d, threshold %0d, %0d tries",
+                       lane, prefix, kind_name[kind], winner, runner_up, sums[winner],
+                       sums[runner_up < 0 ? winner : runner_up], search[lane].target, prefix - 1,
+                       prefix > 8 ? search[lane].best[prefix - 1] : -1, threshold, tries));
+        status = '{default: 0};
+        status.state = STATE_LOCKED;
+        status.prefix = search[lane].prefix;
+        status.window = search[lane].window;
+        status.start = search[lane].start;
+        wanted[lane] = pack_status(status);
+      end
+
+      // start every lane from reset with its AFE quiet, locking on the peak of its symbol
+      for (int lane = 0; lane < LANES; lane++) begin
+        afe_on[lane] = 0;
+        signal[lane] = null;
+      end
+      pulse_reset(1, 1);
+      wait_cycles(4);
+      enable_lanes(4'hf);
+      for (int lane = 0; lane < LANES; lane++) begin
+        status_t acquiring;
+        write_reg(lane, 0, REG_SEED, seed_of[lane]);
+        write_reg(lane, 0, REG_SEARCH, search_value[lane]);
+        write_reg(lane, 0, REG_LOCK, search[lane].peak);
+        write_reg(lane, 0, REG_SYNC, period);
+        acquiring = '{default: 0};
+        acquiring.state = STATE_ACQUIRING;
+        expect_status(lane, pack_status(acquiring), 32'h00C0_0000, -1);
+        access(OP_WRITE_REG, lane, 0, REG_CTRL, 0, 1, 0, request);
+        expect_code(request, RSP_WRITE_ACK, 0, $sformatf("run lane %0d", lane));
+      end
+
+      // send the symbols, then let the AFEs fall quiet
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_status(lane, wanted[lane], '1, emitted[lane] + CORE_SAMPLES + lags);
+        ahead[lane] = burst[lane];
+        ahead_used[lane] = 0;
+        afe_on[lane] = 1;
+      end
+      do begin
+        @(negedge clk_core);
+        running = 0;
+        for (int lane = 0; lane < LANES; lane++)
+          running |= afe_on[lane];
+      end while (running);
+      wait_symbols(1);
+
+      // check P, s and w in STATUS and in the status packets, and the peak
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_reg(lane, 0, REG_STATUS, value);
+        if (value !== wanted[lane]) begin
+          status_t seen;
+          seen = unpack_status(value);
+          fail($sformatf("lane %0d: STATUS %08h (state %0d P %0d s %0d w %0d) for P %0d with %s, expected P %0d s %0d w %0d",
+                         lane, value, seen.state, seen.prefix, seen.start, seen.window,
+                         step_prefix[LANES * round + lane], kind_name[step_kind[LANES * round + lane]],
+                         search[lane].prefix, search[lane].start, search[lane].window));
+        end else begin
+          note($sformatf("lane %0d: locked with P %0d s %0d w %0d as the model chose", lane, search[lane].prefix,
+                         search[lane].start, search[lane].window));
+        end
+        check_statuses_due(lane, emitted[lane]);
+        check_reg(lane, 0, REG_PEAK, search[lane].peak);
+      end
+    end
+  endtask
+
   // Searches on a weak channel at shift 1 and threshold 255, whose small lags decide P and s and whose
   // main lag moves to lag 0, a saturating shift, and a spread channel at a high threshold, then the
-  // lock decisions at shift 0 after a core reset
+  // lock decisions at shift 0 after a core reset and the searches that turn on one step of energy
   task automatic run_search();
     longint cut[LANES];
     real rate;
@@ -2272,6 +2679,7 @@ module str_top_tb;
       fail($sformatf("sustained rate %0.2f MS/s is below 125", rate));
     moved_after_search();
     lock_at_peak();
+    search_steps();
   endtask
 
   // ID of release 1.4, and EVENTS.moved of each lane: set by its realignments since its reset, then
@@ -2298,7 +2706,8 @@ module str_top_tb;
   endtask
 
   // fft_smp_ready low for 3, 5, 50 and 200 cycles at beats 0, 64 and 127 of lane 3's windows,
-  // and for 6 cycles at each of the last eight beats of every lane's windows
+  // and for 6 cycles at each of the last eight beats of every lane's windows, then the stall
+  // patterns of the lane bench on lane 3 alone
   task automatic stall_window(int lane, int beat, int cycles);
     longint limit;
     hold_lane = lane;
@@ -2359,6 +2768,164 @@ module str_top_tb;
       check_statuses_due(lane, cut[lane]);
     if (rate < 125.0)
       fail($sformatf("windows that did not overrun came out at %0.2f MS/s", rate));
+    stall_patterns(3);
+  endtask
+
+  // The win_ready stalls of the lane bench, made at the top on lane 3 alone after a core reset:
+  // fft_smp_ready is held low for 384 cycles at the first beat of a window, then for 3 to 2,000
+  // cycles at beat 0, 64 or 127 of it. The window and those queued behind it wait in the delay line
+  // up to and past their overwrite, and with no other lane waiting the lane's next window is
+  // granted as soon as the one before has ended.
+  localparam int STALL_LEAD = 384;
+
+  // Whether a window of the lane beyond the one on the bus is complete, so that the two go back to back
+  function automatic bit backlog_of(int lane);
+    return framer[lane] != null && framer[lane].windows.size() >= next_window[lane] + 2
+           && framer[lane].windows[next_window[lane] + 1].first + CORE_SAMPLES <= emitted[lane];
+  endfunction
+
+  // Loss of timing after a stall: run cleared, EVENTS.loss set, a status packet with state idle. Windows
+  // read back to back starve the write buffer, but a single window's reads never fill it, since every
+  // window of normal operation is read in one burst.
+  task automatic stall_loss(int lane, int logged, bit backlog, output bit lost);
+    logic [31:0] value;
+    status_t idle;
+    bit idle_seen;
+    read_reg(lane, 0, REG_EVENTS, value);
+    lost = value[EVENT_LOSS];
+    if (!lost)
+      return;
+    note($sformatf("lane %0d lost timing after the stall", lane));
+    if (!backlog)
+      fail($sformatf("lane %0d lost timing with no second window waiting behind the stalled one", lane));
+    model_frozen[lane] = 1;
+    lane_open[lane] = 0;
+    close_time[lane] = $realtime;
+    idle = status_now[lane];
+    idle.state = STATE_IDLE;
+    expect_status(lane, pack_status(idle), 32'h00C0_0000, -1);
+    check_reg(lane, 0, REG_CTRL, 0, 32'h1);
+    check_reg(lane, 0, REG_STATUS, 0, 32'h00C0_0000);
+    idle_seen = 0;
+    for (int i = logged; i < status_log[lane].size(); i++)
+      if (unpack_status(status_log[lane][i]).state == STATE_IDLE)
+        idle_seen = 1;
+    if (!idle_seen)
+      fail($sformatf("lane %0d: no status packet with state idle after its loss of timing", lane));
+    write_reg(lane, 0, REG_EVENTS, 32'h1 << EVENT_LOSS);
+  endtask
+
+  // CTRL.run set again just ahead of a sync symbol with the AFE running; the first window tells where
+  // the lane locked
+  task automatic restart_live(int lane);
+    host_request request;
+    status_t acquiring;
+    longint target;
+    longint low;
+    int q;
+    framer[lane] = null;
+    q = (int'((emitted[lane] - signal_start[lane]) / SYMBOL_SAMPLES) / period + 1) * period;
+    target = signal_start[lane] + signal[lane].core_start(q) + channel_delay[lane] - 36;
+    while (target < emitted[lane] + 100) begin
+      q += period;
+      target = signal_start[lane] + signal[lane].core_start(q) + channel_delay[lane] - 36;
+    end
+    while (emitted[lane] < target)
+      @(negedge clk_core);
+    begin_session(lane);
+    acquiring = status_now[lane];
+    acquiring.state = STATE_ACQUIRING;
+    expect_status(lane, pack_status(acquiring), 32'h00C0_0000, -1);
+    low = emitted[lane];
+    access(OP_WRITE_REG, lane, 0, REG_CTRL, 0, 1, 0, request);
+    expect_code(request, RSP_WRITE_ACK, 0, $sformatf("run lane %0d again", lane));
+    start_live(lane, low - 16, emitted[lane] + 16);
+  endtask
+
+  task automatic stall_patterns(int lane);
+    int lengths[$];
+    int beats[$];
+    int dropped_before;
+    int overruns_before;
+    int losses;
+    longint cut[LANES];
+    logic [31:0] value;
+    real rate;
+    note($sformatf("core reset, then lane %0d alone for the stall patterns of the lane bench", lane));
+    for (int other = 0; other < LANES; other++)
+      afe_on[other] = 0;
+    pulse_reset(1, 1);
+    wait_cycles(4);
+    windows_total = 0;
+    smp_beats_total = 0;
+    smp_beat = 0;
+    dropped_before = dropped_expected[lane];
+    overruns_before = overruns_seen[lane];
+    losses = 0;
+    bring_up(4'(1 << lane));
+    wait_locked(4'(1 << lane), 3 * period);
+    wait_delivered(lane, 2, 2 * period);
+    note($sformatf("lane %0d window start %0d", lane, status_now[lane].window));
+    if (status_now[lane].window % 4 == 0)
+      fail($sformatf("bench: lane %0d window start %0d is a multiple of 4", lane, status_now[lane].window));
+    lengths = '{3, 5, 50, 200, 2000};
+    beats = '{0, 64, 127};
+    foreach (lengths[i])
+      foreach (beats[j]) begin
+        int logged;
+        bit backlog;
+        bit lost;
+        logged = status_log[lane].size();
+        note($sformatf("fft_smp_ready low for %0d cycles at beat 0 and %0d more at beat %0d of lane %0d",
+                       STALL_LEAD, lengths[i], beats[j], lane));
+        if (beats[j] == 0) begin
+          stall_window(lane, 0, STALL_LEAD + lengths[i]);
+        end else begin
+          stall_window(lane, 0, STALL_LEAD);
+          stall_window(lane, beats[j], lengths[i]);
+        end
+        backlog = backlog_of(lane);
+        wait_symbols(lengths[i] >= 2000 ? 6 : 2);
+        stall_loss(lane, logged, backlog, lost);
+        if (lost) begin
+          losses++;
+          restart_live(lane);
+          wait_locked(4'(1 << lane), 3 * period);
+          wait_delivered(lane, 1, 2 * period);
+        end
+      end
+    wait_symbols(2 * period);
+    for (int other = 0; other < LANES; other++)
+      cut[other] = emitted[other];
+    wait_symbols(3);
+
+    // settle windows that may have gone either way, then count the dropped ones
+    while (dmp_expect[lane].size() > 0 && dmp_expect[lane][0].optional
+           && cycle - dmp_expect[lane][0].sent_cycle > 3000) begin
+      drop_optional(lane, dmp_expect[lane][0]);
+      void'(dmp_expect[lane].pop_front());
+    end
+    read_reg(0, 1, 8'h03, value);
+    note($sformatf("DROPPED reads %08h; lane %0d expects %0d, %0d of them with overwritten samples; %0d losses of timing",
+                   value, lane, dropped_expected[lane] - dropped_before, overruns_seen[lane] - overruns_before,
+                   losses));
+    for (int other = 0; other < LANES; other++)
+      if (value[8 * other +: 8] != (other == lane ? 8'(dropped_expected[lane] - dropped_before) : 8'd0))
+        fail($sformatf("DROPPED %08h, expected %0d windows of lane %0d and none of the others", value,
+                       dropped_expected[lane] - dropped_before, lane));
+    if (overruns_seen[lane] == overruns_before)
+      fail($sformatf("the stalls overran no window of lane %0d", lane));
+    read_reg(lane, 0, REG_EVENTS, value);
+    if (value[EVENT_OVERRUN] !== 1'b1 || value[EVENT_LOSS] !== 1'b0)
+      fail($sformatf("lane %0d: EVENTS %08h after %0d dropped windows and no loss of timing since the last", lane,
+                     value, dropped_expected[lane] - dropped_before));
+    note($sformatf("%0d windows of 128 beats, %0d beats in all", windows_total, smp_beats_total));
+    if (smp_beats_total - smp_beat != windows_total * WINDOW_BEATS)
+      fail("the FFT saw a partial window");
+    rate = sustained_rate(4'(1 << lane), cut);
+    check_statuses_due(lane, cut[lane]);
+    if (rate < 125.0)
+      fail($sformatf("lane %0d: windows that did not overrun came out at %0.2f MS/s", lane, rate));
   endtask
 
   // rst_core_n alone at its minimum length in a burst of lane 2
@@ -2774,6 +3341,8 @@ module str_top_tb;
       statuses_seen[lane] = 0;
       close_time[lane] = 0;
       last_activity[lane] = 0;
+      last_dmp_edge[lane] = 0;
+      last_tone_edge[lane] = 0;
       stop_from[lane] = 0;
       stop_measured[lane] = 1;
       lane_clear(lane);
@@ -2789,8 +3358,10 @@ module str_top_tb;
     watchdog_cycles = 50000;
     if (test_name == "workload")
       watchdog_cycles = 60000;
-    if (test_name == "lane_disable" || test_name == "smp_reset" || test_name == "fft_stalls")
+    if (test_name == "lane_disable" || test_name == "smp_reset")
       watchdog_cycles = 90000;
+    if (test_name == "fft_stalls")
+      watchdog_cycles = 160000;
 
     // a random start state is left alone until the first reset pulse
     rst_core_n = test_name == "reset_random" ? 1'b1 : 1'b0;
@@ -2826,11 +3397,19 @@ module str_top_tb;
                    take_wait_worst, TAKE_BOUND, stop_delay_worst, STOP_BOUND));
     note($sformatf("bank clocks: %0d rises from %0d watches, latest %0d cycles after a lane's last beat (bound %0d), earliest %0d before a window (bound %0d)",
                    bank_rises, str_top_bank_watch::watches, bank_tail_worst, BANK_TAIL, bank_lead_worst, BANK_LEAD));
+    note($sformatf("bank clocks: %0d rises checked against the core reset, %0d of them with LANE_EN holding the lane in reset",
+                   reset_rises_checked, held_rises_checked));
+    note($sformatf("lane stops: %0d seen at LANE_STATE from %0d watches, latest %0d cycles after the last event (bound %0d)",
+                   state_stops, str_top_bank_watch::state_watches, state_stop_worst, STOP_BOUND));
     if (str_top_bank_watch::watches == 0 && !$test$plusargs("clock_watch"))
       note("no bank clock watch bound: the reorder bank clocks go unchecked in this build");
     else if (str_top_bank_watch::watches != BANK_WATCHES || str_top_bank_watch::unnamed != 0)
       fail($sformatf("bench: %0d reorder bank clock watches, %0d without a lane, expected %0d", str_top_bank_watch::watches,
                      str_top_bank_watch::unnamed, BANK_WATCHES));
+    if (str_top_bank_watch::state_watches == 0 && !$test$plusargs("clock_watch"))
+      note("no LANE_STATE watch bound: the stop bound is checked by reads alone in this build");
+    else if (str_top_bank_watch::state_watches != 1)
+      fail($sformatf("bench: %0d LANE_STATE watches, expected 1", str_top_bank_watch::state_watches));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
