@@ -66,15 +66,17 @@ if awk -F'\t' 'NF != 4 || $2 == "" || $3 == "" || $4 == ""' "$work/faults.tsv" |
   exit 2
 fi
 
-# list the bench's files with the RTL taken from a given folder
+# list the bench's files with the RTL taken from a given folder; the kit's
+# SRAM models stand for the macros, and a hardened lane is simulated as its RTL
 list_files() {
   python3 - "$1" "$design" "$kit" <<'PY'
 import json, os, sys
 rtl_dir, design_file, kit = sys.argv[1:]
 design = json.load(open(design_file))
-files = [f"{kit}/{macro}.v" for macro in design.get("macros") or []]
+macros = [macro for macro in design.get("macros") or [] if macro.startswith("RM_IHPSG13_")]
+files = [f"{kit}/{macro}.v" for macro in macros]
 files.append(f"{kit}/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-if any(macro.startswith("RM_IHPSG13_2P") for macro in design.get("macros") or []):
+if any(macro.startswith("RM_IHPSG13_2P") for macro in macros):
     files.append(f"{kit}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 files.append("tb/clock_watch/sg13g2_slgcp_1.sv")
 for name in design["files"]:
