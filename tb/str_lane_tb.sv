@@ -190,6 +190,8 @@ module str_lane_tb;
     longint stop_cycle;
     longint lock_event_cycle;
     int after_lock_peak;
+    int settled_peak[$];
+    bit settled;
     bit resolved;
     bit failed;
     bit stopped;
@@ -1227,6 +1229,10 @@ module str_lane_tb;
       return -1;
     if (!run.resolved)
       return 0;
+    if (run.settled && count == 64'h7FFF_FFFF_FFFF_FFFF && request == 64'h7FFF_FFFF_FFFF_FFFF) begin
+      choices = run.settled_peak;
+      return 1;
+    end
     state = peak_choices(run.previous, 64'h7FFF_FFFF_FFFF_FFFF, 64'h7FFF_FFFF_FFFF_FFFF, choices);
     if (state != 1)
       return state;
@@ -1261,6 +1267,13 @@ module str_lane_tb;
       end
       choices.delete();
       choices.push_back(sync.peak);
+    end
+
+    // keep the final value of a run long stopped, whose load cycles the ring will lose
+    if (run.stopped && run.stop_cycle >= 0 && cycle > run.stop_cycle + 200 && afe_count > run.stop_limit
+        && count == 64'h7FFF_FFFF_FFFF_FFFF && request == 64'h7FFF_FFFF_FFFF_FFFF) begin
+      run.settled_peak = choices;
+      run.settled = 1;
     end
     return 1;
   endfunction
@@ -2188,6 +2201,245 @@ module str_lane_tb;
       start_quick();
       wait_resolved();
       wait_windows(1);
+    end
+  endtask
+
+  // Cycle in which the FIFO takes the run's word that holds a sample, predicted from the latest
+  // word already taken when that word is still to come. The AFE must run without gaps.
+  function automatic longint word_due(timing_run run, longint sample);
+    longint known;
+    known = word_written(run, sample);
+    if (known >= 0)
+      return known;
+    for (longint earlier = sample - 4; earlier > sample - 4 * 256; earlier -= 4) begin
+      known = word_written(run, earlier);
+      if (known >= 0)
+        return known + longint'($floor(real'(sample - earlier) * smp_period / core_period + 0.5));
+    end
+    return -1;
+  endfunction
+
+  // Stream position of the main path of the first sync symbol of which the stream holds no
+  // training sample yet, so that a channel change now reaches all of it
+  function automatic longint first_sync_to_come();
+    int q;
+    q = 0;
+    while (signal.core_start(q) + signal.delay < stream.size())
+      q += signal.period;
+    return signal.core_start(q) + signal.delay + channel_main;
+  endfunction
+
+  // Symbols that an acquisition from sample 0 at origin searches until it meets a sync symbol
+  // whose main path is at sync_at or a whole superframe later, well inside the lag window
+  function automatic int symbols_to_lock(longint origin, longint sync_at);
+    longint boundary;
+    boundary = origin;
+    for (int k = 0; k < 16; k++) begin
+      for (longint at = sync_at; at < boundary + SYMBOL_SAMPLES; at += longint'(signal.period) * SYMBOL_SAMPLES)
+        if (at >= boundary + 3 && at <= boundary + LAGS - 6)
+          return k + 1;
+      boundary += SYMBOL_SAMPLES;
+      if ((k + 1) % signal.period == 0)
+        boundary += LAGS;
+    end
+    return 17;
+  endfunction
+
+  // Move the channel delay so that an acquisition started at an arbitrary phase near origin meets
+  // a sync symbol within a few symbols, not after a full turn of boundary moves. Of the delays
+  // that do so soonest, the one nearest the first delay used is taken.
+  int steer_home = -1;
+
+  task automatic steer_sync(longint origin);
+    longint core;
+    int chosen;
+    int chosen_symbols;
+    core = first_sync_to_come() - signal.delay - channel_main;
+    if (steer_home < 0)
+      steer_home = signal.delay;
+    chosen = signal.delay;
+    chosen_symbols = 18;
+    for (longint delay = stream.size() - core > 2 ? stream.size() - core : 2; delay < SYMBOL_SAMPLES + 64; delay++) begin
+      int symbols;
+      symbols = symbols_to_lock(origin, core + delay + channel_main);
+      if (symbols < chosen_symbols
+          || (symbols == chosen_symbols && (delay - steer_home) ** 2 < (chosen - steer_home) ** 2)) begin
+        chosen = int'(delay);
+        chosen_symbols = symbols;
+      end
+    end
+    if (chosen != signal.delay)
+      set_channel(signal.tap_values, chosen, channel_main);
+    if (trace_windows)
+      note($sformatf("steer: origin %0d, sync core at %0d, delay %0d, lock after %0d symbols", origin, core,
+                     chosen, chosen_symbols));
+  endtask
+
+  // CTRL.run written (1 for a restart, 0 for a stop) with cfg_req in every cycle from the first
+  // lag sample of a sync symbol's correlation to just past the load cycle of its search, one
+  // write per sync symbol. As in write_at_search, the sync symbol is weak, so a result that the
+  // lane takes loads PEAK and sets EVENTS.weak and changes nothing else. The aim comes from a
+  // prediction of the FIFO's word cycles and may miss by a cycle, so each write is judged by the
+  // load cycle measured afterwards, and the sweep goes on until every cycle has been met.
+  task automatic sweep_run_writes(bit value);
+    bit met[int];
+    int first;
+    int last_offset;
+    int taken_count;
+    int dropped_count;
+    int same_peak;
+    string kind;
+    kind = value ? "restart" : "stop";
+    first = -80;
+    last_offset = 1;
+    taken_count = 0;
+    dropped_count = 0;
+    same_peak = 0;
+    for (int attempt = 0; attempt < 160; attempt++) begin
+      int target;
+      longint last;
+      longint sync_start;
+      longint predicted;
+      longint load;
+      longint write_request;
+      longint lag_word;
+      int offset;
+      int held;
+      int expected;
+      bit taken;
+      sync_t sync;
+      status_t held_status;
+      status_t after;
+      logic [31:0] word;
+      timing_run ended;
+      peak_read read;
+
+      target = first - 1;
+      for (int d = first; d <= last_offset; d++)
+        if (!met.exists(d)) begin
+          target = d;
+          break;
+        end
+      if (target < first)
+        break;
+
+      // a weak sync symbol whose peak differs from the last one taken
+      if (!current_resolved() || current_lost()) begin
+        fail($sformatf("bench: no locked run for the %s sweep", kind));
+        return;
+      end
+      away_from_search();
+      write_lock(262143);
+      sync_start = next_sync_decision() - CORE_SAMPLES - LAGS + 1;
+      while (sync_start + SYMBOL_SAMPLES <= first_sync_to_come())
+        sync_start += longint'(current.framer.period) * SYMBOL_SAMPLES;
+      last = sync_start + CORE_SAMPLES + LAGS - 1;
+      set_channel('{160, signal.tap_values[1] == 800 ? 900 : 800, 260, -120}, signal.delay, 1);
+      while (afe_count < sync_start)
+        @(posedge clk_core);
+      held = current.framer.peak;
+      reg_write(REG_EVENTS, 32'h7);
+      regs.events[2:0] = 0;
+      held_status = current.framer.status();
+
+      // aim at the predicted load cycle
+      predicted = word_due(current, last);
+      if (predicted < 0 || load_delay < 0) begin
+        fail("bench: the load cycle of the sync symbol's search cannot be predicted");
+        return;
+      end
+      predicted += load_delay;
+      while (cycle < predicted + target - 6)
+        @(posedge clk_core);
+      ended = current;
+      stop_run(current);
+      if (value) begin
+        start_timing(afe_count, predicted + target);
+      end else begin
+        current.loss_expected = 1;
+        aim_request(predicted + target);
+        reg_write(REG_CTRL, 32'h0);
+        if (current.stop_cycle < 0)
+          current.stop_cycle = request_cycle + 1;
+      end
+      write_request = request_cycle;
+      if (value)
+        steer_sync(current.request_count - 3);
+
+      // judge by the load cycle measured once the word of the last lag sample has come
+      while (word_written(ended, last) < 0 || cycle <= word_written(ended, last) + load_delay + 2)
+        @(posedge clk_core);
+      load = word_written(ended, last) + load_delay;
+      lag_word = word_written(ended, sync_start + CORE_SAMPLES - 1);
+      offset = int'(write_request - load);
+      if (attempt == 0) begin
+        first = int'(lag_word - 2 - load);
+        note($sformatf("%s sweep: cfg_req from %0d cycles before the load cycle, where the FIFO takes the first lag sample 2 cycles later, to %0d after it",
+                       kind, -first, last_offset));
+      end
+      taken = write_request >= load - 1;
+      sync = ended.framer.syncs[$];
+      if (sync.symbol_start != sync_start || !sync.weak_peak)
+        fail($sformatf("bench: the sync symbol at %0d is weak %0d, model's last search at %0d", sync_start,
+                       sync.weak_peak, sync.symbol_start));
+      if (sync.peak == held) begin
+        note($sformatf("the sync symbol at %0d has the peak %0d of the one before, so the %s is not judged",
+                       sync_start, held, kind));
+        same_peak++;
+      end else begin
+        met[offset] = 1;
+        taken_count += taken;
+        dropped_count += !taken;
+      end
+      expected = taken ? sync.peak : held;
+
+      // PEAK, EVENTS and the status word
+      read_peak($sformatf("after a %s with cfg_req %0d cycles from the load cycle", kind, offset), read);
+      if (read.value !== 32'(expected))
+        fail($sformatf("PEAK reads %0d after a %s with cfg_req %0d cycles from the load cycle of the sync symbol at %0d, expected %0d (its peak %0d, the one before %0d)",
+                       read.value, kind, offset, sync_start, expected, sync.peak, held));
+      check_events(taken ? 3'b100 : 3'b000);
+      reg_read(REG_STATUS, word);
+      after = unpack_status(word);
+      if (after.state != (value ? STATE_ACQUIRING : STATE_IDLE) || !tuple_equal(after, held_status))
+        fail($sformatf("STATUS reads %h after a %s with cfg_req %0d cycles from the load cycle, expected state %0d with P %0d, s %0d, w %0d, epoch %0d",
+                       word, kind, offset, value ? STATE_ACQUIRING : STATE_IDLE, held_status.prefix, held_status.start,
+                       held_status.window, held_status.epoch));
+      if (trace_windows)
+        note($sformatf("%s with cfg_req %0d cycles from the load cycle: PEAK %0d, %0s", kind, offset,
+                       read.value, taken ? "taken" : "not taken"));
+      reg_write(REG_EVENTS, 32'h7);
+      regs.events[2:0] = 0;
+
+      // the acquisition that follows, with PEAK read through it
+      if (value) begin
+        write_lock(40000);
+        current.lock = 40000;
+      end else begin
+        wait_cycles(200);
+        read_peak($sformatf("with timing stopped after a stop with cfg_req %0d cycles from the load cycle", offset),
+                  read);
+        write_lock(40000);
+        start_timing(quick_start(afe_count + 200));
+      end
+      watch_acquisition(97, 60000);
+      if (!value)
+        wait_windows(1);
+    end
+    begin
+      string missed;
+      missed = "";
+      for (int d = first; d <= last_offset; d++)
+        if (!met.exists(d))
+          missed = {missed, $sformatf(" %0d", d)};
+      note($sformatf("%s sweep: %0d writes, %0d with the result taken, %0d without", kind, taken_count + dropped_count,
+                     taken_count, dropped_count));
+      if (missed != "")
+        fail($sformatf("bench: the %s sweep met no load cycle at offsets%s", kind, missed));
+      if (same_peak > 8)
+        fail($sformatf("bench: %0d sync symbols of the %s sweep had the peak of the one before", same_peak, kind));
+      if (taken_count == 0 || dropped_count == 0)
+        fail($sformatf("bench: the %s sweep took %0d results and dropped %0d", kind, taken_count, dropped_count));
     end
   endtask
 
@@ -3230,6 +3482,15 @@ module str_lane_tb;
     end
     drain_tones();
     run_after_long_disable();
+
+    note("CTRL.run written 1 in every cycle of a sync symbol's search");
+    configure(lane_seed, 10, 192, 40000, lane_period);
+    load_taps(6000);
+    start_quick();
+    wait_resolved();
+    wait_windows(1);
+    sweep_run_writes(1);
+    drain_tones();
   endtask
 
   // A disabled lane holds its FIFO write side cleared (Resets), so a run set
@@ -3347,6 +3608,10 @@ module str_lane_tb;
         wait_windows(1);
       end
     end
+    drain_tones();
+
+    note("CTRL.run written 0 in every cycle of a sync symbol's search");
+    sweep_run_writes(0);
     drain_tones();
   endtask
 
