@@ -262,6 +262,7 @@ module str_lane_tb;
   longint ack_cycle;
   bit cfg_scramble = 0;
   int event_count = 0;
+  status_t status_log[$];
   status_t last_status;
   logic [31:0] status_seen = 0;
   longint status_change_cycle = -1;
@@ -308,6 +309,7 @@ module str_lane_tb;
   int fft_latency_min = 140;
   int fft_latency_max = 260;
   int tone_gap_percent = 0;
+  bit tones_held = 0;
   tone_window tone_queue[$];
   int tone_next = 0;
   sent_tone sent_tones[$];
@@ -335,6 +337,12 @@ module str_lane_tb;
     trace = $test$plusargs("trace");
     trace_windows = $test$plusargs("trace_windows");
   end
+
+  // start changes merged into one rotation, and the epoch that each window between them took
+  bit merge_armed = 0;
+  int merges = 0;
+  int merged_alternative[longint];
+  int merged_choice[longint];
 
   // realignment timing
   int reported_epoch = 0;
@@ -570,6 +578,7 @@ module str_lane_tb;
       return;
     status = unpack_status(cfg_status);
     event_count++;
+    status_log.push_back(status);
     last_status = status;
     note($sformatf("status: state %0d, P %0d, s %0d, w %0d, epoch %0d", status.state,
                    status.prefix, status.start, status.window, status.epoch));
@@ -760,7 +769,7 @@ module str_lane_tb;
     end else if (tone_valid === 1'b1) begin
       return;
     end
-    if (tone_queue.size() > 0 && cycle >= tone_queue[0].ready_cycle
+    if (tone_queue.size() > 0 && cycle >= tone_queue[0].ready_cycle && !tones_held
         && (tone_gap_percent == 0 || random.range(0, 99) >= tone_gap_percent)) begin
       tone_data <= pack_cplx16(tone_queue[0].tones[tone_next]);
       tone_index <= 8'(tone_next);
@@ -1010,6 +1019,11 @@ module str_lane_tb;
       run.syncs_seen++;
       if (!sync.locked)
         continue;
+      if (sync.delta != 0 && merge_armed && rotation_delta.exists((sync.epoch + 255) % 256)
+          && reported_epoch != (sync.epoch + 255) % 256) begin
+        merge_start_change(run, run.syncs_seen - 1);
+        continue;
+      end
       if (sync.delta != 0) begin
         rotation_delta[sync.epoch] = sync.delta;
         decision_cycle_for[sync.epoch] = cycle;
@@ -1017,6 +1031,31 @@ module str_lane_tb;
       if (sync.weak_peak)
         note($sformatf("model: weak sync at %0d, peak %0d", sync.symbol_start, sync.peak));
     end
+  endfunction
+
+  // A start change that the lane decides while the rotation of the one before is still pending is
+  // merged into it (the interface specification, section Realignment and the start epoch). The model
+  // steps the epoch for each, so its records from this sync symbol on are taken one epoch back, and
+  // the pending rotation takes the sum of both changes.
+  function automatic void merge_start_change(timing_run run, int index);
+    int second;
+    int first;
+    second = run.framer.syncs[index].epoch;
+    first = (second + 255) % 256;
+    rotation_delta[first] += run.framer.syncs[index].delta;
+    rotation_delta.delete(second);
+    for (int i = index; i < run.framer.syncs.size(); i++)
+      run.framer.syncs[i].epoch = (run.framer.syncs[i].epoch + 255) % 256;
+    run.framer.epoch = (run.framer.epoch + 255) % 256;
+    foreach (run.framer.windows[i])
+      if (run.framer.windows[i].epoch == second)
+        run.framer.windows[i].epoch = first;
+      else if (run.framer.windows[i].epoch == first)
+        merged_alternative[longint'(run.id) * 1000000 + i] = (first + 255) % 256;
+    merge_armed = 0;
+    merges++;
+    note($sformatf("model: the start change of %0d samples at %0d merged into the pending one, %0d samples in all, epoch %0d",
+                   run.framer.syncs[index].delta, run.framer.syncs[index].symbol_start, rotation_delta[first], first));
   endfunction
 
   function automatic void check_tuple(timing_run run, status_t status);
@@ -1144,6 +1183,7 @@ module str_lane_tb;
   // An equalized tone against the model: 1 once it has been judged
   function automatic bit check_eq(eq_output out);
     timing_run run;
+    longint key;
     int epoch;
     int k;
     bit matched;
@@ -1156,6 +1196,15 @@ module str_lane_tb;
     if (!run.resolved || out.tone.number >= run.framer.windows.size())
       return 0;
     epoch = run.framer.windows[out.tone.number].epoch;
+
+    // a window sent between two merged start changes may take the taps before or after the
+    // rotation, and keeps the one that its first tone shows
+    key = longint'(run.id) * 1000000 + out.tone.number;
+    if (merged_alternative.exists(key)) begin
+      if (!merged_choice.exists(key))
+        merged_choice[key] = out.flags[0] === epoch[0] ? epoch : merged_alternative[key];
+      epoch = merged_choice[key];
+    end
     if (epoch == (store_epoch + 1) % 256)
       follow_epoch(epoch);
     k = out.tone.k;
@@ -2229,6 +2278,15 @@ module str_lane_tb;
     return signal.core_start(q) + signal.delay + channel_main;
   endfunction
 
+  // Start of the current run's sync symbol that holds the first sync symbol still to come
+  function automatic longint sync_to_come();
+    longint start;
+    start = next_sync_decision() - CORE_SAMPLES - LAGS + 1;
+    while (start + SYMBOL_SAMPLES <= first_sync_to_come())
+      start += longint'(current.framer.period) * SYMBOL_SAMPLES;
+    return start;
+  endfunction
+
   // Symbols that an acquisition from sample 0 at origin searches until it meets a sync symbol
   // whose main path is at sync_at or a whole superframe later, well inside the lag window
   function automatic int symbols_to_lock(longint origin, longint sync_at);
@@ -2330,9 +2388,7 @@ module str_lane_tb;
       end
       away_from_search();
       write_lock(262143);
-      sync_start = next_sync_decision() - CORE_SAMPLES - LAGS + 1;
-      while (sync_start + SYMBOL_SAMPLES <= first_sync_to_come())
-        sync_start += longint'(current.framer.period) * SYMBOL_SAMPLES;
+      sync_start = sync_to_come();
       last = sync_start + CORE_SAMPLES + LAGS - 1;
       set_channel('{160, signal.tap_values[1] == 800 ? 900 : 800, 260, -120}, signal.delay, 1);
       while (afe_count < sync_start)
@@ -2441,6 +2497,150 @@ module str_lane_tb;
       if (taken_count == 0 || dropped_count == 0)
         fail($sformatf("bench: the %s sweep took %0d results and dropped %0d", kind, taken_count, dropped_count));
     end
+  endtask
+
+  // Index of the current run's searched symbol that starts at the given sample, or -1
+  function automatic int sync_index(longint start);
+    foreach (current.framer.syncs[i])
+      if (current.framer.syncs[i].symbol_start == start)
+        return i;
+    return -1;
+  endfunction
+
+  // Two start changes at two sync symbols in a row, the second decided while the rotation of the
+  // first still waits, because the stand-in FFT holds back the tones of the windows before it. The
+  // lane makes one rotation by the sum of both, one step of EPOCH and one set of EVENTS.moved, and
+  // reports the second start with the new epoch alone.
+  task automatic test_merge();
+    for (int attempt = 0; attempt < 4 && merges == 0; attempt++) begin
+      int old_epoch;
+      int step;
+      int first_index;
+      int second_index;
+      int window_after;
+      int status_from;
+      int epoch_changes;
+      longint first_start;
+      longint second_start;
+      longint first_main;
+      longint event_cycle;
+      longint limit;
+      sync_t first_sync;
+      sync_t second_sync;
+      status_t held_status;
+      status_t shown;
+      logic [31:0] value;
+
+      // start with no rotation pending and EVENTS.moved clear
+      drain_tones();
+      away_from_sync(200);
+      limit = cycle + 20000;
+      while (rotation_pending() && cycle < limit)
+        @(posedge clk_core);
+      reg_write(REG_EVENTS, 32'h8);
+      old_epoch = reported_epoch;
+      reg_read(REG_STATUS, value);
+      held_status = unpack_status(value);
+      step = current.framer.window > LAGS / 2 ? -3 : 3;
+      status_from = status_log.size();
+
+      // hold the tones, then move the main path at two sync symbols in a row
+      tones_held = 1;
+      first_start = sync_to_come();
+      first_main = first_sync_to_come() + step;
+      set_channel('{160, 900, 260, -120}, signal.delay + step, 1);
+      while (stream.size() <= first_main + CORE_SAMPLES + 8)
+        @(posedge clk_core);
+      second_start = first_start + longint'(current.framer.period) * SYMBOL_SAMPLES;
+      set_channel('{160, 900, 260, -120}, signal.delay + step, 1);
+      note($sformatf("tones held, channel delay moved by %0d at the sync symbols at %0d and %0d", step,
+                     first_start, second_start));
+      while (sync_index(first_start) < 0)
+        @(posedge clk_core);
+      first_index = sync_index(first_start);
+      first_sync = current.framer.syncs[first_index];
+      if (first_sync.delta == 0) begin
+        note("the first channel change moves no window start");
+        tones_held = 0;
+        continue;
+      end
+      merge_armed = 1;
+      while (sync_index(second_start) < 0)
+        @(posedge clk_core);
+      merge_armed = 0;
+      second_index = sync_index(second_start);
+      second_sync = current.framer.syncs[second_index];
+      if (merges == 0) begin
+        note("the second channel change moves no window start");
+        tones_held = 0;
+        continue;
+      end
+
+      // while the rotation waits, once a window with the second start has been sent
+      window_after = -1;
+      limit = cycle + 20000;
+      while (window_after < 0 && cycle < limit) begin
+        foreach (current.framer.windows[i])
+          if (window_after < 0 && current.framer.windows[i].symbol_start > second_start)
+            window_after = i;
+        @(posedge clk_core);
+      end
+      while (current.windows_received <= window_after && cycle < limit)
+        @(posedge clk_core);
+      if (cycle >= limit)
+        fail("bench: no window with the second start was sent");
+      reg_expect(REG_EPOCH, 32'(old_epoch));
+      reg_read(REG_EVENTS, value);
+      if (value[EVENT_MOVED] !== 1'b0)
+        fail($sformatf("EVENTS reads 0x%h while the merged rotation waits for the tones", value));
+      reg_read(REG_STATUS, value);
+      shown = unpack_status(value);
+      if (!tuple_equal(shown, held_status) || shown.state != STATE_LOCKED)
+        fail($sformatf("STATUS reads %h while the merged rotation waits, expected P %0d, s %0d, w %0d, epoch %0d",
+                       value, held_status.prefix, held_status.start, held_status.window, held_status.epoch));
+
+      // the tones, the rotation and its one status event
+      tones_held = 0;
+      wait_epoch_event((old_epoch + 1) % 256, event_cycle);
+      second_sync = current.framer.syncs[second_index];
+      if (!tuple_equal(last_status, sync_tuple(second_sync)))
+        fail($sformatf("status P %0d, s %0d, w %0d, epoch %0d after the merged rotation, expected P %0d, s %0d, w %0d, epoch %0d",
+                       last_status.prefix, last_status.start, last_status.window, last_status.epoch,
+                       second_sync.prefix, second_sync.start, second_sync.window, second_sync.epoch));
+      reg_expect(REG_EPOCH, 32'((old_epoch + 1) % 256));
+      reg_read(REG_EVENTS, value);
+      if (value[EVENT_MOVED] !== 1'b1)
+        fail($sformatf("EVENTS reads 0x%h after the merged rotation", value));
+
+      // no second step and no second set once moved is cleared
+      reg_write(REG_EVENTS, 32'h8);
+      drain_tones();
+      wait_windows(current.framer.period);
+      away_from_sync(1200);
+      reg_read(REG_EVENTS, value);
+      if (value[EVENT_MOVED] !== 1'b0)
+        fail($sformatf("EVENTS reads 0x%h after a clear that followed the merged rotation", value));
+      reg_expect(REG_EPOCH, 32'((old_epoch + 1) % 256));
+      epoch_changes = 0;
+      for (int i = status_from; i < status_log.size(); i++) begin
+        if (status_log[i].epoch != old_epoch)
+          epoch_changes++;
+        if (status_log[i].window == first_sync.window && first_sync.window != second_sync.window
+            && first_sync.window != held_status.window)
+          fail($sformatf("a status event showed the first start w %0d, which the merge overtook", first_sync.window));
+      end
+      if (epoch_changes != 1 || reported_epoch != (old_epoch + 1) % 256)
+        fail($sformatf("%0d status events with a new epoch over the merge, epoch %0d reported, expected one step from %0d",
+                       epoch_changes, reported_epoch, old_epoch));
+      check_all_taps();
+      note($sformatf("merged rotation by %0d samples (%0d and %0d), epoch %0d", rotation_delta[(old_epoch + 1) % 256],
+                     first_sync.delta, second_sync.delta, (old_epoch + 1) % 256));
+      foreach (merged_choice[key])
+        note($sformatf("window %0d, sent between the two changes, was equalized with the taps of epoch %0d",
+                       key % 1000000, merged_choice[key]));
+    end
+    if (merges == 0)
+      fail("bench: no two start changes were merged");
   endtask
 
   // Wait for a beat in the middle of a window burst
@@ -4015,7 +4215,10 @@ module str_lane_tb;
       "lock": test_lock();
       "acquire": test_acquire();
       "search": test_search();
-      "late": test_late();
+      "late": begin
+        test_late();
+        test_merge();
+      end
       "epoch": begin
         test_epoch();
         test_moved();
