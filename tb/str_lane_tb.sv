@@ -1831,6 +1831,36 @@ module str_lane_tb;
     cfg_lane_en = 1;
   endtask
 
+  // A write to EVENTS whose cfg_req comes lead cycles before the cycle in which cfg_lane_en falls,
+  // then cfg_lane_en high again after 16 cycles. The reset wins, so no cfg_ack is expected.
+  task automatic events_write_at_fall(int lead, logic [31:0] value);
+    @(posedge clk_core);
+    while (cfg_alive !== 1'b1 || cfg_outstanding != 0)
+      @(posedge clk_core);
+    #0.1;
+    cfg_req = 1;
+    cfg_write = 1;
+    cfg_tap = 0;
+    cfg_addr = 8'(REG_EVENTS);
+    cfg_epoch = 0;
+    cfg_wdata = {32'h0, value};
+    for (int i = 0; i <= lead; i++) begin
+      if (i == lead) begin
+        core_reset_model();
+        cfg_lane_en = 0;
+      end
+      @(posedge clk_core);
+      #0.1;
+      cfg_req = 0;
+    end
+    cfg_outstanding = 0;
+    note($sformatf("EVENTS written 0x%h with cfg_req %0d cycles before the cycle in which cfg_lane_en fell", value,
+                   lead));
+    wait_cycles(16);
+    #0.1;
+    cfg_lane_en = 1;
+  endtask
+
   // After rst_core_n: registers back at reset values, taken in the first cycle
   task automatic expect_core_reset_state();
     reg_expect(REG_SEED, RESET_SEED, 1);
@@ -4117,6 +4147,41 @@ module str_lane_tb;
     wait_resolved();
     wait_windows(2);
     check_events(3'b000);
+
+    note("EVENTS written in the cycle in which cfg_lane_en falls: the reset wins");
+    for (int lead = 0; lead < 3; lead++) begin
+      logic [31:0] written[3] = '{32'h1, 32'h0, 32'h4};
+      int decided;
+
+      // moved and weak set, loss clear
+      realign_surely();
+      away_from_search();
+      write_lock(262143);
+      decided = current.framer.syncs.size();
+      while (current.framer.syncs.size() == decided)
+        @(posedge clk_core);
+      away_from_search();
+      write_lock(40000);
+      check_events(3'b100);
+      regs.events[EVENT_WEAK] = 1;
+      if (regs.events !== 4'b1100)
+        fail($sformatf("bench: EVENTS is 0b%b in the model before cfg_lane_en falls", regs.events));
+
+      // read a few cycles after cfg_alive rises, so that a write that outlived the reset shows
+      // as a cfg_ack with no access outstanding
+      away_from_sync(200);
+      events_write_at_fall(lead, written[lead]);
+      wait_alive();
+      wait_cycles(4);
+      reg_read(REG_EVENTS, value);
+      if (value !== 32'h0)
+        fail($sformatf("EVENTS reads 0x%h after cfg_lane_en fell in the cycle of a write of 0x%h with cfg_req %0d cycles before it",
+                       value, written[lead], lead));
+      restart_after_core_reset();
+      start_quick();
+      wait_resolved();
+      wait_windows(1);
+    end
     drain_tones();
   endtask
 
