@@ -541,6 +541,8 @@ module str_lane_tb;
       cfg_outstanding++;
       request_cycle = cycle;
       request_count = afe_count;
+      if (cfg_write === 1'b1 && cfg_tap === 1'b0 && cfg_addr === 8'(REG_CTRL))
+        ctrl_written(cfg_wdata[0]);
     end
     if (cfg_ack === 1'b1 && checks_on) begin
       if (cfg_outstanding == 0) begin
@@ -1797,6 +1799,8 @@ module str_lane_tb;
     win_hold = 0;
     eq_hold = 0;
     quiet_until = cycle + 4;
+    stop_request = -1;
+    stop_rule = 0;
   endfunction
 
   // Reset pulses of the specified minimum length
@@ -1905,6 +1909,76 @@ module str_lane_tb;
   int corr_latest = -1;
   int corr_latest_lock = -1;
 
+  // A stop of timing by a write of 0 to CTRL.run from a locked run, and the correlator clock after
+  // it. The clock must stop once the search in progress has ended (rule 1), or keep running while a
+  // correlation that the stop cut short waits for the rest of its samples (rule 2), until the next
+  // write to CTRL.run. The FIFO takes a sample's word 4 to 10 cycles before the sample reaches the
+  // correlator, so a stop within that span of either end of a correlation gets no rule (-1).
+  longint stop_request = -1;
+  longint stop_count = 0;
+  timing_run stop_target;
+  int stop_rule = 0;
+  longint stop_rule_from = 0;
+  int stops_quiet = 0;
+  int stops_running = 0;
+  int stops_unjudged = 0;
+
+  function automatic void ctrl_written(logic run_bit);
+    stop_request = -1;
+    stop_rule = 0;
+    if (run_bit === 1'b0 && current != null && current.stop_cycle < 0 && !current.loss_seen) begin
+      stop_request = cycle;
+      stop_count = afe_count;
+      stop_target = current;
+    end
+  endfunction
+
+  function automatic void judge_stop();
+    timing_run run;
+    longint effect;
+    longint frame;
+    longint start;
+    longint first;
+    longint last;
+    int lock;
+    run = stop_target;
+    stop_rule = -1;
+    lock = run.resolved && !run.failed ? lock_index(run.framer) : -1;
+    if (lock < 0 || load_delay < 0) begin
+      stops_unjudged++;
+      return;
+    end
+
+    // the latest sync symbol whose first sample may have reached the lane by the stop
+    effect = stop_request + 2;
+    frame = longint'(run.framer.period) * SYMBOL_SAMPLES;
+    start = -1;
+    for (longint m = run.framer.syncs[lock].symbol_start
+                     + (stop_count > run.framer.syncs[lock].symbol_start + frame
+                        ? (stop_count - run.framer.syncs[lock].symbol_start) / frame - 1 : 0) * frame; ; m += frame) begin
+      longint due;
+      due = word_due(run, m);
+      if (due < 0 || due > effect + 6)
+        break;
+      start = m;
+    end
+    first = start < 0 ? -1 : word_due(run, start);
+    last = start < 0 ? -1 : word_due(run, start + CORE_SAMPLES + LAGS - 1);
+    if (start < 0 || first < 0 || last < 0 || first > effect - 14) begin
+      stops_unjudged++;
+    end else if (last >= effect - 2) begin
+      stop_rule = 2;
+      stop_rule_from = effect + 4;
+      stops_running++;
+    end else if (last <= effect - 14) begin
+      stop_rule = 1;
+      stop_rule_from = last + load_delay + 4 > stop_request + 10 ? last + load_delay + 4 : stop_request + 10;
+      stops_quiet++;
+    end else begin
+      stops_unjudged++;
+    end
+  endfunction
+
   // The latest locked sync symbol that the AFE stream has passed, if the lane is locked
   function automatic bit sync_anchor(output sync_t anchor);
     str_framer framer;
@@ -1948,6 +2022,22 @@ module str_lane_tb;
         end
         rose[watch] = 1;
       end
+      if (cycle >= 3 && scan_en === 1'b0 && stop_request >= 0 && stop_rule == 0 && cycle >= stop_request + 10
+          && str_lane_clock_watch::count(str_lane_clock_watch::CORRELATOR) > 0)
+        judge_stop();
+      if (cycle >= 3 && scan_en === 1'b0 && stop_rule > 0 && cycle >= stop_rule_from)
+        foreach (rose[i])
+          if (str_lane_clock_watch::kind_of_watch[i] == str_lane_clock_watch::CORRELATOR) begin
+            if (stop_rule == 1 && rose[i]) begin
+              fail($sformatf("correlator clock ran %0d cycles after a stop with cfg_req in cycle %0d, after the search in progress had ended",
+                             cycle - stop_request, stop_request));
+              stop_rule = -1;
+            end else if (stop_rule == 2 && !rose[i] && enable_before) begin
+              fail($sformatf("correlator clock stopped %0d cycles after a stop with cfg_req in cycle %0d that cut a correlation short",
+                             cycle - stop_request, stop_request));
+              stop_rule = -1;
+            end
+          end
       if (cycle >= 3 && scan_en === 1'b0)
         foreach (rose[i]) begin
           int kind;
@@ -2522,6 +2612,10 @@ module str_lane_tb;
                      taken_count, dropped_count));
       if (missed != "")
         fail($sformatf("bench: the %s sweep met no load cycle at offsets%s", kind, missed));
+      if (!value && str_lane_clock_watch::count(str_lane_clock_watch::CORRELATOR) > 0
+          && (stops_quiet == 0 || stops_running == 0))
+        fail($sformatf("bench: the correlator clock was judged after %0d stops past a search and %0d within a correlation",
+                       stops_quiet, stops_running));
       if (same_peak > 8)
         fail($sformatf("bench: %0d sync symbols of the %s sweep had the peak of the one before", same_peak, kind));
       if (taken_count == 0 || dropped_count == 0)
@@ -4218,10 +4312,10 @@ module str_lane_tb;
     end
     if (latency_samples > 0 && eq_ready_percent >= 100)
       $display("FIGURE tone_latency_cycles %0d", latency_worst);
-    note($sformatf("gated clocks: %0d entry and %0d correlator watches, %0d and %0d rises; latest correlator rise while locked at sample %0d of a superframe, %0d in that of the lock",
+    note($sformatf("gated clocks: %0d entry and %0d correlator watches, %0d and %0d rises; latest correlator rise while locked at sample %0d of a superframe, %0d in that of the lock; correlator clock judged after %0d stops past a search and %0d within a correlation, %0d stops too near to judge",
                    str_lane_clock_watch::count(str_lane_clock_watch::ENTRY),
                    str_lane_clock_watch::count(str_lane_clock_watch::CORRELATOR), entry_rises, corr_rises, corr_latest,
-                   corr_latest_lock));
+                   corr_latest_lock, stops_quiet, stops_running, stops_unjudged));
     if (str_lane_clock_watch::kind_of_watch.size() == 0 && !$test$plusargs("clock_watch"))
       note("no clock watch bound: the gated clocks go unchecked in this build");
     else begin
