@@ -1036,9 +1036,8 @@ module str_lane_tb;
   endfunction
 
   // A start change that the lane decides while the rotation of the one before is still pending is
-  // merged into it (the interface specification, section Realignment and the start epoch). The model
-  // steps the epoch for each, so its records from this sync symbol on are taken one epoch back, and
-  // the pending rotation takes the sum of both changes.
+  // merged into it. The model steps the epoch for each, so its records from this sync symbol on are
+  // taken one epoch back, and the pending rotation takes the sum of both changes.
   function automatic void merge_start_change(timing_run run, int index);
     int second;
     int first;
@@ -1926,7 +1925,9 @@ module str_lane_tb;
   function automatic void ctrl_written(logic run_bit);
     stop_request = -1;
     stop_rule = 0;
-    if (run_bit === 1'b0 && current != null && current.stop_cycle < 0 && !current.loss_seen) begin
+    if (run_bit !== 1'b0 || current == null)
+      return;
+    if (current.stop_cycle < 0 && !current.loss_seen) begin
       stop_request = cycle;
       stop_count = afe_count;
       stop_target = current;
@@ -1937,25 +1938,30 @@ module str_lane_tb;
     timing_run run;
     longint effect;
     longint frame;
+    longint sync_from;
     longint start;
     longint first;
     longint last;
     int lock;
     run = stop_target;
     stop_rule = -1;
-    lock = run.resolved && !run.failed ? lock_index(run.framer) : -1;
+    lock = -1;
+    if (run.resolved && !run.failed)
+      lock = lock_index(run.framer);
     if (lock < 0 || load_delay < 0) begin
       stops_unjudged++;
       return;
     end
 
-    // the latest sync symbol whose first sample may have reached the lane by the stop
+    // the latest sync symbol whose first sample may have reached the lane by the stop, searched
+    // from the one before the stop, since the word ring no longer holds early ones
     effect = stop_request + 2;
     frame = longint'(run.framer.period) * SYMBOL_SAMPLES;
+    sync_from = run.framer.syncs[lock].symbol_start;
+    if (stop_count > sync_from + frame)
+      sync_from += ((stop_count - sync_from) / frame - 1) * frame;
     start = -1;
-    for (longint m = run.framer.syncs[lock].symbol_start
-                     + (stop_count > run.framer.syncs[lock].symbol_start + frame
-                        ? (stop_count - run.framer.syncs[lock].symbol_start) / frame - 1 : 0) * frame; ; m += frame) begin
+    for (longint m = sync_from; ; m += frame) begin
       longint due;
       due = word_due(run, m);
       if (due < 0 || due > effect + 6)
