@@ -190,6 +190,8 @@ module str_lane_tb;
     longint stop_cycle;
     longint lock_event_cycle;
     int after_lock_peak;
+    int settled_peak[$];
+    bit settled;
     bit resolved;
     bit failed;
     bit stopped;
@@ -260,6 +262,7 @@ module str_lane_tb;
   longint ack_cycle;
   bit cfg_scramble = 0;
   int event_count = 0;
+  status_t status_log[$];
   status_t last_status;
   logic [31:0] status_seen = 0;
   longint status_change_cycle = -1;
@@ -306,6 +309,7 @@ module str_lane_tb;
   int fft_latency_min = 140;
   int fft_latency_max = 260;
   int tone_gap_percent = 0;
+  bit tones_held = 0;
   tone_window tone_queue[$];
   int tone_next = 0;
   sent_tone sent_tones[$];
@@ -333,6 +337,12 @@ module str_lane_tb;
     trace = $test$plusargs("trace");
     trace_windows = $test$plusargs("trace_windows");
   end
+
+  // start changes merged into one rotation, and the epoch that each window between them took
+  bit merge_armed = 0;
+  int merges = 0;
+  int merged_alternative[longint];
+  int merged_choice[longint];
 
   // realignment timing
   int reported_epoch = 0;
@@ -531,6 +541,8 @@ module str_lane_tb;
       cfg_outstanding++;
       request_cycle = cycle;
       request_count = afe_count;
+      if (cfg_write === 1'b1 && cfg_tap === 1'b0 && cfg_addr === 8'(REG_CTRL))
+        ctrl_written(cfg_wdata[0]);
     end
     if (cfg_ack === 1'b1 && checks_on) begin
       if (cfg_outstanding == 0) begin
@@ -568,6 +580,7 @@ module str_lane_tb;
       return;
     status = unpack_status(cfg_status);
     event_count++;
+    status_log.push_back(status);
     last_status = status;
     note($sformatf("status: state %0d, P %0d, s %0d, w %0d, epoch %0d", status.state,
                    status.prefix, status.start, status.window, status.epoch));
@@ -758,7 +771,7 @@ module str_lane_tb;
     end else if (tone_valid === 1'b1) begin
       return;
     end
-    if (tone_queue.size() > 0 && cycle >= tone_queue[0].ready_cycle
+    if (tone_queue.size() > 0 && cycle >= tone_queue[0].ready_cycle && !tones_held
         && (tone_gap_percent == 0 || random.range(0, 99) >= tone_gap_percent)) begin
       tone_data <= pack_cplx16(tone_queue[0].tones[tone_next]);
       tone_index <= 8'(tone_next);
@@ -1008,6 +1021,11 @@ module str_lane_tb;
       run.syncs_seen++;
       if (!sync.locked)
         continue;
+      if (sync.delta != 0 && merge_armed && rotation_delta.exists((sync.epoch + 255) % 256)
+          && reported_epoch != (sync.epoch + 255) % 256) begin
+        merge_start_change(run, run.syncs_seen - 1);
+        continue;
+      end
       if (sync.delta != 0) begin
         rotation_delta[sync.epoch] = sync.delta;
         decision_cycle_for[sync.epoch] = cycle;
@@ -1015,6 +1033,30 @@ module str_lane_tb;
       if (sync.weak_peak)
         note($sformatf("model: weak sync at %0d, peak %0d", sync.symbol_start, sync.peak));
     end
+  endfunction
+
+  // A start change that the lane decides while the rotation of the one before is still pending is
+  // merged into it. The model steps the epoch for each, so its records from this sync symbol on are
+  // taken one epoch back, and the pending rotation takes the sum of both changes.
+  function automatic void merge_start_change(timing_run run, int index);
+    int second;
+    int first;
+    second = run.framer.syncs[index].epoch;
+    first = (second + 255) % 256;
+    rotation_delta[first] += run.framer.syncs[index].delta;
+    rotation_delta.delete(second);
+    for (int i = index; i < run.framer.syncs.size(); i++)
+      run.framer.syncs[i].epoch = (run.framer.syncs[i].epoch + 255) % 256;
+    run.framer.epoch = (run.framer.epoch + 255) % 256;
+    foreach (run.framer.windows[i])
+      if (run.framer.windows[i].epoch == second)
+        run.framer.windows[i].epoch = first;
+      else if (run.framer.windows[i].epoch == first)
+        merged_alternative[longint'(run.id) * 1000000 + i] = (first + 255) % 256;
+    merge_armed = 0;
+    merges++;
+    note($sformatf("model: the start change of %0d samples at %0d merged into the pending one, %0d samples in all, epoch %0d",
+                   run.framer.syncs[index].delta, run.framer.syncs[index].symbol_start, rotation_delta[first], first));
   endfunction
 
   function automatic void check_tuple(timing_run run, status_t status);
@@ -1142,6 +1184,7 @@ module str_lane_tb;
   // An equalized tone against the model: 1 once it has been judged
   function automatic bit check_eq(eq_output out);
     timing_run run;
+    longint key;
     int epoch;
     int k;
     bit matched;
@@ -1154,6 +1197,15 @@ module str_lane_tb;
     if (!run.resolved || out.tone.number >= run.framer.windows.size())
       return 0;
     epoch = run.framer.windows[out.tone.number].epoch;
+
+    // a window sent between two merged start changes may take the taps before or after the
+    // rotation, and keeps the one that its first tone shows
+    key = longint'(run.id) * 1000000 + out.tone.number;
+    if (merged_alternative.exists(key)) begin
+      if (!merged_choice.exists(key))
+        merged_choice[key] = out.flags[0] === epoch[0] ? epoch : merged_alternative[key];
+      epoch = merged_choice[key];
+    end
     if (epoch == (store_epoch + 1) % 256)
       follow_epoch(epoch);
     k = out.tone.k;
@@ -1227,6 +1279,10 @@ module str_lane_tb;
       return -1;
     if (!run.resolved)
       return 0;
+    if (run.settled && count == 64'h7FFF_FFFF_FFFF_FFFF && request == 64'h7FFF_FFFF_FFFF_FFFF) begin
+      choices = run.settled_peak;
+      return 1;
+    end
     state = peak_choices(run.previous, 64'h7FFF_FFFF_FFFF_FFFF, 64'h7FFF_FFFF_FFFF_FFFF, choices);
     if (state != 1)
       return state;
@@ -1261,6 +1317,13 @@ module str_lane_tb;
       end
       choices.delete();
       choices.push_back(sync.peak);
+    end
+
+    // keep the final value of a run long stopped, whose load cycles the ring will lose
+    if (run.stopped && run.stop_cycle >= 0 && cycle > run.stop_cycle + 200 && afe_count > run.stop_limit
+        && count == 64'h7FFF_FFFF_FFFF_FFFF && request == 64'h7FFF_FFFF_FFFF_FFFF) begin
+      run.settled_peak = choices;
+      run.settled = 1;
     end
     return 1;
   endfunction
@@ -1735,6 +1798,8 @@ module str_lane_tb;
     win_hold = 0;
     eq_hold = 0;
     quiet_until = cycle + 4;
+    stop_request = -1;
+    stop_rule = 0;
   endfunction
 
   // Reset pulses of the specified minimum length
@@ -1765,6 +1830,36 @@ module str_lane_tb;
     cfg_lane_en = 0;
     note("cfg_lane_en low");
     wait_cycles(cycles);
+    #0.1;
+    cfg_lane_en = 1;
+  endtask
+
+  // A write to EVENTS whose cfg_req comes lead cycles before the cycle in which cfg_lane_en falls,
+  // then cfg_lane_en high again after 16 cycles. The reset wins, so no cfg_ack is expected.
+  task automatic events_write_at_fall(int lead, logic [31:0] value);
+    @(posedge clk_core);
+    while (cfg_alive !== 1'b1 || cfg_outstanding != 0)
+      @(posedge clk_core);
+    #0.1;
+    cfg_req = 1;
+    cfg_write = 1;
+    cfg_tap = 0;
+    cfg_addr = 8'(REG_EVENTS);
+    cfg_epoch = 0;
+    cfg_wdata = {32'h0, value};
+    for (int i = 0; i <= lead; i++) begin
+      if (i == lead) begin
+        core_reset_model();
+        cfg_lane_en = 0;
+      end
+      @(posedge clk_core);
+      #0.1;
+      cfg_req = 0;
+    end
+    cfg_outstanding = 0;
+    note($sformatf("EVENTS written 0x%h with cfg_req %0d cycles before the cycle in which cfg_lane_en fell", value,
+                   lead));
+    wait_cycles(16);
     #0.1;
     cfg_lane_en = 1;
   endtask
@@ -1813,6 +1908,83 @@ module str_lane_tb;
   int corr_latest = -1;
   int corr_latest_lock = -1;
 
+  // A stop of timing by a write of 0 to CTRL.run from a locked run, and the correlator clock after
+  // it. The clock must stop once the search in progress has ended (rule 1), or keep running while a
+  // correlation that the stop cut short waits for the rest of its samples (rule 2), until the next
+  // write to CTRL.run. The FIFO takes a sample's word 4 to 10 cycles before the sample reaches the
+  // correlator, so a stop within that span of either end of a correlation gets no rule (-1).
+  longint stop_request = -1;
+  longint stop_count = 0;
+  timing_run stop_target;
+  int stop_rule = 0;
+  longint stop_rule_from = 0;
+  int stops_quiet = 0;
+  int stops_running = 0;
+  int stops_unjudged = 0;
+
+  function automatic void ctrl_written(logic run_bit);
+    stop_request = -1;
+    stop_rule = 0;
+    if (run_bit !== 1'b0 || current == null)
+      return;
+    if (current.stop_cycle < 0 && !current.loss_seen) begin
+      stop_request = cycle;
+      stop_count = afe_count;
+      stop_target = current;
+    end
+  endfunction
+
+  function automatic void judge_stop();
+    timing_run run;
+    longint effect;
+    longint frame;
+    longint sync_from;
+    longint start;
+    longint first;
+    longint last;
+    int lock;
+    run = stop_target;
+    stop_rule = -1;
+    lock = -1;
+    if (run.resolved && !run.failed)
+      lock = lock_index(run.framer);
+    if (lock < 0 || load_delay < 0) begin
+      stops_unjudged++;
+      return;
+    end
+
+    // the latest sync symbol whose first sample may have reached the lane by the stop, searched
+    // from the one before the stop, since the word ring no longer holds early ones
+    effect = stop_request + 2;
+    frame = longint'(run.framer.period) * SYMBOL_SAMPLES;
+    sync_from = run.framer.syncs[lock].symbol_start;
+    if (stop_count > sync_from + frame)
+      sync_from += ((stop_count - sync_from) / frame - 1) * frame;
+    start = -1;
+    for (longint m = sync_from; ; m += frame) begin
+      longint due;
+      due = word_due(run, m);
+      if (due < 0 || due > effect + 6)
+        break;
+      start = m;
+    end
+    first = start < 0 ? -1 : word_due(run, start);
+    last = start < 0 ? -1 : word_due(run, start + CORE_SAMPLES + LAGS - 1);
+    if (start < 0 || first < 0 || last < 0 || first > effect - 14) begin
+      stops_unjudged++;
+    end else if (last >= effect - 2) begin
+      stop_rule = 2;
+      stop_rule_from = effect + 4;
+      stops_running++;
+    end else if (last <= effect - 14) begin
+      stop_rule = 1;
+      stop_rule_from = last + load_delay + 4 > stop_request + 10 ? last + load_delay + 4 : stop_request + 10;
+      stops_quiet++;
+    end else begin
+      stops_unjudged++;
+    end
+  endfunction
+
   // The latest locked sync symbol that the AFE stream has passed, if the lane is locked
   function automatic bit sync_anchor(output sync_t anchor);
     str_framer framer;
@@ -1856,6 +2028,22 @@ module str_lane_tb;
         end
         rose[watch] = 1;
       end
+      if (cycle >= 3 && scan_en === 1'b0 && stop_request >= 0 && stop_rule == 0 && cycle >= stop_request + 10
+          && str_lane_clock_watch::count(str_lane_clock_watch::CORRELATOR) > 0)
+        judge_stop();
+      if (cycle >= 3 && scan_en === 1'b0 && stop_rule > 0 && cycle >= stop_rule_from)
+        foreach (rose[i])
+          if (str_lane_clock_watch::kind_of_watch[i] == str_lane_clock_watch::CORRELATOR) begin
+            if (stop_rule == 1 && rose[i]) begin
+              fail($sformatf("correlator clock ran %0d cycles after a stop with cfg_req in cycle %0d, after the search in progress had ended",
+                             cycle - stop_request, stop_request));
+              stop_rule = -1;
+            end else if (stop_rule == 2 && !rose[i] && enable_before) begin
+              fail($sformatf("correlator clock stopped %0d cycles after a stop with cfg_req in cycle %0d that cut a correlation short",
+                             cycle - stop_request, stop_request));
+              stop_rule = -1;
+            end
+          end
       if (cycle >= 3 && scan_en === 1'b0)
         foreach (rose[i]) begin
           int kind;
@@ -2189,6 +2377,400 @@ module str_lane_tb;
       wait_resolved();
       wait_windows(1);
     end
+  endtask
+
+  // Cycle in which the FIFO takes the run's word that holds a sample, predicted from the latest
+  // word already taken when that word is still to come. The AFE must run without gaps.
+  function automatic longint word_due(timing_run run, longint sample);
+    longint known;
+    known = word_written(run, sample);
+    if (known >= 0)
+      return known;
+    for (longint earlier = sample - 4; earlier > sample - 4 * 256; earlier -= 4) begin
+      known = word_written(run, earlier);
+      if (known >= 0)
+        return known + longint'($floor(real'(sample - earlier) * smp_period / core_period + 0.5));
+    end
+    return -1;
+  endfunction
+
+  // Stream position of the main path of the first sync symbol of which the stream holds no
+  // training sample yet, so that a channel change now reaches all of it
+  function automatic longint first_sync_to_come();
+    int q;
+    q = 0;
+    while (signal.core_start(q) + signal.delay < stream.size())
+      q += signal.period;
+    return signal.core_start(q) + signal.delay + channel_main;
+  endfunction
+
+  // Start of the current run's sync symbol that holds the first sync symbol still to come
+  function automatic longint sync_to_come();
+    longint start;
+    start = next_sync_decision() - CORE_SAMPLES - LAGS + 1;
+    while (start + SYMBOL_SAMPLES <= first_sync_to_come())
+      start += longint'(current.framer.period) * SYMBOL_SAMPLES;
+    return start;
+  endfunction
+
+  // Symbols that an acquisition from sample 0 at origin searches until it meets a sync symbol
+  // whose main path is at sync_at or a whole superframe later, well inside the lag window
+  function automatic int symbols_to_lock(longint origin, longint sync_at);
+    longint boundary;
+    boundary = origin;
+    for (int k = 0; k < 16; k++) begin
+      for (longint at = sync_at; at < boundary + SYMBOL_SAMPLES; at += longint'(signal.period) * SYMBOL_SAMPLES)
+        if (at >= boundary + 3 && at <= boundary + LAGS - 6)
+          return k + 1;
+      boundary += SYMBOL_SAMPLES;
+      if ((k + 1) % signal.period == 0)
+        boundary += LAGS;
+    end
+    return 17;
+  endfunction
+
+  // Move the channel delay so that an acquisition started at an arbitrary phase near origin meets
+  // a sync symbol within a few symbols, not after a full turn of boundary moves. Of the delays
+  // that do so soonest, the one nearest the first delay used is taken.
+  int steer_home = -1;
+
+  task automatic steer_sync(longint origin);
+    longint core;
+    int chosen;
+    int chosen_symbols;
+    core = first_sync_to_come() - signal.delay - channel_main;
+    if (steer_home < 0)
+      steer_home = signal.delay;
+    chosen = signal.delay;
+    chosen_symbols = 18;
+    for (longint delay = stream.size() - core > 2 ? stream.size() - core : 2; delay < SYMBOL_SAMPLES + 64; delay++) begin
+      int symbols;
+      symbols = symbols_to_lock(origin, core + delay + channel_main);
+      if (symbols < chosen_symbols
+          || (symbols == chosen_symbols && (delay - steer_home) ** 2 < (chosen - steer_home) ** 2)) begin
+        chosen = int'(delay);
+        chosen_symbols = symbols;
+      end
+    end
+    if (chosen != signal.delay)
+      set_channel(signal.tap_values, chosen, channel_main);
+    if (trace_windows)
+      note($sformatf("steer: origin %0d, sync core at %0d, delay %0d, lock after %0d symbols", origin, core,
+                     chosen, chosen_symbols));
+  endtask
+
+  // CTRL.run written (1 for a restart, 0 for a stop) with cfg_req in every cycle from the first
+  // lag sample of a sync symbol's correlation to just past the load cycle of its search, one
+  // write per sync symbol. As in write_at_search, the sync symbol is weak, so a result that the
+  // lane takes loads PEAK and sets EVENTS.weak and changes nothing else. The aim comes from a
+  // prediction of the FIFO's word cycles and may miss by a cycle, so each write is judged by the
+  // load cycle measured afterwards, and the sweep goes on until every cycle has been met.
+  task automatic sweep_run_writes(bit value);
+    bit met[int];
+    int first;
+    int last_offset;
+    int taken_count;
+    int dropped_count;
+    int same_peak;
+    string kind;
+    kind = value ? "restart" : "stop";
+    first = -80;
+    last_offset = 1;
+    taken_count = 0;
+    dropped_count = 0;
+    same_peak = 0;
+    for (int attempt = 0; attempt < 160; attempt++) begin
+      int target;
+      longint last;
+      longint sync_start;
+      longint predicted;
+      longint load;
+      longint write_request;
+      longint lag_word;
+      int offset;
+      int held;
+      int expected;
+      bit taken;
+      sync_t sync;
+      status_t held_status;
+      status_t after;
+      logic [31:0] word;
+      timing_run ended;
+      peak_read read;
+
+      target = first - 1;
+      for (int d = first; d <= last_offset; d++)
+        if (!met.exists(d)) begin
+          target = d;
+          break;
+        end
+      if (target < first)
+        break;
+
+      // a weak sync symbol whose peak differs from the last one taken
+      if (!current_resolved() || current_lost()) begin
+        fail($sformatf("bench: no locked run for the %s sweep", kind));
+        return;
+      end
+      away_from_search();
+      write_lock(262143);
+      sync_start = sync_to_come();
+      last = sync_start + CORE_SAMPLES + LAGS - 1;
+      set_channel('{160, signal.tap_values[1] == 800 ? 900 : 800, 260, -120}, signal.delay, 1);
+      while (afe_count < sync_start)
+        @(posedge clk_core);
+      held = current.framer.peak;
+      reg_write(REG_EVENTS, 32'h7);
+      regs.events[2:0] = 0;
+      held_status = current.framer.status();
+
+      // aim at the predicted load cycle
+      predicted = word_due(current, last);
+      if (predicted < 0 || load_delay < 0) begin
+        fail("bench: the load cycle of the sync symbol's search cannot be predicted");
+        return;
+      end
+      predicted += load_delay;
+      while (cycle < predicted + target - 6)
+        @(posedge clk_core);
+      ended = current;
+      stop_run(current);
+      if (value) begin
+        start_timing(afe_count, predicted + target);
+      end else begin
+        current.loss_expected = 1;
+        aim_request(predicted + target);
+        reg_write(REG_CTRL, 32'h0);
+        if (current.stop_cycle < 0)
+          current.stop_cycle = request_cycle + 1;
+      end
+      write_request = request_cycle;
+      if (value)
+        steer_sync(current.request_count - 3);
+
+      // judge by the load cycle measured once the word of the last lag sample has come
+      while (word_written(ended, last) < 0 || cycle <= word_written(ended, last) + load_delay + 2)
+        @(posedge clk_core);
+      load = word_written(ended, last) + load_delay;
+      lag_word = word_written(ended, sync_start + CORE_SAMPLES - 1);
+      offset = int'(write_request - load);
+      if (attempt == 0) begin
+        first = int'(lag_word - 2 - load);
+        note($sformatf("%s sweep: cfg_req from %0d cycles before the load cycle, where the FIFO takes the first lag sample 2 cycles later, to %0d after it",
+                       kind, -first, last_offset));
+      end
+      taken = write_request >= load - 1;
+      sync = ended.framer.syncs[$];
+      if (sync.symbol_start != sync_start || !sync.weak_peak)
+        fail($sformatf("bench: the sync symbol at %0d is weak %0d, model's last search at %0d", sync_start,
+                       sync.weak_peak, sync.symbol_start));
+      if (sync.peak == held) begin
+        note($sformatf("the sync symbol at %0d has the peak %0d of the one before, so the %s is not judged",
+                       sync_start, held, kind));
+        same_peak++;
+      end else begin
+        met[offset] = 1;
+        taken_count += taken;
+        dropped_count += !taken;
+      end
+      expected = taken ? sync.peak : held;
+
+      // PEAK, EVENTS and the status word
+      read_peak($sformatf("after a %s with cfg_req %0d cycles from the load cycle", kind, offset), read);
+      if (read.value !== 32'(expected))
+        fail($sformatf("PEAK reads %0d after a %s with cfg_req %0d cycles from the load cycle of the sync symbol at %0d, expected %0d (its peak %0d, the one before %0d)",
+                       read.value, kind, offset, sync_start, expected, sync.peak, held));
+      check_events(taken ? 3'b100 : 3'b000);
+      reg_read(REG_STATUS, word);
+      after = unpack_status(word);
+      if (after.state != (value ? STATE_ACQUIRING : STATE_IDLE) || !tuple_equal(after, held_status))
+        fail($sformatf("STATUS reads %h after a %s with cfg_req %0d cycles from the load cycle, expected state %0d with P %0d, s %0d, w %0d, epoch %0d",
+                       word, kind, offset, value ? STATE_ACQUIRING : STATE_IDLE, held_status.prefix, held_status.start,
+                       held_status.window, held_status.epoch));
+      if (trace_windows)
+        note($sformatf("%s with cfg_req %0d cycles from the load cycle: PEAK %0d, %0s", kind, offset,
+                       read.value, taken ? "taken" : "not taken"));
+      reg_write(REG_EVENTS, 32'h7);
+      regs.events[2:0] = 0;
+
+      // the acquisition that follows, with PEAK read through it
+      if (value) begin
+        write_lock(40000);
+        current.lock = 40000;
+      end else begin
+        wait_cycles(200);
+        read_peak($sformatf("with timing stopped after a stop with cfg_req %0d cycles from the load cycle", offset),
+                  read);
+        write_lock(40000);
+        start_timing(quick_start(afe_count + 200));
+      end
+      watch_acquisition(97, 60000);
+      if (!value)
+        wait_windows(1);
+    end
+    begin
+      string missed;
+      missed = "";
+      for (int d = first; d <= last_offset; d++)
+        if (!met.exists(d))
+          missed = {missed, $sformatf(" %0d", d)};
+      note($sformatf("%s sweep: %0d writes, %0d with the result taken, %0d without", kind, taken_count + dropped_count,
+                     taken_count, dropped_count));
+      if (missed != "")
+        fail($sformatf("bench: the %s sweep met no load cycle at offsets%s", kind, missed));
+      if (!value && str_lane_clock_watch::count(str_lane_clock_watch::CORRELATOR) > 0
+          && (stops_quiet == 0 || stops_running == 0))
+        fail($sformatf("bench: the correlator clock was judged after %0d stops past a search and %0d within a correlation",
+                       stops_quiet, stops_running));
+      if (same_peak > 8)
+        fail($sformatf("bench: %0d sync symbols of the %s sweep had the peak of the one before", same_peak, kind));
+      if (taken_count == 0 || dropped_count == 0)
+        fail($sformatf("bench: the %s sweep took %0d results and dropped %0d", kind, taken_count, dropped_count));
+    end
+  endtask
+
+  // Index of the current run's searched symbol that starts at the given sample, or -1
+  function automatic int sync_index(longint start);
+    foreach (current.framer.syncs[i])
+      if (current.framer.syncs[i].symbol_start == start)
+        return i;
+    return -1;
+  endfunction
+
+  // Two start changes at two sync symbols in a row, the second decided while the rotation of the
+  // first still waits, because the stand-in FFT holds back the tones of the windows before it. The
+  // lane makes one rotation by the sum of both, one step of EPOCH and one set of EVENTS.moved, and
+  // reports the second start with the new epoch alone.
+  task automatic test_merge();
+    for (int attempt = 0; attempt < 4 && merges == 0; attempt++) begin
+      int old_epoch;
+      int step;
+      int first_index;
+      int second_index;
+      int window_after;
+      int status_from;
+      int epoch_changes;
+      longint first_start;
+      longint second_start;
+      longint first_main;
+      longint event_cycle;
+      longint limit;
+      sync_t first_sync;
+      sync_t second_sync;
+      status_t held_status;
+      status_t shown;
+      logic [31:0] value;
+
+      // start with no rotation pending and EVENTS.moved clear
+      drain_tones();
+      away_from_sync(200);
+      limit = cycle + 20000;
+      while (rotation_pending() && cycle < limit)
+        @(posedge clk_core);
+      reg_write(REG_EVENTS, 32'h8);
+      old_epoch = reported_epoch;
+      reg_read(REG_STATUS, value);
+      held_status = unpack_status(value);
+      step = current.framer.window > LAGS / 2 ? -3 : 3;
+      status_from = status_log.size();
+
+      // hold the tones, then move the main path at two sync symbols in a row
+      tones_held = 1;
+      first_start = sync_to_come();
+      first_main = first_sync_to_come() + step;
+      set_channel('{160, 900, 260, -120}, signal.delay + step, 1);
+      while (stream.size() <= first_main + CORE_SAMPLES + 8)
+        @(posedge clk_core);
+      second_start = first_start + longint'(current.framer.period) * SYMBOL_SAMPLES;
+      set_channel('{160, 900, 260, -120}, signal.delay + step, 1);
+      note($sformatf("tones held, channel delay moved by %0d at the sync symbols at %0d and %0d", step,
+                     first_start, second_start));
+      while (sync_index(first_start) < 0)
+        @(posedge clk_core);
+      first_index = sync_index(first_start);
+      first_sync = current.framer.syncs[first_index];
+      if (first_sync.delta == 0) begin
+        note("the first channel change moves no window start");
+        tones_held = 0;
+        continue;
+      end
+      merge_armed = 1;
+      while (sync_index(second_start) < 0)
+        @(posedge clk_core);
+      merge_armed = 0;
+      second_index = sync_index(second_start);
+      second_sync = current.framer.syncs[second_index];
+      if (merges == 0) begin
+        note("the second channel change moves no window start");
+        tones_held = 0;
+        continue;
+      end
+
+      // while the rotation waits, once a window with the second start has been sent
+      window_after = -1;
+      limit = cycle + 20000;
+      while (window_after < 0 && cycle < limit) begin
+        foreach (current.framer.windows[i])
+          if (window_after < 0 && current.framer.windows[i].symbol_start > second_start)
+            window_after = i;
+        @(posedge clk_core);
+      end
+      while (current.windows_received <= window_after && cycle < limit)
+        @(posedge clk_core);
+      if (cycle >= limit)
+        fail("bench: no window with the second start was sent");
+      reg_expect(REG_EPOCH, 32'(old_epoch));
+      reg_read(REG_EVENTS, value);
+      if (value[EVENT_MOVED] !== 1'b0)
+        fail($sformatf("EVENTS reads 0x%h while the merged rotation waits for the tones", value));
+      reg_read(REG_STATUS, value);
+      shown = unpack_status(value);
+      if (!tuple_equal(shown, held_status) || shown.state != STATE_LOCKED)
+        fail($sformatf("STATUS reads %h while the merged rotation waits, expected P %0d, s %0d, w %0d, epoch %0d",
+                       value, held_status.prefix, held_status.start, held_status.window, held_status.epoch));
+
+      // the tones, the rotation and its one status event
+      tones_held = 0;
+      wait_epoch_event((old_epoch + 1) % 256, event_cycle);
+      second_sync = current.framer.syncs[second_index];
+      if (!tuple_equal(last_status, sync_tuple(second_sync)))
+        fail($sformatf("status P %0d, s %0d, w %0d, epoch %0d after the merged rotation, expected P %0d, s %0d, w %0d, epoch %0d",
+                       last_status.prefix, last_status.start, last_status.window, last_status.epoch,
+                       second_sync.prefix, second_sync.start, second_sync.window, second_sync.epoch));
+      reg_expect(REG_EPOCH, 32'((old_epoch + 1) % 256));
+      reg_read(REG_EVENTS, value);
+      if (value[EVENT_MOVED] !== 1'b1)
+        fail($sformatf("EVENTS reads 0x%h after the merged rotation", value));
+
+      // no second step and no second set once moved is cleared
+      reg_write(REG_EVENTS, 32'h8);
+      drain_tones();
+      wait_windows(current.framer.period);
+      away_from_sync(1200);
+      reg_read(REG_EVENTS, value);
+      if (value[EVENT_MOVED] !== 1'b0)
+        fail($sformatf("EVENTS reads 0x%h after a clear that followed the merged rotation", value));
+      reg_expect(REG_EPOCH, 32'((old_epoch + 1) % 256));
+      epoch_changes = 0;
+      for (int i = status_from; i < status_log.size(); i++) begin
+        if (status_log[i].epoch != old_epoch)
+          epoch_changes++;
+        if (status_log[i].window == first_sync.window && first_sync.window != second_sync.window
+            && first_sync.window != held_status.window)
+          fail($sformatf("a status event showed the first start w %0d, which the merge overtook", first_sync.window));
+      end
+      if (epoch_changes != 1 || reported_epoch != (old_epoch + 1) % 256)
+        fail($sformatf("%0d status events with a new epoch over the merge, epoch %0d reported, expected one step from %0d",
+                       epoch_changes, reported_epoch, old_epoch));
+      check_all_taps();
+      note($sformatf("merged rotation by %0d samples (%0d and %0d), epoch %0d", rotation_delta[(old_epoch + 1) % 256],
+                     first_sync.delta, second_sync.delta, (old_epoch + 1) % 256));
+      foreach (merged_choice[key])
+        note($sformatf("window %0d, sent between the two changes, was equalized with the taps of epoch %0d",
+                       key % 1000000, merged_choice[key]));
+    end
+    if (merges == 0)
+      fail("bench: no two start changes were merged");
   endtask
 
   // Wait for a beat in the middle of a window burst
@@ -3230,6 +3812,15 @@ module str_lane_tb;
     end
     drain_tones();
     run_after_long_disable();
+
+    note("CTRL.run written 1 in every cycle of a sync symbol's search");
+    configure(lane_seed, 10, 192, 40000, lane_period);
+    load_taps(6000);
+    start_quick();
+    wait_resolved();
+    wait_windows(1);
+    sweep_run_writes(1);
+    drain_tones();
   endtask
 
   // A disabled lane holds its FIFO write side cleared (Resets), so a run set
@@ -3347,6 +3938,10 @@ module str_lane_tb;
         wait_windows(1);
       end
     end
+    drain_tones();
+
+    note("CTRL.run written 0 in every cycle of a sync symbol's search");
+    sweep_run_writes(0);
     drain_tones();
   endtask
 
@@ -3652,6 +4247,41 @@ module str_lane_tb;
     wait_resolved();
     wait_windows(2);
     check_events(3'b000);
+
+    note("EVENTS written in the cycle in which cfg_lane_en falls: the reset wins");
+    for (int lead = 0; lead < 3; lead++) begin
+      logic [31:0] written[3] = '{32'h1, 32'h0, 32'h4};
+      int decided;
+
+      // moved and weak set, loss clear
+      realign_surely();
+      away_from_search();
+      write_lock(262143);
+      decided = current.framer.syncs.size();
+      while (current.framer.syncs.size() == decided)
+        @(posedge clk_core);
+      away_from_search();
+      write_lock(40000);
+      check_events(3'b100);
+      regs.events[EVENT_WEAK] = 1;
+      if (regs.events !== 4'b1100)
+        fail($sformatf("bench: EVENTS is 0b%b in the model before cfg_lane_en falls", regs.events));
+
+      // read a few cycles after cfg_alive rises, so that a write that outlived the reset shows
+      // as a cfg_ack with no access outstanding
+      away_from_sync(200);
+      events_write_at_fall(lead, written[lead]);
+      wait_alive();
+      wait_cycles(4);
+      reg_read(REG_EVENTS, value);
+      if (value !== 32'h0)
+        fail($sformatf("EVENTS reads 0x%h after cfg_lane_en fell in the cycle of a write of 0x%h with cfg_req %0d cycles before it",
+                       value, written[lead], lead));
+      restart_after_core_reset();
+      start_quick();
+      wait_resolved();
+      wait_windows(1);
+    end
     drain_tones();
   endtask
 
@@ -3688,10 +4318,10 @@ module str_lane_tb;
     end
     if (latency_samples > 0 && eq_ready_percent >= 100)
       $display("FIGURE tone_latency_cycles %0d", latency_worst);
-    note($sformatf("gated clocks: %0d entry and %0d correlator watches, %0d and %0d rises; latest correlator rise while locked at sample %0d of a superframe, %0d in that of the lock",
+    note($sformatf("gated clocks: %0d entry and %0d correlator watches, %0d and %0d rises; latest correlator rise while locked at sample %0d of a superframe, %0d in that of the lock; correlator clock judged after %0d stops past a search and %0d within a correlation, %0d stops too near to judge",
                    str_lane_clock_watch::count(str_lane_clock_watch::ENTRY),
                    str_lane_clock_watch::count(str_lane_clock_watch::CORRELATOR), entry_rises, corr_rises, corr_latest,
-                   corr_latest_lock));
+                   corr_latest_lock, stops_quiet, stops_running, stops_unjudged));
     if (str_lane_clock_watch::kind_of_watch.size() == 0 && !$test$plusargs("clock_watch"))
       note("no clock watch bound: the gated clocks go unchecked in this build");
     else begin
@@ -3750,7 +4380,10 @@ module str_lane_tb;
       "lock": test_lock();
       "acquire": test_acquire();
       "search": test_search();
-      "late": test_late();
+      "late": begin
+        test_late();
+        test_merge();
+      end
       "epoch": begin
         test_epoch();
         test_moved();
