@@ -25,6 +25,14 @@ counts samples from the moment it starts timing. Sample ``n`` of the lane's
 stream is the ``n``-th sample taken from its AFE after the start (counting from
 0). Symbol boundaries are the lane's own, and move only during acquisition.
 
+The start is made on clk_core and the samples arrive on clk_smp, so sample 0
+is fixed only within a few samples. The lane takes its stream from capture in
+whole words of four samples, and capture keeps packing through a start. When
+``afeN_valid`` paused with one to three samples of a word packed, those
+samples, taken before the start, begin the new stream. Counted in samples
+delivered by the AFE, sample 0 lies between 12 samples before and 48 samples
+after the sample delivered in the cycle of the ``CTRL.run`` write.
+
 Top-level ports
 ---------------
 
@@ -378,9 +386,13 @@ lane locked, and its correlation and search run to completion one symbol
 later (544 + 700 = 1,244). The 16 samples before the next sync symbol cover
 the 8-sample lead of the enable and the samples on their way into the lane.
 When timing stops, the correlator clock stops once the search in progress has
-ended. A correlation that the stop cut short keeps it running, because the
-correlator still waits for the rest of its samples, until the next start of
-timing completes or restarts it.
+ended. It does not rise from the fourth clk_core cycle after the cycle in
+which that search's result is due (its load cycle, whether or not the lane
+takes the result), or from the tenth cycle after the ``cfg_req`` of the
+``CTRL.run`` write that stopped timing, whichever is later. A correlation
+that the stop cut short keeps the clock running, at every clk_core edge,
+because the correlator still waits for the rest of its samples, until the
+next start of timing completes or restarts it.
 
 A window of lane L is in flight from its grant until the lane has read its
 last tone from the banks. At the ports the grant comes at most 6 clk_core
@@ -545,7 +557,10 @@ reported ``w`` if needed. While locked, when the window start changes from
 of the rotation increments ``EPOCH`` and sets ``EVENTS.moved``, both at the end
 of that access's cycle (the step cycle). A start change that is decided while
 a rotation is still pending is merged into it, so the lane makes one rotation,
-one step of ``EPOCH`` and one set of ``EVENTS.moved`` for both. While the
+one step of ``EPOCH`` and one set of ``EVENTS.moved`` for both, with the taps
+rotated by the sum of both changes. Windows sent with the first change's start
+while the rotation is pending are equalized with the taps as they stood before
+the rotation. While the
 rotation runs, every tap write is rejected with error 0x03. The new epoch, ``P``, ``s`` and ``w`` are reported in the
 status word after the last access. A tap write whose epoch differs from
 ``EPOCH`` is rejected with error 0x02.
@@ -914,7 +929,7 @@ Requests that meet
      - a read whose ``cfg_req`` comes before the load cycle returns the previous peak, and one whose ``cfg_req`` comes in the load cycle or later returns the new peak. At a lock, a read with ``cfg_req`` three or more cycles before the lane's ``cfg_event`` for the lock therefore returns the previous peak, and one with ``cfg_req`` two cycles before it or later returns the lock symbol's peak. A write of 0 or 1 to ``CTRL.run`` ends the run in progress. Of that run, the lane takes a result whose search ends in the cycle after the write's ``cfg_req`` or earlier, and loads ``PEAK`` in that cycle. It takes no result whose search ends two or more cycles after the ``cfg_req``. The order is fixed, for a restart as for a stop.
    * - ``EVENTS.moved`` and ``EPOCH``
      - set and step at a realignment, host read, host write of 1 to bit 3, reset
-     - both change at the end of the step cycle. A read whose ``cfg_req`` comes before the step cycle returns the previous epoch and ``moved`` as it was, and one whose ``cfg_req`` comes in the step cycle or later returns the new epoch and ``moved`` set. A write to ``EVENTS`` acts at the end of the cycle after its ``cfg_req``. A clear that acts in the step cycle (``cfg_req`` one cycle before it) meets the set, and the bit stays set, as for bits 0 to 2. An earlier clear is followed by the set, and one with ``cfg_req`` in the step cycle or later clears the bit. A set in the cycle in which a reset ends cannot happen, because a realignment needs a lock first and ``CTRL.run`` is 0 after a reset. A write to ``EVENTS`` in the cycle in which ``cfg_lane_en`` falls meets the reset, and the reset wins, so the lane returns with ``EVENTS`` at 0.
+     - both change at the end of the step cycle. A read whose ``cfg_req`` comes before the step cycle returns the previous epoch and ``moved`` as it was, and one whose ``cfg_req`` comes in the step cycle or later returns the new epoch and ``moved`` set. A write to ``EVENTS`` acts at the end of the cycle after its ``cfg_req``. A clear that acts in the step cycle (``cfg_req`` one cycle before it) meets the set, and the bit stays set, as for bits 0 to 2. An earlier clear is followed by the set, and one with ``cfg_req`` in the step cycle or later clears the bit. A set in the cycle in which a reset ends cannot happen, because a realignment needs a lock first and ``CTRL.run`` is 0 after a reset. A write to ``EVENTS`` whose ``cfg_req`` comes in the cycle in which ``cfg_lane_en`` falls, or in one of the two cycles before, meets the reset, and the reset wins, so the lane returns with ``EVENTS`` at 0, and no ``cfg_ack`` for that write comes after ``cfg_lane_en`` has fallen.
    * - ``pkt_out``
      - responses, status packets
      - whole packets; the order of a status packet against a response is free.
