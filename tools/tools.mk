@@ -27,3 +27,8 @@ SIM_BENCH = env SIM_TOOL=$(SIM_TOOL) SIM_THREADS=$(THREADS) tools/sim_bench.sh
 # the inputs that show each: $(call eco_points,LEVEL,OLD,NEW,WORK_DIR,RTL_FILES)
 eco_points = mkdir -p $(4) && tclsh tools/eco_points.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5) > $(4).log 2>&1 \
 	|| { tail -5 $(4).log; exit 1; }; tail -1 $(4).log
+
+# Prove a mutated unit equal to the unit as written, at its ports from reset:
+# $(MUTANT_EQUIV) UNIT WORK_DIR THREADS BUDGET_S PARAMETERS MUTANT_RTL_DIR RTL_FILES
+# Exit 0 proved, 1 not equivalent, 2 undecided.
+MUTANT_EQUIV = tclsh tools/mutant_equiv.tcl
