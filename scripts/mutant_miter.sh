@@ -120,7 +120,8 @@ fi
 # run sequential equivalence first, then reachability with the time left
 echo "mutant_miter: running dprove, then pdr, limit $limit_s s"
 started=$(date +%s)
-timeout "$limit_s" yosys-abc -c "read_aiger $work/miter.aig; print_stats; strash; &get; &scorr; &put; print_stats; dprove -v" > "$work/dprove.log" 2>&1
+# ABC writes an undecided miter into the current folder, so run it in the work folder
+(cd "$work" && timeout "$limit_s" yosys-abc -c "read_aiger miter.aig; print_stats; strash; &get; &scorr; &put; print_stats; dprove -v" > dprove.log 2>&1)
 left=$(( limit_s - ($(date +%s) - started) ))
 verdict=undecided
 if grep -q 'Networks are equivalent' "$work/dprove.log"; then
@@ -129,7 +130,7 @@ elif grep -q 'NOT EQUIVALENT\|was asserted in frame' "$work/dprove.log"; then
   verdict="not equivalent"
 elif [ $left -gt 30 ]; then
   echo "mutant_miter: dprove undecided, pdr for $left s"
-  timeout "$left" yosys-abc -c "read_aiger $work/miter.aig; strash; &get; &scorr; &put; pdr -v -T $((left - 10))" > "$work/pdr.log" 2>&1
+  (cd "$work" && timeout "$left" yosys-abc -c "read_aiger miter.aig; strash; &get; &scorr; &put; pdr -v -T $((left - 10))" > pdr.log 2>&1)
   if grep -q 'Property proved' "$work/pdr.log"; then
     verdict=proved
   elif grep -q 'was asserted in frame' "$work/pdr.log"; then
