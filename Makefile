@@ -60,6 +60,9 @@ include eco/checks.mk
 # Unit benches
 include tb/unit.mk
 
+# Equivalence proofs of mutants that no port shows
+include tests/proofs.mk
+
 
 # The layout of each level starts from its synthesized netlist. The lane's
 # outline also counts the top's cells, so the top is synthesized first.
@@ -155,8 +158,8 @@ bench-faults-top:
 # Every CI step runs, and the run fails if any step failed. The steps run in
 # three groups side by side on 15 cores. The top's checks get the most,
 # because its mutant check takes longest.
-CI_GROUP_lane := check-lane unit-search unit-search-faults
-CI_GROUP_top := check-top
+CI_GROUP_lane := check-lane unit unit-faults bench-faults-lane
+CI_GROUP_top := check-top bench-faults-top
 CI_GROUP_layout := synth-lane synth-top $(LANE_PLACED_DEF) equiv-lane early-lane early-top check-floorplan clock-watch clock-watch-faults
 CI_GROUPS := lane top layout
 CI_THREADS_lane ?= 4
@@ -198,7 +201,7 @@ ci:
 # checkout of their own commits.
 SIGNOFF_JOBS ?= 14
 SIGNOFF_FLAGS ?= --release
-SIGNOFF_CHECKS ?= final-signoff-scripts spares-equiv reviews unit-search unit-search-faults
+SIGNOFF_CHECKS ?= final-signoff-scripts spares-equiv reviews unit unit-faults bench-faults clock-watch-faults
 .PHONY: signoff signoff-record signoff-lane signoff-top signoff-scripts
 signoff-record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
