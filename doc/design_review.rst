@@ -39,7 +39,7 @@ and the last column names the test or run that covers it.
      - A 32-word buffer overflows on a short FFT stall mid-window and the sample count slips silently.
      - high
      - A stalled cycle goes to a write; a 40-word buffer; an overwritten beat marks the window overrun; a full buffer is loss of timing.
-     - lane bench, run ``test=stall``: ``win_ready`` low for 3 to 2,000 cycles at beats 0, 64 and 127; top bench, run ``test=overrun``
+     - lane bench, run ``test=stall``: ``win_ready`` low for 3 to 2,000 cycles at beats 0, 64 and 127; top bench, run ``test=overrun``, and from release 2.1 run ``test=fft_stalls`` with the lane bench's stall patterns on ``fft_smp_ready``
    * - DR-6
      - Disabling a lane or resetting mid-burst leaves the FFT a partial window, and every later window straddles two.
      - high
@@ -219,7 +219,7 @@ correlator and search unit bench (``make unit-search``), and
      - Two passes after the correlation, each over 24 stored energies, end near sample 606, past the sample 600 by which the correlator clock must stop.
      - high
      - Exactly two passes, the first on the lag stream, ending by about E+55.
-     - the locked benches' correlator-clock and ``PEAK`` checks in every run, the clock watch, and ``unit-search`` (``search_done`` by E+55)
+     - the benches' correlator-clock and ``PEAK`` checks in every run, the clock watch (from release 2.1 also the stop of the correlator clock after a stop of timing), and ``unit-search`` (``search_done`` by E+55)
      - passes end at E+30 and ``search_done`` comes at E+34 in every ``unit-search`` run; latest correlator rise while locked at sample 582 (``make clock-watch``, 12 of 12 runs of each bench)
    * - AR-4
      - Removing both equalizer delay copies needs the tap read a cycle before the transfer, and a host tap write between the read and the transfer is then missed.
@@ -237,5 +237,5 @@ correlator and search unit bench (``make unit-search``), and
      - The correlator has no clear at ``run_start``. A stop in the last 23 samples of a correlation leaves lags to become final on the new run's samples with no lag 0, and a search that counts 24 streamed lags stays misaligned.
      - medium
      - A stream restarts on lag 0, a stream without lag 0 is dropped, ``run_start`` clears the search, and ``search_done`` is held to E+34 by a counter.
-     - ``unit-search`` (a stop in each of the last 23 samples and a restart, against the model), ``make unit-search-faults``, and the locked benches' stop and restart cases
+     - ``unit-search`` (a stop in each of the last 23 samples and a restart, against the model), ``make unit-search-faults``, and from release 2.1 the lane bench's runs ``test=fifo_reset`` and ``test=resets``, a restart and a stop with ``cfg_req`` in every cycle of a sync symbol's search, with their faults in ``make bench-faults-lane``
      - ``unit-search`` passes with seeds 1 to 3 and fails on each of its three planted faults; the locked benches pass
