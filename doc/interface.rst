@@ -409,6 +409,13 @@ last beat at ``dmp_`` and its last tone beat at ``fft_tone_`` (the design takes
 3), and does not rise again until at most 6 cycles before the next window of
 the lane (the design takes 4).
 
+No bank clock rises while ``rst_core_n`` is asserted, or in the two clk_core
+cycles after its release, because the gate's enable register is cleared with
+the top's logic and its reset synchronizer holds it for those two cycles.
+While a cleared ``LANE_EN`` bit holds a lane in reset, the lane has no window
+in flight, so its bank clock rises only within the 5 cycles after its last
+beat given above.
+
 Operation
 ---------
 
