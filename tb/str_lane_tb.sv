@@ -239,6 +239,7 @@ module str_lane_tb;
   realtime word_edge_time = 0;
   int afe_gap_percent = 0;
   bit afe_enable = 0;
+  longint afe_hold_at = -1;
   str_random afe_random;
 
   str_stream stream;
@@ -417,7 +418,7 @@ module str_lane_tb;
       if (smp_taken % 4 == 0)
         word_edge_time = $realtime;
     end
-    if (afe_enable && signal != null
+    if (afe_enable && signal != null && (afe_hold_at < 0 || afe_count < afe_hold_at)
         && (afe_gap_percent == 0 || afe_random.range(0, 99) >= afe_gap_percent)) begin
       while (stream.size() <= afe_count)
         signal.next_symbol(stream);
@@ -3821,6 +3822,72 @@ module str_lane_tb;
     wait_windows(1);
     sweep_run_writes(1);
     drain_tones();
+
+    start_after_packed_samples();
+  endtask
+
+  task automatic stop_timing();
+    current.loss_expected = 1;
+    stop_run(current);
+    reg_write(REG_CTRL, 32'h0);
+    if (current.stop_cycle < 0)
+      current.stop_cycle = request_cycle + 1;
+  endtask
+
+  // Capture packs every four samples taken since its last reset into a word and keeps a part word
+  // through a start, so a run started while the AFE pauses one to three samples past a word
+  // boundary must take the first of those samples as its sample 0 (Sample and symbol numbers).
+  task automatic start_after_packed_samples();
+    longint base;
+    note("rst_smp_n with the AFE paused, so that capture's words begin at a known sample");
+    away_from_sync(200);
+    stop_timing();
+    afe_hold_at = afe_count;
+    wait_cycles(100);
+    pulse_reset(0, 1);
+    wait_cycles(100);
+    base = afe_count;
+    if (smp_taken != 0)
+      fail($sformatf("bench: %0d samples counted after rst_smp_n with the AFE paused", smp_taken));
+
+    for (int in_word = 1; in_word <= 3; in_word++) begin
+      longint hold;
+      longint first;
+      if (in_word > 1) begin
+        away_from_sync(200);
+        stop_timing();
+      end
+
+      // pause the AFE with some samples of a word packed
+      hold = quick_start(afe_count + 400);
+      hold = base + (hold - base + 3) / 4 * 4 + in_word;
+      first = hold - in_word;
+      afe_hold_at = hold;
+      while (afe_count < hold || afe_valid !== 1'b0)
+        @(posedge clk_core);
+      @(posedge clk_smp);
+      if (smp_taken % 4 != in_word)
+        fail($sformatf("bench: %0d samples taken since rst_smp_n at the pause, not %0d past a word",
+                       smp_taken, in_word));
+
+      // start well clear of the crossing, then resume
+      wait_cycles(300);
+      note($sformatf("CTRL.run written with %0d samples of a word packed, the first at stream sample %0d",
+                     in_word, first));
+      start_timing(afe_count);
+      wait_cycles(300);
+      afe_hold_at = -1;
+      wait_resolved();
+      if (!current.resolved)
+        fail($sformatf("bench: the run started with %0d samples packed did not resolve", in_word));
+      else if (current.origin != first)
+        fail($sformatf("sample 0 is stream sample %0d, %0d from the run write; with %0d samples packed before the start it must be %0d, the first of them",
+                       current.origin, current.origin - current.request_count, in_word, first));
+      else
+        note($sformatf("sample 0 is the first of the %0d samples packed before the start", in_word));
+      wait_windows(2);
+      drain_tones();
+    end
   endtask
 
   // A disabled lane holds its FIFO write side cleared (Resets), so a run set
