@@ -3827,6 +3827,16 @@ module str_lane_tb;
   endtask
 
   task automatic stop_timing();
+    // Let the symbol after the lock finish its search first. A stop that cuts that correlation
+    // short keeps the correlator clock running, and the clock watch judges stops by sync symbols.
+    if (current_resolved()) begin
+      int index;
+      index = lock_index(current.framer);
+      if (index >= 0)
+        while (afe_count < current.framer.syncs[index].symbol_start + 2 * SYMBOL_SAMPLES + 200)
+          @(posedge clk_core);
+    end
+    away_from_sync(200);
     current.loss_expected = 1;
     stop_run(current);
     reg_write(REG_CTRL, 32'h0);
@@ -3840,7 +3850,6 @@ module str_lane_tb;
   task automatic start_after_packed_samples();
     longint base;
     note("rst_smp_n with the AFE paused, so that capture's words begin at a known sample");
-    away_from_sync(200);
     stop_timing();
     afe_hold_at = afe_count;
     wait_cycles(100);
@@ -3853,10 +3862,8 @@ module str_lane_tb;
     for (int in_word = 1; in_word <= 3; in_word++) begin
       longint hold;
       longint first;
-      if (in_word > 1) begin
-        away_from_sync(200);
+      if (in_word > 1)
         stop_timing();
-      end
 
       // pause the AFE with some samples of a word packed
       hold = quick_start(afe_count + 400);
