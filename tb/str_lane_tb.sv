@@ -1969,6 +1969,14 @@ module str_lane_tb;
         break;
       start = m;
     end
+    // The symbol after the lock symbol is correlated too, so a stop in its correlation or search
+    // is judged by it
+    if (start == run.framer.syncs[lock].symbol_start) begin
+      longint due;
+      due = word_due(run, start + SYMBOL_SAMPLES);
+      if (due >= 0 && due <= effect + 6)
+        start += SYMBOL_SAMPLES;
+    end
     first = start < 0 ? -1 : word_due(run, start);
     last = start < 0 ? -1 : word_due(run, start + CORE_SAMPLES + LAGS - 1);
     if (start < 0 || first < 0 || last < 0 || first > effect - 14) begin
@@ -3827,15 +3835,6 @@ module str_lane_tb;
   endtask
 
   task automatic stop_timing();
-    // Let the symbol after the lock finish its search first. A stop that cuts that correlation
-    // short keeps the correlator clock running, and the clock watch judges stops by sync symbols.
-    if (current_resolved()) begin
-      int index;
-      index = lock_index(current.framer);
-      if (index >= 0)
-        while (afe_count < current.framer.syncs[index].symbol_start + 2 * SYMBOL_SAMPLES + 200)
-          @(posedge clk_core);
-    end
     away_from_sync(200);
     current.loss_expected = 1;
     stop_run(current);
