@@ -156,14 +156,14 @@ bench-faults-top:
 	SIM_BENCH="$(SIM_BENCH)" THREADS=$(THREADS) bash scripts/bench_faults.sh str_top tests/cases/bench_faults_str_top.txt
 
 # Every CI step runs, and the run fails if any step failed. The steps run in
-# three groups side by side on 15 cores. The top's checks get the most,
-# because its mutant check takes longest.
+# three groups side by side on 15 cores. The lane's checks get the most,
+# because its bench, with the stop and restart sweeps, takes longest.
 CI_GROUP_lane := check-lane unit unit-faults bench-faults-lane
 CI_GROUP_top := check-top bench-faults-top
 CI_GROUP_layout := synth-lane synth-top $(LANE_PLACED_DEF) equiv-lane early-lane early-top check-floorplan clock-watch clock-watch-faults
 CI_GROUPS := lane top layout
-CI_THREADS_lane ?= 4
-CI_THREADS_top ?= 7
+CI_THREADS_lane ?= 6
+CI_THREADS_top ?= 5
 CI_THREADS_layout ?= 4
 
 .PHONY: ci $(addprefix ci-,$(CI_GROUPS))
