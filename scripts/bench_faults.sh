@@ -40,19 +40,8 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # read the fault blocks into one line each: name, file, edit, run
-awk -v file="$faults" '
-  function flush() { if (name != "") print name "\t" target "\t" edit "\t" run; name = ""; target = ""; edit = ""; run = "" }
-  /^#/ { next }
-  /^[[:space:]]*$/ { flush(); next }
-  { key = $1; value = $0; sub(/^[a-z]+[[:space:]]+/, "", value) }
-  key == "fault" { flush(); name = value; next }
-  key == "file" { target = value; next }
-  key == "edit" { edit = value; next }
-  key == "run" { run = value; next }
-  key == "why" { next }
-  { print "bench_faults: unknown line in " file ": " $0 > "/dev/stderr"; bad = 1 }
-  END { flush(); exit bad }
-' "$faults" > "$work/faults.tsv" || { echo "bench_faults: FAIL, cannot parse $faults"; exit 2; }
+awk -v keys="file edit run" -v tool=bench_faults -f scripts/fault_blocks.awk "$faults" > "$work/faults.tsv" \
+  || { echo "bench_faults: FAIL, cannot parse $faults"; exit 2; }
 if [ -n "$only" ]; then
   awk -F'\t' -v only=" $only " 'index(only, " " $1 " ")' "$work/faults.tsv" > "$work/faults.only" && mv "$work/faults.only" "$work/faults.tsv"
 fi
@@ -61,8 +50,8 @@ if [ "$count" -eq 0 ]; then
   echo "bench_faults: FAIL, no fault to plant from $faults"
   exit 2
 fi
-if awk -F'\t' 'NF != 4 || $2 == "" || $3 == "" || $4 == ""' "$work/faults.tsv" | grep -q .; then
-  awk -F'\t' 'NF != 4 || $2 == "" || $3 == "" || $4 == "" { print "bench_faults: FAIL, fault " $1 " lacks a file, an edit or a run" }' "$work/faults.tsv"
+if awk -F'\t' 'NF != 4 || $2 == "-" || $3 == "-" || $4 == "-"' "$work/faults.tsv" | grep -q .; then
+  awk -F'\t' 'NF != 4 || $2 == "-" || $3 == "-" || $4 == "-" { print "bench_faults: FAIL, fault " $1 " lacks a file, an edit or a run" }' "$work/faults.tsv"
   exit 2
 fi
 

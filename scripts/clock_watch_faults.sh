@@ -24,21 +24,12 @@ for list in $lists; do
     echo "clock_watch_faults: FAIL, cannot read $list for a level $level"
     exit 2
   fi
-  awk -v level="$level" -v file="$list" '
-    function flush() { if (name != "") print level "\t" name "\t" target "\t" edit; name = ""; target = ""; edit = "" }
-    /^#/ { next }
-    /^[[:space:]]*$/ { flush(); next }
-    { key = $1; value = $0; sub(/^[a-z]+[[:space:]]+/, "", value) }
-    key == "fault" { flush(); name = value; next }
-    key == "file" { target = value; next }
-    key == "edit" { edit = value; next }
-    key == "why" { next }
-    { print "clock_watch_faults: unknown line in " file ": " $0 > "/dev/stderr"; bad = 1 }
-    END { flush(); exit bad }
-  ' "$list" >> "$work/faults.tsv" || { echo "clock_watch_faults: FAIL, cannot parse $list"; exit 2; }
+  awk -v keys="file edit" -v tool=clock_watch_faults -f scripts/fault_blocks.awk "$list" > "$work/list.tsv" \
+    || { echo "clock_watch_faults: FAIL, cannot parse $list"; exit 2; }
+  sed "s/^/$level\t/" "$work/list.tsv" >> "$work/faults.tsv"
 done
 count=$(wc -l < "$work/faults.tsv")
-if [ "$count" -eq 0 ] || awk -F'\t' 'NF != 4 || $3 == "" || $4 == ""' "$work/faults.tsv" | grep -q .; then
+if [ "$count" -eq 0 ] || awk -F'\t' 'NF != 4 || $3 == "-" || $4 == "-"' "$work/faults.tsv" | grep -q .; then
   echo "clock_watch_faults: FAIL, no faults, or a fault without a file or an edit"
   exit 2
 fi

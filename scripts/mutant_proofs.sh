@@ -45,24 +45,9 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # read the case blocks into one line each: name, file, edit, unit, parameters, budget
-awk -v file="$cases" -v budget="$default_budget" '
-  function flush() {
-    if (name != "") print name "\t" target "\t" edit "\t" unit "\t" (parameters == "" ? "-" : parameters) "\t" (seconds == "" ? budget : seconds)
-    name = ""; target = ""; edit = ""; unit = ""; parameters = ""; seconds = ""
-  }
-  /^#/ { next }
-  /^[[:space:]]*$/ { flush(); next }
-  { key = $1; value = $0; sub(/^[a-z]+[[:space:]]+/, "", value) }
-  key == "fault" { flush(); name = value; next }
-  key == "file" { target = value; next }
-  key == "edit" { edit = value; next }
-  key == "unit" { unit = value; next }
-  key == "parameter" { parameters = parameters (parameters == "" ? "" : ",") value; next }
-  key == "budget" { seconds = value; next }
-  key == "why" { next }
-  { print "mutant_proofs: unknown line in " file ": " $0 > "/dev/stderr"; bad = 1 }
-  END { flush(); exit bad }
-' "$cases" > "$work/cases.tsv" || { echo "mutant_proofs: FAIL, cannot parse $cases"; exit 2; }
+awk -v keys="file edit unit parameter budget" -v tool=mutant_proofs -f scripts/fault_blocks.awk "$cases" > "$work/blocks.tsv" \
+  && awk -F'\t' -v OFS='\t' -v budget="$default_budget" '$6 == "-" { $6 = budget } { print }' "$work/blocks.tsv" > "$work/cases.tsv" \
+  || { echo "mutant_proofs: FAIL, cannot parse $cases"; exit 2; }
 if [ -n "$only" ]; then
   awk -F'\t' -v only=" $only " 'index(only, " " $1 " ")' "$work/cases.tsv" > "$work/cases.only" && mv "$work/cases.only" "$work/cases.tsv"
 fi
@@ -71,8 +56,8 @@ if [ "$count" -eq 0 ]; then
   echo "mutant_proofs: FAIL, no case in $cases"
   exit 2
 fi
-if awk -F'\t' 'NF != 6 || $2 == "" || $3 == "" || $4 == "" || $6 !~ /^[0-9]+$/' "$work/cases.tsv" | grep -q .; then
-  awk -F'\t' 'NF != 6 || $2 == "" || $3 == "" || $4 == "" || $6 !~ /^[0-9]+$/ { print "mutant_proofs: FAIL, case " $1 " lacks a file, an edit, a unit or a whole budget" }' "$work/cases.tsv"
+if awk -F'\t' 'NF != 6 || $2 == "-" || $3 == "-" || $4 == "-" || $6 !~ /^[0-9]+$/' "$work/cases.tsv" | grep -q .; then
+  awk -F'\t' 'NF != 6 || $2 == "-" || $3 == "-" || $4 == "-" || $6 !~ /^[0-9]+$/ { print "mutant_proofs: FAIL, case " $1 " lacks a file, an edit, a unit or a whole budget" }' "$work/cases.tsv"
   exit 2
 fi
 read -r -a files < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
