@@ -77,3 +77,5 @@ record-5,str_lane,release 2.0 (33760 cells),sign-off with --record: 27 passed; s
 record-5,str_top,release 2.0 (7072 cells),sign-off with --record on the checks that give the recorded figures; the whole run before it failed crossings on the lanes' constant pins and LVS on a top GDS that merged the lane without spares (both mended); 135.68 mW,0.497,0.000,0.085,0 router violations,not run,3759.84 x 2354.94,52.1% at the start / 56.9% routed,area-1.rst
 release-2.0,str_lane,release 2.0 (33760 cells),sign-off PASS (30 checks) under --release from a clean clone of 5d16c9e with the lock check passed; 750586 um2 of cells; 28.61 mW,0.404,0.000,0.077,0 router violations,0 (density and extra rules not run),914.88 x 1784.16,51.9% at the start / 56.6% routed,area-1.rst
 release-2.0,str_top,release 2.0 (7072 cells),sign-off PASS (31 checks) under --release from a clean clone of 5d16c9e with the lock check passed; 135.68 mW,0.497,0.000,0.085 (flat +0.051),0 router violations,0 (density and extra rules not run),3759.84 x 2354.94,52.1% at the start / 56.9% routed,area-1.rst
+release-2.1,str_lane,release 2.0's (33760 cells),sign-off PASS (30 checks) under --release from a clean clone of 43186e5 with the lock check passed; netlist and DEF equal to release-2.0's; mutants 27 of 30 and 17 of 20; 28.61 mW,0.404,0.000,0.077,0 router violations,0 (density and extra rules not run),914.88 x 1784.16,51.9% at the start / 56.6% routed,verify-1.rst
+release-2.1,str_top,release 2.0's (7072 cells),sign-off PASS (31 checks) under --release from a clean clone of 43186e5 with the lock check passed; netlist and DEF equal to release-2.0's; mutants 28 of 30 and 19 of 20; 135.68 mW,0.497,0.000,0.085 (flat +0.051),0 router violations,0 (density and extra rules not run),3759.84 x 2354.94,52.1% at the start / 56.9% routed,verify-1.rst
