@@ -3019,29 +3019,8 @@ module str_top_tb;
     for (int lane = 0; lane < LANES; lane++)
       framer[lane] = null;
     // restart each lane just ahead of a sync symbol of its signal, as the host would
-    for (int lane = 0; lane < LANES; lane++) begin
-      host_request request;
-      status_t acquiring;
-      longint target;
-      longint low;
-      int q;
-      q = (int'((emitted[lane] - signal_start[lane]) / SYMBOL_SAMPLES) / period + 1) * period;
-      target = signal_start[lane] + signal[lane].core_start(q) + channel_delay[lane] - 36;
-      while (target < emitted[lane] + 100) begin
-        q += period;
-        target = signal_start[lane] + signal[lane].core_start(q) + channel_delay[lane] - 36;
-      end
-      while (emitted[lane] < target)
-        @(negedge clk_core);
-      begin_session(lane);
-      acquiring = status_now[lane];
-      acquiring.state = STATE_ACQUIRING;
-      expect_status(lane, pack_status(acquiring), 32'h00C0_0000, -1);
-      low = emitted[lane];
-      access(OP_WRITE_REG, lane, 0, REG_CTRL, 0, 1, 0, request);
-      expect_code(request, RSP_WRITE_ACK, 0, $sformatf("run lane %0d again", lane));
-      start_live(lane, low - 16, emitted[lane] + 16);
-    end
+    for (int lane = 0; lane < LANES; lane++)
+      restart_live(lane);
     wait_locked(4'hf, 20 * period);
     wait_symbols(2 * period);
     for (int lane = 0; lane < LANES; lane++)
