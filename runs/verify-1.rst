@@ -151,6 +151,12 @@ three lane survivors stay listed as unproved:
      - undecided at 847 s
      - the gate's input pin is itself a compare point and differs by construction; with the gate bypassed, undecided at 710 s
 
+A second try of lanes 0 and 3 after the release run, each with a budget of
+3,000 s on six threads (``MUTANT_PROOF_BUDGET_S=3000``), also ended
+undecided: the checker's search for a relation between the registers used up
+its share at 2,384 s for lane 0 and at 1,879 s for lane 3, with no run found
+in which the designs part.
+
 ``make mutant-proofs-faults`` shows the proof failing on ``summed`` stuck at
 0, which the checker finds not equivalent at ``search_busy`` (487 s).
 
