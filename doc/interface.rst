@@ -314,7 +314,7 @@ The top connects ``cfg_lane_index`` of each instance to a constant.
    * - ``cfg_event``
      - out
      - 1
-     - one-cycle pulse: the lane's status word has changed
+     - one-cycle pulse: the lane's status word has changed, high in the first cycle in which ``cfg_status`` shows the new word
    * - ``cfg_status``
      - out
      - 32
@@ -323,8 +323,8 @@ The top connects ``cfg_lane_index`` of each instance to a constant.
 The lane's clk_core logic is in reset while ``rst_core_n`` or ``cfg_lane_en`` is
 low. When the top starts a lane, it raises ``cfg_lane_en`` first and keeps the
 lane's ``rst_core_n`` low for at least 4 more clk_core cycles, so that the
-lane's reset synchronizer and registers are cleared by the running clock even
-when the lane's clock was stopped at power-up. The top drives the lane's
+lane's reset synchronizer releases on the running clock even when the lane's
+clock was stopped at power-up. The top drives the lane's
 ``rst_core_n`` with its own ``rst_core_n`` and a per-lane reset register for
 this.
 
@@ -562,7 +562,9 @@ reported ``w`` if needed. While locked, when the window start changes from
 ``w_old`` has been equalized and before the first tone of a window sent with
 ``w_new`` is equalized (``tone_ready`` is held low meanwhile). The first access
 of the rotation increments ``EPOCH`` and sets ``EVENTS.moved``, both at the end
-of that access's cycle (the step cycle). A start change that is decided while
+of that access's cycle (the step cycle). The lane decides a start change at
+sample 448 of the first data symbol after the sync symbol, where it fixes that
+symbol's window. A start change that is decided while
 a rotation is still pending is merged into it, so the lane makes one rotation,
 one step of ``EPOCH`` and one set of ``EVENTS.moved`` for both, with the taps
 rotated by the sum of both changes. Windows sent with the first change's start
@@ -570,7 +572,8 @@ while the rotation is pending are equalized with the taps as they stood before
 the rotation. While the
 rotation runs, every tap write is rejected with error 0x03. The new epoch, ``P``, ``s`` and ``w`` are reported in the
 status word after the last access. A tap write whose epoch differs from
-``EPOCH`` is rejected with error 0x02.
+``EPOCH`` is rejected with error 0x02. A stale write during a rotation gets
+0x03, which takes precedence.
 
 For tone ``k`` with ``a = (k * D) mod 512`` and ``a1 = ((k - 1) * D) mod 512``, each
 tap ``W = Wr + j Wi`` is multiplied by ``exp(-j 2 pi a / 512)`` (W0) or
@@ -617,7 +620,9 @@ A new grant follows the last beat of the window before. The arbiter records the
 lane and the overrun flag of every window in a queue, in send order, at the
 window's last beat. The FFT returns one 128-beat tone window for each sample
 window, in the same order, and never returns a window's first tone before it
-has taken that window's last sample. A lane's second waiting window counts as
+has taken that window's last sample. The arbiter has at most eight windows
+out whose tones have not all returned, the one being sent included, so the FFT
+never holds more than eight. A lane's second waiting window counts as
 a new request from the cycle after its granted window ends.
 
 Reorder
@@ -658,6 +663,9 @@ beat:
 
 Beats of different lanes are interleaved beat by beat in round-robin order
 among lanes that have a pair ready. Beats of one lane keep their tone order.
+After ``dmp_ready`` has been low, the beats already in the merge's output and
+skid registers (at most two, picked before the stall) leave first, and the
+round robin applies from the next beat.
 
 Configuration packets
 ^^^^^^^^^^^^^^^^^^^^^
@@ -731,7 +739,9 @@ response's bits 7:0 are 0 unless it is an error.
 
 A status packet is sent whenever a lane raises ``cfg_event``. If a lane's
 status packet is still waiting when it raises another event, the waiting one is
-replaced with the new status word. Status packets go out between packets only,
+replaced with the new status word. A packet waits until the decoder starts to
+send it, and from then on it goes out as it stands, so up to two older status
+words of other lanes can go out before the replacements. Status packets go out between packets only,
 and their order against responses is free.
 
 Top registers
@@ -764,7 +774,7 @@ Top registers
      - ``DROPPED``
      - RO
      - 0
-     - bits 8L+7:8L: windows of lane L whose tones were dropped, modulo 256
+     - bits 8L+7:8L: windows of lane L whose tones were dropped, modulo 256, each counted when its first tone beat is taken at ``fft_tone_``
 
 Releases 1.0 and 1.1 read ``ID`` as 0x5354_0100. Release 1.2 added the lane's
 ``PEAK`` register, and releases 1.2 and 1.3 read 0x5354_0101. Release 1.4
@@ -908,7 +918,7 @@ Status word
 
 While a rotation is pending or running, the status word keeps its previous
 ``P``, ``s``, ``w`` and epoch. ``P``, ``s`` and ``w`` read 0 until the first lock, and keep their last values
-after a loss of timing until the next lock.
+after a stop or a loss of timing until the next lock.
 
 Requests that meet
 ------------------
@@ -933,7 +943,7 @@ Requests that meet
      - serialized by the top; at most one access outstanding.
    * - ``PEAK``
      - load at the end of a search, host read, host write to ``CTRL.run``
-     - a read whose ``cfg_req`` comes before the load cycle returns the previous peak, and one whose ``cfg_req`` comes in the load cycle or later returns the new peak. At a lock, a read with ``cfg_req`` three or more cycles before the lane's ``cfg_event`` for the lock therefore returns the previous peak, and one with ``cfg_req`` two cycles before it or later returns the lock symbol's peak. A write of 0 or 1 to ``CTRL.run`` ends the run in progress. Of that run, the lane takes a result whose search ends in the cycle after the write's ``cfg_req`` or earlier, and loads ``PEAK`` in that cycle. It takes no result whose search ends two or more cycles after the ``cfg_req``. The order is fixed, for a restart as for a stop.
+     - a read whose ``cfg_req`` comes before the load cycle returns the previous peak, and one whose ``cfg_req`` comes in the load cycle or later returns the new peak. At a lock, a read with ``cfg_req`` three or more cycles before the lane's ``cfg_event`` for the lock therefore returns the previous peak, and one with ``cfg_req`` two cycles before it or later returns the lock symbol's peak. A write of 0 or 1 to ``CTRL.run`` ends the run in progress. Of that run, the lane takes a result whose search ends in the cycle after the write's ``cfg_req`` or earlier, and loads ``PEAK`` in that cycle. It takes no result whose search ends two or more cycles after the ``cfg_req``. When the write takes a lock symbol's result (``cfg_req`` in the cycle before the load cycle), the status word shows the locked state with the result's ``P``, ``s`` and ``w``, then the state that the write sets (idle, or acquiring for a write of 1), and each change raises ``cfg_event``. The order is fixed, for a restart as for a stop.
    * - ``EVENTS.moved`` and ``EPOCH``
      - set and step at a realignment, host read, host write of 1 to bit 3, reset
      - both change at the end of the step cycle. A read whose ``cfg_req`` comes before the step cycle returns the previous epoch and ``moved`` as it was, and one whose ``cfg_req`` comes in the step cycle or later returns the new epoch and ``moved`` set. A write to ``EVENTS`` acts at the end of the cycle after its ``cfg_req``. A clear that acts in the step cycle (``cfg_req`` one cycle before it) meets the set, and the bit stays set, as for bits 0 to 2. An earlier clear is followed by the set, and one with ``cfg_req`` in the step cycle or later clears the bit. A set in the cycle in which a reset ends cannot happen, because a realignment needs a lock first and ``CTRL.run`` is 0 after a reset. A write to ``EVENTS`` whose ``cfg_req`` comes in the cycle in which ``cfg_lane_en`` falls, or in one of the two cycles before, meets the reset, and the reset wins, so the lane returns with ``EVENTS`` at 0, and no ``cfg_ack`` for that write comes after ``cfg_lane_en`` has fallen.
@@ -965,8 +975,10 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset: ``pkt_in_ready``,
 ``fft_tone_ready`` and ``fft_smp_valid`` are low while rst_core_n is asserted and
-for the synchronizer's two cycles after, ``tone_ready``, ``win_request`` and
-``cfg_alive`` are low while the lane is in reset, and capture ignores
+for the synchronizer's two cycles after, ``tone_ready``, ``win_request``,
+``cfg_alive``, ``win_valid``, ``eq_valid``, ``cfg_ack`` and ``cfg_event`` are low
+while the lane is in reset (cleared asynchronously, so they stay low without a
+clock), and capture ignores
 ``afe_valid`` while the clk_smp domain is in reset. A reset of one domain is
 seen in the other only as a synchronized level, used as a synchronous clear, so
 no running register of the other domain changes asynchronously.
