@@ -97,7 +97,12 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives the c
 # constant lane outputs, which the lane's views give no arc
 [[crossing]]
 scheme = "static"
-from = ["u_lane*.cfg_error", "u_lane*.cfg_status"]
+from = [
+  "u_lane0.cfg_error[7]", "u_lane0.cfg_error[6]", "u_lane0.cfg_error[5]", "u_lane0.cfg_error[4]", "u_lane0.cfg_error[3]", "u_lane0.cfg_error[2]", "u_lane0.cfg_status[7]", "u_lane0.cfg_status[6]",
+  "u_lane1.cfg_error[7]", "u_lane1.cfg_error[6]", "u_lane1.cfg_error[5]", "u_lane1.cfg_error[4]", "u_lane1.cfg_error[3]", "u_lane1.cfg_error[2]", "u_lane1.cfg_status[7]", "u_lane1.cfg_status[6]",
+  "u_lane2.cfg_error[7]", "u_lane2.cfg_error[6]", "u_lane2.cfg_error[5]", "u_lane2.cfg_error[4]", "u_lane2.cfg_error[3]", "u_lane2.cfg_error[2]", "u_lane2.cfg_status[7]", "u_lane2.cfg_status[6]",
+  "u_lane3.cfg_error[7]", "u_lane3.cfg_error[6]", "u_lane3.cfg_error[5]", "u_lane3.cfg_error[4]", "u_lane3.cfg_error[3]", "u_lane3.cfg_error[2]", "u_lane3.cfg_status[7]", "u_lane3.cfg_status[6]"
+]
 to = ["u_pkt_decoder.answer_error", "u_pkt_decoder.status_word"]
 reason = "the lane ties bits 7:2 of cfg_error and bits 7:6 of its status word to 0, since it answers only the error codes 0x00 to 0x03 and those status bits are unused; the lane's views give these pins no arc, so they read as asynchronous, and the registers that take them never see them change"
 
