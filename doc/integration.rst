@@ -74,7 +74,13 @@ the routed levels under ``build/pnr``, and ``spares-lane-views`` and
 written are ``constraints/str_lane.{func,shift}.sdc`` and
 ``constraints/str_top.{func,shift}.sdc``. The final SDC of a mode is the
 constraints as the timer reads them on the routed layout, with each port
-budget tied to the register clock pin whose arrival lies nearest the mean.
+budget tied to the register clock pin whose arrival lies nearest the mean. The
+top's final SDC of each mode also holds ``constraints/str_top.flat.sdc``,
+which bounds the paths between clk_smp and clk_core inside each lane as the
+lane's own constraints do, so that flat timing of the chip with the top's
+final SDC bounds them. Those paths appear only with the lanes' netlists, so
+the top's own sign-off by the lanes' views reads the mode constraints without
+these lines.
 
 Each Liberty view was written in a session that had only its own corner
 loaded, because a session with several corners gives the fast view the slow

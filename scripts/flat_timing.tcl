@@ -103,20 +103,33 @@ foreach clock {clk_core clk_smp} {
   puts [format "flat timing: mean arrival of %s over its registers %.3f ns" $clock [mean_clock_arrival $clock]]
 }
 
-# The block's own bounds between its clocks stand in its constraints, and
-# hold here as there
-set handle [open [file join $sdc_dir $block.sdc]]
-set crossings 0
-while {[gets $handle line] >= 0} {
-  if {[regexp {^set_(max_delay|false_path)\s.*-from \[get_clocks [^]]+\] -to \[get_clocks [^]]+\]\s*$} $line]} {
-    eval $line
-    puts "flat timing: from $block.sdc, $line"
-    incr crossings
+# Bound the block's crossings, which only its netlist shows, as the top's
+# final constraints do
+if {!$by_views} {
+  set flat_sdc [file join $sdc_dir $top.flat.sdc]
+  if {![file exists $flat_sdc]} {
+    stop "no file $flat_sdc"
   }
-}
-close $handle
-if {$crossings == 0 && !$by_views} {
-  stop "$block.sdc bounds no path between its clocks"
+  read_sdc $flat_sdc
+  foreach {launch capture} {clk_smp clk_core clk_core clk_smp} {
+    set bounded 0
+    set unbounded 0
+    foreach end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
+                   -group_path_count 100000 -endpoint_path_count 1] {
+      if {[$end is_path_delay]} {
+        incr bounded
+      } else {
+        incr unbounded
+      }
+    }
+    puts "flat timing: $launch to $capture, $bounded endpoints bounded by $top.flat.sdc, $unbounded not"
+    if {$unbounded > 0} {
+      stop "$unbounded endpoints from $launch to $capture without a bound"
+    }
+    if {$launch eq "clk_smp" && $bounded == 0} {
+      stop "no path from clk_smp to clk_core, so the crossings were not found"
+    }
+  }
 }
 
 # Count the loaded nets that no parasitics reach, leaving out outputs that
