@@ -75,7 +75,7 @@ written are ``constraints/str_lane.{func,shift}.sdc`` and
 ``constraints/str_top.{func,shift}.sdc``. The final SDC of a mode is the
 constraints as the timer reads them on the routed layout, with each port
 budget tied to the register clock pin whose arrival lies nearest the mean. The
-top's final SDC of each mode also holds ``constraints/str_top.flat.sdc``,
+top's final SDC of each mode also holds ``constraints/str_top_flat.sdc``,
 which bounds the paths between clk_smp and clk_core inside each lane as the
 lane's own constraints do, so that flat timing of the chip with the top's
 final SDC bounds them. Those paths appear only with the lanes' netlists, so

@@ -82,7 +82,7 @@ $(SPARES_TOP)/str_top.lef: $(SPARES_TOP)/final.odb $(FLOW_ROOT)/str_top/views.tc
 $(foreach corner,$(TOP_CORNERS),$(SPARES_TOP)/str_top_$(corner).lib $(SPARES_TOP)/str_top_$(corner).spef): $(SPARES_TOP)/str_top.lef ;
 
 $(SPARES_TOP)/final_%.sdc: private LANE_OUT = $(SPARES_LANE)
-$(SPARES_TOP)/final_%.sdc: $(SPARES_TOP)/final.odb constraints/str_top.%.sdc constraints/str_top.sdc constraints/str_top.flat.sdc $(FLOW_ROOT)/lib/final_sdc.tcl
+$(SPARES_TOP)/final_%.sdc: $(SPARES_TOP)/final.odb constraints/str_top.%.sdc constraints/str_top.sdc constraints/str_top_flat.sdc $(FLOW_ROOT)/lib/final_sdc.tcl
 	$(call final_sdc,str_top,$*)
 
 SPARES_TOP_HANDOFF := $(SPARES_TOP)/final.gds $(SPARES_TOP)/final.def $(SPARES_TOP)/final.v \

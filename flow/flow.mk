@@ -129,12 +129,12 @@ $(foreach corner,$(LANE_CORNERS),$(LANE_OUT)/str_lane_$(corner).lib $(LANE_OUT)/
 MODES := func shift
 define final_sdc
 	FLOW_ROOT=$(FLOW_ROOT) FLOW_BLOCK=$(1) FLOW_RESULTS=$(abspath $(@D)) FLOW_LANE=$(abspath $(LANE_OUT)) \
-	  FLOW_SDC=$(abspath constraints/$(1).$(2).sdc) FLOW_FLAT_SDC=$(abspath $(wildcard constraints/$(1).flat.sdc)) FINAL_SDC=$(abspath $@) \
+	  FLOW_SDC=$(abspath constraints/$(1).$(2).sdc) FLOW_FLAT_SDC=$(abspath $(wildcard constraints/$(1)_flat.sdc)) FINAL_SDC=$(abspath $@) \
 	  $(PNR_TOOL) -exit $(FLOW_ROOT)/lib/final_sdc.tcl > $(@D)/logs/final_$(2).log 2>&1 || { tail -5 $(@D)/logs/final_$(2).log; exit 1; }
 endef
 $(LANE_OUT)/final_%.sdc: $(LANE_OUT)/final.odb constraints/str_lane.%.sdc constraints/str_lane.sdc $(FLOW_ROOT)/lib/final_sdc.tcl
 	$(call final_sdc,str_lane,$*)
-$(TOP_OUT)/final_%.sdc: $(TOP_OUT)/final.odb $(LANE_OUT)/str_lane.lef constraints/str_top.%.sdc constraints/str_top.sdc constraints/str_top.flat.sdc $(FLOW_ROOT)/lib/final_sdc.tcl
+$(TOP_OUT)/final_%.sdc: $(TOP_OUT)/final.odb $(LANE_OUT)/str_lane.lef constraints/str_top.%.sdc constraints/str_top.sdc constraints/str_top_flat.sdc $(FLOW_ROOT)/lib/final_sdc.tcl
 	$(call final_sdc,str_top,$*)
 
 # every file that the lane hands to the top and to chip integration
@@ -225,7 +225,7 @@ $(LANE_EXTRACTED_FILES) &: $(LANE_OUT)/final.def $(LANE_OUT)/final.gds
 
 # hold ECO on the routed top, timed flat with the lanes
 $(TOP_OUT)/eco.key: $(TOP_OUT)/route.key $(LANE_EXTRACTED_FILES) FORCE
-	$(call stage_key,str_top,eco,$(TOP_TREE) tools/eco_hooks.tcl $(FLOW_ROOT)/lib/extraction.tcl $(FLOW_ROOT)/str_top/eco_extract.tcl scripts/flat_timing.tcl constraints/str_top.flat.sdc $(LANE_EXTRACTED_FILES),$<)
+	$(call stage_key,str_top,eco,$(TOP_TREE) tools/eco_hooks.tcl $(FLOW_ROOT)/lib/extraction.tcl $(FLOW_ROOT)/str_top/eco_extract.tcl scripts/flat_timing.tcl constraints/str_top_flat.sdc $(LANE_EXTRACTED_FILES),$<)
 $(TOP_OUT)/final.odb: PNR_RUN = taskset -c $(TOP_CPUS) $(PNR_TOOL)
 $(TOP_OUT)/final.odb: export ECO_LANE_NETLIST = $(abspath $(word 1,$(LANE_EXTRACTED_FILES)))
 $(TOP_OUT)/final.odb: export ECO_LANE_SPEF = $(abspath $(word 2,$(LANE_EXTRACTED_FILES)))

@@ -106,7 +106,7 @@ foreach clock {clk_core clk_smp} {
 # Bound the block's crossings, which only its netlist shows, as the top's
 # final constraints do
 if {!$by_views} {
-  set flat_sdc [file join $sdc_dir $top.flat.sdc]
+  set flat_sdc [file join $sdc_dir ${top}_flat.sdc]
   if {![file exists $flat_sdc]} {
     stop "no file $flat_sdc"
   }
@@ -122,7 +122,7 @@ if {!$by_views} {
         incr unbounded
       }
     }
-    puts "flat timing: $launch to $capture, $bounded endpoints bounded by $top.flat.sdc, $unbounded not"
+    puts "flat timing: $launch to $capture, $bounded endpoints bounded by ${top}_flat.sdc, $unbounded not"
     if {$unbounded > 0} {
       stop "$unbounded endpoints from $launch to $capture without a bound"
     }
