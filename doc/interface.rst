@@ -534,12 +534,11 @@ symbol after lock. The window's beat ``b`` holds window samples ``4b`` to
 Loss of timing
 ~~~~~~~~~~~~~~
 
-The lane loses timing when its write buffer is full, when its FIFO overflows,
-or when a reset of the clk_smp domain alone empties its FIFO. It then drops the
-symbol in progress, sends no further windows (a window already granted is
-completed, all 128 beats), clears ``CTRL.run``, sets the state to ``idle`` and
-``EVENTS.loss``, and raises ``cfg_event``. The host restarts timing by setting
-``CTRL.run`` again.
+The lane loses timing when its FIFO overflows, or when a reset of the clk_smp
+domain alone empties its FIFO. It then drops the symbol in progress, sends no
+further windows (a window already granted is completed, all 128 beats), clears
+``CTRL.run``, sets the state to ``idle`` and ``EVENTS.loss``, and raises
+``cfg_event``. The host restarts timing by setting ``CTRL.run`` again.
 
 Window overrun
 ~~~~~~~~~~~~~~
@@ -924,7 +923,7 @@ Requests that meet
      - rotation runs only while no tone is taken; the equalizer has priority over the host; a host write lands in the next free cycle and is acknowledged then. A tone read in the same cycle as a host write of the same ``k`` gets either tap (order free).
    * - delay line SRAM
      - write buffer, window reads
-     - window reads have priority while the window's next beat can be taken; a cycle with ``win_ready`` low or no read goes to a write. A full write buffer is loss of timing.
+     - window reads have priority while the window's next beat can be taken and the write buffer holds fewer than 36 of its 40 words; any other cycle goes to a write, so the write buffer never fills.
    * - reorder bank
      - FFT writes (port A), lane reads (port B)
      - never on one address: a half is written only after it has been read out.

@@ -116,11 +116,20 @@ Delay line and write buffer
 
 A window that starts at a sample offset that is not a multiple of four spans
 129 SRAM words. While the 129 reads run, ``129 x 125 / 133.3 / 4 = 30.2`` words
-arrive. A 40-word write buffer holds them and leaves about 9 words (36 samples,
-about 38 cycles) for ``win_ready`` stalls inside a burst. The ring of 1,024
-samples keeps a window's samples for 512 samples (546 cycles) after its last
-sample. With the FFT ready, the fourth lane in a round waits at most 3 x 128 =
-384 cycles, so 162 cycles of FFT stall are absorbed before a window overruns.
+arrive, and a 40-word write buffer holds them. In four-lane streaming at
+125 MS/s the buffer peaks at 31 words (top testbench, run ``workload``).
+
+After an FFT stall a grant can follow a window's last read at once, and two
+windows read back to back would let about 60 words arrive. Reads therefore
+wait in any cycle in which the buffer holds 36 words or more, and the cycle
+goes to a write. The flag is registered from the next count, so the buffer
+never holds more than 36 words, and the margin of 5 words over the streaming
+peak means that reads never wait in normal operation.
+
+The ring of 1,024 samples keeps a window's samples for 512 samples
+(546 cycles) after its last sample. With the FFT ready, the fourth lane in a
+round waits at most 3 x 128 = 384 cycles, so 162 cycles of FFT stall are
+absorbed before a window overruns.
 
 Search timing
 ~~~~~~~~~~~~~

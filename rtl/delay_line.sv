@@ -25,6 +25,7 @@ module delay_line (
 );
 
   localparam int BUFFER_DEPTH = 40;
+  localparam int BUFFER_HIGH = 36;
   localparam int QUEUE_DEPTH = 8;
   localparam int OUTPUT_DEPTH = 4;
 
@@ -39,6 +40,7 @@ module delay_line (
   logic [5:0]  buffer_count_next;
   logic        buffer_empty;
   logic        buffer_at_limit;
+  logic        buffer_high;
   logic [47:0] buffer_head_word;
   logic        accept;
   logic        drop;
@@ -129,13 +131,14 @@ module delay_line (
 
   assign buffer_count_next = buffer_count + {5'd0, accept} - {5'd0, sram_write};
 
-  // keep the empty and full flags in registers, off the path to the SRAM
+  // keep the buffer flags in registers, off the path to the SRAM
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_head <= '0;
       buffer_tail <= '0;
       buffer_count <= '0;
       buffer_empty <= 1'b1;
+      buffer_high <= 1'b0;
       buffer_at_limit <= 1'b0;
       sram_count <= '0;
       word_base <= '0;
@@ -144,11 +147,13 @@ module delay_line (
       buffer_tail <= '0;
       buffer_count <= '0;
       buffer_empty <= 1'b1;
+      buffer_high <= 1'b0;
       buffer_at_limit <= 1'b0;
       word_base <= sram_count[7:0];
     end else begin
       buffer_count <= buffer_count_next;
       buffer_empty <= (buffer_count_next == 6'd0);
+      buffer_high <= (buffer_count_next >= 6'(BUFFER_HIGH));
       buffer_at_limit <= (buffer_count_next == 6'(BUFFER_DEPTH));
       if (accept) begin
         buffer_tail <= (buffer_tail == 6'(BUFFER_DEPTH - 1)) ? 6'd0 : buffer_tail + 6'd1;
@@ -160,8 +165,10 @@ module delay_line (
     end
   end
 
-  // SRAM port, a cycle without a read goes to a write
-  assign sram_read = active & credit;
+  // SRAM port, a cycle without a read goes to a write. Reads wait while the
+  // write buffer is nearly full, because a grant can follow a window's last
+  // read at once and two windows read back to back would fill the buffer.
+  assign sram_read = active & credit & ~buffer_high;
   assign sram_write = ~sram_read & ~buffer_empty & ~clear;
   assign sram_address = sram_read ? read_word[7:0] : sram_count[7:0];
   assign destroyed_word = {sram_count[9:8] - 2'd1, sram_count[7:0]};
