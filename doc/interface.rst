@@ -549,6 +549,13 @@ window's last sample. If any beat is overwritten before it is sent, the lane
 still sends all 128 beats, raises ``win_overrun`` with the last beat, and sets
 ``EVENTS.overrun``. The top drops the tones of that window.
 
+Complete windows wait in a queue of eight. When a window completes while the
+queue is full, the oldest window leaves the queue. Its samples are overwritten
+by then, so the lane owes it and sends it in its turn, ahead of the queue, as
+an overrun window. The lane owes at most 255 windows. A window that leaves
+the queue while 255 are owed is not sent, and only ``EVENTS.overrun`` shows
+it.
+
 Realignment and the start epoch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

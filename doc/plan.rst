@@ -131,6 +131,14 @@ The ring of 1,024 samples keeps a window's samples for 512 samples
 round waits at most 3 x 128 = 384 cycles, so 162 cycles of FFT stall are
 absorbed before a window overruns.
 
+The window queue holds eight windows. When a ninth completes, its first
+sample lies at least 8 x 544 = 4,352 samples after that of the oldest, whose
+samples are therefore overwritten. The oldest leaves the queue and is counted
+as owed. The owed count has 8 bits, the width of a lane's field of
+``DROPPED``, so the host can still tell every dropped window between two
+reads of that register. A stall of 263 windows (about 1.5 ms at
+``SYNC.period`` 4) reaches the limit.
+
 Search timing
 ~~~~~~~~~~~~~
 

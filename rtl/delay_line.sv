@@ -69,9 +69,15 @@ module delay_line (
   logic [3:0]  queue_write_index;
   logic        queue_head_valid;
   logic [9:0]  queue_head_last;
+  logic        queue_full;
   logic        queue_push;
+  logic        queue_drop;
   logic        queue_lost;
   logic        queue_pop;
+  logic        queue_shift;
+  logic [7:0]  owed_count;
+  logic        owed_valid;
+  logic        owed_taken;
   logic [9:0]  head_distance;
   logic        head_ready;
 
@@ -214,14 +220,22 @@ module delay_line (
     end
   end
 
-  // window queue, head in entry 0
+  // Window queue, head in entry 0. A full queue spans eight symbols, far more
+  // than the ring, so a new window pushes the oldest one out of a full queue
+  // and that window is owed as an overrun window, sent ahead of the head. With
+  // the owed count at its limit the oldest window is lost instead.
   assign queue_head_valid = (queue_count != 4'd0);
   assign queue_head_last = queue_first[0] + 10'd127 + {9'd0, queue_offset[0] != 2'd0};
+  assign queue_full = (queue_count == 4'(QUEUE_DEPTH));
   assign grant_taken = win_grant & ~active;
-  assign queue_pop = grant_taken & queue_head_valid;
-  assign queue_push = enqueue_b_valid & ~clear & ((queue_count != 4'(QUEUE_DEPTH)) | queue_pop);
-  assign queue_lost = enqueue_b_valid & ~clear & ~queue_push;
-  assign queue_write_index = queue_count - {3'd0, queue_pop};
+  assign owed_valid = (owed_count != 8'd0);
+  assign owed_taken = grant_taken & owed_valid;
+  assign queue_pop = grant_taken & ~owed_valid & queue_head_valid;
+  assign queue_push = enqueue_b_valid & ~clear;
+  assign queue_drop = queue_push & queue_full & ~queue_pop;
+  assign queue_shift = queue_pop | queue_drop;
+  assign queue_lost = queue_drop & (owed_count == 8'd255) & ~owed_taken;
+  assign queue_write_index = queue_count - {3'd0, queue_shift};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -235,17 +249,17 @@ module delay_line (
       queue_overrun <= '0;
       queue_count <= '0;
     end else begin
-      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_shift};
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (queue_push & (queue_write_index == 4'(i))) begin
           queue_first[i] <= enqueue_b_first;
           queue_offset[i] <= enqueue_b_offset;
           queue_overrun[i] <= 1'b0;
-        end else if (queue_pop & (i < QUEUE_DEPTH - 1)) begin
+        end else if (queue_shift & (i < QUEUE_DEPTH - 1)) begin
           queue_first[i] <= queue_first[i+1];
           queue_offset[i] <= queue_offset[i+1];
           queue_overrun[i] <= queue_overrun[i+1] | (sram_write & (queue_first[i+1] == destroyed_word));
-        end else if (queue_pop) begin
+        end else if (queue_shift) begin
           queue_overrun[i] <= 1'b0;
         end else begin
           queue_overrun[i] <= queue_overrun[i] | (sram_write & (queue_first[i] == destroyed_word));
@@ -254,9 +268,20 @@ module delay_line (
     end
   end
 
-  // request once the head window is wholly in the SRAM
+  // count owed windows
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed_count <= '0;
+    end else if (clear) begin
+      owed_count <= '0;
+    end else begin
+      owed_count <= owed_count + {7'd0, queue_drop & ~queue_lost} - {7'd0, owed_taken};
+    end
+  end
+
+  // request while a window is owed or the head window is wholly in the SRAM
   assign head_distance = sram_count - 10'd1 - queue_head_last;
-  assign head_ready = queue_head_valid & ((head_distance < 10'd512) | queue_overrun[0]);
+  assign head_ready = owed_valid | (queue_head_valid & ((head_distance < 10'd512) | queue_overrun[0]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,9 +291,9 @@ module delay_line (
     end
   end
 
-  // Read the granted window, one read more than beats when unaligned. A grant
-  // that finds no window still gets 128 beats, marked as overrun, so that the
-  // FFT never waits.
+  // Read the granted window, one read more than beats when unaligned. An owed
+  // window, and a grant that finds no window, still get 128 beats, marked as
+  // overrun, so that the FFT never waits.
   assign credit = ({1'b0, output_count} + {3'd0, stage1_beat} + {3'd0, stage2_beat}) < 4'(OUTPUT_DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -285,7 +310,7 @@ module delay_line (
       read_offset <= queue_offset[0];
       read_primer <= (queue_offset[0] != 2'd0);
       reads_left <= (queue_offset[0] != 2'd0) ? 8'd128 : 8'd127;
-      active_overrun <= ~queue_head_valid | queue_overrun[0] | (sram_write & (queue_first[0] == destroyed_word));
+      active_overrun <= owed_valid | ~queue_head_valid | queue_overrun[0] | (sram_write & (queue_first[0] == destroyed_word));
     end else if (sram_read) begin
       read_word <= read_word + 10'd1;
       reads_left <= reads_left - 8'd1;
