@@ -540,6 +540,11 @@ further windows (a window already granted is completed, all 128 beats), clears
 ``CTRL.run``, sets the state to ``idle`` and ``EVENTS.loss``, and raises
 ``cfg_event``. The host restarts timing by setting ``CTRL.run`` again.
 
+The lane drops its waiting windows in the cycle after a loss of timing, or in
+the third cycle after the ``cfg_req`` of a write to ``CTRL.run``.
+``win_request`` is low from that cycle on, and a grant in that cycle or
+earlier still gets its whole window.
+
 Window overrun
 ~~~~~~~~~~~~~~
 

@@ -80,6 +80,7 @@ module delay_line (
   logic        owed_taken;
   logic [9:0]  head_distance;
   logic        head_ready;
+  logic        window_waiting;
 
   logic        grant_taken;
   logic        active;
@@ -285,11 +286,16 @@ module delay_line (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      win_request <= 1'b0;
+      window_waiting <= 1'b0;
     end else begin
-      win_request <= head_ready & ~active & ~grant_taken & ~clear;
+      window_waiting <= head_ready & ~active & ~grant_taken & ~clear;
     end
   end
+
+  // Drop the request in the cycle of a clear, which empties the queue, or the
+  // arbiter grants on it a cycle later and finds no window. The clear comes
+  // from a register of the framer, so the gate adds little to the output path.
+  assign win_request = window_waiting & ~clear;
 
   // Read the granted window, one read more than beats when unaligned. An owed
   // window, and a grant that finds no window, still get 128 beats, marked as
