@@ -25,6 +25,7 @@ module delay_line (
 );
 
   localparam int BUFFER_DEPTH = 40;
+  localparam int BUFFER_HIGH = 36;
   localparam int QUEUE_DEPTH = 8;
   localparam int OUTPUT_DEPTH = 4;
 
@@ -39,6 +40,7 @@ module delay_line (
   logic [5:0]  buffer_count_next;
   logic        buffer_empty;
   logic        buffer_at_limit;
+  logic        buffer_high;
   logic [47:0] buffer_head_word;
   logic        accept;
   logic        drop;
@@ -67,11 +69,18 @@ module delay_line (
   logic [3:0]  queue_write_index;
   logic        queue_head_valid;
   logic [9:0]  queue_head_last;
+  logic        queue_full;
   logic        queue_push;
+  logic        queue_drop;
   logic        queue_lost;
   logic        queue_pop;
+  logic        queue_shift;
+  logic [7:0]  owed_count;
+  logic        owed_valid;
+  logic        owed_taken;
   logic [9:0]  head_distance;
   logic        head_ready;
+  logic        window_waiting;
 
   logic        grant_taken;
   logic        active;
@@ -129,13 +138,14 @@ module delay_line (
 
   assign buffer_count_next = buffer_count + {5'd0, accept} - {5'd0, sram_write};
 
-  // keep the empty and full flags in registers, off the path to the SRAM
+  // keep the buffer flags in registers, off the path to the SRAM
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_head <= '0;
       buffer_tail <= '0;
       buffer_count <= '0;
       buffer_empty <= 1'b1;
+      buffer_high <= 1'b0;
       buffer_at_limit <= 1'b0;
       sram_count <= '0;
       word_base <= '0;
@@ -144,11 +154,13 @@ module delay_line (
       buffer_tail <= '0;
       buffer_count <= '0;
       buffer_empty <= 1'b1;
+      buffer_high <= 1'b0;
       buffer_at_limit <= 1'b0;
       word_base <= sram_count[7:0];
     end else begin
       buffer_count <= buffer_count_next;
       buffer_empty <= (buffer_count_next == 6'd0);
+      buffer_high <= (buffer_count_next >= 6'(BUFFER_HIGH));
       buffer_at_limit <= (buffer_count_next == 6'(BUFFER_DEPTH));
       if (accept) begin
         buffer_tail <= (buffer_tail == 6'(BUFFER_DEPTH - 1)) ? 6'd0 : buffer_tail + 6'd1;
@@ -160,8 +172,10 @@ module delay_line (
     end
   end
 
-  // SRAM port, a cycle without a read goes to a write
-  assign sram_read = active & credit;
+  // SRAM port, a cycle without a read goes to a write. Reads wait while the
+  // write buffer is nearly full, because a grant can follow a window's last
+  // read at once and two windows read back to back would fill the buffer.
+  assign sram_read = active & credit & ~buffer_high;
   assign sram_write = ~sram_read & ~buffer_empty & ~clear;
   assign sram_address = sram_read ? read_word[7:0] : sram_count[7:0];
   assign destroyed_word = {sram_count[9:8] - 2'd1, sram_count[7:0]};
@@ -207,14 +221,22 @@ module delay_line (
     end
   end
 
-  // window queue, head in entry 0
+  // Window queue, head in entry 0. A full queue spans eight symbols, far more
+  // than the ring, so a new window pushes the oldest one out of a full queue
+  // and that window is owed as an overrun window, sent ahead of the head. With
+  // the owed count at its limit the oldest window is lost instead.
   assign queue_head_valid = (queue_count != 4'd0);
   assign queue_head_last = queue_first[0] + 10'd127 + {9'd0, queue_offset[0] != 2'd0};
+  assign queue_full = (queue_count == 4'(QUEUE_DEPTH));
   assign grant_taken = win_grant & ~active;
-  assign queue_pop = grant_taken & queue_head_valid;
-  assign queue_push = enqueue_b_valid & ~clear & ((queue_count != 4'(QUEUE_DEPTH)) | queue_pop);
-  assign queue_lost = enqueue_b_valid & ~clear & ~queue_push;
-  assign queue_write_index = queue_count - {3'd0, queue_pop};
+  assign owed_valid = (owed_count != 8'd0);
+  assign owed_taken = grant_taken & owed_valid;
+  assign queue_pop = grant_taken & ~owed_valid & queue_head_valid;
+  assign queue_push = enqueue_b_valid & ~clear;
+  assign queue_drop = queue_push & queue_full & ~queue_pop;
+  assign queue_shift = queue_pop | queue_drop;
+  assign queue_lost = queue_drop & (owed_count == 8'd255) & ~owed_taken;
+  assign queue_write_index = queue_count - {3'd0, queue_shift};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,17 +250,17 @@ module delay_line (
       queue_overrun <= '0;
       queue_count <= '0;
     end else begin
-      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_shift};
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (queue_push & (queue_write_index == 4'(i))) begin
           queue_first[i] <= enqueue_b_first;
           queue_offset[i] <= enqueue_b_offset;
           queue_overrun[i] <= 1'b0;
-        end else if (queue_pop & (i < QUEUE_DEPTH - 1)) begin
+        end else if (queue_shift & (i < QUEUE_DEPTH - 1)) begin
           queue_first[i] <= queue_first[i+1];
           queue_offset[i] <= queue_offset[i+1];
           queue_overrun[i] <= queue_overrun[i+1] | (sram_write & (queue_first[i+1] == destroyed_word));
-        end else if (queue_pop) begin
+        end else if (queue_shift) begin
           queue_overrun[i] <= 1'b0;
         end else begin
           queue_overrun[i] <= queue_overrun[i] | (sram_write & (queue_first[i] == destroyed_word));
@@ -247,21 +269,37 @@ module delay_line (
     end
   end
 
-  // request once the head window is wholly in the SRAM
-  assign head_distance = sram_count - 10'd1 - queue_head_last;
-  assign head_ready = queue_head_valid & ((head_distance < 10'd512) | queue_overrun[0]);
-
+  // count owed windows
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      win_request <= 1'b0;
+      owed_count <= '0;
+    end else if (clear) begin
+      owed_count <= '0;
     end else begin
-      win_request <= head_ready & ~active & ~grant_taken & ~clear;
+      owed_count <= owed_count + {7'd0, queue_drop & ~queue_lost} - {7'd0, owed_taken};
     end
   end
 
-  // Read the granted window, one read more than beats when unaligned. A grant
-  // that finds no window still gets 128 beats, marked as overrun, so that the
-  // FFT never waits.
+  // request while a window is owed or the head window is wholly in the SRAM
+  assign head_distance = sram_count - 10'd1 - queue_head_last;
+  assign head_ready = owed_valid | (queue_head_valid & ((head_distance < 10'd512) | queue_overrun[0]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_waiting <= 1'b0;
+    end else begin
+      window_waiting <= head_ready & ~active & ~grant_taken & ~clear;
+    end
+  end
+
+  // Drop the request in the cycle of a clear, which empties the queue, or the
+  // arbiter grants on it a cycle later and finds no window. The clear comes
+  // from a register of the framer, so the gate adds little to the output path.
+  assign win_request = window_waiting & ~clear;
+
+  // Read the granted window, one read more than beats when unaligned. An owed
+  // window, and a grant that finds no window, still get 128 beats, marked as
+  // overrun, so that the FFT never waits.
   assign credit = ({1'b0, output_count} + {3'd0, stage1_beat} + {3'd0, stage2_beat}) < 4'(OUTPUT_DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -278,7 +316,7 @@ module delay_line (
       read_offset <= queue_offset[0];
       read_primer <= (queue_offset[0] != 2'd0);
       reads_left <= (queue_offset[0] != 2'd0) ? 8'd128 : 8'd127;
-      active_overrun <= ~queue_head_valid | queue_overrun[0] | (sram_write & (queue_first[0] == destroyed_word));
+      active_overrun <= owed_valid | ~queue_head_valid | queue_overrun[0] | (sram_write & (queue_first[0] == destroyed_word));
     end else if (sram_read) begin
       read_word <= read_word + 10'd1;
       reads_left <= reads_left - 8'd1;
