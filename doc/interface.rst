@@ -557,20 +557,27 @@ A lock sets the window start without a rotation and without a change of
 epoch, at the first lock and at every lock after a loss of timing. Taps keep
 their values through a loss of timing, so taps that the host writes before it
 sets ``CTRL.run`` apply unchanged at lock, and the host rewrites them for the
-reported ``w`` if needed. While locked, when the window start changes from
-``w_old`` to ``w_new`` (``D = w_new - w_old``), the lane rotates every tap after the last tone of the last window sent with
-``w_old`` has been equalized and before the first tone of a window sent with
-``w_new`` is equalized (``tone_ready`` is held low meanwhile). The first access
-of the rotation increments ``EPOCH`` and sets ``EVENTS.moved``, both at the end
-of that access's cycle (the step cycle). A start change that is decided while
-a rotation is still pending is merged into it, so the lane makes one rotation,
-one step of ``EPOCH`` and one set of ``EVENTS.moved`` for both, with the taps
-rotated by the sum of both changes. Windows sent with the first change's start
-while the rotation is pending are equalized with the taps as they stood before
-the rotation. While the
-rotation runs, every tap write is rejected with error 0x03. The new epoch, ``P``, ``s`` and ``w`` are reported in the
-status word after the last access. A tap write whose epoch differs from
-``EPOCH`` is rejected with error 0x02.
+reported ``w`` if needed.
+
+While locked, when the window start changes from ``w_old`` to ``w_new``
+(``D = w_new - w_old``), the lane rotates every tap after the last tone of the
+last window sent with ``w_old`` has been equalized and before the first tone
+of a window sent with ``w_new`` is equalized (``tone_ready`` is held low
+meanwhile). The first access of the rotation increments ``EPOCH`` and sets
+``EVENTS.moved``, both at the end of that access's cycle (the step cycle).
+While the rotation runs, every tap write is rejected with error 0x03. After
+the last access the status word shows the new epoch with the ``P``, ``s`` and
+``w`` that the rotation aligned the taps to, and ``cfg_event`` is raised. A
+tap write whose epoch differs from ``EPOCH`` is rejected with error 0x02.
+
+A start change that is decided while a rotation is still pending is merged
+into it, so the lane makes one rotation, one step of ``EPOCH`` and one set of
+``EVENTS.moved`` for both, with the taps rotated by the sum of both changes
+and the later change's ``P``, ``s`` and ``w`` reported. Windows sent with the
+first change's start while the rotation is pending are equalized with the
+taps as they stood before the rotation. A change decided while a rotation
+runs waits for a rotation of its own, and the running rotation is still
+reported with its own epoch, ``P``, ``s`` and ``w``.
 
 For tone ``k`` with ``a = (k * D) mod 512`` and ``a1 = ((k - 1) * D) mod 512``, each
 tap ``W = Wr + j Wi`` is multiplied by ``exp(-j 2 pi a / 512)`` (W0) or
@@ -906,9 +913,14 @@ Status word
    * - 5:0
      - start ``s``
 
-While a rotation is pending or running, the status word keeps its previous
-``P``, ``s``, ``w`` and epoch. ``P``, ``s`` and ``w`` read 0 until the first lock, and keep their last values
-after a loss of timing until the next lock.
+``P``, ``s`` and ``w`` read 0 until the first lock. A lock loads them. While
+the lane is locked and no start change waits or rotates, they follow each
+search result that the lane applies, so a sync symbol that changes ``P`` and
+``s`` but not ``w`` shows at once. A start change leaves the epoch, ``P``,
+``s`` and ``w`` as they are until the last access of its rotation. That access
+loads the rotation's epoch, ``P``, ``s`` and ``w``, also when a further change
+is already pending (see Realignment and the start epoch). After a loss of
+timing the fields otherwise keep their values until the next lock.
 
 Requests that meet
 ------------------

@@ -37,6 +37,10 @@ module lane_regs (
   input  logic        rotate_running,
   input  logic        status_hold,
   input  logic        epoch_step,
+  input  logic        rotate_finish,
+  input  logic [5:0]  aligned_p,
+  input  logic [5:0]  aligned_s,
+  input  logic [7:0]  aligned_w,
   output logic        epoch_bit,
   output logic        host_busy,
 
@@ -290,6 +294,8 @@ module lane_regs (
 
   // Status word. P, s and w follow the framer only while locked, and with
   // the epoch they keep their values while a rotation is pending or running.
+  // The end of a rotation loads its own epoch, P, s and w, because the framer
+  // may already hold a later start.
   logic        status_follow;
   logic [7:0]  status_epoch;
   logic [1:0]  status_state;
@@ -311,6 +317,12 @@ module lane_regs (
       status_next[21:16] = timing_p;
       status_next[15:8] = timing_w;
       status_next[5:0] = timing_s;
+    end
+    if (rotate_finish) begin
+      status_next[31:24] = epoch;
+      status_next[21:16] = aligned_p;
+      status_next[15:8] = aligned_w;
+      status_next[5:0] = aligned_s;
     end
   end
 

@@ -6,6 +6,9 @@ module realign (
 
   input  logic        start_change,
   input  logic [7:0]  start_delta,
+  input  logic [5:0]  timing_p,
+  input  logic [5:0]  timing_s,
+  input  logic [7:0]  timing_w,
   input  logic        window_sent,
 
   input  logic        tone_ready,
@@ -16,6 +19,10 @@ module realign (
   output logic        running,
   output logic        status_hold,
   output logic        epoch_step,
+  output logic        finish,
+  output logic [5:0]  aligned_p,
+  output logic [5:0]  aligned_s,
+  output logic [7:0]  aligned_w,
 
   output logic        rotate_access,
   output logic        rotate_write,
@@ -57,10 +64,12 @@ module realign (
   logic       pending_next;
   logic [8:0] pending_delta;
   logic [8:0] change_delta;
+  logic [5:0] pending_p;
+  logic [5:0] pending_s;
+  logic [7:0] pending_w;
   logic [3:0] remaining;
   logic [3:0] remaining_next;
   logic       start;
-  logic       finish;
   logic       running_next;
 
   assign change_delta = {start_delta[7], start_delta};
@@ -87,17 +96,24 @@ module realign (
   assign status_hold = pending | running | start_change;
   assign epoch_step = start;
 
-  // A second change before the rotation starts is merged into the pending one.
+  // A second change before the rotation starts is merged into the pending
+  // one, and its P, s and w replace the first one's.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
       pending_delta <= 9'd0;
+      pending_p <= 6'd0;
+      pending_s <= 6'd0;
+      pending_w <= 8'd0;
       remaining <= 4'd0;
     end else begin
       pending <= pending_next;
       remaining <= remaining_next;
       if (start_change) begin
         pending_delta <= (pending & ~start) ? pending_delta + change_delta : change_delta;
+        pending_p <= timing_p;
+        pending_s <= timing_s;
+        pending_w <= timing_w;
       end
     end
   end
@@ -119,12 +135,18 @@ module realign (
     if (!rst_n) begin
       running <= 1'b0;
       rotate_delta <= 9'd0;
+      aligned_p <= 6'd0;
+      aligned_s <= 6'd0;
+      aligned_w <= 8'd0;
       read_count <= 9'd0;
       angle <= 9'd0;
     end else begin
       running <= running_next;
       if (start) begin
         rotate_delta <= pending_delta;
+        aligned_p <= pending_p;
+        aligned_s <= pending_s;
+        aligned_w <= pending_w;
         read_count <= 9'd0;
         angle <= 9'd0;
       end else if (read_granted) begin

@@ -299,6 +299,10 @@ module str_lane #(
   logic        rotate_running;
   logic        status_hold;
   logic        epoch_step;
+  logic        rotate_finish;
+  logic [5:0]  aligned_p;
+  logic [5:0]  aligned_s;
+  logic [7:0]  aligned_w;
   logic        epoch_bit;
   logic        host_busy;
   logic        host_access;
@@ -357,6 +361,10 @@ module str_lane #(
     .rotate_running   (rotate_running),
     .status_hold      (status_hold),
     .epoch_step       (epoch_step),
+    .rotate_finish    (rotate_finish),
+    .aligned_p        (aligned_p),
+    .aligned_s        (aligned_s),
+    .aligned_w        (aligned_w),
     .epoch_bit        (epoch_bit),
     .host_busy        (host_busy),
     .tap_access       (host_access),
@@ -393,6 +401,9 @@ module str_lane #(
     .rst_n             (core_rst_n),
     .start_change      (start_change),
     .start_delta       (start_delta),
+    .timing_p          (timing_p),
+    .timing_s          (timing_s),
+    .timing_w          (timing_w),
     .window_sent       (window_sent),
     .tone_ready        (tone_ready),
     .tone_last         (tone_last),
@@ -402,6 +413,10 @@ module str_lane #(
     .running           (rotate_running),
     .status_hold       (status_hold),
     .epoch_step        (epoch_step),
+    .finish            (rotate_finish),
+    .aligned_p         (aligned_p),
+    .aligned_s         (aligned_s),
+    .aligned_w         (aligned_w),
     .rotate_access     (rotate_access),
     .rotate_write      (rotate_write),
     .rotate_index      (rotate_index),
