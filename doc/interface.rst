@@ -554,10 +554,12 @@ Realignment and the start epoch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A lock sets the window start without a rotation and without a change of
-epoch, at the first lock and at every lock after a loss of timing. Taps keep
-their values through a loss of timing, so taps that the host writes before it
-sets ``CTRL.run`` apply unchanged at lock, and the host rewrites them for the
-reported ``w`` if needed.
+epoch, at the first lock and at every lock after a stop or a loss of timing.
+Taps keep their values through a stop or a loss of timing, and a write of 1
+to ``CTRL.run`` drops any rotation that has not begun, so taps that the host
+writes before it sets ``CTRL.run`` apply unchanged at lock, unless a rotation
+was already running then (see below). The host rewrites them for the reported
+``w`` if needed.
 
 While locked, when the window start changes from ``w_old`` to ``w_new``
 (``D = w_new - w_old``), the lane rotates every tap after the last tone of the
@@ -578,6 +580,22 @@ first change's start while the rotation is pending are equalized with the
 taps as they stood before the rotation. A change decided while a rotation
 runs waits for a rotation of its own, and the running rotation is still
 reported with its own epoch, ``P``, ``s`` and ``w``.
+
+When timing stops (a write of 0 to ``CTRL.run``) or is lost while a change
+waits for its rotation, the lane keeps the change only if a window with the
+new start is sent whole without ``win_overrun``, before the stop or as the
+granted window that the lane completes after it. A kept change is rotated
+once the tones of the older windows have been equalized, and is reported as
+above although the lane is idle. A change that no such window uses is
+dropped: ``EPOCH``, ``EVENTS.moved``, the taps and the status word's epoch,
+``P``, ``s`` and ``w`` stay as they were, and ``tone_ready`` is no longer held
+for it. A merged change counts as one change with the later start.
+
+A write of 1 to ``CTRL.run`` drops a change whose rotation has not begun,
+kept or not, and the tones still returning from the run before are equalized
+with the taps as they stand. A rotation that is running at that moment cannot
+stop half-way, so it runs to its end and is reported as above. It takes fewer
+cycles than one symbol, so it ends before the lane can lock again.
 
 For tone ``k`` with ``a = (k * D) mod 512`` and ``a1 = ((k - 1) * D) mod 512``, each
 tap ``W = Wr + j Wi`` is multiplied by ``exp(-j 2 pi a / 512)`` (W0) or
@@ -919,8 +937,9 @@ search result that the lane applies, so a sync symbol that changes ``P`` and
 ``s`` but not ``w`` shows at once. A start change leaves the epoch, ``P``,
 ``s`` and ``w`` as they are until the last access of its rotation. That access
 loads the rotation's epoch, ``P``, ``s`` and ``w``, also when a further change
-is already pending (see Realignment and the start epoch). After a loss of
-timing the fields otherwise keep their values until the next lock.
+is already pending or timing has stopped, and a dropped change is never shown
+(see Realignment and the start epoch). After a stop or a loss of timing the
+fields otherwise keep their values until the next lock.
 
 Requests that meet
 ------------------

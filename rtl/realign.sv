@@ -4,11 +4,15 @@ module realign (
   input  logic        clk,
   input  logic        rst_n,
 
+  input  logic        run_start,
+  input  logic        run_end,
   input  logic        start_change,
   input  logic [7:0]  start_delta,
   input  logic [5:0]  timing_p,
   input  logic [5:0]  timing_s,
   input  logic [7:0]  timing_w,
+  input  logic        window_grant,
+  input  logic        window_end,
   input  logic        window_sent,
 
   input  logic        tone_ready,
@@ -58,6 +62,21 @@ module realign (
     end
   end
 
+  // Windows granted and not yet ended, counted until the cycle of their
+  // window_sent, which comes a cycle after the last beat.
+  logic [1:0] windows_open;
+  logic       window_ended;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      windows_open <= 2'd0;
+      window_ended <= 1'b0;
+    end else begin
+      window_ended <= window_end;
+      windows_open <= windows_open + {1'b0, window_grant} - {1'b0, window_ended};
+    end
+  end
+
   // Windows sent before the change carry the old start. Count them down as
   // their last tones are taken, so the rotation falls between two windows.
   logic       pending;
@@ -69,11 +88,21 @@ module realign (
   logic [7:0] pending_w;
   logic [3:0] remaining;
   logic [3:0] remaining_next;
+  logic       change_used;
+  logic       run_ended;
+  logic       unused_at_end;
+  logic       drop;
   logic       start;
   logic       running_next;
 
+  // After timing ends, a change that no window has used waits for the windows
+  // still being sent, and is dropped if none of them is sent whole. A start of
+  // timing drops any change still pending.
+  assign unused_at_end = (run_end | run_ended) & ~change_used;
+  assign drop = run_start | (pending & run_ended & ~change_used & (windows_open == 2'd0));
+
   assign change_delta = {start_delta[7], start_delta};
-  assign pending_next = start_change | (pending & ~start);
+  assign pending_next = (start_change | (pending & ~start)) & ~drop;
 
   always_comb begin
     remaining_next = remaining;
@@ -86,7 +115,8 @@ module realign (
 
   // Start only once no tone, tap read or host tap access is in progress, so
   // that a host write already accepted lands before the first rotation read.
-  assign start = pending & (remaining == 4'd0) & ~running & ~tone_ready & ~tap_read & ~host_busy;
+  assign start = pending & (remaining == 4'd0) & ~running & ~tone_ready & ~tap_read & ~host_busy
+                 & ~unused_at_end & ~run_start;
   assign finish = running & rotated_valid & (rotated_index == 8'd255);
   assign running_next = start | (running & ~finish);
 
@@ -106,14 +136,28 @@ module realign (
       pending_s <= 6'd0;
       pending_w <= 8'd0;
       remaining <= 4'd0;
+      change_used <= 1'b0;
+      run_ended <= 1'b0;
     end else begin
       pending <= pending_next;
       remaining <= remaining_next;
       if (start_change) begin
-        pending_delta <= (pending & ~start) ? pending_delta + change_delta : change_delta;
+        pending_delta <= (pending & ~start & ~drop) ? pending_delta + change_delta : change_delta;
         pending_p <= timing_p;
         pending_s <= timing_s;
         pending_w <= timing_w;
+      end
+
+      if (start_change) begin
+        change_used <= 1'b0;
+      end else if (window_sent) begin
+        change_used <= 1'b1;
+      end
+
+      if (run_end) begin
+        run_ended <= 1'b1;
+      end else if (start_change) begin
+        run_ended <= 1'b0;
       end
     end
   end

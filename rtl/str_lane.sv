@@ -303,6 +303,7 @@ module str_lane #(
   logic [5:0]  aligned_p;
   logic [5:0]  aligned_s;
   logic [7:0]  aligned_w;
+  logic        window_end;
   logic        epoch_bit;
   logic        host_busy;
   logic        host_access;
@@ -396,14 +397,21 @@ module str_lane #(
     .read_data       (tap_word)
   );
 
+  // last beat of a window taken by the FFT
+  assign window_end = win_valid & win_ready & win_last;
+
   realign u_realign (
     .clk               (lane_clk),
     .rst_n             (core_rst_n),
+    .run_start         (run_start),
+    .run_end           (dl_clear),
     .start_change      (start_change),
     .start_delta       (start_delta),
     .timing_p          (timing_p),
     .timing_s          (timing_s),
     .timing_w          (timing_w),
+    .window_grant      (win_grant),
+    .window_end        (window_end),
     .window_sent       (window_sent),
     .tone_ready        (tone_ready),
     .tone_last         (tone_last),
