@@ -29,7 +29,7 @@ Below the trunk the stage builds these trees:
      - registers
      - fed from
    * - ``top_0`` to ``top_3``
-     - the top's own registers in each lane column
+     - the top's own registers in each lane column (a column that holds none gets no tree)
      - the top's branch, split along the logic channel
    * - ``top_east_units``
      - the packet decoder and tone merge in the east strip

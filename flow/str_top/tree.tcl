@@ -202,8 +202,8 @@ proc build_top_taps {net lanes group} {
     dict lappend columns $column [list $x $iterm]
     $iterm disconnect
   }
-  if {[dict size $columns] != 5} {
-    error "tree: the top's registers fall into [dict size $columns] taps, expected four columns and $group"
+  if {![dict exists $columns $group] || [dict size $columns] < 2} {
+    error "tree: the top's registers fall into [dict size $columns] taps, expected the lane columns and $group"
   }
 
   # a tap at the middle of each column's registers
@@ -215,7 +215,12 @@ proc build_top_taps {net lanes group} {
 
   # branches to the west and east halves, and on to each tap
   set nets {}
+  # leave out a column that holds none of the registers
   foreach side {west east} members [list {0 1} [list 2 3 $group]] {
+    set members [lmap column $members {expr {[dict exists $taps $column] ? $column : [continue]}}]
+    if {[llength $members] == 0} {
+      continue
+    }
     set branch_x [expr {[tcl::mathop::+ {*}[lmap column $members {dict get $taps $column}]] / [llength $members]}]
     set branch [trunk_run top_branch_$side $net [list [list $centre_x $channel_y] [list $branch_x $channel_y]]]
     foreach column $members {
