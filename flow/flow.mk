@@ -95,7 +95,7 @@ $(LANE_OUT)/4_clock.odb: $(LANE_OUT)/clock.key $(LANE_OUT)/3_place.odb
 # the router runs on eight cores of its own
 LANE_ROUTE_CPUS ?= 3-10
 $(LANE_OUT)/route.key: $(LANE_OUT)/clock.key FORCE
-	$(call stage_key,str_lane,route,$(LANE_TIMING),$<)
+	$(call stage_key,str_lane,route,$(LANE_TIMING) tools/layout_hooks.tcl,$<)
 $(LANE_OUT)/final.odb: PNR_RUN = taskset -c $(LANE_ROUTE_CPUS) $(PNR_TOOL)
 $(LANE_OUT)/final.odb: $(LANE_OUT)/route.key $(LANE_OUT)/4_clock.odb
 	$(call run_stage,str_lane,route,$(STR_LANE_NETLIST),$(STR_LANE_SDC))

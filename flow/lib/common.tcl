@@ -260,3 +260,32 @@ proc enable_gate_buffers {cell {regional ""}} {
   }
   return $count
 }
+
+# Cut resistances as the technology LEF gives them, as sign-off extracts with.
+# The platform's wire estimates set the vias to a tenth of that, and the
+# database keeps what they set.
+proc use_technology_cuts {} {
+  global platform
+  set channel [open $platform(tech_lef)]
+  set layer ""
+  set cut 0
+  set count 0
+  set tech [ord::get_db_tech]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line match name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line match ohms]} {
+      [$tech findLayer $layer] setResistance $ohms
+      incr count
+      set cut 0
+    }
+  }
+  close $channel
+  if {$count == 0} {
+    error "flow: no cut resistance in $platform(tech_lef)"
+  }
+  puts "flow: $count cut layers at the technology LEF's resistance"
+}

@@ -41,6 +41,15 @@ check_antennas -report_file [report_file 5_global_route.antenna.rpt]
 # route in detail
 detailed_route -output_drc [report_file 5_route.drc.rpt] -verbose 1
 
+# Repair on the extracted wires, routing and extracting each round again.
+# Only these wires show the short hold paths into the SRAMs' data pins at the
+# fast corner, which the repair on global routes leaves within a few ps.
+source [file join [file dirname $::env(FLOW_ROOT)] tools layout_hooks.tcl]
+use_technology_cuts
+hook_repair_routed $routing(routed_setup_margin) $routing(routed_hold_margin) \
+  [file join $platform(folder) rcx_patterns.rules]
+report_timing_summary 5_route
+
 # count the cells before the rows are filled
 lassign [cell_areas] cell_area sram_area cell_count
 set core [[ord::get_db_block] getCoreArea]

@@ -79,6 +79,8 @@ set route(supply_layer) TopMetal1
 set routing(adjustments)    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set routing(repair_global)  1
 set routing(setup_margin)   0.05
+set routing(routed_setup_margin) 0.0
+set routing(routed_hold_margin)  0.05
 set routing(diode)          sg13g2_antennanp
 set routing(antenna_margin) 10
 set routing(fill_cells)     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
