@@ -655,7 +655,11 @@ module str_top_tb;
   bit burst_checked = 0;
   int burst_overwritten = 0;
   bit overrun_allowed = 0;
+  // samples short of the ring's turn within which a window may come out either way
+  int overrun_margin = 200;
   bit last_dropped = 0;
+  // cycles for which fft_smp_ready stays low, whatever is on the bus
+  int ready_low_left = 0;
   int hold_lane = -1;
   int hold_beat = -1;
   bit hold_active = 0;
@@ -833,7 +837,7 @@ module str_top_tb;
                      lane, burst_first, burst_overwritten));
     end else begin
       // near the ring's turn the lane may flag the window either way
-      outcome.optional = overrun_allowed && emitted[lane] >= burst_first + 1024 - 200;
+      outcome.optional = overrun_allowed && emitted[lane] >= burst_first + 1024 - overrun_margin;
       if (outcome.optional)
         note($sformatf("lane %0d: window at sample %0d was sent close to overrun, dropped or delivered",
                        lane, burst_first));
@@ -874,6 +878,7 @@ module str_top_tb;
     tone_queue.delete();
     tone_presenting = 0;
     hold_active = 0;
+    ready_low_left = 0;
   endfunction
 
   // sample side
@@ -906,7 +911,9 @@ module str_top_tb;
         if (!last_dropped && fft_drop_per_mille > 0)
           drop = (rng.next() % 1000) < fft_drop_per_mille;
         last_dropped = drop;
-        fft_smp_ready = !(drop || hold_active);
+        fft_smp_ready = !(drop || hold_active || ready_low_left > 0);
+        if (ready_low_left > 0)
+          ready_low_left--;
       end
     end
   end
@@ -1330,6 +1337,8 @@ module str_top_tb;
   host_request untaken[$];
   longint header_shown_cycle = 0;
   int take_wait_worst = -1;
+  int words_taken = 0;
+  longint word_taken_cycle = -1;
 
   initial begin : pkt_driver
     wait (clocks_on);
@@ -1365,6 +1374,8 @@ module str_top_tb;
       @(negedge clk_core);
       if (rst_core_n && pkt_presenting && pkt_in_ready === 1'b1) begin
         void'(pkt_words.pop_front());
+        words_taken++;
+        word_taken_cycle = cycle;
         if (pkt_word_header.pop_front()) begin
           int done_before;
           // a response that ends on this same edge has not left yet
@@ -2095,6 +2106,173 @@ module str_top_tb;
       check_statuses_due(lane, cut[lane]);
     if (rate < 125.0)
       fail($sformatf("windows that did not overrun came out at %0.2f MS/s", rate));
+    long_stalls(1);
+  endtask
+
+  // fft_smp_ready held low for LONG_STALL cycles from the end of a window of one lane, after each of
+  // its data symbols in turn. The window granted in the stall waits past its overwrite and comes out
+  // flagged, with its tones dropped. After a stall that ends a data symbol with two more to follow,
+  // the next window is complete when ready rises and goes out right behind the overrun one, and it
+  // must come out whole. The lane keeps timing through every stall (Window overrun).
+  localparam int LONG_STALL = 1150;
+  localparam int LONG_STALLS = 6;
+
+  // Place of a data symbol in its superframe, counted from the sync before it
+  function automatic int symbol_in_frame(int lane, longint symbol_start);
+    for (int i = sync_starts[lane].size() - 1; i >= 0; i--)
+      if (sync_starts[lane][i] < symbol_start)
+        return int'((symbol_start - sync_starts[lane][i]) / SYMBOL_SAMPLES) % period;
+    return -1;
+  endfunction
+
+  // Hold fft_smp_ready low from the end of the lane's next window of a data symbol; from_index is the
+  // lane's first window after that one, or -1 if none came
+  task automatic stall_after_symbol(int lane, int symbol, int cycles, output int from_index);
+    window_t last;
+    longint limit;
+    int sent;
+    bit found;
+    from_index = -1;
+    sent = windows_sent[lane];
+    found = 0;
+    limit = cycle + 2 * period * SYMBOL_SAMPLES;
+
+    // the monitor counts a window's last beat at the falling edge, and the rising edge after it takes the beat
+    while (!found && cycle < limit) begin
+      @(posedge clk_core);
+      if (windows_sent[lane] != sent && framer[lane] != null && next_window[lane] > 0) begin
+        sent = windows_sent[lane];
+        last = framer[lane].windows[next_window[lane] - 1];
+        found = symbol_in_frame(lane, last.symbol_start) == symbol;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("bench: lane %0d sent no window of data symbol %0d to stall after", lane, symbol));
+      return;
+    end
+    ready_low_left = cycles;
+    from_index = next_window[lane];
+    note($sformatf("lane %0d: fft_smp_ready low for %0d cycles from the end of its window of data symbol %0d at sample %0d",
+                   lane, cycles, symbol, last.first));
+    wait_cycles(cycles + 1);
+  endtask
+
+  // Windows sent since the stall and the lane's registers: the overwritten window dropped and counted,
+  // the window behind it whole, and the lane locked with run set and no loss
+  task automatic long_stall_outcome(int lane, int stall, int from_index, int dropped_before, output bit kept);
+    logic [31:0] events;
+    logic [31:0] control;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    int overran;
+
+    // settle windows sent close to the ring's turn whose tones are long due
+    while (dmp_expect[lane].size() > 0 && dmp_expect[lane][0].optional && dmp_expect[lane][0].next_pair == 0
+           && cycle - dmp_expect[lane][0].sent_cycle > 1000) begin
+      drop_optional(lane, dmp_expect[lane][0]);
+      void'(dmp_expect[lane].pop_front());
+    end
+
+    overran = 0;
+    for (int i = from_index; i < next_window[lane]; i++) begin
+      int key;
+      key = session[lane] * 65536 + framer[lane].windows[i].index;
+      if (!window_dropped_by_key[lane].exists(key))
+        continue;
+      overran++;
+      if (i + 1 < next_window[lane]
+          && !window_ok_by_key[lane].exists(session[lane] * 65536 + framer[lane].windows[i + 1].index))
+        fail($sformatf("lane %0d: window at sample %0d, behind the overrun one at %0d, did not come out whole after stall %0d",
+                       lane, framer[lane].windows[i + 1].first, framer[lane].windows[i].first, stall));
+    end
+
+    read_reg(lane, 0, REG_EVENTS, events);
+    read_reg(lane, 0, REG_CTRL, control);
+    read_reg(lane, 0, REG_STATUS, status);
+    read_reg(0, 1, TOP_DROPPED, dropped);
+    kept = events[EVENT_LOSS] === 1'b0 && control[0] === 1'b1 && status[23:22] === 2'(STATE_LOCKED);
+    if (!kept)
+      fail($sformatf("lane %0d lost timing at stall %0d of fft_smp_ready: EVENTS %08h, CTRL %08h, STATUS %08h",
+                     lane, stall, events, control, status));
+    else if (status !== pack_status(status_now[lane]))
+      fail($sformatf("lane %0d: STATUS %08h after stall %0d, expected %08h", lane, status, stall,
+                     pack_status(status_now[lane])));
+    if (kept && events[EVENT_OVERRUN] !== (overran > 0))
+      fail($sformatf("lane %0d: EVENTS %08h after stall %0d with %0d windows overrun", lane, events, stall, overran));
+    for (int other = 0; other < LANES; other++)
+      if (dropped[8 * other +: 8] != (other == lane ? 8'(dropped_expected[lane] - dropped_before) : 8'd0))
+        fail($sformatf("DROPPED %08h after stall %0d, expected %0d windows of lane %0d and none of the others",
+                       dropped, stall, dropped_expected[lane] - dropped_before, lane));
+    note($sformatf("lane %0d: stall %0d overran %0d windows; EVENTS %08h, DROPPED %08h, STATUS %08h", lane, stall,
+                   overran, events, dropped, status));
+    if (!kept)
+      return;
+
+    // clear the overrun flag for the next stall, then see windows follow
+    write_reg(lane, 0, REG_EVENTS, 32'h1 << EVENT_OVERRUN);
+    wait_delivered(lane, 2, 2 * period);
+  endtask
+
+  task automatic long_stalls(int lane);
+    longint cut[LANES];
+    int dropped_before;
+    int overruns_before;
+    logic [31:0] value;
+    real rate;
+    note($sformatf("core reset, then lane %0d alone with fft_smp_ready low for %0d cycles from the end of a window",
+                   lane, LONG_STALL));
+    for (int other = 0; other < LANES; other++)
+      afe_on[other] = 0;
+    pulse_reset(1, 1);
+    wait_cycles(4);
+    windows_total = 0;
+    smp_beats_total = 0;
+    smp_beat = 0;
+    dropped_before = dropped_expected[lane];
+    overruns_before = overruns_seen[lane];
+
+    // a window whose samples were not yet overwritten when its last beat left must come out
+    overrun_margin = 0;
+    bring_up(4'(1 << lane));
+    wait_locked(4'(1 << lane), 3 * period);
+    wait_delivered(lane, 2, 2 * period);
+    note($sformatf("lane %0d window start %0d", lane, status_now[lane].window));
+
+    // after data symbols 2, 3 and 1 in turn with a period of 4
+    for (int stall = 1; stall <= LONG_STALLS; stall++) begin
+      int from_index;
+      bit kept;
+      stall_after_symbol(lane, 1 + stall % (period - 1), LONG_STALL, from_index);
+      if (from_index < 0)
+        break;
+      wait_symbols(2);
+      long_stall_outcome(lane, stall, from_index, dropped_before, kept);
+      if (!kept)
+        break;
+    end
+
+    wait_symbols(period);
+    for (int other = 0; other < LANES; other++)
+      cut[other] = emitted[other];
+    wait_symbols(3);
+    while (dmp_expect[lane].size() > 0 && dmp_expect[lane][0].optional
+           && cycle - dmp_expect[lane][0].sent_cycle > 3000) begin
+      drop_optional(lane, dmp_expect[lane][0]);
+      void'(dmp_expect[lane].pop_front());
+    end
+    read_reg(0, 1, TOP_DROPPED, value);
+    note($sformatf("DROPPED reads %08h; lane %0d expects %0d, %0d of them with overwritten samples", value, lane,
+                   dropped_expected[lane] - dropped_before, overruns_seen[lane] - overruns_before));
+    if (value[8 * lane +: 8] != 8'(dropped_expected[lane] - dropped_before))
+      fail($sformatf("DROPPED %08h, expected %0d windows of lane %0d", value, dropped_expected[lane] - dropped_before, lane));
+    if (overruns_seen[lane] == overruns_before)
+      fail($sformatf("bench: the stalls overran no window of lane %0d", lane));
+    if (smp_beats_total - smp_beat != windows_total * WINDOW_BEATS)
+      fail("the FFT saw a partial window");
+    rate = sustained_rate(4'(1 << lane), cut);
+    check_statuses_due(lane, cut[lane]);
+    if (rate < 125.0)
+      fail($sformatf("lane %0d: windows that did not overrun came out at %0.2f MS/s after the stalls", lane, rate));
   endtask
 
   // Clear LANE_EN[lane] with the FFT held at one beat of its window, or with its tones half back,
@@ -3036,6 +3214,207 @@ module str_top_tb;
       if (expected == 0 || good != expected)
         fail($sformatf("lane %0d: %0d of %0d windows after the restart came out right", lane, good, expected));
     end
+    stop_requests();
+  endtask
+
+  // CTRL.run written 0 to a lane whose complete window waits for the bus behind a window of another
+  // lane, held at beat STOP_HOLD_BEAT with fft_smp_ready low. Ready rises STOP_LEAD cycles after the
+  // write's payload word is taken. The held window's last beat then frees the bus so that the waiting
+  // window could be granted in the cycle in which the stop empties the lane's window queue, since the
+  // design stops timing 6 cycles after the payload word. One cycle less lets the grant come before the
+  // stop, and one more lets it come after. A window granted before the stop goes out whole; none may
+  // follow once the stop has emptied the queue, and no window that was never overwritten is flagged,
+  // dropped or counted (Loss of timing, Window overrun).
+  localparam int STOP_HOLD_BEAT = 125;
+  localparam int STOP_LEAD = 4;
+
+  // samples after a window's last one by which its request has surely risen
+  localparam int REQUEST_MARGIN = 48;
+
+  // First sample of the lane's next window, complete or due in the symbol in progress; -1 if none
+  function automatic longint waiting_window(int lane);
+    if (framer[lane] == null || model_frozen[lane] || !lane_open[lane] || framer[lane].state != STATE_LOCKED)
+      return -1;
+    if (next_window[lane] < framer[lane].windows.size())
+      return framer[lane].windows[next_window[lane]].first;
+    if ((framer[lane].symbol_in_frame + 1) % period == 0)
+      return -1;
+    return framer[lane].boundary + framer[lane].window;
+  endfunction
+
+  // Another lane, not the one on the bus, whose next window is complete or due no later than the
+  // lane's, give or take 16 samples, so that the arbiter may grant it first; -1 if none
+  function automatic int rival_of(int lane, int held, longint first);
+    longint mine;
+    mine = first + CORE_SAMPLES - emitted[lane];
+    for (int other = 0; other < LANES; other++) begin
+      longint theirs;
+      if (other == lane || other == held)
+        continue;
+      theirs = waiting_window(other);
+      if (theirs >= 0 && theirs + CORE_SAMPLES - emitted[other] < mine + 16)
+        return other;
+    end
+    return -1;
+  endfunction
+
+  // Whether the window on the bus can be held for the lane's window: the lane's window is first in
+  // line, complete soon after the hold begins, and far from its overwrite when it could go
+  function automatic bit hold_fits(int lane, longint first);
+    longint at_hold;
+    if (first < 0 || !burst_checked || burst_lane < 0 || burst_lane == lane || smp_beat > STOP_HOLD_BEAT - 8)
+      return 0;
+    at_hold = emitted[lane] + STOP_HOLD_BEAT - smp_beat;
+    return first + CORE_SAMPLES + REQUEST_MARGIN - at_hold <= 250 && at_hold - (first + CORE_SAMPLES) <= 200
+           && rival_of(lane, burst_lane, first) < 0;
+  endfunction
+
+  task automatic stop_waiting_window(int lane, int lead);
+    host_request request;
+    status_t idle;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped;
+    logic [31:0] events;
+    longint first;
+    longint limit;
+    longint release_cycle;
+    int held;
+    int sent_before;
+    int taken_before;
+    bit ready;
+
+    // start from a clear overrun flag, and note DROPPED
+    write_reg(lane, 0, REG_EVENTS, 32'h1 << EVENT_OVERRUN);
+    read_reg(0, 1, TOP_DROPPED, dropped_before);
+
+    // hold another lane's window while the lane's own is complete and first in line
+    ready = 0;
+    held = -1;
+    first = -1;
+    limit = cycle + 4 * period * SYMBOL_SAMPLES;
+    while (!ready && cycle < limit) begin
+      @(negedge clk_core);
+      first = waiting_window(lane);
+      if (hold_lane >= 0 || hold_active || !hold_fits(lane, first))
+        continue;
+      held = burst_lane;
+      hold_lane = held;
+      hold_beat = STOP_HOLD_BEAT;
+      while (!hold_active && cycle < limit)
+        @(negedge clk_core);
+      while (cycle < limit && (next_window[lane] >= framer[lane].windows.size()
+                               || emitted[lane] < first + CORE_SAMPLES + REQUEST_MARGIN))
+        @(negedge clk_core);
+      ready = hold_active && next_window[lane] < framer[lane].windows.size()
+              && framer[lane].windows[next_window[lane]].first == first && rival_of(lane, held, first) < 0;
+      if (!ready) begin
+        note($sformatf("lane %0d: its window at sample %0d is not first in line, a later one is taken", lane, first));
+        hold_release = 1;
+        @(negedge clk_core);
+      end
+    end
+    if (!ready) begin
+      fail($sformatf("bench: lane %0d had no waiting window behind another lane's to stop at", lane));
+      hold_release = 1;
+      return;
+    end
+
+    // stop timing, and let the held window end STOP_LEAD cycles after the payload word
+    sent_before = windows_sent[lane];
+    model_frozen[lane] = 1;
+    idle = status_now[lane];
+    idle.state = STATE_IDLE;
+    expect_status(lane, pack_status(idle), 32'h00C0_0000, -1);
+    note($sformatf("lane %0d: CTRL.run written 0 with its window at sample %0d waiting behind lane %0d's, held at beat %0d; fft_smp_ready rises %0d cycles after the payload word",
+                   lane, first, held, STOP_HOLD_BEAT, lead));
+    if (pkt_words.size() != 0)
+      fail("bench: request words still queued ahead of the CTRL write");
+    taken_before = words_taken;
+    request = send(OP_WRITE_REG, lane, 0, REG_CTRL, 0, 0);
+    limit = cycle + 100;
+    while (words_taken < taken_before + 2 && cycle < limit)
+      @(negedge clk_core);
+    if (words_taken < taken_before + 2)
+      fail("bench: the CTRL write's payload word was not taken");
+    release_cycle = word_taken_cycle + lead;
+    while (cycle < release_cycle - 1)
+      @(negedge clk_core);
+    hold_release = 1;
+    finish_request(request);
+    expect_code(request, RSP_WRITE_ACK, 0, $sformatf("CTRL.run 0 to lane %0d", lane));
+
+    // a window granted before the stop has started by now, and its tones are back later
+    wait_cycles(300);
+    lane_open[lane] = 0;
+    close_time[lane] = $realtime;
+    wait_cycles(700);
+
+    if (windows_sent[lane] - sent_before > 1)
+      fail($sformatf("lane %0d: %0d windows sent after CTRL.run 0", lane, windows_sent[lane] - sent_before));
+    else if (windows_sent[lane] > sent_before)
+      note($sformatf("lane %0d: its window at sample %0d went out as the stop came", lane, first));
+    else
+      note($sformatf("lane %0d: no window went out after the stop", lane));
+
+    // count a window that never came out as dropped, so that the lane's later windows are judged alone
+    while (dmp_expect[lane].size() > 0) begin
+      expected_window gone;
+      gone = dmp_expect[lane].pop_front();
+      fail($sformatf("lane %0d: window at sample %0d, sent as CTRL.run 0 came and never overwritten, did not come out at the demapper",
+                     lane, gone.first));
+      dropped_expected[lane]++;
+      window_dropped_by_key[lane][gone.key] = 1;
+    end
+    read_reg(0, 1, TOP_DROPPED, dropped);
+    if (dropped[8 * lane +: 8] != dropped_before[8 * lane +: 8])
+      fail($sformatf("lane %0d: DROPPED %08h counts %0d more windows of the lane after CTRL.run 0, none of them overwritten",
+                     lane, dropped, 8'(dropped[8 * lane +: 8] - dropped_before[8 * lane +: 8])));
+    read_reg(lane, 0, REG_EVENTS, events);
+    if (events[EVENT_OVERRUN] !== 1'b0 || events[EVENT_LOSS] !== 1'b0)
+      fail($sformatf("lane %0d: EVENTS %08h after CTRL.run 0, with no window overwritten and no loss of timing", lane, events));
+    check_reg(lane, 0, REG_CTRL, 0, 32'h1);
+    check_reg(lane, 0, REG_STATUS, 0, 32'h00C0_0000);
+  endtask
+
+  // Each lane stopped in turn with the others streaming and started again, at the lead that meets the
+  // stop, then two lanes with the grant one cycle before and one cycle after it
+  task automatic stop_requests();
+    int stop_lanes[$];
+    int stop_leads[$];
+    longint cut[LANES];
+    real rate;
+
+    // Pause the AFEs of lanes 1 to 3 for a quarter, a half and three quarters of a symbol. The lanes'
+    // windows then complete one after another, and each can be first in line for the bus.
+    note("lanes 1 to 3: AFE paused for 136, 272 and 408 samples");
+    for (int lane = 1; lane < LANES; lane++)
+      afe_on[lane] = 0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      repeat (SYMBOL_SAMPLES / LANES)
+        @(posedge clk_smp);
+      afe_on[lane] = 1;
+    end
+    wait_symbols(1);
+
+    // the last lane stopped stays stopped
+    stop_lanes = '{0, 1, 2, 3, 0, 1};
+    stop_leads = '{STOP_LEAD, STOP_LEAD, STOP_LEAD, STOP_LEAD, STOP_LEAD - 1, STOP_LEAD + 1};
+    foreach (stop_lanes[i]) begin
+      stop_waiting_window(stop_lanes[i], stop_leads[i]);
+      if (i == stop_lanes.size() - 1)
+        break;
+      restart_live(stop_lanes[i]);
+      wait_locked(4'(1 << stop_lanes[i]), 3 * period);
+      wait_delivered(stop_lanes[i], 1, 2 * period);
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      cut[lane] = emitted[lane];
+    wait_symbols(3);
+    for (int lane = 0; lane < LANES; lane++)
+      check_statuses_due(lane, cut[lane]);
+    rate = sustained_rate(4'b1101, cut);
+    if (rate < 125.0)
+      fail($sformatf("lanes 0, 2 and 3 came out at %0.2f MS/s after the stops and restarts", rate));
   endtask
 
   // A long FFT stall at beat 64 of a window, then the windows queued behind it back to back. Their reads
@@ -3337,10 +3716,14 @@ module str_top_tb;
     watchdog_cycles = 50000;
     if (test_name == "workload")
       watchdog_cycles = 60000;
-    if (test_name == "lane_disable" || test_name == "smp_reset")
+    if (test_name == "lane_disable")
       watchdog_cycles = 90000;
+    if (test_name == "smp_reset")
+      watchdog_cycles = 140000;
     if (test_name == "fft_stalls")
       watchdog_cycles = 160000;
+    if (test_name == "overrun")
+      watchdog_cycles = 120000;
 
     // a random start state is left alone until the first reset pulse
     rst_core_n = test_name == "reset_random" ? 1'b1 : 1'b0;
