@@ -305,6 +305,9 @@ module str_lane_tb;
   int loss_grace = 0;
   // The lane may finish a beat or a tone in the cycles before cfg_lane_en takes effect
   longint quiet_until = 0;
+  received_window received_log[$];
+  // A grant in this cycle if win_request was high in the cycle before, whatever the hold
+  longint grant_aim = -1;
 
   // tones and equalized tones
   int fft_latency_min = 140;
@@ -347,6 +350,9 @@ module str_lane_tb;
 
   // realignment timing
   int reported_epoch = 0;
+  longint last_tone_cycle_for[int];
+  bit tone_ready_before = 0;
+  longint tone_ready_rises[$];
   longint status_cycle_for[int];
   longint first_eq_cycle_for[int];
   longint decision_cycle_for[int];
@@ -606,6 +612,9 @@ module str_lane_tb;
           buffer_losses++;
           note($sformatf("loss of timing with the write buffer estimated at %0d words %0d cycles before",
                          buffer_high_value, cycle - buffer_high_cycle));
+        end else if (!current.loss_expected && cycle - buffer_high_cycle < 64) begin
+          fail($sformatf("the lane lost timing with its write buffer estimated at %0d words %0d cycles before",
+                         buffer_high_value, cycle - buffer_high_cycle));
         end else if (!current.loss_expected) begin
           fail($sformatf("the lane stopped timing with no cause (write buffer estimate at most %0d words)",
                          buffer_peak));
@@ -689,6 +698,8 @@ module str_lane_tb;
     if (!window_active && grant_countdown < 0 && win_request === 1'b1 && current != null)
       if (!current_lost())
         grant_countdown = grant_delay(current.windows_received);
+    if (grant_aim >= 0 && cycle == grant_aim - 1)
+      grant_countdown = 0;
     if (grant_countdown == 0) begin
       grant_countdown = -1;
       if (win_request === 1'b1 && !window_active && current != null) begin
@@ -725,6 +736,7 @@ module str_lane_tb;
     tone_window tones;
     longint ready;
     windows_pending.push_back(window);
+    received_log.push_back(window);
     if (window.overrun) begin
       windows_overrun++;
       note($sformatf("window %0d overrun, its tones dropped", window.number));
@@ -1096,6 +1108,13 @@ module str_lane_tb;
     note($sformatf("window %0d matches no stream position within 600 samples", window.number));
   endfunction
 
+  function automatic bit holds_window(received_window window, window_t expected);
+    for (int b = 0; b < WINDOW_BEATS; b++)
+      if (window.beats[b] !== stream.beat(expected.first + 4 * b))
+        return 0;
+    return 1;
+  endfunction
+
   // Choose among origins that explain a lock by the first window's samples
   function automatic bit pick_origin(timing_run run, received_window window);
     int match_count;
@@ -1175,6 +1194,11 @@ module str_lane_tb;
                      window.number, expected.first, expected.window, bad, first_bad,
                      window.beats[first_bad], stream.beat(expected.first + 4 * first_bad)));
       locate_window(window, expected);
+      if (!window.overrun)
+        foreach (run.framer.windows[i])
+          if (i != window.number && holds_window(window, run.framer.windows[i]))
+            note($sformatf("window %0d holds the samples of the model's window %0d, of the data symbol at stream %0d",
+                           window.number, i, run.framer.windows[i].symbol_start));
     end
     if (window.overrun && !may_any)
       fail($sformatf("window %0d flagged overrun though no beat could have been overwritten",
@@ -1242,6 +1266,8 @@ module str_lane_tb;
       eq_saturated++;
     if (!first_eq_cycle_for.exists(epoch))
       first_eq_cycle_for[epoch] = out.cycle;
+    if (!last_tone_cycle_for.exists(epoch) || out.tone.cycle > last_tone_cycle_for[epoch])
+      last_tone_cycle_for[epoch] = out.tone.cycle;
     if (!seen) begin
       fail($sformatf("bench: no tap of epoch %0d is known for tone %0d", epoch, k));
       return 1;
@@ -1437,6 +1463,9 @@ module str_lane_tb;
     if (checks_on)
       drive_tones();
     receive_eq();
+    if (tone_ready === 1'b1 && !tone_ready_before)
+      tone_ready_rises.push_back(cycle);
+    tone_ready_before = tone_ready === 1'b1;
     service_model();
   end
 
@@ -4359,6 +4388,658 @@ module str_lane_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // FFT stalls, window backlogs, stops and chained rotations
+
+  // One of two words, as a string, so that the shorter is not padded to the longer
+  function automatic string either(bit condition, string yes, string no);
+    return condition ? yes : no;
+  endfunction
+
+  // The current run's window of that number as received, or null
+  function automatic received_window received(int number);
+    for (int i = received_log.size() - 1; i >= 0; i--)
+      if (received_log[i].run_id == current.id && received_log[i].number == number)
+        return received_log[i];
+    return null;
+  endfunction
+
+  task automatic wait_received(int number, int limit = 20000);
+    longint start;
+    start = cycle;
+    while (received(number) == null && !current_lost() && cycle - start < limit)
+      @(posedge clk_core);
+  endtask
+
+  // The first window after the next one that belongs to the given data symbol of a superframe.
+  // Window n of a run is that of data symbol n % (period - 1) + 1.
+  function automatic int next_window_at(int position);
+    int number;
+    number = current.windows_received + 1;
+    while (number % (lane_period - 1) != position - 1)
+      number++;
+    return number;
+  endfunction
+
+  // After an FFT stall: timing kept with EVENTS.overrun alone set, which is then cleared. A lost
+  // run is restarted so that the cases after it still run.
+  task automatic expect_kept(string what);
+    logic [31:0] run;
+    logic [31:0] word;
+    logic [31:0] events;
+    status_t shown;
+    while (window_active)
+      @(posedge clk_core);
+    reg_read(REG_CTRL, run);
+    reg_read(REG_STATUS, word);
+    reg_read(REG_EVENTS, events);
+    shown = unpack_status(word);
+    if (run[0] !== 1'b1 || shown.state != STATE_LOCKED || events[2:0] !== 3'b010)
+      fail($sformatf("%s: CTRL.run %0d, state %0d, EVENTS 0x%h; expected CTRL.run 1, locked, EVENTS.overrun alone",
+                     what, run[0], shown.state, events));
+    else
+      note($sformatf("%s: timing kept, EVENTS.overrun set", what));
+    reg_write(REG_EVENTS, 32'h7);
+    regs.events[2:0] = 0;
+    if (current_lost()) begin
+      start_quick();
+      wait_resolved();
+      wait_windows(2);
+    end
+  endtask
+
+  // Hold the grant of a window past its overrun budget. The held window is sent whole and
+  // flagged, the window after it comes intact, and the later ones keep coming.
+  task automatic hold_grant(int position, int cycles);
+    int number;
+    int overruns;
+    string what;
+    received_window held;
+    received_window after;
+    number = next_window_at(position);
+    overruns = windows_overrun;
+    grant_delay_for[number] = cycles;
+    what = $sformatf("grant of window %0d (data symbol %0d of %0d) held %0d cycles", number, position,
+                     lane_period - 1, cycles);
+    note(what);
+    wait_received(number + 1);
+    grant_delay_for.delete(number);
+    held = received(number);
+    after = received(number + 1);
+    if (held == null || !held.overrun)
+      fail($sformatf("%s: the window was %0s", what, either(held == null, "not sent", "not flagged overrun")));
+    if (after == null)
+      fail($sformatf("%s: window %0d after it was not sent", what, number + 1));
+    else if (after.overrun)
+      fail($sformatf("%s: window %0d after it came flagged overrun", what, number + 1));
+    if (windows_overrun - overruns != 1)
+      fail($sformatf("%s: %0d windows flagged overrun, expected the held one alone", what,
+                     windows_overrun - overruns));
+    expect_kept(what);
+    wait_windows(lane_period);
+  endtask
+
+  // win_ready low from the first beat of a window. Windows whose beats were overwritten meanwhile
+  // come flagged, the model judges the rest, and the lane keeps its timing.
+  task automatic stall_ready(int cycles);
+    int number;
+    string what;
+    received_window held;
+    number = next_window_at(1);
+    stall_window = number;
+    stall_beat = 0;
+    stall_cycles = cycles;
+    what = $sformatf("win_ready low %0d cycles from the first beat of window %0d", cycles, number);
+    wait_received(number + 2, 40000);
+    held = received(number);
+    if (held == null || !held.overrun)
+      fail($sformatf("%s: the window was %0s", what, either(held == null, "not sent", "not flagged overrun")));
+    if (received(number + 2) == null)
+      fail($sformatf("%s: window %0d was not sent", what, number + 2));
+    expect_kept(what);
+    wait_windows(lane_period);
+  endtask
+
+  // Grants held past the overrun budget on the window of each data symbol of a superframe, then
+  // win_ready held low (interface specification, Conventions and Window overrun)
+  task automatic test_grant_hold();
+    new_signal(4, 1000, 700);
+    power_up();
+    standard_lane(6000);
+    start_quick();
+    wait_resolved();
+    wait_windows(3);
+    for (int position = 1; position < lane_period; position++)
+      hold_grant(position, 640);
+    stall_ready(1150);
+    drain_tones();
+    check_events(3'b000);
+    note($sformatf("%0d of %0d windows overrun", windows_overrun, windows_checked));
+  endtask
+
+  // Windows of the current run that are long complete, so that the lane owes them
+  function automatic int windows_due();
+    int due;
+    due = 0;
+    foreach (current.framer.windows[i])
+      if (current.framer.windows[i].first + CORE_SAMPLES + 800 < afe_count)
+        due++;
+    return due;
+  endfunction
+
+  // No grant for 14 to 17 symbols, then a grant for each request with win_ready high in half the
+  // cycles, so that the write buffer never fills. Every data symbol still gets its window, in
+  // order, and a window whose beats were overwritten comes flagged (Framing, Window overrun).
+  task automatic test_backlog();
+    int symbols;
+    int hold;
+    int number;
+    int due;
+    int flagged;
+    longint limit;
+    new_signal(3 + seed % 3, 1000, 700);
+    power_up();
+    standard_lane(6000);
+    start_quick();
+    wait_resolved();
+    wait_windows(2);
+    symbols = 14 + random.range(0, 3);
+    hold = int'(real'(symbols * SYMBOL_SAMPLES) * smp_period / core_period);
+    number = current.windows_received + 1;
+    grant_delay_for[number] = hold;
+    note($sformatf("superframe of %0d symbols, grant of window %0d held %0d cycles (%0d symbols)", lane_period,
+                   number, hold, symbols));
+    limit = cycle + hold + 4000;
+    while (current.windows_received <= number && cycle < limit && !current_lost())
+      @(posedge clk_core);
+    ready_drop_percent = 50;
+
+    // until every window long complete has been sent
+    limit = cycle + 15000;
+    do begin
+      @(posedge clk_core);
+      due = windows_due();
+    end while ((current.windows_received < due || window_active) && cycle < limit && !current_lost());
+    flagged = 0;
+    foreach (received_log[i])
+      if (received_log[i].run_id == current.id && received_log[i].overrun)
+        flagged++;
+    if (current.windows_received < due)
+      fail($sformatf("%0d windows sent for %0d data symbols, %0d windows flagged overrun, %0d cycles after a grant held for %0d symbols",
+                     current.windows_received, due, flagged, hold, symbols));
+    else
+      note($sformatf("a window for each of %0d data symbols, %0d of them flagged overrun", due, flagged));
+    if (flagged == 0)
+      fail("no window was flagged overrun after the held grant");
+    expect_kept("window backlog");
+    wait_windows(2 * (lane_period - 1));
+    drain_tones();
+    check_events(3'b000);
+  endtask
+
+  // The next window is held until it waits, then timing is stopped by a write of 0 to CTRL.run or
+  // lost by rst_smp_n, with a grant aimed offset cycles after the write's cfg_req or the reset's
+  // edge. The bench grants only on a request seen in the cycle before, as the arbiter does. A
+  // grant that the lane takes gives its whole window, intact and not flagged overrun, because a
+  // request means a complete window waits (Lane ports, Loss of timing).
+  task automatic stop_with_request(bit loss, int offset);
+    int number;
+    int overruns;
+    longint at;
+    longint limit;
+    string what;
+    string outcome;
+    received_window sent;
+    number = current.windows_received;
+    grant_delay_for[number] = 1000000;
+    limit = cycle + 6000;
+    while (grant_countdown <= 0 && cycle < limit)
+      @(posedge clk_core);
+    if (cycle >= limit) begin
+      fail("bench: no window request to hold");
+      return;
+    end
+    wait_cycles(20);
+    overruns = windows_overrun;
+    if (loss) begin
+      @(posedge clk_core);
+      at = cycle;
+      grant_aim = at + offset;
+      pulse_reset(0, 1);
+      what = $sformatf("rst_smp_n in cycle %0d, grant aimed %0d cycles later", at + 1, offset - 1);
+    end else begin
+      at = cycle + 8;
+      aim_request(at);
+      grant_aim = at + offset;
+      current.loss_expected = 1;
+      stop_run(current);
+      reg_write(REG_CTRL, 32'h0);
+      if (current.stop_cycle < 0)
+        current.stop_cycle = request_cycle + 1;
+      what = $sformatf("CTRL.run written 0 with a grant aimed %0d cycles after cfg_req", offset);
+    end
+    wait_cycles(600);
+    grant_delay_for.delete(number);
+    grant_aim = -1;
+    if (!window_active)
+      grant_countdown = -1;
+    sent = received(number);
+    if (window_active)
+      fail($sformatf("%s: window %0d not completed 600 cycles after its grant", what, number));
+    if (sent == null)
+      outcome = "no grant";
+    else
+      outcome = $sformatf("window %0d granted in cycle %0d, %0s", number, sent.grant_cycle + 1,
+                          either(sent.overrun, "flagged overrun", "whole and not flagged"));
+    note($sformatf("%s: %s", what, outcome));
+    if (sent != null && sent.overrun)
+      fail($sformatf("%s: the grant in cycle %0d answered a request seen in the cycle before and got window %0d flagged overrun, which no overwrite explains",
+                     what, sent.grant_cycle + 1, number));
+    if (windows_overrun != overruns + (sent != null && sent.overrun))
+      fail($sformatf("%s: %0d windows flagged overrun", what, windows_overrun - overruns));
+    limit = cycle + 400;
+    while (!current.loss_seen && cycle < limit)
+      @(posedge clk_core);
+    check_events(loss ? 3'b001 : 3'b000);
+    reg_expect(REG_CTRL, 0);
+    reg_write(REG_EVENTS, 32'h7);
+    regs.events[2:0] = 0;
+    start_quick();
+    wait_resolved();
+    wait_windows(1);
+  endtask
+
+  // A stop or a loss of timing while a window waits, with a grant in each cycle around it
+  task automatic test_stop_grant();
+    new_signal(3, 1000, 700);
+    power_up();
+    standard_lane(6000);
+    start_quick();
+    wait_resolved();
+    wait_windows(2);
+    for (int offset = 1; offset <= 5; offset++)
+      stop_with_request(0, offset);
+    for (int offset = 2; offset <= 7; offset++)
+      stop_with_request(1, offset);
+    drain_tones();
+    check_events(3'b000);
+  endtask
+
+  task automatic expect_epoch(int epoch, string what);
+    logic [31:0] value;
+    reg_read(REG_EPOCH, value);
+    if (value[7:0] !== 8'(epoch))
+      fail($sformatf("%s: EPOCH reads %0d, expected %0d", what, value[7:0], epoch));
+  endtask
+
+  // Read every tap and report those that differ from the model in one line
+  task automatic expect_taps(string what);
+    int differ;
+    int first;
+    logic [63:0] first_value;
+    logic [63:0] model_value;
+    differ = 0;
+    for (int k = 0; k < TONES; k++) begin
+      logic [7:0] error;
+      logic [63:0] rdata;
+      tap_version model;
+      cfg_access(0, 1, k, 0, 64'h0, error, rdata);
+      model = tap_now(k);
+      if (error !== ERR_NONE || model == null || rdata !== pack_taps(model.w0, model.w1)) begin
+        if (differ == 0) begin
+          first = k;
+          first_value = rdata;
+          model_value = model == null ? 64'h0 : pack_taps(model.w0, model.w1);
+        end
+        differ++;
+      end
+    end
+    if (differ > 0)
+      fail($sformatf("%s: %0d of %0d taps differ from the model's taps of epoch %0d, tap %0d reads %h, model %h",
+                     what, differ, TONES, store_epoch, first, first_value, model_value));
+    else
+      note($sformatf("%s: every tap as in the model at epoch %0d", what, store_epoch));
+  endtask
+
+  // A channel whose taps span exactly the eight lags of the shortest window. The search then finds
+  // one start whatever the data around the sync symbol, and a move of the path moves w by as much.
+  // The delay leaves room for the moves towards earlier lags, since the signal has no negative delay.
+  task automatic span_channel();
+    set_channel('{300, 900, 0, 0, 0, 0, 0, 250}, signal.delay + 48, 4);
+  endtask
+
+  function automatic bit tones_left(int run_id);
+    foreach (tone_queue[i])
+      if (tone_queue[i].run_id == run_id)
+        return 1;
+    foreach (sent_tones[i])
+      if (sent_tones[i].run_id == run_id)
+        return 1;
+    foreach (eq_pending[i])
+      if (eq_pending[i].tone.run_id == run_id)
+        return 1;
+    return 0;
+  endfunction
+
+  // A start change at the next sync symbol: the channel's path moved by 5 to 8 samples, towards the
+  // middle of the lag window. Gives the sync symbol and the start of the data symbol after it, at
+  // whose sample 448 the lane applies the change.
+  task automatic decide_change(output sync_t sync, output longint data_start);
+    int shift;
+    longint first;
+    longint limit;
+    shift = random.range(5, 8);
+    if (current.framer.window > LAGS / 2)
+      shift = -shift;
+    set_channel(signal.tap_values, signal.delay + shift, channel_main);
+    first = sync_to_come();
+    limit = cycle + 20000;
+    while (sync_index(first) < 0 && cycle < limit)
+      @(posedge clk_core);
+    if (sync_index(first) < 0) begin
+      fail("bench: the sync symbol after a channel change was not decided");
+      sync = '{default: 0};
+    end else begin
+      sync = current.framer.syncs[sync_index(first)];
+    end
+    data_start = first + SYMBOL_SAMPLES;
+  endtask
+
+  // Timing stopped by a write of 0 to CTRL.run, or lost by rst_smp_n, after the lane applied a
+  // start change at sample 448 of a data symbol and before the rotation ran. With the window of
+  // that symbol not yet sent, the change is dropped with the run: EPOCH, taps and status word stay
+  // as they were, also through taps written and timing restarted before the tones in flight
+  // return. With that window sent, the rotation runs once the tones before it have been
+  // equalized, and the status word reports the new epoch with the change's P, s and w.
+  task automatic stop_in_change(bit loss, bit window_sent, bit early_restart);
+    int index;
+    longint data_start;
+    longint limit;
+    logic [31:0] word;
+    string what;
+    sync_t sync;
+    status_t old_tuple;
+    status_t expected;
+    status_t shown;
+    limit = cycle + 20000;
+    while (rotation_pending() && cycle < limit)
+      @(posedge clk_core);
+    away_from_sync(300);
+    reg_write(REG_EVENTS, 32'h8);
+    reg_read(REG_STATUS, word);
+    old_tuple = unpack_status(word);
+    if (!tuple_equal(old_tuple, current.framer.status()))
+      fail($sformatf("bench: STATUS reads %h, the model's start is P %0d, s %0d, w %0d, epoch %0d", word,
+                     current.framer.prefix, current.framer.start, current.framer.window, current.framer.epoch));
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      decide_change(sync, data_start);
+      if (sync.delta != 0)
+        break;
+      note("the channel change moved no window start");
+    end
+    if (sync.delta == 0) begin
+      fail("bench: four channel changes moved no window start");
+      return;
+    end
+    what = $sformatf("%s after the lane applied w %0d (D = %0d) at sample 448 of the data symbol at %0d, %0s",
+                     either(loss, "rst_smp_n", "CTRL.run written 0"), sync.window, sync.delta, data_start,
+                     either(window_sent, "once its window was sent", "before its window was complete"));
+
+    // the stop or loss, before or after the window that uses the new start
+    if (window_sent) begin
+      index = -1;
+      limit = cycle + 8000;
+      while (index < 0 && cycle < limit) begin
+        foreach (current.framer.windows[i])
+          if (current.framer.windows[i].symbol_start == data_start)
+            index = i;
+        @(posedge clk_core);
+      end
+      while ((current.windows_received <= index || window_active) && cycle < limit)
+        @(posedge clk_core);
+      if (index < 0 || cycle >= limit) begin
+        fail($sformatf("bench: the window of the data symbol at %0d was not sent", data_start));
+        return;
+      end
+    end else begin
+      while (afe_count < data_start + (448 + sync.window + CORE_SAMPLES - 1) / 2)
+        @(posedge clk_core);
+    end
+    if (loss) begin
+      pulse_reset(0, 1);
+    end else begin
+      current.loss_expected = 1;
+      stop_run(current);
+      reg_write(REG_CTRL, 32'h0);
+      if (current.stop_cycle < 0)
+        current.stop_cycle = request_cycle + 1;
+    end
+    note(what);
+    limit = cycle + 400;
+    while (!current.loss_seen && cycle < limit)
+      @(posedge clk_core);
+    foreach (received_log[i])
+      if (received_log[i].run_id == current.id && received_log[i].number < current.framer.windows.size()
+          && current.framer.windows[received_log[i].number].symbol_start == data_start && !window_sent)
+        fail($sformatf("bench: %s, yet its window was sent", what));
+
+    // the model drops a change that no sent window uses
+    if (!window_sent) begin
+      while (afe_count <= current.stop_limit)
+        @(posedge clk_core);
+      rotation_delta.delete(sync.epoch);
+      decision_cycle_for.delete(sync.epoch);
+      current.framer.epoch = old_tuple.epoch;
+      current.framer.prefix = old_tuple.prefix;
+      current.framer.start = old_tuple.start;
+      current.framer.window = old_tuple.window;
+    end
+    expected = window_sent ? sync_tuple(sync) : old_tuple;
+    expected.state = STATE_IDLE;
+
+    if (early_restart) begin
+      timing_run stopped;
+      bit returned;
+      stopped = current;
+      for (int i = 0; i < 16; i++) begin
+        logic [7:0] error;
+        tap_write(16 * i + random.range(0, 15), random_taps(6000), store_epoch, error);
+        if (error !== ERR_NONE)
+          fail($sformatf("%s: tap write with timing stopped: error 0x%h", what, error));
+      end
+      reg_write(REG_EVENTS, 32'h1);
+      regs.events[EVENT_LOSS] = 0;
+      start_timing(quick_start(afe_count + 100));
+      returned = 1;
+      foreach (tone_queue[i])
+        if (tone_queue[i].run_id == stopped.id && tone_queue[i].ready_cycle > cycle)
+          returned = 0;
+      if (returned)
+        fail("bench: the stopped run's tones returned before timing was restarted");
+      else
+        note("16 taps written and timing restarted before the tones in flight return");
+      wait_resolved();
+      wait_windows(1);
+      limit = cycle + 20000;
+      while (tones_left(stopped.id) && cycle < limit)
+        @(posedge clk_core);
+      wait_cycles(200);
+      expected.state = STATE_LOCKED;
+      reg_read(REG_STATUS, word);
+      shown = unpack_status(word);
+      if (shown.epoch != expected.epoch)
+        fail($sformatf("%s, then taps written and CTRL.run set: STATUS reads %h with epoch %0d after the lock, expected epoch %0d",
+                       what, word, shown.epoch, expected.epoch));
+      expect_epoch(expected.epoch, {what, ", then taps written and CTRL.run set"});
+      expect_taps({what, ", then taps written and CTRL.run set"});
+      check_events(3'b000);
+      return;
+    end
+
+    // the tones in flight, the rotation if one is due, then the registers and taps
+    drain_tones();
+    wait_cycles(600);
+    reg_read(REG_STATUS, word);
+    shown = unpack_status(word);
+    if (!tuple_equal(shown, expected) || shown.state != STATE_IDLE)
+      fail($sformatf("%s: STATUS reads %h (state %0d, P %0d, s %0d, w %0d, epoch %0d) once the tones in flight were equalized, expected idle with P %0d, s %0d, w %0d, epoch %0d",
+                     what, word, shown.state, shown.prefix, shown.start, shown.window, shown.epoch,
+                     expected.prefix, expected.start, expected.window, expected.epoch));
+    else
+      note($sformatf("STATUS reads %h once the tones in flight were equalized", word));
+    if (!tuple_equal(last_status, shown))
+      fail($sformatf("%s: the last status event showed P %0d, s %0d, w %0d, epoch %0d, the status word %h",
+                     what, last_status.prefix, last_status.start, last_status.window, last_status.epoch, word));
+    expect_epoch(expected.epoch, what);
+    if (window_sent)
+      regs.events[EVENT_MOVED] = 1;
+    check_events(loss ? 3'b001 : 3'b000);
+    expect_taps(what);
+    reg_write(REG_EVENTS, 32'h7);
+    regs.events[2:0] = 0;
+
+    // no rotation once timing runs again
+    start_quick();
+    wait_resolved();
+    wait_windows(1);
+    expect_epoch(expected.epoch, {what, ", then CTRL.run set"});
+    expect_taps({what, ", then CTRL.run set"});
+  endtask
+
+  // A core reset and a new lock, so that each case starts at epoch 0 whatever the one before left
+  task automatic fresh_lane();
+    away_from_sync(300);
+    pulse_reset(1, 0);
+    restart_after_core_reset();
+    start_quick();
+    wait_resolved();
+    wait_windows(2);
+  endtask
+
+  // Start changes met by a stop (run stop_change) or a loss of timing (run loss_change) before
+  // their rotation (Realignment and the start epoch). The FFT returns each window's tones 2,500
+  // cycles after it, so the rotation of a change waits long after the change is applied.
+  task automatic test_stop_change(bit loss);
+    new_signal(2, 1000, 700);
+    span_channel();
+    power_up();
+    standard_lane(6000);
+    fft_latency_min = 2500;
+    fft_latency_max = 2500;
+    start_quick();
+    wait_resolved();
+    wait_windows(2);
+    stop_in_change(loss, 0, 0);
+    fresh_lane();
+    stop_in_change(loss, 1, 0);
+    if (!loss) begin
+      fresh_lane();
+      stop_in_change(loss, 0, 1);
+    end
+    fft_latency_min = 140;
+    fft_latency_max = 260;
+    drain_tones();
+    expect_taps("end of the run");
+  endtask
+
+  // A start change at every sync symbol with SYNC.period 2, and tones returned 1,585 cycles after
+  // their window, so that each rotation runs while the lane applies the next change. After each
+  // rotation the status word reports its epoch and the P, s and w it aligned the taps to.
+  task automatic test_chained_rotation();
+    int shifts[$];
+    int first;
+    int status_from;
+    int changes;
+    int overlaps;
+    new_signal(2, 1000, 700);
+    span_channel();
+    power_up();
+    standard_lane(6000);
+    status_timing_check = 1;
+    record_samples = 1;
+    start_quick();
+    wait_resolved();
+    wait_windows(2);
+    drain_tones();
+    fft_latency_min = 1585;
+    fft_latency_max = 1585;
+    first = current.framer.syncs.size();
+    status_from = status_log.size();
+
+    // one channel change for each sync symbol still to come
+    shifts = '{-2, 3, -4, 2, -3, 2, -2};
+    foreach (shifts[i]) begin
+      longint main;
+      main = first_sync_to_come();
+      set_channel(signal.tap_values, signal.delay + shifts[i], channel_main);
+      while (stream.size() <= main + shifts[i] + CORE_SAMPLES + 8)
+        @(posedge clk_core);
+    end
+    wait_windows(4);
+    fft_latency_min = 140;
+    fft_latency_max = 260;
+    drain_tones();
+    away_from_sync(300);
+
+    // each start change's report, and whether the next change came while its rotation ran
+    changes = 0;
+    overlaps = 0;
+    for (int i = first; i < current.framer.syncs.size(); i++) begin
+      sync_t sync;
+      status_t tuple;
+      int found;
+      sync = current.framer.syncs[i];
+      if (sync.delta == 0)
+        continue;
+      changes++;
+      tuple = sync_tuple(sync);
+      found = -1;
+      for (int j = status_from; j < status_log.size() && found < 0; j++)
+        if (status_log[j].epoch == sync.epoch)
+          found = j;
+      if (found < 0)
+        fail($sformatf("no status event reported epoch %0d, whose rotation aligned the taps to P %0d, s %0d, w %0d (D = %0d)",
+                       sync.epoch, tuple.prefix, tuple.start, tuple.window, sync.delta));
+      else if (!tuple_equal(status_log[found], tuple) || status_log[found].state != STATE_LOCKED)
+        fail($sformatf("the first status event of epoch %0d shows state %0d, P %0d, s %0d, w %0d; its rotation aligned the taps to P %0d, s %0d, w %0d",
+                       sync.epoch, status_log[found].state, status_log[found].prefix, status_log[found].start,
+                       status_log[found].window, tuple.prefix, tuple.start, tuple.window));
+      else
+        note($sformatf("epoch %0d reported with P %0d, s %0d, w %0d", sync.epoch, tuple.prefix, tuple.start,
+                       tuple.window));
+
+      // The rotation holds tone_ready low from the last tone with the old start to its end. The
+      // next change is applied as sample 448 of its data symbol reaches the lane.
+      for (int n = i + 1; n < current.framer.syncs.size(); n++)
+        if (current.framer.syncs[n].delta != 0) begin
+          longint sample;
+          longint applied;
+          longint ended;
+          int previous;
+          sample = current.framer.syncs[n].symbol_start + SYMBOL_SAMPLES + 448;
+          previous = (sync.epoch + 255) % 256;
+          if (n != i + 1 || !sample_cycle.exists(sample) || !last_tone_cycle_for.exists(previous))
+            break;
+          applied = sample_cycle[sample];
+          ended = -1;
+          foreach (tone_ready_rises[r])
+            if (ended < 0 && tone_ready_rises[r] > last_tone_cycle_for[previous])
+              ended = tone_ready_rises[r];
+          if (applied > last_tone_cycle_for[previous] + 20 && ended > applied + 40)
+            overlaps++;
+          break;
+        end
+    end
+    note($sformatf("%0d start changes, %0d of them applied while the rotation before them ran", changes, overlaps));
+    if (changes < 5 || overlaps < 3)
+      fail($sformatf("bench: %0d start changes, %0d applied while the rotation before them ran", changes, overlaps));
+    expect_epoch(store_epoch, "after the chained rotations");
+    expect_taps("after the chained rotations");
+    check_events(3'b000);
+    record_samples = 0;
+    sample_cycle.delete();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // End of a run
 
   task automatic finish_bench();
@@ -4465,6 +5146,12 @@ module str_lane_tb;
       "fifo_reset": test_fifo_reset();
       "resets": test_resets();
       "saturate": test_saturate();
+      "grant_hold": test_grant_hold();
+      "backlog": test_backlog();
+      "stop_grant": test_stop_grant();
+      "stop_change": test_stop_change(0);
+      "loss_change": test_stop_change(1);
+      "chained_rotation": test_chained_rotation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
