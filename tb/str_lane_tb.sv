@@ -298,8 +298,6 @@ module str_lane_tb;
   longint buffer_high_cycle = -1000;
   int buffer_high_value = 0;
   longint words_in = 0;
-  bit allow_buffer_loss = 0;
-  int buffer_losses = 0;
   int windows_checked = 0;
   int windows_overrun = 0;
   int loss_grace = 0;
@@ -608,11 +606,7 @@ module str_lane_tb;
       else if (status.state == STATE_LOCKED && current.resolved)
         check_tuple(current, status);
       if (status.state == STATE_IDLE && current.seen_acquiring && !current.loss_seen) begin
-        if (!current.loss_expected && allow_buffer_loss && cycle - buffer_high_cycle < 64) begin
-          buffer_losses++;
-          note($sformatf("loss of timing with the write buffer estimated at %0d words %0d cycles before",
-                         buffer_high_value, cycle - buffer_high_cycle));
-        end else if (!current.loss_expected && cycle - buffer_high_cycle < 64) begin
+        if (!current.loss_expected && cycle - buffer_high_cycle < 64) begin
           fail($sformatf("the lane lost timing with its write buffer estimated at %0d words %0d cycles before",
                          buffer_high_value, cycle - buffer_high_cycle));
         end else if (!current.loss_expected) begin
@@ -3756,14 +3750,14 @@ module str_lane_tb;
     check_events(3'b000);
   endtask
 
-  // win_ready stalls of the fourth lane's window at beats 0, 64 and 127
+  // win_ready stalls of the fourth lane's window at beats 0, 64 and 127. The lane keeps its timing
+  // through each (Conventions); a lost run is restarted so that the stalls after it still run.
   task automatic test_stall();
     int lengths[$];
     int positions[$];
     new_signal(4, 1000, 700);
     power_up();
     standard_lane(6000);
-    allow_buffer_loss = 1;
     start_quick();
     wait_resolved();
     wait_windows(2);
@@ -3800,8 +3794,7 @@ module str_lane_tb;
       end
     end
     drain_tones();
-    note($sformatf("%0d of %0d windows overrun, %0d losses of timing with a full write buffer",
-                   windows_overrun, windows_checked, buffer_losses));
+    note($sformatf("%0d of %0d windows overrun", windows_overrun, windows_checked));
     if (windows_overrun == 0)
       fail("no window was flagged overrun");
   endtask
