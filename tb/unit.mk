@@ -148,7 +148,7 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 
 # Planted faults, each a sed edit of one unit's copy
 
-UNIT_FAULTS_timing := capture-slot fifo-overflow-lost taken-any-done overrun-unflagged drop-during-clear
+UNIT_FAULTS_timing := capture-slot fifo-overflow-lost taken-any-done overrun-unflagged request-in-clear reads-ignore-buffer
 UNIT_FAULT_FILE_capture-slot := afe_capture.sv
 UNIT_FAULT_EDIT_capture-slot := s/2'd1: word_data\[23:12\] <= port_data;/2'd1: word_data[35:24] <= port_data;/
 UNIT_FAULT_FILE_fifo-overflow-lost := cdc_fifo.sv
@@ -158,9 +158,15 @@ UNIT_FAULT_EDIT_taken-any-done := s/assign search_taken = result_used;/assign se
 UNIT_FAULT_FILE_overrun-unflagged := delay_line.sv
 UNIT_FAULT_EDIT_overrun-unflagged := s/assign win_overrun = output_overrun\[0\];/assign win_overrun = 1'b0;/
 
-# sign-off's mutant 94 of release 1.3, which survives the lane bench
-UNIT_FAULT_FILE_drop-during-clear := delay_line.sv
-UNIT_FAULT_EDIT_drop-during-clear := s/assign drop = word_valid & ~clear & buffer_at_limit;/assign drop = word_valid \& buffer_at_limit;/
+UNIT_FAULT_FILE_request-in-clear := delay_line.sv
+UNIT_FAULT_EDIT_request-in-clear := s/assign win_request = window_waiting & ~clear;/assign win_request = window_waiting;/
+UNIT_FAULT_FILE_reads-ignore-buffer := delay_line.sv
+UNIT_FAULT_EDIT_reads-ignore-buffer := s/assign sram_read = active & credit & ~buffer_high;/assign sram_read = active \& credit;/
+
+# Sign-off's mutant 94 of release 1.3, a word dropped as lost to a full write
+# buffer in the cycle of a clear, is no longer listed. Reads now wait while
+# the buffer holds 36 words or more and a word comes at most once a cycle, so
+# the buffer never fills and the mutant changes no port of the delay line.
 
 UNIT_FAULTS_tone-side := peak-unknown peak-early moved-unset equalizer-rounding realign-unsigned
 UNIT_FAULT_FILE_peak-unknown := lane_regs.sv

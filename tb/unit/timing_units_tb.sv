@@ -632,13 +632,17 @@ module timing_units_tb;
   endtask
 
   // Take one window from the direct delay line. With words_during > 0 a word
-  // is pushed in every cycle of the transfer as well.
-  task automatic direct_take(input int start, input bit expect_overrun, input int clear_at_beat, input int words_during);
+  // is pushed in every cycle of the transfer as well, and the reads may wait
+  // for the writes, so the caller judges the gaps.
+  task automatic direct_take(input int start, input bit expect_overrun, input int clear_at_beat, input int words_during,
+                             output int gaps_seen);
     int beat;
     int mismatches;
     int gaps;
     bit started;
     int wait_cycles;
+    int words_pushed;
+    words_pushed = words_during;
     beat = 0;
     mismatches = 0;
     gaps = 0;
@@ -695,9 +699,10 @@ module timing_units_tb;
     if (!expect_overrun & (mismatches != 0)) begin
       fail($sformatf("direct window at %0d has %0d wrong samples", start, mismatches));
     end
-    if (!expect_overrun & (gaps != 0)) begin
+    if (!expect_overrun & (gaps != 0) & (words_pushed == 0)) begin
       fail($sformatf("direct window at %0d has %0d gaps with ready high", start, gaps));
     end
+    gaps_seen = gaps;
     $display("  direct window at %0d: 128 beats, %0d gaps, overrun %0d", start, gaps, expect_overrun);
   endtask
 
@@ -768,6 +773,8 @@ module timing_units_tb;
     int symbol_start;
     int loss_before;
     int full_before;
+    int gaps;
+    int waited;
     int positions [9];
 
     $display("timing units: reset");
@@ -946,21 +953,28 @@ module timing_units_tb;
     $display("timing units: delay line, unaligned window");
     direct_push(300, 2);
     direct_announce(602);
-    direct_take(602, 1'b0, -1, 0);
+    direct_take(602, 1'b0, -1, 0, gaps);
     repeat (2) @(negedge clk_core);
     if (direct_sent_pulses != 1) begin
       fail("no window_sent pulse");
     end
-    $display("timing units: delay line, write buffer full during a window read");
+
+    // Reads wait while the write buffer holds 36 words or more. Words in
+    // every cycle of the read fill it to 36 after about 36 cycles, and each
+    // later word then takes a cycle from the reads.
+    $display("timing units: delay line, a word in every cycle of a window read");
     direct_push(28, 2);
     direct_announce(800);
-    direct_take(800, 1'b0, -1, 60);
-    if (direct_full_pulses == 0) begin
-      fail("write buffer full not reported");
+    direct_take(800, 1'b0, -1, 60, gaps);
+    if ((gaps < 60 - 37) | (gaps > 60 - 34)) begin
+      fail($sformatf("%0d gaps while 60 words came in the first 60 cycles of the read, expected one for each word from the 36th on", gaps));
+    end
+    if (direct_full_pulses != 0) begin
+      fail("write buffer full reported, though reads wait for the writes");
     end
     $display("timing units: delay line, grant without a window");
     repeat (10) @(negedge clk_core);
-    direct_take(0, 1'b1, -1, 0);
+    direct_take(0, 1'b1, -1, 0, gaps);
     repeat (2) @(negedge clk_core);
     if (direct_overrun_pulses != 1) begin
       fail("no overrun event for the empty grant");
@@ -972,12 +986,12 @@ module timing_units_tb;
     direct_words = 0;
     direct_push(130, 2);
     direct_announce(4);
-    direct_take(4, 1'b0, 5, 0);
+    direct_take(4, 1'b0, 5, 0, gaps);
     repeat (10) @(negedge clk_core);
     if (direct_request) begin
       fail("request after the window taken");
     end
-    $display("timing units: delay line, clear with a word while the write buffer is full");
+    $display("timing units: delay line, clear with a word while reads wait for the writes");
     direct_clear = 1'b1;
     @(negedge clk_core);
     direct_clear = 1'b0;
@@ -985,9 +999,41 @@ module timing_units_tb;
     direct_push(130, 2);
     direct_announce(4);
     full_before = direct_full_pulses;
-    direct_take(4, 1'b0, 100, 110);
-    if (direct_full_pulses == full_before) begin
-      fail("write buffer never full during the window");
+    direct_take(4, 1'b0, 100, 110, gaps);
+    if (gaps == 0) begin
+      fail("reads never waited while a word came in every cycle");
+    end
+    if (direct_full_pulses != full_before) begin
+      fail("write buffer full reported, though reads wait for the writes");
+    end
+
+    // The clear empties the window queue, so the request must be low in the
+    // clear cycle itself, or an arbiter grants on it a cycle later.
+    $display("timing units: delay line, request low in the cycle of a clear");
+    direct_clear = 1'b1;
+    @(negedge clk_core);
+    direct_clear = 1'b0;
+    direct_words = 0;
+    direct_push(130, 2);
+    direct_announce(4);
+    waited = 0;
+    while (!direct_request & (waited < 200)) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!direct_request) begin
+      fail("direct delay line raised no request");
+    end
+    direct_clear = 1'b1;
+    @(posedge clk_core);
+    if (direct_request) begin
+      fail("request high in the cycle of a clear");
+    end
+    @(negedge clk_core);
+    direct_clear = 1'b0;
+    repeat (10) @(negedge clk_core);
+    if (direct_request) begin
+      fail("request after a clear emptied the queue");
     end
 
     if (errors == 0) begin
