@@ -168,7 +168,8 @@ UNIT_FAULT_EDIT_reads-ignore-buffer := s/assign sram_read = active & credit & ~b
 # the buffer holds 36 words or more and a word comes at most once a cycle, so
 # the buffer never fills and the mutant changes no port of the delay line.
 
-UNIT_FAULTS_tone-side := peak-unknown peak-early moved-unset equalizer-rounding realign-unsigned
+UNIT_FAULTS_tone-side := peak-unknown peak-early moved-unset equalizer-rounding realign-unsigned status-held-while-pending \
+	stop-keeps-unused start-keeps-kept
 UNIT_FAULT_FILE_peak-unknown := lane_regs.sv
 UNIT_FAULT_EDIT_peak-unknown := s/assign register_known = request_addr <= ADDR_PEAK;/assign register_known = request_addr <= ADDR_EPOCH;/
 UNIT_FAULT_FILE_peak-early := lane_regs.sv
@@ -179,6 +180,12 @@ UNIT_FAULT_FILE_equalizer-rounding := tone_equalizer.sv
 UNIT_FAULT_EDIT_equalizer-rounding := s/33'sd16384 : 33'sd131072;/33'sd16384 : 33'sd65536;/
 UNIT_FAULT_FILE_realign-unsigned := realign.sv
 UNIT_FAULT_EDIT_realign-unsigned := s/assign change_delta = {start_delta\[7\], start_delta};/assign change_delta = {1'b0, start_delta};/
+UNIT_FAULT_FILE_status-held-while-pending := lane_regs.sv
+UNIT_FAULT_EDIT_status-held-while-pending := s/    if (rotate_finish) begin/    if (1'b0) begin/
+UNIT_FAULT_FILE_stop-keeps-unused := realign.sv
+UNIT_FAULT_EDIT_stop-keeps-unused := s/assign unused_at_end = .*;/assign unused_at_end = 1'b0;/;s/assign drop = run_start | .*;/assign drop = run_start;/
+UNIT_FAULT_FILE_start-keeps-kept := realign.sv
+UNIT_FAULT_EDIT_start-keeps-kept := s/assign drop = run_start | (pending/assign drop = (pending/
 
 UNIT_FAULTS_top := id-revision tie-reversed half-free-filling merge-first-flag
 UNIT_FAULT_FILE_id-revision := pkt_decoder.sv

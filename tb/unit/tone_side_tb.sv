@@ -43,6 +43,9 @@ module tone_side_tb;
   logic        start_change = 1'b0;
   logic [7:0]  start_delta = '0;
   logic        window_sent = 1'b0;
+  logic        window_grant = 1'b0;
+  logic        window_end = 1'b0;
+  logic        stop_pulse = 1'b0;
   logic        peak_load = 1'b0;
   logic [17:0] peak_value = '0;
 
@@ -58,6 +61,11 @@ module tone_side_tb;
   logic        rotate_running;
   logic        status_hold;
   logic        epoch_step;
+  logic        rotate_finish;
+  logic [5:0]  aligned_p;
+  logic [5:0]  aligned_s;
+  logic [7:0]  aligned_w;
+  logic        run_end;
   logic        epoch_bit;
   logic        host_busy;
   logic        host_access;
@@ -116,6 +124,10 @@ module tone_side_tb;
     .rotate_running   (rotate_running),
     .status_hold      (status_hold),
     .epoch_step       (epoch_step),
+    .rotate_finish    (rotate_finish),
+    .aligned_p        (aligned_p),
+    .aligned_s        (aligned_s),
+    .aligned_w        (aligned_w),
     .epoch_bit        (epoch_bit),
     .host_busy        (host_busy),
     .tap_access       (host_access),
@@ -147,11 +159,28 @@ module tone_side_tb;
     .read_data       (tap_word)
   );
 
+  // The framer clears the delay line in the cycle after a start, a stop or a
+  // loss of timing, and that clear ends the run for the realignment.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_end <= 1'b0;
+    end else begin
+      run_end <= run_start | stop_pulse;
+    end
+  end
+
   realign u_realign (
     .clk               (clk),
     .rst_n             (rst_n),
+    .run_start         (run_start),
+    .run_end           (run_end),
     .start_change      (start_change),
     .start_delta       (start_delta),
+    .timing_p          (timing_p),
+    .timing_s          (timing_s),
+    .timing_w          (timing_w),
+    .window_grant      (window_grant),
+    .window_end        (window_end),
     .window_sent       (window_sent),
     .tone_ready        (tone_ready),
     .tone_last         (tone_last),
@@ -161,6 +190,10 @@ module tone_side_tb;
     .running           (rotate_running),
     .status_hold       (status_hold),
     .epoch_step        (epoch_step),
+    .finish            (rotate_finish),
+    .aligned_p         (aligned_p),
+    .aligned_s         (aligned_s),
+    .aligned_w         (aligned_w),
     .rotate_access     (rotate_access),
     .rotate_write      (rotate_write),
     .rotate_index      (rotate_index),
@@ -388,6 +421,35 @@ module tone_side_tb;
     window_sent = 1'b0;
   endtask
 
+  // A window as the delay line sends it: the grant, the last beat, and a
+  // cycle later window_sent unless the window was flagged overrun. A stop
+  // can come between the grant and the last beat.
+  task automatic send_window(input bit whole, input bit stop_inside);
+    @(negedge clk);
+    window_grant = 1'b1;
+    @(negedge clk);
+    window_grant = 1'b0;
+    repeat (20) @(negedge clk);
+    if (stop_inside) begin
+      stop_timing();
+    end
+    window_end = 1'b1;
+    @(negedge clk);
+    window_end = 1'b0;
+    window_sent = whole;
+    @(negedge clk);
+    window_sent = 1'b0;
+  endtask
+
+  // a stop or a loss of timing as the framer shows it
+  task automatic stop_timing();
+    @(negedge clk);
+    stop_pulse = 1'b1;
+    timing_state = 2'd0;
+    @(negedge clk);
+    stop_pulse = 1'b0;
+  endtask
+
   task automatic change_start(input int delta, input logic [5:0] p, input logic [5:0] s, input logic [7:0] w);
     @(negedge clk);
     start_change = 1'b1;
@@ -607,21 +669,102 @@ module tone_side_tb;
     eq_ready <= ($urandom_range(99) < ready_percent);
   end
 
-  // wait for a rotation to finish
-  task automatic wait_rotation_end(input int limit_cycles);
+  task automatic wait_rotation_start(input int limit_cycles);
     int waited;
     waited = 0;
-    while (!rotate_running && waited < 2000) begin
+    while (!rotate_running && waited < limit_cycles) begin
       @(negedge clk);
       waited++;
     end
     check(rotate_running, "rotation started");
+  endtask
+
+  // wait for a rotation to finish
+  task automatic wait_rotation_end(input int limit_cycles);
+    int waited;
+    wait_rotation_start(2000);
     waited = 0;
     while (rotate_running && waited < limit_cycles) begin
       @(negedge clk);
       waited++;
     end
     check(!rotate_running, $sformatf("rotation ended within %0d cycles", limit_cycles));
+  endtask
+
+  // Restart timing and lock with the given start, as the framer shows it
+  task automatic restart_locked(input logic [5:0] p, input logic [5:0] s, input logic [7:0] w);
+    write_register(8'h00, 32'h1, 8'h00);
+    @(negedge clk);
+    timing_p = p;
+    timing_s = s;
+    timing_w = w;
+    timing_state = 2'd2;
+    repeat (3) @(negedge clk);
+  endtask
+
+  // A stop between a start change and its rotation, with the change's window
+  // sent whole before it, sent whole after it, flagged overrun after it, or
+  // not sent. Then the old window's tones. A kept change is rotated and
+  // reported with its own start although timing has stopped; a dropped one
+  // leaves EPOCH, EVENTS.moved, the taps and the status word as they were.
+  // With restart set, a write of 1 to CTRL.run comes before the tones and
+  // drops the change whatever came before.
+  task automatic stop_before_rotation(input string label, input int delta, input logic [5:0] p, input logic [5:0] s,
+                                      input logic [7:0] w, input int window_kind, input bit restart);
+    logic [31:0] status_before;
+    int writes_before;
+    int events_before;
+    bit kept;
+    kept = (window_kind == 1 || window_kind == 2) && !restart;
+    $display("tone_side_tb: %s", label);
+    write_register(8'h06, 32'h8, 8'h00);
+    status_before = cfg_status;
+    writes_before = rotation_writes;
+    events_before = status_events;
+    pulse_window_sent();
+    change_start(delta, p, s, w);
+    case (window_kind)
+      1: begin
+        send_window(1'b1, 1'b0);
+        stop_timing();
+      end
+      2: send_window(1'b1, 1'b1);
+      3: send_window(1'b0, 1'b1);
+      default: stop_timing();
+    endcase
+    if (restart) begin
+      restart_locked(6'd8, 6'd5, 8'd12);
+      status_before = cfg_status;
+    end
+    make_symbol(20000);
+    send_symbol(0);
+    if (kept) begin
+      rotate_model(delta);
+      wait_rotation_end(1200);
+      repeat (3) @(negedge clk);
+      check(cfg_status == {8'(model_epoch), 2'd0, p, w, 2'd0, s},
+            $sformatf("%s: status 0x%08h after the rotation, expected epoch %0d, idle, P %0d, s %0d, w %0d", label, cfg_status,
+                      model_epoch, p, s, w));
+      check(status_events > events_before, $sformatf("%s: cfg_event after the rotation", label));
+      read_register(8'h06, 32'h8, 8'h00);
+    end else begin
+      repeat (600) @(negedge clk);
+      check(rotation_writes == writes_before && !rotate_running, $sformatf("%s: no rotation for a dropped change", label));
+      check(cfg_status == {status_before[31:24], restart ? 2'd2 : 2'd0, status_before[21:0]},
+            $sformatf("%s: status 0x%08h after a dropped change, expected 0x%08h in state %0d", label, cfg_status,
+                      status_before, restart ? 2 : 0));
+      read_register(8'h06, 32'h0, 8'h00);
+    end
+    read_register(8'h07, 32'(model_epoch), 8'h00);
+    drain(label);
+
+    // the tones of the change's window, which wait for no rotation once it has ended or been dropped
+    if (window_kind == 1 || window_kind == 2) begin
+      make_symbol(30000);
+      send_symbol(0);
+      drain({label, ", the change's window"});
+    end
+    compare_taps(label);
   endtask
 
   task automatic rotate_model(input int delta);
@@ -962,6 +1105,49 @@ module tone_side_tb;
     check(requests == acks, $sformatf("%0d requests, %0d acks", requests, acks));
     read_register(8'h07, 32'd15, 8'h00);
     read_register(8'h06, 32'h8, 8'h00);
+
+    $display("tone_side_tb: a rotation that ends while the next change waits");
+    write_register(8'h06, 32'h8, 8'h00);
+    events_before = status_events;
+    pulse_window_sent();
+    change_start(4, 6'd12, 6'd2, 8'd13);
+    make_symbol(30000);
+    send_symbol(0);
+    rotate_model(4);
+    wait_rotation_start(200);
+    repeat (50) @(negedge clk);
+    check(rotate_running, "the first rotation still runs when the next change comes");
+    pulse_window_sent();
+    change_start(-2, 6'd10, 6'd3, 8'd11);
+    wait_rotation_end(1200);
+    repeat (3) @(negedge clk);
+    check(cfg_status == {8'(model_epoch), 2'd2, 6'd12, 8'd13, 2'd0, 6'd2},
+          $sformatf("status 0x%08h after a rotation that ended while the next change waits, expected epoch %0d with P 12, s 2, w 13",
+                    cfg_status, model_epoch));
+    check(status_events > events_before, "cfg_event after a rotation that ended while the next change waits");
+    read_register(8'h07, 32'(model_epoch), 8'h00);
+    compare_taps("after the first of two rotations");
+    events_before = status_events;
+    make_symbol(25000);
+    send_symbol(0);
+    rotate_model(-2);
+    wait_rotation_end(1200);
+    drain("two rotations in a row");
+    repeat (3) @(negedge clk);
+    check(cfg_status == {8'(model_epoch), 2'd2, 6'd10, 8'd11, 2'd0, 6'd3},
+          $sformatf("status 0x%08h after the second rotation, expected epoch %0d with P 10, s 3, w 11", cfg_status, model_epoch));
+    check(status_events > events_before, "cfg_event after the second rotation");
+    compare_taps("after the second of two rotations");
+
+    stop_before_rotation("a stop drops a change that no window used", 6, 6'd14, 6'd1, 8'd17, 0, 1'b0);
+    restart_locked(6'd8, 6'd5, 8'd12);
+    stop_before_rotation("a stop keeps a change whose window was sent whole before it", 5, 6'd9, 6'd7, 8'd17, 1, 1'b0);
+    restart_locked(6'd9, 6'd7, 8'd17);
+    stop_before_rotation("a stop keeps a change whose window was granted before it and sent whole", -3, 6'd9, 6'd4, 8'd14, 2, 1'b0);
+    restart_locked(6'd9, 6'd4, 8'd14);
+    stop_before_rotation("a stop drops a change whose only window came flagged overrun", 7, 6'd11, 6'd2, 8'd20, 3, 1'b0);
+    restart_locked(6'd9, 6'd4, 8'd14);
+    stop_before_rotation("a start of timing drops a kept change", 2, 6'd12, 6'd3, 8'd16, 1, 1'b1);
 
     $display("tone_side_tb: reset clears PEAK, EVENTS and EPOCH");
     pulse_peak(18'h1_2345);
