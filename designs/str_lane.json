@@ -47,14 +47,7 @@
       "+test=stall +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=fifo_reset +seed=7",
       "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=saturate +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=grant_hold +seed=10",
-      "+test=backlog +seed=11",
-      "+test=backlog +seed=12",
-      "+test=stop_grant +seed=13",
-      "+test=stop_change +seed=14",
-      "+test=loss_change +seed=16",
-      "+test=chained_rotation +seed=15"
+      "+test=saturate +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
     ]
   },
   "spec": "doc/interface.rst",

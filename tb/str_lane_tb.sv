@@ -4493,13 +4493,15 @@ module str_lane_tb;
   endtask
 
   // Grants held past the overrun budget on the window of each data symbol of a superframe, then
-  // win_ready held low (interface specification, Conventions and Window overrun)
+  // win_ready held low (interface specification, Conventions and Window overrun). Run stall
+  // follows its win_ready stalls with these.
   task automatic test_grant_hold();
-    new_signal(4, 1000, 700);
-    power_up();
-    standard_lane(6000);
-    start_quick();
-    wait_resolved();
+    grant_delay_for.delete();
+    if (current_lost()) begin
+      expect_loss(0);
+      start_quick();
+      wait_resolved();
+    end
     wait_windows(3);
     for (int position = 1; position < lane_period; position++)
       hold_grant(position, 640);
@@ -4522,6 +4524,7 @@ module str_lane_tb;
   // No grant for 14 to 17 symbols, then a grant for each request with win_ready high in half the
   // cycles, so that the write buffer never fills. Every data symbol still gets its window, in
   // order, and a window whose beats were overwritten comes flagged (Framing, Window overrun).
+  // Run late follows its late grants with this one.
   task automatic test_backlog();
     int symbols;
     int hold;
@@ -4529,11 +4532,8 @@ module str_lane_tb;
     int due;
     int flagged;
     longint limit;
-    new_signal(3 + seed % 3, 1000, 700);
-    power_up();
-    standard_lane(6000);
-    start_quick();
-    wait_resolved();
+    late_grant_every = 0;
+    grant_delay_for.delete();
     wait_windows(2);
     symbols = 14 + random.range(0, 3);
     hold = int'(real'(symbols * SYMBOL_SAMPLES) * smp_period / core_period);
@@ -4565,6 +4565,7 @@ module str_lane_tb;
       fail("no window was flagged overrun after the held grant");
     expect_kept("window backlog");
     wait_windows(2 * (lane_period - 1));
+    ready_drop_percent = 0;
     drain_tones();
     check_events(3'b000);
   endtask
@@ -4641,14 +4642,10 @@ module str_lane_tb;
     wait_windows(1);
   endtask
 
-  // A stop or a loss of timing while a window waits, with a grant in each cycle around it
+  // A stop or a loss of timing while a window waits, with a grant in each cycle around it. Run
+  // fifo_reset follows its resets and restarts with these.
   task automatic test_stop_grant();
-    new_signal(3, 1000, 700);
-    power_up();
-    standard_lane(6000);
-    start_quick();
-    wait_resolved();
-    wait_windows(2);
+    wait_windows(1);
     for (int offset = 1; offset <= 5; offset++)
       stop_with_request(0, offset);
     for (int offset = 2; offset <= 7; offset++)
@@ -4908,53 +4905,52 @@ module str_lane_tb;
     wait_windows(2);
   endtask
 
-  // Start changes met by a stop (run stop_change) or a loss of timing (run loss_change) before
-  // their rotation (Realignment and the start epoch). The FFT returns each window's tones 2,500
-  // cycles after it, so the rotation of a change waits long after the change is applied.
-  task automatic test_stop_change(bit loss);
-    new_signal(2, 1000, 700);
+  // The channel whose taps span eight lags, and a lock on it from a core reset. The reset and the
+  // taps take far longer than the stream runs ahead, so the lane locks on the new channel.
+  task automatic lock_on_span_channel();
     span_channel();
-    power_up();
-    standard_lane(6000);
+    fresh_lane();
+  endtask
+
+  // Start changes met by a stop or a loss of timing before their rotation (Realignment and the
+  // start epoch). The FFT returns each window's tones 2,500 cycles after it, so the rotation of a
+  // change waits long after the change is applied. Run resets follows its resets with these.
+  task automatic test_stop_change();
+    lock_on_span_channel();
     fft_latency_min = 2500;
     fft_latency_max = 2500;
-    start_quick();
-    wait_resolved();
-    wait_windows(2);
-    stop_in_change(loss, 0, 0);
+    stop_in_change(0, 0, 0);
     fresh_lane();
-    stop_in_change(loss, 1, 0);
-    if (!loss) begin
-      fresh_lane();
-      stop_in_change(loss, 0, 1);
-    end
+    stop_in_change(0, 1, 0);
+    fresh_lane();
+    stop_in_change(0, 0, 1);
+    fresh_lane();
+    stop_in_change(1, 0, 0);
+    fresh_lane();
+    stop_in_change(1, 1, 0);
     fft_latency_min = 140;
     fft_latency_max = 260;
     drain_tones();
     expect_taps("end of the run");
   endtask
 
-  // A start change at every sync symbol with SYNC.period 2, and tones returned 1,585 cycles after
-  // their window, so that each rotation runs while the lane applies the next change. After each
-  // rotation the status word reports its epoch and the P, s and w it aligned the taps to.
+  // A start change at every sync symbol, with each window's tones returned a superframe and 424
+  // cycles after it. Each rotation then starts about 260 cycles before the lane applies the next
+  // change and ends about 260 cycles after it. After each rotation the status word reports its
+  // epoch and the P, s and w it aligned the taps to. Run epoch follows its realignments with this.
   task automatic test_chained_rotation();
     int shifts[$];
     int first;
     int status_from;
     int changes;
     int overlaps;
-    new_signal(2, 1000, 700);
-    span_channel();
-    power_up();
-    standard_lane(6000);
+    lock_on_span_channel();
     status_timing_check = 1;
     record_samples = 1;
-    start_quick();
-    wait_resolved();
-    wait_windows(2);
     drain_tones();
-    fft_latency_min = 1585;
-    fft_latency_max = 1585;
+    fft_latency_min = int'(real'(lane_period * SYMBOL_SAMPLES) * smp_period / core_period) + 424;
+    fft_latency_max = fft_latency_min;
+    note($sformatf("tones returned %0d cycles after their window", fft_latency_min));
     first = current.framer.syncs.size();
     status_from = status_log.size();
 
@@ -5130,21 +5126,26 @@ module str_lane_tb;
       "late": begin
         test_late();
         test_merge();
+        test_backlog();
       end
       "epoch": begin
         test_epoch();
         test_moved();
+        test_chained_rotation();
       end
-      "stall": test_stall();
-      "fifo_reset": test_fifo_reset();
-      "resets": test_resets();
+      "stall": begin
+        test_stall();
+        test_grant_hold();
+      end
+      "fifo_reset": begin
+        test_fifo_reset();
+        test_stop_grant();
+      end
+      "resets": begin
+        test_resets();
+        test_stop_change();
+      end
       "saturate": test_saturate();
-      "grant_hold": test_grant_hold();
-      "backlog": test_backlog();
-      "stop_grant": test_stop_grant();
-      "stop_change": test_stop_change(0);
-      "loss_change": test_stop_change(1);
-      "chained_rotation": test_chained_rotation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
