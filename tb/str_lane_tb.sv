@@ -4646,10 +4646,11 @@ module str_lane_tb;
   // fifo_reset follows its resets and restarts with these.
   task automatic test_stop_grant();
     wait_windows(1);
-    for (int offset = 1; offset <= 5; offset++)
-      stop_with_request(0, offset);
-    for (int offset = 2; offset <= 7; offset++)
-      stop_with_request(1, offset);
+
+    // Each task is called from one place only, because the simulator expands every call of a
+    // task that waits, which makes the bench slow to build.
+    for (int attempt = 0; attempt < 11; attempt++)
+      stop_with_request(attempt >= 5, attempt < 5 ? attempt + 1 : attempt - 3);
     drain_tones();
     check_events(3'b000);
   endtask
@@ -4824,75 +4825,74 @@ module str_lane_tb;
       current.framer.window = old_tuple.window;
     end
     expected = window_sent ? sync_tuple(sync) : old_tuple;
-    expected.state = STATE_IDLE;
 
-    if (early_restart) begin
-      timing_run stopped;
-      bit returned;
-      stopped = current;
-      for (int i = 0; i < 16; i++) begin
-        logic [7:0] error;
-        tap_write(16 * i + random.range(0, 15), random_taps(6000), store_epoch, error);
-        if (error !== ERR_NONE)
-          fail($sformatf("%s: tap write with timing stopped: error 0x%h", what, error));
+    // Checks with timing stopped once the tones in flight have been equalized, then after a
+    // restart. An early restart, before those tones return, comes after 16 tap writes and has
+    // the checks once. Each check is called from one place only, as in test_stop_grant.
+    for (int round = 0; round < 2; round++) begin
+      string when;
+      if (round == 0 && early_restart) begin
+        timing_run stopped;
+        bit returned;
+        stopped = current;
+        for (int i = 0; i < 16; i++) begin
+          logic [7:0] error;
+          tap_write(16 * i + random.range(0, 15), random_taps(6000), store_epoch, error);
+          if (error !== ERR_NONE)
+            fail($sformatf("%s: tap write with timing stopped: error 0x%h", what, error));
+        end
+        reg_write(REG_EVENTS, 32'h1);
+        regs.events[EVENT_LOSS] = 0;
+        start_timing(quick_start(afe_count + 100));
+        returned = 1;
+        foreach (tone_queue[i])
+          if (tone_queue[i].run_id == stopped.id && tone_queue[i].ready_cycle > cycle)
+            returned = 0;
+        if (returned)
+          fail("bench: the stopped run's tones returned before timing was restarted");
+        else
+          note("16 taps written and timing restarted before the tones in flight return");
+        limit = cycle + 30000;
+        while ((tones_left(stopped.id) || !current.resolved) && cycle < limit)
+          @(posedge clk_core);
+        wait_windows(1);
+        when = {what, ", then taps written and CTRL.run set"};
+      end else if (round == 0) begin
+        drain_tones();
+        wait_cycles(600);
+        when = what;
+      end else begin
+        if (early_restart)
+          break;
+        reg_write(REG_EVENTS, 32'h7);
+        regs.events[2:0] = 0;
+        start_quick();
+        wait_resolved();
+        wait_windows(1);
+        when = {what, ", then CTRL.run set"};
       end
-      reg_write(REG_EVENTS, 32'h1);
-      regs.events[EVENT_LOSS] = 0;
-      start_timing(quick_start(afe_count + 100));
-      returned = 1;
-      foreach (tone_queue[i])
-        if (tone_queue[i].run_id == stopped.id && tone_queue[i].ready_cycle > cycle)
-          returned = 0;
-      if (returned)
-        fail("bench: the stopped run's tones returned before timing was restarted");
-      else
-        note("16 taps written and timing restarted before the tones in flight return");
-      wait_resolved();
-      wait_windows(1);
-      limit = cycle + 20000;
-      while (tones_left(stopped.id) && cycle < limit)
-        @(posedge clk_core);
-      wait_cycles(200);
-      expected.state = STATE_LOCKED;
+
+      // status word, EPOCH, EVENTS and taps
+      expected.state = round == 0 && !early_restart ? STATE_IDLE : STATE_LOCKED;
       reg_read(REG_STATUS, word);
       shown = unpack_status(word);
-      if (shown.epoch != expected.epoch)
-        fail($sformatf("%s, then taps written and CTRL.run set: STATUS reads %h with epoch %0d after the lock, expected epoch %0d",
-                       what, word, shown.epoch, expected.epoch));
-      expect_epoch(expected.epoch, {what, ", then taps written and CTRL.run set"});
-      expect_taps({what, ", then taps written and CTRL.run set"});
-      check_events(3'b000);
-      return;
+      if (shown.state != expected.state || shown.epoch != expected.epoch
+          || (expected.state == STATE_IDLE && !tuple_equal(shown, expected)))
+        fail($sformatf("%s: STATUS reads %h (state %0d, P %0d, s %0d, w %0d, epoch %0d), expected state %0d with epoch %0d%s",
+                       when, word, shown.state, shown.prefix, shown.start, shown.window, shown.epoch, expected.state,
+                       expected.epoch, expected.state == STATE_IDLE
+                       ? $sformatf(", P %0d, s %0d, w %0d", expected.prefix, expected.start, expected.window) : ""));
+      else
+        note($sformatf("%s: STATUS reads %h", when, word));
+      if (expected.state == STATE_IDLE && !tuple_equal(last_status, shown))
+        fail($sformatf("%s: the last status event showed P %0d, s %0d, w %0d, epoch %0d, the status word %h",
+                       when, last_status.prefix, last_status.start, last_status.window, last_status.epoch, word));
+      expect_epoch(expected.epoch, when);
+      if (window_sent)
+        regs.events[EVENT_MOVED] = 1;
+      check_events(round == 0 && loss && !early_restart ? 3'b001 : 3'b000);
+      expect_taps(when);
     end
-
-    // the tones in flight, the rotation if one is due, then the registers and taps
-    drain_tones();
-    wait_cycles(600);
-    reg_read(REG_STATUS, word);
-    shown = unpack_status(word);
-    if (!tuple_equal(shown, expected) || shown.state != STATE_IDLE)
-      fail($sformatf("%s: STATUS reads %h (state %0d, P %0d, s %0d, w %0d, epoch %0d) once the tones in flight were equalized, expected idle with P %0d, s %0d, w %0d, epoch %0d",
-                     what, word, shown.state, shown.prefix, shown.start, shown.window, shown.epoch,
-                     expected.prefix, expected.start, expected.window, expected.epoch));
-    else
-      note($sformatf("STATUS reads %h once the tones in flight were equalized", word));
-    if (!tuple_equal(last_status, shown))
-      fail($sformatf("%s: the last status event showed P %0d, s %0d, w %0d, epoch %0d, the status word %h",
-                     what, last_status.prefix, last_status.start, last_status.window, last_status.epoch, word));
-    expect_epoch(expected.epoch, what);
-    if (window_sent)
-      regs.events[EVENT_MOVED] = 1;
-    check_events(loss ? 3'b001 : 3'b000);
-    expect_taps(what);
-    reg_write(REG_EVENTS, 32'h7);
-    regs.events[2:0] = 0;
-
-    // no rotation once timing runs again
-    start_quick();
-    wait_resolved();
-    wait_windows(1);
-    expect_epoch(expected.epoch, {what, ", then CTRL.run set"});
-    expect_taps({what, ", then CTRL.run set"});
   endtask
 
   // A core reset and a new lock, so that each case starts at epoch 0 whatever the one before left
@@ -4916,18 +4916,17 @@ module str_lane_tb;
   // start epoch). The FFT returns each window's tones 2,500 cycles after it, so the rotation of a
   // change waits long after the change is applied. Run resets follows its resets with these.
   task automatic test_stop_change();
+    bit [2:0] kinds[5] = '{3'b000, 3'b010, 3'b001, 3'b100, 3'b110};
     lock_on_span_channel();
     fft_latency_min = 2500;
     fft_latency_max = 2500;
-    stop_in_change(0, 0, 0);
-    fresh_lane();
-    stop_in_change(0, 1, 0);
-    fresh_lane();
-    stop_in_change(0, 0, 1);
-    fresh_lane();
-    stop_in_change(1, 0, 0);
-    fresh_lane();
-    stop_in_change(1, 1, 0);
+
+    // stop or loss, window sent, early restart; one call of each task, as in test_stop_grant
+    foreach (kinds[i]) begin
+      if (i > 0)
+        fresh_lane();
+      stop_in_change(kinds[i][2], kinds[i][1], kinds[i][0]);
+    end
     fft_latency_min = 140;
     fft_latency_max = 260;
     drain_tones();
