@@ -4396,6 +4396,15 @@ module str_lane_tb;
     return null;
   endfunction
 
+  // Whether a received window came flagged overrun, 0 for none. The bench's checks call this in
+  // place of a null test joined to a member access, since the simulator may evaluate both sides
+  // of such a test.
+  function automatic bit flagged(received_window window);
+    if (window == null)
+      return 0;
+    return window.overrun;
+  endfunction
+
   task automatic wait_received(int number, int limit = 20000);
     longint start;
     start = cycle;
@@ -4458,7 +4467,7 @@ module str_lane_tb;
     grant_delay_for.delete(number);
     held = received(number);
     after = received(number + 1);
-    if (held == null || !held.overrun)
+    if (!flagged(held))
       fail($sformatf("%s: the window was %0s", what, either(held == null, "not sent", "not flagged overrun")));
     if (after == null)
       fail($sformatf("%s: window %0d after it was not sent", what, number + 1));
@@ -4484,7 +4493,7 @@ module str_lane_tb;
     what = $sformatf("win_ready low %0d cycles from the first beat of window %0d", cycles, number);
     wait_received(number + 2, 40000);
     held = received(number);
-    if (held == null || !held.overrun)
+    if (!flagged(held))
       fail($sformatf("%s: the window was %0s", what, either(held == null, "not sent", "not flagged overrun")));
     if (received(number + 2) == null)
       fail($sformatf("%s: window %0d was not sent", what, number + 2));
@@ -4582,6 +4591,7 @@ module str_lane_tb;
     longint limit;
     string what;
     string outcome;
+    longint granted_at;
     received_window sent;
     number = current.windows_received;
     grant_delay_for[number] = 1000000;
@@ -4619,16 +4629,18 @@ module str_lane_tb;
     sent = received(number);
     if (window_active)
       fail($sformatf("%s: window %0d not completed 600 cycles after its grant", what, number));
-    if (sent == null)
-      outcome = "no grant";
-    else
-      outcome = $sformatf("window %0d granted in cycle %0d, %0s", number, sent.grant_cycle + 1,
-                          either(sent.overrun, "flagged overrun", "whole and not flagged"));
+    granted_at = -1;
+    if (sent != null)
+      granted_at = sent.grant_cycle + 1;
+    outcome = "no grant";
+    if (granted_at >= 0)
+      outcome = $sformatf("window %0d granted in cycle %0d, %0s", number, granted_at,
+                          either(flagged(sent), "flagged overrun", "whole and not flagged"));
     note($sformatf("%s: %s", what, outcome));
-    if (sent != null && sent.overrun)
+    if (flagged(sent))
       fail($sformatf("%s: the grant in cycle %0d answered a request seen in the cycle before and got window %0d flagged overrun, which no overwrite explains",
-                     what, sent.grant_cycle + 1, number));
-    if (windows_overrun != overruns + (sent != null && sent.overrun))
+                     what, granted_at, number));
+    if (windows_overrun != overruns + flagged(sent))
       fail($sformatf("%s: %0d windows flagged overrun", what, windows_overrun - overruns));
     limit = cycle + 400;
     while (!current.loss_seen && cycle < limit)
@@ -4673,13 +4685,19 @@ module str_lane_tb;
       logic [7:0] error;
       logic [63:0] rdata;
       tap_version model;
+      bit wrong;
       cfg_access(0, 1, k, 0, 64'h0, error, rdata);
       model = tap_now(k);
-      if (error !== ERR_NONE || model == null || rdata !== pack_taps(model.w0, model.w1)) begin
+      wrong = 1;
+      if (model != null && error === ERR_NONE)
+        wrong = rdata !== pack_taps(model.w0, model.w1);
+      if (wrong) begin
         if (differ == 0) begin
           first = k;
           first_value = rdata;
-          model_value = model == null ? 64'h0 : pack_taps(model.w0, model.w1);
+          model_value = 64'h0;
+          if (model != null)
+            model_value = pack_taps(model.w0, model.w1);
         end
         differ++;
       end
@@ -4808,10 +4826,11 @@ module str_lane_tb;
     limit = cycle + 400;
     while (!current.loss_seen && cycle < limit)
       @(posedge clk_core);
-    foreach (received_log[i])
-      if (received_log[i].run_id == current.id && received_log[i].number < current.framer.windows.size()
-          && current.framer.windows[received_log[i].number].symbol_start == data_start && !window_sent)
-        fail($sformatf("bench: %s, yet its window was sent", what));
+    if (!window_sent)
+      foreach (received_log[i])
+        if (received_log[i].run_id == current.id && received_log[i].number < current.framer.windows.size())
+          if (current.framer.windows[received_log[i].number].symbol_start == data_start)
+            fail($sformatf("bench: %s, yet its window was sent", what));
 
     // the model drops a change that no sent window uses
     if (!window_sent) begin
