@@ -1,18 +1,18 @@
 name,figure,value
 str_lane,bench_tone_latency_cycles,6
-str_lane,cell_area_um2,750586
-str_lane,core_area_um2,1.61514e+06
-str_lane,die_area_um2,1.63229e+06
-str_lane,excepted_endpoints,9690
+str_lane,cell_area_um2,754048
+str_lane,core_area_um2,1.62715e+06
+str_lane,die_area_um2,1.64437e+06
+str_lane,excepted_endpoints,9798
 str_lane,exceptions,10
-str_lane,hold_slack_ns,0.076835
+str_lane,hold_slack_ns,0.076222
 str_lane,max_delays_ns,11
 str_lane,period_ns,7.5
-str_lane,power_mw,28.6105
-str_lane,setup_slack_ns,0.403806
-str_lane,synth_cells,33760
-str_lane,timed_endpoints,36558
-str_lane,wire_length_um,2.00283e+06
+str_lane,power_mw,28.9763
+str_lane,setup_slack_ns,0.43196
+str_lane,synth_cells,33999
+str_lane,timed_endpoints,36892
+str_lane,wire_length_um,2.03773e+06
 str_lane_eco1,bench_tone_latency_cycles,7
 str_lane_eco1,cell_area_um2,873153
 str_lane_eco1,core_area_um2,1.83336e+06
@@ -59,19 +59,19 @@ str_top,bench_disable_other_lanes_msps,125
 str_top,bench_dmp_occupancy_data_pct,88.25
 str_top,bench_dmp_occupancy_pct,77.22
 str_top,bench_sustained_msps,125
-str_top,cell_area_um2,304972
-str_top,core_area_um2,8.81225e+06
-str_top,die_area_um2,8.8542e+06
+str_top,cell_area_um2,307125
+str_top,core_area_um2,8.85353e+06
+str_top,die_area_um2,8.89558e+06
 str_top,excepted_endpoints,1890
 str_top,exceptions,7
-str_top,hold_slack_ns,0.084711
+str_top,hold_slack_ns,0.107681
 str_top,max_delays_ns,11.5
 str_top,period_ns,7.5
-str_top,power_mw,135.681
-str_top,setup_slack_ns,0.49673
+str_top,power_mw,136.949
+str_top,setup_slack_ns,0.599768
 str_top,synth_cells,7072
 str_top,timed_endpoints,14915
-str_top,wire_length_um,2.92776e+06
+str_top,wire_length_um,2.79001e+06
 str_top_eco1,bench_disable_other_lanes_msps,125
 str_top_eco1,bench_dmp_occupancy_data_pct,88.25
 str_top_eco1,bench_dmp_occupancy_pct,77.22
