@@ -8,19 +8,18 @@ specification, and the budgets behind the numbers are in the plan.
 Hand-off views
 --------------
 
-Release 2.0 is a new layout of both levels with release 1.4's function and
-a lane about 15% smaller in standard-cell area (see the plan's section Area
-recovery of release 2.0). Its registers, ports and pins are those of
-release 1.4, and ``ID`` still reads 0x5354_0102. The outline is smaller:
-the lane is 914.88 x 1,784.16 um and the top 3,759.84 x 2,354.94 um. Take
-its views from ``build/spares/pnr/str_lane`` and
-``build/spares/pnr/str_top``: ``make spares-views`` builds them from the
-checkout, first routing both levels under ``build/pnr`` and then adding the
-spare cells. The top of release 2.0 holds four lanes of release 2.0. Each
-view lands under ``build/``, which is never committed. ``make signoff``
-builds the same views and then signs both levels off. The views of an
-earlier release come from a checkout of that release's commit (see the
-README).
+Release 2.2 is a new layout of both levels. It repairs the lane's window
+stream and realignment, which adds 239 cells to the lane, and keeps release
+2.0's ports, pins and registers; ``ID`` still reads 0x5354_0102. The
+outline follows from the same rules as release 2.0's: the lane is
+917.76 x 1,791.72 um and the top 3,771.36 x 2,358.72 um. Take its views
+from ``build/spares/pnr/str_lane`` and ``build/spares/pnr/str_top``:
+``make spares-views`` builds them from the checkout, first routing both
+levels under ``build/pnr`` and then adding the spare cells. The top holds
+four lanes of the same release. Each view lands under ``build/``, which is
+never committed. ``make signoff`` builds the same views and then signs both
+levels off. The views of an earlier release come from a checkout of that
+release's commit (see the README).
 
 Both levels carry spare cells in the place of fill, so that a later change
 can be made in metal and vias alone: 64 logic clusters and 4 clocked
@@ -116,10 +115,11 @@ involved (below).
 Masks
 ^^^^^
 
-Every mask of both levels is new in release 2.0, and so is the die's
-outline: a chip floorplan made for release 1.4 must be redone with the new
-abstracts. The pin sides are those of release 1.4, and the pins are
-placed again by query on the new edges.
+Every mask of both levels is new in release 2.2, and so is the die's
+outline, 11.52 um wider and 3.78 um taller than release 2.0's: a chip
+floorplan made for release 2.0 must be redone with the new abstracts. The
+pin sides are those of release 1.4, and the pins are placed again by query
+on the new edges.
 
 What rests on estimates
 ^^^^^^^^^^^^^^^^^^^^^^^

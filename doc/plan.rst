@@ -1295,7 +1295,10 @@ the top's own synthesis (7,072 cells, 213,304 um2 with scan, and eight
 banks). The lane comes to 914.88 x 1,784.16 um (1,632,292 um2, against
 1,851,677 um2 in release 1.4) and the die to 3,759.84 x 2,354.94 um
 (8,854,079 um2, against 9,764,676 um2), within the specification's goals of
-2,004,000 and 10,407,000 um2. The lane keeps its floorplan rules: the delay
+2,004,000 and 10,407,000 um2. The repairs of release 2.2 add 239 cells to the
+lane's synthesis (33,999), and the same rules then give a lane of
+917.76 x 1,791.72 um (1,644,369 um2) and a die of 3,771.36 x 2,358.72 um
+(8,895,582 um2). The lane keeps its floorplan rules: the delay
 line in the south-west corner with its pins to the north, the tap store
 standing R270 on the east edge under the north edge, the AFE pins in the
 south and the interface pins in the north, all placed by query. The trunk
