@@ -4544,37 +4544,45 @@ module str_lane_tb;
     late_grant_every = 0;
     grant_delay_for.delete();
     wait_windows(2);
-    symbols = 14 + random.range(0, 3);
-    hold = int'(real'(symbols * SYMBOL_SAMPLES) * smp_period / core_period);
-    number = current.windows_received + 1;
-    grant_delay_for[number] = hold;
-    note($sformatf("superframe of %0d symbols, grant of window %0d held %0d cycles (%0d symbols)", lane_period,
-                   number, hold, symbols));
-    limit = cycle + hold + 4000;
-    while (current.windows_received <= number && cycle < limit && !current_lost())
-      @(posedge clk_core);
-    ready_drop_percent = 50;
 
-    // until every window long complete has been sent
-    limit = cycle + 15000;
-    do begin
-      @(posedge clk_core);
-      due = windows_due();
-    end while ((current.windows_received < due || window_active) && cycle < limit && !current_lost());
-    flagged = 0;
-    foreach (received_log[i])
-      if (received_log[i].run_id == current.id && received_log[i].overrun)
-        flagged++;
-    if (current.windows_received < due)
-      fail($sformatf("%0d windows sent for %0d data symbols, %0d windows flagged overrun, %0d cycles after a grant held for %0d symbols",
-                     current.windows_received, due, flagged, hold, symbols));
-    else
-      note($sformatf("a window for each of %0d data symbols, %0d of them flagged overrun", due, flagged));
-    if (flagged == 0)
-      fail("no window was flagged overrun after the held grant");
-    expect_kept("window backlog");
-    wait_windows(2 * (lane_period - 1));
-    ready_drop_percent = 0;
+    // hold the grant for 14 to 17 symbols, then for more data windows than a
+    // count of 16 could hold, so that a full queue must push its oldest out
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0)
+        symbols = 14 + random.range(0, 3);
+      else
+        symbols = 16 * lane_period / (lane_period - 1) + 4 + random.range(0, 2);
+      hold = int'(real'(symbols * SYMBOL_SAMPLES) * smp_period / core_period);
+      number = current.windows_received + 1;
+      grant_delay_for[number] = hold;
+      note($sformatf("superframe of %0d symbols, grant of window %0d held %0d cycles (%0d symbols)", lane_period,
+                     number, hold, symbols));
+      limit = cycle + hold + 4000;
+      while (current.windows_received <= number && cycle < limit && !current_lost())
+        @(posedge clk_core);
+      ready_drop_percent = 50;
+
+      // until every window long complete has been sent
+      limit = cycle + 15000;
+      do begin
+        @(posedge clk_core);
+        due = windows_due();
+      end while ((current.windows_received < due || window_active) && cycle < limit && !current_lost());
+      flagged = 0;
+      foreach (received_log[i])
+        if (received_log[i].run_id == current.id && received_log[i].overrun)
+          flagged++;
+      if (current.windows_received < due)
+        fail($sformatf("%0d windows sent for %0d data symbols, %0d windows flagged overrun, %0d cycles after a grant held for %0d symbols",
+                       current.windows_received, due, flagged, hold, symbols));
+      else
+        note($sformatf("a window for each of %0d data symbols, %0d of them flagged overrun", due, flagged));
+      if (flagged == 0)
+        fail("no window was flagged overrun after the held grant");
+      expect_kept("window backlog");
+      wait_windows(2 * (lane_period - 1));
+      ready_drop_percent = 0;
+    end
     drain_tones();
     check_events(3'b000);
   endtask
