@@ -81,3 +81,5 @@ release-2.1,str_lane,release 2.0's (33760 cells),sign-off PASS (30 checks) under
 release-2.1,str_top,release 2.0's (7072 cells),sign-off PASS (31 checks) under --release from a clean clone of 43186e5 with the lock check passed; netlist and DEF equal to release-2.0's; mutants 28 of 30 and 19 of 20; 135.68 mW,0.497,0.000,0.085 (flat +0.051),0 router violations,0 (density and extra rules not run),3759.84 x 2354.94,52.1% at the start / 56.9% routed,verify-1.rst
 record-6,str_lane,release 2.2 (33999 cells),sign-off PASS (29 checks) with --record on the lane bench of release 2.1; 754048 um2 of cells; 28.98 mW,0.432,0.000,0.076,0 router violations,0 (extra rules run),917.76 x 1791.72,51.9% at the start / 55.7% routed,repair-1.rst
 record-6,str_top,release 2.2 (7072 cells),sign-off PASS (30 checks) with --record; 136.95 mW,0.600,0.000,0.108,0 router violations,0 (extra rules not run),3771.36 x 2358.72,52.3% at the start / 57.0% routed,repair-1.rst
+release-2.2,str_lane,release 2.2 (33999 cells),sign-off PASS (30 checks) under --release from a clean clone of f25a0c4 with the lock check passed; mutants 27 of 30 and 15 of 20 (16 of 20 with commit d9b06ba's bench); 754048 um2 of cells; 28.98 mW,0.432,0.000,0.076,0 router violations,0 (density and extra rules not run),917.76 x 1791.72,51.9% at the start / 55.7% routed,repair-1.rst
+release-2.2,str_top,release 2.2 (7072 cells),sign-off PASS (31 checks) under --release from a clean clone of f25a0c4 with the lock check passed; mutants 28 of 30 and 17 of 20; 136.95 mW; project check spares-reset-pins failed (5.5 ps at rst_core_n),0.600,0.000,0.108 (flat +0.055),0 router violations,0 (density and extra rules not run),3771.36 x 2358.72,52.3% at the start / 57.0% routed,repair-1.rst
