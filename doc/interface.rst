@@ -569,8 +569,8 @@ epoch, at the first lock and at every lock after a stop or a loss of timing.
 Taps keep their values through a stop or a loss of timing, and a write of 1
 to ``CTRL.run`` drops any rotation that has not begun, so taps that the host
 writes before it sets ``CTRL.run`` apply unchanged at lock, unless a rotation
-was already running then (see below). The host rewrites them for the reported
-``w`` if needed.
+of a change kept at the stop or loss (see below) runs after they are written.
+The host rewrites them for the reported ``w`` if needed.
 
 While locked, when the window start changes from ``w_old`` to ``w_new``
 (``D = w_new - w_old``), the lane rotates every tap after the last tone of the
