@@ -91,11 +91,13 @@ pins. From release 1.3 the views of both levels give ``rst_core_n`` and
 The lane's arc is its use of its 3.5 ns from the pin to every register, less
 3.5 ns, so that the top's 4.0 ns share at the lane's pins adds up to the
 7.5 ns that flat timing checks. The top's arc is its use of the whole 7.5 ns
-from its pin to every register of both levels, less 7.5 ns. Give your wire
-to each reset pin a bound of its own with ``set_max_delay
+from its pin to every register of both levels, less 7.5 ns, taken in each
+mode with the lanes' use in that same mode and then the worst of the modes.
+Give your wire to each reset pin a bound of its own with ``set_max_delay
 -ignore_clock_latency`` and the top's arc then closes the path. The run
 record ``views-3-top-reset-arc`` and the release's checks compare the top's
-views with flat timing at these pins. Release 1.2's lane views already had
+views with flat timing at these pins, within 1 ps at every point of both
+tables and every corner. Release 1.2's lane views already had
 these arcs, but its top views, and the views of both levels in release 1.1,
 carry the arc that the model writer derives from the functional mode against
 the registers' clock latency, which does not fit these bounds (run record

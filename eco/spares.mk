@@ -24,7 +24,8 @@ $(SPARES_LANE)/final.gds: $(SPARES_LANE)/final.def $(SPARES_LANE)/final.cells $(
 	  -r $(FLOW_ROOT)/str_lane/gds.py 2>&1 | tee $(SPARES_LANE)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0 && test -s $@
 
 # abstract, timing models with the reset arcs of both modes, and parasitics
-# of the lane with spares, one session a corner
+# of the lane with spares, one session a corner; the reset step also writes a
+# view of each mode under views/, which the top's reset step reads
 $(SPARES_LANE)/str_lane.lef: $(SPARES_LANE)/final.odb $(LANE_TIMING) $(FLOW_ROOT)/str_lane/views.tcl \
 	  $(FLOW_ROOT)/str_lane/reset_arcs.tcl $(FLOW_ROOT)/lib/reset_arcs.tcl $(FLOW_ROOT)/lib/extraction.tcl
 	@rm -f $(@D)/logs/views.log $(@D)/logs/reset_arcs.log
@@ -68,16 +69,20 @@ $(SPARES_TOP)/final.gds: $(SPARES_TOP)/final.def $(SPARES_TOP)/final.cells $(SPA
 	  test $${PIPESTATUS[0]} -eq 0 && test -s $@
 
 # the top's views and final constraints, on the views of the lane with spares,
-# with the reset arcs of both modes written from the top's own bound
+# with the reset arcs of both modes written from the top's own bound: each
+# mode timed on the lane's view of that mode, then the worst of the modes
 $(SPARES_TOP)/str_top.lef: PNR_RUN = taskset -c $(TOP_VIEWS_CPUS) $(PNR_TOOL)
 $(SPARES_TOP)/str_top.lef: private LANE_OUT = $(SPARES_LANE)
-$(SPARES_TOP)/str_top.lef: $(SPARES_TOP)/final.odb $(FLOW_ROOT)/str_top/views.tcl $(FLOW_ROOT)/str_top/reset_arcs.tcl \
-	  $(FLOW_ROOT)/lib/reset_arcs.tcl $(FLOW_ROOT)/lib/extraction.tcl
+$(SPARES_TOP)/str_top.lef: $(SPARES_TOP)/final.odb $(SPARES_LANE)/str_lane.lef $(FLOW_ROOT)/str_top/views.tcl \
+	  $(FLOW_ROOT)/str_top/reset_arcs.tcl $(FLOW_ROOT)/lib/reset_arcs.tcl $(FLOW_ROOT)/lib/extraction.tcl
 	@rm -f $(@D)/logs/views.log $(@D)/logs/reset_arcs.log
 	$(call extract_corners,str_top,$(SPARES_TOP)/final.def,$(SPARES_TOP)/str_top)
 	for corner in $(TOP_CORNERS); do \
 	  FLOW_CORNER=$$corner $(call run_command,str_top,views,$(TOP_NETLIST),$(STR_TOP_SDC)) || exit 1; \
-	  FLOW_CORNER=$$corner $(call run_command,str_top,reset_arcs,$(TOP_NETLIST),$(STR_TOP_SDC)) || exit 1; \
+	  for mode in $(MODES); do \
+	    FLOW_CORNER=$$corner FLOW_RESET_MODE=$$mode $(call run_command,str_top,reset_arcs,$(TOP_NETLIST),$(STR_TOP_SDC)) || exit 1; \
+	  done; \
+	  FLOW_CORNER=$$corner FLOW_RESET_MERGE=1 $(call run_command,str_top,reset_arcs,$(TOP_NETLIST),$(STR_TOP_SDC)) || exit 1; \
 	done
 $(foreach corner,$(TOP_CORNERS),$(SPARES_TOP)/str_top_$(corner).lib $(SPARES_TOP)/str_top_$(corner).spef): $(SPARES_TOP)/str_top.lef ;
 

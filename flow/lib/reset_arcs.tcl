@@ -58,6 +58,13 @@ proc template_axes {template} {
 # Each arc becomes the level's worst use of its own reset bound over every
 # mode, less that bound: the negative of the worst slack from the rising
 # reset to the registers of its clock, at each point of the arc's table.
+#
+# A session times every mode, or with FLOW_RESET_MODE one mode alone and
+# writes that mode's uses to views/NAME_CORNER.MODE.uses, so that a level
+# whose blocks have a view of each mode reads the matching one. With
+# FLOW_RESET_MERGE the session times nothing and takes every mode's uses from
+# those files. A session that times every mode also writes a view of each
+# mode, views/NAME_CORNER.MODE.lib, whose reset arcs are that mode's use alone.
 proc rewrite_reset_arcs {resets} {
   global design lines
   if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
@@ -69,6 +76,11 @@ proc rewrite_reset_arcs {resets} {
   set results [flow_env FLOW_RESULTS]
   set view_in [file join $results $design(name)_$corner.lib]
   set view_out [expr {[info exists ::env(FLOW_VIEW)] && $::env(FLOW_VIEW) ne "" ? $::env(FLOW_VIEW) : $view_in}]
+  set one_mode [expr {[info exists ::env(FLOW_RESET_MODE)] ? $::env(FLOW_RESET_MODE) : ""}]
+  set merge [expr {[info exists ::env(FLOW_RESET_MERGE)] && $::env(FLOW_RESET_MERGE) ne ""}]
+  if {$one_mode ne "" && $merge} {
+    stop "FLOW_RESET_MODE and FLOW_RESET_MERGE are both set"
+  }
 
   # Check the inputs
   if {![file exists $view_in]} {
@@ -97,6 +109,10 @@ proc rewrite_reset_arcs {resets} {
       lappend modes $mode
     }
   }
+  if {$one_mode ne "" && $one_mode ni $modes} {
+    stop "no mode $one_mode among [join $modes {, }]"
+  }
+  set timed [expr {$one_mode ne "" ? [list $one_mode] : $modes}]
 
   # Read the view's text
   set channel [open $view_in]
@@ -123,67 +139,158 @@ proc rewrite_reset_arcs {resets} {
     dict set tables $pin [list $clock $first $last [dict get $axes index_1] [dict get $axes index_2]]
   }
 
-  # Level of one corner
-  read_libraries $corner
-  read_db [file join $results final.odb]
-  set ::clock_tree_built 1
-
-  # Worst use over the modes
-  # The modes share the level's common SDC, so a later mode's file read over
-  # an earlier one leaves that mode's constraints.
-  set worst [dict create]
+  # Each mode's use at each point: key {mode pin row column}, value {use end}
+  set uses [dict create]
   set notes {}
-  foreach mode $modes {
-    read_sdc [file join $copies $design(name).$mode.sdc]
-    set_propagated_clock [all_clocks]
-    read_spef $spef
-    foreach pin $resets {
-      lassign [dict get $tables $pin] clock first last clock_slews reset_slews
-      set port [get_ports $pin]
-      set clock_port [get_ports $clock]
+  if {$merge} {
+    foreach mode $modes {
+      set file [file join $copies $design(name)_$corner.$mode.uses]
+      if {![file exists $file]} {
+        stop "no uses of the $mode mode in $file; time that mode first"
+      }
+      set channel [open $file]
+      set count 0
+      while {[gets $channel line] >= 0} {
+        if {[llength $line] != 5} {
+          stop "unparsed line in $file: $line"
+        }
+        lassign $line pin row column use end
+        dict set uses [list $mode $pin $row $column] [list $use $end]
+        incr count
+      }
+      close $channel
+      lappend notes "$mode mode: $count points from $file"
+    }
+  } else {
+    # Level of one corner
+    read_libraries $corner
+    read_db [file join $results final.odb]
+    set ::clock_tree_built 1
 
-      # refuse a reset that reaches the other clock
-      # Paths are taken by the clock that captures them, since a block's view
-      # counts as a register of both clocks with every pin as its data.
-      foreach other {clk_core clk_smp} {
-        if {$other ne $clock && [find_timing_paths -rise_from $port -to [get_clocks $other] -path_delay max -group_path_count 1] ne ""} {
-          stop "$pin reaches $other registers in the $mode mode, which the view has no arc for"
-        }
-      }
-      set ends [get_clocks $clock]
-      for {set row 0} {$row < [llength $clock_slews]} {incr row} {
-        set_input_transition [lindex $clock_slews $row] $clock_port
-        for {set column 0} {$column < [llength $reset_slews]} {incr column} {
-          set_input_transition [lindex $reset_slews $column] $port
-          set paths [find_timing_paths -rise_from $port -to $ends -path_delay max -group_path_count 1 -sort_by_slack]
-          if {$paths eq ""} {
-            stop "$pin reaches no $clock register in the $mode mode"
-          }
-          set path [lindex $paths 0]
-          set use [expr {-[$path slack] * 1e9}]
-          set key [list $pin $row $column]
-          if {![dict exists $worst $key] || $use > [lindex [dict get $worst $key] 0]} {
-            dict set worst $key [list $use $mode [get_full_name [$path pin]]]
-          }
-          if {$row == 0 && $column == 0} {
-            lappend notes [format "%s %s mode: worst %s, %.4f ns of the bound left at zero slews" \
-              $pin $mode [get_full_name [$path pin]] [expr {-$use}]]
+    # The modes share the level's common SDC, so a later mode's file read
+    # over an earlier one leaves that mode's constraints.
+    foreach mode $timed {
+      read_sdc [file join $copies $design(name).$mode.sdc]
+      set_propagated_clock [all_clocks]
+      read_spef $spef
+      foreach pin $resets {
+        lassign [dict get $tables $pin] clock first last clock_slews reset_slews
+        set port [get_ports $pin]
+        set clock_port [get_ports $clock]
+
+        # refuse a reset that reaches the other clock
+        # Paths are taken by the clock that captures them, since a block's
+        # view counts as a register of both clocks with every pin as its data.
+        foreach other {clk_core clk_smp} {
+          if {$other ne $clock && [find_timing_paths -rise_from $port -to [get_clocks $other] -path_delay max -group_path_count 1] ne ""} {
+            stop "$pin reaches $other registers in the $mode mode, which the view has no arc for"
           }
         }
+        set ends [get_clocks $clock]
+        for {set row 0} {$row < [llength $clock_slews]} {incr row} {
+          set_input_transition [lindex $clock_slews $row] $clock_port
+          for {set column 0} {$column < [llength $reset_slews]} {incr column} {
+            set_input_transition [lindex $reset_slews $column] $port
+            set paths [find_timing_paths -rise_from $port -to $ends -path_delay max -group_path_count 1 -sort_by_slack]
+            if {$paths eq ""} {
+              stop "$pin reaches no $clock register in the $mode mode"
+            }
+            set path [lindex $paths 0]
+            set use [expr {-[$path slack] * 1e9}]
+            dict set uses [list $mode $pin $row $column] [list $use [get_full_name [$path pin]]]
+            if {$row == 0 && $column == 0} {
+              lappend notes [format "%s %s mode: worst %s, %.4f ns of the bound left at zero slews" \
+                $pin $mode [get_full_name [$path pin]] [expr {-$use}]]
+            }
+          }
+        }
+        set_input_transition 0 [list $port $clock_port]
       }
-      set_input_transition 0 [list $port $clock_port]
     }
   }
 
-  # Write the corrected view
-  # Each new table has the rows of the old one, so no line moves.
+  # One mode's uses, for a later merge
+  if {$one_mode ne ""} {
+    set file [file join $copies $design(name)_$corner.$one_mode.uses]
+    set channel [open $file w]
+    dict for {key value} $uses {
+      lassign $key mode pin row column
+      lassign $value use end
+      puts $channel [list $pin $row $column [format %.6f $use] $end]
+    }
+    close $channel
+    foreach note $notes {
+      puts "flow: reset arcs: $note"
+    }
+    puts "flow: reset arcs: wrote the $one_mode mode's uses to $file"
+    return
+  }
+
+  # Worst use over the modes at each point
+  set worst [dict create]
+  foreach mode $modes {
+    foreach pin $resets {
+      lassign [dict get $tables $pin] clock first last clock_slews reset_slews
+      for {set row 0} {$row < [llength $clock_slews]} {incr row} {
+        for {set column 0} {$column < [llength $reset_slews]} {incr column} {
+          if {![dict exists $uses [list $mode $pin $row $column]]} {
+            stop "no use of $pin in the $mode mode at point $row $column"
+          }
+          lassign [dict get $uses [list $mode $pin $row $column]] use end
+          set key [list $pin $row $column]
+          if {![dict exists $worst $key] || $use > [lindex [dict get $worst $key] 0]} {
+            dict set worst $key [list $use $mode $end]
+          }
+        }
+      }
+    }
+  }
+
+  # Write the corrected view, and each mode's view after a session that
+  # timed every mode
+  set stock_lines $lines
+  set lines [replace_reset_tables $stock_lines $resets $tables $worst]
+  set channel [open $view_out w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+  foreach pin $resets {
+    set stock [lindex [split [string trim [lindex $stock_lines [lindex [dict get $tables $pin] 1]] { values(",\\}] ,] 0]
+    lassign [dict get $worst [list $pin 0 0]] use mode end
+    lappend notes [format "%s on %s: %.4f ns at zero slews, was %s; from the %s mode at %s" \
+      $pin [lindex [dict get $tables $pin] 0] $use $stock $mode $end]
+  }
+  if {!$merge} {
+    foreach mode $modes {
+      set own [dict create]
+      dict for {key value} $uses {
+        if {[lindex $key 0] eq $mode} {
+          dict set own [lrange $key 1 end] [list [lindex $value 0] $mode [lindex $value 1]]
+        }
+      }
+      set file [file join $copies $design(name)_$corner.$mode.lib]
+      set channel [open $file w]
+      puts -nonewline $channel [join [replace_reset_tables $stock_lines $resets $tables $own] \n]
+      close $channel
+      lappend notes "wrote the $mode mode's view $file"
+    }
+  }
+  foreach note $notes {
+    puts "flow: reset arcs: $note"
+  }
+  puts "flow: reset arcs: wrote $view_out from $view_in, modes [join $modes {, }]"
+}
+
+# A view's lines with each reset pin's table replaced by the uses that a dict
+# of {pin row column} gives
+# Each new table has the rows of the old one, so no line moves.
+proc replace_reset_tables {lines resets tables uses} {
   foreach pin $resets {
     lassign [dict get $tables $pin] clock first last clock_slews reset_slews
     set rows {}
     for {set row 0} {$row < [llength $clock_slews]} {incr row} {
       set values {}
       for {set column 0} {$column < [llength $reset_slews]} {incr column} {
-        lappend values [format %.5f [lindex [dict get $worst [list $pin $row $column]] 0]]
+        lappend values [format %.5f [lindex [dict get $uses [list $pin $row $column]] 0]]
       }
       lappend rows "\"[join $values ,]\""
     }
@@ -193,16 +300,7 @@ proc rewrite_reset_arcs {resets} {
       append text [expr {$index == [llength $rows] - 1 ? ");" : ",\\"}]
       lappend table $text
     }
-    set stock [lindex [split [string trim [lindex $lines $first] { values(",\\}] ,] 0]
-    lassign [dict get $worst [list $pin 0 0]] use mode end
-    lappend notes [format "%s on %s: %.4f ns at zero slews, was %s; from the %s mode at %s" $pin $clock $use $stock $mode $end]
     set lines [lreplace $lines $first $last {*}$table]
   }
-  set channel [open $view_out w]
-  puts -nonewline $channel [join $lines \n]
-  close $channel
-  foreach note $notes {
-    puts "flow: reset arcs: $note"
-  }
-  puts "flow: reset arcs: wrote $view_out from $view_in, modes [join $modes {, }]"
+  return $lines
 }

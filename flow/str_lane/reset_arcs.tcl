@@ -5,7 +5,8 @@
 # bound the resets without clock latency and split that bound at the lane's
 # pins. Each reset arc of the written view becomes the lane's worst use of its
 # own bound over every mode, so that the top's share at the pin adds up as
-# flat timing reads it.
+# flat timing reads it. The step also writes a view of each mode, whose reset
+# arcs are that mode's use alone, for the top's reset step of the same mode.
 
 source [file join $::env(FLOW_ROOT) lib common.tcl]
 source [file join $::env(FLOW_ROOT) lib reset_arcs.tcl]
