@@ -8,9 +8,11 @@ specification, and the budgets behind the numbers are in the plan.
 Hand-off views
 --------------
 
-Release 2.2 is a new layout of both levels. It repairs the lane's window
-stream and realignment, which adds 239 cells to the lane, and keeps release
-2.0's ports, pins and registers; ``ID`` still reads 0x5354_0102. The
+Release 2.3 has the layouts of release 2.2, a new layout of both levels
+that repairs the lane's window stream and realignment, adds 239 cells to
+the lane, and keeps release 2.0's ports, pins and registers; ``ID`` still
+reads 0x5354_0102. Of the views, only the top's Liberty views differ from
+release 2.2's, at the reset pins (below). The
 outline follows from the same rules as release 2.0's: the lane is
 917.76 x 1,791.72 um and the top 3,771.36 x 2,358.72 um. Take its views
 from ``build/spares/pnr/str_lane`` and ``build/spares/pnr/str_top``:
@@ -117,7 +119,8 @@ involved (below).
 Masks
 ^^^^^
 
-Every mask of both levels is new in release 2.2, and so is the die's
+Every mask of both levels is new in release 2.2 and unchanged in release
+2.3, and so is the die's
 outline, 11.52 um wider and 3.78 um taller than release 2.0's: a chip
 floorplan made for release 2.0 must be redone with the new abstracts. The
 pin sides are those of release 1.4, and the pins are placed again by query

@@ -192,14 +192,13 @@ compares the top's views at its reset pins with flat timing, within 1 ps::
    views against flat: reset pins FAIL, slow corner, rst_core_n: 81 points, 0 without slack, 81 beyond 0.0010 ns, largest difference -0.0055 ns at slews 0 and 0
 
 The top's view reads 1.1505 ns at zero slews, from the functional mode at
-lane 3's pin ``rst_core_n``, which has a share of 4.0 ns of the 7.5 ns bound.
-Flat timing reads 1.1560 ns, from the shift mode at a spare register inside
-lane 3, because in a flat session the lane's pin is hierarchical and no path
-can end at it, so the share is not timed there. In release 2.1 the shift
-mode's reading was the smaller one at both, and the check passed. The wire
-to lane 3's pin now takes 2.85 ns of its 4.0 ns, against 2.77 ns before.
-Both bounds are met with more than 1.1 ns to spare. The check stays as it
-is and fails.
+lane 3's pin ``rst_core_n``. Flat timing reads 1.1560 ns, from the shift
+mode at a spare register inside lane 3. Both bounds are met with more than
+1.1 ns to spare. The cause, found after this run, is in run record
+``views-4``: the top's functional-mode session took the lane's shift-mode
+use through the lane's view, which gives the worst of both modes. Release
+2.2 is not signed off; release 2.3 repairs the top's views and is signed
+off (``runs/views-4-reset-arc-modes.rst``).
 
 The other project checks passed: scan shift (44 chains, 27,785 registers,
 the longest 661), flat timing (setup +0.422 ns, hold +0.055 ns, both modes,
@@ -277,7 +276,8 @@ Open and not checked
 --------------------
 
 * The top's views against flat timing at the reset pins fail the project's
-  own check by 5.5 ps (see Release run).
+  own check by 5.5 ps (see Release run), so release 2.2 is not signed off;
+  release 2.3 repairs it.
 * The write buffer's limit logic (``drop``, ``buffer_full`` and the framer's
   loss on it) can no longer be reached, since reads wait from 36 words, so
   a mutant in it changes no port. It is kept.

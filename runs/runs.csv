@@ -83,3 +83,5 @@ record-6,str_lane,release 2.2 (33999 cells),sign-off PASS (29 checks) with --rec
 record-6,str_top,release 2.2 (7072 cells),sign-off PASS (30 checks) with --record; 136.95 mW,0.600,0.000,0.108,0 router violations,0 (extra rules not run),3771.36 x 2358.72,52.3% at the start / 57.0% routed,repair-1.rst
 release-2.2,str_lane,release 2.2 (33999 cells),sign-off PASS (30 checks) under --release from a clean clone of f25a0c4 with the lock check passed; mutants 27 of 30 and 15 of 20 (16 of 20 with commit d9b06ba's bench); 754048 um2 of cells; 28.98 mW,0.432,0.000,0.076,0 router violations,0 (density and extra rules not run),917.76 x 1791.72,51.9% at the start / 55.7% routed,repair-1.rst
 release-2.2,str_top,release 2.2 (7072 cells),sign-off PASS (31 checks) under --release from a clean clone of f25a0c4 with the lock check passed; mutants 28 of 30 and 17 of 20; 136.95 mW; project check spares-reset-pins failed (5.5 ps at rst_core_n),0.600,0.000,0.108 (flat +0.055),0 router violations,0 (density and extra rules not run),3771.36 x 2358.72,52.3% at the start / 57.0% routed,repair-1.rst
+release-2.3,str_lane,release 2.3 (33999 cells; release 2.2's RTL and layout),sign-off PASS (30 checks) under --release from a clean clone of 94f9202 with the lock check passed; mutants 27 of 30 and 16 of 20; 754048 um2 of cells; 28.98 mW,0.432,0.000,0.076,0 router violations,0 (density and extra rules not run),917.76 x 1791.72,51.9% at the start / 55.7% routed,views-4-reset-arc-modes.rst
+release-2.3,str_top,release 2.3 (7072 cells; release 2.2's RTL and layout; top reset arcs by mode),sign-off PASS (31 checks) under --release from a clean clone of 94f9202 with the lock check passed; mutants 28 of 30 and 17 of 20; 136.95 mW; every project check passed (reset pins within 0.2 ps),0.600,0.000,0.108 (flat +0.055),0 router violations,0 (density and extra rules not run),3771.36 x 2358.72,52.3% at the start / 57.0% routed,views-4-reset-arc-modes.rst
