@@ -77,8 +77,12 @@ The top's reset step runs three sessions a corner (``eco/spares.mk``): one
 for each mode with the lanes' view of that mode, which writes the mode's
 uses, and one that writes the worst of the modes into the top's view. The
 top's script stops unless it is told which of the two it does, and the last
-session stops if a mode's uses are missing. Nothing else in any view
-changes.
+session stops if a mode's uses are missing. Both stops were seen on a copy
+of the slow corner's files: with neither setting the script ended
+``FAIL, set FLOW_RESET_MODE to time one mode or FLOW_RESET_MERGE to write
+the view``, and with the shift mode's uses removed the merge ended ``FAIL,
+no uses of the shift mode in ...``, each with exit status 1. Nothing else in
+any view changes.
 
 Runs on release 2.2's layouts
 -----------------------------
